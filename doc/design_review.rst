@@ -1,0 +1,158 @@
+.. ============================================================================
+.. design_review.rst : plan review findings and their coverage
+.. ============================================================================
+
+===================
+mfs Design Review
+===================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by reviewers who had no part in it, against
+the requirements alone. A second review of the plan added cases R2-1 to R2-5. Each
+finding below gives its failing case, its severity, the fix taken into the
+specification, and the test or run that covers it. Tests are named by the bench's
+``+test=`` value. A cover marked *open* has no passing run yet.
+
+2 Findings
+==========
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - A write to line L accepted while a patrol pair of L takes the idle slots ahead of
+       it; the pair returns old data and its repair lands after the write.
+     - serious
+     - The write is matched in the cycle it enters the channel queues; a compare result
+       counts as in flight until it is in the repair queue (specification 3.5).
+     - ``dr01_kill_at_entry``; message and pipeline models
+   * - DR-2
+     - Patrol reads in idle command slots take return slots from demand reads, so
+       demand falls to 2.44 cycles a line.
+     - serious
+     - Background reads go only into slots that no waiting demand request needs
+       (specification 3.3).
+     - ``workload`` with patrol at its fastest pacing and resilver active
+   * - DR-3
+     - A read of L returns uncorrectable after a later write of L; its retry returns the
+       later write's data.
+     - serious
+     - Superseded by R2-4: the later write is held ahead of the queues until the read
+       can no longer need a reissue, so the retry returns the data from before the
+       write (specification 3.1).
+     - ``dr03_retry_after_write``; message model
+   * - DR-4
+     - A read of an unresilvered granule returns uncorrectable from copy 0 and is
+       reissued to a swapped copy 1 that holds clean zeros; patrol copies the zeros.
+     - serious
+     - The retry row keeps the other copy's failed bit; patrol skips granules with
+       either failed bit set (specification 3.2, 3.3).
+     - ``dr04_swap_unresilvered``
+   * - DR-5
+     - A corrected copy with equal data is never scrubbed; a triple-bit miscorrection
+       in copy 0 overwrites a clean copy 1.
+     - serious
+     - The patrol outcome table of specification 3.3.
+     - ``dr05_patrol_table``, one case a row
+   * - DR-6
+     - Resilver from an uncorrectable source leaves clean zeros in the target.
+     - serious
+     - The repair writes a poisoned codeword (specification 3.4, 5).
+     - ``dr06_resilver_poison``
+   * - DR-7
+     - A reset of ``clk_mc`` alone strands returns at the channels, and a reused tag
+       receives an old return.
+     - serious
+     - The upstream port and both schedulers are in the ``clk_mc`` reset domain.
+     - ``reset_mc_midtraffic``
+   * - DR-8
+     - A ready output is still high at the edge that resets its input register.
+     - serious
+     - Two-step reset with timed steps (specification 6.3).
+     - ``reset_order`` assertion in every run
+   * - DR-9
+     - Gated registers never see their synchronous reset.
+     - serious
+     - Every gate enable includes the logic reset (specification 6.1).
+     - four-state reset run; ``reset_random_start``
+   * - DR-10
+     - A full repair queue at ``REPAIR_DEPTH`` 16 holds up a return port and the
+       channel deadlocks.
+     - serious
+     - A repair entry is reserved before each background read (specification 3.5).
+     - ``dr10_repair_full``; message model deadlock check
+   * - DR-11
+     - A write with a decode error has no way to be answered and ``up_wdat`` stalls.
+     - minor
+     - Its two beats are taken, dropped, counted and reported.
+     - ``dr11_decode_write``
+   * - DR-12
+     - Macro input hold at the fast corner has no budget.
+     - minor
+     - Hold buffers in the cell estimate; macros may be clocked up to about 45 ps early.
+     - open: hold at FF after the clock tree
+   * - DR-13
+     - A ready input cannot land in a flip-flop.
+     - minor
+     - The ready exception of the interface and the 300 ps east budget.
+     - open: slack of ``mir_*_ready`` paths at SS in sign-off
+   * - DR-14
+     - The OCV line of the budget left out the clock network.
+     - minor
+     - Specification 8.
+     - open: sign-off slack at SS with the derates
+   * - DR-15
+     - The feed model fitted one bump offset.
+     - minor
+     - M9 strap pitch under 16 um less the strap width; IR at the worst offset.
+     - open: IR run at the worst offset
+   * - DR-16
+     - The clock pins and the map channel both claimed the middle of the south edge.
+     - minor
+     - Clock and reset pins west of the map pair.
+     - floorplan check script
+   * - R2-1
+     - After a range is removed, a patrol pair selected before the change reads two
+       independent lines and overwrites one with the other.
+     - serious
+     - A write to ``CTRL``, ``RANGE`` or ``MAP_DATA`` discards background work in
+       flight; a background read re-checks the ranges at queue entry (specification
+       3.3, 3.6).
+     - ``r2_1_range_removed``
+   * - R2-2
+     - Resilver clears the failed bit when the granule's last line returns first,
+       while an earlier line is still uncopied.
+     - serious
+     - The failed bit is cleared only when every line of the granule has entered the
+       target queue or been replaced by a demand write (specification 3.4).
+     - ``r2_2_resilver_order``
+   * - R2-3
+     - A channel down for a DIMM swap fills its queue and stops all traffic to the good
+       copy.
+     - serious
+     - Offline bit per channel (specification 3.7).
+     - ``r2_3_offline``
+   * - R2-4
+     - A read followed by a write of its line is answered poisoned although the other
+       copy is good.
+     - serious
+     - The write is held ahead of the queues while the read may still need a reissue
+       (specification 3.1).
+     - ``dr03_retry_after_write``
+   * - R2-5
+     - An asynchronous reset assertion reaches the ready flip-flops and the logic on
+       different edges, and a beat is taken by logic in reset.
+     - serious
+     - The synchronizer output feeds only the timed step flip-flops (specification
+       6.3).
+     - ``reset_order``; timing of the step paths in sign-off

@@ -1,0 +1,397 @@
+.. ============================================================================
+.. specification.rst : function, clocking and floorplan of mfs
+.. ============================================================================
+
+=====================
+mfs Specification
+=====================
+
+1 Design
+========
+
+``mfs`` is the mirrored-memory patrol scrubber and failover block of one DDR5-4400
+channel pair. It sits between the upstream request fabric and the two channel
+schedulers. Copy 0 of every mirrored line is held on the primary channel (west) and
+copy 1 on the mirror channel (east). A server processor with twelve channels holds six
+instances.
+
+Demand writes inside eight programmable mirrored ranges are encoded with (72,64)
+SEC-DED check bits and sent to both channels. Each demand read is steered to a healthy
+copy with the failed-range maps, and a read returned uncorrectable is reissued to the
+other copy. Patrol reads both copies of each mirrored line in idle command slots,
+checks and compares them, and repairs the bad copy. After a DIMM swap, resilver copies
+the good copy back one 2 MB granule at a time.
+
+The block is implemented flat in ASAP7 at 1.1 GHz with eight SRAM macros. Every demand
+path moves one 64-byte line every two cycles, which is the channel peak of 35.2 GB/s.
+Ports, registers and the outcome of colliding requests are given in doc/interface.rst.
+
+2 Address map
+=============
+
+Each channel holds 64 GB, which is 2^30 lines of 64 bytes, or 32,768 granules of 2 MB
+(2^15 lines each). ``up_req_addr`` bit 30 selects the window and bits 29:0 are the
+channel line address. Window 0 is the primary channel and window 1 the mirror channel.
+The granule of a line is bits 29:15 of its address.
+
+A mirrored range is a granule interval [base, limit) set in a ``RANGE`` register with
+its enable bit. The decode of a demand access is given in the following table.
+
+===========  ======================  ===============================================
+Window       Inside an enabled       Handling
+             range
+===========  ======================  ===============================================
+0            yes                     mirrored: writes to both copies, reads steered
+0            no                      primary channel only, no failover, no patrol
+1            yes                     decode error (the space holds copy 1)
+1            no                      mirror channel only, no failover, no patrol
+===========  ======================  ===============================================
+
+Ranges may overlap. A line is mirrored when it lies in any enabled range.
+
+3 Function
+==========
+
+3.1 Demand writes
+-----------------
+
+A demand write takes one request and two ``up_wdat`` beats. The write is decoded,
+steered and then enters both channel queues in the same cycle if it is mirrored, or
+its window's queue if not. Its two beats are encoded into four codewords each
+(section 5) and follow on each target channel's write data port in command order.
+
+A demand write to a line is held ahead of the channel queues while an earlier demand
+read of that line is in flight and may still need a reissue, that is, until that
+read's first attempt has returned correctable, or its reissue has entered the other
+channel's queue. Requests behind the held write wait too. Reissues pass the held write.
+This keeps a reissued read from returning the data of a later write, and it lets an
+uncorrectable first copy always be retried.
+
+3.2 Demand reads
+----------------
+
+The demand read pipeline is shown in the following table. Cycle 0 is the cycle in
+which ``up_req_valid`` and ``up_req_ready`` are both high.
+
+=====  ========================================================================
+Cycle  Work
+=====  ========================================================================
+0      request taken into the intake register
+1      range decode; both map macros take row ``granule[14:7]``
+2      map data, bit select with ``granule[6:0]``, copy choice, tag allocation,
+       retry row written, all registered
+3      command enters the chosen channel queue, or bypasses an empty queue into
+       its output register
+4      ``pri_cmd_valid`` or ``mir_cmd_valid`` is high at the latest
+=====  ========================================================================
+
+A mirrored read goes to copy 0 unless copy 0's failed bit is set or channel 0 is
+offline, and then to copy 1. If both copies are failed or offline, the read is answered
+poisoned without a channel access. The retry row of the tag keeps the line address, the
+identifier, the copy read and the other copy's failed bit at steering time.
+
+Demand reads use tags 0 to 63. A return is checked codeword by codeword. If every
+codeword is clean or corrected, the line is answered ``ok`` or ``corrected``. If any
+codeword is uncorrectable, the read is reissued once to the other copy with the same
+tag, unless it was not mirrored, the other copy's failed bit in the retry row is set,
+or the other channel is offline. The read is then answered poisoned. A corrected or
+uncorrectable demand return also queues a patrol of its line. Demand read data never
+becomes repair data.
+
+3.3 Patrol
+----------
+
+Patrol is enabled by ``CTRL`` bit 0. The walker holds the next line in ``PATROL_PTR``
+and visits one line each ``PACE[15:0]`` ticks of the pacing clock (section 6.2; a value
+of 0 counts as 1). It skips lines outside every enabled range and every granule in
+which either failed bit is set, because resilver owns such a granule. Lines queued by
+demand read errors (four entries) are patrolled before the walker's next line. Past
+the last line of the highest enabled range, the walker wraps to the lowest base.
+
+Before a patrol pair is issued, one repair queue entry is reserved for it. The pair
+enters both channel queues in one cycle, with tag 64 + *entry* on each, and only in a
+command slot for which no demand request is waiting in the intake, the steering stage
+or that channel's queue. The line is checked against the enabled ranges again in the
+cycle the pair enters the queues, and the pair is dropped if it has left them.
+
+The two returned copies are checked and compared, and the outcome follows the
+following table. Corrected means a single-bit error was corrected.
+
+=====================  =====================  ========  ===================================
+Copy 0                 Copy 1                 Data      Action
+=====================  =====================  ========  ===================================
+clean                  clean                  equal     none
+clean                  clean                  differ    report, repair copy 1 from copy 0
+corrected or uncorr.   clean                  any       repair copy 0 from copy 1
+clean                  corrected or uncorr.   any       repair copy 1 from copy 0
+corrected              corrected              equal     repair both with the corrected data
+corrected              corrected              differ    report, repair both from copy 0
+uncorrectable          corrected              any       repair both with copy 1's data
+corrected              uncorrectable          any       repair both with copy 0's data
+uncorrectable          uncorrectable          any       report, no write
+=====================  =====================  ========  ===================================
+
+Every repair of one pair writes one line of data to one or both copies, so a repair
+entry holds one line and a target mask. "Report" sets ``IRQ_STATUS`` bit 4 and counts
+``CNT_MISMATCH``.
+
+3.4 Resilver
+------------
+
+Resilver is enabled by ``CTRL`` bit 1 and rebuilds the copy that ``CTRL`` bit 2 names
+(the target) from the other copy (the source). It walks the granules of the enabled
+ranges from the granule of ``RESILVER_PTR``, starting within that granule at the line
+the pointer gives, and works on every granule whose target failed bit is set and
+whose source failed bit is clear. For each line it reserves a repair entry, reads the
+source copy with tag 64 + *entry*, and queues a repair write of the returned data to
+the target. When the source line is uncorrectable, the repair writes the data with a
+poisoned codeword (section 5), so the target does not hold clean zeros.
+
+Resilver moves to one line each ``PACE[31:16]`` ticks, or into every idle slot when
+that field is 0. It holds while either channel is offline.
+
+Resilver counts the lines of the current granule whose read has been issued and whose
+repair has not yet entered the target channel's queue. A repair killed by a demand
+write counts as done, because the demand write has written both copies. The target
+failed bit of the granule is cleared, and its progress bit in the resilver progress
+map set, only when the walker has issued the granule's last line and that count is
+zero. Because the channel scheduler keeps the order of commands to one line, any read
+steered to the target after the clear sees every repaired line. ``IRQ_STATUS`` bit 5
+is set at the end of each granule. When the walker has passed every enabled range once,
+``STATUS`` bit 2 is set and resilver stops until it is enabled again.
+
+3.5 Repair queue
+----------------
+
+The repair queue holds ``REPAIR_DEPTH`` entries, each with a line address, a target
+mask, a poison flag and one line of data in the repair data macros (beat *b* of entry
+*n* in row 2n+b; macro *k* holds bits 64k+63:64k). An entry is reserved before its
+background read is issued, so a full repair queue never holds up a return port: with
+no free entry, no background read is issued.
+
+Each demand write, in the cycle it enters the channel queues, is matched against every
+entry. Every matching entry that has not yet entered a channel queue is killed, and
+every background read of that line in flight, and every compare result not yet in the
+queue, is marked stale. A killed or stale entry makes no repair and is freed once its
+reads have returned. A ready entry issues its repair write in a command slot that no
+demand write is waiting for, to one or both channels in one cycle, and is freed when
+the write has entered the queues.
+
+3.6 Configuration
+-----------------
+
+Configuration accesses arrive as requests with operation 2 (write) or 3 (read) and
+are performed in the cycle after their acceptance, in the acceptance order, so every
+request accepted after a configuration write sees its effect. A write to ``CTRL``, any
+``RANGE`` or ``MAP_DATA`` also kills every repair entry that has not yet entered a
+channel queue and marks every background read in flight stale, so no patrol or
+resilver work started under the old configuration writes memory.
+
+``MAP_DATA`` reads and writes the map bit that ``MAP_ADDR`` selects, as a
+read-modify-write of the map macro in the request stream, which stalls the stream for
+two cycles.
+
+3.7 Offline channels
+--------------------
+
+``CTRL`` bits 4 and 5 take channel 0 or 1 out of service, for example for a DIMM swap.
+While a channel is offline its commands and write data are discarded and never block
+the other channel, reads are steered to the other copy, and its return port is held
+ready with returns dropped. When the bit is set, every demand read outstanding on that
+channel is handled as if it had returned uncorrectable, so it is reissued to the other
+copy or answered poisoned. Patrol skips, and resilver holds, while either channel is
+offline. Background reads outstanding on the channel are marked stale.
+
+4 Units
+=======
+
+The block is divided into the units in the following table. Estimates are ASAP7 logic
+cells after synthesis.
+
+==================  ============================================================  ========
+Unit                Function                                                      Estimate
+==================  ============================================================  ========
+``mfs_req``         request intake, range decode, write data intake               3,000
+``mfs_cfg``         configuration registers, counters, ``up_irq``                 2,500
+``mfs_steer``       failed-map lookup, bit select, copy choice, tag allocation    1,500
+``mfs_order``       global order, command and write data queues per channel       7,500
+``mfs_wenc``        SEC-DED encode of demand and repair writes                    3,000
+``mfs_rdec`` (2)    SEC-DED check and correction of each channel's returns        8,000
+``mfs_rsp``         response merge and upstream response queue                    2,500
+``mfs_retry``       retry table, lines of the 64 reads in flight, reissue         4,000
+``mfs_patrol``      patrol and resilver walkers, pacing, background reads, compare 7,000
+``mfs_repq``        repair queue, kill match, repair data                         6,000
+``mfs_pace``        ``clk_ref`` prescaler and tick toggle                         50
+wrappers            macros, clock gates, synchronizers                            300
+==================  ============================================================  ========
+
+The eight macros are listed in the following table. All are clocked by ``clk_mc``.
+
+====================  ======================  ================================================
+Instance              Macro                   Use
+====================  ======================  ================================================
+``u_fmap0``           fakeram_256x128         failed-range map of copy 0, one bit per granule
+``u_fmap1``           fakeram_256x128         failed-range map of copy 1
+``u_rsv``             fakeram_256x128         resilver progress, one bit per granule
+``u_rdat0``-``3``     fakeregfile_64x64       repair data, 32 lines
+``u_rtry``            fakeregfile_64x64       retry table, one row per demand tag
+====================  ======================  ================================================
+
+The macros have typical timing views only, so every figure that rests on them is an
+estimate. The kit's Verilog for both macros is not used: the fakeram model ORs writes
+into the array, and the fakeregfile model's ports differ from its LEF and Liberty. The
+project's models (tb/models/) are written from the LEF and Liberty pins.
+
+5 SEC-DED code
+==============
+
+Each 64-bit data word is protected by eight check bits of a Hsiao (72,64) code. The
+column of data bit *i* (*i* = 0 to 63) is an 8-bit vector: columns 0 to 55 are the 56
+vectors of weight 3 in ascending numeric order (0x07, 0x0B, 0x0D, 0x0E, 0x13, ...), and
+columns 56 to 63 are the eight smallest vectors of weight 5 in ascending order (0x1F,
+0x2F, 0x37, 0x3B, 0x3D, 0x3E, 0x4F, 0x57). Check bit *j* is the XOR of the data bits
+whose column has bit *j* set.
+
+On a return, the syndrome is the received check byte XOR the check byte recomputed
+from the received data. A zero syndrome is clean. A syndrome equal to the column of
+data bit *i* is corrected by inverting that bit. A syndrome of weight 1 is a check-bit
+error, and the data is corrected as received. Every other syndrome is uncorrectable.
+A triple-bit error can alias to a data column and be miscorrected, which the patrol
+compare then catches as a data mismatch.
+
+A poisoned codeword is the correct codeword with check bits 0 and 1 inverted. Its
+syndrome 0x03 has weight 2, so every decoder reports it as uncorrectable.
+
+6 Clocks and resets
+===================
+
+6.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+===========  ==========  ====================================================================
+Clock        Period      Use
+===========  ==========  ====================================================================
+``clk_mc``   0.909 ns    all logic and macros
+``clk_ref``  10 ns       the ``mfs_pace`` prescaler only, asynchronous to ``clk_mc``
+===========  ==========  ====================================================================
+
+In the ``shift`` mode both clock ports run at 5 ns, with ``scan_en`` and ``test_mode``
+at 1. Register groups are clock-gated through ``mfs_clock_gate``, which wraps the kit's
+integrated clock gate. Each gate's enable is the group's enable OR the logic reset, and
+``test_mode`` drives the gate's test enable, so a synchronous reset reaches every gated
+register and scan shifts through every register.
+
+6.2 Pacing
+----------
+
+``mfs_pace`` divides ``clk_ref`` by two and toggles one bit at each division, which is
+one tick every 20 ns. The toggle bit crosses to ``clk_mc`` through a two-stage
+``mfs_sync``, and each change of the synchronized bit is one tick. No other signal
+crosses between the clocks, and configuration never enters the ``clk_ref`` domain.
+Pacing intervals are counted in ``clk_mc`` from the ticks.
+
+6.3 Resets
+----------
+
+Each reset input is synchronized in its own domain by ``mfs_reset_sync``, with
+asynchronous assertion and synchronous release. In the ``clk_mc`` domain the
+synchronizer output feeds one flip-flop (step 1), which drives the synchronous reset of
+every flip-flop behind a ready output, and a second flip-flop (step 2), which resets
+all other logic and opens every clock gate. Both steps are timed paths from
+``clk_mc`` flip-flops, so every ready output is low one edge before the logic behind
+it is in reset, whatever the wire delays, and no port accepts a transfer while that
+logic is in reset.
+
+The effect of each reset is given in the following table, with the minimum lengths,
+counted in cycles of the named clock while the input is low.
+
+==================  =============  ==============================================================
+Reset               Minimum        Effect
+==================  =============  ==============================================================
+``rst_mc_n`` alone  8 ``clk_mc``   resets the block, the upstream port and both channel
+                                   schedulers; the prescaler runs on; the first tick after the
+                                   release is discarded; the three 256x128 maps are cleared in
+                                   256 cycles after the release, with ``up_req_ready`` low
+``rst_ref_n`` alone 4 ``clk_ref``  stops pacing; demand traffic, patrol state and repairs are
+                                   kept; one extra tick can be counted at the release
+both together       both lengths   as ``rst_mc_n`` alone
+==================  =============  ==============================================================
+
+The ``rst_mc_n`` length covers the synchronizer's release stages (2), the two steps (2),
+one edge with every clock gate open (1) and margin for a reset that falls just before
+an edge (3). The ``rst_ref_n`` length covers the synchronizer (2) and one division of
+the prescaler (2).
+
+6.4 Scan
+--------
+
+Every flip-flop except the stages of the reset synchronizers is on a scan chain. Chains
+hold one clock domain each and at most 600 flip-flops. The kit's scan flip-flops have
+no asynchronous reset and an inverted output, so the RTL uses synchronous resets and
+the chains invert. ``SCAN_CHAINS`` is set at first synthesis from the flip-flop count.
+
+7 Floorplan
+===========
+
+The outline is a 4:3 rectangle with the long edges north and south. The core is sized
+so that standard-cell area plus macro area, from the scan-inserted netlist, is 52% of
+it. The plan's estimate is (6,200 + 5,383) um2 / 0.52 = 22,300 um2, or about 172 by
+130 um; the value at RTL freeze is recorded in section 9.
+
+The pins follow the neighbours, as the following table shows.
+
+=======  ===============  ==========  ===========================================
+Edge     Ports            Pins        Layers
+=======  ===============  ==========  ===========================================
+North    ``up_*``         about 640   M5, and M7 on tracks that are not reserved
+West     ``pri_*``        about 630   M4, M6
+East     ``mir_*``        about 630   M4, M6
+South    clocks, resets,  about 50    M5
+         scan
+=======  ===============  ==========  ===========================================
+
+The macros stand in one row along the south edge, where no data port lies. The two map
+macros stand side by side in the middle, one mirrored, with their pin edges facing one
+logic channel, which holds the two bit selects. The four repair data macros stand as a
+two-by-two group facing the repair queue, and ``u_rtry`` and ``u_rsv`` take the ends of
+the row. Every pin edge faces a channel of at least 10 um. The clock and reset pins
+stand on the south edge between the map pair and the west end of the row.
+
+Signals route on M1 to M7. One M7 track in three over the whole block is reserved for
+the top's mesh links and removed from the router's track grid. M8 and M9 carry power
+only. The grid has rails on M1 and M2, straps on M5 and M6 and a mesh on M8 and M9,
+with M7 holding only via landings off the reserved tracks. Each rail's M9 straps repeat
+at under 16 um less their width, so a 16 um bump pad lands on a strap wherever the
+top's 50 um bump grid falls.
+
+8 Budgets
+=========
+
+The cycle budget at the slow corner (SS, 0.63 V, 100 C) is shown in the following
+table.
+
+=========================================================  =======
+Item                                                       ps
+=========================================================  =======
+Period                                                     909
+Setup uncertainty                                          27
+OCV, 5% of data path and both clock latencies less the     about 55
+common path (about 250 ps of insertion)
+Margin kept at base sign-off for the kit update            30
+Left for clock-to-output, logic, wire and setup            about 800
+=========================================================  =======
+
+The port budgets are 360 ps (north), 320 ps (west) and 500 ps (east) of external delay,
+in and out, counted from the mean clock arrival. An east output therefore has about
+330 ps from its flip-flop to the pin, and an east ready input about 300 ps to reach
+the load enables of its output stage. A macro input needs about 63 ps of hold at the
+fast corner (50 ps with the 10% derate, and the 8 ps uncertainty), so the macros may
+be clocked up to about 45 ps early. SLVT cells are at most 28% of instances.
+
+9 Sizes at RTL freeze
+=====================
+
+The RTL is not frozen yet. ``REPAIR_DEPTH`` is 32 and ``SCAN_CHAINS`` is 20 until the
+first synthesis fixes them.
