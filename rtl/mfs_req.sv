@@ -1,0 +1,276 @@
+// ============================================================================
+// mfs_req.sv : request intake, range decode, write data intake
+// ============================================================================
+
+module mfs_req
+  import mfs_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_ready,
+  input  logic                    rst_logic,
+  input  logic                    test_mode,
+
+  // upstream request
+  input  logic                    up_req_valid,
+  output logic                    up_req_ready,
+  input  logic [2:0]              up_req_op,
+  input  logic [30:0]             up_req_addr,
+  input  logic [ID_BITS-1:0]      up_req_id,
+  input  logic [63:0]             up_req_data,
+
+  // upstream write data
+  input  logic                    up_wdat_valid,
+  output logic                    up_wdat_ready,
+  input  logic                    up_wdat_last,
+  input  logic [BEAT_BITS-1:0]    up_wdat_data,
+
+  // configuration
+  input  range_t [RANGES-1:0]     ranges,
+  input  logic                    map_ready,
+
+  // intake register, moves into the decode register when steer_ready
+  output logic                    intake_valid,
+  output logic [2:0]              intake_op,
+  output logic [30:0]             intake_addr,
+  output logic [CFG_DATA_BITS-1:0] intake_data,
+  input  logic                    steer_ready,
+
+  // decode register, one cycle after the intake moves
+  output logic                    dec_valid,
+  output kind_t                   dec_kind,
+  output logic [LINE_BITS-1:0]    dec_line,
+  output logic                    dec_mirrored,
+  output logic                    dec_channel,
+  output logic [ID_BITS-1:0]      dec_id,
+
+  // write data queue, one beat popped at a time, line_valid for an unstarted line
+  output logic                    wq_line_valid,
+  output logic [BEAT_BITS-1:0]    wq_data,
+  input  logic                    wq_pop,
+
+  // events
+  output logic                    evt_decode
+);
+
+  localparam int BEATS = 8;
+
+  typedef struct packed {
+    logic [2:0]               op;
+    logic [30:0]              addr;
+    logic [ID_BITS-1:0]       id;
+    logic [CFG_DATA_BITS-1:0] data;
+  } request_t;
+
+  // ==========================================================================
+  // Intake skid buffer
+  // ==========================================================================
+
+  // Entry 0 is the head, so decode reads one fixed register.
+  logic     take;
+  logic     advance;
+  logic     second_valid;
+  logic     second_valid_next;
+  logic     load_head;
+  logic     load_second;
+  logic     head_from_second;
+  logic     head_clk;
+  logic     second_clk;
+  request_t arriving;
+  request_t head;
+  request_t second;
+
+  assign take     = up_req_valid & up_req_ready;
+  assign arriving = request_t'{op: up_req_op, addr: up_req_addr, id: up_req_id, data: up_req_data[CFG_DATA_BITS-1:0]};
+
+  // No register holds more than 33 bits, so the upper data bits are not kept
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:CFG_DATA_BITS] unused_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign unused_data = up_req_data[63:CFG_DATA_BITS];
+
+  assign advance = intake_valid & steer_ready;
+
+  assign load_head         = advance ? (second_valid | take) : (!intake_valid & take);
+  assign head_from_second  = advance & second_valid;
+  assign load_second       = take & (advance ? second_valid : intake_valid);
+  assign second_valid_next = advance ? (second_valid & take) : (second_valid | (intake_valid & take));
+
+  mfs_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (load_head | rst_logic),
+    .test_mode (test_mode),
+    .gated_clk (head_clk)
+  );
+
+  mfs_clock_gate u_second_gate (
+    .clk       (clk),
+    .enable    (load_second | rst_logic),
+    .test_mode (test_mode),
+    .gated_clk (second_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= head_from_second ? second : arriving;
+  end
+
+  always_ff @(posedge second_clk) begin
+    second <= arriving;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      intake_valid <= 1'b0;
+      second_valid <= 1'b0;
+    end else begin
+      intake_valid <= advance ? (second_valid | take) : (intake_valid | take);
+      second_valid <= second_valid_next;
+    end
+  end
+
+  // Ready for one more unless both entries stay full
+  always_ff @(posedge clk) begin
+    if (rst_ready) begin
+      up_req_ready <= 1'b0;
+    end else begin
+      up_req_ready <= !rst_logic & map_ready & !second_valid_next;
+    end
+  end
+
+  assign intake_op   = head.op;
+  assign intake_addr = head.addr;
+  assign intake_data = head.data;
+
+  // ==========================================================================
+  // Range decode
+  // ==========================================================================
+
+  logic                    window;
+  logic [GRANULE_BITS-1:0] granule;
+  logic [RANGES-1:0]       range_hit;
+  logic                    in_range;
+  logic                    mirrored;
+  kind_t                   kind;
+
+  assign window  = head.addr[30];
+  assign granule = head.addr[LINE_BITS-1 -: GRANULE_BITS];
+
+  for (genvar range = 0; range < RANGES; range++) begin : g_range
+    assign range_hit[range] = ranges[range].enable & (granule >= ranges[range].base) & ({1'b0, granule} < ranges[range].limit);
+  end
+
+  assign in_range = |range_hit;
+  assign mirrored = !window & in_range;
+
+  always_comb begin
+    case (head.op)
+      OP_READ:      kind = (window & in_range) ? KIND_ERR_READ : KIND_READ;
+      OP_WRITE:     kind = (window & in_range) ? KIND_ERR_WRITE : KIND_WRITE;
+      OP_CFG_WRITE: kind = KIND_CFG_WRITE;
+      OP_CFG_READ:  kind = KIND_CFG_READ;
+      default:      kind = KIND_ERR_OTHER;
+    endcase
+  end
+
+  // ==========================================================================
+  // Decode register
+  // ==========================================================================
+
+  logic decode_clk;
+
+  mfs_clock_gate u_decode_gate (
+    .clk       (clk),
+    .enable    (advance | rst_logic),
+    .test_mode (test_mode),
+    .gated_clk (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    dec_kind     <= kind;
+    dec_line     <= head.addr[LINE_BITS-1:0];
+    dec_mirrored <= mirrored;
+    dec_channel  <= window;
+    dec_id       <= head.id;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      dec_valid <= 1'b0;
+    end else begin
+      dec_valid <= advance;
+    end
+  end
+
+  assign evt_decode = dec_valid & ((dec_kind == KIND_ERR_READ) | (dec_kind == KIND_ERR_WRITE) | (dec_kind == KIND_ERR_OTHER));
+
+  // ==========================================================================
+  // Write data queue
+  // ==========================================================================
+
+  logic                 push;
+  logic                 line_done;
+  logic                 head_beat_last;
+  logic [2:0]           beat_write_pointer;
+  logic [2:0]           beat_read_pointer;
+  logic [3:0]           beat_count;
+  logic [3:0]           beat_count_next;
+  logic [2:0]           complete_lines;
+  logic [BEAT_BITS-1:0] beat_data [BEATS];
+  logic [BEATS-1:0]     beat_last;
+
+  assign push = up_wdat_valid & up_wdat_ready;
+
+  for (genvar beat = 0; beat < BEATS; beat++) begin : g_beat
+    logic                 beat_clk;
+    logic [BEAT_BITS-1:0] data;
+    logic                 last;
+
+    mfs_clock_gate u_beat_gate (
+      .clk       (clk),
+      .enable    ((push & (beat_write_pointer == 3'(beat))) | rst_logic),
+      .test_mode (test_mode),
+      .gated_clk (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      data <= up_wdat_data;
+      last <= up_wdat_last;
+    end
+
+    assign beat_data[beat] = data;
+    assign beat_last[beat] = last;
+  end
+
+  // Valid when a line not yet started is complete, so the next write can be
+  // granted while the second beat of the one before is popped. Every write,
+  // also one with a decode error or to an offline channel, pops its own line.
+  assign head_beat_last = beat_last[beat_read_pointer];
+  assign wq_line_valid  = head_beat_last ? (complete_lines >= 3'd2) : (complete_lines != 3'd0);
+  assign line_done      = wq_pop & head_beat_last;
+  assign wq_data        = beat_data[beat_read_pointer];
+
+  assign beat_count_next = beat_count + 4'(push) - 4'(wq_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      beat_write_pointer <= '0;
+      beat_read_pointer  <= '0;
+      beat_count         <= '0;
+      complete_lines     <= '0;
+    end else begin
+      beat_write_pointer <= beat_write_pointer + 3'(push);
+      beat_read_pointer  <= beat_read_pointer + 3'(wq_pop);
+      beat_count         <= beat_count_next;
+      complete_lines     <= complete_lines + 3'(push & up_wdat_last) - 3'(line_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_ready) begin
+      up_wdat_ready <= 1'b0;
+    end else begin
+      up_wdat_ready <= !rst_logic & (beat_count_next < 4'(BEATS));
+    end
+  end
+
+endmodule
