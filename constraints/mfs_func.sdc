@@ -1,0 +1,30 @@
+# ==============================================================================
+# mfs_func.sdc : functional mode constraints of mfs
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name clk_mc  -period 909   [get_ports clk_mc]
+create_clock -name clk_ref -period 10000 [get_ports clk_ref]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Functional mode holds the scan controls and the scan inputs low.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_in*]
+
+source constraints/mfs_common.sdc
+
+# ------------------------------------------------------------------------------
+# Scan outputs
+# ------------------------------------------------------------------------------
+
+# The scan outputs show the last flop of each chain and are not read in this
+# mode, so they are bounded to one clk_mc period and have no hold check.
+set_max_delay 909 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]

@@ -1,0 +1,81 @@
+# ==============================================================================
+# 6_place.tcl : port buffers, repair and detailed placement
+# ==============================================================================
+
+source flow/load.tcl
+source flow/settings/place.tcl
+source flow/settings/pins.tcl
+source flow/settings/scan.tcl
+source flow/checks.tcl
+
+read_db $OUT/5_gplace.odb
+read_constraints $SDC_FILE
+source $PLATFORM_DIR/setRC.tcl
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports
+
+# The test inputs stand under case analysis, which buffer_ports passes over,
+# so each gets its port buffer here.
+set block [ord::get_db_block]
+set index 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name ni $TEST_PINS && ![string match "$SCAN_IN_PORT\\\[*" $name]} continue
+  insert_buffer -buffer_cell $PORT_BUFFER -net [[$bterm getNet] getName] \
+    -buffer_name test_input$index -net_name test_input$index
+  incr index
+}
+
+set_max_fanout $MAX_FANOUT [current_design]
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+
+# Timing repair takes buffers out of nets it does not time, such as scan_en,
+# so the fan-out limit is repaired once more.
+repair_design
+
+# ------------------------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+global_connect
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check_placement -verbose
+check_macros
+check_supplies
+check_constraints
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+file mkdir $OUT/reports
+utl::redirectFileBegin $OUT/reports/place_timing.txt
+utl::report "Setup at the slow corner after placement, ideal clocks, placement parasitics"
+report_tns
+report_wns
+report_worst_slack -max
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+utl::redirectFileEnd
+
+run_hook 6_place
+write_db      $OUT/6_place.odb
+write_def     $OUT/6_place.def
+write_verilog -remove_cells [list $TAP_CELL] $OUT/6_place.v

@@ -1,0 +1,82 @@
+# ==============================================================================
+# checks.tcl : stage checks that stop the flow
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The constraints are read with their messages kept, and any name that matches
+# nothing stops the flow, since the timer itself only warns of it.
+proc read_constraints {file} {
+  utl::teeStringBegin
+  read_sdc $file
+  set messages [utl::teeStringEnd]
+  set unmatched [regexp -all -line {^.*(not found|does nothing).*$} $messages]
+  if {$unmatched} {
+    utl::error FLW 1 "$file: $unmatched constraints match nothing"
+  }
+}
+
+proc check_constraints {} {
+  if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+    utl::error FLW 2 "the constraints leave endpoints or registers untimed"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Every macro is placed and fixed inside the core, on the site grid, and clear
+# of every other macro.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set site  [[lindex [$block getRows] 0] getSite]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+      utl::error FLW 3 "macro $name is not fixed in place"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      utl::error FLW 4 "macro $name lies outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % [$site getWidth] != 0} {
+      utl::error FLW 5 "macro $name is off the site grid"
+    }
+    foreach other $placed {
+      lassign $other other_name other_box
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        utl::error FLW 6 "macros $name and $other_name overlap"
+      }
+    }
+    lappend placed [list $name $box]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} { puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected" }
+      }
+    }
+  }
+  if {$open} {
+    utl::error FLW 7 "$open supply pins are not connected"
+  }
+}

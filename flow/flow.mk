@@ -1,0 +1,156 @@
+# ==============================================================================
+# flow.mk : layout stages through placement, and their checks
+# ==============================================================================
+
+FLOW_DIR       ?= build/flow
+THREADS        ?= 8
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_CONFIG ?= signoff/mfs.toml
+SDC_FILES      ?= constraints/mfs_func.sdc constraints/mfs_shift.sdc constraints/mfs_common.sdc
+
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) \
+           SYNTH_NETLIST=$(SYNTH_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Content hashes
+# ------------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes: each hash file is
+# rewritten only when the sums differ, so its date moves with the content. A
+# hook that the tool set gives for the stage counts among its inputs.
+$(FLOW_DIR)/hash/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) $(wildcard $(FLOW_HOOKS_DIR)/$*.tcl) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+FLOW_COMMON = flow/load.tcl flow/checks.tcl flow/settings/common.tcl
+
+INPUTS_1_floorplan = $(FLOW_COMMON) flow/1_floorplan.tcl flow/settings/floorplan.tcl \
+                     flow/settings/scan.tcl flow/scan.tcl $(SDC_FILES)
+INPUTS_2_macros    = $(FLOW_COMMON) flow/2_macros.tcl flow/settings/macros.tcl
+INPUTS_3_pins      = $(FLOW_COMMON) flow/3_pins.tcl flow/settings/pins.tcl \
+                     flow/settings/macros.tcl flow/settings/scan.tcl
+INPUTS_4_grid      = $(FLOW_COMMON) flow/4_grid.tcl flow/settings/grid.tcl flow/settings/macros.tcl
+INPUTS_5_gplace    = $(FLOW_COMMON) flow/5_gplace.tcl flow/settings/place.tcl \
+                     flow/settings/scan.tcl flow/scan.tcl $(SDC_FILES)
+INPUTS_6_place     = $(FLOW_COMMON) flow/6_place.tcl flow/settings/place.tcl $(SDC_FILES)
+INPUTS_check       = scripts/check_floorplan.tcl flow/settings/common.tcl flow/settings/floorplan.tcl \
+                     flow/settings/macros.tcl flow/settings/pins.tcl flow/settings/grid.tcl \
+                     flow/settings/place.tcl flow/settings/scan.tcl
+INPUTS_early       = $(SIGNOFF_CONFIG) signoff/mfs.limits.toml design.json $(SDC_FILES)
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# Each stage reads the database of the one before and saves its own.
+define stage
+$(FLOW_DIR)/$(1).odb: $(2) $(FLOW_DIR)/hash/$(1).sum
+	@mkdir -p $(FLOW_DIR)/logs
+	@rm -f $$@
+	@echo "flow: $(1)"
+	@$(FLOW_ENV) $(call PNR,$(1)) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/logs/$(1).log; echo "flow: $(1) failed, see $(FLOW_DIR)/logs/$(1).log"; exit 1; }
+endef
+
+$(eval $(call stage,1_floorplan,$(SYNTH_NETLIST)))
+$(eval $(call stage,2_macros,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stage,3_pins,$(FLOW_DIR)/2_macros.odb))
+$(eval $(call stage,4_grid,$(FLOW_DIR)/3_pins.odb))
+$(eval $(call stage,5_gplace,$(FLOW_DIR)/4_grid.odb))
+$(eval $(call stage,6_place,$(FLOW_DIR)/5_gplace.odb))
+
+$(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb
+$(FLOW_DIR)/6_place.def $(FLOW_DIR)/6_place.v: $(FLOW_DIR)/6_place.odb
+
+.PHONY: floorplan macros pins grid gplace place
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+macros:    $(FLOW_DIR)/2_macros.odb
+pins:      $(FLOW_DIR)/3_pins.odb
+grid:      $(FLOW_DIR)/4_grid.odb
+gplace:    $(FLOW_DIR)/5_gplace.odb
+place:     $(FLOW_DIR)/6_place.odb
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan check
+# ------------------------------------------------------------------------------
+
+CHECK = $(FLOW_ENV) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
+$(FLOW_DIR)/check.ok: $(FLOW_DIR)/6_place.def $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/hash/check.sum
+	@rm -f $@
+	@echo "flow: floorplan and scan check"
+	@$(CHECK) > $(FLOW_DIR)/logs/check.log 2>&1 || \
+	  { grep -E "^(check|FAIL)" $(FLOW_DIR)/logs/check.log; exit 1; }
+	@grep -E "^check" $(FLOW_DIR)/logs/check.log
+	@touch $@
+
+# The bad case must be caught, or the check proves nothing.
+.PHONY: flow-check flow-check-bad
+flow-check: $(FLOW_DIR)/check.ok
+
+flow-check-bad: $(FLOW_DIR)/6_place.def $(FLOW_DIR)/1_floorplan.def
+	@echo "flow: floorplan check on tests/cases/floorplan_bad.tcl, expected to fail"
+	@if CHECK_CASE=tests/cases/floorplan_bad.tcl $(CHECK) > $(FLOW_DIR)/logs/check_bad.log 2>&1; then \
+	  echo "flow: the bad case passed the check"; exit 1; fi
+	@grep -E "^FAIL" $(FLOW_DIR)/logs/check_bad.log
+	@echo "flow: the check caught the bad case"
+
+# ------------------------------------------------------------------------------
+# Early sign-off on the placed design
+# ------------------------------------------------------------------------------
+
+$(FLOW_DIR)/early.ok: $(FLOW_DIR)/6_place.def $(FLOW_DIR)/hash/early.sum
+	@rm -f $@
+	@echo "flow: signoff --early on both modes"
+	@signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_place.def --out $(FLOW_DIR)/early -j $(THREADS) \
+	  > $(FLOW_DIR)/logs/early.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/early.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/early.log
+	@touch $@
+
+.PHONY: flow-early
+flow-early: $(FLOW_DIR)/early.ok
+
+# ------------------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------------------
+
+$(FLOW_DIR)/reports/place.png: $(FLOW_DIR)/6_place.def flow/image.tcl
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) IMAGE=$@ openroad -no_init -no_splash -exit flow/image.tcl \
+	  > $(FLOW_DIR)/logs/image.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/image.log; exit 1; }
+
+.PHONY: flow-image
+flow-image: $(FLOW_DIR)/reports/place.png
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+.PHONY: flow-ci
+flow-ci: synth place flow-check flow-check-bad equivalence flow-early
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+CELLS = $(FLOW_ENV) openroad -no_init -no_splash -threads $(THREADS) -exit flow/report_cells.tcl
+
+$(FLOW_DIR)/reports/synth_cells.txt: $(SYNTH_NETLIST) flow/report_cells.tcl
+	@mkdir -p $(@D) $(FLOW_DIR)/logs
+	@CELLS_INPUT=$< CELLS_REPORT=$@ $(CELLS) > $(FLOW_DIR)/logs/synth_cells.log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/logs/synth_cells.log; exit 1; }
+
+$(FLOW_DIR)/reports/place_cells.txt: $(FLOW_DIR)/6_place.def flow/report_cells.tcl
+	@mkdir -p $(@D) $(FLOW_DIR)/logs
+	@CELLS_INPUT=$< CELLS_REPORT=$@ $(CELLS) > $(FLOW_DIR)/logs/place_cells.log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/logs/place_cells.log; exit 1; }
+
+.PHONY: flow-reports
+flow-reports: $(FLOW_DIR)/reports/synth_cells.txt $(FLOW_DIR)/reports/place_cells.txt $(FLOW_DIR)/reports/place.png

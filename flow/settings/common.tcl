@@ -1,0 +1,47 @@
+# ==============================================================================
+# common.tcl : kit views and design inputs of every stage
+# ==============================================================================
+
+set PLATFORM_DIR $::env(PLATFORM_DIR)
+set DESIGN_NAME  mfs
+
+# ------------------------------------------------------------------------------
+# Kit views
+# ------------------------------------------------------------------------------
+
+set TECH_LEF  $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+set SC_LEFS   [list $PLATFORM_DIR/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $PLATFORM_DIR/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                    $PLATFORM_DIR/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set MACRO_LEFS [list $PLATFORM_DIR/lef/fakeram_256x128.lef \
+                     $PLATFORM_DIR/lef/fakeregfile_64x64.lef]
+
+set SLOW_LIB_FILES {}
+foreach vt {LVT RVT SLVT} {
+  lappend SLOW_LIB_FILES $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+                         $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+                         $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+                         $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+                         $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+lappend SLOW_LIB_FILES $PLATFORM_DIR/lib/NLDM/fakeram_256x128.lib \
+                       $PLATFORM_DIR/lib/NLDM/fakeregfile_64x64.lib
+
+# ------------------------------------------------------------------------------
+# Cells
+# ------------------------------------------------------------------------------
+
+set SITE           asap7sc7p5t
+set TAP_CELL       TAPCELL_ASAP7_75t_L
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set RAM_MASTER     fakeram_256x128
+set RF_MASTER      fakeregfile_64x64
+
+# ------------------------------------------------------------------------------
+# Constraints and layers
+# ------------------------------------------------------------------------------
+
+set SDC_FILE          constraints/mfs_func.sdc
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+set MIN_CLK_ROUTING_LAYER M4

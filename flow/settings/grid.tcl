@@ -1,0 +1,45 @@
+# ==============================================================================
+# grid.tcl : taps and power grid
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+set TAP_DISTANCE     20
+
+# ------------------------------------------------------------------------------
+# Straps
+# ------------------------------------------------------------------------------
+
+# Values in um: layer, width, pitch of one rail, first centre from the die edge.
+set RAIL_WIDTH       0.018
+
+# M5 strap centres sit on M7 tracks that are not reserved, and the pitch keeps
+# them there, so the single via stacks down from M8 land beside the reserved
+# tracks.
+set M5_WIDTH         0.12
+set M5_PITCH         5.376
+set M5_FIRST         2.32
+
+# M6 straps stand 1.35 um beside the M8 strap centres, clear of the M6 pads of
+# the other rail's via stacks.
+set M6_WIDTH         0.288
+set M6_PITCH         5.4
+set M6_FIRST         5.85
+
+# Each rail's M9 straps repeat within 16 um less their width, so a 16 um bump
+# pad of the top always lands on one.
+set M8_WIDTH         1.6
+set M8_PITCH         10.8
+set M8_FIRST         4.5
+
+set M9_WIDTH         1.6
+set M9_PITCH         10.8
+set M9_FIRST         4.5
+
+# ------------------------------------------------------------------------------
+# Vias
+# ------------------------------------------------------------------------------
+
+set M8_M9_CUT_PITCH  0.114

@@ -1,0 +1,25 @@
+# ==============================================================================
+# place.tcl : global placement, repair and detailed placement
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+set PLACE_DENSITY        0.62
+set GPL_TIMING_DRIVEN    1
+set GPL_ROUTABILITY      1
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set PORT_BUFFER          BUFx2_ASAP7_75t_L
+
+# Wide nets such as scan_en and the resets are built into trees of this fan-out.
+set MAX_FANOUT           32
+set SETUP_SLACK_MARGIN   0
+set MAX_UTILIZATION      70
+
+# Share of SLVT among the standard cell instances, in percent
+set SLVT_MAX_SHARE       28
