@@ -1,0 +1,76 @@
+# ==============================================================================
+# tools.mk : gatesyn, laypnr and eqcheck for the mfs flow
+# ==============================================================================
+
+FLOW_DIR     ?= build/flow
+THREADS      ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# ------------------------------------------------------------------------------
+# Place and route
+# ------------------------------------------------------------------------------
+
+# Each stage runs under --no-guess, which stops at anything dropped, defaulted
+# or guessed, and ends by the checks that its hook names.
+FLOW_HOOKS_DIR = tools/hooks
+PNR = FLOW_HOOKS=$(FLOW_HOOKS_DIR) laypnr -threads $(THREADS) -no_init -no_splash \
+      --no-guess --run-record $(FLOW_DIR)/logs/$(1).run.json -exit
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_DIR        = $(FLOW_DIR)/synth
+SYNTH_NETLIST    = $(SYNTH_DIR)/mfs_synth.v
+SYNTH_SDC        = constraints/mfs_func.sdc
+
+INPUTS_synth = tools/synth.tcl $(RTL_FILES) constraints/mfs_func.sdc constraints/mfs_common.sdc
+INPUTS_ref   = tools/eqcheck_inputs.py $(RTL_FILES)
+
+# Libraries of the equivalence check: every cell that the netlists may hold
+EQ_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) \
+          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+$(SYNTH_NETLIST): $(FLOW_DIR)/hash/synth.sum
+	@mkdir -p $(SYNTH_DIR)
+	@rm -f $@
+	@echo "flow: synthesis"
+	@PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" \
+	  SYNTH_SDC=$(SYNTH_SDC) TMPDIR=/tmp \
+	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# The reference and the job of the equivalence check come with synthesis. The
+# reference leaves out the scan outputs, which the RTL ties low and the chains
+# drive after stitching.
+$(SYNTH_DIR)/mfs_ref.v: $(FLOW_DIR)/hash/ref.sum
+	@mkdir -p $(SYNTH_DIR)
+	@rm -f $@
+	@gatesyn ref --top mfs $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --threads $(THREADS) \
+	  --findings $(SYNTH_DIR)/mfs_ref.findings -o $@ $(RTL_FILES) > $(SYNTH_DIR)/ref.log 2>&1 || \
+	  { tail -20 $(SYNTH_DIR)/ref.log; rm -f $@; exit 1; }
+	@python3 tools/eqcheck_inputs.py job $(SYNTH_DIR)/eqcheck.yaml $(THREADS) $(EQ_LIBS)
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/mfs_ref.v
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# eqcheck refuses paths through links and inputs in its working folder, so it
+# runs in the real build folder with its inputs one level down.
+$(FLOW_DIR)/eqcheck.ok: $(FLOW_DIR)/6_place.v $(SYNTH_NETLIST) $(SYNTH_DIR)/mfs_ref.v
+	@rm -f $@
+	@echo "flow: equivalence of the placed netlist with the RTL"
+	@set -e; work=$$(realpath $(FLOW_DIR))/eqcheck; rm -rf $$work; mkdir -p $$work/in; \
+	  cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/mfs_ref.v $(SYNTH_DIR)/mfs_ref.v.boxes $$work/in/; \
+	  cp $(SYNTH_DIR)/eqcheck.yaml $$work/job.yaml; \
+	  python3 tools/eqcheck_inputs.py netlist $(FLOW_DIR)/6_place.v $$work/in/mfs_place.v; \
+	  cd $$work && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -30 eqcheck.out; exit 1; }; \
+	  tail -1 eqcheck.out
+	@touch $@
+
+.PHONY: eqcheck equivalence
+eqcheck equivalence: $(FLOW_DIR)/eqcheck.ok
