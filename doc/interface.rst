@@ -14,7 +14,9 @@ scheduler (west edge, prefix ``pri_``) and the mirror channel scheduler (east ed
 prefix ``mir_``) of one DDR5-4400 channel pair. Every data port is valid/ready. A
 transfer happens on a rising edge of ``clk_mc`` at which both valid and ready are
 high. Every output, ready included, is driven from a flip-flop. A valid output stays
-high, and its payload stays unchanged, until the transfer is taken.
+high, and its payload stays unchanged, until the transfer is taken. The one exception
+is a channel taken offline (``CTRL`` bits 4 and 5), whose command and write data valid
+outputs fall at once without a transfer.
 
 The upstream port and both channel schedulers are in the ``clk_mc`` reset domain, so
 they are reset by ``rst_mc_n`` together with the block.
@@ -152,7 +154,8 @@ order. The scheduler must keep the order of commands to one line. A read return 
 two consecutive beats with the command's tag, the second with ``*_ret_last`` high.
 Returns of different tags may arrive in any order. Tags 0 to 63 are demand reads and
 tags 64 to 127 belong to patrol and resilver. A channel scheduler never returns a tag
-that has no read outstanding.
+that has no read outstanding, and returns nothing for the reads it held when its
+channel was taken offline.
 
 4 Codeword format
 =================
@@ -190,7 +193,8 @@ Number    Name               Access  Contents
 0x08-0F   ``RANGE0-7``       RW      14:0 base granule, 31:16 limit granule (exclusive,
                                      at most 32768), 32 enable
 0x10      ``MAP_ADDR``       RW      14:0 granule, 17:16 map (0 failed map of copy 0, 1 failed
-                                     map of copy 1, 2 resilver progress)
+                                     map of copy 1, 2 resilver progress, 3 reads
+                                     0 and ignores writes)
 0x11      ``MAP_DATA``       RW      0 the map bit that ``MAP_ADDR`` selects
 0x18-20   counters           RO      31:0 event count, saturating; a write clears it
 ========  =================  ======  =======================================================
@@ -208,11 +212,11 @@ Number    Name                    Counts
 0x19      ``CNT_UNCORRECTABLE``   demand returns that were uncorrectable
 0x1A      ``CNT_RETRY``           demand reads reissued to the other copy
 0x1B      ``CNT_POISONED``        responses answered poisoned
-0x1C      ``CNT_DECODE``          requests and beats dropped or answered with decode error
+0x1C      ``CNT_DECODE``          requests dropped or answered with decode error, one each
 0x1D      ``CNT_PATROL``          patrol pairs compared
-0x1E      ``CNT_MISMATCH``        patrol pairs whose clean data differed
+0x1E      ``CNT_MISMATCH``        patrol pairs reported (specification 3.3)
 0x1F      ``CNT_REPAIR``          repair writes entered into a channel queue
-0x20      ``CNT_STALE``           background reads and repairs discarded by a demand write
+0x20      ``CNT_STALE``           demand writes that discarded background reads or repairs
 ========  ======================  ==========================================================
 
 5.2 Interrupt events
@@ -248,8 +252,8 @@ demand read, then demand write of its line    the read returns the data from bef
                                               either copy; the write waits ahead of the channel queues
                                               until the read can no longer need a reissue
 demand read uncorrectable in one copy         reissued to the other copy, unless that copy's failed bit
-                                              was set when the read was steered or its channel is
-                                              offline; then answered poisoned
+                                              was set when the read was steered or before it returned,
+                                              or its channel is offline; then answered poisoned
 two writes to one line                        the later write's data remains in both copies
 patrol or resilver read, demand write         the background read is marked stale and makes no repair;
 of its line                                   a repair not yet in a channel queue is killed; the demand
@@ -282,20 +286,20 @@ window 1 access inside an enabled range       a read is answered with decode err
 The effect of each reset seen at the ports is given in the following table. Lengths
 are counted in cycles of the named clock while the reset input is low.
 
-==================  ==========  ======================================================================
-Reset               Minimum     Effect at the ports
-==================  ==========  ======================================================================
-``rst_mc_n`` alone  8 clk_mc    every ready output is low from the second ``clk_mc`` edge after the
-                                reset input falls, and every valid output from the third, until the
-                                release; all traffic, repair and patrol state is lost; after the
-                                release the three maps are cleared in 256 cycles, with
-                                ``up_req_ready`` low, and the first pacing tick is discarded
-``rst_ref_n`` alone 4 clk_ref   pacing stops while the reset is low; traffic continues; one extra
-                                tick can be counted at the release
-both                8 clk_mc    as ``rst_mc_n`` alone, with pacing restarted
-                    and 4
-                    clk_ref
-==================  ==========  ======================================================================
+===================  ==========  ======================================================================
+Reset                Minimum     Effect at the ports
+===================  ==========  ======================================================================
+``rst_mc_n`` alone   8 clk_mc    every ready output is low from the second ``clk_mc`` edge after the
+                                 reset input falls, and every valid output from the third, until the
+                                 release; all traffic, repair and patrol state is lost; after the
+                                 release the three maps are cleared in 256 cycles, with
+                                 ``up_req_ready`` low, and the first pacing tick is discarded
+``rst_ref_n`` alone  4 clk_ref   pacing stops while the reset is low; traffic continues; one extra
+                                 tick can be counted at the release
+both                 8 clk_mc    as ``rst_mc_n`` alone, with pacing restarted
+                     and 4
+                     clk_ref
+===================  ==========  ======================================================================
 
 The configuration registers return to zero on ``rst_mc_n``, except ``ID``. The channel
 schedulers and the upstream are reset by ``rst_mc_n`` too, so no return or write beat

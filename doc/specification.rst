@@ -95,7 +95,7 @@ codeword is clean or corrected, the line is answered ``ok`` or ``corrected``. If
 codeword is uncorrectable, the read is reissued once to the other copy with the same
 tag, unless it was not mirrored, the other copy's failed bit in the retry row is set,
 or the other channel is offline. The read is then answered poisoned. A corrected or
-uncorrectable demand return also queues a patrol of its line. Demand read data never
+uncorrectable demand return also queues a patrol of its line, when the line is mirrored. Demand read data never
 becomes repair data.
 
 3.3 Patrol
@@ -107,6 +107,12 @@ of 0 counts as 1). It skips lines outside every enabled range and every granule 
 which either failed bit is set, because resilver owns such a granule. Lines queued by
 demand read errors (four entries) are patrolled before the walker's next line. Past
 the last line of the highest enabled range, the walker wraps to the lowest base.
+
+A granule skipped because a failed bit is set costs one pacing visit, and lines outside
+every enabled range cost none. Lines queued by demand read errors are patrolled without
+waiting for the pacing interval, and only while patrol is enabled; the queue is cleared
+when patrol is disabled. When patrol and resilver are both due, they take turns. A write
+to ``PATROL_PTR`` moves the walker at once.
 
 Before a patrol pair is issued, one repair queue entry is reserved for it. The pair
 enters both channel queues in one cycle, with tag 64 + *entry* on each, and only in a
@@ -133,7 +139,8 @@ uncorrectable          uncorrectable          any       report, no write
 
 Every repair of one pair writes one line of data to one or both copies, so a repair
 entry holds one line and a target mask. "Report" sets ``IRQ_STATUS`` bit 4 and counts
-``CNT_MISMATCH``.
+``CNT_MISMATCH``. ``CNT_PATROL`` counts the compared pairs that were not stale, and a
+stale pair reports nothing.
 
 3.4 Resilver
 ------------
@@ -158,7 +165,11 @@ map set, only when the walker has issued the granule's last line and that count 
 zero. Because the channel scheduler keeps the order of commands to one line, any read
 steered to the target after the clear sees every repaired line. ``IRQ_STATUS`` bit 5
 is set at the end of each granule. When the walker has passed every enabled range once,
-``STATUS`` bit 2 is set and resilver stops until it is enabled again.
+``STATUS`` bit 2 is set and resilver stops until it is enabled again. The walk starts
+on a rising ``CTRL`` bit 1 and on a ``RESILVER_PTR`` write while resilver is enabled,
+and wraps once from the highest range to the lowest base. It is done when it comes back
+to its start granule. A configuration write that discards background work (section
+3.6) restarts the current granule from its first line.
 
 3.5 Repair queue
 ----------------
@@ -195,12 +206,24 @@ two cycles.
 --------------------
 
 ``CTRL`` bits 4 and 5 take channel 0 or 1 out of service, for example for a DIMM swap.
+A ``CTRL`` write that sets an offline bit takes that effect in the cycle after its
+acceptance, even while requests ahead of it wait, because a channel that stops taking
+write data could otherwise hold the request stream and the write for ever. Every other
+effect of the write, clearing an offline bit included, waits for its place in the
+order. A demand write is steered with the offline bits of its decode cycle.
 While a channel is offline its commands and write data are discarded and never block
 the other channel, reads are steered to the other copy, and its return port is held
 ready with returns dropped. When the bit is set, every demand read outstanding on that
 channel is handled as if it had returned uncorrectable, so it is reissued to the other
-copy or answered poisoned. Patrol skips, and resilver holds, while either channel is
-offline. Background reads outstanding on the channel are marked stale.
+copy or answered poisoned. A read already steered to a copy whose failed bit is set
+later, or whose channel is taken offline before the read returns, is not reissued to that
+copy. While either channel is offline, each due patrol visit moves the walker one line
+without a read, the queue of lines from demand errors is dropped, and resilver holds.
+Background reads outstanding on the channel are lost, and their entries are freed.
+
+A scheduler must return nothing for reads it held when its channel was taken offline,
+because their tags and entries are reused. The offline bit must stay set until the
+scheduler has drained.
 
 4 Units
 =======
@@ -219,7 +242,7 @@ Unit                Function                                                    
 ``mfs_rdec`` (2)    SEC-DED check and correction of each channel's returns        8,000
 ``mfs_rsp``         response merge and upstream response queue                    2,500
 ``mfs_retry``       retry table, lines of the 64 reads in flight, reissue         4,000
-``mfs_patrol``      patrol and resilver walkers, pacing, background reads, compare 7,000
+``mfs_patrol``      patrol and resilver walkers, pacing, compare                  7,000
 ``mfs_repq``        repair queue, kill match, repair data                         6,000
 ``mfs_pace``        ``clk_ref`` prescaler and tick toggle                         50
 wrappers            macros, clock gates, synchronizers                            300
@@ -307,17 +330,17 @@ logic is in reset.
 The effect of each reset is given in the following table, with the minimum lengths,
 counted in cycles of the named clock while the input is low.
 
-==================  =============  ==============================================================
-Reset               Minimum        Effect
-==================  =============  ==============================================================
-``rst_mc_n`` alone  8 ``clk_mc``   resets the block, the upstream port and both channel
-                                   schedulers; the prescaler runs on; the first tick after the
-                                   release is discarded; the three 256x128 maps are cleared in
-                                   256 cycles after the release, with ``up_req_ready`` low
-``rst_ref_n`` alone 4 ``clk_ref``  stops pacing; demand traffic, patrol state and repairs are
-                                   kept; one extra tick can be counted at the release
-both together       both lengths   as ``rst_mc_n`` alone
-==================  =============  ==============================================================
+===================  =============  ==============================================================
+Reset                Minimum        Effect
+===================  =============  ==============================================================
+``rst_mc_n`` alone   8 ``clk_mc``   resets the block, the upstream port and both channel
+                                    schedulers; the prescaler runs on; the first tick after the
+                                    release is discarded; the three 256x128 maps are cleared in
+                                    256 cycles after the release, with ``up_req_ready`` low
+``rst_ref_n`` alone  4 ``clk_ref``  stops pacing; demand traffic, patrol state and repairs are
+                                    kept; one extra tick can be counted at the release
+both together        both lengths   as ``rst_mc_n`` alone
+===================  =============  ==============================================================
 
 The ``rst_mc_n`` length covers the synchronizer's release stages (2), the two steps (2),
 one edge with every clock gate open (1) and margin for a reset that falls just before

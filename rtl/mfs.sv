@@ -150,6 +150,7 @@ module mfs
   logic [BEAT_BITS-1:0]     wq_data;
   logic                     wq_pop;
   logic                     evt_decode;
+  logic [1:0]               offline_early;
 
   // steering
   logic                    map_ready;
@@ -326,6 +327,7 @@ module mfs
     .wq_line_valid (wq_line_valid),
     .wq_data       (wq_data),
     .wq_pop        (wq_pop),
+    .offline_early (offline_early),
     .evt_decode    (evt_decode)
   );
 
@@ -338,6 +340,7 @@ module mfs
     .intake_addr         (intake_addr),
     .intake_data         (intake_data),
     .steer_ready         (steer_ready),
+    .offline_early       (offline_early),
     .cfg_rdata           (cfg_rdata),
     .cfg_rerror          (cfg_rerror),
     .ranges              (ranges),

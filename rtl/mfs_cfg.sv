@@ -15,6 +15,7 @@ module mfs_cfg
   input  logic [30:0]             intake_addr,
   input  logic [CFG_DATA_BITS-1:0] intake_data,
   input  logic                    steer_ready,
+  input  logic [1:0]              offline_early,
 
   // read data, aligned with the decode register
   output logic [63:0]             cfg_rdata,
@@ -104,15 +105,16 @@ module mfs_cfg
   // Control registers
   // ==========================================================================
 
-  logic write_ctrl;
-  logic write_pace;
-  logic write_irq_status;
-  logic write_irq_enable;
-  logic write_map_addr;
-  logic write_map_data;
-  logic write_range;
-  logic pace_clk;
-  logic map_addr_clk;
+  logic       write_ctrl;
+  logic       write_pace;
+  logic       write_irq_status;
+  logic       write_irq_enable;
+  logic       write_map_addr;
+  logic       write_map_data;
+  logic       write_range;
+  logic       pace_clk;
+  logic       map_addr_clk;
+  logic [1:0] offline_written;
 
   assign write_ctrl       = write & address_ok & (number == REG_CTRL);
   assign write_pace       = write & address_ok & (number == REG_PACE);
@@ -132,17 +134,20 @@ module mfs_cfg
   assign fail_set_valid = write_map_data & intake_data[0] & !map_addr_map[1];
   assign fail_set_copy  = map_addr_map[0];
 
+  // A CTRL write that takes a channel offline acts from the intake already
+  assign offline = offline_written | offline_early;
+
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       patrol_enable   <= 1'b0;
       resilver_enable <= 1'b0;
       resilver_target <= 1'b0;
-      offline         <= 2'b00;
+      offline_written <= 2'b00;
     end else if (write_ctrl) begin
       patrol_enable   <= intake_data[0];
       resilver_enable <= intake_data[1];
       resilver_target <= intake_data[2];
-      offline         <= intake_data[5:4];
+      offline_written <= intake_data[5:4];
     end
   end
 
@@ -309,7 +314,7 @@ module mfs_cfg
     end else begin
       case (number)
         REG_ID:           read_value = {32'h4D465300, 16'd0, VERSION, 8'(REPAIR_DEPTH)};
-        REG_CTRL:         read_value = 64'({offline, 1'b0, resilver_target, resilver_enable, patrol_enable});
+        REG_CTRL:         read_value = 64'({offline_written, 1'b0, resilver_target, resilver_enable, patrol_enable});
         REG_PACE:         read_value = 64'({resilver_interval, patrol_interval});
         REG_PATROL_PTR:   read_value = 64'(patrol_ptr);
         REG_RESILVER_PTR: read_value = 64'(resilver_ptr);

@@ -41,6 +41,14 @@ module mfs_rdec
   // ==========================================================================
 
   logic                 take;
+  logic                 transfer;
+  logic                 drop;
+  logic                 drop_next;
+  logic                 offline_last;
+  logic                 in_return;
+  logic                 in_return_next;
+  logic                 return_dropped;
+  logic                 return_dropped_next;
   logic                 input_clk;
   logic                 input_valid;
   logic [TAG_BITS-1:0]  input_tag;
@@ -50,9 +58,28 @@ module mfs_rdec
   logic [2:0]           committed_next;
   logic                 pop;
 
-  // An offline channel's beats are taken and dropped. The capacity term only
-  // matters in the cycle after the channel comes back online.
-  assign take = ret_valid & ret_ready & !offline & (committed < 3'(DEPTH));
+  // An offline channel's returns are taken and dropped whole. The decision is
+  // made at beat 0 with the offline bit that set ret_ready, and it holds
+  // through the beat with ret_last, so no half line leaves the unit.
+  assign transfer = ret_valid & ret_ready;
+  assign drop     = in_return ? return_dropped : offline_last;
+  assign take     = transfer & !drop;
+
+  assign in_return_next      = transfer ? !ret_last : in_return;
+  assign return_dropped_next = transfer ? drop : return_dropped;
+  assign drop_next           = in_return_next ? return_dropped_next : offline;
+
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      offline_last   <= 1'b0;
+      in_return      <= 1'b0;
+      return_dropped <= 1'b0;
+    end else begin
+      offline_last   <= offline;
+      in_return      <= in_return_next;
+      return_dropped <= return_dropped_next;
+    end
+  end
 
   mfs_clock_gate u_input_gate (
     .clk       (clk),
@@ -90,7 +117,7 @@ module mfs_rdec
     if (rst_ready) begin
       ret_ready <= 1'b0;
     end else begin
-      ret_ready <= !rst_logic & (offline | (committed_next < 3'(DEPTH)));
+      ret_ready <= !rst_logic & (drop_next | (committed_next < 3'(DEPTH)));
     end
   end
 

@@ -48,6 +48,9 @@ module mfs_req
   output logic [BEAT_BITS-1:0]    wq_data,
   input  logic                    wq_pop,
 
+  // offline bits of CTRL writes still in the intake
+  output logic [1:0]              offline_early,
+
   // events
   output logic                    evt_decode
 );
@@ -140,6 +143,34 @@ module mfs_req
   assign intake_op   = head.op;
   assign intake_addr = head.addr;
   assign intake_data = head.data;
+
+  // ==========================================================================
+  // Offline bits ahead of the order
+  // ==========================================================================
+
+  // A CTRL write that takes a channel offline acts in the cycle after its
+  // acceptance, even while a stalled request holds it in the intake. The
+  // stall may itself wait for that channel, whose scheduler stops once it
+  // is told to go offline. Bits that bring a channel back wait for the order.
+  logic [1:0] head_offline;
+  logic [1:0] second_offline;
+
+  function automatic logic [1:0] offline_set(input logic [2:0] op, input logic [30:0] addr, input logic [1:0] bits);
+    logic ctrl_write;
+    ctrl_write = (op == OP_CFG_WRITE) & (addr == 31'(REG_CTRL));
+    return ctrl_write ? bits : 2'b00;
+  endfunction
+
+  assign head_offline   = intake_valid ? offline_set(head.op, head.addr, head.data[5:4]) : 2'b00;
+  assign second_offline = second_valid ? offline_set(second.op, second.addr, second.data[5:4]) : 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      offline_early <= 2'b00;
+    end else begin
+      offline_early <= head_offline | second_offline;
+    end
+  end
 
   // ==========================================================================
   // Range decode

@@ -320,15 +320,17 @@ module mfs_steer
     end
   end
 
+  // A write takes the offline bits of its own place in the order. A channel
+  // that comes back online before the write enters the queues must not get it.
   always_comb begin
     if (dec_kind == KIND_READ) begin
       dec_target = read_copy ? 2'b10 : 2'b01;
     end else if (dec_kind == KIND_ERR_WRITE) begin
       dec_target = 2'b00;
     end else if (dec_mirrored) begin
-      dec_target = 2'b11;
+      dec_target = ~offline;
     end else begin
-      dec_target = dec_channel ? 2'b10 : 2'b01;
+      dec_target = (dec_channel ? 2'b10 : 2'b01) & ~offline;
     end
   end
 
