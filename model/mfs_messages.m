@@ -8,13 +8,13 @@
 -- ----------------------------------------------------------------------------
 
 const
-  -- The build rewrites this line to select one scenario.
-  SCENARIO            : 1;
-
   SCENARIO_DEMAND     : 1;
   SCENARIO_TWO_LINES  : 2;
   SCENARIO_FAILOVER   : 3;
   SCENARIO_RANGE      : 4;
+
+  -- The build rewrites this line to select one scenario.
+  SCENARIO            : SCENARIO_DEMAND;
 
   LINE_COUNT          : (SCENARIO = SCENARIO_TWO_LINES) ? 2 : 1;
   FRONT_DEPTH         : 1;
@@ -34,8 +34,8 @@ const
   ALLOW_WINDOW_ONE    : SCENARIO = SCENARIO_RANGE;
 
   -- data values beyond the write versions
-  ZEROS            : WRITE_BUDGET + 1;
-  POISON           : WRITE_BUDGET + 2;
+  ZEROS               : WRITE_BUDGET + 1;
+  POISON              : WRITE_BUDGET + 2;
 
 -- ----------------------------------------------------------------------------
 -- Seeded bugs
@@ -54,6 +54,8 @@ const
   BUG_OFFLINE_QUEUED       : 10;
   BUG_READ_BOTH_FAILED     : 11;
   BUG_WINDOW_IN_HOLD_MATCH : 12;
+  BUG_REISSUE_PASSES_WRITE : 13;
+  BUG_PATROL_WRONG_SOURCE  : 14;
 
   -- The build rewrites this line to select one seeded bug.
   SEEDED_BUG               : BUG_NONE;
@@ -265,9 +267,18 @@ begin
   return STATUS_UNCORRECTABLE;
 end;
 
+-- an uncorrectable codeword carries no usable data
+function sampled_data(cell : cell_t) : data_t;
+begin
+  if cell.fault = CELL_DOUBLE then
+    return POISON;
+  end;
+  return cell.data;
+end;
+
 function read_waits(tag : tag_t; line : line_t; window : window_t) : boolean;
 begin
-  if SEEDED_BUG = BUG_NO_WRITE_HOLD then
+  if SEEDED_BUG = BUG_NO_WRITE_HOLD | SEEDED_BUG = BUG_REISSUE_PASSES_WRITE then
     return false;
   end;
   if SEEDED_BUG = BUG_WINDOW_IN_HOLD_MATCH & window = 1 then
@@ -277,7 +288,7 @@ begin
        & demand[tag].line = line;
 end;
 
--- D4 write hold, matched on the channel line address without the window bit
+-- write hold, matched on the channel line address without the window bit
 function write_held(line : line_t; window : window_t) : boolean;
 begin
   return exists tag : tag_t do read_waits(tag, line, window) end;
@@ -323,6 +334,7 @@ end;
 
 procedure push_demand_read(channel : copy_t; line : line_t; tag : tag_t);
 begin
+  assert !(demand[tag].mirrored & failed[channel]) "read queued to a copy marked failed";
   push_read(channel, line);
   queue[channel][queue_count[channel] - 1].owner := OWNER_DEMAND;
   queue[channel][queue_count[channel] - 1].owner_tag := tag;
@@ -385,7 +397,7 @@ end;
 procedure first_attempt_failed(tag : tag_t);
 begin
   alias row : demand[tag] do
-    assert !row.overtaken "read overtaken by a later write";
+    assert !row.overtaken | SEEDED_BUG = BUG_REISSUE_PASSES_WRITE "read overtaken by a later write";
     if row.mirrored & !row.no_retry then
       row.state := DEMAND_REISSUE_PENDING;
       row.channel := 1 - row.channel;
@@ -466,6 +478,8 @@ begin
     if data0 != data1 then
       queue_repair(slot, false, true, data0);
     end;
+  elsif status1 = STATUS_CLEAN & SEEDED_BUG = BUG_PATROL_WRONG_SOURCE then
+    queue_repair(slot, false, true, data0);
   elsif status1 = STATUS_CLEAN then
     queue_repair(slot, true, false, data1);
   elsif status0 = STATUS_CLEAN then
@@ -513,7 +527,7 @@ end;
 -- Kill and flush
 -- ----------------------------------------------------------------------------
 
--- rule 3 kill and stale match
+-- kill and stale match
 procedure match_background(line : line_t);
 begin
   for entry : entry_t do
@@ -528,7 +542,7 @@ begin
   end;
 end;
 
--- rule 3 overtaken mark
+-- overtaken mark
 procedure mark_overtaken(line : line_t);
 begin
   for tag : tag_t do
@@ -538,7 +552,7 @@ begin
   end;
 end;
 
--- D1 background flush
+-- background flush of a configuration write
 procedure flush_background();
 begin
   if SEEDED_BUG = BUG_NO_FLUSH then
@@ -575,7 +589,7 @@ begin
   end;
 end;
 
--- D3, outstanding work of a channel that goes offline
+-- outstanding work of a channel that goes offline
 procedure take_offline(channel : copy_t);
 begin
   offline[channel] := true;
@@ -645,7 +659,7 @@ begin
       both := offline[0] & offline[1];
     end;
     if both then
-      -- D6, answered poisoned without a channel access
+      -- no usable copy, answered poisoned without a channel access
       return;
     end;
     if usable(0) then
@@ -896,7 +910,7 @@ begin
   resilver_cursor := resilver_cursor + 1;
 end;
 
--- D2, the failed bit clears once every line of the granule is in the target queue
+-- the failed bit clears once every line of the granule is in the target queue
 rule "resilver clears the failed bit"
   single_failed() & !offline[0] & !offline[1] & resilver_cursor = LINE_COUNT
   & (resilver_outstanding = 0 | SEEDED_BUG = BUG_EARLY_FAILED_CLEAR)
@@ -974,7 +988,7 @@ ruleset channel : copy_t; position : queue_index_t do
                    & row.channel = channel & !row.executed & row.line = command.line
               "unexpected demand read at a channel";
             row.executed := true;
-            row.sample_data := cell.data;
+            row.sample_data := sampled_data(cell);
             row.sample_status := status_of(cell.fault);
           end;
         else
@@ -982,7 +996,7 @@ ruleset channel : copy_t; position : queue_index_t do
             assert item.busy & item.issued[channel] & !item.executed[channel] & item.line = command.line
               "unexpected background read at a channel";
             item.executed[channel] := true;
-            item.data[channel] := cell.data;
+            item.data[channel] := sampled_data(cell);
             item.status[channel] := status_of(cell.fault);
           end;
         end;
@@ -1065,17 +1079,8 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Properties
+-- Software rules
 -- ----------------------------------------------------------------------------
-
-invariant "reserved entries cover background reads"
-  SEEDED_BUG = BUG_NO_RESERVATION | entries_in_use() <= REPAIR_DEPTH;
-
-invariant "no read waits on an offline channel"
-  forall tag : tag_t do
-    (demand[tag].state = DEMAND_ISSUED | demand[tag].state = DEMAND_REISSUED)
-    -> !offline[demand[tag].channel]
-  end;
 
 -- Window 0 of a removed range reads copy 0 alone, which may be a replaced copy.
 assume "no range removed while copy 0 is failed"

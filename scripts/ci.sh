@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh : continuous integration steps of mfs
+# ==============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: ${name}"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: ${name} passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "ci: ${name} FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# ------------------------------------------------------------------------------
+# Function and flow
+# ------------------------------------------------------------------------------
+
+step bench        make --no-print-directory bench THREADS="${THREADS}" BENCH_CHECKS="${BENCH_CHECKS:-lock,design,bench,mutants}"
+step synthesis    make --no-print-directory synth THREADS="${THREADS}"
+step placement    make --no-print-directory place THREADS="${THREADS}"
+step floorplan    make --no-print-directory flow-check THREADS="${THREADS}"
+step floorplan-bad make --no-print-directory flow-check-bad THREADS="${THREADS}"
+step equivalence  make --no-print-directory equivalence THREADS="${THREADS}"
+step early        make --no-print-directory flow-early THREADS="${THREADS}"
+
+# ------------------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------------------
+
+if [ "${failed}" -ne 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+fi
+echo "${passed} passed, ${failed} failed"
+[ "${failed}" -eq 0 ]
