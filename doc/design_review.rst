@@ -50,20 +50,21 @@ The findings are listed in the following table.
      - Superseded by R2-4: the later write is held ahead of the queues until the read
        can no longer need a reissue, so the retry returns the data from before the
        write (specification 3.1).
-     - ``dr03_retry_after_write``; message model
+     - ``dr03_retry_old_data``; message model
    * - DR-4
      - A read of an unresilvered granule returns uncorrectable from copy 0 and is
        reissued to a swapped copy 1 that holds clean zeros; patrol copies the zeros.
      - serious
      - The retry row keeps the other copy's failed bit; patrol skips granules with
        either failed bit set (specification 3.2, 3.3).
-     - ``dr04_swap_unresilvered``
+     - ``dr04_swap_failed_map``
    * - DR-5
      - A corrected copy with equal data is never scrubbed; a triple-bit miscorrection
        in copy 0 overwrites a clean copy 1.
      - serious
      - The patrol outcome table of specification 3.3.
-     - ``dr05_patrol_table``, one case a row
+     - ``patrol_clean_clean_equal`` to ``patrol_uncorrectable_uncorrectable``,
+       one case a row; ``dr05_triple_miscorrect``
    * - DR-6
      - Resilver from an uncorrectable source leaves clean zeros in the target.
      - serious
@@ -74,23 +75,25 @@ The findings are listed in the following table.
        receives an old return.
      - serious
      - The upstream port and both schedulers are in the ``clk_mc`` reset domain.
-     - ``reset_mc_midtraffic``
+     - ``dr07_reset_midtraffic``
    * - DR-8
      - A ready output is still high at the edge that resets its input register.
      - serious
      - Two-step reset with timed steps (specification 6.3).
-     - ``reset_order`` assertion in every run
+     - ``dr08_reset_phase``, ``reset_port_order``; reset order check in
+       every run
    * - DR-9
      - Gated registers never see their synchronous reset.
      - serious
      - Every gate enable includes the logic reset (specification 6.1).
-     - four-state reset run; ``reset_random_start``
+     - ``dr09_four_state_reset`` (four-state run); ``rst_random_start``
    * - DR-10
      - A full repair queue at ``REPAIR_DEPTH`` 16 holds up a return port and the
        channel deadlocks.
      - serious
      - A repair entry is reserved before each background read (specification 3.5).
-     - ``dr10_repair_full``; message model deadlock check
+     - ``dr10_full_repair_queue`` at ``REPAIR_DEPTH`` 32 (the bench cannot
+       override parameters, so depth 16 is not run); message model deadlock check
    * - DR-11
      - A write with a decode error has no way to be answered and ``up_wdat`` stalls.
      - minor
@@ -128,31 +131,32 @@ The findings are listed in the following table.
      - A write to ``CTRL``, ``RANGE`` or ``MAP_DATA`` discards background work in
        flight; a background read re-checks the ranges at queue entry (specification
        3.3, 3.6).
-     - ``r2_1_range_removed``
+     - ``config_kills_background``; message model (range scenario)
    * - R2-2
      - Resilver clears the failed bit when the granule's last line returns first,
        while an earlier line is still uncopied.
      - serious
      - The failed bit is cleared only when every line of the granule has entered the
        target queue or been replaced by a demand write (specification 3.4).
-     - ``r2_2_resilver_order``
+     - ``resilver_clear_order``
    * - R2-3
      - A channel down for a DIMM swap fills its queue and stops all traffic to the good
        copy.
      - serious
      - Offline bit per channel (specification 3.7).
-     - ``r2_3_offline``
+     - ``offline_good_copy``; ``random_failover``
    * - R2-4
      - A read followed by a write of its line is answered poisoned although the other
        copy is good.
      - serious
      - The write is held ahead of the queues while the read may still need a reissue
        (specification 3.1).
-     - ``dr03_retry_after_write``
+     - ``dr03_retry_old_data``; ``read_write_uncorrectable``
    * - R2-5
      - An asynchronous reset assertion reaches the ready flip-flops and the logic on
        different edges, and a beat is taken by logic in reset.
      - serious
      - The synchronizer output feeds only the timed step flip-flops (specification
        6.3).
-     - ``reset_order``; timing of the step paths in sign-off
+     - ``reset_port_order``; ``dr08_reset_phase``; timing of the step paths in
+       sign-off (open)

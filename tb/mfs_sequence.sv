@@ -178,6 +178,19 @@ package mfs_sequence;
       end
     endtask
 
+    // Until a valid output of the design is high, waiting for its transfer
+    static task automatic wait_active(int limit);
+      longint start;
+      start = cycle;
+      while (!port_active) begin
+        tick();
+        if (cycle - start > limit) begin
+          fail("no transfer pending on the ports");
+          return;
+        end
+      end
+    endtask
+
     static task automatic wait_irq(int limit, output bit seen);
       longint start;
       start = cycle;
@@ -450,6 +463,7 @@ package mfs_sequence;
 
     static task automatic run_workload();
       int          background;
+      int          background_before [2];
       logic [29:0] lines [$];
       logic [29:0] line;
       real         write_rate;
@@ -486,8 +500,10 @@ package mfs_sequence;
       note($sformatf("read issue: %0d reads measured, largest %0d cycles", probe_count, probe_max));
       end_case();
 
+      // Each rate is taken over lines 200 to 1,200 of a stream of 1,500, so the
+      // window holds neither the start nor the drain.
       begin_case("workload_writes");
-      for (int index = 0; index < 1200; index++) begin
+      for (int index = 0; index < 1500; index++) begin
         line = line_at(int'($urandom_range(7, 0)), int'($urandom_range(32767, 0)));
         lines.push_back(line);
       end
@@ -503,6 +519,7 @@ package mfs_sequence;
       end_case();
 
       begin_case("workload_reads");
+      background_before = '{back_reads[0], back_reads[1]};
       demand_latency[0] = '{20, 60};
       demand_latency[1] = '{20, 60};
       read_times.delete();
@@ -515,8 +532,9 @@ package mfs_sequence;
       wait_upstream();
       rate_on = 1'b0;
       read_rate = real'(read_times[1199] - read_times[199]) / 1000.0;
-      note($sformatf("reads: %0.3f cycles per line, background reads %0d and %0d",
-                     read_rate, back_reads[0], back_reads[1]));
+      note($sformatf("reads: %0.3f cycles per line, background reads %0d and %0d during the phase",
+                     read_rate, back_reads[0] - background_before[0],
+                     back_reads[1] - background_before[1]));
       end_case();
 
       begin_case("workload_mixed");
@@ -989,6 +1007,34 @@ package mfs_sequence;
       end_case();
     endtask
 
+    // Reads and writes of a few lines with many uncorrectable first copies:
+    // retries meet held writes all the time
+    static task automatic case_retry_collisions();
+      begin_case("retry_collisions");
+      ranges_off();
+      range_write(0, 8, 9, 1'b1);
+      hot_lines.delete();
+      for (int index = 0; index < 12; index++) begin
+        hot_lines.push_back(line_at(8, 500 + index));
+        memory_write(0, hot_lines[index], random_line(), 1'b0);
+        memory_write(1, hot_lines[index], location(key_of(0, hot_lines[index])).ref_data, 1'b0);
+      end
+      random_knobs();
+      demand_latency = '{'{10, 120}, '{5, 60}};
+      double_rate    = '{400, 0};
+      single_rate    = '{50, 50};
+      traffic_config = 1'b0;
+      fork
+        traffic(55, 45, 0);
+      join_none
+      tick(3000);
+      stop_traffic();
+      default_knobs();
+      traffic_config = 1'b1;
+      rest();
+      end_case();
+    endtask
+
     static task automatic run_directed_order();
       watchdog_cycles = 60000;
       case_dr01();
@@ -999,6 +1045,7 @@ package mfs_sequence;
       case_cfg_order();
       case_counters();
       case_ranges();
+      case_retry_collisions();
       begin_case("order_memory_check");
       check_memory();
       end_case();
@@ -1183,25 +1230,30 @@ package mfs_sequence;
 
     // An offline channel blocks nothing and its reads are reissued
     static task automatic case_offline();
-      logic [29:0] lines [8];
+      logic [29:0] lines [24];
       int          reads_before;
       longint      start;
       begin_case("offline_good_copy");
       ranges_off();
       range_write(0, 16, 17, 1'b1);
-      for (int index = 0; index < 8; index++) begin
+      for (int index = 0; index < 24; index++) begin
         lines[index] = line_at(16, 10 + index);
         write_line({1'b0, lines[index]}, random_line());
       end
       wait_quiet();
       settle();
+
+      // Reads held on channel 0, the first three lines written behind them
       hold_demand[0] = 1'b1;
       reads_before   = channel_reads[0];
-      for (int index = 0; index < 8; index++) begin
+      for (int index = 0; index < 24; index++) begin
         read_line({1'b0, lines[index]}, STATUS_OK);
       end
+      for (int index = 0; index < 3; index++) begin
+        write_line({1'b0, lines[index]}, random_line());
+      end
       start = cycle;
-      while (channel_reads[0] < reads_before + 8 && cycle - start < 500) begin
+      while (channel_reads[0] < reads_before + 24 && cycle - start < 800) begin
         tick();
       end
       ctrl_write(64'h10);
@@ -1224,6 +1276,36 @@ package mfs_sequence;
       wait_quiet();
       settle();
       for (int index = 0; index < 4; index++) begin
+        write_line({1'b0, lines[index]}, random_line());
+      end
+      wait_quiet();
+
+      // Copy 0 failed and channel 1 taken offline with reads held on it
+      map_write(0, 16, 1'b1);
+      hold_demand[1] = 1'b1;
+      reads_before   = channel_reads[1];
+      for (int index = 8; index < 16; index++) begin
+        read_line({1'b0, lines[index]}, STATUS_POISONED);
+      end
+      write_line({1'b0, lines[8]}, random_line());
+      start = cycle;
+      while (channel_reads[1] < reads_before + 8 && cycle - start < 800) begin
+        tick();
+      end
+      ctrl_write(64'h20);
+      wait_ctrl();
+      cmd_ready_pct[1] = 0;
+      read_line({1'b0, lines[16]}, STATUS_POISONED);
+      read_line({1'b1, line_at(20, 7)}, STATUS_POISONED);
+      wait_upstream(3000);
+      hold_demand[1] = 1'b0;
+      tick(100);
+      cmd_ready_pct[1] = 100;
+      ctrl_write(64'h0);
+      map_write(0, 16, 1'b0);
+      wait_quiet();
+      settle();
+      for (int index = 0; index < 24; index++) begin
         write_line({1'b0, lines[index]}, random_line());
       end
       rest();
@@ -1286,6 +1368,8 @@ package mfs_sequence;
       longint       mismatch_after;
       longint       patrol_before;
       longint       patrol_after;
+      longint       repair_before;
+      longint       repair_after;
       logic [63:0]  value;
       begin_case(name);
       line    = line_at(12, 500 + 200 * patrol_row_index);
@@ -1302,6 +1386,7 @@ package mfs_sequence;
       cfg_write(REG_IRQ_ENABLE, 64'h10);
       counter(CNT_MISMATCH, mismatch_before);
       counter(CNT_PATROL, patrol_before);
+      counter(CNT_REPAIR, repair_before);
       if (kind0 == ERROR_MISCORRECT) begin
         read_line({1'b0, line}, STATUS_CORRECTED);
         wait_upstream();
@@ -1328,6 +1413,10 @@ package mfs_sequence;
       end
       counter(CNT_MISMATCH, mismatch_after);
       counter(CNT_PATROL, patrol_after);
+      counter(CNT_REPAIR, repair_after);
+      if ((repair_after > repair_before) != (write0 || write1)) begin
+        fail($sformatf("CNT_REPAIR rose by %0d", repair_after - repair_before));
+      end
       if (mismatch_after - mismatch_before != longint'(report)) begin
         fail($sformatf("CNT_MISMATCH rose by %0d, expected %0d", mismatch_after - mismatch_before,
                        report));
@@ -1424,6 +1513,42 @@ package mfs_sequence;
       end_case();
     endtask
 
+    // A long patrol run: every line of a degrading copy is repaired, with the
+    // repair entries reused many times over
+    static task automatic case_patrol_many();
+      logic [29:0] line;
+      longint      start;
+      int          left;
+      begin_case("patrol_many_lines");
+      for (int index = 0; index < 120; index++) begin
+        line = line_at(12, 25000 + index);
+        memory_write(0, line, random_line(), 1'b0);
+        memory_write(1, line, location(key_of(0, line)).ref_data, 1'b0);
+        inject(int'(index % 3 == 0), line, (index % 5 == 0) ? ERROR_DOUBLE : ERROR_SINGLE,
+               index % 8);
+      end
+      back_latency = '{'{5, 120}, '{5, 120}};
+      cfg_write(REG_PACE, 64'h0);
+      cfg_write(REG_PATROL_PTR, 64'(line_at(12, 25000)));
+      ctrl_write(64'h1);
+      start = cycle;
+      left  = 120;
+      while (left > 0 && cycle - start < 4000) begin
+        tick(50);
+        left = 0;
+        for (int index = 0; index < 120; index++) begin
+          left += int'(has_error(0, line_at(12, 25000 + index)) ||
+                       has_error(1, line_at(12, 25000 + index)));
+        end
+      end
+      if (left > 0) begin
+        fail($sformatf("%0d of 120 patrolled lines still hold an error", left));
+      end
+      default_knobs();
+      rest();
+      end_case();
+    endtask
+
     static task automatic run_directed_patrol();
       watchdog_cycles = 60000;
       ranges_off();
@@ -1441,6 +1566,7 @@ package mfs_sequence;
       patrol_row("patrol_uncorrectable_uncorrectable", ERROR_DOUBLE, ERROR_DOUBLE,     0, 0, 0, 0, 1);
       patrol_row("dr05_triple_miscorrect",         ERROR_MISCORRECT, 0,                0, 1, 0, 1, 0);
       case_patrol_queue();
+      case_patrol_many();
       case_patrol_wrap();
       begin_case("patrol_memory_check");
       check_memory();
@@ -1533,6 +1659,9 @@ package mfs_sequence;
         end
       end
       note($sformatf("%0d background reads checked for their repair", checked));
+      if (checked < 3 * entry_limit) begin
+        fail($sformatf("only %0d background reads, so repair entries were not reused", checked));
+      end
       check_memory();
       end_case();
     endtask
@@ -1628,7 +1757,7 @@ package mfs_sequence;
       end
       tick(40);
       cmd_ready_pct = '{100, 100};
-      tick(6);
+      wait_active(200);
       fall_mc(0.2);
       hold_mc(8);
       default_knobs();

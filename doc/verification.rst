@@ -1,0 +1,248 @@
+.. ============================================================================
+.. verification.rst : testbench runs, cases and checks
+.. ============================================================================
+
+==================
+mfs Verification
+==================
+
+The testbench (top mfs_tb) drives the block from its ports only. A reference
+model checks every upstream response, every write that reaches a channel, and
+the memory of both channels at rest. It is written from the specification and
+the interface document.
+
+1 Bench parts
+=============
+
+The bench is made of the following files.::
+
+
+
+    tb/mfs_ecc.sv        (72,64) Hsiao codec of the specification, section 5, written
+                         independently; error patterns (single, double, triple,
+                         and a triple that the decoder miscorrects).
+    tb/mfs_model.sv      reference model and scoreboard: memory of both channels,
+                         the line each copy must hold, demand writes in flight,
+                         configuration mirror, failed and progress maps, read
+                         records and the outcome rules of the interface, section 6.
+    tb/mfs_channel.sv    channel scheduler model (one per channel): random
+                         cmd/wdat ready, order of commands to one line kept (a
+                         read waits for earlier writes of its line), returns of
+                         different tags in random order and latency, errors
+                         injected at rates or on chosen lines, DIMM swap, reset by
+                         rst_mc_n, drained while its channel is offline.
+    tb/mfs_upstream.sv   upstream driver and response checker: random valid gaps
+                         and up_rsp_ready, write beats before, with or after their
+                         request, response assembly and transfer rules.
+    tb/mfs_sequence.sv   request helpers, random traffic and the test cases.
+    tb/mfs_tb.sv         clocks, resets, design, port models, reset and four-state
+                         checks, figure observers, watchdog and verdict.
+
+2 Checks made in every run
+==========================
+
+
+- Every read response: identifier known, two consecutive beats with one id and
+  status, last on the second; configuration reads and reserved operations one
+  beat. Data of an ok or corrected read equals the line at the read's
+  acceptance in a copy it could be served from (writes before it in acceptance
+  order, none after). Status explained by the copies returned to it (clean,
+  corrected, uncorrectable, offline or failed after steering). Decode errors
+  exactly where the address map, section 2, and the register table say, with
+  zero data. Configuration reads equal the model's register values, with
+  unused bits zero.
+- Every channel write: each codeword clean or poisoned (syndrome 0x03);
+  demand writes reach each copy in acceptance order; any other write is a
+  repair whose data is the last data written, or was read after the last
+  demand write that copy has received (a repair never lands over newer data);
+  no repair outside every enabled range.
+- Every channel read: a demand tag only for a line with a demand read steered
+  to that copy; background reads only with patrol or resilver enabled, inside
+  a range, never of a failed copy, never while a channel is offline; no tag
+  reused while outstanding.
+- Transfer rules: valid held and payload stable until taken on up_rsp, cmd and
+  wdat (offline channels excepted, interface section 1); write beats only for
+  taken write commands, last on the second; return port held ready while
+  offline.
+- Reset: readies low from the second edge after rst_mc_n falls and valids from
+  the third (checked at the third and fourth edges onwards), up_req_ready low
+  for 256 edges after the release and high by edge 300, no control output
+  unknown once reset has acted.
+- At rest: every demand write reached its copies, and each copy of each
+  touched line holds its expected codeword.
+- Watchdog: a run longer than its cycle limit, or 6000 cycles without an
+  upstream transfer while work is queued, fails with a state dump.
+
+3 Runs
+======
+
+The cases of each run are listed below. The runs themselves, with their seeds, are
+the ``bench.plusargs`` of design.json.::
+
+
+
+    +test=workload +seed=1
+        workload_setup, workload_read_issue, workload_writes, workload_reads,
+        workload_mixed. Range of granules 0-7, copy 1 failed in granules 6-7,
+        PACE 0 (patrol every tick, resilver every idle slot), patrol and resilver
+        on. Prints FIGURE read_issue_cycles (largest acceptance-to-command-valid
+        count over 40 isolated reads that met a ready, empty primary channel, that
+        is no other command presented on it in between), FIGURE
+        write_cycles_per_line (1,500 writes back to back), FIGURE
+        read_cycles_per_line (1,500 reads, return latency 20-60); both rates are
+        taken over lines 200 to 1,200, so the window holds neither the start nor
+        the drain. Then 2,000 cycles of mixed traffic with back-pressure. Activity
+        run for power. Covers DR-2 and the specification's read pipeline (section
+        3.2) and throughput. +background=N (1 patrol, 2 resilver) is a diagnostic
+        knob, not a run.
+    +test=random +seed=2, +test=random +seed=5
+        random_traffic: 15,000 cycles of reads, writes, configuration accesses,
+        reserved operations and decode errors, hot lines, random back-pressure on
+        every port, random latency and reordering, transient single/double/triple
+        errors (10, 3, 1 per thousand returns) and persistent errors on hot lines,
+        patrol on. Interface section 6 rows: write then read, read then write,
+        two writes, uncorrectable retry, background read against demand write.
+    +test=random_failover +seed=1
+        random_failover: random traffic with three offline periods of a random
+        channel (its scheduler stalled or half ready), then a swap of copy 1 with
+        its granules marked failed and a resilver from the tail of granule 4.
+        Specification sections 3.4 and 3.7.
+    +test=directed_order +seed=1
+        dr01_kill_at_entry      DR-1: a demand write swept over 32 offsets around
+                                a patrol pair and 16 around a resilver read of its
+                                line; both copies hold the demand write.
+        dr03_retry_old_data     DR-3 with the later rule: the write waits while
+                                the read may still be retried (checked at the
+                                channels), the retried read returns the old data
+                                from the other copy, ok; a later read sees the write.
+        read_write_uncorrectable  read, write, read, write with an uncorrectable
+                                first copy; then with the other copy failed
+                                (poisoned, write still lands).
+        dr11_decode_write       DR-11: window 1 write in a range has its beats
+                                taken and dropped, later write intact; decode
+                                error reads, reserved operation, missing and
+                                read-only registers; CNT_DECODE, IRQ bit 3, up_irq.
+        config_kills_background configuration writes (range removed, failed map
+                                written, CTRL written) while a patrol read is in
+                                flight: no repair of that line.
+        order_config_and_demand configuration write then request sees it,
+                                MAP_DATA then read steered by the new bit,
+                                configuration read after write, writes and reads
+                                of three lines under back-pressure.
+        counters_and_events     one corrected, one retried and one poisoned read:
+                                counters 0x18-0x20, IRQ_STATUS bits 0-2, up_irq
+                                with IRQ_ENABLE, RW1C clear, counter clear, map 3.
+        ranges_and_registers    overlapping ranges, limit 32768, range disabled
+                                under another, register read-back of 0x00-0x21
+                                and masks of the pointer, PACE and MAP_ADDR fields.
+        retry_collisions        3,000 cycles of reads and writes of twelve lines
+                                with 40% of channel 0 returns uncorrectable: retries
+                                meet held writes all the time.
+    +test=directed_failover +seed=1
+        dr04_swap_failed_map    DR-4: copy 1 swapped (zeros) and failed: an
+                                uncorrectable copy 0 read is poisoned, a clean one
+                                ok; patrol over the failed granule reads and
+                                writes nothing.
+        dr06_resilver_poison    DR-6: resilver of that granule; the line with an
+                                uncorrectable source gets a poisoned codeword,
+                                the others are copied, failed bit cleared,
+                                progress bit set, STATUS bit 2, IRQ bit 5; the
+                                line then reads poisoned.
+        resilver_clear_order    target copy 0, one line's source return held,
+                                others returned out of order: failed bit and IRQ
+                                bit 5 stay clear while it is outstanding; a demand
+                                write to it; after the clear every read steered to
+                                copy 0 returns the resilvered data.
+        offline_good_copy       24 reads held on channel 0, three lines written
+                                behind them, when it goes offline: the reads are
+                                retried on copy 1 with the old data, the writes
+                                follow; with channel 0 stalled, writes and reads
+                                complete on copy 1; an offline unmirrored read is
+                                poisoned and its write dropped. Then copy 0 failed
+                                and reads held on channel 1 when it goes offline:
+                                answered poisoned, as are reads steered to it later.
+        both_copies_failed      both failed bits: read poisoned without any
+                                channel read; writes still reach both copies.
+    +test=directed_patrol +seed=1
+        patrol_clean_clean_equal ... patrol_uncorrectable_uncorrectable
+                                one case per row of the patrol outcome table
+                                (specification section 3.3): writes to each copy,
+                                repaired data, CNT_MISMATCH, CNT_PATROL,
+                                CNT_REPAIR, IRQ bit 4.
+        dr05_triple_miscorrect  DR-5: a triple error miscorrected in copy 0 (a
+                                demand read returns it as corrected); patrol
+                                repairs copy 0 from copy 1 and never writes copy 1.
+        patrol_demand_queue     a corrected demand read queues a patrol of its
+                                line, which repairs it.
+        patrol_queue_full       every repair entry held by resilver reads; ten
+                                demand errors overflow the four-entry queue; IRQ
+                                bit 6.
+        patrol_many_lines       120 lines with single or double errors in one
+                                copy, patrolled at full pace with return latency
+                                5-120: every line repaired (entries reused).
+        patrol_wrap             the walker wraps from the end of the highest
+                                range to the lowest base and skips the gap.
+    +test=directed_repair_queue +seed=1
+        dr10_full_repair_queue  DR-10 at the design's REPAIR_DEPTH (read from ID,
+                                parameters are not overridden): held background
+                                returns fill every entry (checked equal to the
+                                depth, never above it, tags 64 + entry), full
+                                demand traffic for 3,000 cycles with a degrading
+                                copy 1, then every background read made its repair
+                                (at least three times the depth checked).
+    +test=reset_mc +seed=1
+        dr07_reset_midtraffic   DR-7: rst_mc_n in mid-traffic with returns and
+                                write beats outstanding (port models reset too),
+                                three times; reads in the first cycle after the
+                                release; registers zero and maps cleared.
+        dr08_reset_phase        DR-8: rst_mc_n falling 0.05 to 0.85 of a period
+                                before an edge with traffic on every port.
+        reset_port_order        reset with a transfer pending on every port:
+                                readies then valids low (the reset checks above).
+        rst_mc_minimum          rst_mc_n for exactly 8 edges in traffic.
+    +test=reset_ref +seed=3
+        rst_ref_midtraffic      rst_ref_n alone in traffic: at most one patrol
+                                pair while low, traffic unaffected, an access at
+                                the release, pacing back to one line a tick.
+        rst_ref_minimum         rst_ref_n for exactly 4 clk_ref cycles.
+        rst_tick_phase_ref      rst_ref_n asserted and released at each of 24
+                                clk_mc cycles after a clk_ref edge (covers every
+                                cycle of a tick's transfer), pacing checked each time.
+        rst_tick_phase_mc       the same for rst_mc_n (8 edges long, released at
+                                each of the 24 offsets), map clear and pacing.
+    +test=reset_random +seed=1
+        rst_random_start        six rounds of random configuration, errors and
+                                traffic for a random time, then rst_mc_n, rst_ref_n
+                                or both, at minimum or random length and random
+                                phase; registers, maps and traffic checked after.
+        rst_both_minimum        both resets at minimum length, together and
+                                staggered in both orders.
+
+    +period_ns=0.909 is added last by sign-off; clk_ref runs at 10 ns with a phase
+    drawn from the seed. All runs took about 5 s together in Verilator on the
+    full RTL (0.1 to 0.9 s each).
+
+4 Four-state run
+================
+
+
++test=xcheck, case dr09_four_state_reset, run in the simulator's four-state
+mode from an unknown start: reset, traffic, a second reset, traffic, memory
+check. The check itself sits in mfs_tb and runs in every test: from the
+fourth edge of the first reset on, no valid, ready or up_irq output may be
+unknown, nor the control fields of a valid output. ``make xcheck`` runs it in the
+team's four-state simulator (tools/tools.mk), with the project's model of the kit's
+clock gate cell (tb/models/). It covers DR-9. The check was seen to fail on an
+early version of the top whose ``up_irq`` register had no reset ("a control output
+is unknown after reset").
+
+5 Not covered by the bench
+==========================
+
+
+- DR-10 at REPAIR_DEPTH 16: the bench may not override parameters, so it runs
+  at the design's depth.
+- DR-12 to DR-16 are timing, layout and grid findings, covered by sign-off.
+- STATUS bits 0 and 1 (patrol and resilver active) are not checked; their
+  exact timing is not specified.
+- Counter saturation at 2^32 - 1 is not reached.
