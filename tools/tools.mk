@@ -74,3 +74,23 @@ $(FLOW_DIR)/eqcheck.ok: $(FLOW_DIR)/6_place.v $(SYNTH_NETLIST) $(SYNTH_DIR)/mfs_
 
 .PHONY: eqcheck equivalence
 eqcheck equivalence: $(FLOW_DIR)/eqcheck.ok
+
+# ------------------------------------------------------------------------------
+# Four-state reset simulation
+# ------------------------------------------------------------------------------
+
+# Every control output must be known once reset has acted, from an unknown
+# start; the bench's own check fails the run otherwise.
+XCHECK_DIR   = $(FLOW_DIR)/../xcheck
+XCHECK_FILES = $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv \
+               tb/models/fakeregfile_64x64.sv $(shell cat tb/mfs_tb.f)
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@echo "sim: four-state reset run"
+	@printf '%s\n' $(XCHECK_FILES) > $(XCHECK_DIR)/files.f
+	@poppy sim -f $(XCHECK_DIR)/files.f --top mfs_tb --timescale 1ns/1ps --seed 1 \
+	  +test=xcheck +period_ns=0.909 > $(XCHECK_DIR)/xcheck.log 2>&1 || { tail -20 $(XCHECK_DIR)/xcheck.log; exit 1; }
+	@grep -q "^BENCH PASS" $(XCHECK_DIR)/xcheck.log || { tail -20 $(XCHECK_DIR)/xcheck.log; exit 1; }
+	@grep -E "dr09_four_state_reset|^BENCH" $(XCHECK_DIR)/xcheck.log
