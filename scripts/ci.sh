@@ -31,6 +31,7 @@ step() {
 # ------------------------------------------------------------------------------
 
 step bench        make --no-print-directory bench THREADS="${THREADS}" BENCH_CHECKS="${BENCH_CHECKS:-lock,design,bench,mutants}"
+step four-state  make --no-print-directory xcheck
 step synthesis    make --no-print-directory synth THREADS="${THREADS}"
 step placement    make --no-print-directory place THREADS="${THREADS}"
 step floorplan    make --no-print-directory flow-check THREADS="${THREADS}"
