@@ -416,5 +416,17 @@ be clocked up to about 45 ps early. SLVT cells are at most 28% of instances.
 9 Sizes at RTL freeze
 =====================
 
-The RTL is not frozen yet. ``REPAIR_DEPTH`` is 32 and ``SCAN_CHAINS`` is 20 until the
-first synthesis fixes them.
+The RTL is not frozen yet. The sizes in force are given in the following table, from
+the first synthesis and placement of the full RTL (runs r01 and r02).
+
+================  ==================  ==========================================
+Item              Value               Reason
+================  ==================  ==========================================
+``REPAIR_DEPTH``  32                  43,190 logic cells, below the 48,000
+                                      estimate, so the planned depth stays
+``SCAN_CHAINS``   36                  18,704 flip-flops at most 600 a chain
+Core              201.5 x 151.2 um    52% of the scan netlist and macros
+================  ==================  ==========================================
+
+The core is larger than the plan's estimate because the standard cells with scan
+take about 10,400 um2, against the 6,200 um2 the plan assumed.

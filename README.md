@@ -9,9 +9,10 @@ flat in ASAP7 at 1.1 GHz with eight SRAM macros.
 
 ![Placed layout](runs/img/place.png)
 
-**Status: not signed off.** The block has reached a placed trial netlist. Clock tree,
-routing, GDS and a full sign-off run have not been done yet. Figures below name the
-run that made them; see [runs/runs.rst](runs/runs.rst).
+**Status: not signed off.** The block has reached a placed trial netlist at full size.
+Clock tree, routing, GDS and a full sign-off run have not been done yet, and the RTL is
+not frozen. Figures below come from commit d820ae5 (flow, run r02) and commit eff0cd9
+(bench, run r03), recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
@@ -20,14 +21,21 @@ results.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV | WNS >= 0 | see runs table | trial placement |
-| Hold at SS and FF | WNS >= 0 | not measured (no clock tree) | none |
-| Read request to channel command | <= 4 cycles | see runs table | bench `workload` |
-| Sustained writes | <= 2.0 cycles a line | see runs table | bench `workload` |
-| Sustained reads | <= 2.0 cycles a line | see runs table | bench `workload` |
-| SLVT share | <= 28% of instances | see runs table | synthesis |
+| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | +49.7 ps after placement, ideal clocks (estimate) | r02 |
+| Hold at SS and FF | WNS >= 0 | not measured, no clock tree | none |
+| Read request to channel command | <= 4 cycles | 4 | r03, bench `workload` |
+| Sustained demand writes | <= 2.0 cycles a line | 2.000 | r03, bench `workload` |
+| Sustained demand reads | <= 2.0 cycles a line | 2.000 | r03, bench `workload` |
+| SLVT share | <= 28% of instances | 3.1% after placement | r02 |
 | Static IR drop | <= 2% per rail | not measured | none |
-| Logic cells | about 48,000 | see runs table | synthesis |
+| Logic cells | about 48,000 | 43,190 without buffers, 52,081 in all (REPAIR_DEPTH 32) | r01 |
+| Utilization at the outline | 52% | 51.94% (core 201.5 x 151.2 um) | r02 |
+| Scan chains | <= 600 flops each | 36 chains, at most 536 | r02 |
+| Mutants caught | 26 of 30 | 19 of 30 | r04 |
+
+Open items, each with its figure, stand in [signoff/pending](signoff/pending). Known
+weaknesses: the return valid inputs pass logic before their first flip-flop
+(run r02), coverage is not measured yet, and DR-10 runs at depth 32 only.
 
 ## Layout of the repository
 
