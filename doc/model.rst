@@ -28,7 +28,11 @@ pipeline, the per-channel output registers and queues with the empty-queue
 bypass, the retry table, the background table, the compare register, the repair
 queue with its reservation, the failed-map bits, the range register and the
 offline bits. It has the stalls and bypasses of the specification and those of
-section 4, and no others.
+section 4, and no others. A configuration write acts at the edge at which it
+leaves the intake, and a write that sets an offline bit acts one edge after its
+acceptance even while the intake is stalled, as the specification gives. A
+channel may stop taking commands once a write that takes it offline has been
+accepted.
 
 In both models a demand write carries a new version number. The zeros of a
 replaced copy and the poisoned codeword are two further data values. A stored
@@ -63,11 +67,14 @@ seen to fail at least once on a seeded bug (section 6).
      - A repair enters a queue after its range was removed.
    * - read queued to a copy marked failed
      - ownership
-     - A mirrored demand read, first attempt or reissue, enters the queue of a
-       copy whose failed bit is set at that point of the global order.
+     - A mirrored demand read enters the queue of a copy whose failed bit was
+       set by a configuration write accepted before it, or a reissue enters the
+       queue of a copy whose failed bit is set.
    * - read queued to an offline channel
      - ownership
-     - A demand or background read enters the queue of an offline channel.
+     - A read enters the queue of an offline channel. In the pipeline model a
+       demand read that reaches an offline channel is lost instead (section
+       4.2).
    * - read answered ok with wrong data
      - data
      - A read answered ok or corrected returns data other than the latest write
@@ -130,48 +137,48 @@ rumur 2025.02.02 on four threads are given in the following table.
      - two lines in one granule, one write, one failed-bit write, one copy
        replacement, resilver, patrol
      - 2,299,762
-     - 27
+     - 17
    * - message
      - failover
      - one line, one write, two failed-bit or offline-bit writes, one copy
        replacement, one fault, resilver, patrol
      - 11,470,696
-     - 133
+     - 85
    * - message
      - range
      - one line, two writes in either window, one range removal or failed-bit
        write, one fault, resilver, patrol
      - 7,788,830
-     - 65
+     - 58
    * - pipeline
      - demand
      - two writes, reads, one fault, patrol, two returns held per channel
      - 7,250,912
-     - 149
+     - 125
    * - pipeline
      - map
      - one write, one failed-bit write, one copy replacement, one fault,
        resilver, no patrol
-     - 311,868
-     - 5
+     - 330,164
+     - 4
    * - pipeline
      - range
      - one write in either window, one range removal, one double-bit fault,
        patrol, one return held per channel
-     - 1,251,226
-     - 20
+     - 1,278,792
+     - 16
    * - pipeline
      - offline
      - one write, one offline-bit write, one double-bit fault, patrol, one
        return held per channel
-     - 870,366
-     - 13
+     - 1,543,948
+     - 19
 
 Reads are unbounded in number in every scenario. The message model takes
-228 s in all and the pipeline model 187 s, on a shared machine. The first
-message model run, with two lines and every budget in one scenario, passed
-190 million states in 12 minutes without finishing, which is why the budgets
-are split by scenario.
+163 s in all and the pipeline model 164 s. The machine is shared, and under
+heavier load the message model took up to 228 s. The first message model run,
+with two lines and every budget in one scenario, passed 190 million states in
+12 minutes without finishing, which is why the budgets are split by scenario.
 
 4 Rules Decided in the Models
 =============================
@@ -212,9 +219,8 @@ test that each needs in the testbench is given with it.
    has issued the granule's last line and no line is outstanding. Test:
    resilver of a granule with the mirror command port held not ready, and a
    read of each line as soon as the failed bit clears.
-#. **Offline channel.** At the configuration write's place in the global order
-   the channel's output register and queue are emptied, the returns it holds
-   are dropped, its demand reads are treated as uncorrectable (reissued or
+#. **Offline channel.** When the offline bit takes effect, the channel's output
+   register and queue are emptied, the returns it holds are dropped, its demand reads are treated as uncorrectable (reissued or
    poisoned), and its background reads are treated as returned and stale, so
    their repair entries are released. Their tags are free at once, because
    every later return from that channel is dropped. Test: offline in
@@ -239,38 +245,58 @@ test that each needs in the testbench is given with it.
 4.2 Cycle level
 ---------------
 
-#. **Configuration writes stall the intake.** No request enters the intake
-   register while a configuration write is in cycles 1 to 3. All its effects
-   (registers, the map write, the background flush and the no-retry bits) take
-   place at the edge that ends its cycle 3, when it holds the global-order
-   slot (section 5, trace 5). Test: a failed-bit write followed back to back by
-   a read of that granule, which must go to the other copy, and a range
-   removal followed back to back by a window 1 write.
+#. **Reads ahead of a configuration write.** A read accepted just before a
+   configuration write is still in the steering stage when the write acts, and
+   it is steered with the old map and offline bits. This is correct, because
+   the read comes first in acceptance order, and the models judge it so.
+#. **A read is lost when it reaches an offline channel.** The offline bit
+   handles every read whose first attempt or reissue is already in a queue of
+   that channel. A read that was steered to the channel and enters the queues
+   after the bit is set is handled as uncorrectable at that point, reissued or
+   answered poisoned, and is never discarded unanswered. Test: a read accepted
+   one cycle before a ``CTRL`` write that takes its channel offline, with the
+   read held in the cycle 3 register by a full queue.
+#. **The offline pass skips reads not yet queued.** A read whose tag is
+   allocated but which is still in the cycle 3 register is handled when it
+   enters the queues, not before, or it is handled twice (section 5, trace 5).
+   Test: as above, with the reissue of another read taking the slot in the
+   cycle the offline bit is set.
+#. **The no-retry bit covers the row written at the same edge.** A failed-bit
+   or offline write that acts at the edge at which a read's retry row is
+   written sets that row's no-retry bit too. Test: a read followed back to back
+   by a ``MAP_DATA`` write that sets the other copy's failed bit, then an
+   uncorrectable first return, which must be answered poisoned.
+#. **An offline bit acts ahead of the order.** The offline bit must take effect
+   while the write that sets it waits in the intake (section 5, trace 6). A
+   scheduler may stop taking commands only after that write has been accepted.
+   With a lost read handled as above, the offline part of the no-retry rule
+   only saves a useless reissue, while the failed-bit part remains needed.
+   Test: a channel whose ports stop right after the ``CTRL`` write is accepted,
+   with a read outstanding on it and a write of the same line behind.
 #. **One global-order slot a cycle.** The slot goes to a reissue first, then the
-   cycle 3 request (demand or configuration), then a repair write, then a
-   background read. Repair writes and background reads take it only when the
-   intake, steering and cycle 3 registers are empty, no reissue is pending and
-   the target channel's output register and queue hold no demand command. A
-   configuration write holds the slot, so no background command enters in the
-   cycle of a flush.
+   cycle 3 request, then a repair write, then a background read. Repair writes
+   and background reads take it only when the intake, steering and cycle 3
+   registers are empty, no reissue is pending and the target channel's output
+   register and queue hold no demand command. So no background command enters
+   in the cycle of a flush, because the configuration write is still in the
+   intake.
 #. **Match in the slot cycle, from the cycle 3 register.** The intake is still
    empty in the cycle a write is accepted, so a patrol pair may enter the
    queues in that same cycle and is missed by a match made at acceptance
-   (section 5, trace 6). Test: a write accepted in the cycle a patrol pair of
+   (section 5, trace 7). Test: a write accepted in the cycle a patrol pair of
    its line enters the queues, with an error in one copy, after which both
    copies must hold the write's data.
 #. **The match covers the compare result that moves in the same cycle.** A
    compare result leaves the compare register for the repair queue at the
    edge where the write takes the slot. The kill applies to it as well
-   (section 5, trace 7). Test: a patrol pair whose compare register is full in
+   (section 5, trace 8). Test: a patrol pair whose compare register is full in
    the cycle the write enters the queues.
 #. **One compare a cycle.** The compare register takes one complete background
    entry a cycle. Entries completed at the same edge wait in the background
    table, where the stale marks still reach them.
 #. **Map port.** Resilver clears a failed bit only in a cycle in which no
    request moves from the intake into steering and no configuration write
-   holds the slot, so map writes never overlap a map read or another map
-   write.
+   acts, so map writes never overlap a map read or another map write.
 #. **Tags.** The tag is allocated from the registered free state in cycle 2,
    and the row is written at that edge, so the write hold sees the read from
    its cycle 3 on. A tag freed at an edge is reused from the next cycle.
@@ -298,11 +324,18 @@ those of the pipeline model, counted from the first step shown.
 #. Range removal with a failed primary (found). Copy 0 is marked failed and
    replaced with zeros, and the range is removed. A window 0 read of L goes to
    the primary alone and returns zeros as ok.
-#. No configuration stall (seeded). In cycle 0 a write setting copy 0's failed
-   bit is accepted, and a read of the granule follows in cycle 1. The read's
-   map row is captured at the end of cycle 2, before the map write at the end
-   of cycle 3. The read is queued to copy 0 in cycle 4, after the
-   configuration write in the global order.
+#. Offline pass on a read not yet queued (found). A read of tag 1 is in the
+   cycle 3 register, steered to channel 0, while the reissue of tag 0 holds the
+   slot. At that edge a ``CTRL`` write sets channel 0 offline, and the offline
+   pass reissues tag 1 to channel 1. In the next cycle the first attempt of
+   tag 1 enters the queues and is handled again, so the return of the reissue
+   from channel 1 is unexpected.
+#. Offline bit at its place in the order (seeded). A read of L waits in
+   channel 0's output register, a write of L is held behind it by the write
+   hold, another read is in steering and the ``CTRL`` write that takes channel
+   0 offline is in the intake. Channel 0 stops taking commands. The read never
+   returns, the write is never released and the ``CTRL`` write never leaves the
+   intake.
 #. Match at acceptance (seeded). In cycle 0 a write of L is accepted and a
    patrol pair of L enters both queues, with copy 0 holding a double-bit error.
    The pair reads the old data in cycle 1 and returns in cycles 2 and 3. The
@@ -364,8 +397,16 @@ passes only when each is caught by the check shown.
      - read queued to a copy marked failed
    * - ``BUG_RETRY_BIT_AT_ISSUE``
      - pipeline
-     - map, offline
-     - read queued to a copy marked failed, read queued to an offline channel
+     - map
+     - read queued to a copy marked failed
+   * - ``BUG_SAME_EDGE_RETRY``
+     - pipeline
+     - map
+     - read queued to a copy marked failed
+   * - ``BUG_OFFLINE_RETRY_BIT``
+     - message
+     - failover
+     - read queued to an offline channel
    * - ``BUG_PATROL_IN_FAILED``
      - message
      - failover
@@ -394,10 +435,14 @@ passes only when each is caught by the check shown.
      - message
      - range
      - read overtaken by a later write
-   * - ``BUG_NO_CONFIG_STALL``
+   * - ``BUG_OFFLINE_AT_ORDER``
      - pipeline
-     - map
-     - read queued to a copy marked failed
+     - offline
+     - deadlock
+   * - ``BUG_LOST_READ_DROPPED``
+     - pipeline
+     - offline
+     - deadlock
    * - ``BUG_OFFLINE_RETURNS``
      - pipeline
      - offline
@@ -417,18 +462,19 @@ The models leave out the following, which the testbench covers.
 * Back-pressure of the upstream response port. The return ports are always
   ready.
 * More than one range or granule, configuration reads, adding a range,
-  clearing an offline bit and window 1 reads. The specification must state
-  when an offline bit may be cleared, because a return that the channel still
-  holds would otherwise be taken as the answer to a new read with the same
-  tag.
+  clearing an offline bit and window 1 reads. An offline bit is cleared only
+  after the scheduler has drained, as the specification requires, because a
+  return that the channel still holds would otherwise be taken as the answer
+  to a new read with the same tag.
 * Patrol pacing and its walk. Patrol may pick any line in any cycle that the
   rules allow. The patrol queued after a demand read error is left out.
 * Triple-bit miscorrection, which decodes as corrected with wrong data.
 * Resets and the ``clk_ref`` domain.
-* In the pipeline model, the second line, command back-pressure other than a
-  full return list, single-bit faults and more than one held return per
-  channel in the range and offline scenarios, and patrol in the map scenario.
-  The message model covers these.
+* In the pipeline model, the second line, the second intake entry, command
+  back-pressure other than a full return list and a stopped channel,
+  single-bit faults and more than one held return per channel in the range and
+  offline scenarios, and patrol in the map scenario. The message model covers
+  the second line, the faults and the returns.
 
 8 Running the Models
 ====================
@@ -439,4 +485,4 @@ alone. The Debian package ``rumur`` generates each checker, which is compiled
 with ``-O2 -mcx16`` and runs on four threads. Each run writes its model
 variant, checker and log under ``build/model``. A run that exceeds 300 s, or
 whose checker cannot be generated or compiled, fails. The whole target takes
-about ten minutes, and it is not part of CI.
+about eight minutes from an empty build folder, and it is not part of CI.

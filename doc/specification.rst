@@ -225,6 +225,37 @@ A scheduler must return nothing for reads it held when its channel was taken off
 because their tags and entries are reused. The offline bit must stay set until the
 scheduler has drained.
 
+3.8 Rules for software
+----------------------
+
+The block cannot enforce the following rules, which the protocol models showed to be
+needed.
+
+- A DIMM is swapped only after its copy's failed bits are set and its channel is taken
+  offline, and resilver is started only after the new DIMM is in and the channel is
+  back online.
+- A range is not removed while the failed bit of copy 0 is set in any of its granules,
+  because window 0 then reads the primary channel alone.
+- A channel scheduler stops taking commands only after the ``CTRL`` write that takes
+  its channel offline has been accepted.
+
+3.9 Rules settled by the models
+-------------------------------
+
+The models (doc/model.rst) fixed the following points, which the RTL follows.
+
+- A return never waits for a command queue: an uncorrectable return only marks its
+  retry row, and the reissue takes a later slot.
+- A demand write answered with a decode error matches nothing, so it cannot complete
+  a resilver line.
+- The kill and stale match covers a compare result that moves into the repair queue at
+  the same edge as the demand write enters the channel queues.
+- A read that reaches an offline channel's queue after the bit has acted is handled as
+  returned uncorrectable, never dropped, and the offline pass skips reads that have
+  not yet entered a queue.
+- A ``MAP_DATA`` write that sets a failed bit also stops the reissue, to that copy, of
+  reads already in flight, including a read steered at the same edge.
+
 4 Units
 =======
 

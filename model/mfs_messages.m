@@ -56,6 +56,7 @@ const
   BUG_WINDOW_IN_HOLD_MATCH : 12;
   BUG_REISSUE_PASSES_WRITE : 13;
   BUG_PATROL_WRONG_SOURCE  : 14;
+  BUG_OFFLINE_RETRY_BIT    : 15;
 
   -- The build rewrites this line to select one seeded bug.
   SEEDED_BUG               : BUG_NONE;
@@ -633,7 +634,9 @@ begin
       failed[copy] := true;
       block_retry_to(copy);
     case CONFIG_SET_OFFLINE:
-      block_retry_to(copy);
+      if SEEDED_BUG != BUG_OFFLINE_RETRY_BIT then
+        block_retry_to(copy);
+      end;
       take_offline(copy);
   end;
 end;
