@@ -160,3 +160,54 @@ The findings are listed in the following table.
        6.3).
      - ``reset_port_order``; ``dr08_reset_phase``; timing of the step paths in
        sign-off (open)
+
+3 Model findings
+================
+
+The protocol models (doc/model.rst) produced the counterexamples in the following
+table. Each becomes a bench case; those not yet written are marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 28 22
+
+   * - Id
+     - Counterexample
+     - Fix
+     - Cover
+   * - M-1
+     - A window 1 write answered with a decode error kills a pending resilver
+       repair, which counts as done; the failed bit clears over a zeroed line.
+     - A decode-error write matches nothing (specification 3.9).
+     - open
+   * - M-2
+     - The failed bit of copy 1 is set while a read of copy 0 is in flight; the read
+       returns uncorrectable and is reissued to the zeroed copy 1.
+     - The failed-bit set stops that reissue (specification 3.9).
+     - ``read_write_uncorrectable`` (other copy failed at steering only); open for
+       the bit set in flight
+   * - M-3
+     - A write accepted in cycle 0 while a patrol pair of its line enters the queues
+       finds nothing to kill in cycle 3, and the old repair lands in cycle 6.
+     - Match at queue entry (DR-1).
+     - ``dr01_kill_at_entry`` (32 offsets)
+   * - M-4
+     - A compare result moving into the repair queue at the edge the write enters
+       escapes the kill.
+     - The match covers that edge (specification 3.9).
+     - open
+   * - M-5
+     - A read still in the cycle-3 register when its channel goes offline is reissued
+       by the offline pass and handled again when it enters.
+     - The offline pass skips reads not yet queued.
+     - ``offline_good_copy``; open for the exact cycle
+   * - M-6
+     - A scheduler that stops before the ``CTRL`` offline write is accepted
+       deadlocks the stream.
+     - Offline bits act from the intake; software rule (specification 3.7, 3.8).
+     - ``random_failover``
+   * - M-7
+     - A range removed while copy 0 of one of its granules is failed: window 0 reads
+       the zeroed primary and answers ok.
+     - Software rule (specification 3.8).
+     - not testable at the ports as a fault of the block
