@@ -17,7 +17,7 @@ include flow/flow.mk
 # Function
 # ------------------------------------------------------------------------------
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: bench
 bench:

@@ -30,7 +30,7 @@ step() {
 # Function and flow
 # ------------------------------------------------------------------------------
 
-step bench        make --no-print-directory bench THREADS="${THREADS}" BENCH_CHECKS="${BENCH_CHECKS:-lock,design,bench,mutants}"
+step bench        make --no-print-directory bench THREADS="${THREADS}" BENCH_CHECKS="${BENCH_CHECKS:-lock,design,bench,mutants,coverage}"
 step four-state  make --no-print-directory xcheck
 step synthesis    make --no-print-directory synth THREADS="${THREADS}"
 step placement    make --no-print-directory place THREADS="${THREADS}"

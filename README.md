@@ -32,10 +32,12 @@ results.
 | Utilization at the outline | 52% | 51.94% (core 201.5 x 151.2 um) | r02 |
 | Scan chains | <= 600 flops each | 36 chains, at most 536 | r02 |
 | Mutants caught | 26 of 30 | 19 of 30 | r04 |
+| RTL coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | r05 |
 
 Open items, each with its figure, stand in [signoff/pending](signoff/pending). Known
 weaknesses: the return valid inputs pass logic before their first flip-flop
-(run r02), coverage is not measured yet, and DR-10 runs at depth 32 only.
+(run r02), several model counterexamples have no bench case yet
+(doc/design_review.rst, section 3), and DR-10 runs at depth 32 only.
 
 ## Layout of the repository
 
