@@ -108,6 +108,11 @@ the ``bench.plusargs`` of design.json.::
         its granules marked failed and a resilver from the tail of granule 4.
         Specification sections 3.4 and 3.7.
     +test=directed_order +seed=1
+        return_beat_gaps        returns on both channels with 1 to 4 idle cycles
+                                between their two beats, steered to copy 1 then
+                                copy 0, one at a time and back to back: all ok.
+        read_tags_above_32      32 reads held on channel 0 fill tags 0 to 31; 16
+                                more must still reach channel 0 within 400 cycles.
         dr01_kill_at_entry      DR-1: a demand write swept over 32 offsets around
                                 a patrol pair and 16 around a resilver read of its
                                 line; both copies hold the demand write.
@@ -161,6 +166,9 @@ the ``bench.plusargs`` of design.json.::
                                 poisoned and its write dropped. Then copy 0 failed
                                 and reads held on channel 1 when it goes offline:
                                 answered poisoned, as are reads steered to it later.
+        online_behind_read      copy 0 failed and channel 1 offline: a read is
+                                answered poisoned although the CTRL write that
+                                brings channel 1 back is right behind it.
         both_copies_failed      both failed bits: read poisoned without any
                                 channel read; writes still reach both copies.
     +test=directed_patrol +seed=1
@@ -181,7 +189,9 @@ the ``bench.plusargs`` of design.json.::
                                 copy, patrolled at full pace with return latency
                                 5-120: every line repaired (entries reused).
         patrol_wrap             the walker wraps from the end of the highest
-                                range to the lowest base and skips the gap.
+                                range to the lowest base and skips the gap, also
+                                with the lowest base in range 0 and the higher one
+                                in range 1.
     +test=directed_repair_queue +seed=1
         dr10_full_repair_queue  DR-10 at the design's REPAIR_DEPTH (read from ID,
                                 parameters are not overridden): held background

@@ -51,6 +51,7 @@ module mfs_channel
   // Return in progress
   bit           sending;
   int           send_beat;
+  int           gap_left;
   return_t      current;
 
   // Port values of the previous edge, for the transfer rules
@@ -70,6 +71,7 @@ module mfs_channel
     ret_tag         = '0;
     sending         = 1'b0;
     send_beat       = 0;
+    gap_left        = 0;
     have_first      = 1'b0;
     last_cmd_valid  = 1'b0;
     last_cmd_ready  = 1'b0;
@@ -282,6 +284,7 @@ module mfs_channel
       write_lines.delete();
       have_first = 1'b0;
       sending    = 1'b0;
+      gap_left   = 0;
       for (int tag = 0; tag < 128; tag++) begin
         tag_busy[tag] = 1'b0;
       end
@@ -314,6 +317,10 @@ module mfs_channel
           sending = 1'b0;
         end else begin
           send_beat = 1;
+          // Idle cycles between the two beats of a return
+          if (mfs_model::beat_gap_pct[CHANNEL] > 0 && chance(mfs_model::beat_gap_pct[CHANNEL])) begin
+            gap_left = pick(1, 4);
+          end
         end
       end
       if (!sending) begin
@@ -322,7 +329,11 @@ module mfs_channel
           send_beat = 0;
         end
       end
-      if (sending) begin
+      if (sending && gap_left > 0) begin
+        gap_left--;
+        ret_valid <= 1'b0;
+        ret_last  <= 1'b0;
+      end else if (sending) begin
         ret_valid <= 1'b1;
         ret_last  <= (send_beat == 1);
         ret_tag   <= current.tag;

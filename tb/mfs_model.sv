@@ -177,6 +177,7 @@ package mfs_model;
   int  back_latency    [2][2] = '{'{20, 40}, '{20, 40}};
   bit  hold_back       [2] = '{1'b0, 1'b0};
   bit  hold_demand     [2] = '{1'b0, 1'b0};
+  int  beat_gap_pct    [2] = '{0, 0};
   int  single_rate     [2] = '{0, 0};
   int  double_rate     [2] = '{0, 0};
   int  triple_rate     [2] = '{0, 0};

@@ -231,6 +231,7 @@ package mfs_sequence;
         back_latency[channel]      = '{10, 30};
         hold_back[channel]         = 1'b0;
         hold_demand[channel]       = 1'b0;
+        beat_gap_pct[channel]      = 0;
         hold_line_on[channel]      = 1'b0;
         single_rate[channel]       = 0;
         double_rate[channel]       = 0;
@@ -1035,8 +1036,72 @@ package mfs_sequence;
       end_case();
     endtask
 
+    // Returns with idle cycles between their two beats, from the first lines
+    // of each channel after the power-up reset
+    static task automatic case_beat_gaps();
+      logic [29:0] line;
+      begin_case("return_beat_gaps");
+      ranges_off();
+      range_write(0, 9, 10, 1'b1);
+      for (int index = 0; index < 24; index++) begin
+        line = line_at(9, 200 + index);
+        memory_write(0, line, random_line(), 1'b0);
+        memory_write(1, line, location(key_of(0, line)).ref_data, 1'b0);
+      end
+      beat_gap_pct = '{100, 100};
+      for (int copy = 1; copy >= 0; copy--) begin
+        map_write(0, 9, copy == 1);
+        for (int index = 0; index < 6; index++) begin
+          read_line({1'b0, line_at(9, 200 + 12 * (1 - copy) + index)}, STATUS_OK);
+          wait_upstream(2000);
+        end
+        for (int index = 6; index < 12; index++) begin
+          read_line({1'b0, line_at(9, 200 + 12 * (1 - copy) + index)}, STATUS_OK);
+        end
+        wait_upstream(2000);
+      end
+      default_knobs();
+      rest();
+      end_case();
+    endtask
+
+    // Tags 32 to 63 are handed out while reads hold tags 0 to 31
+    static task automatic case_upper_tags();
+      int     reads_before;
+      longint start;
+      begin_case("read_tags_above_32");
+      ranges_off();
+      range_write(0, 9, 10, 1'b1);
+      hold_demand[0] = 1'b1;
+      reads_before   = channel_reads[0];
+      for (int index = 0; index < 32; index++) begin
+        read_line({1'b0, line_at(9, 300 + index)}, STATUS_OK);
+      end
+      start = cycle;
+      while (channel_reads[0] < reads_before + 32 && cycle - start < 400) begin
+        tick();
+      end
+      tick(20);
+      for (int index = 32; index < 48; index++) begin
+        read_line({1'b0, line_at(9, 300 + index)}, STATUS_OK);
+      end
+      start = cycle;
+      while (channel_reads[0] < reads_before + 48 && cycle - start < 400) begin
+        tick();
+      end
+      if (channel_reads[0] < reads_before + 48) begin
+        fail($sformatf("%0d of 48 reads issued while 32 were held on channel 0",
+                       channel_reads[0] - reads_before));
+      end
+      hold_demand[0] = 1'b0;
+      rest();
+      end_case();
+    endtask
+
     static task automatic run_directed_order();
       watchdog_cycles = 60000;
+      case_beat_gaps();
+      case_upper_tags();
       case_dr01();
       case_dr03();
       case_read_write();
@@ -1333,6 +1398,35 @@ package mfs_sequence;
       end_case();
     endtask
 
+    // A read steered while channel 1 is offline and copy 0 failed, with the
+    // CTRL write that brings channel 1 back right behind it
+    static task automatic case_online_behind_read();
+      logic [29:0] line;
+      begin_case("online_behind_read");
+      ranges_off();
+      range_write(0, 19, 20, 1'b1);
+      line = line_at(19, 60);
+      write_line({1'b0, line}, random_line());
+      wait_quiet();
+      settle();
+      map_write(0, 19, 1'b1);
+      ctrl_write(64'h20);
+      wait_ctrl();
+      tick(GRACE + 8);
+      for (int index = 0; index < 4; index++) begin
+        read_line({1'b0, line}, STATUS_POISONED);
+        ctrl_write(64'h0);
+        wait_upstream();
+        ctrl_write(64'h20);
+        wait_ctrl();
+        tick(GRACE + 8);
+      end
+      ctrl_write(64'h0);
+      map_write(0, 19, 1'b0);
+      rest();
+      end_case();
+    endtask
+
     static task automatic run_directed_failover();
       watchdog_cycles = 60000;
       case_dr04();
@@ -1340,6 +1434,7 @@ package mfs_sequence;
       case_resilver_clear();
       case_offline();
       case_both_failed();
+      case_online_behind_read();
       begin_case("failover_memory_check");
       check_memory();
       end_case();
@@ -1507,6 +1602,15 @@ package mfs_sequence;
       if (back_reads_of(0, line_at(22, 0)) != 0 || back_reads_of(0, line_at(24, 0)) != 0) begin
         fail("patrol read a line outside every range");
       end
+      rest();
+
+      // The same wrap with the lowest base held by the lower range number
+      ranges_off();
+      range_write(0, 21, 22, 1'b1);
+      range_write(1, 23, 24, 1'b1);
+      cfg_write(REG_PATROL_PTR, 64'(line_at(23, 32766)));
+      ctrl_write(64'h1);
+      wait_back_read(0, first, 1 + back_reads_of(0, first), 400);
       rest();
       ranges_off();
       range_write(0, 12, 14, 1'b1);
