@@ -22,6 +22,7 @@ r02    d820ae5           place     64,107 placed    +49.7    0        n/r    n/r
 r03    9e5dd3b           bench     16 of 16 runs    n/a      n/a      n/a    n/a       n/a    n/a
 r04    d820ae5           mutants   19 of 30 caught  n/a      n/a      n/a    n/a       n/a    n/a
 r05    32a4acb           coverage  98.9% / 98.4%    n/a      n/a      n/a    n/a       n/a    n/a
+r06    see record        mutants   22 of 30 caught  n/a      n/a      n/a    n/a       n/a    n/a
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -36,3 +37,4 @@ placement), not a routing overflow.
 - r04_mutants.rst: the first mutant run.
 - r05 (no record): ``signoff run --only coverage`` reached 98.9% of lines and 98.4% of
   branches, above the 90% bar, so coverage joined CI.
+- r06_mutants.rst: new cases against the survivors of r04.

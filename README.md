@@ -31,12 +31,13 @@ results.
 | Logic cells | about 48,000 | 43,190 without buffers, 52,081 in all (REPAIR_DEPTH 32) | r01 |
 | Utilization at the outline | 52% | 51.94% (core 201.5 x 151.2 um) | r02 |
 | Scan chains | <= 600 flops each | 36 chains, at most 536 | r02 |
-| Mutants caught | 26 of 30 | 19 of 30 | r04 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 22 of 30, and 20 of 20 | r06 |
 | RTL coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | r05 |
 
 Open items, each with its figure, stand in [signoff/pending](signoff/pending). Known
 weaknesses: the return valid inputs pass logic before their first flip-flop
-(run r02), several model counterexamples have no bench case yet
+(run r02), directed_patrol fails from random start values
+(signoff/pending, gatesim), several model counterexamples have no bench case yet
 (doc/design_review.rst, section 3), and DR-10 runs at depth 32 only.
 
 ## Layout of the repository
