@@ -2,9 +2,9 @@
 .. r06_mutants.rst : mutant run after cases against survivors
 .. ============================================================================
 
-===========================================
+============================================
 r06 Mutant Run After Cases Against Survivors
-===========================================
+============================================
 
 1 Run
 =====
