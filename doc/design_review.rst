@@ -179,13 +179,16 @@ table. Each becomes a bench case; those not yet written are marked open.
      - A window 1 write answered with a decode error kills a pending resilver
        repair, which counts as done; the failed bit clears over a zeroed line.
      - A decode-error write matches nothing (specification 3.9).
-     - open
+     - ``m01_decode_write_resilver`` (source read held, and 20 offsets after its
+       return)
    * - M-2
      - The failed bit of copy 1 is set while a read of copy 0 is in flight; the read
        returns uncorrectable and is reissued to the zeroed copy 1.
      - The failed-bit set stops that reissue (specification 3.9).
-     - ``read_write_uncorrectable`` (other copy failed at steering only); open for
-       the bit set in flight
+     - ``read_write_uncorrectable`` (other copy failed at steering);
+       ``m02_failed_bit_in_flight`` (bit set while the read is held); open:
+       ``m02_failed_bit_at_steering`` (bit set 1 to 8 cycles behind the read)
+       fails on the RTL at 1 and 2 cycles and is not yet a sign-off run
    * - M-3
      - A write accepted in cycle 0 while a patrol pair of its line enters the queues
        finds nothing to kill in cycle 3, and the old repair lands in cycle 6.
@@ -195,12 +198,13 @@ table. Each becomes a bench case; those not yet written are marked open.
      - A compare result moving into the repair queue at the edge the write enters
        escapes the kill.
      - The match covers that edge (specification 3.9).
-     - open
+     - ``m04_kill_moving_compare`` (24 offsets)
    * - M-5
      - A read still in the cycle-3 register when its channel goes offline is reissued
        by the offline pass and handled again when it enters.
      - The offline pass skips reads not yet queued.
-     - ``offline_good_copy``; open for the exact cycle
+     - ``offline_good_copy``; ``m05_offline_unqueued_read`` (24 offsets, with
+       the command port free and stalled)
    * - M-6
      - A scheduler that stops before the ``CTRL`` offline write is accepted
        deadlocks the stream.

@@ -94,7 +94,10 @@ Demand reads use tags 0 to 63. A return is checked codeword by codeword. If ever
 codeword is clean or corrected, the line is answered ``ok`` or ``corrected``. If any
 codeword is uncorrectable, the read is reissued once to the other copy with the same
 tag, unless it was not mirrored, the other copy's failed bit in the retry row is set,
-or the other channel is offline. The read is then answered poisoned. A corrected or
+or the other channel is offline. The read is then answered poisoned. A read steered
+while the other channel was offline is not reissued to that copy, even if the channel
+is back online when the read returns, since that copy lacks the writes made while its
+channel was offline. A corrected or
 uncorrectable demand return also queues a patrol of its line, when the line is mirrored. Demand read data never
 becomes repair data.
 

@@ -28,7 +28,8 @@ The bench is made of the following files.::
     tb/mfs_channel.sv    channel scheduler model (one per channel): random
                          cmd/wdat ready, order of commands to one line kept (a
                          read waits for earlier writes of its line), returns of
-                         different tags in random order and latency, errors
+                         different tags in random order and latency, idle
+                         cycles between return beats (random or fixed), errors
                          injected at rates or on chosen lines, DIMM swap, reset by
                          rst_mc_n, drained while its channel is offline.
     tb/mfs_upstream.sv   upstream driver and response checker: random valid gaps
@@ -116,6 +117,12 @@ the ``bench.plusargs`` of design.json.::
         dr01_kill_at_entry      DR-1: a demand write swept over 32 offsets around
                                 a patrol pair and 16 around a resilver read of its
                                 line; both copies hold the demand write.
+        m04_kill_moving_compare M-4: a patrol pair with a single-bit error in
+                                copy 0 and a fixed return latency; a demand write
+                                swept over 24 offsets after the pair's issue, so
+                                that it enters the queues in the cycle the
+                                compare result moves to the repair queue; both
+                                copies hold the demand write.
         dr03_retry_old_data     DR-3 with the later rule: the write waits while
                                 the read may still be retried (checked at the
                                 channels), the retried read returns the old data
@@ -166,6 +173,26 @@ the ``bench.plusargs`` of design.json.::
                                 poisoned and its write dropped. Then copy 0 failed
                                 and reads held on channel 1 when it goes offline:
                                 answered poisoned, as are reads steered to it later.
+        m01_decode_write_resilver  M-1: resilver of copy 1 (zeros) with copy 0 of
+                                the first line uncorrectable; a window 1 write of
+                                that line (decode error) while its source read is
+                                held, and at 20 offsets after the return; copy 1
+                                gets the poisoned codeword, and the line reads
+                                poisoned once the failed bit has cleared.
+        m02_failed_bit_in_flight  M-2: copy 1's failed bit set while a read of an
+                                uncorrectable copy 0 is held at the channel:
+                                answered poisoned, copy 1 (zeros) never read.
+        m05_offline_unqueued_read  M-5: a read accepted right before the CTRL
+                                write that takes channel 0 offline, swept over 24
+                                offsets behind an uncorrectable read whose reissue
+                                takes a slot near that cycle, with the command
+                                port free and stalled behind 12 reads: every read
+                                answered once and ok, no tag reused on channel 1.
+        offline_pulse_other_copy  a read of copy 1 steered while channel 0 was
+                                offline; channel 0 back online and taken offline
+                                again before the uncorrectable return: poisoned,
+                                copy 0 never read. The same for a read of copy 0
+                                and channel 1 (specification 3.7).
         online_behind_read      copy 0 failed and channel 1 offline: a read is
                                 answered poisoned although the CTRL write that
                                 brings channel 1 back is right behind it.
@@ -200,6 +227,11 @@ the ``bench.plusargs`` of design.json.::
                                 demand traffic for 3,000 cycles with a degrading
                                 copy 1, then every background read made its repair
                                 (at least three times the depth checked).
+        offline_frees_entries   held patrol pairs fill every entry, one channel
+                                goes offline and the other returns its reads;
+                                back online, held pairs fill every entry again,
+                                so the offline channel's entries were freed. Once
+                                for each channel.
     +test=reset_mc +seed=1
         dr07_reset_midtraffic   DR-7: rst_mc_n in mid-traffic with returns and
                                 write beats outstanding (port models reset too),
@@ -210,6 +242,11 @@ the ``bench.plusargs`` of design.json.::
         reset_port_order        reset with a transfer pending on every port:
                                 readies then valids low (the reset checks above).
         rst_mc_minimum          rst_mc_n for exactly 8 edges in traffic.
+        reset_between_beats     rst_mc_n while a return waits 40 cycles between
+                                its beats, as the third and as the fourth return
+                                since the previous reset, on each channel; then
+                                reads one at a time with 4 idle cycles between
+                                the beats of each return, all answered ok.
     +test=reset_ref +seed=3
         rst_ref_midtraffic      rst_ref_n alone in traffic: at most one patrol
                                 pair while low, traffic unaffected, an access at
@@ -250,6 +287,15 @@ is unknown after reset").
 ==========================
 
 
+- ``+test=failed_bit_at_steering`` (case m02_failed_bit_at_steering) is kept
+  out of ``bench.plusargs`` because it fails on the RTL. It places a
+  ``MAP_DATA`` write that sets copy 1's failed bit 1 to 8 cycles behind a read
+  of an uncorrectable copy 0. Where the write is accepted 1 or 2 cycles after
+  the read, the read is reissued to copy 1 and answered ok with that copy's
+  zeros, which specification 3.7 and 3.9 forbid (M-2).
+- A read steered to copy 1 while channel 0 is offline, whose uncorrectable
+  return comes after channel 0 is back online, is answered poisoned
+  (specification 3.2); no case is written for it yet.
 - DR-10 at REPAIR_DEPTH 16: the bench may not override parameters, so it runs
   at the design's depth.
 - DR-12 to DR-16 are timing, layout and grid findings, covered by sign-off.

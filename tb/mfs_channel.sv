@@ -318,7 +318,10 @@ module mfs_channel
         end else begin
           send_beat = 1;
           // Idle cycles between the two beats of a return
-          if (mfs_model::beat_gap_pct[CHANNEL] > 0 && chance(mfs_model::beat_gap_pct[CHANNEL])) begin
+          if (mfs_model::beat_gap_fixed[CHANNEL] > 0) begin
+            gap_left = mfs_model::beat_gap_fixed[CHANNEL];
+            mfs_model::gaps_opened[CHANNEL]++;
+          end else if (mfs_model::beat_gap_pct[CHANNEL] > 0 && chance(mfs_model::beat_gap_pct[CHANNEL])) begin
             gap_left = pick(1, 4);
           end
         end

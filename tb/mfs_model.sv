@@ -178,6 +178,8 @@ package mfs_model;
   bit  hold_back       [2] = '{1'b0, 1'b0};
   bit  hold_demand     [2] = '{1'b0, 1'b0};
   int  beat_gap_pct    [2] = '{0, 0};
+  int  beat_gap_fixed  [2] = '{0, 0};
+  int  gaps_opened     [2] = '{0, 0};
   int  single_rate     [2] = '{0, 0};
   int  double_rate     [2] = '{0, 0};
   int  triple_rate     [2] = '{0, 0};
@@ -362,7 +364,10 @@ package mfs_model;
   function automatic bit has_error(int channel, logic [29:0] line);
     longint key;
     key = key_of(channel, line);
-    return persistent.exists(key) && persistent[key] != '0;
+    // An array entry is read only once it is known to exist: some simulators
+    // create a missing entry, with a random start value, on a read.
+    if (!persistent.exists(key)) return 1'b0;
+    return persistent[key] != '0;
   endfunction
 
   // A DIMM swap: the copy now reads zeros with zero check bits
@@ -703,10 +708,12 @@ package mfs_model;
         end
 
         // Writes that an offline channel may have dropped leave the old line
-        if (pending.exists(key) && pending[key].size() > 0 && pending[key][0].may_drop &&
-            (copy.commit_valid || !record.mirrored) && !copy.commit_poison) begin
-          record.alternate[channel]       = copy.commit_data;
-          record.alternate_valid[channel] = 1'b1;
+        if (pending.exists(key)) begin
+          if (pending[key].size() > 0 && pending[key][0].may_drop &&
+              (copy.commit_valid || !record.mirrored) && !copy.commit_poison) begin
+            record.alternate[channel]       = copy.commit_data;
+            record.alternate_valid[channel] = 1'b1;
+          end
         end
         if (!line_reads.exists(key)) begin
           line_reads[key] = 0;
@@ -787,7 +794,10 @@ package mfs_model;
                           data[31:0], result));
     channel_reads[channel]++;
     if (tag < 7'd64) begin
-      if (!line_reads.exists(key) || line_reads[key] == 0) begin
+      if (!line_reads.exists(key)) begin
+        fail($sformatf("channel %0d read of line %h tag %0d has no demand read steered there",
+                       channel, line, tag));
+      end else if (line_reads[key] == 0) begin
         fail($sformatf("channel %0d read of line %h tag %0d has no demand read steered there",
                        channel, line, tag));
       end
@@ -844,7 +854,10 @@ package mfs_model;
   // the copy never receives (offline) leave it behind without an ordering fault.
   function automatic bit current(int copy, logic [29:0] line, longint seen, longint landed);
     for (longint seq = seen + 1; seq <= landed; seq++) begin
-      if (!(missed.exists(key_of(copy, line)) && missed[key_of(copy, line)].exists(seq))) begin
+      if (!missed.exists(key_of(copy, line))) begin
+        return 1'b0;
+      end
+      if (!missed[key_of(copy, line)].exists(seq)) begin
         return 1'b0;
       end
     end
@@ -1053,9 +1066,10 @@ package mfs_model;
           dropped[channel] = 1'b1;
         end
       end
-      if (record.mirrored && failed_events[channel].exists(granule_of(record.line)) &&
-          failed_events[channel][granule_of(record.line)] >= record.accepted) begin
-        dropped[channel] = 1'b1;
+      if (record.mirrored && failed_events[channel].exists(granule_of(record.line))) begin
+        if (failed_events[channel][granule_of(record.line)] >= record.accepted) begin
+          dropped[channel] = 1'b1;
+        end
       end
       dropped[channel] |= record.maybe_failed[channel];
     end

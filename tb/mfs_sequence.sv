@@ -204,7 +204,8 @@ package mfs_sequence;
     static function automatic int back_reads_of(int channel, logic [29:0] line);
       longint key;
       key = key_of(channel, line);
-      return back_count.exists(key) ? back_count[key] : 0;
+      if (!back_count.exists(key)) return 0;
+      return back_count[key];
     endfunction
 
     static task automatic wait_back_read(int channel, logic [29:0] line, int count, int limit);
@@ -232,6 +233,7 @@ package mfs_sequence;
         hold_back[channel]         = 1'b0;
         hold_demand[channel]       = 1'b0;
         beat_gap_pct[channel]      = 0;
+        beat_gap_fixed[channel]    = 0;
         hold_line_on[channel]      = 1'b0;
         single_rate[channel]       = 0;
         double_rate[channel]       = 0;
@@ -691,6 +693,41 @@ package mfs_sequence;
       end_case();
     endtask
 
+    // M-4: the write takes its slot in the cycle the compare result of a
+    // patrol pair of its line moves into the repair queue
+    static task automatic case_m04();
+      logic [29:0]  line;
+      logic [511:0] old_data;
+      logic [511:0] new_data;
+      begin_case("m04_kill_moving_compare");
+      ranges_off();
+      range_write(0, 62, 63, 1'b1);
+      cfg_write(REG_PACE, 64'h0);
+      back_latency = '{'{4, 4}, '{4, 4}};
+      for (int offset = 0; offset < 24; offset++) begin
+        line     = line_at(62, 2000 + offset * 16);
+        old_data = random_line();
+        new_data = random_line();
+        memory_write(0, line, old_data, 1'b0);
+        memory_write(1, line, old_data, 1'b0);
+        inject(0, line, ERROR_SINGLE, offset % 8);
+        cfg_write(REG_PATROL_PTR, 64'(line));
+        ctrl_write(64'h1);
+        wait_back_read(0, line, 1 + back_reads_of(0, line), 600);
+        tick(offset);
+        write_line({1'b0, line}, new_data);
+        tick(80);
+        rest();
+        if (stored(key_of(0, line)) != encode_line(new_data) ||
+            stored(key_of(1, line)) != encode_line(new_data)) begin
+          fail($sformatf("offset %0d: a copy of line %h does not hold the demand write",
+                         offset, line));
+        end
+      end
+      default_knobs();
+      end_case();
+    endtask
+
     // DR-3: the write waits, and the retried read returns the old data
     static task automatic case_dr03();
       logic [29:0]  line;
@@ -1103,6 +1140,7 @@ package mfs_sequence;
       case_beat_gaps();
       case_upper_tags();
       case_dr01();
+      case_m04();
       case_dr03();
       case_read_write();
       case_dr11();
@@ -1427,6 +1465,237 @@ package mfs_sequence;
       end_case();
     endtask
 
+    // M-1: a window 1 write answered with a decode error kills no resilver
+    // repair, so the failed bit never clears over a zeroed line
+    static task automatic case_m01();
+      logic [29:0] lines [4];
+      int          granule;
+      bit          seen;
+      begin_case("m01_decode_write_resilver");
+      cfg_write(REG_IRQ_ENABLE, 64'h20);
+      cfg_write(REG_PACE, 64'h0);
+      back_latency[0] = '{4, 4};
+      for (int offset = -1; offset < 20; offset++) begin
+        granule = 41 + offset;
+        ranges_off();
+        range_write(0, granule, granule + 1, 1'b1);
+
+        // Copy 1 of the granule is still zeros, and copy 0 of its first line
+        // is uncorrectable
+        for (int index = 0; index < 4; index++) begin
+          lines[index] = line_at(granule, 32768 - 4 + index);
+          memory_write(0, lines[index], random_line(), 1'b0);
+        end
+        inject(0, lines[0], ERROR_DOUBLE, (offset + 1) % 8);
+        map_write(1, granule, 1'b1);
+        cfg_write(REG_IRQ_STATUS, 64'h7F);
+        hold_line[0]    = lines[0];
+        hold_line_on[0] = 1'b1;
+        cfg_write(REG_RESILVER_PTR, 64'(lines[0]));
+        ctrl_write(64'h6);
+        wait_back_read(0, lines[0], 1 + back_reads_of(0, lines[0]), 2000);
+
+        // Offset -1: the decode error while the source read is held in flight
+        if (offset < 0) begin
+          write_line({1'b1, lines[0]}, random_line());
+          wait_upstream();
+          tick(20);
+          hold_line_on[0] = 1'b0;
+        end else begin
+          tick(20);
+          hold_line_on[0] = 1'b0;
+          tick(offset);
+          write_line({1'b1, lines[0]}, random_line());
+        end
+        wait_irq(3000, seen);
+        if (!seen) begin
+          fail($sformatf("offset %0d: resilver of granule %0d did not finish", offset, granule));
+        end
+        tick(20);
+        if (write_kind(stored(key_of(1, lines[0]))) != 1) begin
+          fail($sformatf("offset %0d: copy 1 of line %h holds no poisoned codeword", offset,
+                         lines[0]));
+        end
+        map_unsure[1][granule] = 1'b0;
+        map_bit[1][granule]    = 1'b0;
+        map_unsure[2][granule] = 1'b0;
+        map_bit[2][granule]    = 1'b1;
+        read_line({1'b0, lines[0]}, STATUS_POISONED);
+        read_line({1'b0, lines[1]}, STATUS_OK);
+        rest();
+      end
+      cfg_write(REG_IRQ_ENABLE, 64'h0);
+      default_knobs();
+      rest();
+      end_case();
+    endtask
+
+    // M-2: copy 1's failed bit set while a read of copy 0 is in flight; the
+    // uncorrectable return is answered poisoned, never from the zeroed copy 1
+    static task automatic case_m02();
+      logic [29:0] line;
+      int          reads_before;
+      longint      start;
+      begin_case("m02_failed_bit_in_flight");
+      ranges_off();
+      range_write(0, 62, 63, 1'b1);
+
+      // Read held at the channel while the bit is set
+      line = line_at(62, 10);
+      memory_write(0, line, random_line(), 1'b0);
+      inject(0, line, ERROR_DOUBLE, 2);
+      hold_demand[0] = 1'b1;
+      reads_before   = channel_reads[0];
+      read_line({1'b0, line}, STATUS_POISONED);
+      start = cycle;
+      while (channel_reads[0] == reads_before && cycle - start < 400) begin
+        tick();
+      end
+      map_write(1, 62, 1'b1);
+      while (request_queue.size() > 0) begin
+        tick();
+      end
+      tick(10);
+      hold_demand[0] = 1'b0;
+      wait_upstream();
+      map_write(1, 62, 1'b0);
+      rest();
+      end_case();
+    endtask
+
+    // M-2 at the edge of steering: the MAP_DATA write right behind the read,
+    // then 1 to 5 requests later, with MAP_ADDR written just before the read
+    // or well ahead of it
+    static task automatic case_m02_edge();
+      logic [29:0] line;
+      begin_case("m02_failed_bit_at_steering");
+      ranges_off();
+      range_write(0, 62, 63, 1'b1);
+      for (int gap = 0; gap < 12; gap++) begin
+        line = line_at(62, 100 + gap);
+        memory_write(0, line, random_line(), 1'b0);
+        inject(0, line, ERROR_DOUBLE, gap % 8);
+        cfg_write(REG_MAP_ADDR, {46'h0, 2'd1, 1'b0, 15'd62});
+        if (gap >= 6) begin
+          wait_upstream();
+        end
+        read_line({1'b0, line}, STATUS_POISONED);
+        for (int filler = 0; filler < gap % 6; filler++) begin
+          cfg_write(REG_IRQ_ENABLE, 64'h0);
+        end
+        cfg_write(REG_MAP_DATA, 64'h1);
+        wait_upstream();
+        map_write(1, 62, 1'b0);
+      end
+      rest();
+      end_case();
+    endtask
+
+    // M-5: a read still ahead of the channel queues when its channel goes
+    // offline, with the reissue of an earlier read near the same slot; each
+    // read is answered once, from copy 1
+    static task automatic case_m05();
+      logic [29:0]  first;
+      logic [29:0]  second;
+      logic [511:0] data;
+      int           reads_before;
+      longint       start;
+      begin_case("m05_offline_unqueued_read");
+      ranges_off();
+      range_write(0, 63, 64, 1'b1);
+      demand_latency[0] = '{6, 6};
+      for (int stalled = 0; stalled < 2; stalled++) begin
+        for (int offset = 0; offset < 24; offset++) begin
+          first  = line_at(63, 1000 + 200 * stalled + 4 * offset);
+          second = first + 30'd1;
+          data   = random_line();
+          memory_write(0, first, data, 1'b0);
+          memory_write(1, first, data, 1'b0);
+          data   = random_line();
+          memory_write(0, second, data, 1'b0);
+          memory_write(1, second, data, 1'b0);
+          inject(0, first, ERROR_DOUBLE, offset % 8);
+          reads_before = channel_reads[0];
+          read_line({1'b0, first}, STATUS_OK);
+
+          // Stalled: the primary command port stops behind the first read,
+          // so later reads wait inside the block
+          if (stalled == 1) begin
+            start = cycle;
+            while (channel_reads[0] == reads_before && cycle - start < 400) begin
+              tick();
+            end
+            cmd_ready_pct[0] = 0;
+            for (int index = 0; index < 12; index++) begin
+              read_line({1'b0, line_at(63, 6000 + index)}, STATUS_OK);
+            end
+          end
+          tick(offset);
+          read_line({1'b0, second}, STATUS_OK);
+          ctrl_write(64'h10);
+          wait_upstream(3000);
+          tick(GRACE + 8);
+          cmd_ready_pct[0] = 100;
+          ctrl_write(64'h0);
+          wait_quiet();
+          settle();
+        end
+      end
+      default_knobs();
+      rest();
+      end_case();
+    endtask
+
+    // A read of copy 1, steered while channel 0 was offline, is not reissued
+    // to copy 0 once channel 0 has gone offline again before the return; the
+    // same for a read of copy 0 and channel 1
+    static task automatic case_offline_pulse();
+      logic [29:0] line;
+      int          copy;
+      int          reads_before;
+      longint      start;
+      begin_case("offline_pulse_other_copy");
+      ranges_off();
+      range_write(0, 63, 64, 1'b1);
+      for (int round = 0; round < 2; round++) begin
+        copy = 1 - round;
+        line = line_at(63, 50 + round);
+        memory_write(0, line, random_line(), 1'b0);
+        memory_write(1, line, location(key_of(0, line)).ref_data, 1'b0);
+        inject(copy, line, ERROR_DOUBLE, 3);
+        if (copy == 1) begin
+          ctrl_write(64'h10);
+          wait_ctrl();
+          tick(GRACE + 8);
+        end
+        hold_demand[copy] = 1'b1;
+        reads_before      = channel_reads[copy];
+        read_line({1'b0, line}, STATUS_POISONED);
+        start = cycle;
+        while (channel_reads[copy] == reads_before && cycle - start < 400) begin
+          tick();
+        end
+        if (channel_reads[copy] == reads_before) begin
+          fail($sformatf("the read of line %h did not reach channel %0d", line, copy));
+        end
+        if (copy == 1) begin
+          ctrl_write(64'h0);
+          wait_ctrl();
+          tick(8);
+        end
+        ctrl_write(64'h10 << (1 - copy));
+        wait_ctrl();
+        tick(8);
+        ctrl_write(64'h0);
+        wait_ctrl();
+        tick(8);
+        hold_demand[copy] = 1'b0;
+        wait_upstream();
+      end
+      rest();
+      end_case();
+    endtask
+
     static task automatic run_directed_failover();
       watchdog_cycles = 60000;
       case_dr04();
@@ -1435,6 +1704,10 @@ package mfs_sequence;
       case_offline();
       case_both_failed();
       case_online_behind_read();
+      case_m01();
+      case_m02();
+      case_m05();
+      case_offline_pulse();
       begin_case("failover_memory_check");
       check_memory();
       end_case();
@@ -1681,6 +1954,58 @@ package mfs_sequence;
     // Directed: full repair queue (DR-10)
     // ========================================================================
 
+    // Patrol pairs in flight when a channel goes offline: the reads it held
+    // are lost and their entries freed, so every entry is used again
+    static task automatic case_offline_entries();
+      int     reads_before;
+      longint start;
+      begin_case("offline_frees_entries");
+      ranges_off();
+      range_write(0, 68, 70, 1'b1);
+      back_latency = '{'{5, 10}, '{5, 10}};
+      hold_back    = '{1'b1, 1'b1};
+      cfg_write(REG_PACE, 64'h0);
+      for (int channel = 0; channel < 2; channel++) begin
+        cfg_write(REG_PATROL_PTR, 64'(line_at(68 + channel, 0)));
+        reads_before = back_reads[0];
+        ctrl_write(64'h1);
+        start = cycle;
+        while (back_reads[0] - reads_before < entry_limit && cycle - start < 3000) begin
+          tick();
+        end
+        note($sformatf("%0d patrol pairs held when channel %0d goes offline",
+                       back_reads[0] - reads_before, channel));
+        if (back_reads[0] - reads_before < entry_limit) begin
+          fail($sformatf("only %0d of %0d repair entries filled by held patrol pairs",
+                         back_reads[0] - reads_before, entry_limit));
+        end
+
+        // The other channel returns its reads while this one is offline
+        ctrl_write(64'h1 | (64'h10 << channel));
+        wait_ctrl();
+        tick(GRACE + 8);
+        hold_back[1 - channel] = 1'b0;
+        tick(300);
+        hold_back[1 - channel] = 1'b1;
+        reads_before = back_reads[1 - channel];
+        ctrl_write(64'h1);
+        start = cycle;
+        while (back_reads[1 - channel] - reads_before < entry_limit && cycle - start < 3000) begin
+          tick();
+        end
+        if (back_reads[1 - channel] - reads_before < entry_limit) begin
+          fail($sformatf("only %0d patrol pairs after channel %0d came back online, of %0d entries",
+                         back_reads[1 - channel] - reads_before, channel, entry_limit));
+        end
+        hold_back = '{1'b0, 1'b0};
+        rest();
+        hold_back = '{1'b1, 1'b1};
+      end
+      default_knobs();
+      rest();
+      end_case();
+    endtask
+
     static task automatic run_directed_repair_queue();
       logic [63:0] value;
       longint      cutoff;
@@ -1768,6 +2093,7 @@ package mfs_sequence;
       end
       check_memory();
       end_case();
+      case_offline_entries();
     endtask
 
     // ========================================================================
@@ -1816,6 +2142,47 @@ package mfs_sequence;
       wait_map_clear();
       wait_upstream();
       check_after_reset(1);
+    endtask
+
+    // rst_mc_n between the two beats of a return, on either channel and at
+    // the third and fourth return of the reset; gapped returns after it
+    static task automatic case_reset_between_beats();
+      int     opened;
+      longint start;
+      begin_case("reset_between_beats");
+      for (int channel = 0; channel < 2; channel++) begin
+        for (int held = 2; held < 4; held++) begin
+          reset_mc(8, 0.3);
+          wait_map_clear();
+          default_knobs();
+          demand_latency[channel] = '{6, 6};
+          for (int index = 0; index < held; index++) begin
+            read_line({1'(channel), line_at(70, 8 * index)}, STATUS_OK);
+            wait_upstream(2000);
+          end
+          beat_gap_fixed[channel] = 40;
+          opened = gaps_opened[channel];
+          read_line({1'(channel), line_at(70, 100)});
+          start = cycle;
+          while (gaps_opened[channel] == opened && cycle - start < 400) begin
+            tick();
+          end
+          if (gaps_opened[channel] == opened) begin
+            fail($sformatf("no return beat on channel %0d before the reset", channel));
+          end
+          tick(6);
+          reset_mc(8, 0.3);
+          wait_map_clear();
+          beat_gap_fixed[channel] = 4;
+          for (int index = 0; index < 4; index++) begin
+            read_line({1'(channel), line_at(70, 200 + index)}, STATUS_OK);
+            wait_upstream(2000);
+          end
+        end
+      end
+      default_knobs();
+      rest();
+      end_case();
     endtask
 
     static task automatic run_reset_mc();
@@ -1881,6 +2248,8 @@ package mfs_sequence;
       rest();
       check_memory();
       end_case();
+
+      case_reset_between_beats();
     endtask
 
     // Patrol pairs counted on the primary channel over a number of ticks
@@ -2124,6 +2493,7 @@ package mfs_sequence;
         "reset_ref":                 run_reset_ref();
         "reset_random":              run_reset_random();
         "xcheck":                    run_xcheck();
+        "failed_bit_at_steering":    case_m02_edge();
         default: fail($sformatf("unknown test %s", name));
       endcase
       foreach (case_results[index]) begin

@@ -447,6 +447,14 @@ module mfs_tb;
         entry_busy[1][entry] = 1'b0;
       end
     end else begin
+      // Reads held by an offline channel never return, and their entries are freed
+      for (int channel = 0; channel < 2; channel++) begin
+        if (offline(channel)) begin
+          for (int entry = 0; entry < 64; entry++) begin
+            entry_busy[channel][entry] = 1'b0;
+          end
+        end
+      end
       entry_command(0, pri_cmd_valid, pri_cmd_ready, pri_cmd_write, pri_cmd_tag);
       entry_command(1, mir_cmd_valid, mir_cmd_ready, mir_cmd_write, mir_cmd_tag);
       entry_return(0, pri_ret_valid, pri_ret_ready, pri_ret_last, pri_ret_tag);
