@@ -37,53 +37,32 @@ module mfs_rdec
   localparam int DEPTH = 4;
 
   // ==========================================================================
-  // Input register
+  // Landing register
   // ==========================================================================
 
-  logic                 take;
-  logic                 transfer;
-  logic                 drop;
-  logic                 drop_next;
-  logic                 offline_last;
-  logic                 in_return;
-  logic                 in_return_next;
-  logic                 return_dropped;
-  logic                 return_dropped_next;
   logic                 input_clk;
-  logic                 input_valid;
+  logic                 land_valid;
+  logic                 land_ready;
   logic [TAG_BITS-1:0]  input_tag;
   logic                 input_last;
   logic [CODE_BITS-1:0] input_data;
-  logic [2:0]           committed;
-  logic [2:0]           committed_next;
-  logic                 pop;
 
-  // An offline channel's returns are taken and dropped whole. The decision is
-  // made at beat 0 with the offline bit that set ret_ready, and it holds
-  // through the beat with ret_last, so no half line leaves the unit.
-  assign transfer = ret_valid & ret_ready;
-  assign drop     = in_return ? return_dropped : offline_last;
-  assign take     = transfer & !drop;
-
-  assign in_return_next      = transfer ? !ret_last : in_return;
-  assign return_dropped_next = transfer ? drop : return_dropped;
-  assign drop_next           = in_return_next ? return_dropped_next : offline;
-
+  // Every return input lands in a flip-flop before any logic. The payload
+  // is loaded whenever ret_ready is high, and the landed valid and ready
+  // bits tell whether it was a transfer.
   always_ff @(posedge clk) begin
     if (rst_logic) begin
-      offline_last   <= 1'b0;
-      in_return      <= 1'b0;
-      return_dropped <= 1'b0;
+      land_valid <= 1'b0;
+      land_ready <= 1'b0;
     end else begin
-      offline_last   <= offline;
-      in_return      <= in_return_next;
-      return_dropped <= return_dropped_next;
+      land_valid <= ret_valid;
+      land_ready <= ret_ready;
     end
   end
 
   mfs_clock_gate u_input_gate (
     .clk       (clk),
-    .enable    (take | rst_logic),
+    .enable    (ret_ready | rst_logic),
     .test_mode (test_mode),
     .gated_clk (input_clk)
   );
@@ -94,16 +73,58 @@ module mfs_rdec
     input_data <= ret_data;
   end
 
+  // ==========================================================================
+  // Landed transfer and credit
+  // ==========================================================================
+
+  logic       transfer;
+  logic       take;
+  logic       drop;
+  logic       drop_sure;
+  logic       offline_last;
+  logic       offline_landed;
+  logic       in_return;
+  logic       in_return_next;
+  logic       return_dropped;
+  logic       return_dropped_next;
+  logic [2:0] committed;
+  logic [2:0] committed_next;
+  logic [2:0] owed;
+  logic       pop;
+
+  // An offline channel's returns are taken and dropped whole. The decision is
+  // made at beat 0 with the offline bit that set ret_ready for it, two cycles
+  // back, and it holds through the beat with ret_last, so no half line leaves
+  // the unit.
+  assign transfer = land_valid & land_ready;
+  assign drop     = in_return ? return_dropped : offline_landed;
+  assign take     = transfer & !drop;
+
+  assign in_return_next      = transfer ? !input_last : in_return;
+  assign return_dropped_next = transfer ? drop : return_dropped;
+
+  // The beat on the port in this cycle is not known yet, so the ready for the
+  // next cycle counts one beat for a high ret_ready, and it is held high
+  // without a slot only when that beat and the next are dropped either way.
+  assign drop_sure = (in_return_next ? return_dropped_next : offline_last) & offline;
+
   always_ff @(posedge clk) begin
     if (rst_logic) begin
-      input_valid <= 1'b0;
+      offline_last   <= 1'b0;
+      offline_landed <= 1'b0;
+      in_return      <= 1'b0;
+      return_dropped <= 1'b0;
     end else begin
-      input_valid <= take;
+      offline_last   <= offline;
+      offline_landed <= offline_last;
+      in_return      <= in_return_next;
+      return_dropped <= return_dropped_next;
     end
   end
 
-  // Beats in the two stages and the buffer, against the buffer depth
+  // Beats in the syndrome stage and the buffer, against the buffer depth
   assign committed_next = committed + 3'(take) - 3'(pop);
+  assign owed           = committed_next + 3'(ret_ready);
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
@@ -117,7 +138,7 @@ module mfs_rdec
     if (rst_ready) begin
       ret_ready <= 1'b0;
     end else begin
-      ret_ready <= !rst_logic & (drop_next | (committed_next < 3'(DEPTH)));
+      ret_ready <= !rst_logic & (drop_sure | (owed < 3'(DEPTH)));
     end
   end
 
@@ -147,7 +168,7 @@ module mfs_rdec
 
   mfs_clock_gate u_syndrome_gate (
     .clk       (clk),
-    .enable    (input_valid | rst_logic),
+    .enable    (take | rst_logic),
     .test_mode (test_mode),
     .gated_clk (syndrome_clk)
   );
@@ -163,7 +184,7 @@ module mfs_rdec
     if (rst_logic) begin
       syndrome_valid <= 1'b0;
     end else begin
-      syndrome_valid <= input_valid;
+      syndrome_valid <= take;
     end
   end
 

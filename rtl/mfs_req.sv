@@ -65,24 +65,24 @@ module mfs_req
   } request_t;
 
   // ==========================================================================
-  // Intake skid buffer
+  // Intake buffer
   // ==========================================================================
 
-  // Entry 0 is the head, so decode reads one fixed register.
-  logic     take;
-  logic     advance;
-  logic     second_valid;
-  logic     second_valid_next;
-  logic     load_head;
-  logic     load_second;
-  logic     head_from_second;
-  logic     head_clk;
-  logic     second_clk;
-  request_t arriving;
-  request_t head;
-  request_t second;
+  logic       request_valid_landed;
+  logic       request_ready_landed;
+  logic       take;
+  logic       advance;
+  logic       fill_pointer;
+  logic       write_pointer;
+  logic       read_pointer;
+  logic [1:0] count;
+  logic [1:0] held;
+  logic [1:0] count_next;
+  logic [1:0] owed;
+  request_t   arriving;
+  request_t   entry [2];
+  request_t   head;
 
-  assign take     = up_req_valid & up_req_ready;
   assign arriving = request_t'{op: up_req_op, addr: up_req_addr, id: up_req_id, data: up_req_data[CFG_DATA_BITS-1:0]};
 
   // No register holds more than 33 bits, so the upper data bits are not kept
@@ -92,51 +92,68 @@ module mfs_req
 
   assign unused_data = up_req_data[63:CFG_DATA_BITS];
 
-  assign advance = intake_valid & steer_ready;
-
-  assign load_head         = advance ? (second_valid | take) : (!intake_valid & take);
-  assign head_from_second  = advance & second_valid;
-  assign load_second       = take & (advance ? second_valid : intake_valid);
-  assign second_valid_next = advance ? (second_valid & take) : (second_valid | (intake_valid & take));
-
-  mfs_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (load_head | rst_logic),
-    .test_mode (test_mode),
-    .gated_clk (head_clk)
-  );
-
-  mfs_clock_gate u_second_gate (
-    .clk       (clk),
-    .enable    (load_second | rst_logic),
-    .test_mode (test_mode),
-    .gated_clk (second_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head <= head_from_second ? second : arriving;
-  end
-
-  always_ff @(posedge second_clk) begin
-    second <= arriving;
-  end
-
+  // Requests land in one of two entries before any logic. The entry that
+  // the next transfer would fill is loaded whenever up_req_ready is high,
+  // and the landed valid and ready bits tell one cycle later whether it
+  // took a request, which decode then reads in that same cycle.
   always_ff @(posedge clk) begin
     if (rst_logic) begin
-      intake_valid <= 1'b0;
-      second_valid <= 1'b0;
+      request_valid_landed <= 1'b0;
+      request_ready_landed <= 1'b0;
     end else begin
-      intake_valid <= advance ? (second_valid | take) : (intake_valid | take);
-      second_valid <= second_valid_next;
+      request_valid_landed <= up_req_valid;
+      request_ready_landed <= up_req_ready;
     end
   end
 
-  // Ready for one more unless both entries stay full
+  assign take         = request_valid_landed & request_ready_landed;
+  assign fill_pointer = write_pointer ^ take;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_entry
+    logic     entry_clk;
+    request_t value;
+
+    mfs_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    ((up_req_ready & (fill_pointer == 1'(slot))) | rst_logic),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= arriving;
+    end
+
+    assign entry[slot] = value;
+  end
+
+  assign held         = count + 2'(take);
+  assign intake_valid = held != 2'd0;
+  assign advance      = intake_valid & steer_ready;
+  assign count_next   = held - 2'(advance);
+  assign head         = entry[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      count         <= '0;
+    end else begin
+      write_pointer <= fill_pointer;
+      read_pointer  <= read_pointer ^ advance;
+      count         <= count_next;
+    end
+  end
+
+  // The request on the port in this cycle is not known yet, so the ready
+  // for the next cycle keeps an entry for it while up_req_ready is high.
+  assign owed = count_next + 2'(up_req_ready);
+
   always_ff @(posedge clk) begin
     if (rst_ready) begin
       up_req_ready <= 1'b0;
     end else begin
-      up_req_ready <= !rst_logic & map_ready & !second_valid_next;
+      up_req_ready <= !rst_logic & map_ready & (owed < 2'd2);
     end
   end
 
@@ -154,6 +171,7 @@ module mfs_req
   // is told to go offline. Bits that bring a channel back wait for the order.
   logic [1:0] head_offline;
   logic [1:0] second_offline;
+  logic       second_read;
 
   function automatic logic [1:0] offline_set(input logic [2:0] op, input logic [30:0] addr, input logic [1:0] bits);
     logic ctrl_write;
@@ -161,8 +179,9 @@ module mfs_req
     return ctrl_write ? bits : 2'b00;
   endfunction
 
+  assign second_read    = !read_pointer;
   assign head_offline   = intake_valid ? offline_set(head.op, head.addr, head.data[5:4]) : 2'b00;
-  assign second_offline = second_valid ? offline_set(second.op, second.addr, second.data[5:4]) : 2'b00;
+  assign second_offline = (held == 2'd2) ? offline_set(entry[second_read].op, entry[second_read].addr, entry[second_read].data[5:4]) : 2'b00;
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
@@ -239,17 +258,38 @@ module mfs_req
   // ==========================================================================
 
   logic                 push;
+  logic                 beat_valid_landed;
+  logic                 beat_ready_landed;
+  logic                 beat_last_landed;
   logic                 line_done;
   logic                 head_beat_last;
   logic [2:0]           beat_write_pointer;
+  logic [2:0]           beat_fill_pointer;
   logic [2:0]           beat_read_pointer;
   logic [3:0]           beat_count;
   logic [3:0]           beat_count_next;
+  logic [3:0]           beat_owed;
   logic [2:0]           complete_lines;
   logic [BEAT_BITS-1:0] beat_data [BEATS];
   logic [BEATS-1:0]     beat_last;
 
-  assign push = up_wdat_valid & up_wdat_ready;
+  // Write beats land in their entry before any logic. An entry is loaded
+  // whenever up_wdat_ready is high, and the landed valid and ready bits tell
+  // one cycle later whether it took a beat.
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      beat_valid_landed <= 1'b0;
+      beat_ready_landed <= 1'b0;
+      beat_last_landed  <= 1'b0;
+    end else begin
+      beat_valid_landed <= up_wdat_valid;
+      beat_ready_landed <= up_wdat_ready;
+      beat_last_landed  <= up_wdat_last;
+    end
+  end
+
+  assign push              = beat_valid_landed & beat_ready_landed;
+  assign beat_fill_pointer = beat_write_pointer + 3'(push);
 
   for (genvar beat = 0; beat < BEATS; beat++) begin : g_beat
     logic                 beat_clk;
@@ -258,7 +298,7 @@ module mfs_req
 
     mfs_clock_gate u_beat_gate (
       .clk       (clk),
-      .enable    ((push & (beat_write_pointer == 3'(beat))) | rst_logic),
+      .enable    ((up_wdat_ready & (beat_fill_pointer == 3'(beat))) | rst_logic),
       .test_mode (test_mode),
       .gated_clk (beat_clk)
     );
@@ -280,7 +320,10 @@ module mfs_req
   assign line_done      = wq_pop & head_beat_last;
   assign wq_data        = beat_data[beat_read_pointer];
 
+  // The beat on the port in this cycle is not known yet, so the ready for the
+  // next cycle keeps a slot for it while up_wdat_ready is high.
   assign beat_count_next = beat_count + 4'(push) - 4'(wq_pop);
+  assign beat_owed       = beat_count_next + 4'(up_wdat_ready);
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
@@ -289,10 +332,10 @@ module mfs_req
       beat_count         <= '0;
       complete_lines     <= '0;
     end else begin
-      beat_write_pointer <= beat_write_pointer + 3'(push);
+      beat_write_pointer <= beat_fill_pointer;
       beat_read_pointer  <= beat_read_pointer + 3'(wq_pop);
       beat_count         <= beat_count_next;
-      complete_lines     <= complete_lines + 3'(push & up_wdat_last) - 3'(line_done);
+      complete_lines     <= complete_lines + 3'(push & beat_last_landed) - 3'(line_done);
     end
   end
 
@@ -300,7 +343,7 @@ module mfs_req
     if (rst_ready) begin
       up_wdat_ready <= 1'b0;
     end else begin
-      up_wdat_ready <= !rst_logic & (beat_count_next < 4'(BEATS));
+      up_wdat_ready <= !rst_logic & (beat_owed < 4'(BEATS));
     end
   end
 

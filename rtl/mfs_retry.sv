@@ -298,16 +298,27 @@ module mfs_retry
 
       assign open = beat_first & (write_pointer == 2'(entry));
 
+      // Tag and done choose the table's read address and enable, so they
+      // are reset, while the status bits are data.
+      always_ff @(posedge clk) begin
+        if (rst_logic) begin
+          tag  <= '0;
+          done <= 1'b0;
+        end else if (open) begin
+          tag  <= rb_tag[channel];
+          done <= 1'b0;
+        end else if (beat_last & (youngest == 2'(entry))) begin
+          done <= 1'b1;
+        end
+      end
+
       always_ff @(posedge clk) begin
         if (open) begin
-          tag           <= rb_tag[channel];
           corrected     <= beat_corrected;
           uncorrectable <= beat_uncorrectable;
-          done          <= 1'b0;
         end else if (beat_last & (youngest == 2'(entry))) begin
           corrected     <= corrected | beat_corrected;
           uncorrectable <= uncorrectable | beat_uncorrectable;
-          done          <= 1'b1;
         end
       end
 
@@ -397,14 +408,16 @@ module mfs_retry
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
-      decide_line  <= 1'b0;
-      decide_sweep <= 1'b0;
-      decide_fetch <= 1'b0;
-      last_channel <= 1'b0;
+      decide_line    <= 1'b0;
+      decide_sweep   <= 1'b0;
+      decide_fetch   <= 1'b0;
+      decide_channel <= 1'b0;
+      last_channel   <= 1'b0;
     end else begin
-      decide_line  <= line_pick;
-      decide_sweep <= sweep_go;
-      decide_fetch <= fetch_go;
+      decide_line    <= line_pick;
+      decide_sweep   <= sweep_go;
+      decide_fetch   <= fetch_go;
+      decide_channel <= line_channel;
       if (line_pick) begin
         last_channel <= line_channel;
       end
@@ -412,8 +425,7 @@ module mfs_retry
   end
 
   always_ff @(posedge clk) begin
-    decide_channel <= line_channel;
-    decide_tag     <= read_tag;
+    decide_tag <= read_tag;
   end
 
   // ==========================================================================

@@ -469,8 +469,17 @@ module mfs_steer
     end
   end
 
+  // The tag is the retry table's write address, so it is reset like the
+  // write enable and the macro never sees an unknown address after reset.
   always_ff @(posedge alloc_clk) begin
-    alloc_tag          <= tag_next;
+    if (rst_logic) begin
+      alloc_tag <= '0;
+    end else begin
+      alloc_tag <= tag_next;
+    end
+  end
+
+  always_ff @(posedge alloc_clk) begin
     alloc_line         <= dec_line;
     alloc_id           <= dec_id;
     alloc_copy         <= read_copy;
