@@ -13,9 +13,26 @@ RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 # Each stage runs under --no-guess, which stops at anything dropped, defaulted
 # or guessed, and ends by the checks that its hook names.
+#
+# STA-1122: the kit's fast Liberty gives XOR and XNOR cells a non-unate arc
+# beside the two unate ones that the slow Liberty has; the timer passes the
+# extra arc by, and the unate arcs stay timed at both corners.
+#
+# STA-9764 with this text: once input delays follow the clock tree, laypnr
+# counts the 31 unused configuration data inputs up_req_data[63:33], which
+# drive nothing, as unconstrained endpoints; OpenSTA does not. The flow's own
+# check of the constraints passes over inputs that drive nothing only.
+#
+# STA-1556: from the clock tree on, a stage loads the slow and fast corners,
+# and the end-of-stage checks, which name no corner, take the first (slow);
+# they ask only whether every register is clocked and the layout is whole.
+#
+# DRT-9890: the technology LEF gives density bounds for the bump pad layer,
+# which the block does not draw; no routing step holds them.
 FLOW_HOOKS_DIR = tools/hooks
 PNR = FLOW_HOOKS=$(FLOW_HOOKS_DIR) laypnr -threads $(THREADS) -no_init -no_splash \
-      --no-guess --run-record $(FLOW_DIR)/logs/$(1).run.json -exit
+      --no-guess --allow STA-1122 --allow "STA-9764:31 unconstrained endpoint(s)" \
+      --allow STA-1556 --allow DRT-9890 --run-record $(FLOW_DIR)/logs/$(1).run.json -exit
 
 # ------------------------------------------------------------------------------
 # Synthesis
