@@ -4,6 +4,7 @@
 
 SHELL          := /bin/bash
 THREADS        ?= 8
+PYTHON_EXE     ?= python3
 SIGNOFF_CONFIG ?= signoff/mfs.toml
 SIGNOFF        ?= signoff
 
@@ -11,6 +12,9 @@ SIGNOFF        ?= signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/scan.mk
+include scripts/final.mk
+include scripts/kit.mk
 -include model/model.mk
 
 # ------------------------------------------------------------------------------
@@ -27,9 +31,11 @@ bench:
 # Sign-off
 # ------------------------------------------------------------------------------
 
+# Builds from the RTL to GDS, runs the sign-off command and the project's own
+# checks, and fails if any of them fails.
 .PHONY: signoff
 signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+	@THREADS=$(THREADS) bash scripts/signoff.sh
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -31,11 +31,16 @@ set core_width [expr {ceil(sqrt($core_area / $CORE_ASPECT) / $CORE_GRID_X) * $CO
 set core_height [expr {ceil($core_area / $core_width / $CORE_GRID_Y) * $CORE_GRID_Y}]
 puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
 
-set die_width  [expr {$core_width + 2 * $CORE_MARGIN}]
+# The outline is 4:3 too: the north and south margins are fixed, and the east
+# and west margins take up the difference, on the core grid.
 set die_height [expr {$core_height + 2 * $CORE_MARGIN}]
+set margin_x   [expr {max($CORE_MARGIN, round(($die_height / $CORE_ASPECT - $core_width) / 2 / $CORE_GRID_X) * $CORE_GRID_X)}]
+set die_width  [expr {$core_width + 2 * $margin_x}]
+puts [format "floorplan: die %.3f x %.3f um, margins %.3f east and west, %.3f north and south" \
+  $die_width $die_height $margin_x $CORE_MARGIN]
 initialize_floorplan -site $SITE \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $CORE_MARGIN $CORE_MARGIN [expr {$CORE_MARGIN + $core_width}] [expr {$CORE_MARGIN + $core_height}]]
+  -core_area [list $margin_x $CORE_MARGIN [expr {$margin_x + $core_width}] [expr {$CORE_MARGIN + $core_height}]]
 
 # ------------------------------------------------------------------------------
 # Routing tracks

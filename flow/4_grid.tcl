@@ -52,18 +52,24 @@ strap M9 $M9_WIDTH $M9_PITCH $M9_FIRST $core_xmin
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# One column of cuts keeps each M7 landing on a single track.
-add_pdn_connect -grid core -layers {M5 M8} -max_columns 1
+# One column of cuts keeps each M7 landing on a single track, and a few rows
+# keep the M6 pad of the stack under M6's largest width; the cut pitch keeps
+# V6 cuts at their spacing.
+add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -max_rows $M5_M8_ROWS -cut_pitch $M5_M8_CUT_PITCH
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $M8_M9_CUT_PITCH
 
 # ------------------------------------------------------------------------------
 # Macro grid
 # ------------------------------------------------------------------------------
 
-# The macros' supply pins run on M4 and join the M5 straps above them.
+# The macros' supply pins run on M4. Each macro draws its current through M5
+# straps of its own, denser than the core's, which join the M6 straps above.
 define_pdn_grid -name macros -macro -cells [list $RAM_MASTER $RF_MASTER] \
   -halo [list $MACRO_ROWS_HALO_X $MACRO_ROWS_HALO_Y $MACRO_ROWS_HALO_X $MACRO_ROWS_HALO_Y]
+add_pdn_stripe -grid macros -layer M5 -width $MACRO_M5_WIDTH -pitch $MACRO_M5_PITCH \
+  -offset $MACRO_M5_FIRST -spacing [expr {$MACRO_M5_PITCH / 2 - $MACRO_M5_WIDTH}] -starts_with POWER
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -33,15 +33,36 @@ foreach bterm [$block getBTerms] {
   incr index
 }
 
+# Each port keeps its buffer: repair would take out those on paths with slack.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match "BUF*" [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+  }
+}
+
+# A net inside the block may still carry the name of the port whose buffer now
+# stands between them, which would read as the port's net in a netlist.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net eq "NULL" || $net eq [$bterm getNet]} continue
+  $net rename "port_[regsub -all {[\[\]]} [$bterm getName] _]inner"
+  incr renamed
+}
+puts "place: $renamed inner nets renamed off their port names"
+
 set_max_fanout $MAX_FANOUT [current_design]
-repair_design
+repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 
 # Timing repair takes buffers out of nets it does not time, such as scan_en,
 # so the fan-out limit is repaired once more.
-repair_design
+repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 
 # ------------------------------------------------------------------------------
 # Detailed placement

@@ -18,8 +18,26 @@ proc read_constraints {file} {
   }
 }
 
+# An input port that drives nothing, such as an unused bit of the
+# configuration data, is listed as an unconstrained endpoint by some timers
+# once input delays follow the clock tree; it has no path to time and is not
+# counted.
 proc check_constraints {} {
-  if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+  utl::teeStringBegin
+  set clean [check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]
+  set messages [utl::teeStringEnd]
+  if {$clean} return
+  set block [ord::get_db_block]
+  set other 0
+  foreach line [split $messages "\n"] {
+    set name [string trim $line]
+    if {![regexp {^\S+$} $name]} continue
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
+        ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} continue
+    incr other
+  }
+  if {$other || ![regexp {unconstrained endpoint} $messages]} {
     utl::error FLW 2 "the constraints leave endpoints or registers untimed"
   }
 }

@@ -6,7 +6,8 @@ FLOW_DIR       ?= build/flow
 THREADS        ?= 8
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_CONFIG ?= signoff/mfs.toml
-SDC_FILES      ?= constraints/mfs_func.sdc constraints/mfs_shift.sdc constraints/mfs_common.sdc
+SDC_FILES      ?= constraints/mfs_func.sdc constraints/mfs_shift.sdc constraints/mfs_common.sdc \
+                  constraints/mfs_flow.sdc
 
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) \
            SYNTH_NETLIST=$(SYNTH_NETLIST)
@@ -40,6 +41,10 @@ INPUTS_4_grid      = $(FLOW_COMMON) flow/4_grid.tcl flow/settings/grid.tcl flow/
 INPUTS_5_gplace    = $(FLOW_COMMON) flow/5_gplace.tcl flow/settings/place.tcl \
                      flow/settings/scan.tcl flow/scan.tcl $(SDC_FILES)
 INPUTS_6_place     = $(FLOW_COMMON) flow/6_place.tcl flow/settings/place.tcl $(SDC_FILES)
+INPUTS_7_cts       = $(FLOW_COMMON) flow/7_cts.tcl flow/settings/place.tcl flow/settings/cts.tcl $(SDC_FILES)
+INPUTS_8_groute    = $(FLOW_COMMON) flow/8_groute.tcl flow/settings/place.tcl flow/settings/route.tcl $(SDC_FILES)
+INPUTS_9_route     = $(FLOW_COMMON) flow/9_route.tcl flow/settings/route.tcl $(SDC_FILES)
+INPUTS_10_final    = $(FLOW_COMMON) flow/10_final.tcl $(SDC_FILES)
 INPUTS_check       = scripts/check_floorplan.tcl flow/settings/common.tcl flow/settings/floorplan.tcl \
                      flow/settings/macros.tcl flow/settings/pins.tcl flow/settings/grid.tcl \
                      flow/settings/place.tcl flow/settings/scan.tcl
@@ -66,16 +71,40 @@ $(eval $(call stage,4_grid,$(FLOW_DIR)/3_pins.odb))
 $(eval $(call stage,5_gplace,$(FLOW_DIR)/4_grid.odb))
 $(eval $(call stage,6_place,$(FLOW_DIR)/5_gplace.odb))
 
+$(eval $(call stage,7_cts,$(FLOW_DIR)/6_place.odb))
+$(eval $(call stage,8_groute,$(FLOW_DIR)/7_cts.odb))
+$(eval $(call stage,9_route,$(FLOW_DIR)/8_groute.odb))
+$(eval $(call stage,10_final,$(FLOW_DIR)/9_route.odb))
+
 $(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb
 $(FLOW_DIR)/6_place.def $(FLOW_DIR)/6_place.v: $(FLOW_DIR)/6_place.odb
+$(FLOW_DIR)/7_cts.def $(FLOW_DIR)/7_cts.v: $(FLOW_DIR)/7_cts.odb
+$(FLOW_DIR)/final/mfs_final.def $(FLOW_DIR)/final/mfs_final.v: $(FLOW_DIR)/10_final.odb
 
-.PHONY: floorplan macros pins grid gplace place
+.PHONY: floorplan macros pins grid gplace place cts groute route final
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 macros:    $(FLOW_DIR)/2_macros.odb
 pins:      $(FLOW_DIR)/3_pins.odb
 grid:      $(FLOW_DIR)/4_grid.odb
 gplace:    $(FLOW_DIR)/5_gplace.odb
 place:     $(FLOW_DIR)/6_place.odb
+cts:       $(FLOW_DIR)/7_cts.odb
+groute:    $(FLOW_DIR)/8_groute.odb
+route:     $(FLOW_DIR)/9_route.odb
+final:     $(FLOW_DIR)/10_final.odb
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+$(FLOW_DIR)/final/mfs_final.gds: $(FLOW_DIR)/final/mfs_final.def flow/gds.py
+	@echo "flow: GDS"
+	@PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/gds.py $< $@ > $(FLOW_DIR)/logs/gds.log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/gds.log
+
+.PHONY: gds
+gds: $(FLOW_DIR)/final/mfs_final.gds
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan check

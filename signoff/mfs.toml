@@ -6,10 +6,14 @@ include = "signoff/mfs.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The build folder of the flow; another may be named by -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/mfs_synth.v"
-def   = "build/flow/final/mfs_final.def"
-gds   = "build/flow/final/mfs_final.gds"
+synth = "$flow/synth/mfs_synth.v"
+def   = "$flow/final/mfs_final.def"
+gds   = "$flow/final/mfs_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -34,6 +38,22 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Allowed structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "up_req_data[33]", "up_req_data[34]", "up_req_data[35]", "up_req_data[36]", "up_req_data[37]", "up_req_data[38]",
+  "up_req_data[39]", "up_req_data[40]", "up_req_data[41]", "up_req_data[42]", "up_req_data[43]", "up_req_data[44]",
+  "up_req_data[45]", "up_req_data[46]", "up_req_data[47]", "up_req_data[48]", "up_req_data[49]", "up_req_data[50]",
+  "up_req_data[51]", "up_req_data[52]", "up_req_data[53]", "up_req_data[54]", "up_req_data[55]", "up_req_data[56]",
+  "up_req_data[57]", "up_req_data[58]", "up_req_data[59]", "up_req_data[60]", "up_req_data[61]", "up_req_data[62]",
+  "up_req_data[63]"
+]
+reason = "no writable register field lies above bit 32 (interface, section 5), so bits 63 to 33 of the 64-bit configuration write data are not read"
 
 # ------------------------------------------------------------------------------
 # Crossings

@@ -16,16 +16,25 @@ set SC_LEFS   [list $PLATFORM_DIR/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 set MACRO_LEFS [list $PLATFORM_DIR/lef/fakeram_256x128.lef \
                      $PLATFORM_DIR/lef/fakeregfile_64x64.lef]
 
-set SLOW_LIB_FILES {}
-foreach vt {LVT RVT SLVT} {
-  lappend SLOW_LIB_FILES $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-                         $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                         $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-                         $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
-                         $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+# Liberty of one corner (SS, TT or FF) in every threshold; the macros have
+# typical views only, which every corner takes.
+proc corner_lib_files {corner} {
+  set dir   $::PLATFORM_DIR/lib/NLDM
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    lappend files $dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+                  $dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                  $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+                  $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+                  $dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  }
+  lappend files $dir/fakeram_256x128.lib \
+                $dir/fakeregfile_64x64.lib
+  return $files
 }
-lappend SLOW_LIB_FILES $PLATFORM_DIR/lib/NLDM/fakeram_256x128.lib \
-                       $PLATFORM_DIR/lib/NLDM/fakeregfile_64x64.lib
+
+set SLOW_LIB_FILES [corner_lib_files SS]
+set FAST_LIB_FILES [corner_lib_files FF]
 
 # ------------------------------------------------------------------------------
 # Cells
@@ -42,6 +51,9 @@ set RF_MASTER      fakeregfile_64x64
 # ------------------------------------------------------------------------------
 
 set SDC_FILE          constraints/mfs_func.sdc
+
+# From the clock tree on, the stages also time the scan inputs for hold.
+set TREE_SDC_FILE     constraints/mfs_flow.sdc
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
 set MIN_CLK_ROUTING_LAYER M4

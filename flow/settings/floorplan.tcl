@@ -7,6 +7,8 @@
 # ------------------------------------------------------------------------------
 
 # Standard cells of the scan netlist plus macros over the core area, in percent.
+# Core and die are both 4:3; the margin is that of the north and south edges
+# and the least of the east and west ones.
 set CORE_UTILIZATION 52
 set CORE_ASPECT      0.75
 set CORE_MARGIN      2.16

@@ -18,6 +18,11 @@ set PORT_BUFFER          BUFx2_ASAP7_75t_L
 
 # Wide nets such as scan_en and the resets are built into trees of this fan-out.
 set MAX_FANOUT           32
+
+# Share of Liberty's slew and capacitance limits kept in hand, in percent, for
+# the wires that routing adds to the estimate
+set SLEW_MARGIN          10
+set CAP_MARGIN           10
 set SETUP_SLACK_MARGIN   0
 set MAX_UTILIZATION      70
 

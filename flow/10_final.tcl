@@ -1,0 +1,53 @@
+# ==============================================================================
+# 10_final.tcl : extraction, final reports and the final views
+# ==============================================================================
+
+set LOAD_CORNERS {slow fast}
+source flow/load.tcl
+source flow/checks.tcl
+
+read_db $OUT/9_route.odb
+set ::clock_tree_built 1
+read_constraints $TREE_SDC_FILE
+set_propagated_clock [all_clocks]
+source $PLATFORM_DIR/setRC.tcl
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, which serves both corners.
+file mkdir $OUT/final
+write_def $OUT/final/mfs_final.def
+write_verilog -remove_cells [list $TAP_CELL FILLER* DECAP*] $OUT/final/mfs_final.v
+extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+write_spef $OUT/final/mfs_final.spef
+read_spef  $OUT/final/mfs_final.spef
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check_macros
+check_supplies
+check_constraints
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+utl::redirectFileBegin $OUT/reports/final_timing.txt
+utl::report "After detailed routing, propagated clocks, extracted parasitics, corners slow and fast"
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+report_checks -path_delay min -fields {slew cap fanout}
+utl::redirectFileEnd
+
+run_hook 10_final
+write_db $OUT/10_final.odb

@@ -1,0 +1,49 @@
+# ==============================================================================
+# cts.tcl : clock tree and repair after it
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Tree cells
+# ------------------------------------------------------------------------------
+
+# LVT is the base threshold; flops and the tree share it.
+set CTS_BUFFERS      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set CTS_ROOT_BUFFER  BUFx16f_ASAP7_75t_L
+
+# Buffer of a clock too small for the tree builder to buffer
+set CTS_SMALL_BUFFER BUFx4_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Targets, in ps
+# ------------------------------------------------------------------------------
+
+# The limit is 60 ps at every tree pin at the typical corner. The tree is
+# built at the slow corner, where edges are about a third slower, and the aim
+# holds only at register pins, so it is set well below the limit.
+set CTS_MAX_SLEW     40
+set CTS_MAX_SKEW     30
+
+# Longest trunk wire between two tree cells, in um
+set CTS_BUFFER_DISTANCE 60
+
+# Clock wires are estimated on M5, where most of the tree runs.
+set CTS_WIRE_LAYER   M5
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Macro clock pins are taken off the clock before the tree is built and hung
+# on a buffer of their own beside the nearest leaf buffer of the register tree
+# after it, so that the macros are clocked with the flops around them rather
+# than on a tree of their own.
+set MACRO_CLOCK_PINS        {clk wclk rclk}
+set CTS_MACRO_BUFFER        BUFx12_ASAP7_75t_L
+set CTS_MACRO_BUFFER_OFFSET -2.0
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set CTS_SETUP_MARGIN 10
+set CTS_HOLD_MARGIN  10

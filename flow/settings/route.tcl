@@ -1,0 +1,45 @@
+# ==============================================================================
+# route.tcl : global and detailed routing, fillers
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+# Share of each layer's tracks held back from global routing, for the detailed
+# router's vias and pin access. M7 has lost its reserved tracks already.
+set ROUTE_ADJUSTMENTS {
+  M2 0.35
+  M3 0.30
+  M4 0.25
+  M5 0.20
+  M6 0.20
+  M7 0.20
+}
+set ROUTE_ITERATIONS 60
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+
+set GRT_SETUP_MARGIN 5
+set GRT_HOLD_MARGIN  8
+
+# ------------------------------------------------------------------------------
+# Fillers
+# ------------------------------------------------------------------------------
+
+# Decaps first, then plain fillers for the gaps that remain, in each
+# threshold, since a gap takes the implant of the cells beside it.
+set FILL_CELLS {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend FILL_CELLS ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+set DROUTE_END_ITER  64

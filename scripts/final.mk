@@ -1,0 +1,67 @@
+# ==============================================================================
+# final.mk : layout target and clock tree checks
+# ==============================================================================
+
+FLOW_DIR     ?= build/flow
+CHECKS_DIR   ?= build/checks
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FINAL_DEF    ?= $(FLOW_DIR)/final/mfs_final.def
+PLACED_DEF   ?= $(FLOW_DIR)/6_place.def
+CLOCK_DEF    ?= $(FLOW_DIR)/7_cts.def
+CLOCK_SPEF   ?=
+
+CHECKS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR)
+
+# ------------------------------------------------------------------------------
+# Layout targets
+# ------------------------------------------------------------------------------
+
+FINAL_CHECK = $(CHECKS_ENV) FINAL_DEF=$(FINAL_DEF) REFERENCE_DEF=$(PLACED_DEF) \
+              openroad -no_init -no_splash -threads 1 -exit scripts/check_final.tcl
+
+# Each check of the bad case must fail, or the check proves nothing.
+FINAL_BAD_CHECKS = slvt tracks layers pins macros
+
+.PHONY: final-check final-check-bad
+final-check:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "checks: layout targets of $(FINAL_DEF)"
+	@$(FINAL_CHECK) > $(CHECKS_DIR)/final.log 2>&1; status=$$?; \
+	  grep -E "^(check [a-z]+:|  |die_area)" $(CHECKS_DIR)/final.log; tail -1 $(CHECKS_DIR)/final.log; exit $$status
+
+final-check-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "checks: layout targets on tests/cases/final_bad.tcl, expected to fail"
+	@if CHECK_CASE=tests/cases/final_bad.tcl $(FINAL_CHECK) > $(CHECKS_DIR)/final_bad.log 2>&1; then \
+	  echo "checks: the bad case passed"; exit 1; fi
+	@grep -E "FAIL$$" $(CHECKS_DIR)/final_bad.log
+	@for check in $(FINAL_BAD_CHECKS); do \
+	  grep -qE "^check $$check: .* FAIL$$" $(CHECKS_DIR)/final_bad.log || \
+	    { echo "checks: the $$check check missed the bad case"; exit 1; }; done
+	@echo "checks: every check caught the bad case"
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Three corners run side by side, one thread each.
+CLOCK_CHECK = $(CHECKS_ENV) CLOCK_DEF=$(CLOCK_DEF) \
+              openroad -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl
+
+.PHONY: clock-report clock-report-bad
+clock-report:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "checks: clock tree of $(CLOCK_DEF)"
+	@CHECKS_DIR=$(CHECKS_DIR) CLOCK_SPEF=$(CLOCK_SPEF) $(CLOCK_CHECK)
+
+# The bad case always takes estimated parasitics, as the nets it changes are in
+# no extracted file.
+clock-report-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@echo "checks: clock tree on tests/cases/clock_bad.tcl, expected to fail"
+	@if CHECKS_DIR=$(CHECKS_DIR)/bad CLOCK_SPEF= CLOCK_CASE=tests/cases/clock_bad.tcl $(CLOCK_CHECK) \
+	  > $(CHECKS_DIR)/bad/clock_report.log 2>&1; then \
+	  echo "checks: the bad case passed"; exit 1; fi
+	@grep -E " SLEW " $(CHECKS_DIR)/bad/clock_report.txt || \
+	  { tail -5 $(CHECKS_DIR)/bad/clock_report.log; echo "checks: the bad case failed for another reason"; exit 1; }
+	@echo "checks: the clock report caught the bad case"
