@@ -186,9 +186,9 @@ table. Each becomes a bench case; those not yet written are marked open.
        returns uncorrectable and is reissued to the zeroed copy 1.
      - The failed-bit set stops that reissue (specification 3.9).
      - ``read_write_uncorrectable`` (other copy failed at steering);
-       ``m02_failed_bit_in_flight`` (bit set while the read is held); open:
-       ``m02_failed_bit_at_steering`` (bit set 1 to 8 cycles behind the read)
-       fails on the RTL at 1 and 2 cycles and is not yet a sign-off run
+       ``m02_failed_bit_in_flight`` (bit set while the read is held);
+       ``m02_failed_bit_at_steering`` (bit set 1 to 8 cycles behind the read;
+       it found a fault at 1 and 2 cycles, fixed in mfs_retry)
    * - M-3
      - A write accepted in cycle 0 while a patrol pair of its line enters the queues
        finds nothing to kill in cycle 3, and the old repair lands in cycle 6.

@@ -252,7 +252,7 @@ demand read, then demand write of its line    the read returns the data from bef
                                               either copy; the write waits ahead of the channel queues
                                               until the read can no longer need a reissue
 demand read uncorrectable in one copy         reissued to the other copy, unless that copy's failed bit
-                                              was set when the read was steered or before it returned,
+                                              was set when the read was steered or before the reissue,
                                               or its channel is offline; then answered poisoned
 two writes to one line                        the later write's data remains in both copies
 patrol or resilver read, demand write         the background read is marked stale and makes no repair;

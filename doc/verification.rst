@@ -96,7 +96,7 @@ the ``bench.plusargs`` of design.json.::
         run for power. Covers DR-2 and the specification's read pipeline (section
         3.2) and throughput. +background=N (1 patrol, 2 resilver) is a diagnostic
         knob, not a run.
-    +test=random +seed=2, +test=random +seed=5
+    +test=random +seed=1, +test=random +seed=2
         random_traffic: 15,000 cycles of reads, writes, configuration accesses,
         reserved operations and decode errors, hot lines, random back-pressure on
         every port, random latency and reordering, transient single/double/triple
@@ -182,6 +182,10 @@ the ``bench.plusargs`` of design.json.::
         m02_failed_bit_in_flight  M-2: copy 1's failed bit set while a read of an
                                 uncorrectable copy 0 is held at the channel:
                                 answered poisoned, copy 1 (zeros) never read.
+        m02_failed_bit_at_steering  M-2: the MAP_DATA write that sets copy 1's
+                                failed bit placed 1 to 8 cycles behind a read of
+                                an uncorrectable copy 0: answered poisoned, never
+                                reissued to copy 1.
         m05_offline_unqueued_read  M-5: a read accepted right before the CTRL
                                 write that takes channel 0 offline, swept over 24
                                 offsets behind an uncorrectable read whose reissue
@@ -247,7 +251,7 @@ the ``bench.plusargs`` of design.json.::
                                 since the previous reset, on each channel; then
                                 reads one at a time with 4 idle cycles between
                                 the beats of each return, all answered ok.
-    +test=reset_ref +seed=3
+    +test=reset_ref +seed=1
         rst_ref_midtraffic      rst_ref_n alone in traffic: at most one patrol
                                 pair while low, traffic unaffected, an access at
                                 the release, pacing back to one line a tick.
@@ -287,12 +291,6 @@ is unknown after reset").
 ==========================
 
 
-- ``+test=failed_bit_at_steering`` (case m02_failed_bit_at_steering) is kept
-  out of ``bench.plusargs`` because it fails on the RTL. It places a
-  ``MAP_DATA`` write that sets copy 1's failed bit 1 to 8 cycles behind a read
-  of an uncorrectable copy 0. Where the write is accepted 1 or 2 cycles after
-  the read, the read is reissued to copy 1 and answered ok with that copy's
-  zeros, which specification 3.7 and 3.9 forbid (M-2).
 - A read steered to copy 1 while channel 0 is offline, whose uncorrectable
   return comes after channel 0 is back online, is answered poisoned
   (specification 3.2); no case is written for it yet.

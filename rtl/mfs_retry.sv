@@ -100,8 +100,10 @@ module mfs_retry
   logic [TAGS-1:0] issue_hit;
   logic [TAGS-1:0] accept_hit;
   logic [TAGS-1:0] decide_hit;
+  logic [TAGS-1:0] cancel_hit;
   logic [5:0]      decide_tag;
   logic            ri_accept;
+  logic            ri_cancel;
 
   assign ri_accept = ri_valid & ri_ready;
 
@@ -110,10 +112,12 @@ module mfs_retry
     issue_hit               = '0;
     accept_hit              = '0;
     decide_hit              = '0;
+    cancel_hit              = '0;
     alloc_hit[alloc_tag]    = alloc_valid;
     issue_hit[rd_issue_tag] = rd_issue_valid;
     accept_hit[ri_tag]      = ri_accept;
     decide_hit[decide_tag]  = 1'b1;
+    cancel_hit[ri_tag]      = ri_cancel;
   end
 
   // ==========================================================================
@@ -202,6 +206,8 @@ module mfs_retry
   logic [TAGS-1:0] block_set;
   logic [1:0]      offline_last;
   logic [1:0]      block_now;
+  logic [1:0]      block_last;
+  logic            alloc_block;
   logic            attempt_end;
   logic            reissue;
   logic            reissue_wait;
@@ -214,8 +220,13 @@ module mfs_retry
   assign block_now[0] = (fail_set_valid & ~fail_set_copy) | (offline[0] & ~offline_last[0]);
   assign block_now[1] = (fail_set_valid & fail_set_copy) | (offline[1] & ~offline_last[1]);
 
+  // A set that acts while the read is in cycle 2 comes after its map row was
+  // read and before its retry row is written, so it is kept one cycle for
+  // the row written at the next edge.
+  assign alloc_block = alloc_copy ? block_last[0] : block_last[1];
+
   assign copy_next            = (alloc_hit & {TAGS{alloc_copy}}) | (copy & ~alloc_hit);
-  assign block_set            = (copy_next & {TAGS{block_now[0]}}) | (~copy_next & {TAGS{block_now[1]}});
+  assign block_set            = (copy_next & {TAGS{block_now[0]}}) | (~copy_next & {TAGS{block_now[1]}}) | (alloc_hit & {TAGS{alloc_block}});
   assign offline_of_copy      = (copy & {TAGS{offline[1]}}) | (~copy & {TAGS{offline[0]}});
   assign offline_of_other     = (copy & {TAGS{offline[0]}}) | (~copy & {TAGS{offline[1]}});
   assign offline_last_of_copy = (copy & {TAGS{offline_last[1]}}) | (~copy & {TAGS{offline_last[0]}});
@@ -227,6 +238,8 @@ module mfs_retry
 
   assign reissue_wait = reissue & ~ri_free;
 
+  // Once a reissue is in its queue, only a set at that same edge marks the
+  // tag, and the reissue is then answered poisoned.
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       in_first     <= '0;
@@ -237,15 +250,17 @@ module mfs_retry
       blocked      <= '0;
       copy         <= '0;
       offline_last <= '0;
+      block_last   <= '0;
     end else begin
       in_first     <= (in_first | issue_hit) & ~(decide_hit & {TAGS{attempt_end}});
       in_second    <= (in_second | accept_hit) & ~(decide_hit & {TAGS{attempt_end}});
       pending      <= (pending | (decide_hit & {TAGS{reissue}})) & ~accept_hit & ~(decide_hit & {TAGS{fetch_poisoned}});
-      queued       <= (queued | (decide_hit & {TAGS{reissue_wait}})) & ~(decide_hit & {TAGS{fetch_done}});
+      queued       <= (queued | (decide_hit & {TAGS{reissue_wait}}) | cancel_hit) & ~(decide_hit & {TAGS{fetch_done}});
       lost         <= (lost | lost_set) & ~(decide_hit & {TAGS{attempt_end}});
-      blocked      <= block_set | (blocked & ~alloc_hit);
+      blocked      <= (block_set & ~in_second) | (blocked & ~alloc_hit);
       copy         <= copy_next;
       offline_last <= offline;
+      block_last   <= block_now;
     end
   end
 
@@ -437,10 +452,12 @@ module mfs_retry
   logic       tag_queued;
   logic       tag_lost;
   logic       tag_blocked;
+  logic       other_blocked;
   logic       tag_copy;
   logic       line_done;
   logic       line_corrected;
   logic       line_uncorrectable;
+  logic       line_poisoned;
   logic       line_ready;
   logic       line_live;
   logic       sweep_live;
@@ -476,9 +493,10 @@ module mfs_retry
   assign attempt_end    = line_live | sweep_live;
   assign attempt_failed = (line_live & line_uncorrectable) | sweep_live;
   assign other_online   = ~offline[~tag_copy];
-  assign retry_allowed  = tag_first & ~tag_blocked & row.mirrored & ~row.other_failed & other_online;
+  assign other_blocked  = tag_blocked | block_now[~tag_copy];
+  assign retry_allowed  = tag_first & ~other_blocked & row.mirrored & ~row.other_failed & other_online;
   assign reissue        = attempt_failed & retry_allowed;
-  assign fetch_allowed  = fetch_live & ~tag_blocked & other_online;
+  assign fetch_allowed  = fetch_live & ~other_blocked & other_online;
   assign fetch_poisoned = fetch_live & ~fetch_allowed;
   assign ri_free        = ~ri_valid | ri_ready;
   assign ri_load        = (reissue | fetch_allowed) & ri_free;
@@ -487,8 +505,10 @@ module mfs_retry
   assign poison_load    = (sweep_live & ~reissue) | fetch_poisoned;
   assign respond        = line_live & ~reissue;
 
+  assign line_poisoned = line_uncorrectable | (tag_second & tag_blocked);
+
   always_comb begin
-    if (line_uncorrectable) begin
+    if (line_poisoned) begin
       status = STATUS_POISONED;
     end else if (line_corrected) begin
       status = STATUS_CORRECTED;
@@ -518,11 +538,15 @@ module mfs_retry
     ri_channel <= ~row.copy;
   end
 
+  // A set of the target copy's failed bit while the reissue waits for its
+  // slot takes it back, and the fetch then answers the read poisoned.
+  assign ri_cancel = ri_valid & ~ri_ready & block_now[ri_channel];
+
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       ri_valid <= 1'b0;
     end else begin
-      ri_valid <= ri_load | (ri_valid & ~ri_ready);
+      ri_valid <= ri_load | (ri_valid & ~ri_ready & ~ri_cancel);
     end
   end
 

@@ -1706,6 +1706,7 @@ package mfs_sequence;
       case_online_behind_read();
       case_m01();
       case_m02();
+      case_m02_edge();
       case_m05();
       case_offline_pulse();
       begin_case("failover_memory_check");
@@ -2493,7 +2494,6 @@ package mfs_sequence;
         "reset_ref":                 run_reset_ref();
         "reset_random":              run_reset_random();
         "xcheck":                    run_xcheck();
-        "failed_bit_at_steering":    case_m02_edge();
         default: fail($sformatf("unknown test %s", name));
       endcase
       foreach (case_results[index]) begin
