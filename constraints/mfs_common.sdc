@@ -25,7 +25,11 @@ set_timing_derate -late  1.10 -cell_check $macros
 # Drivers and loads
 # ------------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing models leave the driver out of their arcs, as the top
+# drives the inputs with its own cells; their session sets views_without_drivers.
+if {![info exists ::views_without_drivers]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 set_load 10 [get_ports -filter "direction == output" up_*]
 set_load 5  [get_ports -filter "direction == output" pri_*]

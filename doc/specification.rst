@@ -450,17 +450,31 @@ be clocked up to about 45 ps early. SLVT cells are at most 28% of instances.
 9 Sizes at RTL freeze
 =====================
 
-The RTL is not frozen yet. The sizes in force are given in the following table, from
-the first synthesis and placement of the full RTL (runs r01 and r02).
+The RTL is frozen at the commit that adds this section, after the last changes that
+reports and failing tests called for: inputs that land in a flip-flop first, a reset
+on the retry memory's control registers, and the failed-bit block of M-2. A later RTL
+change needs a reason from a report, a review or a failing test, and is then made as
+an ECO. The sizes and the outline at freeze are given in the following table, from
+the synthesis and floorplan of run r08.
 
-================  ==================  ==========================================
-Item              Value               Reason
-================  ==================  ==========================================
-``REPAIR_DEPTH``  32                  43,190 logic cells, below the 48,000
-                                      estimate, so the planned depth stays
-``SCAN_CHAINS``   36                  18,704 flip-flops at most 600 a chain
-Core              201.5 x 151.2 um    52% of the scan netlist and macros
-================  ==================  ==========================================
+==================  =======================  ==========================================
+Item                Value                    Reason
+==================  =======================  ==========================================
+``REPAIR_DEPTH``    32                       about 43,000 logic cells, below the 48,000
+                                             estimate, so the planned depth stays
+``SCAN_CHAINS``     36                       18,725 flip-flops, at most 600 a chain
+Synthesis           51,688 cells, 18,725     the frozen RTL at the slow corner
+                    registers, 14,368 um2
+Scan cells, macros  15,841.9 um2             standard cells after the scan swap, and
+                                             the eight macros
+Core                201.744 x 151.200 um     52% utilization (51.93% on the core
+                                             grid), 4:3, long edges north and south
+Die                 207.360 x 155.520 um     4:3, margins 2.808 um east and west and
+                                             2.160 um north and south
+``die_area_um2``    32,248.6                 the die above
+==================  =======================  ==========================================
 
 The core is larger than the plan's estimate because the standard cells with scan
-take about 10,400 um2, against the 6,200 um2 the plan assumed.
+take about 10,400 um2, against the 6,200 um2 the plan assumed. The flow computes the
+outline from the synthesized netlist (flow/1_floorplan.tcl), so the outline stays
+that of this table as long as the frozen RTL and the synthesis script do not change.

@@ -107,6 +107,30 @@ $(FLOW_DIR)/final/mfs_final.gds: $(FLOW_DIR)/final/mfs_final.def flow/gds.py
 gds: $(FLOW_DIR)/final/mfs_final.gds
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Each corner's timing model is written in a session of its own.
+VIEW_CORNERS = SS TT FF
+HANDOFF      = $(FLOW_DIR)/views/handoff
+
+$(HANDOFF)/mfs_%.lib: $(FLOW_DIR)/10_final.odb flow/11_views.tcl $(SDC_FILES)
+	@mkdir -p $(@D) $(FLOW_DIR)/logs
+	@echo "flow: views at $*"
+	@VIEW_CORNER=$* $(FLOW_ENV) $(call PNR,11_views_$*) flow/11_views.tcl > $(FLOW_DIR)/logs/11_views_$*.log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/logs/11_views_$*.log; exit 1; }
+
+$(HANDOFF)/mfs.lef $(HANDOFF)/mfs.sdc: $(HANDOFF)/mfs_TT.lib
+
+# The top takes the GDS, the netlist, the abstract, the timing models of each
+# corner, the extracted parasitics and the constraints.
+.PHONY: handoff
+handoff: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/mfs_$(corner).lib) $(HANDOFF)/mfs.lef $(HANDOFF)/mfs.sdc \
+         $(FLOW_DIR)/final/mfs_final.gds
+	@cp $(FLOW_DIR)/final/mfs_final.gds $(FLOW_DIR)/final/mfs_final.v $(FLOW_DIR)/final/mfs_final.spef $(HANDOFF)/
+	@ls $(HANDOFF)
+
+# ------------------------------------------------------------------------------
 # Floorplan and scan check
 # ------------------------------------------------------------------------------
 

@@ -262,8 +262,11 @@ foreach example [lrange $examples 0 9] { puts "  $example" }
 verdict tracks [expr {$routed && !$on_track}] "$on_track of $signal_m7 signal shapes on M7, in $routed routed nets, on or beside a reserved track"
 verdict layers [expr {!$above}] "$above signal shapes or pins above M7"
 
-# supply metal on M7: via landings alone, clear of the reserved tracks
+# supply metal on M7: via landings alone, clear of the reserved tracks; the
+# grid generator may join two landings by a short patch (DRCFILL), which counts
+# with them
 set landings 0
+set patches  0
 set strays   0
 set crowding 0
 set supply_high 0
@@ -273,7 +276,12 @@ foreach net [$block getNets] {
     foreach sbox [$swire getWires] {
       if {![$sbox isVia]} {
         set layer [$sbox getTechLayer]
-        if {$layer eq $m7} { incr strays }
+        if {$layer eq $m7 && [$sbox getWireShapeType] eq "DRCFILL"} {
+          incr patches
+          if {[crowds_reserved [$sbox xMin] [$sbox xMax]]} { incr crowding }
+        } elseif {$layer eq $m7} {
+          incr strays
+        }
         if {[$layer getRoutingLevel] > $m7_level} { incr supply_high }
         continue
       }
@@ -287,7 +295,7 @@ foreach net [$block getNets] {
   }
 }
 verdict tracks [expr {$landings && !$strays && !$crowding}] \
-  "$landings supply landings on M7, $crowding of them beside a reserved track, $strays supply wires on M7"
+  "$landings supply landings and $patches patches between them on M7, $crowding of them beside a reserved track, $strays supply wires on M7"
 verdict layers [expr {$supply_high > 0}] "$supply_high supply wires on M8 and M9"
 
 # ------------------------------------------------------------------------------

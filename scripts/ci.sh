@@ -37,6 +37,8 @@ step placement    make --no-print-directory place THREADS="${THREADS}"
 step floorplan    make --no-print-directory flow-check THREADS="${THREADS}"
 step floorplan-bad make --no-print-directory flow-check-bad THREADS="${THREADS}"
 step equivalence  make --no-print-directory equivalence THREADS="${THREADS}"
+step scan-shift   make --no-print-directory scan-sim
+step scan-bad     make --no-print-directory scan-sim-bad
 step early        make --no-print-directory flow-early THREADS="${THREADS}"
 
 # ------------------------------------------------------------------------------

@@ -65,3 +65,34 @@ clock-report-bad:
 	@grep -E " SLEW " $(CHECKS_DIR)/bad/clock_report.txt || \
 	  { tail -5 $(CHECKS_DIR)/bad/clock_report.log; echo "checks: the bad case failed for another reason"; exit 1; }
 	@echo "checks: the clock report caught the bad case"
+
+# ------------------------------------------------------------------------------
+# Hold buffers
+# ------------------------------------------------------------------------------
+
+.PHONY: hold-count
+hold-count:
+	@mkdir -p $(CHECKS_DIR)
+	@FINAL_DEF=$(FINAL_DEF) HOLD_REPORT=$(CHECKS_DIR)/hold_count.txt $(CHECKS_ENV) \
+	  openroad -no_init -no_splash -exit scripts/hold_count.tcl > $(CHECKS_DIR)/hold_count.log 2>&1 || \
+	  { tail -5 $(CHECKS_DIR)/hold_count.log; exit 1; }
+	@grep "^hold_count" $(CHECKS_DIR)/hold_count.log
+
+# ------------------------------------------------------------------------------
+# IR feed points
+# ------------------------------------------------------------------------------
+
+# The committed feed points must be those of the final DEF: the worst bump
+# offset is found again and compared.
+IR_SOURCES = signoff/mfs_power.toml
+
+.PHONY: ir-sources ir-sources-update
+ir-sources:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/ir_sources.py $(FINAL_DEF) $(CHECKS_DIR)/$(notdir $(IR_SOURCES))
+	@diff -q $(IR_SOURCES) $(CHECKS_DIR)/$(notdir $(IR_SOURCES)) > /dev/null || \
+	  { echo "checks: $(IR_SOURCES) is not that of $(FINAL_DEF): make ir-sources-update"; exit 1; }
+	@echo "checks: $(IR_SOURCES) holds the feed points of $(FINAL_DEF)"
+
+ir-sources-update:
+	@python3 scripts/ir_sources.py $(FINAL_DEF) $(IR_SOURCES)

@@ -32,6 +32,7 @@ step() {
 # ------------------------------------------------------------------------------
 
 step build        make --no-print-directory synth final gds THREADS="${THREADS}"
+step ir-sources   make --no-print-directory ir-sources
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -56,7 +57,9 @@ step sign-off     run_signoff
 step four-state   make --no-print-directory xcheck
 step scan-shift   make --no-print-directory scan-sim NETLIST="${FINAL}/mfs_final.v"
 step final-layout make --no-print-directory final-check THREADS="${THREADS}"
-step clock-tree   make --no-print-directory clock-report THREADS="${THREADS}"
+step clock-tree   make --no-print-directory clock-report THREADS="${THREADS}" \
+                    CLOCK_DEF="${FINAL}/mfs_final.def" CLOCK_SPEF="${FINAL}/mfs_final.spef"
+step hold-buffers make --no-print-directory hold-count
 step kit-update   make --no-print-directory kit-timing THREADS="${THREADS}"
 
 # ------------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # mfs.toml : sign-off configuration of the flat block
 # ------------------------------------------------------------------------------
 
-include = "signoff/mfs.limits.toml"
+include = ["signoff/mfs.limits.toml", "signoff/mfs_power.toml"]
 design  = "design.json"
 patience = 3
 
