@@ -29,10 +29,15 @@ RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 #
 # DRT-9890: the technology LEF gives density bounds for the bump pad layer,
 # which the block does not draw; no routing step holds them.
+#
+# LPN-0006, in the views stage only: the timing models leave out the exceptions
+# with -to or -through (the scan outputs' bound in functional mode and the
+# pacing synchronizer's first stage), which makes them tighter, not looser.
 FLOW_HOOKS_DIR = tools/hooks
 PNR = FLOW_HOOKS=$(FLOW_HOOKS_DIR) laypnr -threads $(THREADS) -no_init -no_splash \
       --no-guess --allow STA-1122 --allow "STA-9764:31 unconstrained endpoint(s)" \
-      --allow STA-1556 --allow DRT-9890 --run-record $(FLOW_DIR)/logs/$(1).run.json -exit
+      --allow STA-1556 --allow DRT-9890 $(if $(findstring 11_views,$(1)),--allow LPN-0006) \
+      --run-record $(FLOW_DIR)/logs/$(1).run.json -exit
 
 # ------------------------------------------------------------------------------
 # Synthesis
