@@ -200,6 +200,16 @@ the ``bench.plusargs`` of design.json.::
         online_behind_read      copy 0 failed and channel 1 offline: a read is
                                 answered poisoned although the CTRL write that
                                 brings channel 1 back is right behind it.
+        copy1_offline_edge      a read of copy 1 steered while channel 0 was
+                                offline, with channel 0 back online before the
+                                uncorrectable return: poisoned, copy 0 never
+                                read. Then copy 0 failed and channel 0 taken
+                                offline at 32 offsets around the uncorrectable
+                                return of a copy 1 read, from about 20 cycles
+                                before its last beat to 12 after, with the
+                                primary command port free and then stalled:
+                                poisoned, copy 0 never read (specification 3.2
+                                and 3.7).
         both_copies_failed      both failed bits: read poisoned without any
                                 channel read; writes still reach both copies.
     +test=directed_patrol +seed=1
@@ -291,9 +301,6 @@ is unknown after reset").
 ==========================
 
 
-- A read steered to copy 1 while channel 0 is offline, whose uncorrectable
-  return comes after channel 0 is back online, is answered poisoned
-  (specification 3.2); no case is written for it yet.
 - DR-10 at REPAIR_DEPTH 16: the bench may not override parameters, so it runs
   at the design's depth.
 - DR-12 to DR-16 are timing, layout and grid findings, covered by sign-off.

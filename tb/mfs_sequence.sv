@@ -1696,6 +1696,83 @@ package mfs_sequence;
       end_case();
     endtask
 
+    // A read of copy 1 is never reissued to copy 0, whether it was steered
+    // there while channel 0 was offline and returns once the channel is back,
+    // or steered there with copy 0 failed while channel 0 goes offline at 32
+    // offsets around its return, with the primary command port free or stalled
+    static task automatic case_copy1_offline_edge();
+      logic [29:0] line;
+      int          reads_before;
+      int          primary_before;
+      int          offset;
+      longint      start;
+      begin_case("copy1_offline_edge");
+      ranges_off();
+      range_write(0, 61, 62, 1'b1);
+      for (int round = 0; round < 65; round++) begin
+        line = line_at(61, 10 + round);
+        memory_write(0, line, random_line(), 1'b0);
+        memory_write(1, line, location(key_of(0, line)).ref_data, 1'b0);
+        inject(1, line, ERROR_DOUBLE, round % 8);
+        if (round == 0) begin
+          ctrl_write(64'h10);
+          wait_ctrl();
+          tick(GRACE + 8);
+        end else if (round == 1) begin
+          map_write(0, 61, 1'b1);
+        end
+        hold_demand[1] = 1'b1;
+        reads_before   = channel_reads[1];
+        primary_before = channel_reads[0];
+        read_line({1'b0, line}, STATUS_POISONED);
+        start = cycle;
+        while (channel_reads[1] == reads_before && cycle - start < 400) begin
+          tick();
+        end
+        if (channel_reads[1] == reads_before) begin
+          fail($sformatf("the read of line %h did not reach channel 1", line));
+        end
+
+        // Channel 0 back online before the return
+        if (round == 0) begin
+          ctrl_write(64'h0);
+          wait_ctrl();
+          tick(8);
+          hold_demand[1] = 1'b0;
+
+        // Channel 0 offline around the return. The return is due within 30
+        // cycles of its command, so the release alone sets its time.
+        end else begin
+          offset           = (round - 1) % 32 - 16;
+          cmd_ready_pct[0] = (round > 32) ? 0 : 100;
+          tick(32);
+          if (offset < 0) begin
+            ctrl_write(64'h10);
+            tick(-offset);
+            hold_demand[1] = 1'b0;
+          end else begin
+            hold_demand[1] = 1'b0;
+            tick(offset);
+            ctrl_write(64'h10);
+          end
+          wait_ctrl();
+          tick(8);
+          ctrl_write(64'h0);
+          wait_ctrl();
+          cmd_ready_pct[0] = 100;
+        end
+
+        wait_upstream();
+        tick(8);
+        if (channel_reads[0] != primary_before) begin
+          fail($sformatf("the read of line %h was reissued to copy 0", line));
+        end
+      end
+      map_write(0, 61, 1'b0);
+      rest();
+      end_case();
+    endtask
+
     static task automatic run_directed_failover();
       watchdog_cycles = 60000;
       case_dr04();
@@ -1709,6 +1786,7 @@ package mfs_sequence;
       case_m02_edge();
       case_m05();
       case_offline_pulse();
+      case_copy1_offline_edge();
       begin_case("failover_memory_check");
       check_memory();
       end_case();
