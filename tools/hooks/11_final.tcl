@@ -1,5 +1,5 @@
 # ==============================================================================
-# 10_final.tcl : laypnr's own checks at the end of the final stage
+# 11_final.tcl : laypnr's own checks at the end of the final stage
 # ==============================================================================
 
 # Setup, hold and limits are judged at sign-off, whose misses are listed with
