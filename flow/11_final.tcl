@@ -1,12 +1,13 @@
 # ==============================================================================
-# 10_final.tcl : extraction, final reports and the final views
+# 11_final.tcl : extraction, final reports and the final netlist
 # ==============================================================================
 
 set LOAD_CORNERS {slow fast}
 source flow/load.tcl
+source flow/settings/route.tcl
 source flow/checks.tcl
 
-read_db $OUT/9_route.odb
+read_db $OUT/10_eco.odb
 set ::clock_tree_built 1
 read_constraints $TREE_SDC_FILE
 set_propagated_clock [all_clocks]
@@ -20,9 +21,7 @@ source $PLATFORM_DIR/setRC.tcl
 file mkdir $OUT/final
 write_def $OUT/final/mfs_final.def
 write_verilog -remove_cells [list $TAP_CELL FILLER* DECAP*] $OUT/final/mfs_final.v
-extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-write_spef $OUT/final/mfs_final.spef
-read_spef  $OUT/final/mfs_final.spef
+extract_routed $OUT/final/mfs_final.spef
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -49,5 +48,5 @@ report_checks -path_delay max -fields {slew cap fanout}
 report_checks -path_delay min -fields {slew cap fanout}
 utl::redirectFileEnd
 
-run_hook 10_final
-write_db $OUT/10_final.odb
+run_hook 11_final
+write_db $OUT/11_final.odb

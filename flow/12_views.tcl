@@ -1,5 +1,5 @@
 # ==============================================================================
-# 11_views.tcl : hand-off abstract, timing model and constraints
+# 12_views.tcl : hand-off abstract, timing model and constraints
 # ==============================================================================
 
 # One corner a session: with several corners loaded, a timing model takes the
@@ -21,7 +21,7 @@ set OUT   $::env(FLOW_DIR)
 set VIEWS $OUT/views/handoff
 file mkdir $VIEWS
 
-read_db $OUT/10_final.odb
+read_db $OUT/11_final.odb
 set ::clock_tree_built       1
 set ::views_without_drivers 1
 read_sdc $SDC_FILE

@@ -5,6 +5,7 @@
 source flow/load.tcl
 source flow/settings/macros.tcl
 source flow/settings/grid.tcl
+source flow/settings/floorplan.tcl
 source flow/checks.tcl
 
 read_db $OUT/3_pins.odb
@@ -63,13 +64,24 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $M8_M9_CUT_PITCH
 # ------------------------------------------------------------------------------
 
 # The macros' supply pins run on M4. Each macro draws its current through M5
-# straps of its own, denser than the core's, which join the M6 straps above.
-define_pdn_grid -name macros -macro -cells [list $RAM_MASTER $RF_MASTER] \
-  -halo [list $MACRO_ROWS_HALO_X $MACRO_ROWS_HALO_Y $MACRO_ROWS_HALO_X $MACRO_ROWS_HALO_Y]
-add_pdn_stripe -grid macros -layer M5 -width $MACRO_M5_WIDTH -pitch $MACRO_M5_PITCH \
-  -offset $MACRO_M5_FIRST -spacing [expr {$MACRO_M5_PITCH / 2 - $MACRO_M5_WIDTH}] -starts_with POWER
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+# straps of its own, denser than the core's, which join the core's M6 straps
+# and stack up to its M8 straps. A grid for each macro puts its straps on M7
+# tracks that are not reserved, so that the stacks land beside them.
+set m7_step [expr {$M7_PITCH * $M7_PERIOD}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name  [$inst getName]
+  set xmin  [expr {double([[$inst getBBox] xMin]) / $dbu}]
+  set track [expr {ceil(($xmin + $MACRO_M5_FIRST - $M7_OFFSET) / $m7_step)}]
+  set first [expr {$M7_OFFSET + $track * $m7_step - $xmin}]
+  define_pdn_grid -name macro_$name -macro -instances $name \
+    -halo [list $MACRO_ROWS_HALO_X $MACRO_ROWS_HALO_Y $MACRO_ROWS_HALO_X $MACRO_ROWS_HALO_Y]
+  add_pdn_stripe -grid macro_$name -layer M5 -width $MACRO_M5_WIDTH -pitch $MACRO_M5_PITCH \
+    -offset $first -spacing [expr {$MACRO_M5_PITCH / 2 - $MACRO_M5_WIDTH}] -starts_with POWER
+  add_pdn_connect -grid macro_$name -layers {M4 M5}
+  add_pdn_connect -grid macro_$name -layers {M5 M6}
+  add_pdn_connect -grid macro_$name -layers {M5 M8} -max_columns 1 -max_rows $M5_M8_ROWS -cut_pitch $M5_M8_CUT_PITCH
+}
 
 pdngen
 

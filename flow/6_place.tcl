@@ -18,6 +18,19 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK
 # Repair
 # ------------------------------------------------------------------------------
 
+# Each load of a constant gets a tie cell of its own beside it, rather than a
+# net buffered across the block from one tie cell.
+set block [ord::get_db_block]
+set ties  {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^TIE(H|L)} $master -> pin]} continue
+  if {"$master/$pin" ni $ties} { lappend ties "$master/$pin" }
+}
+foreach tie $ties {
+  repair_tie_fanout -separation $TIE_SEPARATION $tie
+}
+
 estimate_parasitics -placement
 buffer_ports
 

@@ -98,3 +98,19 @@ proc check_supplies {} {
     utl::error FLW 7 "$open supply pins are not connected"
   }
 }
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+# Extracted parasitics of the routed design, written and read back, with the
+# cut resistances of the kit's layer RC.
+proc extract_routed {spef} {
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $::CUT_RESISTANCE {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::PLATFORM_DIR/rcx_patterns.rules
+  write_spef $spef
+  read_spef  $spef
+}

@@ -37,14 +37,16 @@ INPUTS_1_floorplan = $(FLOW_COMMON) flow/1_floorplan.tcl flow/settings/floorplan
 INPUTS_2_macros    = $(FLOW_COMMON) flow/2_macros.tcl flow/settings/macros.tcl
 INPUTS_3_pins      = $(FLOW_COMMON) flow/3_pins.tcl flow/settings/pins.tcl \
                      flow/settings/macros.tcl flow/settings/scan.tcl
-INPUTS_4_grid      = $(FLOW_COMMON) flow/4_grid.tcl flow/settings/grid.tcl flow/settings/macros.tcl
+INPUTS_4_grid      = $(FLOW_COMMON) flow/4_grid.tcl flow/settings/grid.tcl flow/settings/macros.tcl \
+                     flow/settings/floorplan.tcl
 INPUTS_5_gplace    = $(FLOW_COMMON) flow/5_gplace.tcl flow/settings/place.tcl \
                      flow/settings/scan.tcl flow/scan.tcl $(SDC_FILES)
 INPUTS_6_place     = $(FLOW_COMMON) flow/6_place.tcl flow/settings/place.tcl $(SDC_FILES)
 INPUTS_7_cts       = $(FLOW_COMMON) flow/7_cts.tcl flow/settings/place.tcl flow/settings/cts.tcl $(SDC_FILES)
 INPUTS_8_groute    = $(FLOW_COMMON) flow/8_groute.tcl flow/settings/place.tcl flow/settings/route.tcl $(SDC_FILES)
 INPUTS_9_route     = $(FLOW_COMMON) flow/9_route.tcl flow/settings/route.tcl $(SDC_FILES)
-INPUTS_10_final    = $(FLOW_COMMON) flow/10_final.tcl $(SDC_FILES)
+INPUTS_10_eco      = $(FLOW_COMMON) flow/10_eco.tcl flow/settings/place.tcl flow/settings/route.tcl $(SDC_FILES)
+INPUTS_11_final    = $(FLOW_COMMON) flow/11_final.tcl flow/settings/route.tcl $(SDC_FILES)
 INPUTS_check       = scripts/check_floorplan.tcl flow/settings/common.tcl flow/settings/floorplan.tcl \
                      flow/settings/macros.tcl flow/settings/pins.tcl flow/settings/grid.tcl \
                      flow/settings/place.tcl flow/settings/scan.tcl
@@ -74,14 +76,15 @@ $(eval $(call stage,6_place,$(FLOW_DIR)/5_gplace.odb))
 $(eval $(call stage,7_cts,$(FLOW_DIR)/6_place.odb))
 $(eval $(call stage,8_groute,$(FLOW_DIR)/7_cts.odb))
 $(eval $(call stage,9_route,$(FLOW_DIR)/8_groute.odb))
-$(eval $(call stage,10_final,$(FLOW_DIR)/9_route.odb))
+$(eval $(call stage,10_eco,$(FLOW_DIR)/9_route.odb))
+$(eval $(call stage,11_final,$(FLOW_DIR)/10_eco.odb))
 
 $(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb
 $(FLOW_DIR)/6_place.def $(FLOW_DIR)/6_place.v: $(FLOW_DIR)/6_place.odb
 $(FLOW_DIR)/7_cts.def $(FLOW_DIR)/7_cts.v: $(FLOW_DIR)/7_cts.odb
-$(FLOW_DIR)/final/mfs_final.def $(FLOW_DIR)/final/mfs_final.v: $(FLOW_DIR)/10_final.odb
+$(FLOW_DIR)/final/mfs_final.def $(FLOW_DIR)/final/mfs_final.v: $(FLOW_DIR)/11_final.odb
 
-.PHONY: floorplan macros pins grid gplace place cts groute route final
+.PHONY: floorplan macros pins grid gplace place cts groute route eco final
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 macros:    $(FLOW_DIR)/2_macros.odb
 pins:      $(FLOW_DIR)/3_pins.odb
@@ -91,7 +94,8 @@ place:     $(FLOW_DIR)/6_place.odb
 cts:       $(FLOW_DIR)/7_cts.odb
 groute:    $(FLOW_DIR)/8_groute.odb
 route:     $(FLOW_DIR)/9_route.odb
-final:     $(FLOW_DIR)/10_final.odb
+eco:       $(FLOW_DIR)/10_eco.odb
+final:     $(FLOW_DIR)/11_final.odb
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -114,11 +118,11 @@ gds: $(FLOW_DIR)/final/mfs_final.gds
 VIEW_CORNERS = SS TT FF
 HANDOFF      = $(FLOW_DIR)/views/handoff
 
-$(HANDOFF)/mfs_%.lib: $(FLOW_DIR)/10_final.odb flow/11_views.tcl $(SDC_FILES)
+$(HANDOFF)/mfs_%.lib: $(FLOW_DIR)/11_final.odb flow/12_views.tcl $(SDC_FILES)
 	@mkdir -p $(@D) $(FLOW_DIR)/logs
 	@echo "flow: views at $*"
-	@VIEW_CORNER=$* $(FLOW_ENV) $(call PNR,11_views_$*) flow/11_views.tcl > $(FLOW_DIR)/logs/11_views_$*.log 2>&1 || \
-	  { tail -20 $(FLOW_DIR)/logs/11_views_$*.log; exit 1; }
+	@VIEW_CORNER=$* $(FLOW_ENV) $(call PNR,12_views_$*) flow/12_views.tcl > $(FLOW_DIR)/logs/12_views_$*.log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/logs/12_views_$*.log; exit 1; }
 
 $(HANDOFF)/mfs.lef $(HANDOFF)/mfs.sdc: $(HANDOFF)/mfs_TT.lib
 
@@ -176,11 +180,17 @@ flow-early: $(FLOW_DIR)/early.ok
 
 $(FLOW_DIR)/reports/place.png: $(FLOW_DIR)/6_place.def flow/image.tcl
 	@mkdir -p $(@D)
-	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) IMAGE=$@ openroad -no_init -no_splash -exit flow/image.tcl \
+	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) IMAGE=$@ IMAGE_DEF=$< openroad -no_init -no_splash -exit flow/image.tcl \
 	  > $(FLOW_DIR)/logs/image.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/image.log; exit 1; }
 
+$(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/final/mfs_final.def flow/image.tcl
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) IMAGE=$@ IMAGE_DEF=$< IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" IMAGE_RESOLUTION=0.25 \
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(FLOW_DIR)/logs/image_final.log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/logs/image_final.log; exit 1; }
+
 .PHONY: flow-image
-flow-image: $(FLOW_DIR)/reports/place.png
+flow-image: $(FLOW_DIR)/reports/place.png $(FLOW_DIR)/reports/final.png
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -20,9 +20,13 @@ RAIL_OFFSET  = {"VDD": (0.0, 0.0), "VSS": (25.0, 25.0)}
 PAD_SIZE     = 16.0
 TOP_LAYER    = "M9"
 
+# A pad touches each strap under it along its whole length; the contact is
+# given as feed points on the strap's centre line at this step, in um.
+POINT_STEP   = 1.0
+
 # Offsets of the bump grid against the block are tried on this step, in um,
-# and the drop is judged by the farthest point of the die from its rail's
-# nearest feed point, sampled on this step.
+# and the drop is judged by the farthest point of the die from the middle of
+# its rail's nearest pad contact, sampled on this step.
 OFFSET_STEP  = 1.0
 SAMPLE_STEP  = 2.0
 
@@ -53,7 +57,7 @@ def read_def(path):
 # Feed points
 # ------------------------------------------------------------------------------
 
-def feed_points(net, straps, die, offset):
+def feed_points(net, straps, die, offset, dense=True):
     dx, dy = RAIL_OFFSET[net]
     x0 = (offset[0] + dx) % BUMP_PITCH - BUMP_PITCH
     y0 = (offset[1] + dy) % BUMP_PITCH - BUMP_PITCH
@@ -66,9 +70,16 @@ def feed_points(net, straps, die, offset):
             for x, width, y1, y2 in straps[net]:
                 if abs(x - bx) > half + width / 2:
                     continue
-                y = min(max(by, y1), y2)
-                if abs(y - by) <= half:
-                    points.append((round(x, 3), round(y, 3)))
+                low  = max(by - half, y1)
+                high = min(by + half, y2)
+                if high < low:
+                    continue
+                if not dense:
+                    points.append((round(x, 3), round((low + high) / 2, 3)))
+                    continue
+                steps = int(math.floor((high - low) / POINT_STEP + 1e-9))
+                for index in range(steps + 1):
+                    points.append((round(x, 3), round(low + index * POINT_STEP, 3)))
             by += BUMP_PITCH
         bx += BUMP_PITCH
     return sorted(set(points))
@@ -97,7 +108,7 @@ def main():
     steps = [i * OFFSET_STEP for i in range(int(BUMP_PITCH / OFFSET_STEP))]
     worst = None
     for offset in itertools.product(steps, steps):
-        score = max(farthest(feed_points(net, straps, die, offset), grid) for net in RAIL_OFFSET)
+        score = max(farthest(feed_points(net, straps, die, offset, dense=False), grid) for net in RAIL_OFFSET)
         if worst is None or score > worst[0] + 1e-9:
             worst = (score, offset)
     score, offset = worst

@@ -29,13 +29,16 @@ set M6_PITCH         5.4
 set M6_FIRST         5.85
 
 # Each rail's M9 straps repeat within 16 um less their width, so a 16 um bump
-# pad of the top always lands on one.
+# pad of the top always lands on one; at this pitch it lands on about three.
+# The width is near M8's and M9's largest (2 um), and the 1.1 um between the
+# rails keeps their spacing for long edges (1 um). The macros' current along
+# the south edge sets the pitch.
 set M8_WIDTH         1.6
-set M8_PITCH         10.8
+set M8_PITCH         5.4
 set M8_FIRST         4.5
 
 set M9_WIDTH         1.6
-set M9_PITCH         10.8
+set M9_PITCH         5.4
 set M9_FIRST         4.5
 
 # ------------------------------------------------------------------------------
@@ -44,13 +47,15 @@ set M9_FIRST         4.5
 
 set M8_M9_CUT_PITCH  0.114
 set M5_M8_CUT_PITCH  0.078
-set M5_M8_ROWS       4
+set M5_M8_ROWS       7
 
 # ------------------------------------------------------------------------------
 # Macro straps
 # ------------------------------------------------------------------------------
 
-# Over each macro, from its west edge, values in um
+# Over each macro, values in um: the pitch and its half are whole periods of
+# the reserved M7 tracks, and the first strap stands at least this far inside
+# the macro's west edge.
 set MACRO_M5_WIDTH   0.12
-set MACRO_M5_PITCH   1.344
-set MACRO_M5_FIRST   0.336
+set MACRO_M5_PITCH   1.536
+set MACRO_M5_FIRST   0.3

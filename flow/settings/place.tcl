@@ -16,6 +16,9 @@ set GPL_ROUTABILITY      1
 
 set PORT_BUFFER          BUFx2_ASAP7_75t_L
 
+# Gap from a tie cell to its load, in um
+set TIE_SEPARATION       0.5
+
 # Wide nets such as scan_en and the resets are built into trees of this fan-out.
 set MAX_FANOUT           32
 

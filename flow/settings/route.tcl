@@ -43,3 +43,29 @@ foreach vt {L R SL} {
 # ------------------------------------------------------------------------------
 
 set DROUTE_END_ITER  64
+
+# ------------------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------------------
+
+set ECO_SETUP_MARGIN 0
+set ECO_HOLD_MARGIN  2
+set ECO_SLEW_MARGIN  5
+set ECO_CAP_MARGIN   5
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+# Resistance of one cut, in ohms, as the kit's layer RC gives it. The
+# technology LEF has none, so extraction would take every via as ideal.
+set CUT_RESISTANCE {
+  V1 17.2
+  V2 17.2
+  V3 17.2
+  V4 11.8
+  V5 11.8
+  V6 8.2
+  V7 8.2
+  V8 6.3
+}
