@@ -380,16 +380,33 @@ if {$reserved || abs([llength $tracks] - $kept) > 1} {
   pass tracks "M7 keeps [llength $tracks] of $expected tracks, none of them reserved"
 }
 
-# supply metal on M7: via landings alone, clear of the reserved tracks
+# supply metal on M7: via landings alone, clear of the reserved tracks; the
+# grid generator may join two landings by a short patch (DRCFILL), which counts
+# with them
 set spacing [$m7 getSpacing]
 set landings 0
 set blocked 0
+
+proc crowds_reserved {low high} {
+  set half  [expr {[$::m7 getWidth] / 2}]
+  set index [expr {int(floor(($low - $::m7_first - $half) / double($::m7_dbu)))}]
+  for {} {$::m7_first + $index * $::m7_dbu - $half < $high} {incr index} {
+    set track [expr {$::m7_first + $index * $::m7_dbu}]
+    if {$index % $::M7_PERIOD == $::M7_RESERVED && $track + $half > $low && $track - $half < $high} { return 1 }
+  }
+  return 0
+}
+
 foreach net [$block getNets] {
   if {![$net isSpecial]} continue
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       if {![$sbox isVia]} {
-        if {[[$sbox getTechLayer] getName] eq "M7"} { incr blocked }
+        if {[$sbox getTechLayer] ne $m7} continue
+        if {[$sbox getWireShapeType] ne "DRCFILL" ||
+            [crowds_reserved [expr {[$sbox xMin] - $spacing}] [expr {[$sbox xMax] + $spacing}]]} {
+          incr blocked
+        }
         continue
       }
       set via [$sbox getBlockVia]
@@ -398,14 +415,7 @@ foreach net [$block getNets] {
       foreach box [$via getBoxes] {
         if {[$box getTechLayer] ne $m7} continue
         incr landings
-        set low  [expr {$x + [$box xMin] - $spacing}]
-        set high [expr {$x + [$box xMax] + $spacing}]
-        set half [expr {[$m7 getWidth] / 2}]
-        set index [expr {int(floor(($low - $m7_first - $half) / double($m7_dbu)))}]
-        for {} {$m7_first + $index * $m7_dbu - $half < $high} {incr index} {
-          set track [expr {$m7_first + $index * $m7_dbu}]
-          if {$index % $M7_PERIOD == $M7_RESERVED && $track + $half > $low && $track - $half < $high} { incr blocked; break }
-        }
+        if {[crowds_reserved [expr {$x + [$box xMin] - $spacing}] [expr {$x + [$box xMax] + $spacing}]]} { incr blocked }
       }
     }
   }
