@@ -103,27 +103,33 @@ The findings are listed in the following table.
      - Macro input hold at the fast corner has no budget.
      - minor
      - Hold buffers in the cell estimate; macros may be clocked up to about 45 ps early.
-     - open: hold at FF after the clock tree
+     - run r08: hold met at FF (+5.7 ps); 11 hold buffers in front of 6 of 1,124
+       macro inputs (``make hold-count``), since the macros hang on the leaf level of
+       the register tree
    * - DR-13
      - A ready input cannot land in a flip-flop.
      - minor
      - The ready exception of the interface and the 300 ps east budget.
-     - open: slack of ``mir_*_ready`` paths at SS in sign-off
+     - run r08: ``mir_cmd_ready`` +76.5 ps and ``mir_wdat_ready`` +60.0 ps at SS
+       to their load enables, on sign-off's parasitics
    * - DR-14
      - The OCV line of the budget left out the clock network.
      - minor
      - Specification 8.
-     - open: sign-off slack at SS with the derates
+     - run r08: setup +36.7 ps at SS with 5% derates on clock and data cells and
+       nets, and 10% on the macros
    * - DR-15
      - The feed model fitted one bump offset.
      - minor
      - M9 strap pitch under 16 um less the strap width; IR at the worst offset.
-     - open: IR run at the worst offset
+     - runs r08 and r09: IR at the worst bump offset (scripts/ir_sources.py), VDD
+       1.72%, VSS 2.73%; open for VSS
    * - DR-16
      - The clock pins and the map channel both claimed the middle of the south edge.
      - minor
      - Clock and reset pins west of the map pair.
-     - floorplan check script
+     - floorplan check script (CI) and final layout check (run r08): every pin on
+       its edge and layer, none moved since placement
    * - R2-1
      - After a range is removed, a patrol pair selected before the change reads two
        independent lines and overwrites one with the other.

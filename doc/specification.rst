@@ -460,10 +460,12 @@ the synthesis and floorplan of run r08.
 ==================  =======================  ==========================================
 Item                Value                    Reason
 ==================  =======================  ==========================================
-``REPAIR_DEPTH``    32                       about 43,000 logic cells, below the 48,000
-                                             estimate, so the planned depth stays
+``REPAIR_DEPTH``    32                       about 43,000 logic cells without buffers
+                                             (51,536 in sign-off's count, which keeps
+                                             them), near the 48,000 estimate, so the
+                                             planned depth stays
 ``SCAN_CHAINS``     36                       18,725 flip-flops, at most 600 a chain
-Synthesis           51,688 cells, 18,725     the frozen RTL at the slow corner
+Synthesis           51,680 cells, 18,725     the frozen RTL at the slow corner
                     registers, 14,368 um2
 Scan cells, macros  15,841.9 um2             standard cells after the scan swap, and
                                              the eight macros

@@ -12,7 +12,10 @@ mfs Runs
 The runs are listed in the following table, oldest first. Setup figures are at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of uncertainty; before the
 clock tree they use ideal clocks and placement parasitics. Hold, overflow and DRC
-count need a clock tree or routing, which no run has reached yet (n/r).
+count need a clock tree or routing (n/r before run r07). From r07 on, WNS and hold are
+after extraction (r07 and r09: the flow's own report; r08: sign-off, hold at FF);
+overflow counts gcell edges over the real capacity, with those over the adjusted
+capacity in brackets; DRC counts sign-off's deck markers beyond a stock block's.
 
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 Run    Commit            Stage     Cells            WNS ps   TNS ps   Hold   Overflow  DRC    Area um2
@@ -23,6 +26,9 @@ r03    9e5dd3b           bench     16 of 16 runs    n/a      n/a      n/a    n/a
 r04    d820ae5           mutants   19 of 30 caught  n/a      n/a      n/a    n/a       n/a    n/a
 r05    32a4acb           coverage  98.9% / 98.4%    n/a      n/a      n/a    n/a       n/a    n/a
 r06    see record        mutants   22 of 30 caught  n/a      n/a      n/a    n/a       n/a    n/a
+r07    d820ae5 (RTL)     GDS       71,384 nets      +21.5    0        +5.8   0 (89)    n/r    30,470 core
+r08    cf6e8ff           signoff   73,839 placed    +36.7    0        +5.7   0 (~80)   0      30,504 core
+r09    dacf9fa           IR, DRC   grid attempts    +25.4    0        +5.1   0         0      30,504 core
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -38,3 +44,6 @@ placement), not a routing overflow.
 - r05 (no record): ``signoff run --only coverage`` reached 98.9% of lines and 98.4% of
   branches, above the 90% bar, so coverage joined CI.
 - r06_mutants.rst: new cases against the survivors of r04.
+- r07_trial_route.rst: the first pass to GDS and sign-off, on the earlier RTL.
+- r08_freeze.rst: the frozen RTL to GDS and a full sign-off run in both modes.
+- r09_ir_grid.rst: supply grid attempts against the drop at the worst bump offset.

@@ -40,8 +40,12 @@ step ir-sources   make --no-print-directory ir-sources
 
 # SIGNOFF OPEN exits 0 with every miss on the pending list; only SIGNOFF PASS
 # signs the design off, and the verdict line is printed either way.
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, to be
+# committed after a change that moves them.
 run_signoff() {
-  signoff run signoff/mfs.toml --out build/signoff/mfs -j "${THREADS}" > build/signoff/mfs.log 2>&1
+  local record=()
+  if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then record=(--record); fi
+  signoff run signoff/mfs.toml --out build/signoff/mfs -j "${THREADS}" "${record[@]}" > build/signoff/mfs.log 2>&1
   local status=$?
   grep -E "^(PASS|FAIL|OPEN|N/A|ERROR) " build/signoff/mfs.log
   tail -1 build/signoff/mfs.log

@@ -7,38 +7,44 @@ returned uncorrectable to the other copy, patrols both copies in idle slots and 
 the bad one, and resilvers a swapped DIMM one 2 MB granule at a time. It is implemented
 flat in ASAP7 at 1.1 GHz with eight SRAM macros.
 
-![Placed layout](runs/img/place.png)
+![Routed layout](runs/img/final.png)
 
-**Status: not signed off.** The block has reached a placed trial netlist at full size.
-Clock tree, routing, GDS and a full sign-off run have not been done yet, and the RTL is
-not frozen. Figures below come from commit d820ae5 (flow, run r02) and commit eff0cd9
-(bench, run r03), recorded in [runs/runs.rst](runs/runs.rst).
+**Status: not signed off.** The RTL is frozen (doc/specification.rst, section 9) and
+the block goes from a clean checkout to GDS and a full sign-off run in both modes with
+`make signoff`. Open: the static drop on VSS at the bumps of the worst grid offset, the
+mutant score, one exception report to be read again, and the first recorded run; each
+stands in [signoff/pending](signoff/pending) with its figure. Figures below come from
+run r08 (commit cf6e8ff, the frozen RTL) and run r09 (grid of commit dacf9fa), recorded
+in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
 The following table holds the specification's targets against the latest measured
-results.
+results; the macros have typical views only, so timing and power that rest on them are
+estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | +49.7 ps after placement, ideal clocks (estimate) | r02 |
-| Hold at SS and FF | WNS >= 0 | not measured, no clock tree | none |
-| Read request to channel command | <= 4 cycles | 4 | r03, bench `workload` |
-| Sustained demand writes | <= 2.0 cycles a line | 2.000 | r03, bench `workload` |
-| Sustained demand reads | <= 2.0 cycles a line | 2.000 | r03, bench `workload` |
-| SLVT share | <= 28% of instances | 3.1% after placement | r02 |
-| Static IR drop | <= 2% per rail | not measured | none |
-| Logic cells | about 48,000 | 43,190 without buffers, 52,081 in all (REPAIR_DEPTH 32) | r01 |
-| Utilization at the outline | 52% | 51.94% (core 201.5 x 151.2 um) | r02 |
-| Scan chains | <= 600 flops each | 36 chains, at most 536 | r02 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 22 of 30, and 20 of 20 | r06 |
-| RTL coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | r05 |
+| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | +36.7 ps (func), +757.7 ps (shift), extracted | r08 |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +17.3 ps at SS, +5.7 ps at FF | r08 |
+| Read request to channel command | <= 4 cycles | 4 | r08, bench `workload` |
+| Sustained demand writes | <= 2.0 cycles a line | 2.000 | r08, bench `workload` |
+| Sustained demand reads | <= 2.0 cycles a line | 2.000 | r08, bench `workload` |
+| SLVT share | <= 28% of instances | 5.6% | r08, `make final-check` |
+| Static IR drop at the worst bump offset | <= 2% per rail | VDD 1.72%, VSS 2.73% (open) | r09 |
+| Clock-pin slew at TT | <= 60 ps | 44.9 ps at any tree pin | r08, `make clock-report` |
+| Port registers from the mean arrival | 5% of the period or 30 ps | 11.0 ps | r08 |
+| Outline, 4:3 at 52% | core and die 4:3 | core 201.744 x 151.200 um, die 207.360 x 155.520 um | r08 |
+| Routing | M1 to M7, M7 tracks reserved | 0 router violations, 0 signal shapes on reserved tracks | r08 |
+| DRC | no class beyond a stock block's | 0 | r08, r09 |
+| Logic cells | about 48,000 | 51,536 (REPAIR_DEPTH 32) | r08 |
+| Scan chains | <= 600 flops each | 36 chains, at most 536, all shift | r08, `make scan-sim` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open), and 20 of 20 | r08 |
+| RTL coverage | 90% of lines and branches | 98.9% lines, 98.6% branches | r08 |
 
-Open items, each with its figure, stand in [signoff/pending](signoff/pending). Known
-weaknesses: the return valid inputs pass logic before their first flip-flop
-(run r02), directed_patrol fails from random start values
-(signoff/pending, gatesim), several model counterexamples have no bench case yet
-(doc/design_review.rst, section 3), and DR-10 runs at depth 32 only.
+The kit update is prepared: `make kit-update` writes the updated kit under build/, and
+the base design's banned instances and its timing at the new capacitance are listed in
+run r08's record.
 
 ## Layout of the repository
 
@@ -48,9 +54,10 @@ weaknesses: the return valid inputs pass logic before their first flip-flop
 | `tb/` | self-checking testbench, reference model, macro simulation models |
 | `model/` | Murphi models of the ordering and replay rules (`make model`) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | floorplan, macro, pin, grid, placement and scan scripts, settings by stage |
+| `flow/` | floorplan, macro, pin, grid, placement, scan, clock tree, routing, repair, final and view scripts, settings by stage; GDS merge |
 | `tools/` | everything specific to the team's EDA tools: synthesis script, make include, versions |
-| `scripts/` | CI driver and the floorplan and scan check |
+| `scripts/` | CI and sign-off drivers; floorplan, final layout, clock tree, scan shift, hold count and IR feed point scripts; kit update |
+| `tests/cases/` | bad inputs that the project's own checks must fail on |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records, report excerpts, layout pictures |
@@ -68,7 +75,16 @@ Open tools (OpenROAD, Yosys, Verilator, KLayout, rumur) do the rest.
     make flow-check   # floorplan and scan targets on the placed design
     make equivalence  # placed netlist against the RTL
     make flow-early   # signoff --early on the placed design, both modes
+    make final gds    # clock tree, routing, repair, final netlist and GDS
+    make handoff      # GDS, netlist, SPEF, abstract, timing models by corner, SDC
+    make signoff      # clean build to GDS, the signoff command, the own checks
+    make kit-update   # the updated kit under build/kit (kit-banned, kit-timing)
     make model        # Murphi models (outside CI)
     make ci           # the CI steps; the test command
 
-The test command is `make ci`, which `.ci/run` calls.
+The test command is `make ci`, which `.ci/run` calls. `make signoff` runs outside CI
+(about 90 minutes at 8 threads); the project's own checks that it runs after the
+`signoff` command are the four-state reset run, the scan shift simulation through every
+chain, the final layout check (SLVT share, outline and utilization, reserved M7 tracks,
+layers, pins, macros), the clock tree report at SS, TT and FF, the hold-buffer count,
+the IR feed points and the timing at the updated kit's capacitance.
