@@ -421,7 +421,24 @@ the top's mesh links and removed from the router's track grid. M8 and M9 carry p
 only. The grid has rails on M1 and M2, straps on M5 and M6 and a mesh on M8 and M9,
 with M7 holding only via landings off the reserved tracks. Each rail's M9 straps repeat
 at under 16 um less their width, so a 16 um bump pad lands on a strap wherever the
-top's 50 um bump grid falls.
+top's 50 um bump grid falls. The values are given in the following table (run r09
+explains them); they are set in flow/settings/grid.tcl.
+
+=========  ============  ====================  ============================================
+Layer      Width, um     Pitch a rail, um      Joins
+=========  ============  ====================  ============================================
+M1, M2     0.018         rows                  M2 to M5 at each crossing
+M5         0.12          2.688                 M6; M8 by a stack of one column and 7 rows
+M5 over    0.24          0.768                 the macro's M4 pins, M6, M8 as above
+a macro
+M6         0.288         5.8                   M5
+M8, M9     1.9           5.8                   each other at each crossing
+=========  ============  ====================  ============================================
+
+Sign-off feeds each rail from the top's bumps at the grid offset that leaves a die point
+farthest from its rail's nearest pad (scripts/ir_sources.py, signoff/mfs_power.toml).
+The top's bumps stand on a 50 um grid a rail, the ground grid taken 25 um off the power
+grid in x and in y.
 
 8 Budgets
 =========

@@ -19,8 +19,33 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK
 # ------------------------------------------------------------------------------
 
 # Each load of a constant gets a tie cell of its own beside it, rather than a
-# net buffered across the block from one tie cell.
+# net buffered across the block from one tie cell. Synthesis buffers some
+# constants (the scan outputs that the RTL ties low, whose nets other constant
+# loads share), so those buffers go first.
 set block [ord::get_db_block]
+
+proc tie_buffers {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match "BUF*" [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match "TIE*" [[[$iterm getInst] getMaster] getName]]} {
+        lappend found [$inst getName]
+      }
+    }
+  }
+  return $found
+}
+
+set removed 0
+while {[llength [set buffers [tie_buffers $block]]]} {
+  remove_buffers {*}$buffers
+  incr removed [llength $buffers]
+}
+puts "place: $removed buffers of constants removed"
+
 set ties  {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
