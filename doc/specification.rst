@@ -429,7 +429,7 @@ Layer      Width, um     Pitch a rail, um      Joins
 =========  ============  ====================  ============================================
 M1, M2     0.018         rows                  M2 to M5 at each crossing
 M5         0.12          2.688                 M6; M8 by a stack of one column and 7 rows
-M5 over    0.24          0.768                 the macro's M4 pins, M6, M8 as above
+M5 over    0.216         0.768                 the macro's M4 pins, M6, M8 as above
 a macro
 M6         0.288         5.8                   M5
 M8, M9     1.9           5.8                   each other at each crossing

@@ -57,6 +57,6 @@ set M5_M8_ROWS       7
 # Over each macro, values in um: the pitch and its half are whole periods of
 # the reserved M7 tracks, and the first strap stands at least this far inside
 # the macro's west edge.
-set MACRO_M5_WIDTH   0.24
+set MACRO_M5_WIDTH   0.216
 set MACRO_M5_PITCH   0.768
 set MACRO_M5_FIRST   0.3
