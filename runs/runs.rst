@@ -29,6 +29,7 @@ r06    see record        mutants   22 of 30 caught  n/a      n/a      n/a    n/a
 r07    d820ae5 (RTL)     GDS       71,384 nets      +21.5    0        +5.8   0 (89)    n/r    30,470 core
 r08    cf6e8ff           signoff   73,839 placed    +36.7    0        +5.7   0 (~80)   0      30,504 core
 r09    dacf9fa           IR, DRC   grid attempts    +25.4    0        +5.1   0         0      30,504 core
+r10    cee65c2           signoff   72,845 placed    +53.2    0        +4.7   0 (168)   0      30,504 core
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -47,3 +48,6 @@ placement), not a routing overflow.
 - r07_trial_route.rst: the first pass to GDS and sign-off, on the earlier RTL.
 - r08_freeze.rst: the frozen RTL to GDS and a full sign-off run in both modes.
 - r09_ir_grid.rst: supply grid attempts against the drop at the worst bump offset.
+- r10_clean_signoff.rst: ``make signoff`` from a clean checkout, with ``--record``;
+  runs/signoff.csv holds its figures as signoff wrote them, and a partial run of the
+  next grid (commit 0ed5def) that met the drop limit.

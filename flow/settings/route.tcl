@@ -50,8 +50,8 @@ set DROUTE_END_ITER  64
 
 set ECO_SETUP_MARGIN 0
 set ECO_HOLD_MARGIN  2
-set ECO_SLEW_MARGIN  5
-set ECO_CAP_MARGIN   5
+set ECO_SLEW_MARGIN  20
+set ECO_CAP_MARGIN   10
 
 # ------------------------------------------------------------------------------
 # Extraction
