@@ -51,7 +51,10 @@ All passed: four-state reset run; scan shift through 36 chains (18,721 flops, 2 
 signal shape on a reserved M7 track, 10,546 supply landings all clear of them); clock
 tree (largest slew at any tree pin at TT 45.5 ps, flop skew 23.0 ps at SS, port
 registers within 8.6 ps of the mean); 12,044 hold buffers, 57 of them in front of 23
-of 1,124 macro inputs. Kit timing at the new capacitance: see the excerpt.
+of 1,124 macro inputs. Kit update: 658 banned instances; setup WNS at SS +56.0 ps at
+the kit's capacitance and +43.5 ps at 12% more on M1 to M7, hold at FF +7.5 and
++7.4 ps. The whole of make signoff took 83 minutes and ended 8 passed, 1 failed (the
+sign-off step).
 
 4 After the run
 ===============

@@ -47,7 +47,7 @@ estimates.
 
 The kit update is prepared: `make kit-update` writes the updated kit under build/;
 runs r08 and r10 list the base design's 658 banned instances and its setup slack at
-SS at the kit's and at 12% more wire capacitance (r08: +39.5 ps and +30.2 ps).
+SS at the kit's and at 12% more wire capacitance (r10: +56.0 ps and +43.5 ps).
 
 ## Layout of the repository
 
