@@ -122,8 +122,8 @@ The findings are listed in the following table.
      - The feed model fitted one bump offset.
      - minor
      - M9 strap pitch under 16 um less the strap width; IR at the worst offset.
-     - runs r08 to r10: IR at the worst bump offset (scripts/ir_sources.py); the grid
-       of commit 0ed5def meets it, VDD 1.06% and VSS 1.89% (partial run, r10 record)
+     - runs r08 to r11: IR at the worst bump offset (scripts/ir_sources.py); met in
+       run r11, VDD 1.06% and VSS 1.89%
    * - DR-16
      - The clock pins and the map channel both claimed the middle of the south edge.
      - minor

@@ -41,8 +41,8 @@ g2       M8 and M9 at 5.4 um a rail                                     1.72    
 g3       M8 and M9 1.9 um at 5.8 um (the largest width under 2 um and   pass     2.06     0
          the least spacing of 1 um); macro M5 straps at 0.768 um
 r10      core M5 straps at 2.688 um (make signoff, commit cee65c2)      pass     2.03     0
-0ed5def  macro M5 straps 0.216 um wide (clean clone, --only power,      1.06     1.89     n/r
-         ir, electrical)
+0ed5def  macro M5 straps 0.216 um wide (clean clone, --only power,      1.06     1.89     0
+         ir, electrical; DRC in run r11)
 =======  =============================================================  =======  =======  =====
 
 The electrical check of g1 passed: one tie cell for each load (commit dacf9fa) removed
@@ -58,4 +58,4 @@ only supply layer that runs north: M7 carries via landings alone, M5 is a thin
 signal layer, M6 and M8 run east-west. After g3 M9 is at its density limit under the
 width and spacing rules. Halving the core's M5 pitch gained 0.03 points; widening the
 macros' own M5 straps, which carry each macro's current from its M4 pins into the
-stacks, took VSS under the limit. DRC has not been run on that last grid yet.
+stacks, took VSS under the limit, with DRC clean (run r11).

@@ -30,6 +30,7 @@ r07    d820ae5 (RTL)     GDS       71,384 nets      +21.5    0        +5.8   0 (
 r08    cf6e8ff           signoff   73,839 placed    +36.7    0        +5.7   0 (~80)   0      30,504 core
 r09    dacf9fa           IR, DRC   grid attempts    +25.4    0        +5.1   0         0      30,504 core
 r10    cee65c2           signoff   72,845 placed    +53.2    0        +4.7   0 (168)   0      30,504 core
+r11    06fd5f1           signoff   69,981 placed    +41.3    0        +7.4   0         0      30,504 core
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -51,3 +52,5 @@ placement), not a routing overflow.
 - r10_clean_signoff.rst: ``make signoff`` from a clean checkout, with ``--record``;
   runs/signoff.csv holds its figures as signoff wrote them, and a partial run of the
   next grid (commit 0ed5def) that met the drop limit.
+- r11_clean_signoff.rst: ``make signoff`` of the landing commit: SIGNOFF OPEN, 26 checks
+  passed, electrical and mutants open; runs/signoff.csv now holds its figures.

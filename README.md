@@ -11,12 +11,10 @@ flat in ASAP7 at 1.1 GHz with eight SRAM macros.
 
 **Status: not signed off.** The RTL is frozen (doc/specification.rst, section 9), and
 `make signoff` builds the block from a clean checkout to GDS and runs the full sign-off
-in both modes and the project's own checks (run r10). Two items stay open, each in
-[signoff/pending](signoff/pending) with its figure: three pins over the slew limit by
-up to 18 ps, and the mutant score. Figures below come from run r10 (commit cee65c2),
-except the IR drop and the slew, which come from a partial run on commit 0ed5def, whose
-grid met the drop limit; the full run of that grid is still to come. All runs are in
-[runs/runs.rst](runs/runs.rst).
+in both modes and the project's own checks. Run r11 (commit 06fd5f1) ended SIGNOFF OPEN:
+26 checks pass, and two items stay open, each in [signoff/pending](signoff/pending) with
+its figure: three pins over the slew limit by 18 ps, and the mutant score. Figures
+below come from run r11; all runs are in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
@@ -26,28 +24,28 @@ estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | +53.2 ps (func), +756.4 ps (shift), extracted | r10 |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +23.3 ps at SS, +4.7 ps at FF | r10 |
-| Read request to channel command | <= 4 cycles | 4 | r10, bench `workload` |
-| Sustained demand writes | <= 2.0 cycles a line | 2.000 | r10, bench `workload` |
-| Sustained demand reads | <= 2.0 cycles a line | 2.000 | r10, bench `workload` |
-| SLVT share | <= 28% of instances | 5.0% | r10, `make final-check` |
-| Static IR drop at the worst bump offset | <= 2% per rail | VDD 1.06%, VSS 1.89% | 0ed5def, partial |
-| Slew, capacitance, fanout | Liberty's limits | 3 pins at 0.338 ns, limit 0.32 (open) | 0ed5def, partial |
-| Clock-pin slew at TT | <= 60 ps | 45.5 ps at any tree pin | r10, `make clock-report` |
-| Port registers from the mean arrival | 5% of the period or 30 ps | 9.3 ps | r10 |
-| Outline, 4:3 at 52% | core and die 4:3 | core 201.744 x 151.200 um, die 207.360 x 155.520 um | r08, r10 |
-| Routing | M1 to M7, M7 tracks reserved | 0 router violations, 0 signal shapes on reserved tracks | r10 |
-| DRC | no class beyond a stock block's | 0 | r10 |
-| LVS, equivalence, crossings, gate simulation | sign-off | pass | r10 |
-| Logic cells | about 48,000 | 51,536 (REPAIR_DEPTH 32) | r10 |
-| Scan chains | <= 600 flops each | 36 chains, at most 536, all shift | r10, `make scan-sim` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open), and 20 of 20 | r10 |
-| RTL coverage | 90% of lines and branches | 98.9% lines, 98.6% branches | r10 |
+| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | +41.3 ps (func), +757.7 ps (shift), extracted | r11 |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +25.3 ps at SS, +7.4 ps at FF | r11 |
+| Read request to channel command | <= 4 cycles | 4 | r11, bench `workload` |
+| Sustained demand writes | <= 2.0 cycles a line | 2.000 | r11, bench `workload` |
+| Sustained demand reads | <= 2.0 cycles a line | 2.000 | r11, bench `workload` |
+| SLVT share | <= 28% of instances | 5.7% | r11, `make final-check` |
+| Static IR drop at the worst bump offset | <= 2% per rail | VDD 1.06%, VSS 1.89% | r11 |
+| Slew, capacitance, fanout | Liberty's limits | 3 pins at 0.338 ns, limit 0.32 (open) | r11 |
+| Clock-pin slew at TT | <= 60 ps | 44.7 ps at any tree pin | r11, `make clock-report` |
+| Port registers from the mean arrival | 5% of the period or 30 ps | 9.8 ps | r11 |
+| Outline, 4:3 at 52% | core and die 4:3 | core 201.744 x 151.200 um, die 207.360 x 155.520 um | r08, r11 |
+| Routing | M1 to M7, M7 tracks reserved | 0 router violations, 0 signal shapes on reserved tracks | r11 |
+| DRC | no class beyond a stock block's | 0 | r11 |
+| LVS, equivalence, crossings, gate simulation | sign-off | pass | r11 |
+| Logic cells | about 48,000 | 51,536 (REPAIR_DEPTH 32) | r11 |
+| Scan chains | <= 600 flops each | 36 chains, at most 536, all shift | r11, `make scan-sim` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open), and 20 of 20 | r11 |
+| RTL coverage | 90% of lines and branches | 98.9% lines, 98.6% branches | r11 |
 
 The kit update is prepared: `make kit-update` writes the updated kit under build/;
-runs r08 and r10 list the base design's 658 banned instances and its setup slack at
-SS at the kit's and at 12% more wire capacitance (r10: +56.0 ps and +43.5 ps).
+run r11 lists the base design's 658 banned instances and its setup slack at SS at the
+kit's and at 12% more wire capacitance (+43.8 ps and +38.0 ps).
 
 ## Layout of the repository
 
