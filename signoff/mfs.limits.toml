@@ -95,3 +95,10 @@ max    = 2.0
 [[goal]]
 figure = "bench_read_cycles_per_line"  # sustained demand reads
 max    = 2.0
+
+# Outline at RTL freeze: die 207.360 x 155.520 um, core 201.744 x 151.200 um,
+# the scan netlist's cells and the eight macros at 52% of the core, 4:3.
+[[goal]]
+figure = "die_area_um2"                # fixed outline
+min    = 32248.0
+max    = 32249.0
