@@ -6,6 +6,8 @@ set LOAD_CORNERS {slow fast}
 source flow/load.tcl
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
+source flow/settings/scan.tcl
+source flow/scan.tcl
 source flow/checks.tcl
 
 read_db $OUT/6_place.odb
@@ -88,6 +90,7 @@ proc box_centre {box} {
 set dbu        [$block getDbUnitsPerMicron]
 set buffer_cell [[ord::get_db] findMaster $CTS_MACRO_BUFFER]
 set leaves_of  {}
+set macro_buffers {}
 set index      0
 set macros {}
 foreach entry $macro_pins {
@@ -129,6 +132,7 @@ foreach macro $macros {
   }
   $buffer setLocation [expr {$pin_x + round($CTS_MACRO_BUFFER_OFFSET * $dbu)}] $pin_y
   $buffer setPlacementStatus PLACED
+  lappend macro_buffers [list $buffer $pins $key]
   puts [format "cts: %s on clkbuf_macro_%d, beside %s, which is %.1f um from its clock pins" \
     [$macro getName] $index [$best getName] [expr {$best_distance / double($dbu)}]]
   incr index
@@ -167,6 +171,97 @@ puts "cts: $small small clocks given a buffer"
 set ::clock_tree_built 1
 read_constraints $TREE_SDC_FILE
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Macro clock arrival
+# ------------------------------------------------------------------------------
+
+# The nearest leaf buffer can sit at any level of the tree, so each macro's
+# buffer is moved to the tree net near it whose arrival, plus the buffer's own
+# delay, comes closest to the mean arrival at the flops.
+proc rise_arrival {pin} {
+  get_property [get_pins $pin] arrival_max_rise
+}
+
+proc tree_nets {root} {
+  set nets  [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![string match "BUF*" [$master getName]] || ![string match "clkbuf*" [[$iterm getInst] getName]]} continue
+      set out [[$iterm getInst] getFirstOutput]
+      if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+      lappend nets  [$out getNet]
+      lappend queue [$out getNet]
+    }
+  }
+  return $nets
+}
+
+proc net_distance {net x y} {
+  set best 1e30
+  foreach iterm [$net getITerms] {
+    lassign [box_centre [[$iterm getInst] getBBox]] pin_x pin_y
+    set best [expr {min($best, abs($pin_x - $x) + abs($pin_y - $y))}]
+  }
+  return $best
+}
+
+set flop_arrivals {}
+foreach pin [all_registers -clock [get_clocks $CTS_MACRO_CLOCK] -edge_triggered -clock_pins] {
+  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+  if {[$master isBlock]} continue
+  lappend flop_arrivals [get_property $pin arrival_max_rise]
+}
+set target [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+puts [format "cts: mean clock arrival at %d flops of %s %.1f ps" [llength $flop_arrivals] $CTS_MACRO_CLOCK $target]
+
+set tree_of {}
+foreach entry $macro_buffers {
+  lassign $entry buffer pins key
+  if {![dict exists $tree_of $key]} {
+    dict set tree_of $key [tree_nets [$block findNet $key]]
+  }
+  set name     [$buffer getName]
+  set clock_pin [[[lindex $pins 0 0] getInst] getName]/[[[lindex $pins 0 0] getMTerm] getName]
+  set own_delay [expr {[rise_arrival $clock_pin] - [rise_arrival $name/A]}]
+  lassign [$buffer getLocation] x y
+  set best ""
+  set best_error 1e30
+  foreach net [dict get $tree_of $key] {
+    if {[net_distance $net $x $y] > $CTS_MACRO_REACH * $dbu} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set error [expr {abs([rise_arrival [$driver getName]/Y] + $own_delay - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best ne "" && $best ne [[$buffer findITerm A] getNet]} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+  }
+}
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+  lassign $entry buffer pins
+  foreach pin $pins {
+    set clock_pin [[[lindex $pin 0] getInst] getName]/[[[lindex $pin 0] getMTerm] getName]
+    puts [format "cts: %-32s on %-20s arrives at %.1f ps, %+.1f ps from the flops' mean" $clock_pin \
+      [[[$buffer findITerm A] getNet] getName] [rise_arrival $clock_pin] [expr {[rise_arrival $clock_pin] - $target}]]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+
+scan_reorder_by_clock
 
 estimate_parasitics -placement
 repair_clock_nets

@@ -42,7 +42,8 @@ INPUTS_4_grid      = $(FLOW_COMMON) flow/4_grid.tcl flow/settings/grid.tcl flow/
 INPUTS_5_gplace    = $(FLOW_COMMON) flow/5_gplace.tcl flow/settings/place.tcl \
                      flow/settings/scan.tcl flow/scan.tcl $(SDC_FILES)
 INPUTS_6_place     = $(FLOW_COMMON) flow/6_place.tcl flow/settings/place.tcl $(SDC_FILES)
-INPUTS_7_cts       = $(FLOW_COMMON) flow/7_cts.tcl flow/settings/place.tcl flow/settings/cts.tcl $(SDC_FILES)
+INPUTS_7_cts       = $(FLOW_COMMON) flow/7_cts.tcl flow/settings/place.tcl flow/settings/cts.tcl \
+                     flow/settings/scan.tcl flow/scan.tcl $(SDC_FILES)
 INPUTS_8_groute    = $(FLOW_COMMON) flow/8_groute.tcl flow/settings/place.tcl flow/settings/route.tcl $(SDC_FILES)
 INPUTS_9_route     = $(FLOW_COMMON) flow/9_route.tcl flow/settings/route.tcl $(SDC_FILES)
 INPUTS_10_eco      = $(FLOW_COMMON) flow/10_eco.tcl flow/settings/place.tcl flow/settings/route.tcl $(SDC_FILES)

@@ -206,3 +206,190 @@ proc scan_connect {index chain} {
   }
   $out connect $source
 }
+
+# ------------------------------------------------------------------------------
+# Reorder by clock leaf
+# ------------------------------------------------------------------------------
+
+# The cell that drives a net, or "" where a port drives it.
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# The flop or port ahead of a scan input, through buffers and inverters.
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [scan_driver $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[$inst findITerm SI] ne "NULL"} { return $inst }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { error "scan: [$inst getName] lies on a chain and is no buffer" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Buffers left without loads once their scan input has moved away.
+proc scan_sweep {nets} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
+    set driver [scan_driver $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} { lappend nets $input }
+  }
+  return $removed
+}
+
+# Once the tree stands, each chain is reordered so that flops on one leaf net
+# of the clock tree follow each other. Only the shift path between two leaf
+# nets then needs hold repair. The leaf groups keep the order of their mean
+# place in the chain stitched by location, and a synchronizer's second stage
+# keeps following its first.
+proc scan_reorder_by_clock {} {
+  set block [ord::get_db_block]
+  set next {}
+  set heads {}
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SI]
+    if {$iterm eq "NULL"} continue
+    set source [scan_source $iterm]
+    if {$source eq ""} { lappend heads $inst } else { dict set next [$source getName] $inst }
+  }
+
+  set moved 0
+  set pinned 0
+  set stale {}
+  set groups_total 0
+  foreach head $heads {
+    set chain [list $head]
+    while {[dict exists $next [[lindex $chain end] getName]]} {
+      lappend chain [dict get $next [[lindex $chain end] getName]]
+    }
+    set in_net  [[$head findITerm SI] getNet]
+    set tail    [lindex $chain end]
+    set out_net [[$tail findITerm QN] getNet]
+    set output_loads [scan_output_loads $out_net]
+
+    # units of the chain: a flop, or a synchronizer's two stages
+    set units {}
+    set index 0
+    for {set position 0} {$position < [llength $chain]} {incr position} {
+      set inst [lindex $chain $position]
+      set unit [list $inst]
+      if {[string match $::SCAN_SYNC_FIRST [$inst getName]]} {
+        incr position
+        lappend unit [lindex $chain $position]
+      }
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      lappend units [list $unit $leaf $index]
+      incr index
+    }
+
+    # leaf groups in the order of their mean place
+    set members {}
+    foreach unit $units {
+      dict lappend members [lindex $unit 1] $unit
+    }
+    set keys {}
+    dict for {leaf list} $members {
+      set sum 0
+      foreach unit $list { incr sum [lindex $unit 2] }
+      lappend keys [list $leaf [expr {double($sum) / [llength $list]}]]
+    }
+    incr groups_total [llength $keys]
+    # A chain whose output shares a buffer with its last flop's own loads
+    # keeps that flop last.
+    set order {}
+    foreach key [lsort -real -index 1 $keys] {
+      foreach unit [dict get $members [lindex $key 0]] {
+        if {![llength $output_loads] && $tail in [lindex $unit 0]} continue
+        lappend order {*}[lindex $unit 0]
+      }
+    }
+    if {![llength $output_loads]} {
+      lappend order {*}[lindex $units end 0]
+      incr pinned
+    }
+    if {[llength $order] != [llength $chain]} { error "scan: reorder lost flops of a chain" }
+    if {$order eq $chain} continue
+
+    # reconnect the scan inputs, then the chain's output
+    set source $in_net
+    foreach inst $order {
+      set iterm [$inst findITerm SI]
+      if {[$iterm getNet] ne $source} {
+        lappend stale [$iterm getNet]
+        $iterm connect $source
+        incr moved
+      }
+      set source [[$inst findITerm QN] getNet]
+      if {$source eq "NULL"} {
+        set source [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        [$inst findITerm QN] connect $source
+      }
+    }
+    if {$source ne $out_net} {
+      # The output port buffers are dont_touch, and only their input moves.
+      foreach term $output_loads {
+        if {![string match *dbITerm* $term]} {
+          $term connect $source
+          continue
+        }
+        set inst [$term getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $term connect $source
+        $inst setDoNotTouch $held
+      }
+      lappend stale $out_net
+    }
+  }
+  set removed [scan_sweep $stale]
+  puts "scan: [llength $heads] chains reordered over $groups_total leaf groups, $moved scan inputs moved, $removed buffers removed, $pinned chains keep their last flop"
+}
+
+# Whether a load leads to a scan output port through buffers that drive
+# nothing else, so that the path can move to another flop.
+proc scan_reaches_output {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return 0 }
+  set net [[$inst getFirstOutput] getNet]
+  if {$net eq "NULL"} { return 0 }
+  set loads [lmap load [$net getITerms] { if {[$load isOutputSignal]} continue; set load }]
+  set ports [$net getBTerms]
+  if {[llength $ports] == 1 && [llength $loads] == 0} {
+    return [string match "$::SCAN_OUT_PORT*" [[lindex $ports 0] getName]]
+  }
+  if {[llength $ports] == 0 && [llength $loads] == 1} {
+    return [scan_reaches_output [lindex $loads 0]]
+  }
+  return 0
+}
+
+# The loads of a chain's last net that lead to its scan output, or "" where
+# the output shares a buffer with the flop's own loads.
+proc scan_output_loads {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match "$::SCAN_OUT_PORT*" [$bterm getName]]} { lappend found $bterm }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getInst] findITerm SI] ne "NULL"} continue
+    if {[scan_reaches_output $iterm]} { lappend found $iterm }
+  }
+  return $found
+}

@@ -41,6 +41,11 @@ set MACRO_CLOCK_PINS        {clk wclk rclk}
 set CTS_MACRO_BUFFER        BUFx12_ASAP7_75t_L
 set CTS_MACRO_BUFFER_OFFSET -2.0
 
+# The macros' buffers are balanced to the mean arrival at the flops of this
+# clock, on a tree net at most this far from them, in um.
+set CTS_MACRO_CLOCK         clk_mc
+set CTS_MACRO_REACH         30.0
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
