@@ -148,16 +148,29 @@ $(FLOW_DIR)/check.ok: $(FLOW_DIR)/6_place.def $(FLOW_DIR)/1_floorplan.def $(FLOW
 	@grep -E "^check" $(FLOW_DIR)/logs/check.log
 	@touch $@
 
-# The bad case must be caught, or the check proves nothing.
+# Each bad case must fail the check by every fault that it holds, or the
+# check proves nothing. A case lists the failure lines that it must give.
+CHECK_BAD_floorplan_bad = "FAIL macros" "FAIL scan"
+CHECK_BAD_pins_bad      = "FAIL pin_order: north" "FAIL pin_order: west" "FAIL pin_order: east"
+
+CHECK_BAD_CASES         = floorplan_bad pins_bad
+
+define check_bad
+	@echo "flow: floorplan check on tests/cases/$(1).tcl, expected to fail"
+	@if CHECK_CASE=tests/cases/$(1).tcl $(CHECK) > $(FLOW_DIR)/logs/check_$(1).log 2>&1; then \
+	  echo "flow: the bad case $(1) passed the check"; exit 1; fi
+	@grep -E "^FAIL" $(FLOW_DIR)/logs/check_$(1).log
+	@for line in $(CHECK_BAD_$(1)); do grep -q "^$$line" $(FLOW_DIR)/logs/check_$(1).log || \
+	  { echo "flow: the bad case $(1) did not give: $$line"; exit 1; }; done
+
+endef
+
 .PHONY: flow-check flow-check-bad
 flow-check: $(FLOW_DIR)/check.ok
 
 flow-check-bad: $(FLOW_DIR)/6_place.def $(FLOW_DIR)/1_floorplan.def
-	@echo "flow: floorplan check on tests/cases/floorplan_bad.tcl, expected to fail"
-	@if CHECK_CASE=tests/cases/floorplan_bad.tcl $(CHECK) > $(FLOW_DIR)/logs/check_bad.log 2>&1; then \
-	  echo "flow: the bad case passed the check"; exit 1; fi
-	@grep -E "^FAIL" $(FLOW_DIR)/logs/check_bad.log
-	@echo "flow: the check caught the bad case"
+	$(foreach case,$(CHECK_BAD_CASES),$(call check_bad,$(case)))
+	@echo "flow: the check caught every bad case"
 
 # ------------------------------------------------------------------------------
 # Early sign-off on the placed design

@@ -333,11 +333,11 @@ foreach bterm [$block getBTerms] {
   set box  [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set edge [edge_of $box]
   if {[string match $NORTH_PINS $name]} {
-    set want [list north $NORTH_LAYERS]
+    set want [list north $NORTH_LAYER]
   } elseif {[string match $WEST_PINS $name]} {
-    set want [list west $SIDE_LAYERS]
+    set want [list west $SIDE_LAYER]
   } elseif {[string match $EAST_PINS $name]} {
-    set want [list east $SIDE_LAYERS]
+    set want [list east $SIDE_LAYER]
   } else {
     set want [list south $SOUTH_LAYER]
   }

@@ -295,11 +295,11 @@ foreach bterm [$block getBTerms] {
   set layer [[$box getTechLayer] getName]
   set edge  [edge_of $box]
   if {[string match $NORTH_PINS $name]} {
-    set want [list north $NORTH_LAYERS]
+    set want [list north $NORTH_LAYER]
   } elseif {[string match $WEST_PINS $name]} {
-    set want [list west $SIDE_LAYERS]
+    set want [list west $SIDE_LAYER]
   } elseif {[string match $EAST_PINS $name]} {
-    set want [list east $SIDE_LAYERS]
+    set want [list east $SIDE_LAYER]
   } else {
     set want [list south $SOUTH_LAYER]
   }
@@ -318,6 +318,118 @@ if {$wrong} {
 } else {
   pass pins "every pin on its edge and layer, M7 pins off the reserved tracks"
 }
+
+# ------------------------------------------------------------------------------
+# Pin order
+# ------------------------------------------------------------------------------
+
+# Each edge runs from its start corner: groups in the set order, buses in
+# BUS_ORDER, bits from 0, all on the layer's tracks at one pitch that is the
+# largest whole number of tracks to fit between the corner keep-outs, and the
+# groups parted by more than that pitch.
+proc bus_of {name} { expr {[regexp {^(.*)\[[0-9]+\]$} $name -> bus] ? $bus : $name} }
+proc bit_of {name} { expr {[regexp {\[([0-9]+)\]$} $name -> bit] ? $bit : 0} }
+
+proc expected_order {groups} {
+  set names [lmap bterm [$::block getBTerms] { $bterm getName }]
+  set order {}
+  foreach patterns $groups {
+    set members {}
+    foreach name $names {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} { lappend members $name; break }
+      }
+    }
+    set keyed [lmap name $members {
+      list [lsearch -exact $::BUS_ORDER [lindex [split [bus_of $name] _] end]] [bus_of $name] [bit_of $name] $name
+    }]
+    # Tcl sorts are stable, so bits stay in order inside each bus
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    lappend order [lmap entry $keyed { lindex $entry 3 }]
+  }
+  return $order
+}
+
+proc check_edge {edge layer start groups pattern} {
+  set order [expected_order $groups]
+  set names [concat {*}$order]
+  set tech_layer [$::tech findLayer $layer]
+  set grid [$::block findTrackGrid $tech_layer]
+  if {$edge eq "north"} {
+    lassign [$grid getGridPatternX 0] origin count step
+    set length [$::die dx]
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+    set length [$::die dy]
+  }
+  set problems {}
+
+  foreach name [lmap bterm [$::block getBTerms] { $bterm getName }] {
+    if {[string match $pattern $name] && $name ni $names} { lappend problems "$name is in no group" }
+  }
+  foreach name $names {
+    if {[lsearch -exact $::BUS_ORDER [lindex [split [bus_of $name] _] end]] < 0} { lappend problems "$name has no place in BUS_ORDER" }
+  }
+
+  # position along the edge, counted from the start corner
+  set along {}
+  foreach name $names {
+    set bterm [$::block findBTerm $name]
+    set pins  [$bterm getBPins]
+    if {[llength $pins] != 1} { lappend problems "$name has [llength $pins] pins"; continue }
+    if {[[lindex $pins 0] getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend problems "$name is [[lindex $pins 0] getPlacementStatus], not fixed"
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    if {[$box getTechLayer] ne $tech_layer} { lappend problems "$name is on [[$box getTechLayer] getName], not $layer" }
+    if {[edge_of $box] ne $edge} { lappend problems "$name is on the [edge_of $box] edge" }
+    set centre [expr {$edge eq "north" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+    if {($centre - $origin) % $step} { lappend problems "$name at [format %.3f [um $centre]] um is off the $layer tracks" }
+    if {$centre < round($::CORNER_AVOIDANCE * $::dbu) || $centre > $length - round($::CORNER_AVOIDANCE * $::dbu)} {
+      lappend problems "$name at [format %.3f [um $centre]] um is within $::CORNER_AVOIDANCE um of a corner"
+    }
+    dict set along $name [expr {$start in {west south} ? $centre : $length - $centre}]
+  }
+
+  set placed [lmap entry [lsort -integer -index 1 [lmap name [dict keys $along] { list $name [dict get $along $name] }]] { lindex $entry 0 }]
+  if {$placed ne $names} {
+    foreach want $names got $placed {
+      if {$want ne $got} { lappend problems "$got stands where $want belongs"; break }
+    }
+  }
+
+  # one pitch inside the groups, wider gaps between them
+  set low   [expr {$origin + ((round($::CORNER_AVOIDANCE * $::dbu) - $origin + $step - 1) / $step) * $step}]
+  set high  [expr {$origin + (($length - round($::CORNER_AVOIDANCE * $::dbu) - $origin) / $step) * $step}]
+  set pitch [expr {(($high - $low) / ([llength $names] - 1) / $step) * $step}]
+  foreach ports $order {
+    foreach a [lrange $ports 0 end-1] b [lrange $ports 1 end] {
+      if {![dict exists $along $a] || ![dict exists $along $b]} continue
+      set apart [expr {[dict get $along $b] - [dict get $along $a]}]
+      if {$apart != $pitch} { lappend problems [format "%s and %s stand %.3f um apart, not %.3f um" $a $b [um $apart] [um $pitch]] }
+    }
+  }
+  foreach first [lrange $order 0 end-1] next [lrange $order 1 end] {
+    set a [lindex $first end]
+    set b [lindex $next 0]
+    if {![dict exists $along $a] || ![dict exists $along $b]} continue
+    if {[dict get $along $b] - [dict get $along $a] <= $pitch} { lappend problems "no gap between $a and $b" }
+  }
+
+  if {[llength $problems]} {
+    foreach line [lrange $problems 0 9] { puts "  $line" }
+    fail pin_order "$edge edge: [llength $problems] faults in the order, layer or pitch of [llength $names] pins"
+  } else {
+    pass pin_order [format "%s edge: %d pins in %d groups from the %s corner on %s, pitch %.3f um (%d tracks)" \
+      $edge [llength $names] [llength $order] $start $layer [um $pitch] [expr {$pitch / $step}]]
+  }
+}
+
+check_edge north $NORTH_LAYER $NORTH_START $NORTH_GROUPS $NORTH_PINS
+check_edge west  $SIDE_LAYER  $SIDE_START  $WEST_GROUPS  $WEST_PINS
+check_edge east  $SIDE_LAYER  $SIDE_START  $EAST_GROUPS  $EAST_PINS
 
 # clock and reset pins between the west end of the row and the map pair
 if {$fmap0 ne "" && $fmap1 ne ""} {
