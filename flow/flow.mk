@@ -206,6 +206,21 @@ $(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/final/mfs_final.def flow/image.tcl
 flow-image: $(FLOW_DIR)/reports/place.png $(FLOW_DIR)/reports/final.png
 
 # ------------------------------------------------------------------------------
+# Pin table
+# ------------------------------------------------------------------------------
+
+# The table of the integration notes, from the placed layout of this checkout.
+PIN_RUN ?= make place at commit $(shell git rev-parse --short HEAD)
+
+.PHONY: pin-table
+pin-table: $(FLOW_DIR)/6_place.def scripts/pin_table.tcl
+	@mkdir -p $(FLOW_DIR)/logs
+	@PLATFORM_DIR=$(PLATFORM_DIR) PIN_DEF=$< PIN_TABLE=doc/pins.rst PIN_RUN="$(PIN_RUN)" \
+	  openroad -no_init -no_splash -exit scripts/pin_table.tcl > $(FLOW_DIR)/logs/pin_table.log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/logs/pin_table.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/pin_table.log
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
