@@ -381,6 +381,58 @@ one edge with every clock gate open (1) and margin for a reset that falls just b
 an edge (3). The ``rst_ref_n`` length covers the synchronizer (2) and one division of
 the prescaler (2).
 
+Step 1 is a single flip-flop. The release of the synchronizer output is synchronous,
+but its assertion follows ``rst_mc_n`` at any time, so step 1 can go metastable when the
+reset is asserted. If it resolves too late, the ready flip-flops and step 2 can take
+different values at the next edge, and a ready output can then stay high at the edge at
+which the logic behind it enters reset. Step 1 is kept as one stage, and the failure
+rate of that stage is::
+
+    MTBF = exp(t_r / tau) / (T_w x f_clk x f_a)
+
+where t_r is the resolution time, tau the resolution time constant, T_w the window,
+f_clk the clock frequency and f_a the rate of reset assertions.
+
+The kit gives no metastability figures, neither a time constant nor a window, so both
+are engineering estimates from its Liberty views at SS. Tau is taken as the delay of
+the smallest inverter of the flip-flop's threshold driving its own input (FO1), which
+stands for the gain-bandwidth of the flip-flop's master latch. The window is the setup
+time plus the hold time of the D pin at the flip-flop's clock slew, the widest over
+both data edges and data slews up to 80 ps. The resolution time is the least setup
+slack of the paths from step 1 to its loads, that is, the period less the path delay,
+setup time, uncertainty and derates as the timing gives them. The clock-to-output time
+is part of that path delay and is listed for comparison. The assertion rate is an
+assumption: one assertion of ``rst_mc_n`` a second in every instance, far above the rate
+of power-on and recovery resets.
+
+The inputs and the result are given in the following table, from ``make reset-mtbf``
+(scripts/step_paths.tcl and scripts/reset_mtbf.py) on the layout and sign-off timing of
+run r11.
+
+=========================  ==========================  =======================================
+Item                       Value                       Source
+=========================  ==========================  =======================================
+Step 1 flip-flop           SDFHx1_ASAP7_75t_R          netlist, run r11
+Clock period               909 ps                      ``clk_mc``
+Clock slew at step 1       31.0 ps                     sign-off timing at SS, run r11
+Load of step 1             3.94 fF                     wire 1.86 fF and pins 2.08 fF, run r11
+Clock to output            109.5 ps                    Liberty at SS, slower edge
+Setup, hold                29.6 ps, -1.2 ps            Liberty at SS, falling data, 80 ps slew
+Window T_w                 28.4 ps                     setup plus hold
+Tau                        10.4 ps                     INVx1_ASAP7_75t_R FO1, Liberty at SS
+Resolution time t_r        447.4 ps                    slack from step 1 to ``up_wdat_ready``,
+                                                       run r11
+Assertion rate f_a         1 a second                  assumption
+MTBF, one instance         1.4e20 s (4.3e12 years)     run r11
+MTBF, six instances        2.3e19 s (7.2e11 years)     run r11
+=========================  ==========================  =======================================
+
+The result rests on tau. At 0.63 V the latch's metastable point lies near the
+transistors' threshold voltage, where the gain-bandwidth is lower than a full-swing
+inverter delay suggests. Six instances keep an MTBF of 1,000 years up to a tau of
+19.9 ps, about twice the estimate. A circuit simulation of the latch at SS has not been
+run.
+
 6.4 Scan
 --------
 

@@ -96,3 +96,24 @@ ir-sources:
 
 ir-sources-update:
 	@python3 scripts/ir_sources.py $(FINAL_DEF) $(IR_SOURCES)
+
+# ------------------------------------------------------------------------------
+# Reset step paths
+# ------------------------------------------------------------------------------
+
+# Slack of the paths into and out of reset step 1 at SS, and the failure rate
+# of that single flop at the resolution time that the least slack leaves.
+SIGNOFF_DIR ?= build/signoff/mfs
+STEP_SPEF   ?= $(SIGNOFF_DIR)/parasitics/SS.spef
+STEP_TIMING ?= $(SIGNOFF_DIR)/timing/func/SS/sta.tsv
+RESET_RATE  ?= 1
+
+.PHONY: reset-mtbf
+reset-mtbf:
+	@mkdir -p $(CHECKS_DIR)
+	@FINAL_DEF=$(FINAL_DEF) STEP_SPEF=$(STEP_SPEF) STEP_REPORT=$(CHECKS_DIR)/step_paths.tsv $(CHECKS_ENV) \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/step_paths.tcl > $(CHECKS_DIR)/step_paths.log 2>&1 || \
+	  { tail -5 $(CHECKS_DIR)/step_paths.log; exit 1; }
+	@grep "^step paths" $(CHECKS_DIR)/step_paths.log
+	@python3 scripts/reset_mtbf.py --timing $(STEP_TIMING) --paths $(CHECKS_DIR)/step_paths.tsv \
+	  --spef $(STEP_SPEF) --kit $(PLATFORM_DIR)/lib/NLDM --rate $(RESET_RATE)
