@@ -96,3 +96,43 @@ ir-sources:
 
 ir-sources-update:
 	@python3 scripts/ir_sources.py $(FINAL_DEF) $(IR_SOURCES)
+
+# ------------------------------------------------------------------------------
+# Reset step paths
+# ------------------------------------------------------------------------------
+
+# Slack of the paths into and out of reset step 1 at SS, and the failure rate
+# of that single flop at the resolution time that the least slack leaves.
+SIGNOFF_DIR ?= build/signoff/mfs
+STEP_SPEF   ?= $(SIGNOFF_DIR)/parasitics/SS.spef
+STEP_TIMING ?= $(SIGNOFF_DIR)/timing/func/SS/sta.tsv
+RESET_RATE  ?= 1
+
+.PHONY: reset-mtbf
+reset-mtbf:
+	@mkdir -p $(CHECKS_DIR)
+	@FINAL_DEF=$(FINAL_DEF) STEP_SPEF=$(STEP_SPEF) STEP_REPORT=$(CHECKS_DIR)/step_paths.tsv $(CHECKS_ENV) \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/step_paths.tcl > $(CHECKS_DIR)/step_paths.log 2>&1 || \
+	  { tail -5 $(CHECKS_DIR)/step_paths.log; exit 1; }
+	@grep "^step paths" $(CHECKS_DIR)/step_paths.log
+	@python3 scripts/reset_mtbf.py --timing $(STEP_TIMING) --paths $(CHECKS_DIR)/step_paths.tsv \
+	  --spef $(STEP_SPEF) --kit $(PLATFORM_DIR)/lib/NLDM --rate $(RESET_RATE)
+
+# ------------------------------------------------------------------------------
+# Macro clock arrival
+# ------------------------------------------------------------------------------
+
+# Each corner runs in a session of its own, side by side, on sign-off's
+# parasitics of that corner.
+MACRO_CORNERS = SS TT FF
+
+.PHONY: macro-clock
+macro-clock: $(foreach corner,$(MACRO_CORNERS),macro-clock-$(corner))
+	@cat $(foreach corner,$(MACRO_CORNERS),$(CHECKS_DIR)/macro_clock_$(corner).tsv) | grep -v "^#"
+
+macro-clock-%:
+	@mkdir -p $(CHECKS_DIR)
+	@MACRO_CORNER=$* FINAL_DEF=$(FINAL_DEF) MACRO_SPEF=$(SIGNOFF_DIR)/parasitics/$*.spef \
+	  MACRO_REPORT=$(CHECKS_DIR)/macro_clock_$*.tsv $(CHECKS_ENV) \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/macro_clock.tcl > $(CHECKS_DIR)/macro_clock_$*.log 2>&1 || \
+	  { tail -5 $(CHECKS_DIR)/macro_clock_$*.log; exit 1; }
