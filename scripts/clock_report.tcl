@@ -19,6 +19,7 @@ set SLEW_CORNER    TT
 set MAX_SLEW       60
 set PORT_SKEW_PCT  5
 set PORT_SKEW_PS   30
+set MACRO_OFFSET   45
 
 file mkdir $CHECKS_DIR
 
@@ -154,7 +155,12 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     foreach time $port {
       set port_off [expr {max($port_off, abs($time - $flop_mean))}]
     }
+    set macro_off 0.0
+    foreach time [dict get $kinds macro] {
+      set macro_off [expr {max($macro_off, abs($time - $flop_mean))}]
+    }
     lappend rows [dict create clock $clock corner $corner period $period \
+      gate_times [stats [dict get $kinds gate]] macro_times [stats [dict get $kinds macro]] macro_off $macro_off \
       sinks [stats $sinks] flops [stats [dict get $kinds flop]] gates [llength [dict get $kinds gate]] \
       macros [llength [dict get $kinds macro]] others [llength [dict get $kinds other]] \
       ports [stats $port] port_off $port_off tree_pins $tree_pins \
@@ -231,6 +237,26 @@ foreach row $rows {
   if {[dict get $row others]} {
     lappend lines "  [dict get $row others] loads of [dict get $row clock] are neither tree cells nor clock pins"
   }
+}
+lappend lines ""
+lappend lines "Insertion by kind of sink. Clock gates sit above their registers by design; each macro's clock"
+lappend lines "pin must lie within $MACRO_OFFSET ps of the mean arrival at the flops of its clock."
+lappend lines ""
+set format "%-7s %-3s %6s %6s %6s %6s %6s %6s %6s %6s %6s %6s %-6s"
+lappend lines [format $format clock cnr flop flop flop gate gate gate macro macro macro macro mark]
+lappend lines [format $format "" "" min mean max min mean max min mean max offset ""]
+foreach row $rows {
+  lassign [dict get $row flops] - flop_low flop_mean flop_high
+  lassign [dict get $row gate_times] - gate_low gate_mean gate_high
+  lassign [dict get $row macro_times] macro_count macro_low macro_mean macro_high
+  set mark ""
+  if {$macro_count && [dict get $row macro_off] > $MACRO_OFFSET} {
+    incr failures
+    set mark MACRO
+  }
+  lappend lines [format "%-7s %-3s %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f %-6s" \
+    [dict get $row clock] [dict get $row corner] $flop_low $flop_mean $flop_high $gate_low $gate_mean $gate_high \
+    $macro_low $macro_mean $macro_high [dict get $row macro_off] $mark]
 }
 foreach row $rows {
   if {[dict get $row corner] ne $SLEW_CORNER || ![dict get $row over]} continue

@@ -62,8 +62,8 @@ clock-report-bad:
 	@if CHECKS_DIR=$(CHECKS_DIR)/bad CLOCK_SPEF= CLOCK_CASE=tests/cases/clock_bad.tcl $(CLOCK_CHECK) \
 	  > $(CHECKS_DIR)/bad/clock_report.log 2>&1; then \
 	  echo "checks: the bad case passed"; exit 1; fi
-	@grep -E " SLEW " $(CHECKS_DIR)/bad/clock_report.txt || \
-	  { tail -5 $(CHECKS_DIR)/bad/clock_report.log; echo "checks: the bad case failed for another reason"; exit 1; }
+	@for mark in " SLEW " " MACRO"; do grep -E "$$mark" $(CHECKS_DIR)/bad/clock_report.txt || \
+	  { tail -5 $(CHECKS_DIR)/bad/clock_report.log; echo "checks: the bad case failed without$$mark"; exit 1; }; done
 	@echo "checks: the clock report caught the bad case"
 
 # ------------------------------------------------------------------------------

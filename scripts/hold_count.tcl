@@ -1,5 +1,5 @@
 # ==============================================================================
-# hold_count.tcl : hold buffers on the macro inputs
+# hold_count.tcl : hold buffers by kind of path
 # ==============================================================================
 
 source flow/settings/common.tcl
@@ -76,6 +76,68 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Hold buffers by kind of path
+# ------------------------------------------------------------------------------
+
+# Each buffer is counted once, by the ends of its run of hold buffers: a macro
+# input first, then a scan input, then a port at either end, else a path
+# between registers.
+proc hold_ends {inst} {
+  set kinds {}
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set queue [lassign $queue buffer]
+    set net [[$buffer getFirstOutput] getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} { dict set kinds port 1 }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match "${::HOLD_PREFIX}*" [$load getName]]} {
+        lappend queue $load
+      } elseif {[[$load getMaster] isBlock]} {
+        dict set kinds macro 1
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        dict set kinds scan 1
+      }
+    }
+  }
+  return $kinds
+}
+
+proc hold_source_is_port {inst} {
+  while 1 {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return 0 }
+    if {![string match "${::HOLD_PREFIX}*" [$driver getName]]} {
+      set input [$driver findITerm A]
+      return [expr {$input ne "NULL" && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] &&
+                    [llength [[$driver getMaster] getMTerms]] <= 4}]
+    }
+    set inst $driver
+  }
+}
+
+set by_kind {macro 0 scan 0 port 0 register 0}
+foreach inst [$block getInsts] {
+  if {![string match "${HOLD_PREFIX}*" [$inst getName]]} continue
+  set ends [hold_ends $inst]
+  if {[dict exists $ends macro]} {
+    set kind macro
+  } elseif {[dict exists $ends scan]} {
+    set kind scan
+  } elseif {[dict exists $ends port] || [hold_source_is_port $inst]} {
+    set kind port
+  } else {
+    set kind register
+  }
+  dict incr by_kind $kind
+}
+
 set out [open $report w]
 puts $out "Hold buffers of $def_file"
 puts $out [format "hold buffers in all:            %6d" $total]
@@ -85,8 +147,19 @@ puts $out [format "hold buffers in front of them:  %6d" $on_macros]
 puts $out [format "longest chain at one input:     %6d" $longest]
 puts $out [format "scan inputs:                    %6d" $scan_pins]
 puts $out [format "hold buffers in front of them:  %6d" $on_scan]
+puts $out "hold buffers by kind of path:"
+puts $out [format "  macro inputs:                 %6d" [dict get $by_kind macro]]
+puts $out [format "  scan inputs:                  %6d" [dict get $by_kind scan]]
+puts $out [format "  ports:                        %6d" [dict get $by_kind port]]
+puts $out [format "  register to register:         %6d" [dict get $by_kind register]]
 close $out
 puts "hold_count: $total hold buffers, $on_macros of them on $with_hold of $pins macro inputs, at most $longest at one, $on_scan in front of $scan_pins scan inputs"
+puts "hold_count: by kind of path, macro [dict get $by_kind macro], scan [dict get $by_kind scan], port [dict get $by_kind port], register to register [dict get $by_kind register]"
+set counted [tcl::mathop::+ {*}[dict values $by_kind]]
+if {$counted != $total} {
+  puts "hold_count: FAIL, $counted of $total hold buffers classified"
+  exit 1
+}
 if {$pins == 0} {
   puts "hold_count: FAIL, no macro input found"
   exit 1

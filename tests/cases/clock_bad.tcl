@@ -1,5 +1,5 @@
 # ==============================================================================
-# clock_bad.tcl : clock tree with its lower buffer levels removed in one branch
+# clock_bad.tcl : one branch without its lower buffers, one macro on the port
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -61,3 +61,17 @@ foreach buffer $buffers {
   odb::dbNet_destroy $output
 }
 puts "clock_bad: [llength $buffers] buffers below [$net getName] removed, [llength $pins] clock pins on it"
+
+# One macro's clock pins move to the clock port's own net, far ahead of the
+# flops.
+set port_net [[$block findBTerm clk_mc] getNet]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  puts "clock_bad: clock pins of [$inst getName] moved to [$port_net getName]"
+  break
+}
