@@ -192,7 +192,9 @@ proc tree_nets {root} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set master [[$iterm getInst] getMaster]
-      if {![string match "BUF*" [$master getName]] || ![string match "clkbuf*" [[$iterm getInst] getName]]} continue
+      set name [[$iterm getInst] getName]
+      if {![string match "BUF*" [$master getName]] || ![string match "clkbuf*" $name]} continue
+      if {[string match "clkbuf_macro_*" $name]} continue
       set out [[$iterm getInst] getFirstOutput]
       if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
       lappend nets  [$out getNet]
