@@ -90,6 +90,8 @@ package mfs_model;
   longint      read_times  [$];
   int          entry_limit  = mfs_pkg::REPAIR_DEPTH;
   int          entry_peak   = 0;
+  bit          pair_log     = 1'b0;
+  longint      pair_times  [$];
 
   function automatic void fail(string message);
     errors++;

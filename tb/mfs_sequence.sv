@@ -2348,12 +2348,117 @@ package mfs_sequence;
       wait_upstream();
     endtask
 
+    // A tick is seen at the first clk_mc edge after it, and a pair may wait
+    // one cycle for its slot, so the gap is the interval's length in cycles,
+    // rounded either way, give or take one. The walker's first line after a
+    // start or a pointer write takes longer, so the first gap is left out.
+    static function automatic void check_gaps(string where, int ticks, int first, int last);
+      real    span;
+      longint gap;
+      span = real'(ticks) * 2.0 * ref_period_ns / period_ns;
+      for (int index = first + 2; index <= last; index++) begin
+        gap = pair_times[index] - pair_times[index - 1];
+        if (real'(gap) < $floor(span) - 1.0 || real'(gap) > $ceil(span) + 1.0) begin
+          fail($sformatf("%s: patrol pairs %0d cycles apart at PACE %0d, not %0.1f",
+                         where, gap, ticks, span));
+        end
+      end
+    endfunction
+
+    static task automatic wait_pairs(int count, int ticks);
+      longint start;
+      start = cycle;
+      while (pair_times.size() < count &&
+             real'(cycle - start) < real'((count + 2) * ticks) * 2.0 * ref_period_ns / period_ns) begin
+        tick();
+      end
+    endtask
+
     static task automatic check_pacing(string where);
       int pairs;
+      wait_upstream();
+      pair_times.delete();
+      pair_log = 1'b1;
       count_pairs(8, pairs);
+      pair_log = 1'b0;
       if (pairs < 6 || pairs > 10) begin
         fail($sformatf("%s: %0d patrol pairs in 8 ticks", where, pairs));
       end
+      check_gaps(where, 1, 0, pair_times.size() - 1);
+    endtask
+
+    // Patrol at 1, 2, 3 and 5 ticks a line: the first pair within one
+    // interval of the CTRL write, the next ones exactly an interval apart.
+    // Then rst_ref_n at its minimum length in the middle of a walk.
+    localparam int WALK_LATENCY = 16;
+
+    static task automatic case_pacing_intervals();
+      int     intervals [4] = '{1, 2, 3, 5};
+      int     ticks;
+      int     prior_pairs;
+      real    span;
+      longint first;
+      begin_case("pacing_intervals");
+      default_knobs();
+      ranges_off();
+      range_write(0, 20, 21, 1'b1);
+      foreach (intervals[index]) begin
+        ticks = intervals[index];
+        span  = real'(ticks) * 2.0 * ref_period_ns / period_ns;
+        cfg_write(REG_PACE, 64'(ticks));
+        cfg_write(REG_PATROL_PTR, 64'(line_at(20, 0)));
+        wait_upstream();
+        pair_times.delete();
+        pair_log = 1'b1;
+        ctrl_write(64'h1);
+        wait_ctrl();
+        wait_pairs(6, ticks);
+        pair_log = 1'b0;
+        if (pair_times.size() < 6) begin
+          fail($sformatf("%0d patrol pairs at PACE %0d", pair_times.size(), ticks));
+        end else begin
+          first = pair_times[0] - ctrl_change_cycle;
+          note($sformatf("PACE %0d: first pair %0d cycles after the CTRL write", ticks, first));
+          if (real'(first) < span * real'(ticks - 1) / real'(ticks) ||
+              real'(first) > span + real'(WALK_LATENCY)) begin
+            fail($sformatf("first patrol pair %0d cycles after the CTRL write at PACE %0d",
+                           first, ticks));
+          end
+          check_gaps($sformatf("PACE %0d", ticks), ticks, 0, 5);
+        end
+        ctrl_write(64'h0);
+        wait_ctrl();
+        wait_quiet();
+      end
+
+      // Pacing stops while rst_ref_n is low, and the gaps are exact again after
+      ticks = 3;
+      cfg_write(REG_PACE, 64'(ticks));
+      pair_times.delete();
+      pair_log = 1'b1;
+      ctrl_write(64'h1);
+      wait_ctrl();
+      wait_pairs(2, ticks);
+      @(ref_edge);
+      #(ref_period_ns * 0.3);
+      prior_pairs = pair_times.size();
+      reset_ref_level = 1'b0;
+      repeat (4) @(ref_edge);
+      #(ref_period_ns * 0.3);
+      if (pair_times.size() - prior_pairs > 1) begin
+        fail($sformatf("%0d patrol pairs while rst_ref_n was low", pair_times.size() - prior_pairs));
+      end
+      reset_ref_level = 1'b1;
+      prior_pairs = pair_times.size();
+      wait_pairs(prior_pairs + 5, ticks);
+      pair_log = 1'b0;
+      if (pair_times.size() < prior_pairs + 5) begin
+        fail($sformatf("%0d patrol pairs after rst_ref_n", pair_times.size() - prior_pairs));
+      end else begin
+        check_gaps("after rst_ref_n", ticks, prior_pairs, prior_pairs + 4);
+      end
+      rest();
+      end_case();
     endtask
 
     static task automatic run_reset_ref();
@@ -2403,6 +2508,8 @@ package mfs_sequence;
       check_pacing("after a minimum rst_ref_n");
       rest();
       end_case();
+
+      case_pacing_intervals();
 
       begin_case("rst_tick_phase_ref");
       pacing_setup();

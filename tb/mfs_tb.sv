@@ -316,6 +316,25 @@ module mfs_tb;
     end
   end
 
+  // Every output changes only in the time step of a rising clk_mc edge
+  realtime rise_time = 0.0;
+
+  always @(posedge clk_mc) begin
+    rise_time = $realtime;
+  end
+
+  always @(up_req_ready or up_wdat_ready or up_rsp_valid or up_rsp_last or up_rsp_data or
+           up_rsp_id or up_rsp_status or up_irq or
+           pri_cmd_valid or pri_cmd_write or pri_cmd_addr or pri_cmd_tag or pri_wdat_valid or
+           pri_wdat_last or pri_wdat_data or pri_ret_ready or
+           mir_cmd_valid or mir_cmd_write or mir_cmd_addr or mir_cmd_tag or mir_wdat_valid or
+           mir_wdat_last or mir_wdat_data or mir_ret_ready or scan_out) begin
+    if (ever_reset && $realtime != rise_time) begin
+      fail($sformatf("an output changed %0.3f ns after the rising edge of clk_mc",
+                     $realtime - rise_time));
+    end
+  end
+
   // Port levels every 50 cycles when tracing everything
   always @(posedge clk_mc) begin
     if (trace_all && cycle % 50 == 0) begin
@@ -456,6 +475,10 @@ module mfs_tb;
         end
       end
       entry_command(0, pri_cmd_valid, pri_cmd_ready, pri_cmd_write, pri_cmd_tag);
+      if (pair_log && pri_cmd_valid === 1'b1 && pri_cmd_ready === 1'b1 && pri_cmd_write === 1'b0 &&
+          pri_cmd_tag >= 7'd64) begin
+        pair_times.push_back(cycle);
+      end
       entry_command(1, mir_cmd_valid, mir_cmd_ready, mir_cmd_write, mir_cmd_tag);
       entry_return(0, pri_ret_valid, pri_ret_ready, pri_ret_last, pri_ret_tag);
       entry_return(1, mir_ret_valid, mir_ret_ready, mir_ret_last, mir_ret_tag);
