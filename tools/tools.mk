@@ -37,7 +37,7 @@ FLOW_HOOKS_DIR = tools/hooks
 PNR = FLOW_HOOKS=$(FLOW_HOOKS_DIR) laypnr -threads $(THREADS) -no_init -no_splash \
       --no-guess --allow STA-1122 --allow "STA-9764:31 unconstrained endpoint(s)" \
       --allow STA-1556 --allow DRT-9890 $(if $(findstring 12_views,$(1)),--allow LPN-0006) \
-      --run-record $(FLOW_DIR)/logs/$(1).run.json -exit
+      --run-record $(or $(2),$(FLOW_DIR)/logs)/$(1).run.json -exit
 
 # ------------------------------------------------------------------------------
 # Synthesis
