@@ -15,6 +15,7 @@ include flow/flow.mk
 include tools/scan.mk
 include scripts/final.mk
 include scripts/kit.mk
+include flow/eco.mk
 -include model/model.mk
 
 # ------------------------------------------------------------------------------
