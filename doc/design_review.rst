@@ -225,3 +225,63 @@ table. Each becomes a bench case; those not yet written are marked open.
        the zeroed primary and answers ok.
      - Software rule (specification 3.8).
      - not testable at the ports as a fault of the block
+
+4 Layout findings
+=================
+
+A review of the first full layout (run r11) found the faults in the following table.
+Each names the run that covers its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L-1
+     - 8,920 hold buffers in run r11, 5,467 of them in front of scan inputs: the chains
+       were stitched by location before the clock tree, so adjacent flip-flops sat on
+       different leaf nets (13,307 of 18,685 shift paths).
+     - major
+     - Chains reordered by clock leaf once the tree stands, before hold repair
+       (specification 6.4); membership, domain and length kept.
+     - run r12: @L1@
+   * - L-2
+     - North, west and east pin positions came from the pin placer and moved with the
+       placement, while the west edge abuts the primary scheduler.
+     - major
+     - Fixed order by bus and bit at a fixed pitch and layer, grouped in data-flow
+       order, placed by flow/3_pins.tcl (specification 7); table in doc/pins.rst.
+     - floorplan check (CI) with its bad case tests/cases/pins_bad.tcl; run r12
+   * - L-3
+     - The clock report's minimum insertion (184.6 ps at SS) read as the macros being
+       160 to 180 ps early.
+     - minor
+     - That minimum was the clock gates' pins. The macros were 0 to 75 ps early at SS;
+       their buffers are now fed from the tree net that matches the flip-flops' mean
+       arrival, and the report gives insertion by kind of sink and fails a macro more
+       than 45 ps off (specification 6.1). The insertion's cause is stated there.
+     - run r12: @L3@
+   * - L-4
+     - Reset step 1 samples the asynchronously asserted synchronizer output in one
+       flip-flop, and R2-5's cover was open.
+     - minor
+     - One stage kept; its failure rate is given in specification 6.3.
+     - R2-5 above
+   * - L-5
+     - The kit-update step of run r11 printed 655 banned instances, while the README
+       and the r11 record said 658 (the figure of run r10).
+     - minor
+     - Figures taken from the run they name.
+     - run r12 record and README
+   * - L-6
+     - The README picture was a dense routing view.
+     - minor
+     - The README shows the placed design with the macros named and the pins on the
+       edges; the routed view stays in runs/img. The cells are not coloured by unit,
+       since synthesis flattens the logic and the picture script's highlights did not
+       render outside the GUI.
+     - run r12 picture (open: colouring by unit)

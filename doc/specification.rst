@@ -340,6 +340,23 @@ integrated clock gate. Each gate's enable is the group's enable OR the logic res
 ``test_mode`` drives the gate's test enable, so a synchronous reset reaches every gated
 register and scan shifts through every register.
 
+The clock tree of ``clk_mc`` is built at the slow corner with LVT buffers (BUFx4 to
+BUFx16f), a slew aim of 40 ps and a skew bound of 30 ps, with the clock wires estimated
+on M5 (flow/settings/cts.tcl). Its insertion delay, about 335 ps at SS, is set by the
+203 clock gates. Each gate sits at the leaf level of a four-level top tree and drives
+a sub-tree of its own of up to four levels below it, and the tree builder delays the
+ungated registers to match. Run r12 measured the insertion by kind of sink (clock gates
+253 to 283 ps, flip-flops 327 to 345 ps at SS). A tree with a 55 ps slew aim and no
+BUFx4 kept the same insertion and raised the clock slew at TT to 57 ps, so the
+insertion comes from the gated structure and not from the tree's settings.
+
+The macros' clock pins are taken off the clock before the tree is built. Each macro
+then gets a BUFx12 of its own beside its clock pins, fed from the tree net within
+30 um whose arrival plus the buffer's delay comes closest to the mean arrival at the
+flip-flops, so the macros are clocked with the registers around them and no path
+relies on skew. The clock report of ``make signoff`` fails when a macro's clock pin
+lies more than 45 ps from that mean at any corner.
+
 6.2 Pacing
 ----------
 
@@ -441,6 +458,15 @@ hold one clock domain each and at most 600 flip-flops. The kit's scan flip-flops
 no asynchronous reset and an inverted output, so the RTL uses synchronous resets and
 the chains invert. ``SCAN_CHAINS`` is set at first synthesis from the flip-flop count.
 
+The chains are stitched by location after the first global placement, each in a
+stripe running north and back south, so that both ends lie near the scan pins. Once
+the clock tree stands, each chain is reordered so that flip-flops on one leaf net of
+the tree follow each other, the leaf groups keeping the order of their mean place in
+the chain. Only a shift path between two leaf nets then needs hold repair. A
+synchronizer's second stage keeps following its first, and a chain whose output shares
+a buffer with its last flip-flop's own loads keeps that flip-flop last. Chain
+membership, clock domain and length do not change.
+
 7 Floorplan
 ===========
 
@@ -451,15 +477,29 @@ it. The plan's estimate is (6,200 + 5,383) um2 / 0.52 = 22,300 um2, or about 172
 
 The pins follow the neighbours, as the following table shows.
 
-=======  ===============  ==========  ===========================================
-Edge     Ports            Pins        Layers
-=======  ===============  ==========  ===========================================
-North    ``up_*``         about 640   M5, and M7 on tracks that are not reserved
-West     ``pri_*``        about 630   M4, M6
-East     ``mir_*``        about 630   M4, M6
-South    clocks, resets,  about 50    M5
+=======  ===============  ==========  =========  ===============================================
+Edge     Ports            Pins        Layer      Order
+=======  ===============  ==========  =========  ===============================================
+North    ``up_*``         637         M5         from the west corner: request, write data,
+                                                 response with ``up_irq``
+West     ``pri_*``        629         M4         from the south corner: command, write data,
+                                                 return
+East     ``mir_*``        629         M4         as the west edge
+South    clocks, resets,  78          M5         between the macros, as in flow/3_pins.tcl
          scan
-=======  ===============  ==========  ===========================================
+=======  ===============  ==========  =========  ===============================================
+
+The north, west and east pins are placed by flow/3_pins.tcl in a fixed order. The
+script finds the ports by query and groups them by bus and bit. The pitch is the
+largest whole number of tracks that fits every pin of the edge between the 3 um corner
+keep-outs, which is six M5 tracks (0.288 um) on the north edge and four M4 tracks
+(0.192 um) on the sides. The length left over is shared out as gaps between the groups
+(9.36 um on the north edge and 14.64 um on the sides). The commands face the retry
+table and the macro row, and the returns end next to the north edge where the
+responses leave. Inside a group the valid and ready ports come first, then the other
+control bits, the address, identifier or tag, and the data, and each bus starts from
+bit 0. M6 and M7 carry no pins. The positions are listed in doc/pins.rst, and the
+floorplan check holds every edge to this order, layer, track grid and pitch.
 
 The macros stand in one row along the south edge, where no data port lies. The two map
 macros stand side by side in the middle, one mirrored, with their pin edges facing one
@@ -513,8 +553,9 @@ The port budgets are 360 ps (north), 320 ps (west) and 500 ps (east) of external
 in and out, counted from the mean clock arrival. An east output therefore has about
 330 ps from its flip-flop to the pin, and an east ready input about 300 ps to reach
 the load enables of its output stage. A macro input needs about 63 ps of hold at the
-fast corner (50 ps with the 10% derate, and the 8 ps uncertainty), so the macros may
-be clocked up to about 45 ps early. SLVT cells are at most 28% of instances.
+fast corner (50 ps with the 10% derate, and the 8 ps uncertainty). The macros are
+clocked with the flip-flops' mean arrival (section 6.1), and their input hold is met
+by hold buffers. SLVT cells are at most 28% of instances.
 
 9 Sizes at RTL freeze
 =====================
