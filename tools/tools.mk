@@ -116,3 +116,34 @@ xcheck:
 	  +test=xcheck +period_ns=0.909 > $(XCHECK_DIR)/xcheck.log 2>&1 || { tail -20 $(XCHECK_DIR)/xcheck.log; exit 1; }
 	@grep -q "^BENCH PASS" $(XCHECK_DIR)/xcheck.log || { tail -20 $(XCHECK_DIR)/xcheck.log; exit 1; }
 	@grep -E "dr09_four_state_reset|^BENCH" $(XCHECK_DIR)/xcheck.log
+
+# ------------------------------------------------------------------------------
+# Bench checks on broken RTL
+# ------------------------------------------------------------------------------
+
+# Each tests/cases/bench_*.patch breaks a copy of the RTL, and the run that its
+# header names must end in BENCH FAIL with the text that its header expects.
+BENCH_CASES_DIR = $(FLOW_DIR)/../bench_cases
+BENCH_TB_FILES  = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv \
+                  tb/models/fakeregfile_64x64.sv $(shell cat tb/mfs_tb.f)
+
+.PHONY: bench-cases
+bench-cases:
+	@for patch in tests/cases/bench_*.patch; do \
+	  name=$$(basename $$patch .patch); \
+	  dir=$(BENCH_CASES_DIR)/$$name; \
+	  args=$$(sed -n 's/^# run: *//p' $$patch); \
+	  expect=$$(sed -n 's/^# expect: *//p' $$patch); \
+	  [ -n "$$args" ] && [ -n "$$expect" ] || { echo "bench-cases: $$name has no run or expect line"; exit 1; }; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	  patch -s -d $$dir -p1 < $$patch || { echo "bench-cases: $$name does not apply"; exit 1; }; \
+	  printf "$$dir/%s\n" $(RTL_FILES) > $$dir/files.f; \
+	  printf '%s\n' $(BENCH_TB_FILES) >> $$dir/files.f; \
+	  poppy sim -f $$dir/files.f --top mfs_tb --timescale 1ns/1ps --seed 1 $$args \
+	    +period_ns=0.909 > $$dir/sim.log 2>&1; \
+	  if grep -q "^BENCH FAIL" $$dir/sim.log && grep -F "BENCH ERROR" $$dir/sim.log | grep -qF -- "$$expect"; then \
+	    echo "bench-cases: $$name fails as expected: $$(grep -F "BENCH ERROR" $$dir/sim.log | grep -m1 -F -- "$$expect")"; \
+	  else \
+	    echo "bench-cases: $$name was not caught (see $$dir/sim.log)"; exit 1; \
+	  fi; \
+	done
