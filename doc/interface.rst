@@ -16,7 +16,8 @@ transfer happens on a rising edge of ``clk_mc`` at which both valid and ready ar
 high. Every output, ready included, is driven from a flip-flop. A valid output stays
 high, and its payload stays unchanged, until the transfer is taken. The one exception
 is a channel taken offline (``CTRL`` bits 4 and 5), whose command and write data valid
-outputs fall at once without a transfer.
+outputs fall at once without a transfer. While a valid output is low, its payload is
+not defined.
 
 The upstream port and both channel schedulers are in the ``clk_mc`` reset domain, so
 they are reset by ``rst_mc_n`` together with the block.
@@ -270,8 +271,10 @@ resilver end of granule, then a read          the read is steered with the clear
                                               of the granule has reached its channel queue before
 configuration read against traffic            answered with the register value at its acceptance
                                               position; its response order against read responses is free
-returns of both channels at one time          each read response is two consecutive beats; the order
-                                              between responses is free
+returns of both channels at one time          each read response is two consecutive beats. The order of
+                                              the responses, and of the reissues that follow from them,
+                                              is free, also for lines of both channels that complete in
+                                              one cycle
 demand read to a line with both failed        answered poisoned without a channel access
 bits set
 access to an offline channel outside any      a read is answered poisoned, a write is dropped

@@ -71,6 +71,8 @@ The bench is made of the following files.::
   unknown once reset has acted.
 - At rest: every demand write reached its copies, and each copy of each
   touched line holds its expected codeword.
+- Output timing: every output, payload included, changes only in the time
+  step of a rising ``clk_mc`` edge, never between edges.
 - Watchdog: a run longer than its cycle limit, or 6000 cycles without an
   upstream transfer while work is queued, fails with a state dump.
 
@@ -265,6 +267,12 @@ the ``bench.plusargs`` of design.json.::
         rst_ref_midtraffic      rst_ref_n alone in traffic: at most one patrol
                                 pair while low, traffic unaffected, an access at
                                 the release, pacing back to one line a tick.
+        pacing_intervals        PACE 1, 2, 3 and 5 on an idle block: the first
+                                patrol pair between PACE - 1 ticks and PACE
+                                ticks plus 16 cycles after the CTRL write, and
+                                five gaps of exactly PACE ticks; then rst_ref_n
+                                at 4 clk_ref cycles during a walk at PACE 3: at
+                                most one pair while low, exact gaps after.
         rst_ref_minimum         rst_ref_n for exactly 4 clk_ref cycles.
         rst_tick_phase_ref      rst_ref_n asserted and released at each of 24
                                 clk_mc cycles after a clk_ref edge (covers every
@@ -278,6 +286,16 @@ the ``bench.plusargs`` of design.json.::
                                 phase; registers, maps and traffic checked after.
         rst_both_minimum        both resets at minimum length, together and
                                 staggered in both orders.
+
+    Each pacing check above counts 6 to 10 patrol pairs in 8 ticks at PACE 0
+    and holds every gap between pairs on the primary channel to one tick, 22.0
+    cycles of clk_mc: 21 to 23 cycles, since a tick is seen at the next clk_mc
+    edge and a pair can wait one cycle for its slot. At PACE N the gap is N
+    ticks with the same margin. The first gap after a CTRL write, a
+    PATROL_PTR write or a reset is left out, because the walker's first line
+    takes a few cycles longer (up to 12 were seen). The specification gives
+    no latency from a tick to its pair, so the bench bounds only the first
+    pair after a CTRL write, by 16 cycles.
 
     +period_ns=0.909 is added last by sign-off; clk_ref runs at 10 ns with a phase
     drawn from the seed. All runs took about 5 s together in Verilator on the
@@ -297,7 +315,92 @@ clock gate cell (tb/models/). It covers DR-9. The check was seen to fail on an
 early version of the top whose ``up_irq`` register had no reset ("a control output
 is unknown after reset").
 
-5 Not covered by the bench
+5 Checks against broken RTL
+===========================
+
+The checks added for the mutant survivors were each seen to fail on a broken
+copy of the RTL in tests/cases/. ``make bench-cases`` applies each patch to a
+copy of rtl/ under build/, runs the run that the patch names in the four-state
+simulator, and fails unless the run ends in BENCH FAIL with the expected
+message. The cases are listed in the following table.
+
+===========================  ==============================  =======================================
+Patch                        Fault                           Result
+===========================  ==============================  =======================================
+bench_pace_interval.patch    patrol visits every PACE + 1    reset_ref fails in pacing_intervals
+                             ticks (PACE 0 unchanged)        ("4 patrol pairs at PACE 1"); the bench
+                                                             before these checks passed all 12 runs
+bench_output_edge.patch      response output register        every run fails at the first edge ("an
+                             clocked on the falling edge     output changed 0.455 ns after the rising
+                                                             edge"); the earlier response checks also
+                                                             fail on it, later in each run
+===========================  ==============================  =======================================
+
+6 Mutants
+=========
+
+Sign-off draws 30 mutants over all modules and 20 in control logic (run r12,
+runs/excerpts/r12_bench_mutants.txt). The bench catches 23 of 30, against a
+bar of 26, and 20 of 20 in control logic. Mutant 22 was proved equivalent. The
+seven survivors were each studied for a case that makes them visible at the
+ports, and none was found. Each of them was also rebuilt by hand in a copy of
+the RTL (mutant 8 on entry 1 of both return buffers, mutant 16 on all four
+slots) and run through all 12 runs while a hash of every output at every
+``clk_mc`` edge was compared with the unchanged RTL. This comparison was made
+once, outside the bench, and is not kept in the repository. The survivors are
+listed in the following table.
+
+======  ======================================  ==============================================
+Mutant  Change                                  Why no port shows it
+======  ======================================  ==============================================
+2       the retry unit takes the primary        Only the order in which lines of both channels
+        channel's line only when the mirror     that wait together are answered changes, and
+        channel has none waiting                the interface (section 6) leaves that order
+                                                free. All 12 runs pass on it.
+8       clock of the gate of entry 1 in the     The entry loads at the falling edge, half a
+        primary return buffer inverted          cycle early, from flip-flops that hold the same
+                                                value until the next rising edge. It is read
+                                                only while it holds a beat, and the return
+                                                credit (at most four beats in the syndrome
+                                                stage and the buffer) never lets a beat be
+                                                written into a full entry. Output hashes equal
+                                                in all 12 runs.
+14      read enable of repair data macro 1      Every read whose data is used was enabled
+        stuck at 1                              already. The extra reads change only the write
+                                                data payload of both channels while
+                                                ``*_wdat_valid`` is low (404 cycles in runs
+                                                reset_mc and reset_random), which the
+                                                interface leaves undefined (section 1).
+15      pacing synchronizer output inverted     A tick is a change of the synchronized bit, and
+                                                inverting the bit keeps every change. Only the
+                                                first ``clk_mc`` edge after power-up can
+                                                differ, and a tick there reaches only
+                                                registers that the reset clears before any
+                                                check. Output hashes equal in all 12 runs, and
+                                                the exact pacing checks pass on it.
+16      a response slot never marks itself      The flag only keeps a slot from being picked
+        started                                 twice. No slot is picked while a second beat
+                                                waits to be sent, and the slot is freed when
+                                                its second beat leaves. Output hashes equal in
+                                                all 12 runs.
+24      reset value of the patrol compare       Every use of the entry number waits for its
+        stage's entry number                    valid bit, which is reset, and the number is
+                                                loaded at the edge that sets that bit. Output
+                                                hashes equal in all 12 runs.
+26      taking channel 0 offline no longer      The term only blocks reissues to copy 0 of
+        blocks reissues to copy 0               reads steered to copy 1. A read goes to copy 1
+                                                only when copy 0 is failed or its channel
+                                                offline, and its retry row then carries the
+                                                other-copy-failed bit, which forbids the
+                                                reissue already. Output hashes equal in all 12
+                                                runs.
+======  ======================================  ==============================================
+
+Mutant 14 would be caught if the interface fixed the write data payload while
+valid is low. Mutant 8 moves a load within the cycle, which static timing sees and
+a simulation without delays does not.
+
+7 Not covered by the bench
 ==========================
 
 

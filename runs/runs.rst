@@ -31,6 +31,7 @@ r08    cf6e8ff           signoff   73,839 placed    +36.7    0        +5.7   0 (
 r09    dacf9fa           IR, DRC   grid attempts    +25.4    0        +5.1   0         0      30,504 core
 r10    cee65c2           signoff   72,845 placed    +53.2    0        +4.7   0 (168)   0      30,504 core
 r11    06fd5f1           signoff   69,981 placed    +41.3    0        +7.4   0         0      30,504 core
+r12    82cf775           mutants   23 of 30 caught  n/a      n/a      n/a    n/a       n/a    n/a
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -54,3 +55,5 @@ placement), not a routing overflow.
   next grid (commit 0ed5def) that met the drop limit.
 - r11_clean_signoff.rst: ``make signoff`` of the landing commit: SIGNOFF OPEN, 26 checks
   passed, electrical and mutants open; runs/signoff.csv now holds its figures.
+- r12_bench_mutants.rst: exact pacing and output edge checks; the seven survivors of
+  r11 stay, each with the reason that no port shows it.

@@ -72,6 +72,7 @@ Open tools (OpenROAD, Yosys, Verilator, KLayout, rumur) do the rest.
 ## Use
 
     make bench        # sign-off checks lock, design and bench on the RTL
+    make bench-cases  # the bench against the broken RTL of tests/cases/
     make place        # synthesis, floorplan, macros, pins, grid, placement
     make flow-check   # floorplan and scan targets on the placed design
     make equivalence  # placed netlist against the RTL
