@@ -248,14 +248,14 @@ Each names the run that covers its fix.
      - major
      - Chains reordered by clock leaf once the tree stands, before hold repair
        (specification 6.4); membership, domain and length kept.
-     - run r12: @L1@
+     - run r13: @L1@
    * - L-2
      - North, west and east pin positions came from the pin placer and moved with the
        placement, while the west edge abuts the primary scheduler.
      - major
      - Fixed order by bus and bit at a fixed pitch and layer, grouped in data-flow
        order, placed by flow/3_pins.tcl (specification 7); table in doc/pins.rst.
-     - floorplan check (CI) with its bad case tests/cases/pins_bad.tcl; run r12
+     - floorplan check (CI) with its bad case tests/cases/pins_bad.tcl; run r13
    * - L-3
      - The clock report's minimum insertion (184.6 ps at SS) read as the macros being
        160 to 180 ps early.
@@ -264,7 +264,7 @@ Each names the run that covers its fix.
        their buffers are now fed from the tree net that matches the flip-flops' mean
        arrival, and the report gives insertion by kind of sink and fails a macro more
        than 45 ps off (specification 6.1). The insertion's cause is stated there.
-     - run r12: @L3@
+     - run r13: @L3@
    * - L-4
      - Reset step 1 samples the asynchronously asserted synchronizer output in one
        flip-flop, and R2-5's cover was open.
@@ -276,7 +276,7 @@ Each names the run that covers its fix.
        and the r11 record said 658 (the figure of run r10).
      - minor
      - Figures taken from the run they name.
-     - run r12 record and README
+     - run r13 record and README
    * - L-6
      - The README picture was a dense routing view.
      - minor
@@ -284,4 +284,4 @@ Each names the run that covers its fix.
        edges; the routed view stays in runs/img. The cells are not coloured by unit,
        since synthesis flattens the logic and the picture script's highlights did not
        render outside the GUI.
-     - run r12 picture (open: colouring by unit)
+     - run r13 picture (open: colouring by unit)

@@ -203,8 +203,16 @@ $(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/final/mfs_final.def flow/image.tcl
 	  openroad -no_init -no_splash -exit flow/image.tcl > $(FLOW_DIR)/logs/image_final.log 2>&1 || \
 	  { tail -20 $(FLOW_DIR)/logs/image_final.log; exit 1; }
 
+# The README's picture: the placed design coloured by unit, drawn by KLayout
+# from a map of the cells that OpenROAD writes.
+$(FLOW_DIR)/reports/units.png: $(FLOW_DIR)/6_place.def flow/unit_map.tcl flow/unit_image.py
+	@mkdir -p $(@D)
+	@$(FLOW_ENV) IMAGE_DEF=$< UNIT_MAP=$(FLOW_DIR)/reports/units.txt openroad -no_init -no_splash -exit \
+	  flow/unit_map.tcl > $(FLOW_DIR)/logs/unit_map.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/unit_map.log; exit 1; }
+	@QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/unit_image.py $(FLOW_DIR)/reports/units.txt $@ 640
+
 .PHONY: flow-image
-flow-image: $(FLOW_DIR)/reports/place.png $(FLOW_DIR)/reports/final.png
+flow-image: $(FLOW_DIR)/reports/place.png $(FLOW_DIR)/reports/final.png $(FLOW_DIR)/reports/units.png
 
 # ------------------------------------------------------------------------------
 # Pin table
