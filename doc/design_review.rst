@@ -280,8 +280,7 @@ Each names the run that covers its fix.
    * - L-6
      - The README picture was a dense routing view.
      - minor
-     - The README shows the placed design with the macros named and the pins on the
-       edges; the routed view stays in runs/img. The cells are not coloured by unit,
-       since synthesis flattens the logic and the picture script's highlights did not
-       render outside the GUI.
-     - run r13 picture (open: colouring by unit)
+     - The README shows the placed design coloured by unit, with the macros named and
+       the pins as bands on the edges; logic cells, which synthesis names flat, take
+       the unit of the first register they feed. The routed view stays in runs/img.
+     - run r13 placement, ``make flow-image`` (runs/img/units.png)
