@@ -248,7 +248,10 @@ Each names the run that covers its fix.
      - major
      - Chains reordered by clock leaf once the tree stands, before hold repair
        (specification 6.4); membership, domain and length kept.
-     - run r13: @L1@
+     - run r13: 4,312 hold buffers, against 8,920 in r11 (``make
+       hold-count``): scan inputs 882 (5,467), macro inputs 200 (162), ports 2,763
+       (2,967), register to register 467 (324); 36 chains, at most 536 flip-flops,
+       shift through all of them (``make scan-sim``)
    * - L-2
      - North, west and east pin positions came from the pin placer and moved with the
        placement, while the west edge abuts the primary scheduler.
@@ -264,7 +267,9 @@ Each names the run that covers its fix.
        their buffers are now fed from the tree net that matches the flip-flops' mean
        arrival, and the report gives insertion by kind of sink and fails a macro more
        than 45 ps off (specification 6.1). The insertion's cause is stated there.
-     - run r13: @L3@
+     - run r13 clock report at SS: macros 332.7 to 353.3 ps, flip-flops'
+       mean 335.8 ps, largest macro offset 17.5 ps (14.9 ps at TT, 13.5 ps at FF);
+       its bad case moves a macro onto the clock port (tests/cases/clock_bad.tcl)
    * - L-4
      - Reset step 1 samples the asynchronously asserted synchronizer output in one
        flip-flop, and R2-5's cover was open.

@@ -345,8 +345,8 @@ BUFx16f), a slew aim of 40 ps and a skew bound of 30 ps, with the clock wires es
 on M5 (flow/settings/cts.tcl). Its insertion delay, about 335 ps at SS, is set by the
 203 clock gates. Each gate sits at the leaf level of a four-level top tree and drives
 a sub-tree of its own of up to four levels below it, and the tree builder delays the
-ungated registers to match. Run r13 measured the insertion by kind of sink (clock gates
-253 to 283 ps, flip-flops 327 to 345 ps at SS). A tree with a 55 ps slew aim and no
+ungated registers to match. Run r13 measured the insertion by kind of sink at SS: clock
+gates 205 to 283 ps, flip-flops 327 to 345 ps (mean 336 ps), macros 333 to 353 ps. A tree with a 55 ps slew aim and no
 BUFx4 kept the same insertion and raised the clock slew at TT to 57 ps, so the
 insertion comes from the gated structure and not from the tree's settings.
 
