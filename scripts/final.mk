@@ -117,22 +117,3 @@ reset-mtbf:
 	@grep "^step paths" $(CHECKS_DIR)/step_paths.log
 	@python3 scripts/reset_mtbf.py --timing $(STEP_TIMING) --paths $(CHECKS_DIR)/step_paths.tsv \
 	  --spef $(STEP_SPEF) --kit $(PLATFORM_DIR)/lib/NLDM --rate $(RESET_RATE)
-
-# ------------------------------------------------------------------------------
-# Macro clock arrival
-# ------------------------------------------------------------------------------
-
-# Each corner runs in a session of its own, side by side, on sign-off's
-# parasitics of that corner.
-MACRO_CORNERS = SS TT FF
-
-.PHONY: macro-clock
-macro-clock: $(foreach corner,$(MACRO_CORNERS),macro-clock-$(corner))
-	@cat $(foreach corner,$(MACRO_CORNERS),$(CHECKS_DIR)/macro_clock_$(corner).tsv) | grep -v "^#"
-
-macro-clock-%:
-	@mkdir -p $(CHECKS_DIR)
-	@MACRO_CORNER=$* FINAL_DEF=$(FINAL_DEF) MACRO_SPEF=$(SIGNOFF_DIR)/parasitics/$*.spef \
-	  MACRO_REPORT=$(CHECKS_DIR)/macro_clock_$*.tsv $(CHECKS_ENV) \
-	  openroad -no_init -no_splash -threads 1 -exit scripts/macro_clock.tcl > $(CHECKS_DIR)/macro_clock_$*.log 2>&1 || \
-	  { tail -5 $(CHECKS_DIR)/macro_clock_$*.log; exit 1; }
