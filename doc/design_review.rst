@@ -164,12 +164,12 @@ The findings are listed in the following table.
      - serious
      - The synchronizer output feeds only the timed step flip-flops. Step 1 stays a
        single flip-flop, whose failure rate at assertion is given in specification
-       6.3 (MTBF 7.2e11 years for six instances, run r11).
-     - ``reset_port_order``; ``dr08_reset_phase``; run r11 sign-off timing: into
-       step 1 +554.2 ps and step 1 to step 2 +696.2 ps at SS, hold +70.2 ps into
-       step 1 and at least +43.2 ps to its functional loads at FF; step 1 to the ready flip-flops
-       +447.4 to +585.1 ps at SS (``make reset-mtbf``, as sign-off reports only
-       the worst path at each endpoint)
+       6.3 (MTBF 6.8e13 years for six instances, run r13).
+     - ``reset_port_order``; ``dr08_reset_phase``; run r13 sign-off timing: into
+       step 1 +544.1 ps and step 1 to step 2 +691.2 ps at SS, hold +86.5 ps into
+       step 1 and at least +35.7 ps to its functional loads at FF; step 1 to the
+       ready flip-flops +494.8 to +631.1 ps at SS (``make reset-mtbf``, as sign-off
+       reports only the worst path at each endpoint)
 
 3 Model findings
 ================

@@ -16,9 +16,10 @@ fabric, the west edge abutting the primary channel scheduler and the east edge f
 the mirror channel scheduler. Function, ports and registers are given in
 doc/specification.rst and doc/interface.rst.
 
-Every figure below names the run that produced it. Figures from run r11 come from
-``make signoff`` of commit 06fd5f1 (runs/r11_clean_signoff.rst) or from the project's
-scripts run on that layout. The macros have typical timing and power views only, so
+Every figure below names the run that produced it. Figures from run r13 come from
+``make signoff`` of commit 65c4682 or from the project's scripts run on that layout.
+Figures from run r11 come from ``make signoff`` of commit 06fd5f1
+(runs/r11_clean_signoff.rst). The macros have typical timing and power views only, so
 timing and power that rest on them are estimates.
 
 2 Outline and pins
@@ -36,8 +37,8 @@ Item                        Value                     Run
 Die                         207.360 x 155.520 um      r08
 Core                        201.744 x 151.200 um      r08
 Die area                    32,248.6 um2              r08
-Standard cells placed       69,981                    r11
-Utilization of the core     57.6%                     r11
+Standard cells placed       66,038                    r13
+Utilization of the core     56.6%                     r13
 ==========================  ========================  ======
 
 2.2 Pin rule
@@ -47,10 +48,9 @@ Each port group stands on the edge of its neighbour, and only there. The rule is
 in flow/settings/pins.tcl and applied by flow/3_pins.tcl, and the floorplan check
 in CI and the final layout check hold every pin to it.
 
-- North: every ``up_*`` port, on M5 and on the M7 tracks that are not reserved
-  (section 9).
-- West: every ``pri_*`` port, on M4 and M6.
-- East: every ``mir_*`` port, on M4 and M6.
+- North: every ``up_*`` port, on M5, at six tracks (0.288 um).
+- West: every ``pri_*`` port, on M4, at four tracks (0.192 um).
+- East: every ``mir_*`` port, on M4, at four tracks (0.192 um).
 - South: the clocks, resets and test ports, on M5, four M5 tracks apart. The clock and
   reset pins stand in the order ``clk_mc``, ``clk_ref``, ``rst_mc_n``, ``rst_ref_n`` from
   2 um east of ``u_rdat0``, west of the map pair. ``test_mode``,
@@ -58,22 +58,25 @@ in CI and the final layout check hold every pin to it.
   3 um inside the west core edge, and the pairs of chains 18 to 35 from 2 um east of
   the resilver macro.
 
-On the north, west and east edges the pin placer orders the pins along the edge by
-the position of the logic they connect to. The order is therefore fixed by the layout,
-not by the port names, and the top takes it from the abstract (LEF). Pins, outline and
-pin order are frozen for the ECO (signoff/mfs_eco.toml, table ``[frozen]``).
+On the north, west and east edges the pins are placed by script, not by the placer.
+Each edge holds its groups in data-flow order, each bus from bit 0, with the spare
+length shared out as gaps between the groups (specification, section 7). The order and
+the positions follow from the port list and the die, not from the placement, and are
+listed in section 2.3. No pin stands on M6 or M7. Pins, outline and pin order are frozen for the ECO
+(signoff/mfs_eco.toml, table ``[frozen]``).
 
-The pins of run r11 are counted by edge and layer in the following table.
+The pins of run r13 are counted by edge and layer in the following table, from its
+final DEF.
 
-=======  ==================  =====  =====  =====  =====  ======
-Edge     Ports               M4     M5     M6     M7     Run
-=======  ==================  =====  =====  =====  =====  ======
-North    ``up_*``            0      478    0      159    r11
-West     ``pri_*``           368    0      261    0      r11
-East     ``mir_*``           371    0      258    0      r11
-South    clocks, resets,     0      78     0      0      r11
+=======  ==================  =====  =====  ======
+Edge     Ports               M4     M5     Run
+=======  ==================  =====  =====  ======
+North    ``up_*``            0      637    r13
+West     ``pri_*``           629    0      r13
+East     ``mir_*``           629    0      r13
+South    clocks, resets,     0      78     r13
          test, scan
-=======  ==================  =====  =====  =====  =====  ======
+=======  ==================  =====  =====  ======
 
 2.3 Pin table
 -------------
@@ -140,28 +143,29 @@ flip-flops, measured from the ``clk_mc`` pin, as given in the following table.
 ======  =====================  ======
 Corner  Mean arrival, ps       Run
 ======  =====================  ======
-SS      343.2                  r11
-TT      251.4                  r11
-FF      199.2                  r11
+SS      337.9                  r13
+TT      252.2                  r13
+FF      204.1                  r13
 ======  =====================  ======
 
 3.3 Slack at the ports
 ----------------------
 
-The worst port slack of run r11 by edge is given in the following table (setup at SS,
+The worst port slack of run r13 by edge is given in the following table (setup at SS,
 hold at FF, functional mode, sign-off timing).
 
 =======  =============  ==============  ============  =============  ======
 Edge     Input setup,   Output setup,   Input hold,   Output hold,   Run
          ps             ps              ps            ps
 =======  =============  ==============  ============  =============  ======
-North    +41.3          +166.8          +14.6         +51.5          r11
-West     +146.4         +155.1          +18.8         +59.2          r11
-East     +45.4          +102.3          +12.1         +47.8          r11
+North    +42.2          +147.2          +6.5          +54.3          r13
+West     +137.2         +106.5          +12.0         +59.2          r13
+East     +53.3          +121.3          +12.1         +55.0          r13
 =======  =============  ==============  ============  =============  ======
 
-The north input figure is ``up_rsp_ready`` and the east one ``mir_wdat_ready``, the ready
-inputs that cannot land in a flip-flop first (interface, section 1).
+The north input setup figure is ``up_rsp_ready`` and the east one ``mir_wdat_ready``,
+the ready inputs that cannot land in a flip-flop first (interface, section 1). The
+north input hold figure, at ``up_wdat_data``, is also the least hold slack of the block.
 
 4 Clocks
 ========
@@ -170,8 +174,8 @@ inputs that cannot land in a flip-flop first (interface, section 1).
 --------------
 
 ``clk_mc`` and ``clk_ref`` each enter at one south pin and drive a tree of their own. The
-insertion delay and skew of run r11 are given in the following table
-(``make clock-report``, checks/clock_report.txt of the run, extracted parasitics).
+insertion delay and skew of run r13 are given in the following table (``make
+clock-report`` on the final layout, with the parasitics extracted by the flow).
 Insertion delay is the rising edge's latency from the clock pin, midway between early
 and late. The sinks are every flip-flop, clock gate and macro clock pin. Port registers
 are the flip-flops next to a data port, and their offset is the largest distance from
@@ -182,48 +186,43 @@ Clock      Corner  Insertion,      Skew, all  Skew,      Port regis-   Port regi
                    min/mean/max,   sinks, ps  flip-      ter skew,     ter offset,  slew, ps
                    ps                         flops, ps  ps            ps
 =========  ======  ==============  =========  =========  ============  ===========  ==========  ======
-clk_mc     SS      184.6 / 344.0   179.8      27.0       15.8          10.2         64.4        r11
-                   / 364.4
-clk_mc     TT      134.0 / 251.7   132.3      19.9       12.3          7.5          44.7        r11
-                   / 266.3
-clk_mc     FF      104.7 / 199.1   105.5      15.4       11.6          7.1          34.2        r11
-                   / 210.2
-clk_ref    SS      29.0            0.1        0.1        n/a           n/a          21.1        r11
-clk_ref    TT      21.2            0.1        0.1        n/a           n/a          14.8        r11
-clk_ref    FF      16.8            0.1        0.1        n/a           n/a          11.6        r11
+clk_mc     SS      204.6 / 335.0   148.7      17.9       15.2          8.9          64.7        r13
+                   / 353.3
+clk_mc     TT      153.8 / 249.7   111.4      14.2       10.3          5.6          44.8        r13
+                   / 265.2
+clk_mc     FF      125.4 / 202.1   90.7       13.8       8.9           4.6          37.1        r13
+                   / 216.1
+clk_ref    SS      28.3            0.1        0.1        n/a           n/a          20.5        r13
+clk_ref    TT      20.8            0.1        0.1        n/a           n/a          14.3        r13
+clk_ref    FF      16.5            0.1        0.1        n/a           n/a          11.3        r13
 =========  ======  ==============  =========  =========  ============  ===========  ==========  ======
 
-The skew over all sinks is large because the clock gates and the macros sit on earlier
-levels of the tree than the flip-flops. The clock slew limit is 60 ps at TT. At SS five
-pins of the macro clock buffers reach 64.4 ps, which no limit covers.
+The skew over all sinks is large because the clock gates sit on earlier levels of the
+tree than the registers they feed (specification, section 6.1). The clock slew limit
+is 60 ps at TT. At SS five pins reach up to 64.7 ps, the worst at the output of a macro
+clock buffer (``clkbuf_macro_2``), which no limit covers.
 
-4.2 Macro clock arrival
------------------------
+4.2 Insertion by kind of sink
+-----------------------------
 
-The macro clock pins are taken off the tree and hung on a buffer of their own beside
-the nearest leaf buffer of the register tree (flow/settings/cts.tcl). Their arrival, from
-``make macro-clock`` on run r11's layout and sign-off parasitics, is given in the
-following table, midway between early and late, with the offset from the mean
-flip-flop arrival of section 3.2. The read and write clocks of one register file
-differ by less than 1 ps, and the table gives the later one.
+Each macro clock pin hangs on a buffer of its own, fed from the tree net that brings
+it closest to the mean flip-flop arrival (specification, section 6.1). The insertion
+of ``clk_mc`` by kind of sink in run r13 is given in the following table, from the same
+report. The offset is the largest distance of a macro clock pin from the mean
+flip-flop arrival.
 
-============  ======  ===============  ===============  ===============  ======
-Macro         Pin     SS, ps           TT, ps           FF, ps           Run
-============  ======  ===============  ===============  ===============  ======
-``u_fmap0``   clk     298.4 (-44.8)    218.7 (-32.7)    172.9 (-26.2)    r11
-``u_fmap1``   clk     354.2 (+11.0)    259.4 (+8.0)     205.1 (+5.9)     r11
-``u_rsv``     clk     357.3 (+14.1)    262.5 (+11.1)    208.2 (+9.0)     r11
-``u_rdat0``   wclk    363.3 (+20.1)    265.8 (+14.3)    210.1 (+10.9)    r11
-``u_rdat1``   wclk    293.4 (-49.8)    214.2 (-37.2)    168.8 (-30.3)    r11
-``u_rdat2``   wclk    363.3 (+20.1)    265.8 (+14.3)    210.1 (+10.9)    r11
-``u_rdat3``   rclk    317.1 (-26.1)    231.9 (-19.5)    183.4 (-15.8)    r11
-``u_rtry``    rclk    271.4 (-71.8)    197.9 (-53.5)    155.9 (-43.3)    r11
-============  ======  ===============  ===============  ===============  ======
+======  =======================  =======================  =======================  ===========  ======
+Corner  Flip-flops, min/mean/    Clock gates, min/mean/   Macros, min/mean/max,    Macro        Run
+        max, ps                  max, ps                  ps                       offset, ps
+======  =======================  =======================  =======================  ===========  ======
+SS      326.9 / 335.8 / 344.8    204.6 / 256.9 / 283.3    332.7 / 340.2 / 353.3    17.5         r13
+TT      244.2 / 250.3 / 258.4    153.8 / 193.3 / 213.5    249.1 / 255.1 / 265.2    14.9         r13
+FF      196.6 / 202.6 / 210.3    125.4 / 158.0 / 175.0    202.8 / 207.8 / 216.1    13.5         r13
+======  =======================  =======================  =======================  ===========  ======
 
-The specification allows a macro to be clocked up to about 45 ps early at FF for hold
-(specification, section 8), which every macro meets. At SS ``u_rtry`` is clocked 72 ps
-early, which costs setup on the paths into it and is covered by the sign-off timing of
-the run.
+The report fails a macro clock pin more than 45 ps from the mean flip-flop arrival at
+any corner. The hold of the macro inputs is met by hold buffers and covered by the
+sign-off timing of the run.
 
 5 Resets
 ========
@@ -247,16 +246,16 @@ both             both lengths          as ``rst_mc_n`` alone, with pacing restar
 
 The reset of the ``clk_mc`` domain runs in two steps behind its synchronizer. Step 1
 is a single flip-flop that samples the asynchronously asserted synchronizer output, and
-its failure rate at assertion is given in specification 6.3 (MTBF 7.2e11 years for six
-instances at one assertion a second in each, run r11). The step paths have +447.4 ps
-of setup slack at least at SS in run r11.
+its failure rate at assertion is given in specification 6.3 (MTBF 6.8e13 years for six
+instances at one assertion a second in each, run r13). The step paths have +494.8 ps
+of setup slack at least at SS in run r13.
 
 6 Scan
 ======
 
 The block has full scan with 36 chains, shifted at 200 MHz with ``scan_en`` and
 ``test_mode`` high. ``test_mode`` holds every clock gate open. In the functional mode the
-top ties ``scan_en``, ``test_mode`` and every ``scan_in`` low. The chains of run r11
+top ties ``scan_en``, ``test_mode`` and every ``scan_in`` low. The chains of run r13
 (``make scan-sim`` on its final netlist) are given in the following table. An inverting
 chain delivers the complement of the shifted-in bit at ``scan_out``.
 
@@ -275,33 +274,33 @@ chain delivers the complement of the shifted-in bit at ``scan_out``.
      - 2
      - no
      - ``scan_in[0]``, ``scan_out[0]``
-     - r11
-   * - 1 to 11
+     - r13
+   * - 1 to 9
      - ``clk_mc``
      - 535
      - yes
      - ``scan_in[n]``, ``scan_out[n]``
-     - r11
-   * - 12
+     - r13
+   * - 10
      - ``clk_mc``
      - 536
      - no
-     - ``scan_in[12]``, ``scan_out[12]``
-     - r11
-   * - 13 to 34
+     - ``scan_in[10]``, ``scan_out[10]``
+     - r13
+   * - 11 to 34
      - ``clk_mc``
      - 535
      - yes
      - ``scan_in[n]``, ``scan_out[n]``
-     - r11
+     - r13
    * - 35
      - ``clk_mc``
      - 528
      - no
      - ``scan_in[35]``, ``scan_out[35]``
-     - r11
+     - r13
 
-The two stages of each reset synchronizer are not on a chain. Run r11 shifted 600
+The two stages of each reset synchronizer are not on a chain. Run r13 shifted 600
 cycles through every chain in simulation and compared every bit.
 
 7 Power
@@ -346,9 +345,9 @@ table.
 ===============================  ===============================  ======
 Item                             Value                            Run
 ===============================  ===============================  ======
-Bump grid offset (x, y)          21.0, 19.0 um                    r11
-Farthest die point from a pad    61.0 um                          r11
-Feed points                      VDD 663, VSS 612                 r11
+Bump grid offset (x, y)          21.0, 19.0 um                    r13
+Farthest die point from a pad    61.0 um                          r13
+Feed points                      VDD 663, VSS 612                 r13
 Drop VDD                         1.06% (7.41 mV at 0.7 V)         r11
 Drop VSS                         1.89% (13.3 mV at 0.7 V)         r11
 Worst point                      ``u_rdat0``, (48.352, 16.08) um  r11
@@ -368,8 +367,8 @@ The block routes its signals on M1 to M7. One M7 track in three is reserved for 
 top over the whole block: M7 runs vertically on a 0.064 um pitch from 0.016 um off
 the die's west edge, and every track with index 3k + 2 (x = 0.144 + 0.192k um from the
 die's west edge) is left out of the block's track grid. The block's grid lands its M8
-via stacks on M7 only beside these tracks. Run r11 holds no signal or supply shape on
-a reserved track.
+via stacks on M7 only beside these tracks. Run r13 holds no signal or supply shape on
+a reserved track (``make final-check``).
 
 M8 and M9 carry the block's supply grid only. Each rail's straps are 1.9 um wide on a
 5.8 um pitch on both layers, with the other rail's strap between them, so no signal of
@@ -387,15 +386,19 @@ kits and their targets are given in the following table.
 Set       Kit                                   Folder                      Built by
 ========  ====================================  ==========================  ====================
 Base      the installed ASAP7 kit               build/flow/views/handoff    ``make handoff``
-ECO       the updated kit that                  build/eco/views/handoff     ``make handoff`` on
-          ``make kit-update`` writes under                                  the ECO database
+ECO       the updated kit that                  build/eco/final             ``make eco-gds``
+          ``make kit-update`` writes under
           build/kit
 ========  ====================================  ==========================  ====================
 
 The updated kit bans the 33- and 333-leg AO, OA, AOI and OAI cells and every SLVT cell
 below unit drive, and has 12% more wire capacitance on M1 to M7. Outline, pins and
 macros must stay those of the base, and the ECO's sign-off configuration holds outline,
-pins and pin order to the base layout (signoff/mfs_eco.toml). Each timing model is written in a session of its
-own corner, from constraints without the driving cells, so the top's own drivers time
-the inputs. Run r11 built neither set of hand-off views, so no view has been checked at the top
+pins and pin order to the base layout (signoff/mfs_eco.toml). Each timing model is
+written in a session of its own corner, from constraints without the driving cells, so
+the top's own drivers time the inputs.
+
+The ECO stages write the GDS, the netlist, the DEF and the parasitics of the ECO set.
+No target yet writes its abstract, timing models or constraints. ``make signoff`` builds
+neither set, so run r13 has no hand-off views, and no view has been checked at the top
 level yet.

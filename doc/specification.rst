@@ -424,30 +424,30 @@ of power-on and recovery resets.
 
 The inputs and the result are given in the following table, from ``make reset-mtbf``
 (scripts/step_paths.tcl and scripts/reset_mtbf.py) on the layout and sign-off timing of
-run r11.
+run r13.
 
 =========================  ==========================  =======================================
 Item                       Value                       Source
 =========================  ==========================  =======================================
-Step 1 flip-flop           SDFHx1_ASAP7_75t_R          netlist, run r11
+Step 1 flip-flop           SDFHx1_ASAP7_75t_R          netlist, run r13
 Clock period               909 ps                      ``clk_mc``
-Clock slew at step 1       31.0 ps                     sign-off timing at SS, run r11
-Load of step 1             3.94 fF                     wire 1.86 fF and pins 2.08 fF, run r11
-Clock to output            109.5 ps                    Liberty at SS, slower edge
-Setup, hold                29.6 ps, -1.2 ps            Liberty at SS, falling data, 80 ps slew
+Clock slew at step 1       28.3 ps                     sign-off timing at SS, run r13
+Load of step 1             2.40 fF                     wire 0.30 fF and pins 2.10 fF, run r13
+Clock to output            97.2 ps                     Liberty at SS, slower edge
+Setup, hold                30.7 ps, -2.3 ps            Liberty at SS, falling data, 80 ps slew
 Window T_w                 28.4 ps                     setup plus hold
 Tau                        10.4 ps                     INVx1_ASAP7_75t_R FO1, Liberty at SS
-Resolution time t_r        447.4 ps                    slack from step 1 to ``up_wdat_ready``,
-                                                       run r11
+Resolution time t_r        494.8 ps                    slack from step 1 to ``mir_ret_ready``,
+                                                       run r13
 Assertion rate f_a         1 a second                  assumption
-MTBF, one instance         1.4e20 s (4.3e12 years)     run r11
-MTBF, six instances        2.3e19 s (7.2e11 years)     run r11
+MTBF, one instance         1.3e22 s (4.1e14 years)     run r13
+MTBF, six instances        2.1e21 s (6.8e13 years)     run r13
 =========================  ==========================  =======================================
 
 The result rests on tau. At 0.63 V the latch's metastable point lies near the
 transistors' threshold voltage, where the gain-bandwidth is lower than a full-swing
 inverter delay suggests. Six instances keep an MTBF of 1,000 years up to a tau of
-19.9 ps, about twice the estimate. A circuit simulation of the latch at SS has not been
+22.0 ps, about twice the estimate. A circuit simulation of the latch at SS has not been
 run.
 
 6.4 Scan
