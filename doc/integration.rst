@@ -54,16 +54,16 @@ in CI and the final layout check hold every pin to it.
 - South: the clocks, resets and test ports, on M5, four M5 tracks apart. The clock and
   reset pins stand in the order ``clk_mc``, ``clk_ref``, ``rst_mc_n``, ``rst_ref_n`` from
   2 um east of ``u_rdat0``, west of the map pair. ``test_mode``,
-  ``scan_en`` and the pairs ``scan_in[n]``, ``scan_out[n]`` of chains 0 to 17 follow from
+  ``scan_en`` and the pairs ``scan_in[n]``, ``scan_out[n]`` of chains 0 to 17 stand from
   3 um inside the west core edge, and the pairs of chains 18 to 35 from 2 um east of
   the resilver macro.
 
-On the north, west and east edges the pins are placed by script, not by the placer.
-Each edge holds its groups in data-flow order, each bus from bit 0, with the spare
-length shared out as gaps between the groups (specification, section 7). The order and
-the positions follow from the port list and the die, not from the placement, and are
-listed in section 2.3. No pin stands on M6 or M7. Pins, outline and pin order are frozen for the ECO
-(signoff/mfs_eco.toml, table ``[frozen]``).
+On the north, west and east edges each edge holds its groups in data-flow order, each
+bus from bit 0, at one pitch, with the spare length shared out as gaps between the
+groups (specification, section 7). Order and positions follow from the port list and
+the die, not from the placement, and are listed in section 2.3. No pin stands on M6 or
+M7. Pins, outline and pin order are frozen for the ECO (signoff/mfs_eco.toml, table
+``[frozen]``).
 
 The pins of run r13 are counted by edge and layer in the following table, from its
 final DEF.
@@ -205,11 +205,12 @@ clock buffer (``clkbuf_macro_2``), which no limit covers.
 4.2 Insertion by kind of sink
 -----------------------------
 
-Each macro clock pin hangs on a buffer of its own, fed from the tree net that brings
-it closest to the mean flip-flop arrival (specification, section 6.1). The insertion
-of ``clk_mc`` by kind of sink in run r13 is given in the following table, from the same
-report. The offset is the largest distance of a macro clock pin from the mean
-flip-flop arrival.
+Each macro's clock pins hang on a buffer of their own, fed from the tree net that
+brings them closest to the mean flip-flop arrival (specification, section 6.1). The
+insertion of ``clk_mc`` by kind of sink in run r13 is given in the following table,
+from the same report. The offset is the largest distance of a macro clock pin from the
+mean flip-flop arrival. The mean flip-flop arrival here rests on the flow's parasitics
+and lies within 2.1 ps of the sign-off figure of section 3.2.
 
 ======  =======================  =======================  =======================  ===========  ======
 Corner  Flip-flops, min/mean/    Clock gates, min/mean/   Macros, min/mean/max,    Macro        Run
@@ -308,7 +309,10 @@ cycles through every chain in simulation and compared every bit.
 
 Power was computed by the sign-off on run r11 with the activity of the bench's
 sustained ``workload`` run (seed 1, 9.2 us), functional mode, at TT, on extracted
-parasitics. It is given in the following table.
+parasitics. It is given in the following table. The sign-off of run r13 computed no
+power, because the ``workload`` run that gives the activity failed on its final netlist
+(the bench reported outputs changing 0.46 to 0.86 ns after the rising edge of
+``clk_mc``).
 
 ========================  ===========  ======
 Item                      Power, mW    Run
@@ -324,8 +328,11 @@ Macros                    58.5         r11
 ========================  ===========  ======
 
 The activity comes from a simulation without cell delays, so glitch power is left out.
-The macro power rests on the macros' typical Liberty views and is an estimate. Power at
-SS and FF and in the shift mode has not been computed.
+The macro power rests on the macros' typical Liberty views and on a fixed 3.0 mW for
+each 256x128 and 2.0 mW for each 64x64 macro (signoff/mfs.limits.toml), and is an
+estimate. The fixed 19.0 mW appears in the total and the macro line but in none of
+internal, switching and leakage power, which therefore add up to 57.4 mW. Power at SS
+and FF and in the shift mode has not been computed.
 
 8 Supply grid and IR drop
 =========================
@@ -340,7 +347,9 @@ The static IR drop was signed off with ideal supplies at the bump pads, on a 50 
 grid a rail with the ground grid 25 um off the power grid in x and y, at the bump
 offset that leaves a die point farthest from its rail's nearest pad
 (scripts/ir_sources.py, signoff/mfs_power.toml). The figures are given in the following
-table.
+table. Run r13 found the same offset and feed points on its layout, but its sign-off
+computed no drop, for the reason given in section 7, so the drop figures are those of
+run r11.
 
 ===============================  ===============================  ======
 Item                             Value                            Run
@@ -355,10 +364,10 @@ Worst point                      ``u_rdat0``, (48.352, 16.08) um  r11
 
 The limit is 2% a rail for the drop of the block and the top together, since their
 drops add. The block was signed off against the whole 2% from ideal supplies at its
-bumps, so it takes 1.06% of VDD and 1.89% of VSS, and leaves the top (bumps, package and
-supply network up to the bumps) 0.94% on VDD and 0.11% on VSS. The VSS share left to
-the top is small, and must be checked at the top level. The drop was computed at TT
-power and voltage, and the macro power in it is an estimate.
+bumps, so in run r11 it takes 1.06% of VDD and 1.89% of VSS, and leaves the top
+(bumps, package and supply network up to the bumps) 0.94% on VDD and 0.11% on VSS.
+The VSS share left to the top is small, and must be checked at the top level. The drop
+was computed at TT power and voltage, and the macro power in it is an estimate.
 
 9 Routing over the block
 ========================
