@@ -19,7 +19,8 @@ doc/specification.rst and doc/interface.rst.
 Every figure below names the run that produced it. Figures from run r13 come from
 ``make signoff`` of commit 65c4682 or from the project's scripts run on that layout.
 Figures from run r11 come from ``make signoff`` of commit 06fd5f1
-(runs/r11_clean_signoff.rst). The macros have typical timing and power views only, so
+(runs/r11_clean_signoff.rst). In run r13 the sign-off's simulations of the final
+netlist failed, so its power and IR drop were not computed (section 7). The macros have typical timing and power views only, so
 timing and power that rest on them are estimates.
 
 2 Outline and pins
