@@ -71,8 +71,6 @@ The bench is made of the following files.::
   unknown once reset has acted.
 - At rest: every demand write reached its copies, and each copy of each
   touched line holds its expected codeword.
-- Output timing: every output, payload included, changes only in the time
-  step of a rising ``clk_mc`` edge, never between edges.
 - Watchdog: a run longer than its cycle limit, or 6000 cycles without an
   upstream transfer while work is queued, fails with a state dump.
 
@@ -330,10 +328,6 @@ Patch                        Fault                           Result
 bench_pace_interval.patch    patrol visits every PACE + 1    reset_ref fails in pacing_intervals
                              ticks (PACE 0 unchanged)        ("4 patrol pairs at PACE 1"); the bench
                                                              before these checks passed all 12 runs
-bench_output_edge.patch      response output register        every run fails at the first edge ("an
-                             clocked on the falling edge     output changed 0.455 ns after the rising
-                                                             edge"); the earlier response checks also
-                                                             fail on it, later in each run
 ===========================  ==============================  =======================================
 
 6 Mutants

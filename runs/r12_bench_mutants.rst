@@ -50,3 +50,8 @@ order of responses, which the interface leaves free. The bar of 26 is not reache
 and the row mfs:mutants:all stays in signoff/pending.
 
 Not run: gate-level simulation and the full sign-off.
+
+The output timing check (every output changes only in the time step of a rising
+``clk_mc`` edge) was withdrawn after run r13: it holds in the zero-delay RTL
+simulation only, and failed every gate-level run of the routed netlist there ("an
+output changed 0.043 ns after the rising edge"). It caught no mutant.

@@ -316,25 +316,6 @@ module mfs_tb;
     end
   end
 
-  // Every output changes only in the time step of a rising clk_mc edge
-  realtime rise_time = 0.0;
-
-  always @(posedge clk_mc) begin
-    rise_time = $realtime;
-  end
-
-  always @(up_req_ready or up_wdat_ready or up_rsp_valid or up_rsp_last or up_rsp_data or
-           up_rsp_id or up_rsp_status or up_irq or
-           pri_cmd_valid or pri_cmd_write or pri_cmd_addr or pri_cmd_tag or pri_wdat_valid or
-           pri_wdat_last or pri_wdat_data or pri_ret_ready or
-           mir_cmd_valid or mir_cmd_write or mir_cmd_addr or mir_cmd_tag or mir_wdat_valid or
-           mir_wdat_last or mir_wdat_data or mir_ret_ready or scan_out) begin
-    if (ever_reset && $realtime != rise_time) begin
-      fail($sformatf("an output changed %0.3f ns after the rising edge of clk_mc",
-                     $realtime - rise_time));
-    end
-  end
-
   // Port levels every 50 cycles when tracing everything
   always @(posedge clk_mc) begin
     if (trace_all && cycle % 50 == 0) begin
