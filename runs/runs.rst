@@ -32,6 +32,7 @@ r09    dacf9fa           IR, DRC   grid attempts    +25.4    0        +5.1   0  
 r10    cee65c2           signoff   72,845 placed    +53.2    0        +4.7   0 (168)   0      30,504 core
 r11    06fd5f1           signoff   69,981 placed    +41.3    0        +7.4   0         0      30,504 core
 r12    82cf775           mutants   23 of 30 caught  n/a      n/a      n/a    n/a       n/a    n/a
+r13    65c4682           signoff   66,038 placed    +38.6    0        +5.7   0 (287)   0      30,504 core
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -57,3 +58,7 @@ placement), not a routing overflow.
   passed, electrical and mutants open; runs/signoff.csv now holds its figures.
 - r12_bench_mutants.rst: exact pacing and output edge checks; the seven survivors of
   r11 stay, each with the reason that no port shows it.
+- r13_clean_signoff.rst: ``make signoff`` with the fixed pin plan, the chains ordered by
+  clock leaf and the macros balanced to the flip-flops: hold buffers from 8,920 to
+  4,312, electrical met; gate-level simulation failed on a bench check that was then
+  withdrawn, and passed with the corrected bench on the same layout.

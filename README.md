@@ -7,45 +7,76 @@ returned uncorrectable to the other copy, patrols both copies in idle slots and 
 the bad one, and resilvers a swapped DIMM one 2 MB granule at a time. It is implemented
 flat in ASAP7 at 1.1 GHz with eight SRAM macros.
 
-![Routed layout](runs/img/final.png)
+<img src="runs/img/units.png" alt="Placed design coloured by unit" width="480">
 
-**Status: not signed off.** The RTL is frozen (doc/specification.rst, section 9), and
-`make signoff` builds the block from a clean checkout to GDS and runs the full sign-off
-in both modes and the project's own checks. Run r11 (commit 06fd5f1) ended SIGNOFF OPEN:
-26 checks pass, and two items stay open, each in [signoff/pending](signoff/pending) with
-its figure: three pins over the slew limit by 18 ps, and the mutant score. Figures
-below come from run r11; all runs are in [runs/runs.rst](runs/runs.rst).
+The picture shows the placed design of run r13 (`make flow-image`): the macro row on
+the south edge, the pins as white bands on the north, west and east edges, and the
+cells coloured by unit (blue `u_req` and `u_cfg`, orange `u_order`, red `u_rsp`, teal
+`u_retry`, green `u_rdec_pri` and `u_rdec_mir`, yellow `u_repq`, purple `u_patrol` and
+pacing, pink `u_steer` and `u_wenc`, grey clock, scan and port cells). Logic cells take
+the unit of the first register they feed, since synthesis names them flat.
+
+**Status: not signed off.** The RTL is frozen (doc/specification.rst, section 9). `make signoff` from a clean
+checkout of commit 65c4682 (run r13) built the block to GDS and ran the full sign-off in
+both modes and the project's own checks. Its verdict was not a pass: the gate-level runs,
+and the power and IR checks that use the workload's activity, failed on a bench check
+that holds in zero-delay simulation only. That check was withdrawn (commit 0ad7afd), and
+`signoff run --only bench,gatesim,power,ir` with the corrected bench on the same r13
+layout passed all four. The mutant score stays open (23 of 30 against 26, listed in
+[signoff/pending](signoff/pending) with the reason of each survivor). No `make signoff`
+run has yet passed as a whole, and the kit-update ECO has not been run by `make signoff`.
+Figures below come from run r13; all runs are in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-The following table holds the specification's targets against the latest measured
-results; the macros have typical views only, so timing and power that rest on them are
-estimates.
+The following table holds the specification's targets against the results of the base
+design in run r13 (`make signoff` from a clean checkout of commit 65c4682). The kit-update
+ECO has stage scripts, its own checks and a sign-off configuration, but `make signoff`
+does not run it yet and no ECO result is measured, so its column is empty. The macros
+have typical views only, so timing and power that rest on them are estimates.
 
-| Target | Limit | Result | Run |
+| Target | Limit | Base, run r13 | ECO |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | +41.3 ps (func), +757.7 ps (shift), extracted | r11 |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +25.3 ps at SS, +7.4 ps at FF | r11 |
-| Read request to channel command | <= 4 cycles | 4 | r11, bench `workload` |
-| Sustained demand writes | <= 2.0 cycles a line | 2.000 | r11, bench `workload` |
-| Sustained demand reads | <= 2.0 cycles a line | 2.000 | r11, bench `workload` |
-| SLVT share | <= 28% of instances | 5.7% | r11, `make final-check` |
-| Static IR drop at the worst bump offset | <= 2% per rail | VDD 1.06%, VSS 1.89% | r11 |
-| Slew, capacitance, fanout | Liberty's limits | 3 pins at 0.338 ns, limit 0.32 (open) | r11 |
-| Clock-pin slew at TT | <= 60 ps | 44.7 ps at any tree pin | r11, `make clock-report` |
-| Port registers from the mean arrival | 5% of the period or 30 ps | 9.8 ps | r11 |
-| Outline, 4:3 at 52% | core and die 4:3 | core 201.744 x 151.200 um, die 207.360 x 155.520 um | r08, r11 |
-| Routing | M1 to M7, M7 tracks reserved | 0 router violations, 0 signal shapes on reserved tracks | r11 |
-| DRC | no class beyond a stock block's | 0 | r11 |
-| LVS, equivalence, crossings, gate simulation | sign-off | pass | r11 |
-| Logic cells | about 48,000 | 51,536 (REPAIR_DEPTH 32) | r11 |
-| Scan chains | <= 600 flops each | 36 chains, at most 536, all shift | r11, `make scan-sim` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open), and 20 of 20 | r11 |
-| RTL coverage | 90% of lines and branches | 98.9% lines, 98.6% branches | r11 |
+| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | +38.6 ps (func), +722.8 ps (shift), extracted | not run |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +18.8 ps at SS, +5.7 ps at FF | not run |
+| Read request to channel command | <= 4 cycles | 4 (bench `workload`) | not run |
+| Sustained demand writes | <= 2.0 cycles a line | 2.000 | not run |
+| Sustained demand reads | <= 2.0 cycles a line | 2.000 | not run |
+| SLVT share | <= 28% of instances | 5.50% (`make final-check`) | not run |
+| Static IR drop at the worst bump offset | <= 2% per rail | VDD 1.06%, VSS 1.91% (with the corrected bench) | not run |
+| Slew, capacitance, fanout | Liberty's limits | pass, 13 of 13 | not run |
+| Clock-pin slew at TT | <= 60 ps | 44.8 ps at any tree pin (`make clock-report`) | not run |
+| Port registers from the mean arrival | 5% of the period or 30 ps | 8.9 ps at SS | not run |
+| Macro clock pins from the flip-flops' mean | about 45 ps (plan) | 17.5 ps at SS | not run |
+| Outline | die 32,248 to 32,249 um2, 4:3 | die 207.360 x 155.520 um, 32,248.6 um2; core 201.744 x 151.200 um | not run |
+| Routing | M1 to M7, M7 tracks reserved | pass; 0 signal shapes on reserved tracks | not run |
+| DRC | no class beyond a stock block's | pass | not run |
+| LVS, equivalence, crossings | sign-off | pass | not run |
+| Gate-level simulation | sign-off | pass, 24 of 24, with the corrected bench (failed in r13 itself) | not run |
+| Logic cells | about 48,000 | 51,688 in synthesis (REPAIR_DEPTH 32) | not run |
+| Scan chains | <= 600 flops each | 36 chains, at most 536, all shift (`make scan-sim`) | not run |
+| Hold buffers | none set | 4,312 (8,920 in r11): scan 882, macros 200, ports 2,763, register to register 467 | not run |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open), and 20 of 20 | not run |
+| RTL coverage | 90% of lines and branches | pass (98.9% lines, 98.6% branches in run r12) | not run |
+| Power, TT, workload | none set | 77.2 mW (estimate: typical-only macros) | not run |
+| Banned cells of the kit update | none after the ECO | @BANNED@ before the ECO | not run |
 
-The kit update is prepared: `make kit-update` writes the updated kit under build/;
-run r11 lists the base design's 658 banned instances and its setup slack at SS at the
-kit's and at 12% more wire capacitance (+43.8 ps and +38.0 ps).
+## Open items
+
+- Mutants: 23 of 30 against a bar of 26. Each survivor was studied and none shows at the
+  ports without delays (doc/verification.rst, section 6); the row stays in
+  signoff/pending.
+- Sign-off as a whole: run r13 did not pass because of the bench check that was
+  withdrawn afterwards; the corrected bench passed bench, gate-level simulation, power
+  and IR on the r13 layout, but no single `make signoff` run has passed yet.
+- Kit-update ECO: the ECO stages, their own checks (banned cells, frozen outline, pins
+  and macros, at most 5% changed cells), signoff/mfs_eco.toml and the ECO part of
+  `make signoff` are in place, but no run of them on the r13 base is recorded, so no ECO
+  result and no hand-off view set exists yet. Release 1.0 is not made.
+- Electrical: the three pins over the slew limit in run r11 are gone with the new pin
+  plan and chain order, but their cause is not fixed in the base flow: the router's
+  timer read 148 ps at a pin where OpenSTA reads 352 ps on the same wires (run r13
+  record). The ECO's slew stage reads OpenSTA's figures instead.
 
 ## Layout of the repository
 
