@@ -87,4 +87,6 @@ Run in the r13 build folder from the main checkout as well, before the run ended
 final layout check passed (SLVT 5.50%, outline, utilization 56.2%, reserved M7 tracks,
 layers, pins unchanged since placement, macros); scan shift through all 36 chains
 (lengths 2 to 536); clock report within 60 ps at TT (44.8 ps), macros within 17.5 ps of
-the flip-flops' mean; hold count as above. @KIT@
+the flip-flops' mean; hold count as above. Kit timing (``make kit-timing``): 653 banned
+instances; setup WNS at SS +41.0 ps at the kit's capacitance and +31.9 ps at 12% more on
+M1 to M7, hold at FF +6.9 and +9.0 ps (the flow's own timer on the flow's extraction).

@@ -59,7 +59,7 @@ have typical views only, so timing and power that rest on them are estimates.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open), and 20 of 20 | not run |
 | RTL coverage | 90% of lines and branches | pass (98.9% lines, 98.6% branches in run r12) | not run |
 | Power, TT, workload | none set | 77.2 mW (estimate: typical-only macros) | not run |
-| Banned cells of the kit update | none after the ECO | @BANNED@ before the ECO | not run |
+| Banned cells of the kit update | none after the ECO | 653 in the base (`make kit-timing`) | not run |
 
 ## Open items
 
