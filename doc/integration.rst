@@ -311,12 +311,13 @@ Power was computed by the sign-off on run r11 with the activity of the bench's
 sustained ``workload`` run (seed 1, 9.2 us), functional mode, at TT, on extracted
 parasitics. It is given in the following table. The sign-off of run r13 computed no
 power, because the ``workload`` run that gives the activity failed on its final netlist
-(the bench reported outputs changing 0.46 to 0.86 ns after the rising edge of
-``clk_mc``).
+on a bench check that was then withdrawn. With the corrected bench, the power check on
+the r13 layout gave a total of 77.2 mW; the split by group is that of run r11.
 
 ========================  ===========  ======
 Item                      Power, mW    Run
 ========================  ===========  ======
+Total, TT, functional     77.2         r13
 Total, TT, functional     76.4         r11
 Internal                  49.9         r11
 Switching                 6.4          r11
@@ -347,9 +348,8 @@ The static IR drop was signed off with ideal supplies at the bump pads, on a 50 
 grid a rail with the ground grid 25 um off the power grid in x and y, at the bump
 offset that leaves a die point farthest from its rail's nearest pad
 (scripts/ir_sources.py, signoff/mfs_power.toml). The figures are given in the following
-table. Run r13 found the same offset and feed points on its layout, but its sign-off
-computed no drop, for the reason given in section 7, so the drop figures are those of
-run r11.
+table. The drop figures of run r13 come from the IR check with the corrected bench
+(section 7) on the r13 layout.
 
 ===============================  ===============================  ======
 Item                             Value                            Run
@@ -357,15 +357,15 @@ Item                             Value                            Run
 Bump grid offset (x, y)          21.0, 19.0 um                    r13
 Farthest die point from a pad    61.0 um                          r13
 Feed points                      VDD 663, VSS 612                 r13
-Drop VDD                         1.06% (7.41 mV at 0.7 V)         r11
-Drop VSS                         1.89% (13.3 mV at 0.7 V)         r11
+Drop VDD                         1.06% (7.43 mV at 0.7 V)         r13
+Drop VSS                         1.91% (13.3 mV at 0.7 V)         r13
 Worst point                      ``u_rdat0``, (48.352, 16.08) um  r11
 ===============================  ===============================  ======
 
 The limit is 2% a rail for the drop of the block and the top together, since their
 drops add. The block was signed off against the whole 2% from ideal supplies at its
-bumps, so in run r11 it takes 1.06% of VDD and 1.89% of VSS, and leaves the top
-(bumps, package and supply network up to the bumps) 0.94% on VDD and 0.11% on VSS.
+bumps, so in run r13 it takes 1.06% of VDD and 1.91% of VSS, and leaves the top
+(bumps, package and supply network up to the bumps) 0.94% on VDD and 0.09% on VSS.
 The VSS share left to the top is small, and must be checked at the top level. The drop
 was computed at TT power and voltage, and the macro power in it is an estimate.
 
