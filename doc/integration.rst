@@ -20,8 +20,10 @@ Every figure below names the run that produced it. Figures from run r13 come fro
 ``make signoff`` of commit 65c4682 or from the project's scripts run on that layout.
 Figures from run r11 come from ``make signoff`` of commit 06fd5f1
 (runs/r11_clean_signoff.rst). In run r13 the sign-off's simulations of the final
-netlist failed, so its power and IR drop were not computed (section 7). The macros have typical timing and power views only, so
-timing and power that rest on them are estimates.
+netlist failed on a bench check that was then withdrawn, so the power and IR drop of
+r13 come from those checks run again with the corrected bench (sections 7 and 8). The
+macros have typical timing and power views only, so timing and power that rest on them
+are estimates.
 
 2 Outline and pins
 ==================
