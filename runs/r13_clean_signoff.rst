@@ -19,7 +19,12 @@ runs/excerpts/r13_make_signoff.txt.
 2 Result
 ========
 
-@VERDICT@
+Verdict SIGNOFF FAIL: 24 checks passed, gate-level simulation failed, power and IR
+ended in ERROR, and mutants stayed open on the pending list (23 of 30). The sign-off
+step took 4,764 s, 2,580 s of it in the exceptions check. runs/signoff.csv holds the
+15 figures that this run recorded (no power figure, as the power check did not run).
+Wire length rose from 617,533 um in r11 to 747,487 um, which the fixed pin positions
+and the chain order both add to; setup moved from +41.3 to +38.6 ps.
 
 The gate-level simulation failed 12 of its 24 items, and the power and IR checks, which
 take their activity from the workload run on the final netlist, ended in ERROR. Each

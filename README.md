@@ -53,7 +53,7 @@ have typical views only, so timing and power that rest on them are estimates.
 | DRC | no class beyond a stock block's | pass | not run |
 | LVS, equivalence, crossings | sign-off | pass | not run |
 | Gate-level simulation | sign-off | pass, 24 of 24, with the corrected bench (failed in r13 itself) | not run |
-| Logic cells | about 48,000 | 51,688 in synthesis (REPAIR_DEPTH 32) | not run |
+| Logic cells | about 48,000 | 51,680 in sign-off's count of the synthesized netlist (REPAIR_DEPTH 32) | not run |
 | Scan chains | <= 600 flops each | 36 chains, at most 536, all shift (`make scan-sim`) | not run |
 | Hold buffers | none set | 4,312 (8,920 in r11): scan 882, macros 200, ports 2,763, register to register 467 | not run |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open), and 20 of 20 | not run |
