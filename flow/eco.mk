@@ -59,3 +59,80 @@ eco-swap:   $(ECO_DIR)/eco_1_swap.odb
 eco-repair: $(ECO_DIR)/eco_2_repair.odb
 eco-final:  $(ECO_DIR)/eco_3_final.odb
 eco-gds:    $(ECO_FINAL)/mfs_eco.gds
+
+# ------------------------------------------------------------------------------
+# ECO checks
+# ------------------------------------------------------------------------------
+
+ECO_CHECKS_DIR = $(ECO_DIR)/checks
+ECO_LEFS       = $(wildcard $(ECO_PLATFORM)/lef/asap7sc7p5t_28_[LRS]*_1x_220121a.lef) \
+                 $(ECO_PLATFORM)/lef/fakeram_256x128.lef $(ECO_PLATFORM)/lef/fakeregfile_64x64.lef \
+                 $(wildcard $(ECO_KIT)/banned/lef/*.lef)
+ECO_CHECK      = python3 scripts/eco_check.py --lef $(ECO_LEFS) --cells $(ECO_KIT)/cells.txt \
+                 --base $(FLOW_DIR)/final/mfs_final.def
+
+# (a) no banned cell, (b) outline, pins and macros as in the base, (c) at most
+# 5% of the other cells changed
+.PHONY: eco-banned eco-frozen eco-changes
+eco-banned:
+	@$(ECO_CHECK) banned --eco $(ECO_FINAL)/mfs_eco.def --netlist $(ECO_FINAL)/mfs_eco.v
+
+eco-frozen:
+	@$(ECO_CHECK) frozen --eco $(ECO_FINAL)/mfs_eco.def
+
+eco-changes:
+	@$(ECO_CHECK) changes --eco $(ECO_FINAL)/mfs_eco.def
+
+# Each check must fail on the bad copy, for its own reason.
+ECO_BAD_LINES = "check banned: DEF FAIL" "check banned: netlist FAIL" "check frozen: outline.* FAIL" \
+                "check frozen: pins.* FAIL" "check frozen: macros.* FAIL" "check changes: .* FAIL"
+
+.PHONY: eco-check-bad
+eco-check-bad:
+	@rm -rf $(ECO_DIR)/bad
+	@mkdir -p $(ECO_DIR)/bad
+	@echo "eco: checks on the bad copy from tests/cases/eco_bad.py, expected to fail"
+	@python3 tests/cases/eco_bad.py $(ECO_FINAL)/mfs_eco.def $(ECO_FINAL)/mfs_eco.v \
+	  $(ECO_DIR)/bad/mfs_eco.def $(ECO_DIR)/bad/mfs_eco.v
+	@for check in banned frozen changes; do \
+	  if $(ECO_CHECK) $$check --eco $(ECO_DIR)/bad/mfs_eco.def --netlist $(ECO_DIR)/bad/mfs_eco.v \
+	    > $(ECO_DIR)/bad/$$check.log 2>&1; then echo "eco: the bad copy passed eco-$$check"; exit 1; fi; \
+	done
+	@cat $(ECO_DIR)/bad/*.log | grep -E "FAIL$$"
+	@for line in $(ECO_BAD_LINES); do \
+	  cat $(ECO_DIR)/bad/*.log | grep -qE "^$$line$$" || { echo "eco: not caught: $$line"; exit 1; }; \
+	done
+	@echo "eco: every check caught the bad copy"
+
+# ------------------------------------------------------------------------------
+# Targets of the base on the ECO
+# ------------------------------------------------------------------------------
+
+# The project's own checks, pointed at the ECO's outputs and the updated kit
+ECO_POINT = PLATFORM_DIR=$(ECO_PLATFORM) FINAL_DEF=$(ECO_FINAL)/mfs_eco.def CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+.PHONY: eco-final-check eco-clock-report eco-hold-count eco-ir-sources eco-scan-sim
+# The base's placement, its reference for pins and macros, holds banned cells,
+# so this check reads the installed kit's LEF, whose cells have the same
+# shapes and pins as the updated one's.
+eco-final-check:
+	@$(MAKE) --no-print-directory final-check $(ECO_POINT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PLACED_DEF=$(FLOW_DIR)/6_place.def
+
+eco-clock-report:
+	@$(MAKE) --no-print-directory clock-report $(ECO_POINT) CLOCK_DEF=$(ECO_FINAL)/mfs_eco.def \
+	  CLOCK_SPEF=$(ECO_FINAL)/mfs_eco.spef
+
+eco-hold-count:
+	@$(MAKE) --no-print-directory hold-count $(ECO_POINT)
+
+eco-ir-sources:
+	@$(MAKE) --no-print-directory ir-sources $(ECO_POINT)
+
+eco-scan-sim:
+	@$(MAKE) --no-print-directory scan-sim PLATFORM_DIR=$(ECO_PLATFORM) NETLIST=$(ECO_FINAL)/mfs_eco.v \
+	  SCAN_DIR=$(ECO_DIR)/scan
+
+.PHONY: eco-checks
+eco-checks: eco-banned eco-frozen eco-changes eco-final-check eco-clock-report eco-hold-count eco-ir-sources \
+            eco-scan-sim
