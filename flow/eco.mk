@@ -136,3 +136,11 @@ eco-scan-sim:
 .PHONY: eco-checks
 eco-checks: eco-banned eco-frozen eco-changes eco-final-check eco-clock-report eco-hold-count eco-ir-sources \
             eco-scan-sim
+
+# ------------------------------------------------------------------------------
+# Specification table of the cell map
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-table
+eco-table:
+	@tclsh scripts/eco_table.tcl doc/eco_table.rst
