@@ -144,3 +144,32 @@ eco-checks: eco-banned eco-frozen eco-changes eco-final-check eco-clock-report e
 .PHONY: eco-table
 eco-table:
 	@tclsh scripts/eco_table.tcl doc/eco_table.rst
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# As for the base (flow/flow.mk), from the ECO's database and the updated kit
+ECO_HANDOFF  = $(ECO_DIR)/views/handoff
+ECO_VIEW_ENV = $(ECO_ENV) VIEW_DB=$(ECO_DIR)/eco_3_final.odb VIEW_DIR=$(ECO_HANDOFF)
+
+$(ECO_HANDOFF)/mfs_%.lib: $(ECO_DIR)/eco_3_final.odb flow/12_views.tcl flow/checks.tcl $(SDC_FILES)
+	@mkdir -p $(@D) $(ECO_DIR)/logs
+	@echo "eco: views at $*"
+	@VIEW_CORNER=$* $(ECO_VIEW_ENV) $(call PNR,12_views_$*,$(ECO_DIR)/logs) flow/12_views.tcl \
+	  > $(ECO_DIR)/logs/12_views_$*.log 2>&1 || { tail -20 $(ECO_DIR)/logs/12_views_$*.log; exit 1; }
+
+$(ECO_HANDOFF)/mfs_%.spef: $(ECO_HANDOFF)/mfs_%.lib ;
+$(ECO_HANDOFF)/mfs.lef $(ECO_HANDOFF)/mfs_func.sdc: $(ECO_HANDOFF)/mfs_TT.lib ;
+
+$(ECO_HANDOFF)/mfs_shift.sdc: $(ECO_DIR)/eco_3_final.odb flow/12_views.tcl $(SDC_FILES)
+	@mkdir -p $(@D) $(ECO_DIR)/logs
+	@echo "eco: shift mode constraints"
+	@VIEW_CORNER=TT VIEW_MODE=shift $(ECO_VIEW_ENV) $(call PNR,12_views_shift,$(ECO_DIR)/logs) flow/12_views.tcl \
+	  > $(ECO_DIR)/logs/12_views_shift.log 2>&1 || { tail -20 $(ECO_DIR)/logs/12_views_shift.log; exit 1; }
+
+.PHONY: handoff-eco
+handoff: handoff-eco
+handoff-eco: $(addprefix $(ECO_HANDOFF)/,$(VIEW_FILES)) $(ECO_FINAL)/mfs_eco.gds
+	@cp $(ECO_FINAL)/mfs_eco.gds $(ECO_FINAL)/mfs_eco.v $(ECO_HANDOFF)/
+	@ls $(ECO_HANDOFF)

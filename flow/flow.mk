@@ -114,24 +114,35 @@ gds: $(FLOW_DIR)/final/mfs_final.gds
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# Each corner's timing model is written in a session of its own.
+# Each corner's timing model and parasitics are written in a session of its
+# own, and the shift mode's constraints in one more.
 VIEW_CORNERS = SS TT FF
+VIEW_FILES   = $(foreach corner,$(VIEW_CORNERS),mfs_$(corner).lib mfs_$(corner).spef) mfs.lef \
+               mfs_func.sdc mfs_shift.sdc
 HANDOFF      = $(FLOW_DIR)/views/handoff
 
-$(HANDOFF)/mfs_%.lib: $(FLOW_DIR)/11_final.odb flow/12_views.tcl $(SDC_FILES)
+$(HANDOFF)/mfs_%.lib: $(FLOW_DIR)/11_final.odb flow/12_views.tcl flow/checks.tcl $(SDC_FILES)
 	@mkdir -p $(@D) $(FLOW_DIR)/logs
 	@echo "flow: views at $*"
 	@VIEW_CORNER=$* $(FLOW_ENV) $(call PNR,12_views_$*) flow/12_views.tcl > $(FLOW_DIR)/logs/12_views_$*.log 2>&1 || \
 	  { tail -20 $(FLOW_DIR)/logs/12_views_$*.log; exit 1; }
 
-$(HANDOFF)/mfs.lef $(HANDOFF)/mfs.sdc: $(HANDOFF)/mfs_TT.lib
+$(HANDOFF)/mfs_%.spef: $(HANDOFF)/mfs_%.lib ;
+$(HANDOFF)/mfs.lef $(HANDOFF)/mfs_func.sdc: $(HANDOFF)/mfs_TT.lib ;
 
-# The top takes the GDS, the netlist, the abstract, the timing models of each
-# corner, the extracted parasitics and the constraints.
-.PHONY: handoff
-handoff: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/mfs_$(corner).lib) $(HANDOFF)/mfs.lef $(HANDOFF)/mfs.sdc \
-         $(FLOW_DIR)/final/mfs_final.gds
-	@cp $(FLOW_DIR)/final/mfs_final.gds $(FLOW_DIR)/final/mfs_final.v $(FLOW_DIR)/final/mfs_final.spef $(HANDOFF)/
+$(HANDOFF)/mfs_shift.sdc: $(FLOW_DIR)/11_final.odb flow/12_views.tcl $(SDC_FILES)
+	@mkdir -p $(@D) $(FLOW_DIR)/logs
+	@echo "flow: shift mode constraints"
+	@VIEW_CORNER=TT VIEW_MODE=shift $(FLOW_ENV) $(call PNR,12_views_shift) flow/12_views.tcl \
+	  > $(FLOW_DIR)/logs/12_views_shift.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/12_views_shift.log; exit 1; }
+
+# The top takes the GDS, the netlist, the abstract, the timing models and
+# parasitics of each corner, and the constraints of each mode; the ECO's
+# views join them (flow/eco.mk).
+.PHONY: handoff handoff-base
+handoff: handoff-base
+handoff-base: $(addprefix $(HANDOFF)/,$(VIEW_FILES)) $(FLOW_DIR)/final/mfs_final.gds
+	@cp $(FLOW_DIR)/final/mfs_final.gds $(FLOW_DIR)/final/mfs_final.v $(HANDOFF)/
 	@ls $(HANDOFF)
 
 # ------------------------------------------------------------------------------

@@ -11,7 +11,10 @@ import klayout.db as db
 # Inputs
 # ------------------------------------------------------------------------------
 
-platform = os.environ["PLATFORM_DIR"]
+# The reader takes a relative LEF path from the DEF's folder, and drops the
+# vias of a LEF that it cannot find with only a warning, so every path is made
+# absolute and must exist.
+platform = os.path.abspath(os.environ["PLATFORM_DIR"])
 def_file = sys.argv[1]
 gds_file = sys.argv[2]
 
@@ -23,6 +26,10 @@ lef_files = [
     f"{platform}/lef/fakeram_256x128.lef",
     f"{platform}/lef/fakeregfile_64x64.lef",
 ]
+missing_files = [path for path in lef_files if not os.path.exists(path)]
+if missing_files:
+    sys.exit(f"gds: no such LEF: {' '.join(missing_files)}")
+
 cell_gds_files = [
     f"{platform}/gds/asap7sc7p5t_28_L_220121a.gds",
     f"{platform}/gds/asap7sc7p5t_28_R_220121a.gds",
