@@ -26,7 +26,10 @@ ECO_COMMON = flow/eco_common.tcl $(FLOW_COMMON) flow/settings/place.tcl flow/set
 
 INPUTS_eco_1_swap   = $(ECO_COMMON) flow/eco_1_swap.tcl
 INPUTS_eco_2_repair = $(ECO_COMMON) flow/eco_2_repair.tcl
-INPUTS_eco_3_final  = $(ECO_COMMON) flow/eco_3_final.tcl
+INPUTS_eco_3_slew   = flow/eco_3_slew.tcl flow/load.tcl flow/checks.tcl flow/settings/common.tcl \
+                      flow/settings/eco.tcl $(SDC_FILES)
+INPUTS_eco_4_drive  = $(ECO_COMMON) flow/eco_4_drive.tcl
+INPUTS_eco_5_final  = $(ECO_COMMON) flow/eco_5_final.tcl
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -44,9 +47,20 @@ endef
 
 $(eval $(call eco_stage,eco_1_swap,$(FLOW_DIR)/11_final.odb $(ECO_KIT)/kit.ok))
 $(eval $(call eco_stage,eco_2_repair,$(ECO_DIR)/eco_1_swap.odb))
-$(eval $(call eco_stage,eco_3_final,$(ECO_DIR)/eco_2_repair.odb))
+$(eval $(call eco_stage,eco_4_drive,$(ECO_DIR)/eco_3_slew.txt))
+$(eval $(call eco_stage,eco_5_final,$(ECO_DIR)/eco_4_drive.odb))
 
-$(ECO_FINAL)/mfs_eco.def $(ECO_FINAL)/mfs_eco.v $(ECO_FINAL)/mfs_eco.spef: $(ECO_DIR)/eco_3_final.odb
+# The slew stage reads the repaired design's DEF in OpenROAD's timer, whose
+# wire slew is the sign-off timer's.
+$(ECO_DIR)/eco_3_slew.txt: $(ECO_DIR)/eco_2_repair.odb $(ECO_DIR)/hash/eco_3_slew.sum
+	@rm -f $@
+	@echo "eco: eco_3_slew"
+	@$(ECO_ENV) openroad -no_init -no_splash -threads $(THREADS) -exit flow/eco_3_slew.tcl \
+	  > $(ECO_DIR)/logs/eco_3_slew.log 2>&1 || \
+	  { tail -20 $(ECO_DIR)/logs/eco_3_slew.log; echo "eco: eco_3_slew failed, see $(ECO_DIR)/logs/eco_3_slew.log"; exit 1; }
+	@grep -E "^eco: " $(ECO_DIR)/logs/eco_3_slew.log
+
+$(ECO_FINAL)/mfs_eco.def $(ECO_FINAL)/mfs_eco.v $(ECO_FINAL)/mfs_eco.spef: $(ECO_DIR)/eco_5_final.odb
 
 $(ECO_FINAL)/mfs_eco.gds: $(ECO_FINAL)/mfs_eco.def flow/gds.py
 	@echo "eco: GDS"
@@ -54,10 +68,12 @@ $(ECO_FINAL)/mfs_eco.gds: $(ECO_FINAL)/mfs_eco.def flow/gds.py
 	  { tail -20 $(ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(ECO_DIR)/logs/gds.log
 
-.PHONY: eco-swap eco-repair eco-final eco-gds
+.PHONY: eco-swap eco-repair eco-slew eco-drive eco-final eco-gds
 eco-swap:   $(ECO_DIR)/eco_1_swap.odb
 eco-repair: $(ECO_DIR)/eco_2_repair.odb
-eco-final:  $(ECO_DIR)/eco_3_final.odb
+eco-slew:   $(ECO_DIR)/eco_3_slew.txt
+eco-drive:  $(ECO_DIR)/eco_4_drive.odb
+eco-final:  $(ECO_DIR)/eco_5_final.odb
 eco-gds:    $(ECO_FINAL)/mfs_eco.gds
 
 # ------------------------------------------------------------------------------
@@ -151,9 +167,9 @@ eco-table:
 
 # As for the base (flow/flow.mk), from the ECO's database and the updated kit
 ECO_HANDOFF  = $(ECO_DIR)/views/handoff
-ECO_VIEW_ENV = $(ECO_ENV) VIEW_DB=$(ECO_DIR)/eco_3_final.odb VIEW_DIR=$(ECO_HANDOFF)
+ECO_VIEW_ENV = $(ECO_ENV) VIEW_DB=$(ECO_DIR)/eco_5_final.odb VIEW_DIR=$(ECO_HANDOFF)
 
-$(ECO_HANDOFF)/mfs_%.lib: $(ECO_DIR)/eco_3_final.odb flow/12_views.tcl flow/checks.tcl $(SDC_FILES)
+$(ECO_HANDOFF)/mfs_%.lib: $(ECO_DIR)/eco_5_final.odb flow/12_views.tcl flow/checks.tcl $(SDC_FILES)
 	@mkdir -p $(@D) $(ECO_DIR)/logs
 	@echo "eco: views at $*"
 	@VIEW_CORNER=$* $(ECO_VIEW_ENV) $(call PNR,12_views_$*,$(ECO_DIR)/logs) flow/12_views.tcl \
@@ -162,7 +178,7 @@ $(ECO_HANDOFF)/mfs_%.lib: $(ECO_DIR)/eco_3_final.odb flow/12_views.tcl flow/chec
 $(ECO_HANDOFF)/mfs_%.spef: $(ECO_HANDOFF)/mfs_%.lib ;
 $(ECO_HANDOFF)/mfs.lef $(ECO_HANDOFF)/mfs_func.sdc: $(ECO_HANDOFF)/mfs_TT.lib ;
 
-$(ECO_HANDOFF)/mfs_shift.sdc: $(ECO_DIR)/eco_3_final.odb flow/12_views.tcl $(SDC_FILES)
+$(ECO_HANDOFF)/mfs_shift.sdc: $(ECO_DIR)/eco_5_final.odb flow/12_views.tcl $(SDC_FILES)
 	@mkdir -p $(@D) $(ECO_DIR)/logs
 	@echo "eco: shift mode constraints"
 	@VIEW_CORNER=TT VIEW_MODE=shift $(ECO_VIEW_ENV) $(call PNR,12_views_shift,$(ECO_DIR)/logs) flow/12_views.tcl \

@@ -50,5 +50,7 @@ extract_routed $OUT/eco_repair_after.spef
 report_eco_timing $OUT/reports/eco_repair_after.txt \
   "After the repair, updated kit, extracted with the updated rules, corners slow and fast"
 
+# The slew stage reads the design in a timer that takes no database of ours.
 run_hook eco_2_repair
-write_db $OUT/eco_2_repair.odb
+write_db  $OUT/eco_2_repair.odb
+write_def $OUT/eco_2_repair.def

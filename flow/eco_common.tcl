@@ -62,7 +62,8 @@ proc banned_instances {banned} {
 # Placement and routing of changed cells
 # ------------------------------------------------------------------------------
 
-# Pins of every signal and clock net, with their cells' places
+# Pins of every signal and clock net, with their cells' masters and places;
+# a resized cell's pins have other shapes, so its nets count as changed too.
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -70,7 +71,8 @@ proc net_pins {} {
     set list {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend list [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]]
+      lappend list [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+        {*}[$inst getLocation] [$inst getOrient]]
     }
     dict set pins [$net getName] [lsort $list]
   }

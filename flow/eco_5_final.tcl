@@ -1,10 +1,10 @@
 # ==============================================================================
-# eco_3_final.tcl : ECO extraction, netlist, DEF and reports
+# eco_5_final.tcl : ECO extraction, netlist, DEF and reports
 # ==============================================================================
 
 source flow/eco_common.tcl
 
-load_design $OUT/eco_2_repair.odb
+load_design $OUT/eco_4_drive.odb
 
 # ------------------------------------------------------------------------------
 # Outputs
@@ -37,5 +37,5 @@ if {$left} {
 report_eco_timing $OUT/reports/eco_final_timing.txt \
   "ECO final, updated kit, extracted with the updated rules, propagated clocks, corners slow and fast"
 
-run_hook eco_3_final
-write_db $OUT/eco_3_final.odb
+run_hook eco_5_final
+write_db $OUT/eco_5_final.odb

@@ -1,0 +1,58 @@
+# ==============================================================================
+# eco_3_slew.tcl : slew on extracted wires, drivers to upsize
+# ==============================================================================
+
+# The router's timer reads wire slew on long nets as half of what the sign-off
+# timer reads, so the repaired design is read again here, from its DEF, and the
+# drivers of every net near the slew limit are listed for the next stage.
+set LOAD_CORNERS {slow fast}
+source flow/load.tcl
+source flow/settings/eco.tcl
+source flow/checks.tcl
+
+read_def $OUT/eco_2_repair.def
+read_constraints $TREE_SDC_FILE
+set_propagated_clock [all_clocks]
+foreach corner $LOAD_CORNERS {
+  read_spef -corner $corner $OUT/eco_repair_after.spef
+}
+
+# ------------------------------------------------------------------------------
+# Pins near the limit
+# ------------------------------------------------------------------------------
+
+# The limit is tightened to the margin's share of Liberty's, which then names
+# every pin within the margin as a violator.
+set limit [expr {$ECO_DRIVE_SLEW_LIMIT * (100 - $ECO_DRIVE_SLEW_MARGIN) / 100.0}]
+set_max_transition $limit [current_design]
+
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set report [utl::teeStringEnd]
+
+set drivers {}
+foreach line [split $report "\n"] {
+  if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+)\s+\(VIOLATED\)} $line -> name pin_limit slew slack]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set instance [get_property [get_cells -of_objects $driver] full_name]
+  set previous 0
+  if {[dict exists $drivers $instance]} { set previous [lindex [dict get $drivers $instance] 1] }
+  dict set drivers $instance [list [get_full_name $net] [expr {max($previous, $slew)}]]
+}
+
+# ------------------------------------------------------------------------------
+# List
+# ------------------------------------------------------------------------------
+
+set stream [open $OUT/eco_3_slew.txt w]
+dict for {instance entry} $drivers {
+  puts $stream [list $instance {*}$entry]
+}
+close $stream
+utl::report [format "eco: %d drivers of nets with a pin over %.0f ps, list in %s" \
+  [dict size $drivers] $limit $OUT/eco_3_slew.txt]
