@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_3_final.tcl : laypnr's own checks at the end of the ECO final stage
+# eco_5_final.tcl : laypnr's own checks at the end of the ECO final stage
 # ==============================================================================
 
 # As at the end of the base's final stage.

@@ -1,0 +1,6 @@
+# ==============================================================================
+# eco_4_drive.tcl : laypnr's own checks at the end of the driver resize
+# ==============================================================================
+
+# As after the ECO repair.
+check_run {placement power_grid routed route_violations clocked}
