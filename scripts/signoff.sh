@@ -43,16 +43,18 @@ step ir-sources   make --no-print-directory ir-sources
 # SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, to be
 # committed after a change that moves them.
 run_signoff() {
+  local name=$1
   local record=()
   if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then record=(--record); fi
-  signoff run signoff/mfs.toml --out build/signoff/mfs -j "${THREADS}" "${record[@]}" > build/signoff/mfs.log 2>&1
+  signoff run "signoff/${name}.toml" --out "build/signoff/${name}" -j "${THREADS}" "${record[@]}" \
+    > "build/signoff/${name}.log" 2>&1
   local status=$?
-  grep -E "^(PASS|FAIL|OPEN|N/A|ERROR) " build/signoff/mfs.log
-  tail -1 build/signoff/mfs.log
+  grep -E "^(PASS|FAIL|OPEN|N/A|ERROR) " "build/signoff/${name}.log"
+  tail -1 "build/signoff/${name}.log"
   return ${status}
 }
 mkdir -p build/signoff
-step sign-off     run_signoff
+step sign-off     run_signoff mfs
 
 # ------------------------------------------------------------------------------
 # Own checks
@@ -65,6 +67,23 @@ step clock-tree   make --no-print-directory clock-report THREADS="${THREADS}" \
                     CLOCK_DEF="${FINAL}/mfs_final.def" CLOCK_SPEF="${FINAL}/mfs_final.spef"
 step hold-buffers make --no-print-directory hold-count
 step kit-update   make --no-print-directory kit-timing THREADS="${THREADS}"
+
+# ------------------------------------------------------------------------------
+# Kit-update ECO
+# ------------------------------------------------------------------------------
+
+# The ECO runs on the base just built, with the updated kit, and is judged by
+# its own configuration and by the base's checks pointed at its outputs.
+step eco-build        make --no-print-directory kit-update eco-gds THREADS="${THREADS}"
+step eco-sign-off     run_signoff mfs_eco
+step eco-banned       make --no-print-directory eco-banned
+step eco-frozen       make --no-print-directory eco-frozen
+step eco-changes      make --no-print-directory eco-changes
+step eco-scan-shift   make --no-print-directory eco-scan-sim
+step eco-final-layout make --no-print-directory eco-final-check
+step eco-clock-tree   make --no-print-directory eco-clock-report THREADS="${THREADS}"
+step eco-hold-buffers make --no-print-directory eco-hold-count
+step eco-ir-sources   make --no-print-directory eco-ir-sources
 
 # ------------------------------------------------------------------------------
 # Summary
