@@ -36,9 +36,11 @@ reason = "the ECO rebuilds the banned cells and repairs timing at the new wire c
 
 # The Liberty, LEF and extraction rules come from the run-time copy that
 # make kit-update writes. The GDS and netlists of the cells are the kit's.
-# The banned cells' own LEF views, which the update cut out, come last so that
-# the frozen check can read the base. No corner's Liberty has them, and make
-# eco-banned fails on any banned instance in the ECO's DEF or netlist.
+# The banned cells' own LEF and Liberty views, which the update cut out, are
+# loaded beside it, so that the base's DEF (frozen) and its synthesized netlist
+# (size, equivalence) can be read: equivalence then proves the ECO's netlist
+# equal to the base's. make eco-banned fails on any banned instance in the
+# ECO's DEF or netlist.
 [platform]
 lef = ["$kit/asap7/lef/asap7_tech_1x_201209.lef",
        "$kit/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
@@ -57,6 +59,7 @@ lib  = ["$kit/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_SS_nldm_211120.lib.gz",
         "$kit/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_SS_nldm_211120.lib.gz",
         "$kit/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib",
         "$kit/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_SS_nldm_211120.lib.gz"]
+extra_lib = ["$kit/banned/lib/NLDM/*VT_SS_*.lib*"]
 
 [[corner]]
 name = "TT"
@@ -67,6 +70,7 @@ lib  = ["$kit/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_TT_nldm_211120.lib.gz",
         "$kit/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_TT_nldm_211120.lib.gz",
         "$kit/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib",
         "$kit/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_TT_nldm_211120.lib.gz"]
+extra_lib = ["$kit/banned/lib/NLDM/*VT_TT_*.lib*"]
 
 [[corner]]
 name = "FF"
@@ -77,6 +81,7 @@ lib  = ["$kit/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_FF_nldm_211120.lib.gz",
         "$kit/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_FF_nldm_211120.lib.gz",
         "$kit/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_FF_nldm_220123.lib",
         "$kit/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_FF_nldm_211120.lib.gz"]
+extra_lib = ["$kit/banned/lib/NLDM/*VT_FF_*.lib*"]
 
 # ------------------------------------------------------------------------------
 # Modes
