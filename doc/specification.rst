@@ -590,3 +590,15 @@ The core is larger than the plan's estimate because the standard cells with scan
 take about 10,400 um2, against the 6,200 um2 the plan assumed. The flow computes the
 outline from the synthesized netlist (flow/1_floorplan.tcl), so the outline stays
 that of this table as long as the frozen RTL and the synthesis script do not change.
+
+10 Kit update
+=============
+
+The late kit update bans cells and raises wire capacitance by 12% on M1 to M7. It is
+taken as an ECO on the routed base database, with the frozen RTL and scripts left as
+they are (eco/README.rst). The ECO's targets are those of the base, held by
+signoff/mfs_eco.toml on the updated kit, with outline, pins and macros frozen and at
+most 5% of the base's standard cells changed apart from the banned cells and their
+replacements.
+
+.. include:: eco_table.rst

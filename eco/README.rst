@@ -13,5 +13,5 @@ and timing is repaired at the new wire capacitance by sizing and buffering. The 
 the testbench and the synthesized netlist therefore stay those of the base, and
 sign-off proves the ECO's final netlist equal to that netlist.
 
-The ECO runs on the routed base database, from the scripts flow/eco_1_swap.tcl,
-flow/eco_2_repair.tcl and flow/eco_3_final.tcl (make eco-gds).
+The ECO runs on the routed base database, from the scripts flow/eco_1_swap.tcl to
+flow/eco_5_final.tcl (make eco-gds).
