@@ -16,8 +16,8 @@ cells coloured by unit (blue `u_req` and `u_cfg`, orange `u_order`, red `u_rsp`,
 pacing, pink `u_steer` and `u_wenc`, grey clock, scan and port cells). Logic cells take
 the unit of the first register they feed, since synthesis names them flat.
 
-**Status: not signed off.** The RTL is frozen (doc/specification.rst, section 9). `make signoff` from a clean
-checkout of commit 65c4682 (run r13) built the block to GDS and ran the full sign-off in
+**Status: not signed off.** The RTL is frozen (doc/specification.rst, section 9).
+`make signoff` from a clean checkout of commit 65c4682 (run r13) built the block to GDS and ran the full sign-off in
 both modes and the project's own checks. Its verdict was not a pass: the gate-level runs,
 and the power and IR checks that use the workload's activity, failed on a bench check
 that holds in zero-delay simulation only. That check was withdrawn (commit 0ad7afd), and
@@ -69,10 +69,12 @@ have typical views only, so timing and power that rest on them are estimates.
 - Sign-off as a whole: run r13 did not pass because of the bench check that was
   withdrawn afterwards; the corrected bench passed bench, gate-level simulation, power
   and IR on the r13 layout, but no single `make signoff` run has passed yet.
-- Kit-update ECO: the ECO stages, their own checks (banned cells, frozen outline, pins
-  and macros, at most 5% changed cells), signoff/mfs_eco.toml and the ECO part of
-  `make signoff` are in place, but no run of them on the r13 base is recorded, so no ECO
-  result and no hand-off view set exists yet. Release 1.0 is not made.
+- Kit-update ECO: the ECO stages (flow/eco_1_swap.tcl to flow/eco_5_final.tcl), their
+  own checks (banned cells, frozen outline, pins and macros, at most 5% changed cells,
+  each with a bad case in tests/cases/eco_bad.py), signoff/mfs_eco.toml and the ECO
+  part of `make signoff` and `make handoff` are in place since commit 65c4682, but no
+  run of them on the r13 base is recorded, so no ECO result and no hand-off view set is
+  measured yet. Release 1.0 is not made.
 - Electrical: the three pins over the slew limit in run r11 are gone with the new pin
   plan and chain order, but their cause is not fixed in the base flow: the router's
   timer read 148 ps at a pin where OpenSTA reads 352 ps on the same wires (run r13
@@ -90,8 +92,9 @@ have typical views only, so timing and power that rest on them are estimates.
 | `tools/` | everything specific to the team's EDA tools: synthesis script, make include, versions |
 | `scripts/` | CI and sign-off drivers; floorplan, final layout, clock tree, scan shift, hold count and IR feed point scripts; kit update |
 | `tests/cases/` | bad inputs that the project's own checks must fail on |
+| `eco/` | RTL and test patches of ECOs (none for the kit update) |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, verification, design review, integration notes, pin table |
 | `runs/` | run table, run records, report excerpts, layout pictures |
 
 ## Tools
@@ -112,12 +115,20 @@ Open tools (OpenROAD, Yosys, Verilator, KLayout, rumur) do the rest.
     make handoff      # GDS, netlist, SPEF, abstract, timing models by corner, SDC
     make signoff      # clean build to GDS, the signoff command, the own checks
     make kit-update   # the updated kit under build/kit (kit-banned, kit-timing)
+    make eco-gds      # the kit-update ECO on the routed base, to build/eco/final
+    make eco-checks   # the ECO's own checks and the base's checks on its outputs
+    make flow-image   # layout pictures, among them the README's (units.png)
+    make pin-table    # doc/pins.rst from the placed pins
+    make reset-mtbf   # failure rate of the single reset step flop (specification 6.3)
     make model        # Murphi models (outside CI)
     make ci           # the CI steps; the test command
 
 The test command is `make ci`, which `.ci/run` calls. `make signoff` runs outside CI
-(83 minutes at 8 threads in run r10); the project's own checks that it runs after the
-`signoff` command are the four-state reset run, the scan shift simulation through every
-chain, the final layout check (SLVT share, outline and utilization, reserved M7 tracks,
-layers, pins, macros), the clock tree report at SS, TT and FF, the hold-buffer count,
-the IR feed points and the timing at the updated kit's capacitance.
+(99 minutes at 8 threads for the base in run r13, 79 of them in the `signoff` command);
+the project's own checks that it runs after the `signoff` command are the four-state
+reset run, the scan shift simulation through every chain, the final layout check (SLVT
+share, outline and utilization, reserved M7 tracks, layers, pins, macros), the clock
+tree report at SS, TT and FF (slew at every tree pin, macros against the flip-flops'
+mean arrival), the hold-buffer count by kind of path, the IR feed points and the timing
+at the updated kit's capacitance. It then builds and signs off the kit-update ECO and
+runs its checks; that part has not yet been run.
