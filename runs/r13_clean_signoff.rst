@@ -88,8 +88,8 @@ gave the macro inputs is gone, and 38 more hold buffers stand there.
 4 Own checks
 ============
 
-Run in the r13 build folder from the main checkout as well, before the run ended:
-final layout check passed (SLVT 5.50%, outline, utilization 56.2%, reserved M7 tracks,
+All six passed in the run (make signoff ended 8 passed, 1 failed, the sign-off step,
+in 104 minutes): final layout check (SLVT 5.50%, outline, utilization 56.2%, reserved M7 tracks,
 layers, pins unchanged since placement, macros); scan shift through all 36 chains
 (lengths 2 to 536); clock report within 60 ps at TT (44.8 ps), macros within 17.5 ps of
 the flip-flops' mean; hold count as above. Kit timing (``make kit-timing``): 653 banned

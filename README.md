@@ -124,7 +124,7 @@ Open tools (OpenROAD, Yosys, Verilator, KLayout, rumur) do the rest.
     make ci           # the CI steps; the test command
 
 The test command is `make ci`, which `.ci/run` calls. `make signoff` runs outside CI
-(99 minutes at 8 threads for the base in run r13, 79 of them in the `signoff` command);
+(104 minutes at 8 threads for the base in run r13, 79 of them in the `signoff` command);
 the project's own checks that it runs after the `signoff` command are the four-state
 reset run, the scan shift simulation through every chain, the final layout check (SLVT
 share, outline and utilization, reserved M7 tracks, layers, pins, macros), the clock
