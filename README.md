@@ -24,15 +24,15 @@ that holds in zero-delay simulation only. That check was withdrawn (commit 0ad7a
 `signoff run --only bench,gatesim,power,ir` with the corrected bench on the same r13
 layout passed all four. The mutant score stays open (23 of 30 against 26, listed in
 [signoff/pending](signoff/pending) with the reason of each survivor). No `make signoff`
-run has yet passed as a whole, and the kit-update ECO has not been run by `make signoff`.
+run has yet passed as a whole, and no run of the kit-update ECO is recorded.
 Figures below come from run r13; all runs are in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
 The following table holds the specification's targets against the results of the base
 design in run r13 (`make signoff` from a clean checkout of commit 65c4682). The kit-update
-ECO has stage scripts, its own checks and a sign-off configuration, but `make signoff`
-does not run it yet and no ECO result is measured, so its column is empty. The macros
+ECO has stage scripts, its own checks and a sign-off configuration, and `make signoff`
+runs it after the base, but no run of it is recorded, so its column holds no figure. The macros
 have typical views only, so timing and power that rest on them are estimates.
 
 | Target | Limit | Base, run r13 | ECO |
@@ -72,8 +72,8 @@ have typical views only, so timing and power that rest on them are estimates.
 - Kit-update ECO: the ECO stages (flow/eco_1_swap.tcl to flow/eco_5_final.tcl), their
   own checks (banned cells, frozen outline, pins and macros, at most 5% changed cells,
   each with a bad case in tests/cases/eco_bad.py), signoff/mfs_eco.toml and the ECO
-  part of `make signoff` and `make handoff` are in place since commit 65c4682, but no
-  run of them on the r13 base is recorded, so no ECO result and no hand-off view set is
+  part of `make signoff` and `make handoff` are in the landing commit, but no run of
+  them on the r13 base is recorded, so no ECO result and no hand-off view set is
   measured yet. Release 1.0 is not made.
 - Electrical: the three pins over the slew limit in run r11 are gone with the new pin
   plan and chain order, but their cause is not fixed in the base flow: the router's
