@@ -81,9 +81,10 @@ eco-gds:    $(ECO_FINAL)/mfs_eco.gds
 # ------------------------------------------------------------------------------
 
 ECO_CHECKS_DIR = $(ECO_DIR)/checks
-ECO_LEFS       = $(wildcard $(ECO_PLATFORM)/lef/asap7sc7p5t_28_[LRS]*_1x_220121a.lef) \
-                 $(ECO_PLATFORM)/lef/fakeram_256x128.lef $(ECO_PLATFORM)/lef/fakeregfile_64x64.lef \
-                 $(wildcard $(ECO_KIT)/banned/lef/*.lef)
+ECO_FLAVOURS   = L R SL
+ECO_LEFS       = $(foreach vt,$(ECO_FLAVOURS),$(ECO_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
+                   $(ECO_KIT)/banned/lef/asap7sc7p5t_28_$(vt)_1x_220121a_banned.lef) \
+                 $(ECO_PLATFORM)/lef/fakeram_256x128.lef $(ECO_PLATFORM)/lef/fakeregfile_64x64.lef
 ECO_CHECK      = python3 scripts/eco_check.py --lef $(ECO_LEFS) --cells $(ECO_KIT)/cells.txt \
                  --base $(FLOW_DIR)/final/mfs_final.def
 
