@@ -31,7 +31,12 @@ r08    cf6e8ff           signoff   73,839 placed    +36.7    0        +5.7   0 (
 r09    dacf9fa           IR, DRC   grid attempts    +25.4    0        +5.1   0         0      30,504 core
 r10    cee65c2           signoff   72,845 placed    +53.2    0        +4.7   0 (168)   0      30,504 core
 r11    06fd5f1           signoff   69,981 placed    +41.3    0        +7.4   0         0      30,504 core
+r12    bf34f8a           ECO       70,646 placed    +19.0    0        +7.4   n/r       0      30,504 core
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
+
+Run r12 is the kit-update ECO, timed on the updated kit at 12% more wire capacitance;
+its incremental global route reports no final overflow count, and its detailed route
+ended with no violation.
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
 placement), not a routing overflow.
@@ -54,3 +59,5 @@ placement), not a routing overflow.
   next grid (commit 0ed5def) that met the drop limit.
 - r11_clean_signoff.rst: ``make signoff`` of the landing commit: SIGNOFF OPEN, 26 checks
   passed, electrical and mutants open; runs/signoff.csv now holds its figures.
+- r12_kit_eco.rst: the kit-update ECO on a clean base build, its stages, the slew fix
+  and the dropped GDS vias, and the sign-off groups run on it with --only.

@@ -43,9 +43,14 @@ estimates.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open), and 20 of 20 | r11 |
 | RTL coverage | 90% of lines and branches | 98.9% lines, 98.6% branches | r11 |
 
-The kit update is prepared: `make kit-update` writes the updated kit under build/;
-run r11 lists the base design's 658 banned instances and its setup slack at SS at the
-kit's and at 12% more wire capacitance (+43.8 ps and +38.0 ps).
+The kit update is taken by an ECO on the routed base (flow/eco_*.tcl, `make eco-gds`),
+which rebuilds each banned cell from allowed cells by the map of
+[doc/eco_table.rst](doc/eco_table.rst) and repairs timing and slew at the new wire
+capacitance. In run r12 the base's 655 banned instances were rebuilt with 655 added
+cells, and 28 other cells changed (0.04%). Every sign-off group run on the ECO with
+signoff/mfs_eco.toml passed, group by group (no whole run yet): setup +19.0 ps at SS,
+hold +24.4 ps at SS and +7.4 ps at FF, worst slew 0.272 ns, DRC, LVS and equivalence
+with the base's netlist; outline, pins, macros and clock tree are unchanged.
 
 ## Layout of the repository
 
@@ -55,9 +60,10 @@ kit's and at 12% more wire capacitance (+43.8 ps and +38.0 ps).
 | `tb/` | self-checking testbench, reference model, macro simulation models |
 | `model/` | Murphi models of the ordering and replay rules (`make model`) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | floorplan, macro, pin, grid, placement, scan, clock tree, routing, repair, final and view scripts, settings by stage; GDS merge |
+| `flow/` | floorplan, macro, pin, grid, placement, scan, clock tree, routing, repair, final and view scripts, settings by stage; GDS merge; kit-update ECO stages |
+| `eco/` | RTL and test patches of an ECO (none for the kit update) |
 | `tools/` | everything specific to the team's EDA tools: synthesis script, make include, versions |
-| `scripts/` | CI and sign-off drivers; floorplan, final layout, clock tree, scan shift, hold count and IR feed point scripts; kit update |
+| `scripts/` | CI and sign-off drivers; floorplan, final layout, clock tree, scan shift, hold count and IR feed point scripts; kit update; ECO checks |
 | `tests/cases/` | bad inputs that the project's own checks must fail on |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review |
@@ -77,9 +83,11 @@ Open tools (OpenROAD, Yosys, Verilator, KLayout, rumur) do the rest.
     make equivalence  # placed netlist against the RTL
     make flow-early   # signoff --early on the placed design, both modes
     make final gds    # clock tree, routing, repair, final netlist and GDS
-    make handoff      # GDS, netlist, SPEF, abstract, timing models by corner, SDC
+    make handoff      # base and ECO: GDS, netlist, abstract, Liberty and SPEF by corner, SDC by mode
     make signoff      # clean build to GDS, the signoff command, the own checks
     make kit-update   # the updated kit under build/kit (kit-banned, kit-timing)
+    make eco-gds      # kit-update ECO on the routed base, under build/eco
+    make eco-checks   # banned cells, frozen outline, pins and macros, changed cells, base checks
     make model        # Murphi models (outside CI)
     make ci           # the CI steps; the test command
 
@@ -88,4 +96,6 @@ The test command is `make ci`, which `.ci/run` calls. `make signoff` runs outsid
 `signoff` command are the four-state reset run, the scan shift simulation through every
 chain, the final layout check (SLVT share, outline and utilization, reserved M7 tracks,
 layers, pins, macros), the clock tree report at SS, TT and FF, the hold-buffer count,
-the IR feed points and the timing at the updated kit's capacitance.
+the IR feed points and the timing at the updated kit's capacitance. It then builds the
+ECO, runs `signoff` on signoff/mfs_eco.toml and the ECO's own checks, and points the
+base's layout, clock, hold, IR feed point and scan checks at the ECO's outputs.
