@@ -33,6 +33,7 @@ r10    cee65c2           signoff   72,845 placed    +53.2    0        +4.7   0 (
 r11    06fd5f1           signoff   69,981 placed    +41.3    0        +7.4   0         0      30,504 core
 r12    82cf775           mutants   23 of 30 caught  n/a      n/a      n/a    n/a       n/a    n/a
 r13    65c4682           signoff   66,038 placed    +38.6    0        +5.7   0 (287)   0      30,504 core
+r14    bf34f8a           ECO       70,646 placed    +19.0    0        +7.4   n/r       0      30,504 core
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -62,3 +63,7 @@ placement), not a routing overflow.
   clock leaf and the macros balanced to the flip-flops: hold buffers from 8,920 to
   4,312, electrical met; gate-level simulation failed on a bench check that was then
   withdrawn, and passed with the corrected bench on the same layout.
+- r14_kit_eco.rst: the kit-update ECO on the r11 base (a base of commit 5b80983, before
+  the pin plan): every sign-off group of signoff/mfs_eco.toml run with ``--only``
+  passes on the updated kit, 0 banned instances, 28 cells changed beside the
+  replacements; not yet run on the r13 base, and no whole sign-off run.

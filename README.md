@@ -73,8 +73,10 @@ have typical views only, so timing and power that rest on them are estimates.
   own checks (banned cells, frozen outline, pins and macros, at most 5% changed cells,
   each with a bad case in tests/cases/eco_bad.py), signoff/mfs_eco.toml and the ECO
   part of `make signoff` and `make handoff` are in the landing commit, but no run of
-  them on the r13 base is recorded, so no ECO result and no hand-off view set is
-  measured yet. Release 1.0 is not made.
+  them on the r13 base is recorded. On the earlier r11 base (run r14) every sign-off
+  group of signoff/mfs_eco.toml, run with `--only`, passed on the updated kit: 0 banned
+  instances, setup +19.0 ps at SS, hold +7.4 ps at FF, 28 cells changed beside the
+  replacements. No whole ECO sign-off has run. Release 1.0 is not made.
 - Electrical: the three pins over the slew limit in run r11 are gone with the new pin
   plan and chain order, but their cause is not fixed in the base flow: the router's
   timer read 148 ps at a pin where OpenSTA reads 352 ps on the same wires (run r13
