@@ -96,6 +96,8 @@ detailed_route -output_drc $OUT/reports/eco_drc.rpt -droute_end_iter $DROUTE_END
 check_macros
 check_supplies
 
+# The DEF is written ahead of extraction, which drops the router's patches.
+write_def $OUT/10_eco.def
 extract_routed $OUT/eco/after.spef
 utl::redirectFileBegin $OUT/reports/eco_after.txt
 report_limits "Routed design after the repair, extracted parasitics, corners slow and fast"

@@ -7,7 +7,7 @@ source flow/load.tcl
 source flow/settings/route.tcl
 source flow/checks.tcl
 
-read_db $OUT/10_eco.odb
+read_db $OUT/10_drive.odb
 set ::clock_tree_built 1
 read_constraints $TREE_SDC_FILE
 set_propagated_clock [all_clocks]

@@ -21,14 +21,13 @@ $(ECO_DIR)/hash/%.sum: FORCE
 	@sha256sum $(INPUTS_$*) $(wildcard $(FLOW_HOOKS_DIR)/$*.tcl) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-ECO_COMMON = flow/eco_common.tcl $(FLOW_COMMON) flow/settings/place.tcl flow/settings/route.tcl \
+ECO_COMMON = flow/eco_common.tcl flow/edit.tcl $(FLOW_COMMON) flow/settings/place.tcl flow/settings/route.tcl \
              flow/settings/eco.tcl $(SDC_FILES)
 
 INPUTS_eco_1_swap   = $(ECO_COMMON) flow/eco_1_swap.tcl
 INPUTS_eco_2_repair = $(ECO_COMMON) flow/eco_2_repair.tcl
-INPUTS_eco_3_slew   = flow/eco_3_slew.tcl flow/load.tcl flow/checks.tcl flow/settings/common.tcl \
-                      flow/settings/eco.tcl $(SDC_FILES)
-INPUTS_eco_4_drive  = $(ECO_COMMON) flow/eco_4_drive.tcl
+INPUTS_eco_3_slew   = $(INPUTS_10_slew)
+INPUTS_eco_4_drive  = $(INPUTS_10_drive)
 INPUTS_eco_5_final  = $(ECO_COMMON) flow/eco_5_final.tcl
 
 # ------------------------------------------------------------------------------
@@ -47,7 +46,6 @@ endef
 
 $(eval $(call eco_stage,eco_1_swap,$(FLOW_DIR)/11_final.odb $(ECO_KIT)/kit.ok))
 $(eval $(call eco_stage,eco_2_repair,$(ECO_DIR)/eco_1_swap.odb))
-$(eval $(call eco_stage,eco_4_drive,$(ECO_DIR)/eco_3_slew.txt))
 $(eval $(call eco_stage,eco_5_final,$(ECO_DIR)/eco_4_drive.odb))
 
 # The slew stage reads the repaired design's DEF in OpenROAD's timer, whose
@@ -55,10 +53,19 @@ $(eval $(call eco_stage,eco_5_final,$(ECO_DIR)/eco_4_drive.odb))
 $(ECO_DIR)/eco_3_slew.txt: $(ECO_DIR)/eco_2_repair.odb $(ECO_DIR)/hash/eco_3_slew.sum
 	@rm -f $@
 	@echo "eco: eco_3_slew"
-	@$(ECO_ENV) openroad -no_init -no_splash -threads $(THREADS) -exit flow/eco_3_slew.tcl \
+	@$(ECO_ENV) SLEW_DEF=$(ECO_DIR)/eco_2_repair.def SLEW_SPEF=$(ECO_DIR)/eco_repair_after.spef SLEW_LIST=$@ \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/slew.tcl \
 	  > $(ECO_DIR)/logs/eco_3_slew.log 2>&1 || \
 	  { tail -20 $(ECO_DIR)/logs/eco_3_slew.log; echo "eco: eco_3_slew failed, see $(ECO_DIR)/logs/eco_3_slew.log"; exit 1; }
-	@grep -E "^eco: " $(ECO_DIR)/logs/eco_3_slew.log
+	@grep -E "^slew: " $(ECO_DIR)/logs/eco_3_slew.log
+
+$(ECO_DIR)/eco_4_drive.odb: $(ECO_DIR)/eco_3_slew.txt $(ECO_DIR)/eco_2_repair.odb $(ECO_DIR)/hash/eco_4_drive.sum
+	@rm -f $@
+	@echo "eco: eco_4_drive"
+	@$(ECO_ENV) DRIVE_DB=$(ECO_DIR)/eco_2_repair.odb DRIVE_LIST=$(ECO_DIR)/eco_3_slew.txt DRIVE_STAGE=eco_4_drive \
+	  $(call PNR,eco_4_drive,$(ECO_DIR)/logs) flow/drive.tcl > $(ECO_DIR)/logs/eco_4_drive.log 2>&1 || \
+	  { tail -20 $(ECO_DIR)/logs/eco_4_drive.log; echo "eco: eco_4_drive failed, see $(ECO_DIR)/logs/eco_4_drive.log"; exit 1; }
+	@grep -E "^(eco|drive): " $(ECO_DIR)/logs/eco_4_drive.log
 
 $(ECO_FINAL)/mfs_eco.def $(ECO_FINAL)/mfs_eco.v $(ECO_FINAL)/mfs_eco.spef: $(ECO_DIR)/eco_5_final.odb
 

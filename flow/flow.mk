@@ -47,6 +47,10 @@ INPUTS_7_cts       = $(FLOW_COMMON) flow/7_cts.tcl flow/settings/place.tcl flow/
 INPUTS_8_groute    = $(FLOW_COMMON) flow/8_groute.tcl flow/settings/place.tcl flow/settings/route.tcl $(SDC_FILES)
 INPUTS_9_route     = $(FLOW_COMMON) flow/9_route.tcl flow/settings/route.tcl $(SDC_FILES)
 INPUTS_10_eco      = $(FLOW_COMMON) flow/10_eco.tcl flow/settings/place.tcl flow/settings/route.tcl $(SDC_FILES)
+INPUTS_10_slew     = flow/slew.tcl flow/load.tcl flow/checks.tcl flow/settings/common.tcl \
+                     flow/settings/drive.tcl $(SDC_FILES)
+INPUTS_10_drive    = $(FLOW_COMMON) flow/edit.tcl flow/drive.tcl flow/settings/place.tcl \
+                     flow/settings/route.tcl flow/settings/drive.tcl $(SDC_FILES)
 INPUTS_11_final    = $(FLOW_COMMON) flow/11_final.tcl flow/settings/route.tcl $(SDC_FILES)
 INPUTS_check       = scripts/check_floorplan.tcl flow/settings/common.tcl flow/settings/floorplan.tcl \
                      flow/settings/macros.tcl flow/settings/pins.tcl flow/settings/grid.tcl \
@@ -78,14 +82,35 @@ $(eval $(call stage,7_cts,$(FLOW_DIR)/6_place.odb))
 $(eval $(call stage,8_groute,$(FLOW_DIR)/7_cts.odb))
 $(eval $(call stage,9_route,$(FLOW_DIR)/8_groute.odb))
 $(eval $(call stage,10_eco,$(FLOW_DIR)/9_route.odb))
-$(eval $(call stage,11_final,$(FLOW_DIR)/10_eco.odb))
+$(eval $(call stage,11_final,$(FLOW_DIR)/10_drive.odb))
+
+# The slew stage reads the routed design's DEF in OpenROAD's timer, whose wire
+# slew is the sign-off timer's, and lists the drivers that the next stage
+# resizes.
+$(FLOW_DIR)/10_eco.def: $(FLOW_DIR)/10_eco.odb
+
+$(FLOW_DIR)/10_slew.txt: $(FLOW_DIR)/10_eco.def $(FLOW_DIR)/hash/10_slew.sum
+	@rm -f $@
+	@echo "flow: 10_slew"
+	@$(FLOW_ENV) SLEW_DEF=$(FLOW_DIR)/10_eco.def SLEW_SPEF=$(FLOW_DIR)/eco/after.spef SLEW_LIST=$@ \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/slew.tcl > $(FLOW_DIR)/logs/10_slew.log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/logs/10_slew.log; echo "flow: 10_slew failed, see $(FLOW_DIR)/logs/10_slew.log"; exit 1; }
+	@grep -E "^slew: " $(FLOW_DIR)/logs/10_slew.log
+
+$(FLOW_DIR)/10_drive.odb: $(FLOW_DIR)/10_slew.txt $(FLOW_DIR)/10_eco.odb $(FLOW_DIR)/hash/10_drive.sum
+	@rm -f $@
+	@echo "flow: 10_drive"
+	@$(FLOW_ENV) DRIVE_DB=$(FLOW_DIR)/10_eco.odb DRIVE_LIST=$(FLOW_DIR)/10_slew.txt DRIVE_STAGE=10_drive \
+	  $(call PNR,10_drive) flow/drive.tcl > $(FLOW_DIR)/logs/10_drive.log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/logs/10_drive.log; echo "flow: 10_drive failed, see $(FLOW_DIR)/logs/10_drive.log"; exit 1; }
+	@grep -E "^drive: " $(FLOW_DIR)/logs/10_drive.log
 
 $(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb
 $(FLOW_DIR)/6_place.def $(FLOW_DIR)/6_place.v: $(FLOW_DIR)/6_place.odb
 $(FLOW_DIR)/7_cts.def $(FLOW_DIR)/7_cts.v: $(FLOW_DIR)/7_cts.odb
 $(FLOW_DIR)/final/mfs_final.def $(FLOW_DIR)/final/mfs_final.v: $(FLOW_DIR)/11_final.odb
 
-.PHONY: floorplan macros pins grid gplace place cts groute route eco final
+.PHONY: floorplan macros pins grid gplace place cts groute route eco drive final
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 macros:    $(FLOW_DIR)/2_macros.odb
 pins:      $(FLOW_DIR)/3_pins.odb
@@ -96,6 +121,7 @@ cts:       $(FLOW_DIR)/7_cts.odb
 groute:    $(FLOW_DIR)/8_groute.odb
 route:     $(FLOW_DIR)/9_route.odb
 eco:       $(FLOW_DIR)/10_eco.odb
+drive:     $(FLOW_DIR)/10_drive.odb
 final:     $(FLOW_DIR)/11_final.odb
 
 # ------------------------------------------------------------------------------

@@ -53,8 +53,12 @@ run_signoff() {
   tail -1 "build/signoff/${name}.log"
   return ${status}
 }
+
+# The base's sign-off runs beside the steps that only read the base, and the
+# ECO's sign-off after it, so that one sign-off runs at a time.
 mkdir -p build/signoff
-step sign-off     run_signoff mfs
+step sign-off run_signoff mfs > build/signoff/steps_base.txt 2>&1 &
+base_signoff=$!
 
 # ------------------------------------------------------------------------------
 # Own checks
@@ -75,7 +79,6 @@ step kit-update   make --no-print-directory kit-timing THREADS="${THREADS}"
 # The ECO runs on the base just built, with the updated kit, and is judged by
 # its own configuration and by the base's checks pointed at its outputs.
 step eco-build        make --no-print-directory kit-update eco-gds THREADS="${THREADS}"
-step eco-sign-off     run_signoff mfs_eco
 step eco-banned       make --no-print-directory eco-banned
 step eco-frozen       make --no-print-directory eco-frozen
 step eco-changes      make --no-print-directory eco-changes
@@ -84,6 +87,27 @@ step eco-final-layout make --no-print-directory eco-final-check
 step eco-clock-tree   make --no-print-directory eco-clock-report THREADS="${THREADS}"
 step eco-hold-buffers make --no-print-directory eco-hold-count
 step eco-ir-sources   make --no-print-directory eco-ir-sources
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+step handoff          make --no-print-directory handoff THREADS="${THREADS}"
+
+# ------------------------------------------------------------------------------
+# ECO sign-off
+# ------------------------------------------------------------------------------
+
+# The base's step ran in a subshell: its lines and its count come from there.
+wait ${base_signoff}
+cat build/signoff/steps_base.txt
+if grep -q "^signoff: sign-off passed" build/signoff/steps_base.txt; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  failures+=("sign-off")
+fi
+step eco-sign-off     run_signoff mfs_eco
 
 # ------------------------------------------------------------------------------
 # Summary

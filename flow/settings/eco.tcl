@@ -41,14 +41,3 @@ set ECO_SETUP_MARGIN 20
 set ECO_HOLD_MARGIN  2
 set ECO_SLEW_MARGIN  20
 set ECO_CAP_MARGIN   10
-
-# ------------------------------------------------------------------------------
-# Drivers of slow nets
-# ------------------------------------------------------------------------------
-
-# Liberty's slew limit on every pin of the kit, in ps, and the share of it
-# kept in hand, in percent. A driver of a net that comes closer is replaced by
-# a cell of its family with at least this many times its drive.
-set ECO_DRIVE_SLEW_LIMIT  320
-set ECO_DRIVE_SLEW_MARGIN 10
-set ECO_DRIVE_STEP        2

@@ -1,10 +1,13 @@
 # ==============================================================================
-# eco_4_drive.tcl : stronger drivers for nets near the slew limit
+# drive.tcl : stronger drivers for nets near the slew limit
 # ==============================================================================
 
-source flow/eco_common.tcl
+source flow/edit.tcl
+source flow/settings/drive.tcl
 
-load_design $OUT/eco_2_repair.odb
+set DRIVE_STAGE $::env(DRIVE_STAGE)
+set DRIVE_LIST  $::env(DRIVE_LIST)
+load_design $::env(DRIVE_DB)
 
 # ------------------------------------------------------------------------------
 # Drivers
@@ -36,8 +39,8 @@ proc stronger_cell {master} {
     set name [get_name $cell]
     lassign [cell_drive $name] other_family other_drive
     if {$other_family ne $family || $other_drive <= $drive || ![allowed $name]} continue
-    set enough      [expr {$other_drive >= $::ECO_DRIVE_STEP * $drive}]
-    set best_enough [expr {$best ne "" && $best_drive >= $::ECO_DRIVE_STEP * $drive}]
+    set enough      [expr {$other_drive >= $::DRIVE_STEP * $drive}]
+    set best_enough [expr {$best ne "" && $best_drive >= $::DRIVE_STEP * $drive}]
     if {$best eq "" || ($enough && (!$best_enough || $other_drive < $best_drive)) ||
         (!$enough && !$best_enough && $other_drive > $best_drive)} {
       set best       $name
@@ -47,22 +50,20 @@ proc stronger_cell {master} {
   return $best
 }
 
-set list $OUT/eco_3_slew.txt
-if {![file exists $list]} {
-  utl::error FLW 932 "$list does not exist; the slew stage writes it"
+if {![file exists $DRIVE_LIST]} {
+  utl::error FLW 932 "$DRIVE_LIST does not exist; the slew stage writes it"
 }
-set stream [open $list]
+set stream [open $DRIVE_LIST]
 set entries [split [string trim [read $stream]] "\n"]
 close $stream
 
-set pins_before [net_pins]
-set masters     [cell_masters]
-remove_fillers
-global_route -start_incremental
+# ------------------------------------------------------------------------------
+# Resize
+# ------------------------------------------------------------------------------
 
-set block   [ord::get_db_block]
-set resized 0
-set left    {}
+set block [ord::get_db_block]
+set plan  {}
+set left  {}
 foreach entry $entries {
   if {$entry eq ""} continue
   lassign $entry name net slew
@@ -76,24 +77,35 @@ foreach entry $entries {
     lappend left "$name ($master, net $net, $slew ps)"
     continue
   }
-  # Buffer trees of untimed nets, such as scan_en's, are kept from timing
-  # repair by dont_touch, which is lifted for the resize alone.
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  replace_cell $name $cell
-  $inst setDoNotTouch $kept
-  utl::report "eco: $name $master -> $cell, net $net at $slew ps"
-  incr resized
-}
-utl::report "eco: $resized drivers resized, [llength $left] without a stronger cell"
-foreach item $left {
-  utl::report "eco: no stronger cell for $item"
+  lappend plan [list $name $master $cell $net $slew]
 }
 
-legalize_changed $masters
-clear_changed_nets $pins_before
-global_route -end_incremental
-route_changed $OUT/reports/eco_drive_drc.rpt
+# With nothing to resize, the routed design is kept as it is.
+if {[llength $plan]} {
+  set pins_before [net_pins]
+  set masters     [cell_masters]
+  remove_fillers
+  global_route -start_incremental
+  foreach item $plan {
+    lassign $item name master cell net slew
+    # Buffer trees of untimed nets, such as scan_en's, are kept from timing
+    # repair by dont_touch, which is lifted for the resize alone.
+    set inst [$block findInst $name]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $name $cell
+    $inst setDoNotTouch $kept
+    utl::report "drive: $name $master -> $cell, net $net at $slew ps"
+  }
+  legalize_changed $masters
+  clear_changed_nets $pins_before
+  global_route -end_incremental
+  route_changed $OUT/reports/${DRIVE_STAGE}_drc.rpt
+}
+utl::report "drive: [llength $plan] drivers resized, [llength $left] without a stronger cell"
+foreach item $left {
+  utl::report "drive: no stronger cell for $item"
+}
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -102,9 +114,9 @@ route_changed $OUT/reports/eco_drive_drc.rpt
 check_macros
 check_supplies
 
-extract_routed $OUT/eco_drive.spef
-report_eco_timing $OUT/reports/eco_drive_timing.txt \
-  "After the driver resize, updated kit, extracted with the updated rules, corners slow and fast"
+extract_routed $OUT/$DRIVE_STAGE.spef
+report_eco_timing $OUT/reports/${DRIVE_STAGE}_timing.txt \
+  "After the driver resize, extracted parasitics, corners slow and fast"
 
-run_hook eco_4_drive
-write_db $OUT/eco_4_drive.odb
+run_hook $DRIVE_STAGE
+write_db $OUT/$DRIVE_STAGE.odb

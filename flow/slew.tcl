@@ -1,20 +1,25 @@
 # ==============================================================================
-# eco_3_slew.tcl : slew on extracted wires, drivers to upsize
+# slew.tcl : slew on extracted wires, drivers to upsize
 # ==============================================================================
 
 # The router's timer reads wire slew on long nets as half of what the sign-off
-# timer reads, so the repaired design is read again here, from its DEF, and the
-# drivers of every net near the slew limit are listed for the next stage.
+# timer reads, so a routed design is read again here, from its DEF and its
+# extracted parasitics, and the drivers of every net near the slew limit are
+# listed for the driver stage.
 set LOAD_CORNERS {slow fast}
 source flow/load.tcl
-source flow/settings/eco.tcl
+source flow/settings/drive.tcl
 source flow/checks.tcl
 
-read_def $OUT/eco_2_repair.def
+set SLEW_DEF  $::env(SLEW_DEF)
+set SLEW_SPEF $::env(SLEW_SPEF)
+set SLEW_LIST $::env(SLEW_LIST)
+
+read_def $SLEW_DEF
 read_constraints $TREE_SDC_FILE
 set_propagated_clock [all_clocks]
 foreach corner $LOAD_CORNERS {
-  read_spef -corner $corner $OUT/eco_repair_after.spef
+  read_spef -corner $corner $SLEW_SPEF
 }
 
 # ------------------------------------------------------------------------------
@@ -23,7 +28,7 @@ foreach corner $LOAD_CORNERS {
 
 # The limit is tightened to the margin's share of Liberty's, which then names
 # every pin within the margin as a violator.
-set limit [expr {$ECO_DRIVE_SLEW_LIMIT * (100 - $ECO_DRIVE_SLEW_MARGIN) / 100.0}]
+set limit [expr {$DRIVE_SLEW_LIMIT * (100 - $DRIVE_SLEW_MARGIN) / 100.0}]
 set_max_transition $limit [current_design]
 
 utl::teeStringBegin
@@ -49,10 +54,10 @@ foreach line [split $report "\n"] {
 # List
 # ------------------------------------------------------------------------------
 
-set stream [open $OUT/eco_3_slew.txt w]
+set stream [open $SLEW_LIST w]
 dict for {instance entry} $drivers {
   puts $stream [list $instance {*}$entry]
 }
 close $stream
-utl::report [format "eco: %d drivers of nets with a pin over %.0f ps, list in %s" \
-  [dict size $drivers] $limit $OUT/eco_3_slew.txt]
+utl::report [format "slew: %d drivers of nets with a pin over %.0f ps, list in %s" \
+  [dict size $drivers] $limit $SLEW_LIST]

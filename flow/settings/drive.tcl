@@ -1,0 +1,11 @@
+# ==============================================================================
+# drive.tcl : slew check and driver resize on extracted wires
+# ==============================================================================
+
+# The router's timer reads about half of the sign-off timer's slew on long
+# resistive nets, so routed nets are read again in OpenROAD's timer. A net
+# whose slew comes within the margin (in percent) of the kit's limit (in ps)
+# gets a driver of its family with at least DRIVE_STEP times the drive.
+set DRIVE_SLEW_LIMIT  320
+set DRIVE_SLEW_MARGIN 10
+set DRIVE_STEP        2
