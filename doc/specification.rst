@@ -557,6 +557,13 @@ fast corner (50 ps with the 10% derate, and the 8 ps uncertainty). The macros ar
 clocked with the flip-flops' mean arrival (section 6.1), and their input hold is met
 by hold buffers. SLVT cells are at most 28% of instances.
 
+Every pin must stay within the kit's slew limit of 320 ps. The router's timer reads
+about half of the sign-off slew on long resistive nets, so the routed design is read
+again in OpenROAD's timer on its extracted wires after the last repair. The driver of
+every net within 10% of the limit (288 ps) is then replaced by a cell of its family with
+at least twice its drive (flow/settings/drive.tcl). The kit-update ECO runs the same two
+stages.
+
 9 Sizes at RTL freeze
 =====================
 

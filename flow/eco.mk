@@ -196,4 +196,5 @@ $(ECO_HANDOFF)/mfs_shift.sdc: $(ECO_DIR)/eco_5_final.odb flow/12_views.tcl $(SDC
 handoff: handoff-eco
 handoff-eco: $(addprefix $(ECO_HANDOFF)/,$(VIEW_FILES)) $(ECO_FINAL)/mfs_eco.gds
 	@cp $(ECO_FINAL)/mfs_eco.gds $(ECO_FINAL)/mfs_eco.v $(ECO_HANDOFF)/
+	@$(call view_check,$(ECO_HANDOFF),$(ECO_HANDOFF)/mfs_FF.lib)
 	@ls $(ECO_HANDOFF)

@@ -170,7 +170,19 @@ $(HANDOFF)/mfs_shift.sdc: $(FLOW_DIR)/11_final.odb flow/12_views.tcl $(SDC_FILES
 handoff: handoff-base
 handoff-base: $(addprefix $(HANDOFF)/,$(VIEW_FILES)) $(FLOW_DIR)/final/mfs_final.gds
 	@cp $(FLOW_DIR)/final/mfs_final.gds $(FLOW_DIR)/final/mfs_final.v $(HANDOFF)/
+	@$(call view_check,$(HANDOFF),$(HANDOFF)/mfs_FF.lib)
 	@ls $(HANDOFF)
+
+# Clock-to-output must grow from FF to TT to SS in the timing models; the SS
+# model given as the FF one must fail.
+view_check = python3 scripts/view_check.py --ss $(1)/mfs_SS.lib --tt $(1)/mfs_TT.lib --ff $(2)
+
+.PHONY: view-check-bad
+view-check-bad: $(HANDOFF)/mfs_SS.lib $(HANDOFF)/mfs_TT.lib
+	@echo "flow: view check with the SS model as the FF one, expected to fail"
+	@if $(call view_check,$(HANDOFF),$(HANDOFF)/mfs_SS.lib) > $(FLOW_DIR)/logs/view_check_bad.log; then \
+	  echo "flow: the SS model passed as the FF one"; exit 1; fi
+	@grep -m 1 "FAIL" $(FLOW_DIR)/logs/view_check_bad.log
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan check

@@ -93,6 +93,7 @@ step eco-ir-sources   make --no-print-directory eco-ir-sources
 # ------------------------------------------------------------------------------
 
 step handoff          make --no-print-directory handoff THREADS="${THREADS}"
+step view-check-bad   make --no-print-directory view-check-bad
 
 # ------------------------------------------------------------------------------
 # ECO sign-off
