@@ -229,8 +229,8 @@ table. Each becomes a bench case; those not yet written are marked open.
 4 Layout findings
 =================
 
-A review of the first full layout (run r11) found the faults in the following table.
-Each names the run that covers its fix.
+A review of the first full layout (run r11) and its sign-off found the faults in the
+following table. Each names the run that covers its fix.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +289,14 @@ Each names the run that covers its fix.
        the pins as bands on the edges; logic cells, which synthesis names flat, take
        the unit of the first register they feed. The routed view stays in runs/img.
      - run r13 placement, ``make flow-image`` (runs/img/units.png)
+   * - L-7
+     - Three pins over the slew limit in run r11 (0.338 ns against 0.32 ns at SS) on a
+       BUFx2 net whose loads repair had spread over 90 um. The router's timer read
+       148 ps at one of them where OpenSTA reads 352 ps on the same extracted wires,
+       so no repair stage saw the net.
+     - major
+     - The routed design is read again in OpenROAD's timer after the last repair, and
+       the driver of every net within 10% of the limit is resized (flow/slew.tcl,
+       flow/drive.tcl, specification 8); the kit-update ECO runs the same stages.
+     - run r16: electrical in both modes at every corner; the stage's list of resized
+       drivers in the run record
