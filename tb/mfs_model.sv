@@ -1121,9 +1121,13 @@ package mfs_model;
     end
   endfunction
 
+  // Identifiers in the order their responses ended
+  int response_log [$];
+
   // Called by the upstream monitor with a whole response
   function automatic void response(int id, int status, logic [511:0] data, int beats);
     read_t record;
+    response_log.push_back(id);
     if (!reads.exists(id)) begin
       fail($sformatf("response with identifier %0d that has no request outstanding", id));
       return;

@@ -1135,6 +1135,50 @@ package mfs_sequence;
       end_case();
     endtask
 
+    // Demand lines of both channels that return at the same edges are
+    // answered in turn, starting with the channel not answered last
+    static task automatic case_channel_turns();
+      int     lead;
+      int     lead_id;
+      int     pair_id [2];
+      int     reads_before [2];
+      longint start;
+      begin_case("channel_turns");
+      ranges_off();
+      demand_latency = '{'{4, 4}, '{4, 4}};
+      for (int round = 0; round < 6; round++) begin
+        lead = (round < 2) ? round : int'($urandom_range(1, 0));
+        send(OP_READ, {1'(lead), line_at(12, 40 + round)}, '0, '0, STATUS_OK, 1'b0, lead_id);
+        wait_upstream();
+
+        hold_demand    = '{1'b1, 1'b1};
+        reads_before   = channel_reads;
+        send(OP_READ, {1'b0, line_at(12, 100 + round)}, '0, '0, STATUS_OK, 1'b0, pair_id[0]);
+        send(OP_READ, {1'b1, line_at(12, 200 + round)}, '0, '0, STATUS_OK, 1'b0, pair_id[1]);
+        start = cycle;
+        while ((channel_reads[0] == reads_before[0] || channel_reads[1] == reads_before[1]) &&
+               cycle - start < 400) begin
+          tick();
+        end
+        tick(8);
+        response_log.delete();
+
+        // Released between edges, so both channels see it at the same edge
+        #(period_ns * 0.5);
+        hold_demand = '{1'b0, 1'b0};
+        wait_upstream();
+        if (response_log.size() != 2) begin
+          fail($sformatf("%0d responses to the two reads returned together", response_log.size()));
+        end else if (response_log[0] != pair_id[1 - lead]) begin
+          fail($sformatf("lines of both channels returned together: channel %0d answered first after a line of channel %0d",
+                         lead, lead));
+        end
+      end
+      default_knobs();
+      rest();
+      end_case();
+    endtask
+
     static task automatic run_directed_order();
       watchdog_cycles = 60000;
       case_beat_gaps();
@@ -1149,6 +1193,7 @@ package mfs_sequence;
       case_counters();
       case_ranges();
       case_retry_collisions();
+      case_channel_turns();
       begin_case("order_memory_check");
       check_memory();
       end_case();
