@@ -271,10 +271,16 @@ resilver end of granule, then a read          the read is steered with the clear
                                               of the granule has reached its channel queue before
 configuration read against traffic            answered with the register value at its acceptance
                                               position; its response order against read responses is free
-returns of both channels at one time          each read response is two consecutive beats. The order of
-                                              the responses, and of the reissues that follow from them,
-                                              is free, also for lines of both channels that complete in
-                                              one cycle
+returns of both channels at one time          each read response is two consecutive beats. Demand lines
+                                              of both channels that wait for their decision in one cycle
+                                              are taken in turn, so neither channel waits behind more than
+                                              one line of the other. Two reads whose return beats are taken
+                                              on both channels at the same edges are decided with the line
+                                              of the channel that did not return the previous demand line
+                                              first (the mirror channel's after a reset); with ``up_rsp``
+                                              idle and ready their responses leave in that order. Any other
+                                              order of responses, and of the reissues that follow from them,
+                                              is free
 demand read to a line with both failed        answered poisoned without a channel access
 bits set
 access to an offline channel outside any      a read is answered poisoned, a write is dropped

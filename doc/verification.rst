@@ -150,6 +150,11 @@ the ``bench.plusargs`` of design.json.::
         retry_collisions        3,000 cycles of reads and writes of twelve lines
                                 with 40% of channel 0 returns uncorrectable: retries
                                 meet held writes all the time.
+        channel_turns           six rounds of one read on a single channel,
+                                then a read on each channel held and released
+                                at one edge (return latency 4): the pair is
+                                answered with the other channel's line first
+                                (interface, section 6).
     +test=directed_failover +seed=1
         dr04_swap_failed_map    DR-4: copy 1 swapped (zeros) and failed: an
                                 uncorrectable copy 0 read is poisoned, a clean one
@@ -325,6 +330,9 @@ message. The cases are listed in the following table.
 ===========================  ==============================  =======================================
 Patch                        Fault                           Result
 ===========================  ==============================  =======================================
+bench_channel_turns.patch    the retry table takes the       directed_order fails in channel_turns
+                             mirror channel's line first     ("channel 1 answered first after a line
+                             whenever both channels wait     of channel 1")
 bench_pace_interval.patch    patrol visits every PACE + 1    reset_ref fails in pacing_intervals
                              ticks (PACE 0 unchanged)        ("4 patrol pairs at PACE 1"); the bench
                                                              before these checks passed all 12 runs
@@ -333,24 +341,25 @@ bench_pace_interval.patch    patrol visits every PACE + 1    reset_ref fails in 
 6 Mutants
 =========
 
-Sign-off draws 30 mutants over all modules and 20 in control logic (run r12,
-runs/excerpts/r12_bench_mutants.txt). The bench catches 23 of 30, against a
-bar of 26, and 20 of 20 in control logic. Mutant 22 was proved equivalent. The
-seven survivors were each studied for a case that makes them visible at the
+Sign-off draws 30 mutants over all modules and 20 in control logic. The bench
+catches 24 of 30, against a bar of 26, and 20 of 20 in control logic
+(runs/excerpts/bench_mutants_channel_turns.txt). Mutant 22 was proved
+equivalent. Mutant 2 (the retry table always takes the mirror channel's line
+when both channels wait) is caught by case channel_turns of directed_order,
+which checks the turn order that the interface (section 6) now gives. The bench
+of run r12, without that case, caught 23.
+
+The six survivors were each studied for a case that makes them visible at the
 ports, and none was found. Each of them was also rebuilt by hand in a copy of
 the RTL (mutant 8 on entry 1 of both return buffers, mutant 16 on all four
 slots) and run through all 12 runs while a hash of every output at every
 ``clk_mc`` edge was compared with the unchanged RTL. This comparison was made
-once, outside the bench, and is not kept in the repository. The survivors are
-listed in the following table.
+outside the bench, on the bench of run r12, and is not kept in the repository.
+The survivors are listed in the following table.
 
 ======  ======================================  ==============================================
 Mutant  Change                                  Why no port shows it
 ======  ======================================  ==============================================
-2       the retry unit takes the primary        Only the order in which lines of both channels
-        channel's line only when the mirror     that wait together are answered changes, and
-        channel has none waiting                the interface (section 6) leaves that order
-                                                free. All 12 runs pass on it.
 8       clock of the gate of entry 1 in the     The entry loads at the falling edge, half a
         primary return buffer inverted          cycle early, from flip-flops that hold the same
                                                 value until the next rising edge. It is read
@@ -360,11 +369,16 @@ Mutant  Change                                  Why no port shows it
                                                 written into a full entry. Output hashes equal
                                                 in all 12 runs.
 14      read enable of repair data macro 1      Every read whose data is used was enabled
-        stuck at 1                              already. The extra reads change only the write
-                                                data payload of both channels while
-                                                ``*_wdat_valid`` is low (404 cycles in runs
-                                                reset_mc and reset_random), which the
-                                                interface leaves undefined (section 1).
+        stuck at 1                              already. The extra reads change only the
+                                                write data payload of both channels while
+                                                ``*_wdat_valid`` is low, and only from a reset
+                                                until the first write beat after it (397
+                                                cycles in run reset_random on the current
+                                                bench). The payload there is the code of the
+                                                last word that the repair data memory read
+                                                before the reset, which the ports cannot
+                                                know, so the interface leaves it undefined
+                                                (section 1).
 15      pacing synchronizer output inverted     A tick is a change of the synchronized bit, and
                                                 inverting the bit keeps every change. Only the
                                                 first ``clk_mc`` edge after power-up can
@@ -390,9 +404,16 @@ Mutant  Change                                  Why no port shows it
                                                 runs.
 ======  ======================================  ==============================================
 
-Mutant 14 would be caught if the interface fixed the write data payload while
-valid is low. Mutant 8 moves a load within the cycle, which static timing sees and
-a simulation without delays does not.
+Outside a reset, the write data payload of a channel whose valid is low follows
+the encoder's register, which loads only with a beat. It therefore shows the code
+of the last beat encoded, also that of a write to the other channel or of a write
+that is dropped (for example a window 1 write inside a range). A trace of the
+runs workload, random, random_failover and reset_random (seed 1) outside the
+bench found 379 to 871 channel-cycles per run with a payload that never appeared
+with valid high at either port. The payload while valid is low cannot be stated
+from the ports, and after a reset it is not defined at all, so no check of it
+was added and mutant 14 stays. Mutant 8 moves a load within the cycle, which
+static timing sees and a simulation without delays does not.
 
 7 Not covered by the bench
 ==========================

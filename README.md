@@ -22,7 +22,7 @@ both modes and the project's own checks. Its verdict was not a pass: the gate-le
 and the power and IR checks that use the workload's activity, failed on a bench check
 that holds in zero-delay simulation only. That check was withdrawn (commit 0ad7afd), and
 `signoff run --only bench,gatesim,power,ir` with the corrected bench on the same r13
-layout passed all four. The mutant score stays open (23 of 30 against 26, listed in
+layout passed all four. The mutant score stays open (24 of 30 against 26, listed in
 [signoff/pending](signoff/pending) with the reason of each survivor). No `make signoff`
 run has yet passed as a whole, and no run of the kit-update ECO is recorded.
 Figures below come from run r13; all runs are in [runs/runs.rst](runs/runs.rst).
@@ -56,14 +56,14 @@ have typical views only, so timing and power that rest on them are estimates.
 | Logic cells | about 48,000 | 51,680 in sign-off's count of the synthesized netlist (REPAIR_DEPTH 32) | not run |
 | Scan chains | <= 600 flops each | 36 chains, at most 536, all shift (`make scan-sim`) | not run |
 | Hold buffers | none set | 4,312 (8,920 in r11): scan 882, macros 200, ports 2,763, register to register 467 | not run |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open), and 20 of 20 | not run |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open, bench with case channel_turns), and 20 of 20 | not run |
 | RTL coverage | 90% of lines and branches | pass (98.9% lines, 98.6% branches in run r12) | not run |
 | Power, TT, workload | none set | 77.2 mW (estimate: typical-only macros) | not run |
 | Banned cells of the kit update | none after the ECO | 653 in the base (`make kit-timing`) | not run |
 
 ## Open items
 
-- Mutants: 23 of 30 against a bar of 26. Each survivor was studied and none shows at the
+- Mutants: 24 of 30 against a bar of 26. Each survivor was studied and none shows at the
   ports without delays (doc/verification.rst, section 6); the row stays in
   signoff/pending.
 - Sign-off as a whole: run r13 did not pass because of the bench check that was
