@@ -34,6 +34,7 @@ r11    06fd5f1           signoff   69,981 placed    +41.3    0        +7.4   0  
 r12    82cf775           mutants   23 of 30 caught  n/a      n/a      n/a    n/a       n/a    n/a
 r13    65c4682           signoff   66,038 placed    +38.6    0        +5.7   0 (287)   0      30,504 core
 r14    bf34f8a           ECO       70,646 placed    +19.0    0        +7.4   n/r       0      30,504 core
+r15    c1b7528           mutants   24 of 30 caught  n/a      n/a      n/a    n/a       n/a    n/a
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -67,3 +68,6 @@ placement), not a routing overflow.
   the pin plan): every sign-off group of signoff/mfs_eco.toml run with ``--only``
   passes on the updated kit, 0 banned instances, 28 cells changed beside the
   replacements; not yet run on the r13 base, and no whole sign-off run.
+- r15_bench_mutants.rst: the third attempt on the surviving mutants: the case
+  ``channel_turns`` catches mutant 2 (24 of 30); the six other survivors stay, with
+  their reasons, in signoff/pending.
