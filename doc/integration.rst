@@ -391,26 +391,33 @@ the top can cross the block on M8 or M9.
 
 The top receives two sets of views: the base design and the ECO after the kit update.
 Each set holds the GDS, the netlist, the abstract (LEF), a timing model for each of SS,
-TT and FF, the extracted parasitics (SPEF) and the constraints (SDC). The sets, their
-kits and their targets are given in the following table.
+TT and FF, the extracted parasitics (SPEF) at each of those corners and the constraints
+(SDC) of each mode. ``make handoff`` builds both sets, and ``make signoff`` runs it. The
+sets and their kits are given in the following table.
 
-========  ====================================  ==========================  ====================
-Set       Kit                                   Folder                      Built by
-========  ====================================  ==========================  ====================
-Base      the installed ASAP7 kit               build/flow/views/handoff    ``make handoff``
-ECO       the updated kit that                  build/eco/final             ``make eco-gds``
+========  ====================================  ==========================
+Set       Kit                                   Folder
+========  ====================================  ==========================
+Base      the installed ASAP7 kit               build/flow/views/handoff
+ECO       the updated kit that                  build/eco/views/handoff
           ``make kit-update`` writes under
           build/kit
-========  ====================================  ==========================  ====================
+========  ====================================  ==========================
 
 The updated kit bans the 33- and 333-leg AO, OA, AOI and OAI cells and every SLVT cell
 below unit drive, and has 12% more wire capacitance on M1 to M7. Outline, pins and
-macros must stay those of the base, and the ECO's sign-off configuration holds outline,
-pins and pin order to the base layout (signoff/mfs_eco.toml). Each timing model is
-written in a session of its own corner, from constraints without the driving cells, so
-the top's own drivers time the inputs.
+macros stay those of the base, and the ECO's sign-off configuration holds outline,
+pins, pin order and clock tree to the base layout (signoff/mfs_eco.toml). A top built
+on the base views can therefore take the ECO views without a floorplan change.
 
-The ECO stages write the GDS, the netlist, the DEF and the parasitics of the ECO set.
-No target yet writes its abstract, timing models or constraints. ``make signoff`` builds
-neither set, so run r13 has no hand-off views, and no view has been checked at the top
-level yet.
+Each timing model is written in a session of its own corner, from constraints without
+the driving cells, so that the top's own drivers time the inputs. With several corners
+loaded, a model takes the slow corner's delays for every corner and hides hold misses
+at the top. ``make handoff`` therefore checks that every output's clock-to-output delay
+grows from FF to TT to SS (scripts/view_check.py), and ``make view-check-bad`` shows
+that the check fails when the SS model is given as the FF one. The kit has one set of
+extraction rules, so the three SPEF files of a set hold the same extraction under each
+corner's name.
+
+Both sets are rebuilt from a clean checkout by ``make handoff`` (the base flow first,
+then ``make kit-update`` and the ECO stages). No view has been checked at the top level.
