@@ -39,6 +39,31 @@ scan-sim:
 	    echo "scan: shift simulation FAILED, see $(SCAN_RUN)/sim.log"; exit 1; fi
 
 # ------------------------------------------------------------------------------
+# Shift activity
+# ------------------------------------------------------------------------------
+
+# The shift run again, writing the activity of every net from two cycles after
+# the longest chain is full, so that no flop toggles from an unknown value.
+# 5000 ps is the bench's shift period.
+SCAN_ACTIVITY ?= $(SCAN_RUN)/activity.saif
+
+.PHONY: scan-activity
+scan-activity:
+	@rm -rf $(SCAN_RUN)
+	@mkdir -p $(SCAN_RUN)
+	@$(SCAN_TRACE) trace $(NETLIST) $(SCAN_RUN) $(SCAN_MODELS) > $(SCAN_RUN)/trace.log 2>&1 || \
+	  { grep -E "^scan: ([0-9]+ chains|FAULT|trace|FAILED)" $(SCAN_RUN)/trace.log; exit 1; }
+	@longest=$$(sed -n 's/.*CHAIN_LENGTH *\[SCAN_CHAINS\] = .{\(.*\)};/\1/p' $(SCAN_RUN)/scan_chains.svh | tr -d ' ' | tr ',' '\n' | sort -n | tail -1); \
+	  test -n "$$longest" || { echo "scan: no chain length in $(SCAN_RUN)/scan_chains.svh"; exit 1; }; \
+	  from=$$(( (longest + 2) * 5000 )); \
+	  echo "scan: shift activity of $(NETLIST) from $$from ps"; \
+	  $(call SCAN_SIM,$(SCAN_RUN),$(NETLIST)) --activity $(SCAN_ACTIVITY) --activity-scope scan_shift_tb.dut \
+	    --activity-from $$from > $(SCAN_RUN)/sim.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q "^SCAN PASS" $(SCAN_RUN)/sim.log || [ ! -s $(SCAN_ACTIVITY) ]; then \
+	    echo "scan: shift activity FAILED, see $(SCAN_RUN)/sim.log"; exit 1; fi
+	@grep "^SCAN PASS" $(SCAN_RUN)/sim.log
+
+# ------------------------------------------------------------------------------
 # Bad cases
 # ------------------------------------------------------------------------------
 
