@@ -15,6 +15,7 @@ include flow/flow.mk
 include tools/scan.mk
 include scripts/final.mk
 include scripts/kit.mk
+include scripts/power.mk
 include flow/eco.mk
 -include model/model.mk
 
@@ -48,4 +49,4 @@ ci:
 
 .PHONY: help
 help:
-	@echo "targets: bench synth floorplan place flow-check equivalence flow-early model ci signoff"
+	@echo "targets: bench synth floorplan place flow-check equivalence flow-early model ci signoff power-table"
