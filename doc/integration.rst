@@ -310,33 +310,51 @@ cycles through every chain in simulation and compared every bit.
 7 Power
 =======
 
-Power was computed by the sign-off on run r11 with the activity of the bench's
-sustained ``workload`` run (seed 1, 9.2 us), functional mode, at TT, on extracted
-parasitics. It is given in the following table. The sign-off of run r13 computed no
-power, because the ``workload`` run that gives the activity failed on its final netlist
-on a bench check that was then withdrawn. With the corrected bench, the power check on
-the r13 layout gave a total of 77.2 mW; the split by group is that of run r11.
+7.1 Functional mode
+-------------------
 
-========================  ===========  ======
-Item                      Power, mW    Run
-========================  ===========  ======
-Total, TT, functional     77.2         r13
-Total, TT, functional     76.4         r11
-Internal                  49.9         r11
-Switching                 6.4          r11
-Leakage                   1.1          r11
-Clock network             4.6          r11
-Flip-flops                8.2          r11
-Combinational             5.1          r11
-Macros                    58.5         r11
-========================  ===========  ======
+The power of the functional mode is computed by the sign-off's power check on the
+final netlist of run r16, once for each corner, with the parasitics extracted at that
+corner and the activity of the bench's sustained ``workload`` run (seed 1, 9.2 us at
+1.1 GHz). The corner sets the cells' Liberty (SS 0.63 V and 100 C, TT 0.7 V and 25 C,
+FF 0.77 V and 0 C) and the extraction. The activity comes from a simulation without
+cell delays, so it is the same at every corner and glitch power is left out. The mode
+sets the constraints, which give the clock periods that the workload is held to and the
+port loads. The results are given in the following table, which ``make power-table
+RUN=r16`` writes from the reports of the runs (scripts/power.mk).
 
-The activity comes from a simulation without cell delays, so glitch power is left out.
-The macro power rests on the macros' typical Liberty views and on a fixed 3.0 mW for
-each 256x128 and 2.0 mW for each 64x64 macro (signoff/mfs.limits.toml), and is an
-estimate. The fixed 19.0 mW appears in the total and the macro line but in none of
-internal, switching and leakage power, which therefore add up to 57.4 mW. Power at SS
-and FF and in the shift mode has not been computed.
+.. include:: power_table.rst
+
+The macros have typical views only, so every corner takes the same macro power: their
+typical Liberty power at the workload's activity, and a fixed 3.0 mW for each 256x128
+and 2.0 mW for each 64x64 macro (signoff/mfs.limits.toml), 19.0 mW in all. The macro
+column is therefore an estimate, and it is most of the total. The fixed 19.0 mW appears
+in the total and the macro column, but not in the leakage column. The cells alone
+(clock network, flip-flops and combinational logic) take 15.5 mW at SS, 18.7 mW at TT
+and 24.2 mW at FF, which follows the supply voltage. Their leakage, the leakage column
+less the macros' 1.03 mW, is 0.55 mW at SS against 0.07 mW at TT. The top holds six
+instances, so it takes six times these figures.
+
+7.2 Scan shift mode
+-------------------
+
+The sign-off's power check cannot give the power of the shift mode. In the shift mode it
+fails, because the workload runs ``clk_mc`` at 0.909 ns where the shift constraints set
+5 ns. A workload run at 5 ns would not help either, since the sign-off's simulations
+of the netlist hold ``scan_en`` and ``test_mode`` low, so the chains never shift and
+the figure would be that of functional traffic on a slow clock.
+
+The shift row of the table is therefore an estimate of the project's own (``make
+shift-power``). The scan shift simulation of the final netlist shifts random bits
+through all 36 chains at 200 MHz with ``test_mode`` high and both resets asserted, and
+writes the activity of every net over the last 62 cycles (312 ns), once the longest
+chain is full. scripts/shift_power.tcl sets that activity on every pin of each net and
+computes the power at TT, with the sign-off's TT parasitics and the shift constraints.
+All 68,366 nets are annotated. 3,579 of them are unknown for part of the window, and
+their toggles count only while they are known. The macro column of this row holds only
+the macros' Liberty power at the 200 MHz clock, without the fixed figures. Glitches are
+left out here too, since the simulation has no cell delays. The shift
+power has not been computed at SS or FF, and it has not been signed off.
 
 8 Supply grid and IR drop
 =========================
