@@ -353,8 +353,8 @@ computes the power at TT, with the sign-off's TT parasitics and the shift constr
 All 68,366 nets are annotated. 3,579 of them are unknown for part of the window, and
 their toggles count only while they are known. The macro column of this row holds only
 the macros' Liberty power at the 200 MHz clock, without the fixed figures. Glitches are
-left out here too, since the simulation has no cell delays. The shift
-power has not been computed at SS or FF, and it has not been signed off.
+left out here too, since the simulation has no cell delays. The shift power has not
+been computed at SS or FF, and it has not been signed off.
 
 8 Supply grid and IR drop
 =========================
