@@ -16,14 +16,11 @@ fabric, the west edge abutting the primary channel scheduler and the east edge f
 the mirror channel scheduler. Function, ports and registers are given in
 doc/specification.rst and doc/interface.rst.
 
-Every figure below names the run that produced it. Figures from run r13 come from
-``make signoff`` of commit 65c4682 or from the project's scripts run on that layout.
-Figures from run r11 come from ``make signoff`` of commit 06fd5f1
-(runs/r11_clean_signoff.rst). In run r13 the sign-off's simulations of the final
-netlist failed on a bench check that was then withdrawn, so the power and IR drop of
-r13 come from those checks run again with the corrected bench (sections 7 and 8). The
-macros have typical timing and power views only, so timing and power that rest on them
-are estimates.
+Every figure below names the run that produced it. Run r16 is ``make signoff`` from a
+clean checkout of commit eb14187 (runs/r16_release_signoff.rst), or one of the
+project's scripts run on its layout and sign-off outputs. Run r08 fixed the outline.
+The macros have typical timing and power views only, so timing and power that rest on
+them are estimates.
 
 2 Outline and pins
 ==================
@@ -40,8 +37,8 @@ Item                        Value                     Run
 Die                         207.360 x 155.520 um      r08
 Core                        201.744 x 151.200 um      r08
 Die area                    32,248.6 um2              r08
-Standard cells placed       66,038                    r13
-Utilization of the core     56.6%                     r13
+Standard cells placed       66,038                    r16
+Utilization of the core     56.6%                     r16
 ==========================  ========================  ======
 
 2.2 Pin rule
@@ -68,16 +65,16 @@ the die, not from the placement, and are listed in section 2.3. No pin stands on
 M7. Pins, outline and pin order are frozen for the ECO (signoff/mfs_eco.toml, table
 ``[frozen]``).
 
-The pins of run r13 are counted by edge and layer in the following table, from its
+The pins of run r16 are counted by edge and layer in the following table, from its
 final DEF.
 
 =======  ==================  =====  =====  ======
 Edge     Ports               M4     M5     Run
 =======  ==================  =====  =====  ======
-North    ``up_*``            0      637    r13
-West     ``pri_*``           629    0      r13
-East     ``mir_*``           629    0      r13
-South    clocks, resets,     0      78     r13
+North    ``up_*``            0      637    r16
+West     ``pri_*``           629    0      r16
+East     ``mir_*``           629    0      r16
+South    clocks, resets,     0      78     r16
          test, scan
 =======  ==================  =====  =====  ======
 
@@ -146,29 +143,34 @@ flip-flops, measured from the ``clk_mc`` pin, as given in the following table.
 ======  =====================  ======
 Corner  Mean arrival, ps       Run
 ======  =====================  ======
-SS      337.9                  r13
-TT      252.2                  r13
-FF      204.1                  r13
+SS      338.0                  r16
+TT      252.2                  r16
+FF      204.1                  r16
 ======  =====================  ======
 
 3.3 Slack at the ports
 ----------------------
 
-The worst port slack of run r13 by edge is given in the following table (setup at SS,
-hold at FF, functional mode, sign-off timing).
+The worst port slack of run r16 by edge is given in the following table (setup at SS,
+hold at FF, functional mode). It comes from ``make port-slack`` (scripts/port_slack.tcl),
+which times the final layout in OpenROAD with the constraints of the mode and the
+parasitics that the sign-off extracted.
 
 =======  =============  ==============  ============  =============  ======
 Edge     Input setup,   Output setup,   Input hold,   Output hold,   Run
          ps             ps              ps            ps
 =======  =============  ==============  ============  =============  ======
-North    +42.2          +147.2          +6.5          +54.3          r13
-West     +137.2         +106.5          +12.0         +59.2          r13
-East     +53.3          +121.3          +12.1         +55.0          r13
+North    +41.0          +148.0          +6.7          +54.2          r16
+West     +135.9         +107.8          +12.2         +59.0          r16
+East     +52.0          +122.6          +12.3         +54.9          r16
 =======  =============  ==============  ============  =============  ======
 
-The north input setup figure is ``up_rsp_ready`` and the east one ``mir_wdat_ready``,
-the ready inputs that cannot land in a flip-flop first (interface, section 1). The
-north input hold figure, at ``up_wdat_data``, is also the least hold slack of the block.
+This report reads up to 2.4 ps more slack than the sign-off's own worst port paths of
+the same run, which are +105.4 ps of output setup at SS (``pri_wdat_data[148]``) and
++6.5 ps of input hold at FF (``up_wdat_data[178]``). The north input setup figure is
+``up_rsp_ready`` and the east one ``mir_wdat_ready``, the ready inputs that cannot land
+in a flip-flop first (interface, section 1). The north input hold figure is also the
+least hold slack of the block in the functional mode.
 
 4 Clocks
 ========
@@ -177,7 +179,7 @@ north input hold figure, at ``up_wdat_data``, is also the least hold slack of th
 --------------
 
 ``clk_mc`` and ``clk_ref`` each enter at one south pin and drive a tree of their own. The
-insertion delay and skew of run r13 are given in the following table (``make
+insertion delay and skew of run r16 are given in the following table (``make
 clock-report`` on the final layout, with the parasitics extracted by the flow).
 Insertion delay is the rising edge's latency from the clock pin, midway between early
 and late. The sinks are every flip-flop, clock gate and macro clock pin. Port registers
@@ -189,15 +191,15 @@ Clock      Corner  Insertion,      Skew, all  Skew,      Port regis-   Port regi
                    min/mean/max,   sinks, ps  flip-      ter skew,     ter offset,  slew, ps
                    ps                         flops, ps  ps            ps
 =========  ======  ==============  =========  =========  ============  ===========  ==========  ======
-clk_mc     SS      204.6 / 335.0   148.7      17.9       15.2          8.9          64.7        r13
+clk_mc     SS      204.6 / 335.0   148.7      17.9       15.2          8.9          64.7        r16
                    / 353.3
-clk_mc     TT      153.8 / 249.7   111.4      14.2       10.3          5.6          44.8        r13
+clk_mc     TT      153.8 / 249.7   111.4      14.2       10.3          5.6          44.8        r16
                    / 265.2
-clk_mc     FF      125.4 / 202.1   90.7       13.8       8.9           4.6          37.1        r13
+clk_mc     FF      125.4 / 202.1   90.7       13.8       8.9           4.6          37.4        r16
                    / 216.1
-clk_ref    SS      28.3            0.1        0.1        n/a           n/a          20.5        r13
-clk_ref    TT      20.8            0.1        0.1        n/a           n/a          14.3        r13
-clk_ref    FF      16.5            0.1        0.1        n/a           n/a          11.3        r13
+clk_ref    SS      28.3            0.1        0.1        n/a           n/a          20.5        r16
+clk_ref    TT      20.8            0.1        0.1        n/a           n/a          14.3        r16
+clk_ref    FF      16.5            0.1        0.1        n/a           n/a          11.3        r16
 =========  ======  ==============  =========  =========  ============  ===========  ==========  ======
 
 The skew over all sinks is large because the clock gates sit on earlier levels of the
@@ -210,7 +212,7 @@ clock buffer (``clkbuf_macro_2``), which no limit covers.
 
 Each macro's clock pins hang on a buffer of their own, fed from the tree net that
 brings them closest to the mean flip-flop arrival (specification, section 6.1). The
-insertion of ``clk_mc`` by kind of sink in run r13 is given in the following table,
+insertion of ``clk_mc`` by kind of sink in run r16 is given in the following table,
 from the same report. The offset is the largest distance of a macro clock pin from the
 mean flip-flop arrival. The mean flip-flop arrival here rests on the flow's parasitics
 and lies within 2.1 ps of the sign-off figure of section 3.2.
@@ -219,9 +221,9 @@ and lies within 2.1 ps of the sign-off figure of section 3.2.
 Corner  Flip-flops, min/mean/    Clock gates, min/mean/   Macros, min/mean/max,    Macro        Run
         max, ps                  max, ps                  ps                       offset, ps
 ======  =======================  =======================  =======================  ===========  ======
-SS      326.9 / 335.8 / 344.8    204.6 / 256.9 / 283.3    332.7 / 340.2 / 353.3    17.5         r13
-TT      244.2 / 250.3 / 258.4    153.8 / 193.3 / 213.5    249.1 / 255.1 / 265.2    14.9         r13
-FF      196.6 / 202.6 / 210.3    125.4 / 158.0 / 175.0    202.8 / 207.8 / 216.1    13.5         r13
+SS      326.9 / 335.8 / 344.8    204.6 / 256.9 / 283.3    332.7 / 340.2 / 353.3    17.5         r16
+TT      244.2 / 250.3 / 258.4    153.8 / 193.3 / 213.5    249.1 / 255.1 / 265.2    14.9         r16
+FF      196.6 / 202.6 / 210.3    125.4 / 158.0 / 175.0    202.7 / 207.8 / 216.1    13.5         r16
 ======  =======================  =======================  =======================  ===========  ======
 
 The report fails a macro clock pin more than 45 ps from the mean flip-flop arrival at
@@ -251,15 +253,15 @@ both             both lengths          as ``rst_mc_n`` alone, with pacing restar
 The reset of the ``clk_mc`` domain runs in two steps behind its synchronizer. Step 1
 is a single flip-flop that samples the asynchronously asserted synchronizer output, and
 its failure rate at assertion is given in specification 6.3 (MTBF 6.8e13 years for six
-instances at one assertion a second in each, run r13). The step paths have +494.8 ps
-of setup slack at least at SS in run r13.
+instances at one assertion a second in each, run r16). The step paths have +494.8 ps
+of setup slack at least at SS in run r16.
 
 6 Scan
 ======
 
 The block has full scan with 36 chains, shifted at 200 MHz with ``scan_en`` and
 ``test_mode`` high. ``test_mode`` holds every clock gate open. In the functional mode the
-top ties ``scan_en``, ``test_mode`` and every ``scan_in`` low. The chains of run r13
+top ties ``scan_en``, ``test_mode`` and every ``scan_in`` low. The chains of run r16
 (``make scan-sim`` on its final netlist) are given in the following table. An inverting
 chain delivers the complement of the shifted-in bit at ``scan_out``.
 
@@ -278,33 +280,33 @@ chain delivers the complement of the shifted-in bit at ``scan_out``.
      - 2
      - no
      - ``scan_in[0]``, ``scan_out[0]``
-     - r13
+     - r16
    * - 1 to 9
      - ``clk_mc``
      - 535
      - yes
      - ``scan_in[n]``, ``scan_out[n]``
-     - r13
+     - r16
    * - 10
      - ``clk_mc``
      - 536
      - no
      - ``scan_in[10]``, ``scan_out[10]``
-     - r13
+     - r16
    * - 11 to 34
      - ``clk_mc``
      - 535
      - yes
      - ``scan_in[n]``, ``scan_out[n]``
-     - r13
+     - r16
    * - 35
      - ``clk_mc``
      - 528
      - no
      - ``scan_in[35]``, ``scan_out[35]``
-     - r13
+     - r16
 
-The two stages of each reset synchronizer are not on a chain. Run r13 shifted 600
+The two stages of each reset synchronizer are not on a chain. Run r16 shifted 600
 cycles through every chain in simulation and compared every bit.
 
 7 Power
@@ -369,23 +371,22 @@ The static IR drop was signed off with ideal supplies at the bump pads, on a 50 
 grid a rail with the ground grid 25 um off the power grid in x and y, at the bump
 offset that leaves a die point farthest from its rail's nearest pad
 (scripts/ir_sources.py, signoff/mfs_power.toml). The figures are given in the following
-table. The drop figures of run r13 come from the IR check with the corrected bench
-(section 7) on the r13 layout.
+table.
 
 ===============================  ===============================  ======
 Item                             Value                            Run
 ===============================  ===============================  ======
-Bump grid offset (x, y)          21.0, 19.0 um                    r13
-Farthest die point from a pad    61.0 um                          r13
-Feed points                      VDD 663, VSS 612                 r13
-Drop VDD                         1.06% (7.43 mV at 0.7 V)         r13
-Drop VSS                         1.91% (13.3 mV at 0.7 V)         r13
-Worst point                      ``u_rdat0``, (48.352, 16.08) um  r11
+Bump grid offset (x, y)          21.0, 19.0 um                    r16
+Farthest die point from a pad    61.0 um                          r16
+Feed points                      VDD 663, VSS 612                 r16
+Drop VDD                         1.06% (7.43 mV at 0.7 V)         r16
+Drop VSS                         1.91% (13.3 mV at 0.7 V)         r16
+Worst point                      ``u_rdat0``, (48.352, 16.08) um  r16
 ===============================  ===============================  ======
 
 The limit is 2% a rail for the drop of the block and the top together, since their
 drops add. The block was signed off against the whole 2% from ideal supplies at its
-bumps, so in run r13 it takes 1.06% of VDD and 1.91% of VSS, and leaves the top
+bumps, so in run r16 it takes 1.06% of VDD and 1.91% of VSS, and leaves the top
 (bumps, package and supply network up to the bumps) 0.94% on VDD and 0.09% on VSS.
 The VSS share left to the top is small, and must be checked at the top level. The drop
 was computed at TT power and voltage, and the macro power in it is an estimate.
@@ -397,7 +398,7 @@ The block routes its signals on M1 to M7. One M7 track in three is reserved for 
 top over the whole block: M7 runs vertically on a 0.064 um pitch from 0.016 um off
 the die's west edge, and every track with index 3k + 2 (x = 0.144 + 0.192k um from the
 die's west edge) is left out of the block's track grid. The block's grid lands its M8
-via stacks on M7 only beside these tracks. Run r13 holds no signal or supply shape on
+via stacks on M7 only beside these tracks. Run r16 holds no signal or supply shape on
 a reserved track (``make final-check``).
 
 M8 and M9 carry the block's supply grid only. Each rail's straps are 1.9 um wide on a

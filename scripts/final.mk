@@ -11,6 +11,7 @@ CLOCK_DEF    ?= $(FLOW_DIR)/7_cts.def
 CLOCK_SPEF   ?=
 
 CHECKS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR)
+SIGNOFF_DIR ?= build/signoff/mfs
 
 # ------------------------------------------------------------------------------
 # Layout targets
@@ -98,12 +99,28 @@ ir-sources-update:
 	@python3 scripts/ir_sources.py $(FINAL_DEF) $(IR_SOURCES)
 
 # ------------------------------------------------------------------------------
+# Port slack
+# ------------------------------------------------------------------------------
+
+# Worst slack by edge, setup at SS and hold at FF, on sign-off's parasitics.
+PORT_CHECK = $(CHECKS_ENV) PORT_DEF=$(FINAL_DEF) openroad -no_init -no_splash -threads 1 -exit scripts/port_slack.tcl
+
+.PHONY: port-slack
+port-slack:
+	@mkdir -p $(CHECKS_DIR)
+	@PORT_CORNER=SS PORT_PATH=max PORT_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef $(PORT_CHECK) \
+	  > $(CHECKS_DIR)/port_slack_SS.log 2>&1 & \
+	PORT_CORNER=FF PORT_PATH=min PORT_SPEF=$(SIGNOFF_DIR)/parasitics/FF.spef $(PORT_CHECK) \
+	  > $(CHECKS_DIR)/port_slack_FF.log 2>&1; fast=$$?; wait $$!; slow=$$?; \
+	  grep -h "^port_slack" $(CHECKS_DIR)/port_slack_SS.log $(CHECKS_DIR)/port_slack_FF.log; \
+	  [ $$slow -eq 0 ] && [ $$fast -eq 0 ]
+
+# ------------------------------------------------------------------------------
 # Reset step paths
 # ------------------------------------------------------------------------------
 
 # Slack of the paths into and out of reset step 1 at SS, and the failure rate
 # of that single flop at the resolution time that the least slack leaves.
-SIGNOFF_DIR ?= build/signoff/mfs
 STEP_SPEF   ?= $(SIGNOFF_DIR)/parasitics/SS.spef
 STEP_TIMING ?= $(SIGNOFF_DIR)/timing/func/SS/sta.tsv
 RESET_RATE  ?= 1
