@@ -164,7 +164,7 @@ The findings are listed in the following table.
      - serious
      - The synchronizer output feeds only the timed step flip-flops. Step 1 stays a
        single flip-flop, whose failure rate at assertion is given in specification
-       6.3 (MTBF 6.8e13 years for six instances, run r13).
+       6.3 (MTBF 6.8e13 years for six instances, runs r13 and r16).
      - ``reset_port_order``; ``dr08_reset_phase``; run r13 sign-off timing: into
        step 1 +544.1 ps and step 1 to step 2 +691.2 ps at SS, hold +86.5 ps into
        step 1 and at least +35.7 ps to its functional loads at FF; step 1 to the
@@ -248,7 +248,7 @@ following table. Each names the run that covers its fix.
      - major
      - Chains reordered by clock leaf once the tree stands, before hold repair
        (specification 6.4); membership, domain and length kept.
-     - run r13: 4,312 hold buffers, against 8,920 in r11 (``make
+     - runs r13 and r16: 4,312 hold buffers, against 8,920 in r11 (``make
        hold-count``): scan inputs 882 (5,467), macro inputs 200 (162), ports 2,763
        (2,967), register to register 467 (324); 36 chains, at most 536 flip-flops,
        shift through all of them (``make scan-sim``)
@@ -258,7 +258,7 @@ following table. Each names the run that covers its fix.
      - major
      - Fixed order by bus and bit at a fixed pitch and layer, grouped in data-flow
        order, placed by flow/3_pins.tcl (specification 7); table in doc/pins.rst.
-     - floorplan check (CI) with its bad case tests/cases/pins_bad.tcl; run r13
+     - floorplan check (CI) with its bad case tests/cases/pins_bad.tcl; runs r13 and r16
    * - L-3
      - The clock report's minimum insertion (184.6 ps at SS) read as the macros being
        160 to 180 ps early.
@@ -267,7 +267,7 @@ following table. Each names the run that covers its fix.
        their buffers are now fed from the tree net that matches the flip-flops' mean
        arrival, and the report gives insertion by kind of sink and fails a macro more
        than 45 ps off (specification 6.1). The insertion's cause is stated there.
-     - run r13 clock report at SS: macros 332.7 to 353.3 ps, flip-flops'
+     - runs r13 and r16 clock report at SS: macros 332.7 to 353.3 ps, flip-flops'
        mean 335.8 ps, largest macro offset 17.5 ps (14.9 ps at TT, 13.5 ps at FF);
        its bad case moves a macro onto the clock port (tests/cases/clock_bad.tcl)
    * - L-4

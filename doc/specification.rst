@@ -345,7 +345,7 @@ BUFx16f), a slew aim of 40 ps and a skew bound of 30 ps, with the clock wires es
 on M5 (flow/settings/cts.tcl). Its insertion delay, about 335 ps at SS, is set by the
 203 clock gates. Each gate sits at the leaf level of a four-level top tree and drives
 a sub-tree of its own of up to four levels below it, and the tree builder delays the
-ungated registers to match. Run r13 measured the insertion by kind of sink at SS: clock
+ungated registers to match. Runs r13 and r16 measured the insertion by kind of sink at SS: clock
 gates 205 to 283 ps, flip-flops 327 to 345 ps (mean 336 ps), macros 333 to 353 ps. A tree with a 55 ps slew aim and no
 BUFx4 kept the same insertion and raised the clock slew at TT to 57 ps, so the
 insertion comes from the gated structure and not from the tree's settings.
@@ -424,24 +424,24 @@ of power-on and recovery resets.
 
 The inputs and the result are given in the following table, from ``make reset-mtbf``
 (scripts/step_paths.tcl and scripts/reset_mtbf.py) on the layout and sign-off timing of
-run r13.
+run r16.
 
 =========================  ==========================  =======================================
 Item                       Value                       Source
 =========================  ==========================  =======================================
-Step 1 flip-flop           SDFHx1_ASAP7_75t_R          netlist, run r13
+Step 1 flip-flop           SDFHx1_ASAP7_75t_R          netlist, run r16
 Clock period               909 ps                      ``clk_mc``
-Clock slew at step 1       28.3 ps                     sign-off timing at SS, run r13
-Load of step 1             2.40 fF                     wire 0.30 fF and pins 2.10 fF, run r13
+Clock slew at step 1       28.3 ps                     sign-off timing at SS, run r16
+Load of step 1             2.40 fF                     wire 0.30 fF and pins 2.10 fF, run r16
 Clock to output            97.2 ps                     Liberty at SS, slower edge
 Setup, hold                30.7 ps, -2.3 ps            Liberty at SS, falling data, 80 ps slew
 Window T_w                 28.4 ps                     setup plus hold
 Tau                        10.4 ps                     INVx1_ASAP7_75t_R FO1, Liberty at SS
 Resolution time t_r        494.8 ps                    slack from step 1 to ``mir_ret_ready``,
-                                                       run r13
+                                                       run r16
 Assertion rate f_a         1 a second                  assumption
-MTBF, one instance         1.3e22 s (4.1e14 years)     run r13
-MTBF, six instances        2.1e21 s (6.8e13 years)     run r13
+MTBF, one instance         1.3e22 s (4.1e14 years)     run r16
+MTBF, six instances        2.1e21 s (6.8e13 years)     run r16
 =========================  ==========================  =======================================
 
 The result rests on tau. At 0.63 V the latch's metastable point lies near the
