@@ -35,6 +35,8 @@ r12    82cf775           mutants   23 of 30 caught  n/a      n/a      n/a    n/a
 r13    65c4682           signoff   66,038 placed    +38.6    0        +5.7   0 (287)   0      30,504 core
 r14    bf34f8a           ECO       70,646 placed    +19.0    0        +7.4   n/r       0      30,504 core
 r15    c1b7528           mutants   24 of 30 caught  n/a      n/a      n/a    n/a       n/a    n/a
+r16    eb14187           signoff   66,038 placed    +38.6    0        +5.7   0 (287)   0      30,504 core
+r16    eb14187           ECO       66,694 placed    +24.9    0        +7.3   n/r       0      30,504 core
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -71,3 +73,7 @@ placement), not a routing overflow.
 - r15_bench_mutants.rst: the third attempt on the surviving mutants: the case
   ``channel_turns`` catches mutant 2 (24 of 30); the six other survivors stay, with
   their reasons, in signoff/pending.
+- r16_release_signoff.rst: release 1.0, ``make signoff`` from a clean checkout of the
+  base and the ECO: SIGNOFF OPEN for both, every check passed but the mutant score
+  (24 of 30); the slew guard resized four drivers; the ECO changed 41 cells beside the
+  653 rebuilt banned instances; both hand-off view sets built.
