@@ -106,3 +106,6 @@ layout after the run: ``make power-table RUN=r16`` (SS 73.9, TT 77.2, FF 82.6 mW
 estimate 23.5 mW at TT), ``make port-slack`` and ``make reset-mtbf`` (doc/integration.rst).
 ``signoff run --release`` was not run, since the mutant row is open in both
 configurations. No view was checked in a top-level run.
+
+CI (``.ci/run`` in a clean clone with an empty HOME) passed 10 of 10 steps on commit
+bd48127, the commit that records this run, in about 13 minutes.
