@@ -29,6 +29,17 @@ BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench -j $(THREADS)
 
+# Surviving mutants proved to change no output of their module after a reset,
+# beside mutants that the bench catches, whose proofs must find a trace
+# (doc/verification.rst, section 6). Outside CI: about 10 minutes.
+.PHONY: survivor-proofs survivor-proofs-bad
+survivor-proofs:
+	$(PYTHON_EXE) scripts/survivor_proof.py --build build/proofs --jobs 4
+
+survivor-proofs-bad:
+	@! $(PYTHON_EXE) scripts/survivor_proof.py --cases tests/cases/survivors_bad.toml \
+	  --build build/proofs_bad --jobs 2 && echo "survivor-proofs-bad: FAIL reported, as it must be"
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
@@ -49,4 +60,4 @@ ci:
 
 .PHONY: help
 help:
-	@echo "targets: bench synth floorplan place flow-check equivalence flow-early model ci signoff power-table"
+	@echo "targets: bench synth floorplan place flow-check equivalence flow-early model ci signoff power-table survivor-proofs"
