@@ -343,18 +343,20 @@ bench_pace_interval.patch    patrol visits every PACE + 1    reset_ref fails in 
 
 Sign-off draws 30 mutants over all modules and 20 in control logic. The bench
 catches 24 of 30, against a bar of 26, and 20 of 20 in control logic
-(runs/excerpts/bench_mutants_channel_turns.txt). Mutant 22 was proved
+(run r15, runs/excerpts/r15_bench_mutants.txt). Mutant 22 was proved
 equivalent. Mutant 2 (the retry table always takes the mirror channel's line
 when both channels wait) is caught by case channel_turns of directed_order,
 which checks the turn order that the interface (section 6) now gives. The bench
 of run r12, without that case, caught 23.
 
 The six survivors were each studied for a case that makes them visible at the
-ports, and none was found. Each of them was also rebuilt by hand in a copy of
-the RTL (mutant 8 on entry 1 of both return buffers, mutant 16 on all four
-slots) and run through all 12 runs while a hash of every output at every
-``clk_mc`` edge was compared with the unchanged RTL. This comparison was made
-outside the bench, on the bench of run r12, and is not kept in the repository.
+ports, and none was found. Three of them (15, 16 and 24) are proved to change no
+output of their module after a reset (section 6.1). Each of them was also
+rebuilt by hand in a copy of the RTL (mutant 8 on entry 1 of both return
+buffers, mutant 16 on all four slots) and run through all 12 runs while a hash
+of every output at every ``clk_mc`` edge was compared with the unchanged RTL.
+This comparison was made outside the bench, on the bench of run r12, and is not
+kept in the repository.
 The survivors are listed in the following table.
 
 ======  ======================================  ==============================================
@@ -414,6 +416,80 @@ with valid high at either port. The payload while valid is low cannot be stated
 from the ports, and after a reset it is not defined at all, so no check of it
 was added and mutant 14 stays. Mutant 8 moves a load within the cycle, which
 static timing sees and a simulation without delays does not.
+
+6.1 Proofs of the survivors
+---------------------------
+
+``make survivor-proofs`` (scripts/survivor_proof.py, cases in
+tests/survivors.toml) rebuilds a mutant in a copy of its module and proves that
+it changes no output of that module in any cycle after a reset. The script
+writes an unchanged and a changed copy of the module, and a harness that drives
+both with the same inputs, forces the reset in the first cycle and asserts in
+every later cycle that each output of the two copies is equal. ABC's sequential
+equivalence engine (``dprove``: bounded model checking, register
+correspondence, induction, interpolation and property-directed reachability)
+then proves the assertions or finds a trace. The model is the RTL without
+delays, from a start of zeros:
+
+- Each clock gate is the enable of the registers that it clocks (enable or test
+  mode), which loads the same values at each rising edge.
+- Each memory macro is cut out: its inputs are outputs of the module, compared
+  like the others, and its read data is a free input shared by both copies, so a
+  proof holds for any memory contents.
+- Every other input, later resets among them, is free in every cycle. An output
+  may be compared only while a named output of the unchanged copy is high, with
+  the reason in the case.
+
+The outcomes are listed in the following table (run r17).
+
+======  ====================  ===========  ==========================================
+Mutant  Module                Outcome      Condition of the case
+======  ====================  ===========  ==========================================
+15      mfs_patrol behind     equivalent   one synchronizer shared by both copies;
+        the pacing                         the changed copy reads its output inverted
+        synchronizer
+16      mfs_rsp               equivalent   none
+24      mfs_patrol            equivalent   the repair data memory's write row and
+                                           data compared only with its write enable
+                                           (``row_write``), which is the only time
+                                           the memory takes them
+0       mfs_rsp               differs      caught by the bench; trace in cycle 4
+2       mfs_retry             differs      caught by the bench; trace in cycle 4
+19      mfs_patrol            differs      caught by the bench; trace in cycle 2
+======  ====================  ===========  ==========================================
+
+No bench can therefore catch mutants 15, 16 or 24 once the block has been
+reset. For mutant 15 the reset is the condition: from a start of zeros without
+a reset, the changed copy counts its first toggle as a change, so a later tick
+can come one toggle early. ``make survivor-proofs-bad`` sees the script fail on
+a mutant that the bench catches when it is expected to be equivalent, and on a
+change whose text is not in the RTL (tests/cases/survivors_bad.toml).
+
+The other three survivors were not proved:
+
+- Mutant 26 was tried on mfs_retry with the retry table kept as a memory (the
+  bench's model of the macro takes the unchanged copy's inputs and feeds both)
+  and the steering rule (a read steered to copy 1 carries the other-copy-failed
+  bit) as an assumption on the inputs (tests/survivors_open.toml, outside
+  ``make survivor-proofs``). The proof finds a trace in cycle 4. A trace of the
+  same case taken with SymbiYosys's PDR engine and read by hand (it is not kept)
+  used inputs that the rest of the block never gives: a returned beat for a tag
+  in the cycle of its issue and before its allocation, and an allocation during
+  the reset. A proof would need the units that feed the retry table, and the
+  mutant stays argued, as in the table above.
+- Mutant 8 differs at the return buffer's outputs between the falling and the
+  next rising edge, which a model of rising edges cannot hold; the argument is
+  that no register samples the buffer while the entry is being written.
+- Mutant 14 changes a read enable of a cut memory, so its copy differs at once at
+  the cut; at the block's ports it changes only the payload that the interface
+  leaves undefined (above).
+
+The bar of 26 of 30 needs two of the six caught. Three are proved impossible to
+catch after a reset, and of the other three only mutant 14 can reach a port, in a
+payload that no specification of the block defines. On this draw the bar is out
+of reach of any bench without a change to the RTL, which the RTL freeze and the
+project's rules do not allow for this purpose; for mutants 8 and 26 this rests on
+the arguments above, not on a proof.
 
 7 Not covered by the bench
 ==========================

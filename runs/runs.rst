@@ -37,6 +37,7 @@ r14    bf34f8a           ECO       70,646 placed    +19.0    0        +7.4   n/r
 r15    c1b7528           mutants   24 of 30 caught  n/a      n/a      n/a    n/a       n/a    n/a
 r16    eb14187           signoff   66,038 placed    +38.6    0        +5.7   0 (287)   0      30,504 core
 r16    eb14187           ECO       66,694 placed    +24.9    0        +7.3   n/r       0      30,504 core
+r17    a394cae           proofs    3 of 6 proved    n/a      n/a      n/a    n/a       n/a    n/a
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -77,3 +78,7 @@ placement), not a routing overflow.
   base and the ECO: SIGNOFF OPEN for both, every check passed but the mutant score
   (24 of 30); the slew guard resized four drivers; the ECO changed 41 cells beside the
   653 rebuilt banned instances; both hand-off view sets built.
+- r17_survivor_proofs.rst: ``make survivor-proofs`` from a clean clone: mutants 15, 16
+  and 24 proved to change no output of their module after a reset, and three caught
+  mutants give traces; mutant 26 gives a trace only with inputs that the block never
+  gives; the score stays 24 of 30.

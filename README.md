@@ -24,10 +24,13 @@ checks, and the hand-off views of both. Every check of both configurations passe
 except one, the mutant score (24 of 30 caught against a bar of 26), so both verdicts
 are SIGNOFF OPEN, not SIGNOFF PASS. The miss stays in [signoff/pending](signoff/pending)
 after three attempts (runs r06, r12 and r15), with the reason why each of the six
-survivors shows at no port. `signoff run --release` was not run, because it allows
+survivors shows at no port; run r17 proves three of them (15, 16 and 24) to change no
+output of their module after a reset (`make survivor-proofs`), so that no bench can
+catch them. `signoff run --release` was not run, because it allows
 nothing open. Later commits than eb14187 add the power table and port slack targets
 (scripts/power.mk, scripts/port_slack.tcl, signoff/mfs_power_table.toml and a scan
-activity target in tools/scan.mk) and change documents and records. The steps that
+activity target in tools/scan.mk), the survivor proofs (scripts/survivor_proof.py,
+run r17 on commit a394cae) and change documents and records. The steps that
 `make signoff` runs are unchanged. All runs are
 listed in [runs/runs.rst](runs/runs.rst), and run r16 in
 [runs/r16_release_signoff.rst](runs/r16_release_signoff.rst).
@@ -73,9 +76,15 @@ estimates.
 - Mutants: 24 of 30 against a bar of 26, in both configurations. Three attempts
   (runs r06, r12, r15) each added cases, and the last caught mutant 2 with a check of
   the turn order of both channels. The six survivors are studied in
-  doc/verification.rst, section 6: one moves a load within the cycle, which only
-  timing sees, one changes the write data payload while valid is low, and four are
-  redundant logic. The row stays in signoff/pending, and the block is not signed off.
+  doc/verification.rst, section 6: three (15, 16, 24) are proved to change no output
+  of their module after a reset (run r17), one (8) moves a load within the cycle,
+  which only timing sees, one (14) changes the write data payload while valid is low,
+  where the interface leaves it undefined, and one (26) is a redundant term, argued
+  but not proved. Two more would have to be caught to meet the bar; by the proofs and
+  the arguments there, at most one (14) could be, and only if the interface defined
+  that payload, so on this draw the bar is out of reach without a change to the
+  frozen RTL. The row stays in
+  signoff/pending, and the block is not signed off.
 - Shift power is an estimate of the project's own (23.5 mW at TT, doc/integration.rst,
   section 7), since the sign-off's activity never shifts the chains.
 - No view has been checked in a top-level run, and the macros' timing and power rest
@@ -102,7 +111,8 @@ estimates.
 
 The project needs the installed `signoff` command, which is the sign-off, and the EDA
 tools listed with their versions and the steps they run in [tools/README.rst](tools/README.rst).
-Open tools (OpenROAD, Yosys, Verilator, KLayout, rumur) do the rest.
+Open tools (OpenROAD, Yosys, Verilator, KLayout, rumur, and SymbiYosys v0.68 with
+ABC for the survivor proofs) do the rest.
 
 ## Use
 
@@ -123,6 +133,7 @@ Open tools (OpenROAD, Yosys, Verilator, KLayout, rumur) do the rest.
     make flow-image   # layout pictures, among them the README's (units.png)
     make pin-table    # doc/pins.rst from the placed pins
     make reset-mtbf   # failure rate of the single reset step flop (specification 6.3)
+    make survivor-proofs  # surviving mutants proved at their module's outputs (outside CI)
     make model        # Murphi models (outside CI)
     make ci           # the CI steps; the test command
 
