@@ -197,4 +197,5 @@ handoff: handoff-eco
 handoff-eco: $(addprefix $(ECO_HANDOFF)/,$(VIEW_FILES)) $(ECO_FINAL)/mfs_eco.gds
 	@cp $(ECO_FINAL)/mfs_eco.gds $(ECO_FINAL)/mfs_eco.v $(ECO_HANDOFF)/
 	@$(call view_check,$(ECO_HANDOFF),$(ECO_HANDOFF)/mfs_FF.lib)
+	@$(call view_top,$(ECO_PLATFORM),$(ECO_HANDOFF),mfs_eco.v,$(ECO_DIR)/views/top,)
 	@ls $(ECO_HANDOFF)

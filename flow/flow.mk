@@ -171,11 +171,33 @@ handoff: handoff-base
 handoff-base: $(addprefix $(HANDOFF)/,$(VIEW_FILES)) $(FLOW_DIR)/final/mfs_final.gds
 	@cp $(FLOW_DIR)/final/mfs_final.gds $(FLOW_DIR)/final/mfs_final.v $(HANDOFF)/
 	@$(call view_check,$(HANDOFF),$(HANDOFF)/mfs_FF.lib)
+	@$(call view_top,$(PLATFORM_DIR),$(HANDOFF),mfs_final.v,$(FLOW_DIR)/views/top,)
 	@ls $(HANDOFF)
 
 # Clock-to-output must grow from FF to TT to SS in the timing models; the SS
 # model given as the FF one must fail.
 view_check = python3 scripts/view_check.py --ss $(1)/mfs_SS.lib --tt $(1)/mfs_TT.lib --ff $(2)
+
+# Each data port bit's setup and hold slack from the timing model against flat
+# timing of the final netlist and parasitics, at each corner, within the
+# tolerance in ps (scripts/view_top.py). A model of another corner, or one with
+# a driver inside its arcs, moves the port bits by 25 ps or more; in run r18 the
+# largest difference was 9.1 ps, at the high-fanout input up_rsp_ready.
+VIEW_TOP_TOLERANCE = 15
+view_top = PLATFORM_DIR=$(1) python3 scripts/view_top.py --views $(2) --netlist $(2)/$(3) \
+  --out $(4) --tolerance $(VIEW_TOP_TOLERANCE) $(5) > $(4).log 2>&1; status=$$?; \
+  grep "^view_top" $(4).log; exit $$status
+
+# The SS model given as the FF one must fail the comparison.
+.PHONY: view-top-bad
+view-top-bad:
+	@echo "flow: model against flat timing with the SS model as the FF one, expected to fail"
+	@mkdir -p $(FLOW_DIR)/views/bad
+	@ln -sf $(abspath $(HANDOFF))/mfs_SS.lib $(FLOW_DIR)/views/bad/mfs_FF.lib
+	@ln -sf $(abspath $(HANDOFF))/mfs_FF.spef $(FLOW_DIR)/views/bad/mfs_FF.spef
+	@ln -sf $(abspath $(HANDOFF))/mfs_final.v $(FLOW_DIR)/views/bad/mfs_final.v
+	@if ( $(call view_top,$(PLATFORM_DIR),$(FLOW_DIR)/views/bad,mfs_final.v,$(FLOW_DIR)/views/top_bad,--corners FF) ); then \
+	  echo "flow: the SS model passed as the FF one"; exit 1; fi
 
 .PHONY: view-check-bad
 view-check-bad: $(HANDOFF)/mfs_SS.lib $(HANDOFF)/mfs_TT.lib
