@@ -438,5 +438,54 @@ that the check fails when the SS model is given as the FF one. The kit has one s
 extraction rules, so the three SPEF files of a set hold the same extraction under each
 corner's name.
 
+``make handoff`` then times each set twice at each corner, once as the timing model in
+a top whose ports are the block's pins and once flat (final netlist and SPEF), with the
+same port context: each data input driven from a DFFHQNx1 on ``clk_mc`` (its
+clock-to-output as the drive), each data output loading such a flip-flop's data pin,
+zero external delay, and the sign-off's variation (5% on cells and nets, 10% on the
+macros in the flat session). It compares the setup and hold slack of every data port
+bit and fails on a difference over 15 ps (scripts/view_top.py); ``make view-top-bad``
+shows that it fails when the SS model is given as the FF one (setup 351.7 ps and hold
+301.5 ps apart). Run r18 ran the comparison on the views of run r16, with the results
+in the following table (worst slack in this context, model against flat, and the
+largest difference of any port bit).
+
+======  ======  ======================  ======================  ======================
+Set     Corner  Setup, model / flat     Hold, model / flat      Largest difference,
+                                                                inputs / outputs
+======  ======  ======================  ======================  ======================
+Base    SS      +123.1 / +124.0 ps      -239.3 / -239.5 ps      8.5 / 1.4 ps
+Base    TT      +349.3 / +349.8 ps      -183.1 / -183.4 ps      6.7 / 0.8 ps
+Base    FF      +474.0 / +474.6 ps      -154.3 / -154.4 ps      5.9 / 0.8 ps
+ECO     SS      +81.3 / +82.1 ps        -244.2 / -244.5 ps      9.1 / 1.5 ps
+ECO     TT      +321.2 / +321.7 ps      -186.3 / -186.6 ps      7.0 / 0.9 ps
+ECO     FF      +452.0 / +452.6 ps      -156.5 / -156.5 ps      6.0 / 0.9 ps
+======  ======  ======================  ======================  ======================
+
+The hold slack is negative in this context only because the flip-flops outside are
+clocked at the top's port with no insertion delay, while the block's registers are
+clocked through its tree (section 4); a top that clocks them at the mean arrival, as
+the port budgets assume (section 3), has the port slack of section 3.3 instead. The largest setup difference is at ``up_rsp_ready``, a
+high-fanout input, in every row: there the model is optimistic in setup by up to
+9.1 ps (ECO, SS), so the top should keep 10 ps of setup margin on that input; it is
+also the port with the least input setup slack at sign-off (+41.0 ps, section 3.3). The
+largest hold difference on an input is 7.4 ps (base, SS, also ``up_rsp_ready``, where
+the model is pessimistic), and on an output 0.4 ps. The 31 bits of
+``up_req_data[63:33]`` reach no cell in either session.
+
+The timing models hold the block's 5% variation inside their input setup and hold
+checks, but not in their delays. In run r18 the same comparison with no derate in
+either session (``--no-derate``) matched the outputs within 1.5 ps, and put the
+inputs up to 35.4 ps apart (ECO, SS), the model pessimistic. A top that applies its 5%
+cell and net derate to the block's model, as the comparison above does, therefore
+counts the block's variation once on every port path. A top that also derates timing
+checks (``-cell_check``) would count it twice on the inputs.
+
+For flat timing at the top, note that OpenSTA with ``read_spef -path`` on the block's
+instance left the port nets without their wire capacitance in this project's trial
+(0.6 fF where the SPEF holds 7.4 fF on ``pri_wdat_ready``, run r18): the top's flat
+timing should check that its port nets carry the block's parasitics.
+
 Both sets are rebuilt from a clean checkout by ``make handoff`` (the base flow first,
-then ``make kit-update`` and the ECO stages). No view has been checked at the top level.
+then ``make kit-update`` and the ECO stages). No view has been used in a real top; the
+comparison above is a one-level top of the project's own.

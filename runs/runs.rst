@@ -38,6 +38,7 @@ r15    c1b7528           mutants   24 of 30 caught  n/a      n/a      n/a    n/a
 r16    eb14187           signoff   66,038 placed    +38.6    0        +5.7   0 (287)   0      30,504 core
 r16    eb14187           ECO       66,694 placed    +24.9    0        +7.3   n/r       0      30,504 core
 r17    a394cae           proofs    3 of 6 proved    n/a      n/a      n/a    n/a       n/a    n/a
+r18    b998690           views     1,895 port bits  n/a      n/a      n/a    n/a       n/a    n/a
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -82,3 +83,7 @@ placement), not a routing overflow.
   and 24 proved to change no output of their module after a reset, and three caught
   mutants give traces; mutant 26 gives a trace only with inputs that the block never
   gives; the score stays 24 of 30.
+- r18_view_top.rst: the timing models of both view sets of run r16 against flat
+  timing in a one-level top: every data port bit within 9.1 ps at SS, TT and FF
+  (``up_rsp_ready`` the largest, the model optimistic in setup); the models hold the
+  block's variation in their input checks only.

@@ -30,8 +30,10 @@ catch them. `signoff run --release` was not run, because it allows
 nothing open. Later commits than eb14187 add the power table and port slack targets
 (scripts/power.mk, scripts/port_slack.tcl, signoff/mfs_power_table.toml and a scan
 activity target in tools/scan.mk), the survivor proofs (scripts/survivor_proof.py,
-run r17 on commit a394cae) and change documents and records. The steps that
-`make signoff` runs are unchanged. All runs are
+run r17 on commit a394cae), the comparison of the timing models with flat timing
+(scripts/view_top.py, run r18 on the views of run r16) and change documents and
+records. That comparison is the one step that later commits add to `make signoff`
+(inside `make handoff`); no whole `make signoff` has run with it yet. All runs are
 listed in [runs/runs.rst](runs/runs.rst), and run r16 in
 [runs/r16_release_signoff.rst](runs/r16_release_signoff.rst).
 
@@ -87,8 +89,11 @@ estimates.
   signoff/pending, and the block is not signed off.
 - Shift power is an estimate of the project's own (23.5 mW at TT, doc/integration.rst,
   section 7), since the sign-off's activity never shifts the chains.
-- No view has been checked in a top-level run, and the macros' timing and power rest
-  on typical views only.
+- No view has been used in a real top. The timing models were compared with flat
+  timing of the block in a one-level top of the project's own (run r18): every data
+  port bit within 9.1 ps at SS, TT and FF for both view sets, the largest at
+  `up_rsp_ready`, where the model is optimistic in setup (doc/integration.rst,
+  section 10). The macros' timing and power rest on typical views only.
 
 ## Layout of the repository
 
@@ -127,7 +132,8 @@ ABC for the survivor proofs) do the rest.
     make kit-update   # the updated kit under build/kit (kit-banned, kit-timing)
     make eco-gds      # the kit-update ECO on the routed base, to build/eco/final
     make eco-checks   # the ECO's own checks and the base's checks on its outputs
-    make handoff      # both view sets: GDS, netlist, LEF, Liberty and SPEF by corner, SDC
+    make handoff      # both view sets: GDS, netlist, LEF, Liberty and SPEF by corner, SDC;
+                      # corner order and timing models against flat timing (view-top-bad)
     make power-table  # sign-off power at SS, TT and FF, shift estimate (RUN=name)
     make port-slack   # worst port slack by edge on sign-off's parasitics
     make flow-image   # layout pictures, among them the README's (units.png)
@@ -145,5 +151,6 @@ and utilization, reserved M7 tracks, layers, pins, macros), the clock tree repor
 SS, TT and FF, the hold-buffer count by kind of path, the IR feed points and the timing
 at the updated kit's capacitance. It then builds the kit-update ECO, runs its own checks
 (no banned cell, outline, pins and macros frozen, at most 5% of cells changed) and the
-base's checks on its outputs, builds both hand-off view sets with their corner check,
-and runs the `signoff` command on the ECO.
+base's checks on its outputs, builds both hand-off view sets with their corner check
+and the comparison of their timing models with flat timing, and runs the `signoff`
+command on the ECO.
