@@ -56,7 +56,7 @@ The SS model given as the FF one fails by 351.7 ps of setup and 301.5 ps of hold
 ==========
 
 - The comparison joined ``make handoff`` in commit b998690; no whole ``make signoff``
-  has run with it.
+  had run with it when this run was made (run r19 later did, with the same figures).
 - The top is the project's own one-level top with flip-flops of the kit at the ports,
   not a chip top; the shift mode's constraints were not compared.
 - The first version of the flat session read the block's parasitics under a top

@@ -39,6 +39,8 @@ r16    eb14187           signoff   66,038 placed    +38.6    0        +5.7   0 (
 r16    eb14187           ECO       66,694 placed    +24.9    0        +7.3   n/r       0      30,504 core
 r17    a394cae           proofs    3 of 6 proved    n/a      n/a      n/a    n/a       n/a    n/a
 r18    b998690           views     1,895 port bits  n/a      n/a      n/a    n/a       n/a    n/a
+r19    67a73ac           signoff   66,038 placed    +38.6    0        +5.7   0 (287)   0      30,504 core
+r19    67a73ac           ECO       66,694 placed    +24.9    0        +7.3   n/r       0      30,504 core
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -87,3 +89,6 @@ placement), not a routing overflow.
   timing in a one-level top: every data port bit within 9.1 ps at SS, TT and FF
   (``up_rsp_ready`` the largest, the model optimistic in setup); the models hold the
   block's variation in their input checks only.
+- r19_make_signoff.rst: ``make signoff`` from a clean checkout with the view comparison
+  in ``make handoff``: both layouts byte for byte those of run r16, SIGNOFF OPEN for
+  both (mutants only), the comparison passed for both view sets.

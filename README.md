@@ -31,15 +31,19 @@ nothing open. Later commits than eb14187 add the power table and port slack targ
 (scripts/power.mk, scripts/port_slack.tcl, signoff/mfs_power_table.toml and a scan
 activity target in tools/scan.mk), the survivor proofs (scripts/survivor_proof.py,
 run r17 on commit a394cae), the comparison of the timing models with flat timing
-(scripts/view_top.py, run r18 on the views of run r16) and change documents and
-records. That comparison is the one step that later commits add to `make signoff`
-(inside `make handoff`); no whole `make signoff` has run with it yet. All runs are
-listed in [runs/runs.rst](runs/runs.rst), and run r16 in
-[runs/r16_release_signoff.rst](runs/r16_release_signoff.rst).
+(scripts/view_top.py, run r18 on the views of run r16, now a step of `make handoff`)
+and change documents and records. Run r19 is `make signoff` from a clean checkout of
+commit 67a73ac, which holds all of these: both layouts came out byte for byte those
+of run r16, both verdicts again SIGNOFF OPEN with only the mutant score open, and
+the view comparison passed for both sets, so every figure below holds for that commit
+too. All runs are listed in [runs/runs.rst](runs/runs.rst), run r16 in
+[runs/r16_release_signoff.rst](runs/r16_release_signoff.rst) and run r19 in
+[runs/r19_make_signoff.rst](runs/r19_make_signoff.rst).
 
 ## Targets and results
 
-The following table holds the specification's targets against the results of run r16,
+The following table holds the specification's targets against the results of run r16
+(which run r19 repeats exactly),
 for the base on the installed kit and for the ECO on the updated kit (12% more wire
 capacitance on M1 to M7, banned cells). Both come from `make signoff` of commit eb14187.
 The macros have typical views only, so timing and power that rest on them are
@@ -144,7 +148,7 @@ ABC for the survivor proofs) do the rest.
     make ci           # the CI steps; the test command
 
 The test command is `make ci`, which `.ci/run` calls. `make signoff` runs outside CI
-(2 h 27 min for the base and the ECO in run r16 at 8 threads). It builds the base to GDS, runs the `signoff`
+(2 h 27 min for the base and the ECO in run r16 at 8 threads, 2 h 10 min in run r19). It builds the base to GDS, runs the `signoff`
 command on it and, beside that, the project's own checks: the four-state reset run, the
 scan shift simulation through every chain, the final layout check (SLVT share, outline
 and utilization, reserved M7 tracks, layers, pins, macros), the clock tree report at
