@@ -5,11 +5,11 @@
 SHELL          := /bin/bash
 THREADS        ?= 8
 PYTHON_EXE     ?= python3
-SIGNOFF_CONFIG ?= signoff/mfs.toml
 SIGNOFF        ?= signoff
 
 .DEFAULT_GOAL := help
 
+include flow/grade.mk
 include tools/tools.mk
 include flow/flow.mk
 include tools/scan.mk

@@ -67,10 +67,10 @@ set_output_delay {*}$outside -min 0   [get_ports -filter "direction == output" m
 
 # The reset inputs are asynchronous and only clear their synchronizers, so they
 # are bounded to one clk_mc period and have no hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_mc_n rst_ref_n}]
+set_max_delay $mc_period -ignore_clock_latency -from [get_ports {rst_mc_n rst_ref_n}]
 set_false_path -hold -from [get_ports {rst_mc_n rst_ref_n}]
 
 # The pacing toggle is the only signal from clk_ref to clk_mc. Its first
 # synchronizer stage is bounded to one clk_mc period and has no hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_ref] -to [get_pins u_pace_sync.stage_first*/D]
+set_max_delay $mc_period -ignore_clock_latency -from [get_clocks clk_ref] -to [get_pins u_pace_sync.stage_first*/D]
 set_false_path -hold -from [get_clocks clk_ref] -to [get_pins u_pace_sync.stage_first*/D]

@@ -6,8 +6,12 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk_mc  -period 909   [get_ports clk_mc]
-create_clock -name clk_ref -period 10000 [get_ports clk_ref]
+# The clk_mc period in ps is the grade's: the flow takes it from the grade's
+# design file, and sign-off from its mode variables.
+set mc_period $::env(CLK_MC_PERIOD)
+
+create_clock -name clk_mc  -period $mc_period [get_ports clk_mc]
+create_clock -name clk_ref -period 10000      [get_ports clk_ref]
 
 # ------------------------------------------------------------------------------
 # Mode
@@ -26,5 +30,5 @@ source constraints/mfs_common.sdc
 
 # The scan outputs show the last flop of each chain and are not read in this
 # mode, so they are bounded to one clk_mc period and have no hold check.
-set_max_delay 909 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $mc_period -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]

@@ -6,6 +6,10 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
+# The functional clk_mc period in ps still bounds the reset inputs and the
+# pacing crossing.
+set mc_period $::env(CLK_MC_PERIOD)
+
 create_clock -name clk_mc  -period 5000 [get_ports clk_mc]
 create_clock -name clk_ref -period 5000 [get_ports clk_ref]
 

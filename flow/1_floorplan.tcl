@@ -19,17 +19,17 @@ set dbu   [$block getDbUnitsPerMicron]
 # Core size
 # ------------------------------------------------------------------------------
 
-# The cells are counted as after the scan swap, so the outline holds the scan
-# netlist at the set utilization.
+# The core is the frozen one; the cells are counted as after the scan swap
+# to report the utilization that the netlist gives it.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [scan_twin $inst]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_area  [expr {$cell_area * 100.0 / $CORE_UTILIZATION}]
-set core_width [expr {ceil(sqrt($core_area / $CORE_ASPECT) / $CORE_GRID_X) * $CORE_GRID_X}]
-set core_height [expr {ceil($core_area / $core_width / $CORE_GRID_Y) * $CORE_GRID_Y}]
-puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
+set core_width  $CORE_WIDTH
+set core_height $CORE_HEIGHT
+puts [format "floorplan: cells and macros %.1f um2, %.2f%% of the core %.3f x %.3f um" \
+  $cell_area [expr {100.0 * $cell_area / $core_width / $core_height}] $core_width $core_height]
 
 # The outline is 4:3 too: the north and south margins are fixed, and the east
 # and west margins take up the difference, on the core grid.

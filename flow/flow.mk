@@ -2,10 +2,7 @@
 # flow.mk : layout stages through placement, and their checks
 # ==============================================================================
 
-FLOW_DIR       ?= build/flow
 THREADS        ?= 8
-PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
-SIGNOFF_CONFIG ?= signoff/mfs.toml
 SDC_FILES      ?= constraints/mfs_func.sdc constraints/mfs_shift.sdc constraints/mfs_common.sdc \
                   constraints/mfs_flow.sdc
 
@@ -30,32 +27,26 @@ FORCE:
 # Stage inputs
 # ------------------------------------------------------------------------------
 
-FLOW_COMMON = flow/load.tcl flow/checks.tcl flow/settings/common.tcl
+# The design file holds the grade's clock period, which the constraints read.
+FLOW_COMMON = flow/load.tcl flow/checks.tcl flow/settings/grade.tcl $(call settings,common) $(DESIGN_FILE)
 
-INPUTS_1_floorplan = $(FLOW_COMMON) flow/1_floorplan.tcl flow/settings/floorplan.tcl \
-                     flow/settings/scan.tcl flow/scan.tcl $(SDC_FILES)
-INPUTS_2_macros    = $(FLOW_COMMON) flow/2_macros.tcl flow/settings/macros.tcl
-INPUTS_3_pins      = $(FLOW_COMMON) flow/3_pins.tcl flow/settings/pins.tcl \
-                     flow/settings/macros.tcl flow/settings/scan.tcl
-INPUTS_4_grid      = $(FLOW_COMMON) flow/4_grid.tcl flow/settings/grid.tcl flow/settings/macros.tcl \
-                     flow/settings/floorplan.tcl
-INPUTS_5_gplace    = $(FLOW_COMMON) flow/5_gplace.tcl flow/settings/place.tcl \
-                     flow/settings/scan.tcl flow/scan.tcl $(SDC_FILES)
-INPUTS_6_place     = $(FLOW_COMMON) flow/6_place.tcl flow/settings/place.tcl $(SDC_FILES)
-INPUTS_7_cts       = $(FLOW_COMMON) flow/7_cts.tcl flow/settings/place.tcl flow/settings/cts.tcl \
-                     flow/settings/scan.tcl flow/scan.tcl $(SDC_FILES)
-INPUTS_8_groute    = $(FLOW_COMMON) flow/8_groute.tcl flow/settings/place.tcl flow/settings/route.tcl $(SDC_FILES)
-INPUTS_9_route     = $(FLOW_COMMON) flow/9_route.tcl flow/settings/route.tcl $(SDC_FILES)
-INPUTS_10_eco      = $(FLOW_COMMON) flow/10_eco.tcl flow/settings/place.tcl flow/settings/route.tcl $(SDC_FILES)
-INPUTS_10_slew     = flow/slew.tcl flow/load.tcl flow/checks.tcl flow/settings/common.tcl \
-                     flow/settings/drive.tcl $(SDC_FILES)
-INPUTS_10_drive    = $(FLOW_COMMON) flow/edit.tcl flow/drive.tcl flow/settings/place.tcl \
-                     flow/settings/route.tcl flow/settings/drive.tcl $(SDC_FILES)
-INPUTS_11_final    = $(FLOW_COMMON) flow/11_final.tcl flow/settings/route.tcl $(SDC_FILES)
-INPUTS_check       = scripts/check_floorplan.tcl flow/settings/common.tcl flow/settings/floorplan.tcl \
-                     flow/settings/macros.tcl flow/settings/pins.tcl flow/settings/grid.tcl \
-                     flow/settings/place.tcl flow/settings/scan.tcl
-INPUTS_early       = $(SIGNOFF_CONFIG) signoff/mfs.limits.toml design.json $(SDC_FILES)
+INPUTS_1_floorplan = $(FLOW_COMMON) flow/1_floorplan.tcl $(call settings,floorplan scan) flow/scan.tcl \
+                     $(SDC_FILES)
+INPUTS_2_macros    = $(FLOW_COMMON) flow/2_macros.tcl $(call settings,macros)
+INPUTS_3_pins      = $(FLOW_COMMON) flow/3_pins.tcl $(call settings,pins macros scan)
+INPUTS_4_grid      = $(FLOW_COMMON) flow/4_grid.tcl $(call settings,grid macros floorplan)
+INPUTS_5_gplace    = $(FLOW_COMMON) flow/5_gplace.tcl $(call settings,place scan) flow/scan.tcl $(SDC_FILES)
+INPUTS_6_place     = $(FLOW_COMMON) flow/6_place.tcl $(call settings,place pins scan) $(SDC_FILES)
+INPUTS_7_cts       = $(FLOW_COMMON) flow/7_cts.tcl $(call settings,place cts scan) flow/scan.tcl $(SDC_FILES)
+INPUTS_8_groute    = $(FLOW_COMMON) flow/8_groute.tcl $(call settings,place route) $(SDC_FILES)
+INPUTS_9_route     = $(FLOW_COMMON) flow/9_route.tcl $(call settings,route) $(SDC_FILES)
+INPUTS_10_eco      = $(FLOW_COMMON) flow/10_eco.tcl $(call settings,place route) $(SDC_FILES)
+INPUTS_10_slew     = flow/slew.tcl $(FLOW_COMMON) $(call settings,drive) $(SDC_FILES)
+INPUTS_10_drive    = $(FLOW_COMMON) flow/edit.tcl flow/drive.tcl $(call settings,place route drive) $(SDC_FILES)
+INPUTS_11_final    = $(FLOW_COMMON) flow/11_final.tcl $(call settings,route) $(SDC_FILES)
+INPUTS_check       = scripts/check_floorplan.tcl flow/settings/grade.tcl \
+                     $(call settings,common floorplan macros pins grid place scan)
+INPUTS_early       = $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG:.toml=.limits.toml) $(DESIGN_FILE) $(SDC_FILES)
 
 # ------------------------------------------------------------------------------
 # Stages

@@ -85,7 +85,7 @@ hold-count:
 
 # The committed feed points must be those of the final DEF: the worst bump
 # offset is found again and compared.
-IR_SOURCES = signoff/mfs_power.toml
+IR_SOURCES ?= signoff/mfs_power.toml
 
 .PHONY: ir-sources ir-sources-update
 ir-sources:

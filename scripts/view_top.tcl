@@ -32,7 +32,7 @@ if {$TOP_KIND eq "model"} {
   read_spef $TOP_VIEWS/mfs_$TOP_CORNER.spef
 }
 
-create_clock -name clk_mc  -period 909   [get_ports clk_mc]
+create_clock -name clk_mc  -period $::env(CLK_MC_PERIOD) [get_ports clk_mc]
 create_clock -name clk_ref -period 10000 [get_ports clk_ref]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_propagated_clock [all_clocks]

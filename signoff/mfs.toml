@@ -19,13 +19,16 @@ gds   = "$flow/final/mfs_final.gds"
 # Modes
 # ------------------------------------------------------------------------------
 
+# The constraints take the clk_mc period, in ps, from CLK_MC_PERIOD.
 [[mode]]
 name = "func"
 sdc  = ["constraints/mfs_func.sdc"]
+vars = { CLK_MC_PERIOD = "909" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/mfs_shift.sdc"]
+vars = { CLK_MC_PERIOD = "909" }
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -87,13 +87,16 @@ extra_lib = ["$kit/banned/lib/NLDM/*VT_FF_*.lib*"]
 # Modes
 # ------------------------------------------------------------------------------
 
+# The constraints take the clk_mc period, in ps, from CLK_MC_PERIOD.
 [[mode]]
 name = "func"
 sdc  = ["constraints/mfs_func.sdc"]
+vars = { CLK_MC_PERIOD = "909" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/mfs_shift.sdc"]
+vars = { CLK_MC_PERIOD = "909" }
 
 # ------------------------------------------------------------------------------
 # Macros

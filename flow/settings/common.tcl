@@ -57,3 +57,10 @@ set TREE_SDC_FILE     constraints/mfs_flow.sdc
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
 set MIN_CLK_ROUTING_LAYER M4
+
+# ------------------------------------------------------------------------------
+# Grade
+# ------------------------------------------------------------------------------
+
+source flow/settings/grade.tcl
+grade_settings common

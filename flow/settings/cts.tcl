@@ -52,3 +52,10 @@ set CTS_MACRO_REACH         30.0
 
 set CTS_SETUP_MARGIN 10
 set CTS_HOLD_MARGIN  10
+
+# ------------------------------------------------------------------------------
+# Grade
+# ------------------------------------------------------------------------------
+
+source flow/settings/grade.tcl
+grade_settings cts

@@ -9,3 +9,10 @@
 set DRIVE_SLEW_LIMIT  320
 set DRIVE_SLEW_MARGIN 10
 set DRIVE_STEP        2
+
+# ------------------------------------------------------------------------------
+# Grade
+# ------------------------------------------------------------------------------
+
+source flow/settings/grade.tcl
+grade_settings drive

@@ -6,9 +6,12 @@
 # Outline
 # ------------------------------------------------------------------------------
 
-# Standard cells of the scan netlist plus macros over the core area, in percent.
-# Core and die are both 4:3; the margin is that of the north and south edges
-# and the least of the east and west ones.
+# The outline was frozen at RTL freeze, when the cells of the scan netlist and
+# the macros filled 52% of the core (specification, section 9). Every grade
+# keeps it, so that either fits the same slot, and the netlist's utilization
+# is only reported.
+set CORE_WIDTH       201.744
+set CORE_HEIGHT      151.200
 set CORE_UTILIZATION 52
 set CORE_ASPECT      0.75
 set CORE_MARGIN      2.16
@@ -28,3 +31,10 @@ set M7_PITCH         0.064
 set M7_OFFSET        0.016
 set M7_PERIOD        3
 set M7_RESERVED      2
+
+# ------------------------------------------------------------------------------
+# Grade
+# ------------------------------------------------------------------------------
+
+source flow/settings/grade.tcl
+grade_settings floorplan

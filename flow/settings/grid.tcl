@@ -60,3 +60,10 @@ set M5_M8_ROWS       7
 set MACRO_M5_WIDTH   0.216
 set MACRO_M5_PITCH   0.768
 set MACRO_M5_FIRST   0.3
+
+# ------------------------------------------------------------------------------
+# Grade
+# ------------------------------------------------------------------------------
+
+source flow/settings/grade.tcl
+grade_settings grid

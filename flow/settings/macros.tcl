@@ -32,3 +32,10 @@ set MIN_PIN_CHANNEL  10.0
 
 set MACRO_ROWS_HALO_X 2.0
 set MACRO_ROWS_HALO_Y 2.0
+
+# ------------------------------------------------------------------------------
+# Grade
+# ------------------------------------------------------------------------------
+
+source flow/settings/grade.tcl
+grade_settings macros

@@ -55,3 +55,10 @@ set CORNER_AVOIDANCE 3.0
 
 # South pins stand this many M5 tracks apart, in the channels between macros.
 set SOUTH_PIN_STEP   4
+
+# ------------------------------------------------------------------------------
+# Grade
+# ------------------------------------------------------------------------------
+
+source flow/settings/grade.tcl
+grade_settings pins

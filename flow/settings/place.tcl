@@ -31,3 +31,10 @@ set MAX_UTILIZATION      70
 
 # Share of SLVT among the standard cell instances, in percent
 set SLVT_MAX_SHARE       28
+
+# ------------------------------------------------------------------------------
+# Grade
+# ------------------------------------------------------------------------------
+
+source flow/settings/grade.tcl
+grade_settings place

@@ -23,3 +23,10 @@ set SCAN_CLOCK_CHAINS  {clk_ref 1}
 # First stages of the synchronizers, which their second stages must follow in
 # a chain.
 set SCAN_SYNC_FIRST    {*u_pace_sync.stage_first*}
+
+# ------------------------------------------------------------------------------
+# Grade
+# ------------------------------------------------------------------------------
+
+source flow/settings/grade.tcl
+grade_settings scan
