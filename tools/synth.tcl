@@ -38,6 +38,12 @@ set_tie_cells -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H}
 # as larger, so synthesis takes SLVT only where a path needs it.
 set_layout_estimate -figures {leak_price 0.04}
 
+# A speed grade may hold settings of its own, which replace those above.
+set grade_file tools/grades/$::env(GRADE).tcl
+if {[file exists $grade_file]} {
+  source $grade_file
+}
+
 # ------------------------------------------------------------------------------
 # Registers
 # ------------------------------------------------------------------------------

@@ -5,7 +5,8 @@
 FLOW_DIR     ?= build/flow
 THREADS      ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILE  ?= design.json
+RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 # ------------------------------------------------------------------------------
 # Place and route
@@ -47,26 +48,27 @@ SYNTH_DIR        = $(FLOW_DIR)/synth
 SYNTH_NETLIST    = $(SYNTH_DIR)/mfs_synth.v
 SYNTH_SDC        = constraints/mfs_func.sdc
 
-INPUTS_synth = tools/synth.tcl $(RTL_FILES) constraints/mfs_func.sdc constraints/mfs_common.sdc
+INPUTS_synth = tools/synth.tcl $(wildcard tools/grades/$(GRADE).tcl) $(DESIGN_FILE) $(RTL_FILES) \
+               constraints/mfs_func.sdc constraints/mfs_common.sdc
 INPUTS_ref   = tools/eqcheck_inputs.py $(RTL_FILES)
 
 # Libraries of the equivalence check: every cell that the netlists may hold
 EQ_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) \
           $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
-$(SYNTH_NETLIST): $(FLOW_DIR)/hash/synth.sum
+$(SYNTH_NETLIST): $(FLOW_DIR)/hash/synth.sum $(GRADE_KIT)
 	@mkdir -p $(SYNTH_DIR)
 	@rm -f $@
 	@echo "flow: synthesis"
 	@PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" \
-	  SYNTH_SDC=$(SYNTH_SDC) TMPDIR=/tmp \
+	  SYNTH_SDC=$(SYNTH_SDC) GRADE=$(GRADE) TMPDIR=/tmp \
 	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-040" $(SYNTH_DIR)/synth.log
 
 # The reference and the job of the equivalence check come with synthesis. The
 # reference leaves out the scan outputs, which the RTL ties low and the chains
 # drive after stitching.
-$(SYNTH_DIR)/mfs_ref.v: $(FLOW_DIR)/hash/ref.sum
+$(SYNTH_DIR)/mfs_ref.v: $(FLOW_DIR)/hash/ref.sum $(GRADE_KIT)
 	@mkdir -p $(SYNTH_DIR)
 	@rm -f $@
 	@gatesyn ref --top mfs $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --threads $(THREADS) \
@@ -113,7 +115,7 @@ xcheck:
 	@echo "sim: four-state reset run"
 	@printf '%s\n' $(XCHECK_FILES) > $(XCHECK_DIR)/files.f
 	@poppy sim -f $(XCHECK_DIR)/files.f --top mfs_tb --timescale 1ns/1ps --seed 1 \
-	  +test=xcheck +period_ns=0.909 > $(XCHECK_DIR)/xcheck.log 2>&1 || { tail -20 $(XCHECK_DIR)/xcheck.log; exit 1; }
+	  +test=xcheck +period_ns=$(CLK_MC_PERIOD_NS) > $(XCHECK_DIR)/xcheck.log 2>&1 || { tail -20 $(XCHECK_DIR)/xcheck.log; exit 1; }
 	@grep -q "^BENCH PASS" $(XCHECK_DIR)/xcheck.log || { tail -20 $(XCHECK_DIR)/xcheck.log; exit 1; }
 	@grep -E "dr09_four_state_reset|^BENCH" $(XCHECK_DIR)/xcheck.log
 
@@ -140,7 +142,7 @@ bench-cases:
 	  printf "$$dir/%s\n" $(RTL_FILES) > $$dir/files.f; \
 	  printf '%s\n' $(BENCH_TB_FILES) >> $$dir/files.f; \
 	  poppy sim -f $$dir/files.f --top mfs_tb --timescale 1ns/1ps --seed 1 $$args \
-	    +period_ns=0.909 > $$dir/sim.log 2>&1; \
+	    +period_ns=$(CLK_MC_PERIOD_NS) > $$dir/sim.log 2>&1; \
 	  if grep -q "^BENCH FAIL" $$dir/sim.log && grep -F "BENCH ERROR" $$dir/sim.log | grep -qF -- "$$expect"; then \
 	    echo "bench-cases: $$name fails as expected: $$(grep -F "BENCH ERROR" $$dir/sim.log | grep -m1 -F -- "$$expect")"; \
 	  else \
