@@ -594,9 +594,10 @@ Die                 207.360 x 155.520 um     4:3, margins 2.808 um east and west
 ==================  =======================  ==========================================
 
 The core is larger than the plan's estimate because the standard cells with scan
-take about 10,400 um2, against the 6,200 um2 the plan assumed. The flow computes the
-outline from the synthesized netlist (flow/1_floorplan.tcl), so the outline stays
-that of this table as long as the frozen RTL and the synthesis script do not change.
+take about 10,400 um2, against the 6,200 um2 the plan assumed. The core and die of this
+table are fixed figures of the flow (flow/settings/floorplan.tcl), so the outline no
+longer follows the synthesized netlist. The netlist's utilization of the core is only
+reported, and the floorplan check holds the base's to 52% within one point.
 
 10 Kit update
 =============

@@ -213,7 +213,7 @@ $(FLOW_DIR)/check.ok: $(FLOW_DIR)/6_place.def $(FLOW_DIR)/1_floorplan.def $(FLOW
 
 # Each bad case must fail the check by every fault that it holds, or the
 # check proves nothing. A case lists the failure lines that it must give.
-CHECK_BAD_floorplan_bad = "FAIL macros" "FAIL scan"
+CHECK_BAD_floorplan_bad = "FAIL macros" "FAIL scan" "FAIL outline"
 CHECK_BAD_pins_bad      = "FAIL pin_order: north" "FAIL pin_order: west" "FAIL pin_order: east"
 
 CHECK_BAD_CASES         = floorplan_bad pins_bad

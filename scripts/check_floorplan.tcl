@@ -59,6 +59,12 @@ if {abs($aspect - $CORE_ASPECT) > 0.01 || $core_width <= $core_height} {
   pass outline [format "core %.3f x %.3f um, height over width %.3f" $core_width $core_height $aspect]
 }
 
+if {abs($core_width - $CORE_WIDTH) > 0.001 || abs($core_height - $CORE_HEIGHT) > 0.001} {
+  fail outline [format "core %.3f x %.3f um, not the frozen %.3f x %.3f um" $core_width $core_height $CORE_WIDTH $CORE_HEIGHT]
+} else {
+  pass outline [format "core %.3f x %.3f um, the frozen outline" $core_width $core_height]
+}
+
 set plan_core [$floorplan getCoreArea]
 if {[$plan_core xMin] != [$core xMin] || [$plan_core yMin] != [$core yMin] ||
     [$plan_core xMax] != [$core xMax] || [$plan_core yMax] != [$core yMax]} {

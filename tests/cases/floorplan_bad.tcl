@@ -1,5 +1,5 @@
 # ==============================================================================
-# floorplan_bad.tcl : placed design with a turned macro and a cut chain
+# floorplan_bad.tcl : turned macro, cut chain, outline off the frozen one
 # ==============================================================================
 
 # u_fmap1 turned so that its pins face away from the map channel
@@ -18,3 +18,6 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# a frozen outline 2.16 um wider than the core
+set CORE_WIDTH [expr {$CORE_WIDTH + 2.16}]
