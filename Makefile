@@ -27,7 +27,7 @@ BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: bench
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench_$(GRADE) -j $(THREADS)
 
 # Surviving mutants proved to change no output of their module after a reset,
 # beside mutants that the bench catches, whose proofs must find a trace

@@ -25,6 +25,10 @@ SCAN_DIR       ?= $(FLOW_DIR)/scan
 NETLIST        ?= $(FLOW_DIR)/6_place.v
 SIGNOFF_DIR    ?= build/signoff/mfs_4800
 IR_SOURCES     ?= signoff/mfs_4800_power.toml
+POWER_CONFIG   ?= signoff/mfs_4800_power_table.toml
+POWER_TABLE    ?= doc/power_table_4800.rst
+POWER_DIR      ?= build/signoff/mfs_4800_power
+SHIFT_SCAN_DIR ?= $(FLOW_DIR)/scan/power
 else
 $(error GRADE is mfs or mfs_4800, not $(GRADE))
 endif
@@ -57,3 +61,14 @@ grade-banned: $(KIT_DIR)/kit.ok
 
 grade-frozen:
 	@python3 scripts/eco_check.py frozen --eco $(GRADE_FINAL)/mfs_final.def $(GRADE_CHECK)
+
+# ------------------------------------------------------------------------------
+# Hand-off views of the grade
+# ------------------------------------------------------------------------------
+
+# The third view set, built as the base's (flow/flow.mk) from the grade's
+# database and the updated kit.
+.PHONY: handoff-grade
+handoff: handoff-grade
+handoff-grade:
+	@$(MAKE) --no-print-directory handoff-base GRADE=mfs_4800

@@ -42,6 +42,13 @@ step scan-bad     make --no-print-directory scan-sim-bad
 step early        make --no-print-directory flow-early THREADS="${THREADS}"
 
 # ------------------------------------------------------------------------------
+# DDR5-4800 grade
+# ------------------------------------------------------------------------------
+
+# The grade shares the base's RTL and bench, which run here at its period.
+step grade-bench  make --no-print-directory bench GRADE=mfs_4800 THREADS="${THREADS}" BENCH_CHECKS=lock,design,bench
+
+# ------------------------------------------------------------------------------
 # Summary
 # ------------------------------------------------------------------------------
 

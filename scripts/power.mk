@@ -6,7 +6,7 @@ POWER_CONFIG  ?= signoff/mfs_power_table.toml
 POWER_CASES   ?= SS_func TT_func FF_func
 POWER_THREADS ?= 1
 POWER_TABLE   ?= doc/power_table.rst
-POWER_DIR      = build/signoff
+POWER_DIR     ?= build/signoff
 RUN           ?=
 
 # ------------------------------------------------------------------------------
@@ -35,7 +35,7 @@ power-run-%:
 
 # The workload never shifts the chains, so shift power comes from the scan shift
 # simulation of the final netlist, on the sign-off's TT parasitics.
-SHIFT_SCAN_DIR = build/scan/power
+SHIFT_SCAN_DIR ?= build/scan/power
 SHIFT_RUN      = $(SHIFT_SCAN_DIR)/mfs_final
 SHIFT_REPORT   = $(SHIFT_RUN)/shift_power.tsv
 SHIFT_SPEF    ?= $(POWER_DIR)/power_TT_func/parasitics/TT.spef

@@ -8,6 +8,8 @@ cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
 FINAL=build/flow/final
+GRADE_MAKE=(make --no-print-directory GRADE=mfs_4800)
+GRADE_FINAL=build/mfs_4800/final
 passed=0
 failed=0
 failures=()
@@ -55,7 +57,8 @@ run_signoff() {
 }
 
 # The base's sign-off runs beside the steps that only read the base, and the
-# ECO's sign-off after it, so that one sign-off runs at a time.
+# ECO's and the grade's sign-offs after it, so that one sign-off runs at a
+# time.
 mkdir -p build/signoff
 step sign-off run_signoff mfs > build/signoff/steps_base.txt 2>&1 &
 base_signoff=$!
@@ -89,6 +92,24 @@ step eco-hold-buffers make --no-print-directory eco-hold-count
 step eco-ir-sources   make --no-print-directory eco-ir-sources
 
 # ------------------------------------------------------------------------------
+# DDR5-4800 grade
+# ------------------------------------------------------------------------------
+
+# The grade is built on the updated kit in its own folder, and judged by its
+# own configuration and by the base's checks pointed at its outputs, with the
+# ECO's banned-cell check and the frozen slot of the base.
+step grade-build        "${GRADE_MAKE[@]}" synth final gds THREADS="${THREADS}"
+step grade-ir-sources   "${GRADE_MAKE[@]}" ir-sources FINAL_DEF="${GRADE_FINAL}/mfs_final.def"
+step grade-four-state   "${GRADE_MAKE[@]}" xcheck
+step grade-scan-shift   "${GRADE_MAKE[@]}" scan-sim NETLIST="${GRADE_FINAL}/mfs_final.v"
+step grade-final-layout "${GRADE_MAKE[@]}" final-check THREADS="${THREADS}"
+step grade-clock-tree   "${GRADE_MAKE[@]}" clock-report THREADS="${THREADS}" \
+                          CLOCK_DEF="${GRADE_FINAL}/mfs_final.def" CLOCK_SPEF="${GRADE_FINAL}/mfs_final.spef"
+step grade-hold-buffers "${GRADE_MAKE[@]}" hold-count
+step grade-banned       "${GRADE_MAKE[@]}" grade-banned
+step grade-frozen       "${GRADE_MAKE[@]}" grade-frozen
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
@@ -96,7 +117,7 @@ step handoff          make --no-print-directory handoff THREADS="${THREADS}"
 step view-check-bad   make --no-print-directory view-check-bad
 
 # ------------------------------------------------------------------------------
-# ECO sign-off
+# ECO and grade sign-off
 # ------------------------------------------------------------------------------
 
 # The base's step ran in a subshell: its lines and its count come from there.
@@ -109,6 +130,7 @@ else
   failures+=("sign-off")
 fi
 step eco-sign-off     run_signoff mfs_eco
+step grade-sign-off   run_signoff mfs_4800
 
 # ------------------------------------------------------------------------------
 # Summary
