@@ -64,6 +64,7 @@ close $stream
 set block [ord::get_db_block]
 set plan  {}
 set left  {}
+set buffers {}
 foreach entry $entries {
   if {$entry eq ""} continue
   lassign $entry name net slew
@@ -73,15 +74,23 @@ foreach entry $entries {
   }
   set master [[$inst getMaster] getName]
   set cell   [stronger_cell $master]
-  if {$cell eq ""} {
+  if {$cell ne ""} {
+    lappend plan [list $name $master $cell $net $slew]
+    continue
+  }
+  # A driver that is the strongest of its family gets a buffer beside it,
+  # which takes over its loads.
+  lassign [cell_drive $master] family drive flavour
+  set buffer ${DRIVE_BUFFER}_ASAP7_75t_$flavour
+  if {$family eq "" || [get_lib_cells -quiet */$buffer] eq "" || ![allowed $buffer]} {
     lappend left "$name ($master, net $net, $slew ps)"
     continue
   }
-  lappend plan [list $name $master $cell $net $slew]
+  lappend buffers [list $name $master $buffer $net $slew]
 }
 
 # With nothing to resize, the routed design is kept as it is.
-if {[llength $plan]} {
+if {[llength $plan] || [llength $buffers]} {
   set pins_before [net_pins]
   set masters     [cell_masters]
   remove_fillers
@@ -97,14 +106,26 @@ if {[llength $plan]} {
     $inst setDoNotTouch $kept
     utl::report "drive: $name $master -> $cell, net $net at $slew ps"
   }
+  set index 0
+  foreach item $buffers {
+    lassign $item name master buffer net slew
+    set location {}
+    foreach value [[$block findInst $name] getLocation] {
+      lappend location [expr {double($value) / [$block getDbUnitsPerMicron]}]
+    }
+    insert_buffer -buffer_cell $buffer -net $net -location $location \
+      -buffer_name drive_buffer$index -net_name drive_net$index
+    utl::report "drive: $buffer after $name ($master), net $net at $slew ps"
+    incr index
+  }
   legalize_changed $masters
   clear_changed_nets $pins_before
   global_route -end_incremental
   route_changed $OUT/reports/${DRIVE_STAGE}_drc.rpt
 }
-utl::report "drive: [llength $plan] drivers resized, [llength $left] without a stronger cell"
+utl::report "drive: [llength $plan] drivers resized, [llength $buffers] buffered, [llength $left] left as they are"
 foreach item $left {
-  utl::report "drive: no stronger cell for $item"
+  utl::report "drive: no stronger cell or buffer for $item"
 }
 
 # ------------------------------------------------------------------------------

@@ -78,7 +78,6 @@ $(eval $(call stage,11_final,$(FLOW_DIR)/10_drive.odb))
 # The slew stage reads the routed design's DEF in OpenROAD's timer, whose wire
 # slew is the sign-off timer's, and lists the drivers that the next stage
 # resizes.
-$(FLOW_DIR)/10_eco.def: $(FLOW_DIR)/10_eco.odb
 
 $(FLOW_DIR)/10_slew.txt: $(FLOW_DIR)/10_eco.def $(FLOW_DIR)/hash/10_slew.sum
 	@rm -f $@
@@ -96,10 +95,24 @@ $(FLOW_DIR)/10_drive.odb: $(FLOW_DIR)/10_slew.txt $(FLOW_DIR)/10_eco.odb $(FLOW_
 	  { tail -20 $(FLOW_DIR)/logs/10_drive.log; echo "flow: 10_drive failed, see $(FLOW_DIR)/logs/10_drive.log"; exit 1; }
 	@grep -E "^drive: " $(FLOW_DIR)/logs/10_drive.log
 
-$(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb
-$(FLOW_DIR)/6_place.def $(FLOW_DIR)/6_place.v: $(FLOW_DIR)/6_place.odb
-$(FLOW_DIR)/7_cts.def $(FLOW_DIR)/7_cts.v: $(FLOW_DIR)/7_cts.odb
-$(FLOW_DIR)/final/mfs_final.def $(FLOW_DIR)/final/mfs_final.v: $(FLOW_DIR)/11_final.odb
+# A stage writes its DEF and netlist before its database, so each is dated
+# anew once the database stands, or a later step could keep a result that was
+# made from the stage's previous run.
+define stage_output
+$(1): $(2)
+	@test -f $$@ || { echo "flow: $(2) was written without $$@"; exit 1; }
+	@touch $$@
+endef
+
+$(eval $(call stage_output,$(FLOW_DIR)/10_eco.def,$(FLOW_DIR)/10_eco.odb))
+$(eval $(call stage_output,$(FLOW_DIR)/1_floorplan.def,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stage_output,$(FLOW_DIR)/6_place.def,$(FLOW_DIR)/6_place.odb))
+$(eval $(call stage_output,$(FLOW_DIR)/6_place.v,$(FLOW_DIR)/6_place.odb))
+$(eval $(call stage_output,$(FLOW_DIR)/7_cts.def,$(FLOW_DIR)/7_cts.odb))
+$(eval $(call stage_output,$(FLOW_DIR)/7_cts.v,$(FLOW_DIR)/7_cts.odb))
+$(eval $(call stage_output,$(FLOW_DIR)/final/mfs_final.def,$(FLOW_DIR)/11_final.odb))
+$(eval $(call stage_output,$(FLOW_DIR)/final/mfs_final.v,$(FLOW_DIR)/11_final.odb))
+$(eval $(call stage_output,$(FLOW_DIR)/final/mfs_final.spef,$(FLOW_DIR)/11_final.odb))
 
 .PHONY: floorplan macros pins grid gplace place cts groute route eco drive final
 floorplan: $(FLOW_DIR)/1_floorplan.odb

@@ -10,6 +10,11 @@ THREADS=${THREADS:-8}
 FINAL=build/flow/final
 GRADE_MAKE=(make --no-print-directory GRADE=mfs_4800)
 GRADE_FINAL=build/mfs_4800/final
+
+# The configurations to sign off: all three by default. The base is built in
+# any case, since the ECO starts from it and the grade keeps its slot.
+PARTS=${SIGNOFF_PARTS:-base eco grade}
+part() { [[ " ${PARTS} " == *" $1 "* ]]; }
 passed=0
 failed=0
 failures=()
@@ -34,7 +39,9 @@ step() {
 # ------------------------------------------------------------------------------
 
 step build        make --no-print-directory synth final gds THREADS="${THREADS}"
+if part base; then
 step ir-sources   make --no-print-directory ir-sources
+fi
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -60,6 +67,7 @@ run_signoff() {
 # ECO's and the grade's sign-offs after it, so that one sign-off runs at a
 # time.
 mkdir -p build/signoff
+if part base; then
 step sign-off run_signoff mfs > build/signoff/steps_base.txt 2>&1 &
 base_signoff=$!
 
@@ -74,6 +82,7 @@ step clock-tree   make --no-print-directory clock-report THREADS="${THREADS}" \
                     CLOCK_DEF="${FINAL}/mfs_final.def" CLOCK_SPEF="${FINAL}/mfs_final.spef"
 step hold-buffers make --no-print-directory hold-count
 step kit-update   make --no-print-directory kit-timing THREADS="${THREADS}"
+fi
 
 # ------------------------------------------------------------------------------
 # Kit-update ECO
@@ -81,6 +90,7 @@ step kit-update   make --no-print-directory kit-timing THREADS="${THREADS}"
 
 # The ECO runs on the base just built, with the updated kit, and is judged by
 # its own configuration and by the base's checks pointed at its outputs.
+if part eco; then
 step eco-build        make --no-print-directory kit-update eco-gds THREADS="${THREADS}"
 step eco-banned       make --no-print-directory eco-banned
 step eco-frozen       make --no-print-directory eco-frozen
@@ -90,6 +100,7 @@ step eco-final-layout make --no-print-directory eco-final-check
 step eco-clock-tree   make --no-print-directory eco-clock-report THREADS="${THREADS}"
 step eco-hold-buffers make --no-print-directory eco-hold-count
 step eco-ir-sources   make --no-print-directory eco-ir-sources
+fi
 
 # ------------------------------------------------------------------------------
 # DDR5-4800 grade
@@ -98,6 +109,7 @@ step eco-ir-sources   make --no-print-directory eco-ir-sources
 # The grade is built on the updated kit in its own folder, and judged by its
 # own configuration and by the base's checks pointed at its outputs, with the
 # ECO's banned-cell check and the frozen slot of the base.
+if part grade; then
 step grade-build        "${GRADE_MAKE[@]}" synth final gds THREADS="${THREADS}"
 step grade-ir-sources   "${GRADE_MAKE[@]}" ir-sources FINAL_DEF="${GRADE_FINAL}/mfs_final.def"
 step grade-four-state   "${GRADE_MAKE[@]}" xcheck
@@ -108,29 +120,34 @@ step grade-clock-tree   "${GRADE_MAKE[@]}" clock-report THREADS="${THREADS}" \
 step grade-hold-buffers "${GRADE_MAKE[@]}" hold-count
 step grade-banned       "${GRADE_MAKE[@]}" grade-banned
 step grade-frozen       "${GRADE_MAKE[@]}" grade-frozen
+fi
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-step handoff          make --no-print-directory handoff THREADS="${THREADS}"
-step view-check-bad   make --no-print-directory view-check-bad
+part base && step handoff-base   make --no-print-directory handoff-base THREADS="${THREADS}"
+part base && step view-check-bad make --no-print-directory view-check-bad
+part eco && step handoff-eco     make --no-print-directory handoff-eco THREADS="${THREADS}"
+part grade && step handoff-grade make --no-print-directory handoff-grade THREADS="${THREADS}"
 
 # ------------------------------------------------------------------------------
 # ECO and grade sign-off
 # ------------------------------------------------------------------------------
 
 # The base's step ran in a subshell: its lines and its count come from there.
-wait ${base_signoff}
-cat build/signoff/steps_base.txt
-if grep -q "^signoff: sign-off passed" build/signoff/steps_base.txt; then
-  passed=$((passed + 1))
-else
-  failed=$((failed + 1))
-  failures+=("sign-off")
+if part base; then
+  wait ${base_signoff}
+  cat build/signoff/steps_base.txt
+  if grep -q "^signoff: sign-off passed" build/signoff/steps_base.txt; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("sign-off")
+  fi
 fi
-step eco-sign-off     run_signoff mfs_eco
-step grade-sign-off   run_signoff mfs_4800
+part eco && step eco-sign-off     run_signoff mfs_eco
+part grade && step grade-sign-off run_signoff mfs_4800
 
 # ------------------------------------------------------------------------------
 # Summary

@@ -10,6 +10,10 @@ set DRIVE_SLEW_LIMIT  320
 set DRIVE_SLEW_MARGIN 10
 set DRIVE_STEP        2
 
+# A driver with no stronger cell in its family drives a buffer of this
+# family, in its threshold, which takes over its loads.
+set DRIVE_BUFFER      BUFx6f
+
 # ------------------------------------------------------------------------------
 # Grade
 # ------------------------------------------------------------------------------
