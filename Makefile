@@ -25,8 +25,9 @@ include flow/eco.mk
 
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
+# The grade's configuration reads the updated kit, which is made first.
 .PHONY: bench
-bench:
+bench: $(GRADE_KIT)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench_$(GRADE) -j $(THREADS)
 
 # Surviving mutants proved to change no output of their module after a reset,

@@ -204,6 +204,20 @@ proc tree_nets {root} {
   return $nets
 }
 
+# Place of the pin of a net nearest to a point
+proc nearest_pin {net x y} {
+  set best_distance 1e30
+  foreach iterm [$net getITerms] {
+    lassign [box_centre [[$iterm getInst] getBBox]] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set place [list $pin_x $pin_y]
+    }
+  }
+  return $place
+}
+
 proc net_distance {net x y} {
   set best 1e30
   foreach iterm [$net getITerms] {
@@ -247,6 +261,9 @@ foreach entry $macro_buffers {
   if {$best ne "" && $best ne [[$buffer findITerm A] getNet]} {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $best
+  }
+  if {$CTS_MACRO_BUFFER_AT_TREE && $best ne ""} {
+    $buffer setLocation {*}[nearest_pin $best $x $y]
   }
 }
 estimate_parasitics -placement

@@ -46,6 +46,10 @@ set CTS_MACRO_BUFFER_OFFSET -2.0
 set CTS_MACRO_CLOCK         clk_mc
 set CTS_MACRO_REACH         30.0
 
+# With 1, each macro's buffer then moves beside the tree net that it was hung
+# on, so that the buffer drives the wire to the macro, not the tree net.
+set CTS_MACRO_BUFFER_AT_TREE 0
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
