@@ -13,7 +13,8 @@ The plan was reviewed before design work by reviewers who had no part in it, aga
 the requirements alone. A second review of the plan added cases R2-1 to R2-5. Each
 finding below gives its failing case, its severity, the fix taken into the
 specification, and the test or run that covers it. Tests are named by the bench's
-``+test=`` value. A cover marked *open* has no passing run yet.
+``+test=`` value. A cover marked *open* has no passing run yet. The plan of the
+DDR5-4800 grade was reviewed the same way before its layout (section 5).
 
 2 Findings
 ==========
@@ -229,8 +230,9 @@ table. Each becomes a bench case; those not yet written are marked open.
 4 Layout findings
 =================
 
-A review of the first full layout (run r11) and its sign-off found the faults in the
-following table. Each names the run that covers its fix.
+A review of the first full layout (run r11) and its sign-off found faults L-1 to L-7,
+and a reading of release 1.0 found L-8 and L-9. They are listed in the following
+table, each with the run that covers its fix.
 
 .. list-table::
    :header-rows: 1
@@ -300,3 +302,84 @@ following table. Each names the run that covers its fix.
        flow/drive.tcl, specification 8); the kit-update ECO runs the same stages.
      - run r16: electrical in both modes at every corner; the stage's list of resized
        drivers in the run record
+   * - L-8
+     - 2,763 of release 1.0's 4,312 hold buffers stood on port paths, about three an
+       input bit; in the grade the five on ``mir_ret_data[31]`` took 196 ps of its
+       setup path at SS (run r21, worst setup +16.7 ps).
+     - major
+     - An input needs about 33 ps of hold at FF, most of it the derate on the whole
+       clock latency, and each buffer gives 13 to 17 ps. The repair on global routes,
+       at a margin of 8 ps, also padded ends that met hold. The grade repairs there
+       only what fails (flow/settings/mfs_4800/route.tcl); the delay cells were tried
+       and failed setup at SS.
+     - run r23: 5,819 hold buffers to 4,501 (ports 3,733 to 3,059), setup at SS +16.7
+       to +30.8 ps, hold at FF +5.5 ps; counts by class and cell in the record and
+       ``make hold-count`` of the grade in ``make signoff``: 4,150 in run r26, ports
+       2,875
+   * - L-9
+     - The slew stage read 493 ps on the OR3x1 net to the enables of ``u_rsv`` (run
+       r16) where the sign-off reported nothing.
+     - minor
+     - Traced on the grade (run r24): the flow's extraction gives about 9% more wire
+       capacitance than the sign-off's, 22 ps of slew on that net; the sign-off holds
+       the kit's SIMPLE cells to their library's 4,000 ps default, so only the slew
+       stage holds them to 320 ps. Listed as a weakness; no change.
+     - run r24
+
+5 Speed grade findings
+======================
+
+A review of the grade's plan (architecture section 9), its limits and the released
+design's records found the faults in the following table. Each names the run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-17
+     - At 1.2 GHz the released grid gives about 2.08% of drop on VSS at the repair
+       data macros; M8 and M9 are at their largest width and least spacing, and the
+       core's M5 straps move the drop by 0.03 points.
+     - major
+     - Denser M5 straps over every macro, 0.12 um at 0.384 um a rail in place of
+       0.216 um at 0.768 um, which double the macros' crossings with their M4 supply
+       pins and their stacks to M8 (specification 11.4). Wider straps at the base's
+       pitch gained nothing.
+     - run r21: VSS 2.0784% on the released grid; run r22: 2.0801% with wider straps,
+       1.93% with the denser ones, at the grade's power and 3.3 and 2.2 mW a macro;
+       the grade's whole sign-off, run r26; share in the integration notes, 11.5
+   * - DR-18
+     - The floorplan sized the core from the netlist, so any area outside a window of
+       about 34 um2 gives a die of 32,282 um2, against the die_area_um2 goal.
+     - major
+     - Both grades take the frozen outline as fixed figures (flow/settings/
+       floorplan.tcl); the floorplan check fails a core off those figures, and the
+       grade's sign-off freezes outline, ports, pins and pin order against the base's
+       final DEF.
+     - run r20: the base's floorplan, placement and final DEF equal run r19's; the
+       grade's sign-off, die_area_um2 and frozen (runs r21, r26); floorplan check in CI
+       with its bad case
+   * - DR-19
+     - The OCV line of the budget was scaled with the period, though the clock part
+       does not shrink.
+     - minor
+     - The grade's budget is derived from its own tree (specification 11.2): about
+       744 ps left for logic.
+     - run r26: setup at SS with the derates, +10.2 ps
+   * - DR-20
+     - On the updated kit ``up_rsp_ready`` and ``mir_wdat_ready`` were expected at about
+       -49 and -38 ps at 0.833 ns, and the clock tree does not help port paths.
+     - minor
+     - The grade is synthesized and repaired at its own period, and its ready cones
+       came out faster than the released ones (run r21). The stages read the ports
+       about 8 ps more kindly than sign-off, so the grade's setup repair keeps 13 ps in
+       hand on global routes and 8 ps on extracted wires (run r26). Placement and RTL
+       levers were not needed.
+     - ``make port-slack`` of the grade on its sign-off parasitics: runs r21 and r26
+       (integration notes, 11.2); the settings between them in run r26's record

@@ -14,7 +14,8 @@ to M9, eight SRAM macros and 1,973 signal pins. The top places one instance for 
 mirrored DDR5 channel pair, six in all, with the north edge facing the upstream
 fabric, the west edge abutting the primary channel scheduler and the east edge facing
 the mirror channel scheduler. Function, ports and registers are given in
-doc/specification.rst and doc/interface.rst.
+doc/specification.rst and doc/interface.rst. The DDR5-4800 grade, ``mfs_4800``, runs
+at 1.2 GHz in the same slot, with the same pins; section 11 gives what differs.
 
 Every figure below names the run that produced it. Run r16 is ``make signoff`` from a
 clean checkout of commit eb14187 (runs/r16_release_signoff.rst), or one of the
@@ -408,10 +409,11 @@ the top can cross the block on M8 or M9.
 10 Views and kits
 =================
 
-The top receives two sets of views: the base design and the ECO after the kit update.
+The top receives three sets of views: the base design, the ECO after the kit update,
+and the DDR5-4800 grade (section 11.6).
 Each set holds the GDS, the netlist, the abstract (LEF), a timing model for each of SS,
 TT and FF, the extracted parasitics (SPEF) at each of those corners and the constraints
-(SDC) of each mode. ``make handoff`` builds both sets, and ``make signoff`` runs it. The
+(SDC) of each mode. ``make handoff`` builds all three sets, and ``make signoff`` runs it. The
 sets and their kits are given in the following table.
 
 ========  ====================================  ==========================
@@ -421,6 +423,7 @@ Base      the installed ASAP7 kit               build/flow/views/handoff
 ECO       the updated kit that                  build/eco/views/handoff
           ``make kit-update`` writes under
           build/kit
+Grade     the same updated kit                  build/mfs_4800/views/handoff
 ========  ====================================  ==========================
 
 The updated kit bans the 33- and 333-leg AO, OA, AOI and OAI cells and every SLVT cell
@@ -486,6 +489,141 @@ instance left the port nets without their wire capacitance in this project's tri
 (0.6 fF where the SPEF holds 7.4 fF on ``pri_wdat_ready``, run r18): the top's flat
 timing should check that its port nets carry the block's parasitics.
 
-Both sets are rebuilt from a clean checkout by ``make handoff`` (the base flow first,
+The base and ECO sets are rebuilt from a clean checkout by ``make handoff`` (the base flow first,
 then ``make kit-update`` and the ECO stages). No view has been used in a real top; the
 comparison above is a one-level top of the project's own.
+
+11 The DDR5-4800 grade
+======================
+
+11.1 What differs
+-----------------
+
+``mfs_4800`` is the 1.2 GHz grade of the block for DDR5-4800 parts (specification,
+section 11). It has the base's RTL, ports, outline, pin plan and macros, so the top
+places it in the slot of the base and wires it the same way. It differs in the
+following ways.
+
+- ``clk_mc`` is 0.833 ns. A demand read reaches its channel command in at most 4
+  cycles, 3.33 ns, and each path carries one line every two cycles, 38.4 GB/s.
+- It is built on the updated kit (section 10) from synthesis on, with no banned cell,
+  and its parasitics and timing views are those of the updated kit.
+- The port budgets are the base's in picoseconds: 360 ps north, 320 ps west and 500 ps
+  east of external delay, in and out, from the mean clock arrival (section 3.1).
+- The pacing tick of ``clk_ref`` is 24 cycles of ``clk_mc``.
+- The macros' M5 straps are denser, and the placement, clock tree and routing are the
+  grade's own. Pins, pin order and outline equal the base's final layout, which the
+  grade's sign-off holds (signoff/mfs_4800.toml, ``[frozen]``).
+
+Every figure of this section names its run. Run r26 is ``make signoff`` of the grade
+from a clean checkout (runs/r26_grade_signoff.rst), or one of the project's scripts on
+its layout and sign-off outputs.
+
+11.2 Slack at the ports
+-----------------------
+
+The worst port slack of the grade by edge is given in the following table (setup at
+SS, hold at FF, functional mode), from ``make port-slack GRADE=mfs_4800`` on the
+parasitics that the grade's sign-off extracted. The rows of run r21 are the grade's
+first layout, with the base's settings throughout. The budgets and loads are those of
+section 3.1. The reset inputs and the functional mode's scan outputs are bounded to
+one period of the grade, 833 ps.
+
+=======  =============  ==============  ============  =============  ======
+Edge     Input setup,   Output setup,   Input hold,   Output hold,   Run
+         ps             ps              ps            ps
+=======  =============  ==============  ============  =============  ======
+North    +42.6          +109.7          +9.8          +57.1          r21
+West     +91.0          +92.2           +7.8          +67.4          r21
+East     +23.8          +113.0          +25.0         +55.9          r21
+North    +27.2          +137.2          +10.0         +53.2          r26
+West     +69.5          +101.6          +12.6         +59.8          r26
+East     +11.0          +88.8           +22.6         +47.6          r26
+=======  =============  ==============  ============  =============  ======
+
+In run r26 the north and east input setup figures are the ready inputs
+``up_rsp_ready`` and ``mir_wdat_ready``, which cannot land in a flip-flop first
+(interface, section 1). The east input is the least setup slack of the grade.
+
+11.3 Clocks
+-----------
+
+The insertion delay and skew of the grade's ``clk_mc`` are given in the following
+table (``make clock-report GRADE=mfs_4800`` on the final layout, with the parasitics
+extracted by the flow), measured as in section 4.1. ``clk_ref`` is as in the base.
+
+======  ===========================  =========  ===========  ===========  ============  ==========  ======
+Corner  Insertion at flip-flops,     Skew, all  Skew, flip-  Port regis-  Macro         Largest     Run
+        min/mean/max, ps             sinks, ps  flops, ps    ter offset,  offset, ps    slew, ps
+                                                             ps
+======  ===========================  =========  ===========  ===========  ============  ==========  ======
+SS      327.1 / 337.4 / 358.0        189.6      30.9         13.1         28.5          65.0        r26
+TT      240.6 / 250.3 / 270.9        143.8      30.3         13.9         26.4          56.6        r26
+FF      191.5 / 201.1 / 221.5        119.3      30.0         14.6         25.2          54.9        r26
+======  ===========================  =========  ===========  ===========  ============  ==========  ======
+
+The clock gates lie 176.4 to 286.4 ps from the pin at SS, and the macros' clock pins
+336.8 to 366.0 ps, within 45 ps of the flip-flops' mean at every corner.
+
+The mean arrival at the flip-flops, the reference of the port budgets, is 337.4 ps at
+SS, 250.3 ps at TT and 201.1 ps at FF in this report. The largest slew of the tree at
+TT, 56.6 ps, is at the input of a macro's clock buffer, within the 60 ps limit. At SS
+seven pins of macro clock buffers reach up to 65.0 ps, which no limit covers.
+
+11.4 Power
+----------
+
+The power of the grade is computed as in section 7, with the workload at 0.833 ns and
+the macros at 3.3 mW for each 256x128 and 2.2 mW for each 64x64, 20.9 mW in all. The
+results are given in the following table, which ``make power-table GRADE=mfs_4800
+RUN=r26`` writes from the reports of the runs.
+
+.. include:: power_table_4800.rst
+
+The cells alone (clock network, flip-flops and combinational logic) take 17.4 mW at
+SS, 20.7 mW at TT and 26.9 mW at FF, about a tenth more than the base's, as the clock
+is. The shift row is the project's own estimate, as for the base (section 7.2), and
+has not been signed off.
+
+11.5 Supply grid and IR drop
+----------------------------
+
+The grade's grid is the base's but for the macros' M5 straps (specification, section
+11.5). Its M9 straps are the base's, so the bumps land on them as in section 8 and
+the feed points of the worst bump offset are the same (signoff/mfs_4800_power.toml).
+The figures are given in the following table.
+
+===============================  ===============================  ======
+Item                             Value                            Run
+===============================  ===============================  ======
+Bump grid offset (x, y)          21.0, 19.0 um                    r26
+Drop VDD                         1.10% (7.67 mV at 0.7 V)         r26
+Drop VSS                         1.93% (13.5 mV at 0.7 V)         r26
+Worst point                      ``u_rdat0``, (48.352, 16.08) um  r26
+===============================  ===============================  ======
+
+The grade takes 1.10% of VDD and 1.93% of VSS from ideal supplies at its
+bumps, and leaves the top 0.90% and 0.07% of the 2% limit. As for the base, the
+VSS share left to the top is small and must be checked at the top level.
+
+11.6 Views
+----------
+
+The grade's view set, in build/mfs_4800/views/handoff, holds the same files as the
+base's (section 10), written from the updated kit, and ``make handoff`` checks it in
+the same way. In run r26 every data port bit of its timing models lay within 6.4 ps
+of flat timing at SS, TT and FF. The largest difference is in hold at
+``pri_cmd_ready`` (SS), and the largest in setup 3.5 ps at ``mir_wdat_ready`` (SS),
+the input with the least setup slack of the grade, where the model is optimistic;
+the top should keep 5 ps of setup margin on that input.
+
+11.7 Rebuilding the grade
+-------------------------
+
+``make kit-update`` writes the updated kit under build/kit, and ``make GRADE=mfs_4800
+synth final gds`` builds the grade from the RTL into build/mfs_4800 (the synthesis
+waits for the kit). ``make handoff`` builds the grade's views into
+build/mfs_4800/views/handoff beside the base's and the ECO's, with the same corner
+check and the same comparison of the timing models with flat timing (section 10),
+and ``make signoff`` builds and signs off all three configurations. The views of the
+grade are written from the updated kit.

@@ -610,3 +610,152 @@ most 5% of the base's standard cells changed apart from the banned cells and the
 replacements.
 
 .. include:: eco_table.rst
+
+11 Speed grade mfs_4800
+=======================
+
+11.1 Grade
+----------
+
+``mfs_4800`` is the DDR5-4800 grade of the block: the released RTL and testbench with
+``clk_mc`` at 0.833 ns (1.2 GHz), so one line every two cycles is 38.4 GB/s. It is a
+layout of its own on the updated kit (section 10), with no banned cell at any stage,
+inside the released outline and with the released pins, so that the top can place
+either grade in the same slot. The grade's design file, designs/mfs_4800.json, names
+the same RTL and bench as design.json with the grade's period. The flow, its scripts
+and the constraints serve both grades; the grade's differences are settings by stage
+in flow/settings/mfs_4800/, and it is built in build/mfs_4800/ by
+``make GRADE=mfs_4800``. Its sign-off configuration is signoff/mfs_4800.toml.
+
+The differences from the base are listed in the following table.
+
+===========================  ===============================  ===============================
+Item                         Base                             Grade
+===========================  ===============================  ===============================
+``clk_mc``                   0.909 ns                         0.833 ns
+Kit                          installed                        updated, from the start
+RTL, bench                   released                         the same, no patch
+Outline, pins, macros        frozen at RTL freeze             the base's, held by sign-off
+Macro M5 straps              0.216 um at 0.768 um a rail      0.12 um at 0.384 um a rail
+Hold margin, global routes   8 ps                             just under 0
+Setup margin, global routes  5 ps                             13 ps
+Setup margin, extracted      0 ps                             8 ps
+Macro clock buffers          beside the macro's clock pins    beside their tree net
+Read issue latency           4 cycles, 3.64 ns                4 cycles, 3.33 ns
+Pacing tick                  20 ns, 22 cycles                 20 ns, 24 cycles
+===========================  ===============================  ===============================
+
+Every function, latency and throughput figure is counted in cycles, so the bench
+holds the grade to the same figures at its period. The pacing tick stays at 20 ns
+(section 6.2), which is 24 cycles of the grade's clock; the pacing intervals are
+counted in ticks and keep their time. No timing report of the grade called for a
+change of the RTL, so the grade has none.
+
+11.2 Budget
+-----------
+
+The cycle budget of the grade at the slow corner is shown in the following table,
+from the grade's own clock tree (run r26).
+
+=========================================================  =======
+Item                                                       ps
+=========================================================  =======
+Period                                                     833
+Setup uncertainty                                          27
+OCV of the data path, 5% of about 700 ps                   about 35
+OCV of the clocks, 5% of both latencies below their        about 24
+common point, about 237 ps each
+Left for clock-to-output, logic, wire and setup            about 747
+=========================================================  =======
+
+The clock figures are those of the grade's tree at SS (run r26): the flip-flops are
+clocked 327 to 358 ps after the ``clk_mc`` pin, 337 ps on the mean, and the root buffer
+and the first level below it, about 100 ps, are shared by every register of one half
+of the die. A pair of registers in one half therefore has about 237 ps of each latency
+below its common point, and a pair across the halves the whole of it, 34 ps of OCV
+instead of 24. The clock part does not shrink with the period.
+
+No margin is kept for a kit update, since the grade is built on the updated kit. The
+port budgets are those of the base in picoseconds (section 8), since most of each is
+the neighbour's wire and clock-to-output, which do not shrink with the clock. An east
+output therefore has about 280 ps from its flip-flop to the pin, and an east ready
+input about 225 ps to reach the load enables of its output stage.
+
+11.3 Thresholds
+---------------
+
+The clock tree's buffers are LVT, as in the base. Synthesis reads the three
+thresholds at the grade's period and prices the leakier twin of each cell as larger, and the
+repair stages size and swap cells as timing asks. The grade ends with 10.4% SLVT,
+12.1% LVT and 77.5% RVT cells among its 66,882 logic, flip-flop, buffer and
+clock tree cells (run r26), against the limit of 28% SLVT; the base has 5.5% SLVT.
+
+11.4 Clock tree
+---------------
+
+The grade's tree is built with the base's settings (section 6.1), but for the
+macros' buffers. At the grade's wire capacitance one tree net took the buffers of
+``u_rsv``, ``u_fmap0`` and ``u_fmap1``, up to 30 um away, and the slew at the
+buffers' inputs, at the far ends of those wires, reached 65 ps at TT. Each macro's
+buffer therefore stands beside the tree net that it hangs on and drives the wire to
+its macro itself (``CTS_MACRO_BUFFER_AT_TREE``), which took that slew to 56.6 ps.
+Its insertion at SS is 337.4 ps at the flip-flops' mean, with the clock gates at
+176.4 to 286.4 ps and the macros within 28.5 ps of the flip-flops' mean (run r26).
+A shorter tree below the clock gates, about 80 ps, would return under 10 ps of OCV on
+register paths and nothing on port paths, and was not needed.
+
+11.5 Supply grid
+----------------
+
+At 1.2 GHz the macros dissipate 3.3 mW for each 256x128 and 2.2 mW for each 64x64, and
+the workload takes 84.7 mW at TT. On the base's grid the static drop on VSS reached
+2.08% at ``u_rdat0`` (run r21). The macros' VSS pins are M4 stripes 0.096 um wide,
+one every 1.536 um, which reach the grid only where a macro M5 strap crosses them, and
+about 5 mV of the drop lay between the macro and the grid around it. The grade's
+macro straps stand at half the base's pitch, 0.12 um wide at 0.384 um a rail, so the
+length of M4 between two crossings and the number of stacks to M8 over each macro
+are halved and doubled. The pitch and its half stay whole periods of the reserved M7
+tracks. Wider straps at the base's pitch gained nothing (run r22). M5 elsewhere, M6,
+M8 and M9 are those of the base. The drop of the grade is 1.10% on VDD and 1.93% on
+VSS at the worst bump offset (run r26).
+
+11.6 Hold repair
+----------------
+
+An input port needs about 33 ps of hold at FF, most of it the 5% derate on the whole
+clock latency, which the input delay's reference pin gets no credit for. The repair on
+global routes, at the base's margin of 8 ps, also padded ends that met hold and gave
+most mirror return bits a fifth hold buffer in their setup path. The grade repairs
+hold there only where it fails, and keeps the clock tree stage's margin of 10 ps. The
+stages time the input ports about 8 ps more kindly than sign-off, since they read the
+constraints before any wire exists, so the grade's setup repair keeps 13 ps in hand on
+global routes and 8 ps on extracted wires. The grade has 4,150 hold buffers, 2,875
+of them on port paths (run r26), against 5,819 with the base's margins (run r21).
+
+11.7 Reset step
+---------------
+
+The failure rate of reset step 1 (section 6.3) at the grade's clock is given in the
+following table, from ``make reset-mtbf GRADE=mfs_4800`` on the layout and sign-off
+timing of run r26. Tau, the window and the assertion rate are as in section 6.3.
+
+=========================  ==========================  =======================================
+Item                       Value                       Source
+=========================  ==========================  =======================================
+Clock period               833 ps                      ``clk_mc`` of the grade
+Clock slew at step 1       30.1 ps                     sign-off timing at SS, run r26
+Load of step 1             9.67 fF                     wire 8.10 fF and pins 1.57 fF, run r26
+Clock to output            147.0 ps                    Liberty at SS, slower edge, at that load
+Window T_w                 28.4 ps                     setup 30.0 ps plus hold -1.6 ps
+Tau                        10.4 ps                     INVx1_ASAP7_75t_R FO1, Liberty at SS
+Resolution time t_r        269.8 ps                    slack from step 1 to
+                                                       ``u_rdec_mir.ret_ready``, run r26
+MTBF, one instance         5.0e12 s (1.6e5 years)      run r26
+MTBF, six instances        8.4e11 s (2.7e4 years)      run r26
+=========================  ==========================  =======================================
+
+The grade keeps less resolution time than the base (494.8 ps): the period is 76 ps
+shorter, and its placement leaves step 1 with 8.10 fF of wire to the ready registers
+of both channel edges, against 0.30 fF in the base. Six instances keep an MTBF of
+1,000 years up to a tau of 11.9 ps, only 14% above the estimate, so the grade's
+failure rate rests more on the tau estimate than the base's does.

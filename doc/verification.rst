@@ -78,7 +78,11 @@ The bench is made of the following files.::
 ======
 
 The cases of each run are listed below. The runs themselves, with their seeds, are
-the ``bench.plusargs`` of design.json.::
+the ``bench.plusargs`` of design.json. The DDR5-4800 grade's design file,
+designs/mfs_4800.json, names the same RTL, bench and runs with ``clk_mc`` at 0.833 ns;
+the sign-off adds the period to each run, and every bound of the bench is counted in
+cycles, so the grade is held to the same figures (CI's ``grade-bench`` step and the
+grade's sign-off, run r26).::
 
 
 

@@ -70,7 +70,22 @@ Global route hold margin -0.001     4,501   3,059  +30.8     +5.5      +55.2
 
 The delay cells cut the count by 27% but failed setup at SS: the RVT delay cells
 cost about twice at SS what they give at FF, and the repair padded each mirror bit
-by about 78 ps at FF. The last setting was kept (flow/settings/mfs_4800/route.tcl):
+by about 78 ps at FF. The hold buffers of the final DEF by cell are given in the following table; the
+count of run r26, with the later settings of that run, is given beside them.
+
+====================  ===========  ======================  ===========
+Cell                  r21          Global route margin     r26
+                                   -0.001
+====================  ===========  ======================  ===========
+BUFx2_ASAP7_75t_R     3,412        2,739                   2,313
+BUFx4_ASAP7_75t_R     2,401        1,752                   1,834
+BUFx2_ASAP7_75t_L     5            9                       1
+BUFx3_ASAP7_75t_L     1            1                       0
+BUFx2_ASAP7_75t_SL    0            0                       2
+All                   5,819        4,501                   4,150
+====================  ===========  ======================  ===========
+
+The last setting was kept (flow/settings/mfs_4800/route.tcl):
 the global route stage repairs only the ends that fail, the clock tree stage keeps
 its margin, and hold at FF stays met with 5.5 ps on a scan path. The clock tree
 database is byte for byte that of r21, and the repair on extracted wires found
