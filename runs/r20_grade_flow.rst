@@ -42,4 +42,4 @@ with the scan netlist and macros at 51.93% of the core.
 ==========
 
 No sign-off ran on this build; with the final DEF unchanged, the sign-off figures of
-run r19 stand. The whole ``make signoff`` of the landing commit is run r25.
+run r19 stand. The whole ``make signoff`` runs are r25 (base and ECO) and r26 (grade).

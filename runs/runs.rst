@@ -41,6 +41,14 @@ r17    a394cae           proofs    3 of 6 proved    n/a      n/a      n/a    n/a
 r18    b998690           views     1,895 port bits  n/a      n/a      n/a    n/a       n/a    n/a
 r19    67a73ac           signoff   66,038 placed    +38.6    0        +5.7   0 (287)   0      30,504 core
 r19    67a73ac           ECO       66,694 placed    +24.9    0        +7.3   n/r       0      30,504 core
+r20    f8696d8           final     66,038 placed    n/r      n/r      n/r    n/r       n/r    30,504 core
+r21    55428a8           4800      68,433 cells     +16.7    0        +7.0   n/r       n/r    30,504 core
+r22    f15b28d           4800 IR   grid attempts    n/r      n/r      n/r    n/r       0      30,504 core
+r23    e9c5ae6           4800      hold attempts    +30.8    0        +5.5   n/r       n/r    30,504 core
+r24    e9c5ae6           4800      slew trace       n/a      n/a      n/a    n/a       n/a    n/a
+r25    836b81a           signoff   66,038 placed    +38.6    0        +5.7   0 (287)   0      30,504 core
+r25    836b81a           ECO       66,694 placed    +24.9    0        +7.3   n/r       0      30,504 core
+r26    260efeb           4800      66,882 cells     +10.2    0        +6.8   n/r       0      30,504 core
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -92,3 +100,23 @@ placement), not a routing overflow.
 - r19_make_signoff.rst: ``make signoff`` from a clean checkout with the view comparison
   in ``make handoff``: both layouts byte for byte those of run r16, SIGNOFF OPEN for
   both (mutants only), the comparison passed for both view sets.
+- r20_grade_flow.rst: the flow made to serve both grades (period from the grade, fixed
+  outline, settings by grade); the base's netlist, floorplan, placement and final DEF
+  byte for byte those of run r19.
+- r21_grade_first.rst: the first layout of the DDR5-4800 grade with the base's
+  settings: every timing group passed at 0.833 ns (setup +16.7 ps), the VSS drop
+  failed at 2.08%.
+- r22_grade_grid.rst: the grade's grid: wider macro straps gained nothing, straps at
+  half the pitch took VSS to 1.93%.
+- r23_grade_hold.rst: the grade's port hold buffers: the repair on global routes
+  padded ends that met hold; repairing only what fails took 1,318 buffers out and
+  setup from +16.7 to +30.8 ps; the delay cells failed setup.
+- r24_rsv_enable_slew.rst: the resilver enable's slew traced on the grade: the flow's
+  extraction reads about 9% more wire capacitance than the sign-off's, and the
+  sign-off holds the kit's SIMPLE cells to their library's 4,000 ps default.
+- r25_make_signoff.rst: ``make signoff`` from a clean checkout: base and ECO byte for
+  byte those of run r19, SIGNOFF OPEN for both (mutants only); its grade part, on
+  settings that were then superseded, was stopped before its sign-off.
+- r26_grade_signoff.rst: ``make signoff`` of the grade from a clean checkout, after the
+  make rule that kept a stale slew list, the grade's setup margins and the macro clock
+  buffers at the tree.
