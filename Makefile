@@ -25,9 +25,10 @@ include flow/eco.mk
 
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-# The grade's configuration reads the updated kit, which is made first.
+# The grade's configuration reads the updated kit and the grade's copy of the
+# RTL, which are made first.
 .PHONY: bench
-bench: $(GRADE_KIT)
+bench: $(GRADE_KIT) $(GRADE_RTL)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench_$(GRADE) -j $(THREADS)
 
 # Surviving mutants proved to change no output of their module after a reset,

@@ -1,24 +1,24 @@
 {
   "top": "mfs",
   "files": [
-    "rtl/mfs_pkg.sv",
-    "rtl/mfs_clock_gate.sv",
-    "rtl/mfs_sync.sv",
-    "rtl/mfs_reset_sync.sv",
-    "rtl/mfs_map_ram.sv",
-    "rtl/mfs_tp_ram.sv",
-    "rtl/mfs_pace.sv",
-    "rtl/mfs_req.sv",
-    "rtl/mfs_cfg.sv",
-    "rtl/mfs_steer.sv",
-    "rtl/mfs_order.sv",
-    "rtl/mfs_wenc.sv",
-    "rtl/mfs_rdec.sv",
-    "rtl/mfs_rsp.sv",
-    "rtl/mfs_retry.sv",
-    "rtl/mfs_repq.sv",
-    "rtl/mfs_patrol.sv",
-    "rtl/mfs.sv"
+    "build/mfs_4800/rtl/mfs_pkg.sv",
+    "build/mfs_4800/rtl/mfs_clock_gate.sv",
+    "build/mfs_4800/rtl/mfs_sync.sv",
+    "build/mfs_4800/rtl/mfs_reset_sync.sv",
+    "build/mfs_4800/rtl/mfs_map_ram.sv",
+    "build/mfs_4800/rtl/mfs_tp_ram.sv",
+    "build/mfs_4800/rtl/mfs_pace.sv",
+    "build/mfs_4800/rtl/mfs_req.sv",
+    "build/mfs_4800/rtl/mfs_cfg.sv",
+    "build/mfs_4800/rtl/mfs_steer.sv",
+    "build/mfs_4800/rtl/mfs_order.sv",
+    "build/mfs_4800/rtl/mfs_wenc.sv",
+    "build/mfs_4800/rtl/mfs_rdec.sv",
+    "build/mfs_4800/rtl/mfs_rsp.sv",
+    "build/mfs_4800/rtl/mfs_retry.sv",
+    "build/mfs_4800/rtl/mfs_repq.sv",
+    "build/mfs_4800/rtl/mfs_patrol.sv",
+    "build/mfs_4800/rtl/mfs.sv"
   ],
   "inc": [],
   "clocks": [

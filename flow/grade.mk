@@ -14,8 +14,10 @@ FLOW_DIR       ?= build/flow
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_CONFIG ?= signoff/mfs.toml
 GRADE_KIT       =
+GRADE_RTL       =
 else ifeq ($(GRADE),mfs_4800)
 DESIGN_FILE    ?= designs/mfs_4800.json
+GRADE_RTL       = build/mfs_4800/rtl/patched.ok
 FLOW_DIR       ?= build/mfs_4800
 PLATFORM_DIR   ?= $(KIT_DIR)/asap7
 SIGNOFF_CONFIG ?= signoff/mfs_4800.toml
@@ -38,6 +40,22 @@ endif
 CLK_MC_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 CLK_MC_PERIOD    := $(shell python3 -c 'print("%g" % round($(CLK_MC_PERIOD_NS) * 1000, 3))')
 export GRADE CLK_MC_PERIOD
+
+# ------------------------------------------------------------------------------
+# RTL of the grade
+# ------------------------------------------------------------------------------
+
+# The grade's RTL is the base's with designs/mfs_4800_rtl.patch applied, in a
+# copy that its design file names, so that the base's RTL stays as released.
+build/mfs_4800/rtl/patched.ok: designs/mfs_4800_rtl.patch $(wildcard rtl/*.sv)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp rtl/*.sv $(@D)/
+	@patch -s -d build/mfs_4800 -p1 < designs/mfs_4800_rtl.patch || { echo "grade: RTL patch does not apply"; exit 1; }
+	@touch $@
+
+.PHONY: grade-rtl
+grade-rtl: $(GRADE_RTL)
 
 # Settings files of a stage, with the grade's own where it has one
 settings = $(foreach name,$(1),flow/settings/$(name).tcl $(wildcard flow/settings/$(GRADE)/$(name).tcl))
