@@ -22,6 +22,17 @@ set_timing_derate -early 1.10 -cell_check $macros
 set_timing_derate -late  1.10 -cell_check $macros
 
 # ------------------------------------------------------------------------------
+# Transition
+# ------------------------------------------------------------------------------
+
+# Some of the kit's libraries give no pin a transition limit and default to
+# 4000 ps. Where DESIGN_MAX_TRANSITION is set (the DDR5-4800 grade), every
+# pin is held to the flow's own slew target instead.
+if {[info exists ::env(DESIGN_MAX_TRANSITION)]} {
+  set_max_transition $::env(DESIGN_MAX_TRANSITION) [current_design]
+}
+
+# ------------------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------------------
 

@@ -18,6 +18,8 @@ GRADE_RTL       =
 else ifeq ($(GRADE),mfs_4800)
 DESIGN_FILE    ?= designs/mfs_4800.json
 GRADE_RTL       = build/mfs_4800/rtl/patched.ok
+DESIGN_MAX_TRANSITION = 320
+export DESIGN_MAX_TRANSITION
 FLOW_DIR       ?= build/mfs_4800
 PLATFORM_DIR   ?= $(KIT_DIR)/asap7
 SIGNOFF_CONFIG ?= signoff/mfs_4800.toml

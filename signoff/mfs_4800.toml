@@ -82,16 +82,17 @@ lib  = ["$kit/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_FF_nldm_211120.lib.gz",
 # Modes
 # ------------------------------------------------------------------------------
 
-# The constraints take the clk_mc period, in ps, from CLK_MC_PERIOD.
+# The constraints take the clk_mc period, in ps, from CLK_MC_PERIOD, and hold
+# every pin to the flow's slew target of 320 ps, DESIGN_MAX_TRANSITION.
 [[mode]]
 name = "func"
 sdc  = ["constraints/mfs_func.sdc"]
-vars = { CLK_MC_PERIOD = "833" }
+vars = { CLK_MC_PERIOD = "833", DESIGN_MAX_TRANSITION = "320" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/mfs_shift.sdc"]
-vars = { CLK_MC_PERIOD = "833" }
+vars = { CLK_MC_PERIOD = "833", DESIGN_MAX_TRANSITION = "320" }
 
 # ------------------------------------------------------------------------------
 # Macros
