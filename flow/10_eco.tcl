@@ -31,6 +31,7 @@ proc report_limits {title} {
 }
 
 extract_routed $OUT/eco/before.spef
+read_ports_on_wires $TREE_SDC_FILE read_spef $OUT/eco/before.spef
 utl::redirectFileBegin $OUT/reports/eco_before.txt
 report_limits "Routed design before the repair, extracted parasitics, corners slow and fast"
 utl::redirectFileEnd
@@ -99,6 +100,7 @@ check_supplies
 # The DEF is written ahead of extraction, which drops the router's patches.
 write_def $OUT/10_eco.def
 extract_routed $OUT/eco/after.spef
+read_ports_on_wires $TREE_SDC_FILE read_spef $OUT/eco/after.spef
 utl::redirectFileBegin $OUT/reports/eco_after.txt
 report_limits "Routed design after the repair, extracted parasitics, corners slow and fast"
 utl::redirectFileEnd

@@ -22,6 +22,7 @@ file mkdir $OUT/final
 write_def $OUT/final/mfs_final.def
 write_verilog -remove_cells [list $TAP_CELL FILLER* DECAP*] $OUT/final/mfs_final.v
 extract_routed $OUT/final/mfs_final.spef
+read_ports_on_wires $TREE_SDC_FILE read_spef $OUT/final/mfs_final.spef
 
 # ------------------------------------------------------------------------------
 # Checks

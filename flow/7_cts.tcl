@@ -23,14 +23,43 @@ set block [ord::get_db_block]
 # Macro clock pins off the tree
 # ------------------------------------------------------------------------------
 
-set macro_pins {}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return "NULL"
+}
+
+proc box_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Each entry holds the pin taken off the tree, its net, its macro and the
+# macro's clock pin. With CTS_MACRO_GATES, a macro clock pin stays behind its
+# own gate, whose clock pin leaves the tree in its place; the gate takes the
+# stronger cell that a macro clock pin needs and stands beside that pin.
+set dbu         [$block getDbUnitsPerMicron]
+set gate_cell   [[ord::get_db] findMaster $CTS_MACRO_GATE_CELL]
+set macro_pins  {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin $MACRO_CLOCK_PINS {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} continue
-    lappend macro_pins [list $iterm [$iterm getNet]]
-    $iterm disconnect
+    set tree_pin $iterm
+    if {$CTS_MACRO_GATES} {
+      set gate [net_driver [$iterm getNet]]
+      if {$gate eq "NULL" || ![string match "ICG*" [[$gate getMaster] getName]]} {
+        utl::error FLW 21 "[$inst getName]/$pin is not driven by a clock gate"
+      }
+      $gate swapMaster $gate_cell
+      lassign [box_centre [$iterm getBBox]] pin_x pin_y
+      $gate setLocation [expr {$pin_x + round($CTS_MACRO_GATE_OFFSET * $dbu)}] $pin_y
+      $gate setPlacementStatus PLACED
+      set tree_pin [$gate findITerm CLK]
+    }
+    lappend macro_pins [list $tree_pin [$tree_pin getNet] $inst $iterm]
+    $tree_pin disconnect
   }
 }
 puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
@@ -49,13 +78,6 @@ clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
 # Each macro gets a buffer of its own at its clock pins, driven from the net
 # of the leaf buffer nearest to them, so that the macro is clocked at the leaf
 # level of the register tree without loading a leaf net.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return "NULL"
-}
-
 proc clock_leaf_buffers {root} {
   set leaves {}
   set queue  [list $root]
@@ -83,31 +105,26 @@ proc clock_leaf_buffers {root} {
   return $leaves
 }
 
-proc box_centre {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-set dbu        [$block getDbUnitsPerMicron]
 set buffer_cell [[ord::get_db] findMaster $CTS_MACRO_BUFFER]
 set leaves_of  {}
 set macro_buffers {}
 set index      0
 set macros {}
 foreach entry $macro_pins {
-  set inst [[lindex $entry 0] getInst]
+  set inst [lindex $entry 2]
   if {$inst ni $macros} { lappend macros $inst }
 }
 foreach macro $macros {
   set pins {}
   foreach entry $macro_pins {
-    if {[[lindex $entry 0] getInst] eq $macro} { lappend pins $entry }
+    if {[lindex $entry 2] eq $macro} { lappend pins $entry }
   }
   set root [lindex $pins 0 1]
   set key  [$root getName]
   if {![dict exists $leaves_of $key]} {
     dict set leaves_of $key [clock_leaf_buffers $root]
   }
-  lassign [box_centre [[lindex $pins 0 0] getBBox]] pin_x pin_y
+  lassign [box_centre [[lindex $pins 0 3] getBBox]] pin_x pin_y
   set best ""
   set best_distance 1e30
   foreach leaf [dict get $leaves_of $key] {
@@ -243,7 +260,7 @@ foreach entry $macro_buffers {
     dict set tree_of $key [tree_nets [$block findNet $key]]
   }
   set name     [$buffer getName]
-  set clock_pin [[[lindex $pins 0 0] getInst] getName]/[[[lindex $pins 0 0] getMTerm] getName]
+  set clock_pin [[[lindex $pins 0 3] getInst] getName]/[[[lindex $pins 0 3] getMTerm] getName]
   set own_delay [expr {[rise_arrival $clock_pin] - [rise_arrival $name/A]}]
   lassign [$buffer getLocation] x y
   set best ""
@@ -270,7 +287,7 @@ estimate_parasitics -placement
 foreach entry $macro_buffers {
   lassign $entry buffer pins
   foreach pin $pins {
-    set clock_pin [[[lindex $pin 0] getInst] getName]/[[[lindex $pin 0] getMTerm] getName]
+    set clock_pin [[[lindex $pin 3] getInst] getName]/[[[lindex $pin 3] getMTerm] getName]
     puts [format "cts: %-32s on %-20s arrives at %.1f ps, %+.1f ps from the flops' mean" $clock_pin \
       [[[$buffer findITerm A] getNet] getName] [rise_arrival $clock_pin] [expr {[rise_arrival $clock_pin] - $target}]]
   }
@@ -286,6 +303,7 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
+read_ports_on_wires $TREE_SDC_FILE estimate_parasitics -placement
 repair_timing -setup -setup_margin $CTS_SETUP_MARGIN
 repair_timing -hold -hold_margin $CTS_HOLD_MARGIN
 detailed_placement

@@ -31,6 +31,7 @@ global_route -congestion_iterations $ROUTE_ITERATIONS \
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+read_ports_on_wires $TREE_SDC_FILE estimate_parasitics -global_routing
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $GRT_SETUP_MARGIN
 repair_timing -hold -hold_margin $GRT_HOLD_MARGIN

@@ -105,6 +105,15 @@ proc check_supplies {} {
 
 # Extracted parasitics of the routed design, written and read back, with the
 # cut resistances of the kit's layer RC.
+# The constraints set the port loads anew, so the parasitics are read or
+# estimated again after them, by the command that follows the file.
+proc read_ports_on_wires {file args} {
+  if {!$::PORTS_ON_WIRES} return
+  read_constraints $file
+  set_propagated_clock [all_clocks]
+  {*}$args
+}
+
 proc extract_routed {spef} {
   set tech [ord::get_db_tech]
   dict for {layer ohms} $::CUT_RESISTANCE {

@@ -136,6 +136,7 @@ check_macros
 check_supplies
 
 extract_routed $OUT/$DRIVE_STAGE.spef
+read_ports_on_wires $TREE_SDC_FILE read_spef $OUT/$DRIVE_STAGE.spef
 report_eco_timing $OUT/reports/${DRIVE_STAGE}_timing.txt \
   "After the driver resize, extracted parasitics, corners slow and fast"
 

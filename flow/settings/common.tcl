@@ -58,6 +58,11 @@ set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
 set MIN_CLK_ROUTING_LAYER M4
 
+# With 1, a stage reads the constraints again once it has wires, after the
+# clock tree and after each extraction, so that the port budgets take their
+# reference pin at the mean clock arrival on those wires.
+set PORTS_ON_WIRES 0
+
 # ------------------------------------------------------------------------------
 # Grade
 # ------------------------------------------------------------------------------

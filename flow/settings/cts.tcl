@@ -50,6 +50,14 @@ set CTS_MACRO_REACH         30.0
 # on, so that the buffer drives the wire to the macro, not the tree net.
 set CTS_MACRO_BUFFER_AT_TREE 0
 
+# With 1, each macro clock pin stays behind the clock gate that drives it, and
+# the gate's clock pin is hung on the tree in the macro pin's place. The gate
+# then takes the cell below, which drives the 25 fF of a macro clock pin
+# within the slew limit, and stands this far from the pin, in um.
+set CTS_MACRO_GATES       0
+set CTS_MACRO_GATE_CELL   ICGx5_ASAP7_75t_L
+set CTS_MACRO_GATE_OFFSET -1.0
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------

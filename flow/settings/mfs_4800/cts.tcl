@@ -12,3 +12,6 @@
 # macro's buffer therefore stands beside its tree net and drives the long wire
 # itself.
 set CTS_MACRO_BUFFER_AT_TREE 1
+
+# Each macro clock port has a gate of its own in the grade's RTL
+set CTS_MACRO_GATES 1
