@@ -1,5 +1,5 @@
 # ==============================================================================
-# tools.mk : gatesyn, laypnr and eqcheck for the mfs flow
+# tools.mk : gatesyn, laypnr, eqcheck and poppy for the mfs flow
 # ==============================================================================
 
 FLOW_DIR     ?= build/flow
@@ -56,6 +56,9 @@ INPUTS_ref   = tools/eqcheck_inputs.py $(RTL_FILES)
 EQ_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) \
           $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
+# The grade's RTL is a patched copy, made before its content is summed.
+$(FLOW_DIR)/hash/synth.sum $(FLOW_DIR)/hash/ref.sum: $(GRADE_RTL)
+
 $(SYNTH_NETLIST): $(FLOW_DIR)/hash/synth.sum $(GRADE_KIT)
 	@mkdir -p $(SYNTH_DIR)
 	@rm -f $@
@@ -110,7 +113,7 @@ XCHECK_FILES = $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256
                tb/models/fakeregfile_64x64.sv $(shell cat tb/mfs_tb.f)
 
 .PHONY: xcheck
-xcheck:
+xcheck: $(GRADE_RTL)
 	@mkdir -p $(XCHECK_DIR)
 	@echo "sim: four-state reset run"
 	@printf '%s\n' $(XCHECK_FILES) > $(XCHECK_DIR)/files.f
@@ -118,6 +121,89 @@ xcheck:
 	  +test=xcheck +period_ns=$(CLK_MC_PERIOD_NS) > $(XCHECK_DIR)/xcheck.log 2>&1 || { tail -20 $(XCHECK_DIR)/xcheck.log; exit 1; }
 	@grep -q "^BENCH PASS" $(XCHECK_DIR)/xcheck.log || { tail -20 $(XCHECK_DIR)/xcheck.log; exit 1; }
 	@grep -E "dr09_four_state_reset|^BENCH" $(XCHECK_DIR)/xcheck.log
+
+# ------------------------------------------------------------------------------
+# Port traces of the grade against the base
+# ------------------------------------------------------------------------------
+
+# Every bench run of the grade, at the grade's period, on the base's RTL and
+# on the grade's, with scripts/port_trace.sv bound into mfs. Each pair of
+# traces must be identical at every clk_mc edge, and each run must pass.
+PORTS_DIR         = build/ports
+PORTS_DESIGN      = designs/mfs_4800.json
+PORTS_PERIOD_NS   = $(shell python3 -c 'import json; print(json.load(open("$(PORTS_DESIGN)"))["clocks"][0]["period_ns"])')
+PORTS_BASE_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PORTS_GRADE_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PORTS_DESIGN)"))["files"]))')
+PORTS_TB_FILES    = tb/models/ICGx1_ASAP7_75t_L.sv \
+                    $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+                    scripts/port_trace.sv
+
+# Runs into folder $(1), with the grade's RTL taken from folder $(2); at most
+# four simulations at a time
+port_runs = rm -rf $(1); mkdir -p $(1); \
+  printf '%s\n' $(PORTS_BASE_FILES) $(PORTS_TB_FILES) > $(1)/base.f; \
+  printf '%s\n' $(patsubst build/mfs_4800/rtl/%,$(2)/%,$(PORTS_GRADE_FILES)) $(PORTS_TB_FILES) > $(1)/grade.f; \
+  python3 scripts/port_trace.py runs $(PORTS_DESIGN) > $(1)/runs.txt || exit 1; \
+  xargs -P 4 -L 1 sh -c 'side=$$1; name=$$2; shift 2; \
+    poppy sim -f $(1)/$$side.f --top mfs_tb --timescale 1ns/1ps --seed 1 "$$@" +period_ns=$(PORTS_PERIOD_NS) \
+      > $(1)/$$name.$$side.log 2>&1; echo $$? > $(1)/$$name.$$side.rc' run < $(1)/runs.txt
+
+.PHONY: grade-ports grade-ports-bad
+grade-ports: build/mfs_4800/rtl/patched.ok
+	@echo "sim: port traces of the grade against the base, at $(PORTS_PERIOD_NS) ns"
+	@$(call port_runs,$(PORTS_DIR)/runs,build/mfs_4800/rtl)
+	@python3 scripts/port_trace.py compare $(PORTS_DESIGN) $(PORTS_DIR)/runs
+
+# The grade's RTL with tests/cases/grade_ports_bad.patch, which keeps the bench
+# passing; the comparison alone must find the difference.
+grade-ports-bad: build/mfs_4800/rtl/patched.ok
+	@rm -rf $(PORTS_DIR)/bad
+	@mkdir -p $(PORTS_DIR)/bad
+	@cp -r build/mfs_4800/rtl $(PORTS_DIR)/bad/rtl
+	@patch -s -d $(PORTS_DIR)/bad -p1 < tests/cases/grade_ports_bad.patch || { echo "grade-ports-bad: patch does not apply"; exit 1; }
+	@echo "sim: port traces of the grade with tests/cases/grade_ports_bad.patch against the base"
+	@$(call port_runs,$(PORTS_DIR)/bad/runs,$(PORTS_DIR)/bad/rtl)
+	@python3 scripts/port_trace.py compare $(PORTS_DESIGN) $(PORTS_DIR)/bad/runs > $(PORTS_DIR)/bad/compare.txt; \
+	  status=$$?; cat $(PORTS_DIR)/bad/compare.txt; \
+	  [ $$status -ne 0 ] && grep -q "^ports: .* differs at edge" $(PORTS_DIR)/bad/compare.txt || \
+	  { echo "grade-ports-bad: the comparison passed the broken RTL"; exit 1; }
+	@echo "grade-ports-bad: FAIL reported, as it must be"
+
+# ------------------------------------------------------------------------------
+# Macro port access counts
+# ------------------------------------------------------------------------------
+
+# The workload at the grade's period on the released RTL and on the grade's,
+# with every macro port's clocked, enabled and held cycles counted by
+# scripts/macro_access.sv, gives the table of expected clock pin power.
+ACCESS_DIR    = build/access
+ACCESS_TABLE ?= doc/macro_access_4800.rst
+ACCESS_BENCH  = tb/models/ICGx1_ASAP7_75t_L.sv \
+                $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+                scripts/macro_access.sv
+ACCESS_RTL_released = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ACCESS_RTL_grade    = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mfs_4800.json"))["files"]))')
+
+.PHONY: macro-access
+macro-access: build/mfs_4800/rtl/patched.ok
+	@mkdir -p $(ACCESS_DIR)
+	@for rtl in released grade; do \
+	  if [ $$rtl = released ]; then files="$(ACCESS_RTL_released)"; else files="$(ACCESS_RTL_grade)"; fi; \
+	  printf '%s\n' $$files $(ACCESS_BENCH) > $(ACCESS_DIR)/$$rtl.f; \
+	  poppy sim -f $(ACCESS_DIR)/$$rtl.f --top mfs_tb --timescale 1ns/1ps --seed 1 +test=workload +seed=1 \
+	    +period_ns=0.833 > $(ACCESS_DIR)/$$rtl.log 2>&1 || { tail -20 $(ACCESS_DIR)/$$rtl.log; exit 1; }; \
+	  grep -q "^BENCH PASS" $(ACCESS_DIR)/$$rtl.log || { tail -20 $(ACCESS_DIR)/$$rtl.log; exit 1; }; \
+	done
+	@python3 scripts/macro_access.py --before $(ACCESS_DIR)/released.log --after $(ACCESS_DIR)/grade.log \
+	  --period-ns 0.833 --run $(RUN) > $(ACCESS_TABLE).new
+	@mv $(ACCESS_TABLE).new $(ACCESS_TABLE)
+	@grep "^Total" $(ACCESS_TABLE)
+
+# A run that ended with errors gives no table.
+.PHONY: macro-access-bad
+macro-access-bad:
+	@! python3 scripts/macro_access.py --before tests/cases/access_bad.log --after tests/cases/access_bad.log \
+	  --period-ns 0.833 --run bad > /dev/null && echo "macro-access-bad: FAIL reported, as it must be"
 
 # ------------------------------------------------------------------------------
 # Bench checks on broken RTL
