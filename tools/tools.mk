@@ -202,7 +202,7 @@ macro-access: build/mfs_4800/rtl/patched.ok
 # A run that ended with errors gives no table.
 .PHONY: macro-access-bad
 macro-access-bad:
-	@! python3 scripts/macro_access.py --before tests/cases/access_bad.log --after tests/cases/access_bad.log \
+	@! python3 scripts/macro_access.py --before tests/cases/access_bad.txt --after tests/cases/access_bad.txt \
 	  --period-ns 0.833 --run bad > /dev/null && echo "macro-access-bad: FAIL reported, as it must be"
 
 # ------------------------------------------------------------------------------
