@@ -216,9 +216,40 @@ class Design:
                             raise ValueError("net %s has two drivers" % net)
                         self.drivers[net] = ("cell", name, pin)
 
+        self.loads = {}
+        for name, (cell, pins) in netlist.instances.items():
+            outputs = library.cell_outputs(cell)
+            for pin, nets in pins.items():
+                if pin not in outputs:
+                    for net in nets:
+                        self.loads.setdefault(net, []).append((name, pin))
+        self.library = library
+
     def pin_net(self, name, pin):
         nets = self.netlist.instances[name][1].get(pin, [])
         return nets[0] if len(nets) == 1 else None
+
+    # Cells that a clock gate's output reaches through buffers and inverters
+    def gated_cells(self, name):
+        cells = set()
+        queue = [self.pin_net(name, "GCLK")]
+        seen  = set()
+        while queue:
+            net = queue.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for load, _ in self.loads.get(net, []):
+                cell = self.netlist.instances[load][0]
+                if is_buffer(cell):
+                    queue.append(self.pin_net(load, "Y"))
+                else:
+                    cells.add(cell)
+        return cells
+
+    # A macro is a cell with a model of the project's that is no clock gate
+    def is_macro(self, cell):
+        return cell in self.library.project and not is_clock_gate(cell)
 
     # Walks back through buffers, inverters and assigns (and clock gates when
     # asked) to the first other driver. Gives that driver and the parity.
@@ -254,6 +285,15 @@ class Design:
 # ------------------------------------------------------------------------------
 # Trace
 # ------------------------------------------------------------------------------
+
+# A tie cell's low output, its high one inverted, or a constant zero
+def is_held_low(netlist, driver, inversions):
+    kind, name, pin = driver
+    if kind == "constant":
+        return name.endswith("b0") != bool(inversions)
+    if kind == "cell" and netlist.instances[name][0].startswith("TIE"):
+        return (pin == "L") != bool(inversions)
+    return False
 
 def describe(driver):
     kind, name, pin = driver
@@ -342,12 +382,21 @@ def trace(netlist_path, library, settings):
     if missing:
         faults.append("flops on no chain: %d, among them %s" % (len(missing), " ".join(missing[:3])))
 
-    # scan enable at every scan flop and test mode at every clock gate
+    # Scan enable at every scan flop and test mode at every clock gate. A gate
+    # that clocks macros alone has no flop behind it to shift, and its test
+    # enable is held low.
     for name, (cell, _) in sorted(netlist.instances.items()):
         if is_scan_flop(cell):
             pin, port = "SE", enable_port
         elif is_clock_gate(cell):
             pin, port = "SE", TEST_MODE_PORT
+            sinks = design.gated_cells(name)
+            if sinks and all(design.is_macro(sink) for sink in sinks):
+                driver, inversions = design.walk_back(design.pin_net(name, pin))
+                if not is_held_low(netlist, driver, inversions):
+                    faults.append("%s/%s of a macro clock gate comes from %s%s, not a low tie" %
+                                  (name, pin, describe(driver), ", inverted" if inversions else ""))
+                continue
         else:
             continue
         driver, inversions = design.walk_back(design.pin_net(name, pin))
@@ -433,7 +482,7 @@ def reconnect(text, name, pin, net):
 
 # Each case line names an edit by chain and position, counted from the scan
 # input, so that it holds from one netlist to the next.
-def write_bad(cases_path, netlist, chains, out_dir):
+def write_bad(cases_path, netlist, chains, out_dir, library):
     os.makedirs(os.path.join(out_dir, "cases"), exist_ok=True)
     original = open(netlist.path).read()
     written  = []
@@ -455,6 +504,13 @@ def write_bad(cases_path, netlist, chains, out_dir):
             flop = chains[numbers[0]]["flops"][numbers[1]]
             text = reconnect(text, flop, "SI", "1'b0")
             note = "%s scan input tied low" % flop
+        elif kind == "untest":
+            design = Design(netlist, library)
+            gates  = sorted(name for name, (cell, _) in netlist.instances.items()
+                           if is_clock_gate(cell) and any(is_flop(sink) for sink in design.gated_cells(name)))
+            gate = gates[numbers[0]]
+            text = reconnect(text, gate, "SE", "1'b0")
+            note = "%s, a register clock gate, test enable tied low" % gate
         else:
             raise ValueError("unknown edit " + kind)
         path = os.path.join(out_dir, "cases", name + ".v")
@@ -526,7 +582,7 @@ def main(arguments):
     # The bad cases are edits of a netlist that traces clean, checked against
     # its table.
     if arguments[0] == "bad":
-        write_bad(cases, netlist, chains, out_dir)
+        write_bad(cases, netlist, chains, out_dir, library)
     return 0
 
 if __name__ == "__main__":
