@@ -52,9 +52,10 @@ INPUTS_synth = tools/synth.tcl $(wildcard tools/grades/$(GRADE).tcl) $(DESIGN_FI
                constraints/mfs_func.sdc constraints/mfs_common.sdc
 INPUTS_ref   = tools/eqcheck_inputs.py $(RTL_FILES)
 
-# Libraries of the equivalence check: every cell that the netlists may hold
-EQ_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) \
-          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+# Libraries of the equivalence check: every cell that the netlists may hold,
+# by absolute path, since the check runs in a folder of its own
+EQ_LIBS = $(abspath $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) \
+          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib)
 
 # The grade's RTL is a patched copy, made before its content is summed.
 $(FLOW_DIR)/hash/synth.sum $(FLOW_DIR)/hash/ref.sum: $(GRADE_RTL)
