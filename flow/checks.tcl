@@ -105,6 +105,24 @@ proc check_supplies {} {
 
 # Extracted parasitics of the routed design, written and read back, with the
 # cut resistances of the kit's layer RC.
+# Worst setup slack of each edge's inputs and outputs, in the stage's own
+# timer, to set against the sign-off's (make port-slack)
+proc report_port_slack {title} {
+  utl::report $title
+  foreach {edge prefix} {north up_ west pri_ east mir_} {
+    foreach {direction side end} {input -from startpoint output -to endpoint} {
+      set ports [get_ports -quiet ${prefix}* -filter "direction == $direction"]
+      set paths [find_timing_paths $side $ports -path_delay max -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $paths]} {
+        utl::error FLW 22 "no timed path at the $direction ports of the $edge edge"
+      }
+      set path [lindex $paths 0]
+      utl::report [format "ports: %-5s %-6s %+7.1f ps  %s" $edge $direction [get_property $path slack] \
+        [get_full_name [get_property $path $end]]]
+    }
+  }
+}
+
 # The constraints set the port loads anew, so the parasitics are read or
 # estimated again after them, by the command that follows the file.
 proc read_ports_on_wires {file args} {
