@@ -170,6 +170,20 @@ grade-ports-bad: build/mfs_4800/rtl/patched.ok
 	  { echo "grade-ports-bad: the comparison passed the broken RTL"; exit 1; }
 	@echo "grade-ports-bad: FAIL reported, as it must be"
 
+# A surviving mutant of the grade, rebuilt by its patch in a copy of the
+# grade's RTL, against the base: its traces must be identical in every run.
+PORTS_MUTANT ?= tests/grade_m14.patch
+
+.PHONY: grade-ports-mutant
+grade-ports-mutant: build/mfs_4800/rtl/patched.ok
+	@rm -rf $(PORTS_DIR)/mutant
+	@mkdir -p $(PORTS_DIR)/mutant
+	@cp -r build/mfs_4800/rtl $(PORTS_DIR)/mutant/rtl
+	@patch -s -d $(PORTS_DIR)/mutant -p1 < $(PORTS_MUTANT) || { echo "grade-ports-mutant: $(PORTS_MUTANT) does not apply"; exit 1; }
+	@echo "sim: port traces of the grade with $(PORTS_MUTANT) against the base"
+	@$(call port_runs,$(PORTS_DIR)/mutant/runs,$(PORTS_DIR)/mutant/rtl)
+	@python3 scripts/port_trace.py compare $(PORTS_DESIGN) $(PORTS_DIR)/mutant/runs
+
 # ------------------------------------------------------------------------------
 # Macro port access counts
 # ------------------------------------------------------------------------------
