@@ -52,6 +52,16 @@ survivor-proofs-bad:
 signoff:
 	@THREADS=$(THREADS) bash scripts/signoff.sh
 
+# The base's and the ECO's synthesis netlist, final netlists and DEFs must be
+# those of release 1.0 (run r25), byte for byte.
+.PHONY: released released-bad
+released:
+	@sha256sum --check --strict runs/release_1.0.sha256 || { echo "released: the base or the ECO differs from release 1.0"; exit 1; }
+
+released-bad:
+	@sed '1s/^./0/' runs/release_1.0.sha256 > build/release_bad.sha256
+	@! sha256sum --check --strict --quiet build/release_bad.sha256 2>/dev/null && echo "released-bad: FAIL reported, as it must be"
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------

@@ -45,8 +45,13 @@ step early        make --no-print-directory flow-early THREADS="${THREADS}"
 # DDR5-4800 grade
 # ------------------------------------------------------------------------------
 
-# The grade shares the base's RTL and bench, which run here at its period.
-step grade-bench  make --no-print-directory bench GRADE=mfs_4800 THREADS="${THREADS}" BENCH_CHECKS=lock,design,bench
+# The grade's RTL, a patched copy of the base's, runs the locked bench at the
+# grade's period, and every port of every run must equal the base's in every
+# cycle.
+step grade-bench     make --no-print-directory bench GRADE=mfs_4800 THREADS="${THREADS}" BENCH_CHECKS=lock,design,bench
+step grade-ports     make --no-print-directory grade-ports
+step grade-ports-bad make --no-print-directory grade-ports-bad
+step access-bad      make --no-print-directory macro-access-bad
 
 # ------------------------------------------------------------------------------
 # Summary

@@ -102,6 +102,11 @@ step eco-hold-buffers make --no-print-directory eco-hold-count
 step eco-ir-sources   make --no-print-directory eco-ir-sources
 fi
 
+# The base and the ECO stay as release 1.0 built them.
+if part base && part eco; then
+step released         make --no-print-directory released
+fi
+
 # ------------------------------------------------------------------------------
 # DDR5-4800 grade
 # ------------------------------------------------------------------------------
@@ -113,6 +118,7 @@ if part grade; then
 step grade-build        "${GRADE_MAKE[@]}" synth final gds THREADS="${THREADS}"
 step grade-ir-sources   "${GRADE_MAKE[@]}" ir-sources FINAL_DEF="${GRADE_FINAL}/mfs_final.def"
 step grade-four-state   "${GRADE_MAKE[@]}" xcheck
+step grade-ports        make --no-print-directory grade-ports
 step grade-scan-shift   "${GRADE_MAKE[@]}" scan-sim NETLIST="${GRADE_FINAL}/mfs_final.v"
 step grade-final-layout "${GRADE_MAKE[@]}" final-check THREADS="${THREADS}"
 step grade-clock-tree   "${GRADE_MAKE[@]}" clock-report THREADS="${THREADS}" \
