@@ -383,3 +383,98 @@ covers it.
        levers were not needed.
      - ``make port-slack`` of the grade on its sign-off parasitics: runs r21 and r26
        (integration notes, 11.2); the settings between them in run r26's record
+
+6 Power recovery findings
+=========================
+
+A review of the grade's power recovery (architecture section 10), with the macro
+wrappers and their instances, the workload, the constraints and the macros' and clock
+gate's Liberty, found the faults DR-21 to DR-25 in the following table. L-10 and L-11
+are findings of the grade's own runs that are fixed in the same release. Each row
+names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-21
+     - The clock tree stage takes each macro clock pin off its net and looks for leaf
+       buffers from that net. Behind a gate the net is the gate's output, no leaf is
+       found and the stage stops; hanging the macro pins on the free tree instead
+       leaves the 13 gates driving nothing while the bench still passes.
+     - serious
+     - With ``CTS_MACRO_GATES`` (a grade setting, off for the base) the stage takes the
+       gate's clock pin off the tree in the macro pin's place, hangs it on a buffer at
+       the tree net whose arrival puts the macro pin nearest the flip-flops' mean, and
+       stands the gate beside the macro pin (specification 11.8).
+     - run r28: every macro clock pin behind its gate, within 4.2 ps of the
+       flip-flops' mean after the tree; ``make clock-report`` of the grade; the
+       sign-off's power by macro (run r29)
+   * - DR-22
+     - ICGx1 drives a 25 fF macro clock pin at about 187 ps of slew at TT, and 290 to
+       350 ps at SS, against 60 ps at TT; the repair stages do not size cells on clock
+       nets.
+     - serious
+     - The tree stage gives each macro gate ICGx5 (``CTS_MACRO_GATE_CELL``), about
+       40 ps at 28 fF and TT; the 203 register-group gates keep ICGx1.
+     - ``make clock-report`` of the grade at TT (run r29); the sign-off's electrical
+       and clock slew checks
+   * - DR-23
+     - The gate's clock arrives a gate delay, about 60 ps at SS, ahead of the macro
+       pin, so its enable has that much less time; an enable registered a cycle early
+       would have to predict the retry table's and the repair rows' read handshakes,
+       and a wrong guess loses a read.
+     - serious
+     - The macro pins keep their exact enables. Each gate's enable is a function of
+       registers alone: the exact enable where that already holds (maps, progress,
+       repair rows, retry writes), and for the retry table's read port a superset of
+       registers (a line waiting in either channel, or a queued or lost tag), which
+       never predicts a handshake.
+     - the locked bench at 0.833 ns on the grade's RTL; ``make grade-ports``: every
+       port of all 12 runs equal to the base's in every cycle; setup at SS on the
+       gates' enables in the sign-off (run r29)
+   * - DR-24
+     - In the workload patrol and resilver take every idle slot, a waiting repair
+       re-reads its first row in every cycle, and the map macros read the same row in
+       every cycle of a stalled or steady intake. Gating at the ports' enables alone
+       leaves about 19.6 mW of clock pin power and misses 60 mW.
+     - serious
+     - Access counts first (``make macro-access``). The map macros keep a row at their
+       outputs while no write reaches them, an offered repair reads its first row
+       once, and patrol reads the repair rows only for the second copy's compare
+       (specification 11.9).
+     - run r27: 42.0 mW free running, 19.6 mW gated alone, 4.3 mW with the reads
+       removed; the sign-off's power at TT (run r29)
+   * - DR-25
+     - The base and the grade share the constraint files and the stage scripts, so a
+       design-wide maximum transition or a second constraint read changes the
+       released base; after a constraint read the parasitics must be read again.
+     - serious
+     - Both are off unless the grade sets them: ``DESIGN_MAX_TRANSITION`` comes from
+       the grade's make variables and sign-off modes, ``PORTS_ON_WIRES`` from the
+       grade's settings, and the stage reads its parasitics again after the
+       constraints. The grade's RTL is a patch applied to a copy.
+     - the base's synthesis netlist and final DEF equal to run r25's (run r30)
+   * - L-10
+     - The stages chose the port constraints' reference pin while reading the
+       constraints, before the clock tree and the wires existed, and timed the input
+       ports about 8 ps more kindly than sign-off; the grade covered it with 13 and
+       8 ps of setup margin.
+     - major
+     - The grade's stages read the port constraints again after the clock tree and
+       after each extraction, and then the parasitics (flow/checks.tcl,
+       ``read_ports_on_wires``).
+     - run r28 against run r29: the final stage's port slack against the sign-off's
+   * - L-11
+     - The sign-off holds the kit's SIMPLE cells to their library's default transition
+       of 4,000 ps; only the flow's slew stage holds them to 320 ps, on the flow's
+       extraction.
+     - minor
+     - The grade's constraints set a maximum transition of 320 ps on the whole design,
+       so that the sign-off's electrical check holds every cell to the flow's target.
+     - run r29: electrical in both modes at every corner

@@ -634,13 +634,18 @@ Item                         Base                             Grade
 ===========================  ===============================  ===============================
 ``clk_mc``                   0.909 ns                         0.833 ns
 Kit                          installed                        updated, from the start
-RTL, bench                   released                         the same, no patch
+RTL                          released                         released, with gated macro clocks
+                                                              (designs/mfs_4800_rtl.patch)
+Bench                        released                         the same
 Outline, pins, macros        frozen at RTL freeze             the base's, held by sign-off
 Macro M5 straps              0.216 um at 0.768 um a rail      0.12 um at 0.384 um a rail
 Hold margin, global routes   8 ps                             just under 0
 Setup margin, global routes  5 ps                             13 ps
 Setup margin, extracted      0 ps                             8 ps
 Macro clock buffers          beside the macro's clock pins    beside their tree net
+Macro clocks                 free running                     gated at each port (11.8)
+Port constraints             read once a stage                read again on wires (11.6)
+Maximum transition           Liberty's                        320 ps on every pin
 Read issue latency           4 cycles, 3.64 ns                4 cycles, 3.33 ns
 Pacing tick                  20 ns, 22 cycles                 20 ns, 24 cycles
 ===========================  ===============================  ===============================
@@ -649,7 +654,11 @@ Every function, latency and throughput figure is counted in cycles, so the bench
 holds the grade to the same figures at its period. The pacing tick stays at 20 ns
 (section 6.2), which is 24 cycles of the grade's clock; the pacing intervals are
 counted in ticks and keep their time. No timing report of the grade called for a
-change of the RTL, so the grade has none.
+change of the RTL. The grade's RTL differs from the base's only in its macro clocks
+and in the macro reads that nothing uses (sections 11.8 and 11.9), which move no
+transfer at any port by a cycle. Its design file names a copy of the RTL in
+build/mfs_4800/rtl, which make writes from rtl/ and designs/mfs_4800_rtl.patch, so
+that the base's RTL stays as released.
 
 11.2 Budget
 -----------
@@ -759,3 +768,71 @@ shorter, and its placement leaves step 1 with 8.10 fF of wire to the ready regis
 of both channel edges, against 0.30 fF in the base. Six instances keep an MTBF of
 1,000 years up to a tau of 11.9 ps, only 14% above the estimate, so the grade's
 failure rate rests more on the tau estimate than the base's does.
+
+11.8 Macro clock gates
+----------------------
+
+Each of the 13 macro clock pins of the grade has a clock gate of its own in its macro
+wrapper, one on each 256x128 and one on each port of each 64x64. The macros' Liberty
+charges 1.345 pJ on each clock edge whatever the enables, so a free-running clock pin
+takes 3.2 mW at 1.2 GHz, and the 13 pins 42.0 mW. The register-group gates keep the
+kit's ICGx1; the macro gates are swapped for ICGx5 by the clock tree stage, since ICGx1
+drives the 25 fF of a macro clock pin at about 187 ps of slew at TT.
+
+The macro pins keep their exact enables, and each gate takes an enable of its own
+that depends on registers alone, so that the gate, whose clock arrives a gate delay
+ahead of the macro's, never waits on a handshake of the same cycle. The enables are
+listed in the following table.
+
+==========================  ============  ==============================================
+Macro port                  Pin enable    Gate enable
+==========================  ============  ==============================================
+``u_fmap0``, ``u_fmap1``    ``ce_in``     the same, which depends on registers alone
+``u_rsv``                   ``ce_in``     the same
+``u_rdat0-3`` write         ``wen_in``    the same
+``u_rdat0-3`` read          ``ren_in``    the same
+``u_rtry`` write            ``wen_in``    the same (``alloc_valid``, a register)
+``u_rtry`` read             ``ren_in``    a line in either channel's queue, or a queued
+                                          or lost tag: a superset of the read, whose
+                                          choice waits on this cycle's beat handshakes
+==========================  ============  ==============================================
+
+The macros hold no scan flip-flop and are not part of the scan test, so the gates
+have no test enable. In scan shift each gate follows its enable, whose registers the
+chains load, so a macro is clocked only in the shift cycles in which the chains' data
+opens its gate, and may then be written with that data; the block starts from a reset
+after a scan test in any case. The map
+clear after reset writes every row of the three 256x128 macros, whose enables are
+high for those 256 cycles.
+
+The clock tree stage takes each gate's clock pin off the tree in the macro pin's
+place (``CTS_MACRO_GATES``), builds the tree, hangs the gates of each macro on a
+buffer of their own at the tree net whose arrival puts the macro pins nearest the
+flip-flops' mean, and stands each gate beside its macro pin. Section 6.1's rule for
+the macros then holds at the macro pins behind the gates.
+
+11.9 Macro reads without a use
+------------------------------
+
+The workload's access counts (doc/macro_access_4800.rst, ``make macro-access``) showed
+three kinds of macro read whose data no register takes that the macro did not
+already hold. Each is left out in the grade, as the following table shows.
+
+=========================  ===============================  ====================================
+Macro                      Read left out                    Reason it has no use
+=========================  ===============================  ====================================
+``u_fmap0``, ``u_fmap1``   a row read while the macro's     the output holds that row until the
+                           output holds that row and no     macro's next access, and a write
+                           write has reached the macro      leaves the row's old contents there
+``u_rdat0-3``              the first row of an offered      the offer keeps its head entry, and
+                           repair after the offer's first   patrol neither reads nor writes the
+                           cycle                            rows while it stands
+``u_rdat0-3``              a row read for a patrol beat     only the second copy's compare reads
+                           that is not of the second copy   the rows
+=========================  ===============================  ====================================
+
+On the workload the maps' reads fall from 7,632 to 1 and the repair rows' from 9,516
+to 853 (run r27). The expected clock pin power of the 13 pins falls from 42.0 mW free
+running to 19.6 mW with gating at the released enables alone, and to 4.3 mW with the
+reads left out.
+

@@ -495,7 +495,39 @@ of reach of any bench without a change to the RTL, which the RTL freeze and the
 project's rules do not allow for this purpose; for mutants 8 and 26 this rests on
 the arguments above, not on a proof.
 
-7 Not covered by the bench
+7 Mutants of the DDR5-4800 grade
+================================
+
+The grade's RTL is the base's with gated macro clocks and without the macro reads
+that nothing uses (specification, sections 11.8 and 11.9), so sign-off draws the
+grade's mutants from its own RTL. The draw comes from each expression's text, so
+it holds the base's 30 and 20 changes but for the ones that the grade's RTL moved.
+The locked bench catches 25 of 30, against a bar of 26, and 20 of 20 in control
+logic (run r29). Mutant 16, a survivor of the base, is proved equivalent by the
+sign-off on the grade's draw and replaced. Mutant 12 of the grade's draw falls in the
+new wrapper (the chip enable of ``u_fmap0`` stuck at 0) and is caught by
+directed_patrol.
+
+The five survivors are the base's changes 8, 14, 15, 24 and 26, and section 6 gives
+why no port shows 8, 15, 24 and 26. In the grade, mutant 14 (the read enable of
+``u_rdat1`` stuck at 1) no longer changes even the undefined payload: the macro's
+read clock gate has the read enable itself as its enable, so the macro is clocked
+only in the cycles in which that enable was high already, and reads exactly as
+before. ``make grade-ports-mutant`` rebuilds the mutant from tests/grade_m14.patch in a
+copy of the grade's RTL and finds every port of all 12 runs equal to the base's in
+every cycle. That is a comparison on the bench's runs, not a proof, and the
+sign-off's own analysis of idle memory pins did not decide it.
+
+The bar of 26 needs one more of the five caught, and none of them can reach a port,
+so the grade's mutant row stays open in signoff/pending, as the base's does.
+
+A further check that the bench does not make is ``make grade-ports``, in CI, which
+runs all 12 runs on the base's and the grade's RTL and compares every output and
+every valid and ready input at every ``clk_mc`` edge. Its bad case, an ``up_irq`` one
+cycle late (tests/cases/grade_ports_bad.patch), passes all 12 runs of the bench and
+is caught in 10 of them by the comparison.
+
+8 Not covered by the bench
 ==========================
 
 
