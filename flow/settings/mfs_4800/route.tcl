@@ -11,9 +11,3 @@
 # meet hold, and gave most mirror return bits a fifth hold buffer, in their
 # setup paths at SS. The value is just under 0 to stop that padding.
 set GRT_HOLD_MARGIN -0.001
-
-# The stages time the input ports about 8 ps more kindly than sign-off does,
-# since they read the constraints before any wire exists, so the setup repair
-# on global routes and on extracted wires keeps that much more in hand.
-set GRT_SETUP_MARGIN 13
-set ECO_SETUP_MARGIN 8
