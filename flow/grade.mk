@@ -31,6 +31,7 @@ SIGNOFF_DIR    ?= build/signoff/mfs_4800
 IR_SOURCES     ?= signoff/mfs_4800_power.toml
 POWER_CONFIG   ?= signoff/mfs_4800_power_table.toml
 POWER_TABLE    ?= doc/power_table_4800.rst
+POWER_TABLE_SPLIT = --limits signoff/mfs_4800.limits.toml --keep
 POWER_DIR      ?= build/signoff/mfs_4800_power
 SHIFT_SCAN_DIR ?= $(FLOW_DIR)/scan/power
 else

@@ -82,7 +82,7 @@ power-table:
 
 power-table-update:
 	@test -n "$(RUN)" || { echo "power: name the run, as in make power-table RUN=r16"; exit 1; }
-	@python3 scripts/power_table.py --run $(RUN) --out $(POWER_TABLE) --shift $(SHIFT_REPORT) \
+	@python3 scripts/power_table.py --run $(RUN) --out $(POWER_TABLE) --shift $(SHIFT_REPORT) $(POWER_TABLE_SPLIT) \
 	  $(addprefix $(POWER_DIR)/power_,$(POWER_CASES))
 
 # A report without a power check, one without figures and one that cannot be
