@@ -421,9 +421,9 @@ names the run that covers it.
        nets.
      - serious
      - The tree stage gives each macro gate ICGx5 (``CTS_MACRO_GATE_CELL``), about
-       40 ps at 28 fF and TT; the 203 register-group gates keep ICGx1.
-     - ``make clock-report`` of the grade at TT (run r29); the sign-off's electrical
-       and clock slew checks
+       40 ps at 28 fF and TT by its Liberty; the 203 register-group gates keep ICGx1.
+     - ``make clock-report`` of the grade: no sink over 36.4 ps at TT, the macro pins
+       among them (run r28); the sign-off's electrical and clock checks (run r29)
    * - DR-23
      - The gate's clock arrives a gate delay, about 60 ps at SS, ahead of the macro
        pin, so its enable has that much less time; an enable registered a cycle early
@@ -459,7 +459,8 @@ names the run that covers it.
        the grade's make variables and sign-off modes, ``PORTS_ON_WIRES`` from the
        grade's settings, and the stage reads its parasitics again after the
        constraints. The grade's RTL is a patch applied to a copy.
-     - the base's synthesis netlist and final DEF equal to run r25's (run r30)
+     - the base's synthesis netlist and final DEF and the ECO's final DEF equal to run
+       r25's (``make released`` in run r31)
    * - L-10
      - The stages chose the port constraints' reference pin while reading the
        constraints, before the clock tree and the wires existed, and timed the input
@@ -469,7 +470,8 @@ names the run that covers it.
      - The grade's stages read the port constraints again after the clock tree and
        after each extraction, and then the parasitics (flow/checks.tcl,
        ``read_ports_on_wires``).
-     - run r28 against run r29: the final stage's port slack against the sign-off's
+     - runs r28 to r30: the final stage's port slack before and after the second read
+       against the sign-off's; the grade's setup margins back at the base's 5 and 0 ps
    * - L-11
      - The sign-off holds the kit's SIMPLE cells to their library's default transition
        of 4,000 ps; only the flow's slew stage holds them to 320 ps, on the flow's

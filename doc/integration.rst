@@ -514,10 +514,18 @@ following ways.
 - The macros' M5 straps are denser, and the placement, clock tree and routing are the
   grade's own. Pins, pin order and outline equal the base's final layout, which the
   grade's sign-off holds (signoff/mfs_4800.toml, ``[frozen]``).
+- From release 1.2 each macro clock pin has a clock gate of its own, and the macros
+  skip the reads that nothing uses (specification, sections 11.8 and 11.9). Every
+  port sees each transfer in the same cycle as in the base and in release 1.1. The
+  macros are not clocked while idle, so their clock pins take 5.2 mW of the workload's
+  power at TT instead of 43.0 mW, and the top sees a smaller current at the macro row.
+- From release 1.2 the grade's constraints hold every pin to 320 ps of transition,
+  and the grade's view set holds the same limit in its SDC.
 
-Every figure of this section names its run. Run r26 is ``make signoff`` of the grade
-from a clean checkout (runs/r26_grade_signoff.rst), or one of the project's scripts on
-its layout and sign-off outputs.
+Every figure of this section names its run. Run r26 is ``make signoff`` of release
+1.1 of the grade from a clean checkout (runs/r26_grade_signoff.rst), and run r31 that
+of release 1.2 (runs/r31_make_signoff.rst), or one of the project's scripts on their
+layouts and sign-off outputs.
 
 11.2 Slack at the ports
 -----------------------
@@ -627,3 +635,8 @@ build/mfs_4800/views/handoff beside the base's and the ECO's, with the same corn
 check and the same comparison of the timing models with flat timing (section 10),
 and ``make signoff`` builds and signs off all three configurations. The views of the
 grade are written from the updated kit.
+
+Release 1.1 of the grade, with free-running macro clocks, is built from its release
+commit 42e2749 in the same way: ``git checkout 42e2749``, then ``make kit-update`` and
+``make GRADE=mfs_4800 synth final gds``. Its RTL is the base's, without the patch,
+and its views are those of section 11 as it stood at that commit.

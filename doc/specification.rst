@@ -640,8 +640,6 @@ Bench                        released                         the same
 Outline, pins, macros        frozen at RTL freeze             the base's, held by sign-off
 Macro M5 straps              0.216 um at 0.768 um a rail      0.12 um at 0.384 um a rail
 Hold margin, global routes   8 ps                             just under 0
-Setup margin, global routes  5 ps                             13 ps
-Setup margin, extracted      0 ps                             8 ps
 Macro clock buffers          beside the macro's clock pins    beside their tree net
 Macro clocks                 free running                     gated at each port (11.8)
 Port constraints             read once a stage                read again on wires (11.6)
@@ -735,11 +733,17 @@ An input port needs about 33 ps of hold at FF, most of it the 5% derate on the w
 clock latency, which the input delay's reference pin gets no credit for. The repair on
 global routes, at the base's margin of 8 ps, also padded ends that met hold and gave
 most mirror return bits a fifth hold buffer in their setup path. The grade repairs
-hold there only where it fails, and keeps the clock tree stage's margin of 10 ps. The
-stages time the input ports about 8 ps more kindly than sign-off, since they read the
-constraints before any wire exists, so the grade's setup repair keeps 13 ps in hand on
-global routes and 8 ps on extracted wires. The grade has 4,150 hold buffers, 2,875
-of them on port paths (run r26), against 5,819 with the base's margins (run r21).
+hold there only where it fails, and keeps the clock tree stage's margin of 10 ps.
+
+The port budgets take their reference pin at the mean clock arrival as the
+constraints are read. The grade's stages read them again once they have wires, after
+the tree and after each extraction, and then read their parasitics again, since the
+constraints set the port loads anew. Read once, before any wire, the final stage
+timed the input ports 5 to 13 ps apart from sign-off; read again, within 7 ps and
+mostly on the safe side (run r30). Release 1.1 had kept 13 ps of setup in hand on
+global routes and 8 ps on extracted wires for that difference; release 1.2 keeps the
+base's 5 and 0 ps. Release 1.1 had 4,150 hold buffers, 2,875 of them on port paths
+(run r26), against 5,819 with the base's hold margins (run r21).
 
 11.7 Reset step
 ---------------

@@ -125,6 +125,24 @@ STEP_SPEF   ?= $(SIGNOFF_DIR)/parasitics/SS.spef
 STEP_TIMING ?= $(SIGNOFF_DIR)/timing/func/SS/sta.tsv
 RESET_RATE  ?= 1
 
+# Setup at SS and hold at FF of each macro clock gate's enable, on the
+# sign-off's parasitics; a check with no path, or one that fails, fails.
+GATE_CHECK = $(CHECKS_ENV) GATE_DEF=$(FINAL_DEF) openroad -no_init -no_splash -threads 1 -exit scripts/gate_enables.tcl
+
+.PHONY: gate-enables
+gate-enables:
+	@mkdir -p $(CHECKS_DIR)
+	@GATE_CORNER=SS GATE_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef $(GATE_CHECK) > $(CHECKS_DIR)/gate_enables_SS.log 2>&1 & \
+	GATE_CORNER=FF GATE_SPEF=$(SIGNOFF_DIR)/parasitics/FF.spef $(GATE_CHECK) > $(CHECKS_DIR)/gate_enables_FF.log 2>&1; \
+	  fast=$$?; wait $$!; slow=$$?; [ $$slow -eq 0 ] && [ $$fast -eq 0 ] || { echo "gate_enables: a run failed"; exit 1; }
+	@python3 scripts/gate_enables.py $(CHECKS_DIR)/gate_enables_SS.log $(CHECKS_DIR)/gate_enables_FF.log
+
+# An enable that misses its setup must fail the table.
+.PHONY: gate-enables-bad
+gate-enables-bad:
+	@! python3 scripts/gate_enables.py tests/cases/gate_enables_bad.txt tests/cases/gate_enables_bad.txt && \
+	  echo "gate-enables-bad: FAIL reported, as it must be"
+
 .PHONY: reset-mtbf
 reset-mtbf:
 	@mkdir -p $(CHECKS_DIR)
