@@ -568,30 +568,43 @@ Corner  Insertion at flip-flops,     Skew, all  Skew, flip-  Port regis-  Macro 
 SS      327.1 / 337.4 / 358.0        189.6      30.9         13.1         28.5          65.0        r26
 TT      240.6 / 250.3 / 270.9        143.8      30.3         13.9         26.4          56.6        r26
 FF      191.5 / 201.1 / 221.5        119.3      30.0         14.6         25.2          54.9        r26
+SS      310.8 / 322.2 / 335.9        176.2      25.2         13.2         5.7           71.9        r31
+TT      232.7 / 239.6 / 252.3        132.8      19.5         11.6         5.3           49.4        r31
+FF      186.4 / 193.3 / 206.0        108.9      19.6         12.1         6.0           40.4        r31
 ======  ===========================  =========  ===========  ===========  ============  ==========  ======
 
-The clock gates lie 176.4 to 286.4 ps from the pin at SS, and the macros' clock pins
-336.8 to 366.0 ps, within 45 ps of the flip-flops' mean at every corner.
+In run r31 the register-group clock gates lie 159.7 to 277.4 ps from the pin at SS,
+and the macros' clock pins, behind their own gates, 319.2 to 327.9 ps, within 6 ps of
+the flip-flops' mean at every corner. Each macro clock pin is driven by an ICGx5 that
+stands beside it, and the gates of a macro hang on a buffer of their own at the tree
+net whose arrival puts the macro pins nearest the flip-flops' mean (specification,
+section 11.8). In release 1.1 the macros were clocked up to 28.5 ps from that mean.
 
-The mean arrival at the flip-flops, the reference of the port budgets, is 337.4 ps at
-SS, 250.3 ps at TT and 201.1 ps at FF in this report. The largest slew of the tree at
-TT, 56.6 ps, is at the input of a macro's clock buffer, within the 60 ps limit. At SS
-seven pins of macro clock buffers reach up to 65.0 ps, which no limit covers.
+The mean arrival at the flip-flops, the reference of the port budgets, is 322.2 ps at
+SS, 239.6 ps at TT and 193.3 ps at FF in run r31 (337.4, 250.3 and 201.1 ps in run
+r26). The largest slew of the tree at TT is 49.4 ps, at the root buffer's input, and
+no sink is over 36.3 ps, within the 60 ps limit. At SS 16 pins of the top of the tree
+reach up to 71.9 ps, which no limit covers.
 
 11.4 Power
 ----------
 
 The power of the grade is computed as in section 7, with the workload at 0.833 ns and
-the macros at 3.3 mW for each 256x128 and 2.2 mW for each 64x64, 20.9 mW in all. The
+the macros at the limits' 3.3 mW for each 256x128 and 2.2 mW for each 64x64, 20.9 mW
+in all, on top of the macros' Liberty, which is almost all clock pin energy. The
 results are given in the following table, which ``make power-table GRADE=mfs_4800
-RUN=r26`` writes from the reports of the runs.
+RUN=r31`` writes from the reports of the runs, with release 1.1's rows (run r26) kept.
 
 .. include:: power_table_4800.rst
 
-The cells alone (clock network, flip-flops and combinational logic) take 17.4 mW at
-SS, 20.7 mW at TT and 26.9 mW at FF, about a tenth more than the base's, as the clock
-is. The shift row is the project's own estimate, as for the base (section 7.2), and
-has not been signed off.
+Release 1.2 takes 47.2 mW at TT on the workload, against 84.7 mW in release 1.1:
+the macros' Liberty part falls from 43.0 to 5.2 mW, since each macro clock pin toggles
+only in cycles that may access its port, and the macros skip the reads that nothing
+uses. The macro access counts before any layout gave 42.0 mW for the 13 clock pins
+free running and 4.3 mW gated (run r27, doc/macro_access_4800.rst). The cells alone
+take 17.7 mW at SS, 21.2 mW at TT and 27.3 mW at FF. In the shift row the macros are
+clocked only when the chains' data opens their gates. The shift row is the project's
+own estimate, as for the base (section 7.2), and has not been signed off.
 
 11.5 Supply grid and IR drop
 ----------------------------
@@ -619,11 +632,11 @@ VSS share left to the top is small and must be checked at the top level.
 
 The grade's view set, in build/mfs_4800/views/handoff, holds the same files as the
 base's (section 10), written from the updated kit, and ``make handoff`` checks it in
-the same way. In run r26 every data port bit of its timing models lay within 6.4 ps
-of flat timing at SS, TT and FF. The largest difference is in hold at
-``pri_cmd_ready`` (SS), and the largest in setup 3.5 ps at ``mir_wdat_ready`` (SS),
-the input with the least setup slack of the grade, where the model is optimistic;
-the top should keep 5 ps of setup margin on that input.
+the same way. Its SDC holds every pin to 320 ps of transition. In run r31 every data
+port bit of its timing models lay within 7.6 ps of flat timing at SS, TT and FF: the
+largest difference is 7.6 ps in setup at ``pri_ret_data[28]`` (SS), and 6.4 ps in hold
+at ``pri_cmd_ready`` (SS); outputs are within 0.9 ps. In run r26 the largest was
+6.4 ps. The top should keep 8 ps of setup margin on the west return inputs.
 
 11.7 Rebuilding the grade
 -------------------------

@@ -701,15 +701,22 @@ clock tree cells (run r26), against the limit of 28% SLVT; the base has 5.5% SLV
 ---------------
 
 The grade's tree is built with the base's settings (section 6.1), but for the
-macros' buffers. At the grade's wire capacitance one tree net took the buffers of
+macros' clocks. At the grade's wire capacitance one tree net took the buffers of
 ``u_rsv``, ``u_fmap0`` and ``u_fmap1``, up to 30 um away, and the slew at the
-buffers' inputs, at the far ends of those wires, reached 65 ps at TT. Each macro's
-buffer therefore stands beside the tree net that it hangs on and drives the wire to
-its macro itself (``CTS_MACRO_BUFFER_AT_TREE``), which took that slew to 56.6 ps.
-Its insertion at SS is 337.4 ps at the flip-flops' mean, with the clock gates at
-176.4 to 286.4 ps and the macros within 28.5 ps of the flip-flops' mean (run r26).
-A shorter tree below the clock gates, about 80 ps, would return under 10 ps of OCV on
-register paths and nothing on port paths, and was not needed.
+buffers' inputs, at the far ends of those wires, reached 65 ps at TT (release 1.1).
+Each macro's buffer therefore stands beside the tree net that it hangs on and drives
+the wire to its macro itself (``CTS_MACRO_BUFFER_AT_TREE``). From release 1.2 that
+buffer drives the macro's clock gates, which stand beside the macro's pins (section
+11.8).
+
+The tree's insertion at SS is 322.2 ps at the flip-flops' mean, with the
+register-group clock gates at 159.7 to 277.4 ps and the macro pins, behind their
+gates, within 5.7 ps of the flip-flops' mean (run r31). The largest slew of the tree at
+TT is 49.4 ps, at the root buffer's input, and no sink, the macro pins among them, is
+over 36.3 ps. Release 1.1 clocked the macros up to 28.5 ps from the mean with 56.6 ps
+of slew at TT (run r26). A shorter tree below the clock gates, about 80 ps, would
+return under 10 ps of OCV on register paths and nothing on port paths, and was not
+needed.
 
 11.5 Supply grid
 ----------------

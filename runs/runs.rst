@@ -49,6 +49,10 @@ r24    e9c5ae6           4800      slew trace       n/a      n/a      n/a    n/a
 r25    836b81a           signoff   66,038 placed    +38.6    0        +5.7   0 (287)   0      30,504 core
 r25    836b81a           ECO       66,694 placed    +24.9    0        +7.3   n/r       0      30,504 core
 r26    260efeb           4800      66,882 cells     +10.2    0        +6.8   n/r       0      30,504 core
+r27    5c62e46           access    13 macro ports   n/a      n/a      n/a    n/a       n/a    n/a
+r28    b80564f           4800      67,486 cells     +27.0    0        +5.0   0 (631)   n/r    30,504 core
+r29    b80564f           4800      67,486 cells     +26.4    0        +4.6   n/r       0      30,504 core
+r30    c329796           4800      67,480 cells     +26.4    0        +1.5   n/r       n/r    30,504 core
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -120,3 +124,11 @@ placement), not a routing overflow.
 - r26_grade_signoff.rst: ``make signoff`` of the grade from a clean checkout, after the
   make rule that kept a stale slew list, the grade's setup margins and the macro clock
   buffers at the tree.
+- r27_macro_access.rst: macro port access counts of the workload on the released and
+  the grade's RTL: 42.0 mW of free-running macro clock pins, 19.6 mW gated at the
+  released enables, 4.3 mW with the reads that nothing uses left out.
+- r28_grade_gated_clocks.rst: the grade with gated macro clocks to GDS (run r28) and
+  its sign-off (run r29): 47.3 mW at TT against 84.7 mW, every check passed but the
+  power record and the mutant row; the scan trace and equivalence job mended.
+- r30_ports_on_wires.rst: port slack of the stages before and after the second
+  constraint read against sign-off's; the grade's setup margins back at the base's.
