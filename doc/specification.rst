@@ -757,28 +757,33 @@ base's 5 and 0 ps. Release 1.1 had 4,150 hold buffers, 2,875 of them on port pat
 
 The failure rate of reset step 1 (section 6.3) at the grade's clock is given in the
 following table, from ``make reset-mtbf GRADE=mfs_4800`` on the layout and sign-off
-timing of run r26. Tau, the window and the assertion rate are as in section 6.3.
+timing of release 1.1 (run r26) and of release 1.2 (run r30, whose final DEF is byte
+for byte that of run r31). Tau, the window and the assertion rate are as in section 6.3.
 
-=========================  ==========================  =======================================
-Item                       Value                       Source
-=========================  ==========================  =======================================
-Clock period               833 ps                      ``clk_mc`` of the grade
-Clock slew at step 1       30.1 ps                     sign-off timing at SS, run r26
-Load of step 1             9.67 fF                     wire 8.10 fF and pins 1.57 fF, run r26
-Clock to output            147.0 ps                    Liberty at SS, slower edge, at that load
-Window T_w                 28.4 ps                     setup 30.0 ps plus hold -1.6 ps
-Tau                        10.4 ps                     INVx1_ASAP7_75t_R FO1, Liberty at SS
-Resolution time t_r        269.8 ps                    slack from step 1 to
-                                                       ``u_rdec_mir.ret_ready``, run r26
-MTBF, one instance         5.0e12 s (1.6e5 years)      run r26
-MTBF, six instances        8.4e11 s (2.7e4 years)      run r26
-=========================  ==========================  =======================================
+=========================  ======================  ======================  ===============================
+Item                       Release 1.1, run r26    Release 1.2, run r30    Source
+=========================  ======================  ======================  ===============================
+Clock period               833 ps                  833 ps                  ``clk_mc`` of the grade
+Clock slew at step 1       30.1 ps                 26.6 ps                 sign-off timing at SS
+Load of step 1             9.67 fF                 7.63 fF                 wire and pins
+Clock to output            147.0 ps                132.3 ps                Liberty at SS, slower edge
+Window T_w                 28.4 ps                 28.4 ps                 setup plus hold
+Tau                        10.4 ps                 10.4 ps                 INVx1_ASAP7_75t_R FO1, SS
+Resolution time t_r        269.8 ps                180.9 ps                least slack out of step 1, to
+                                                                           ``u_rdec_mir.ret_ready``
+MTBF, one instance         1.6e5 years             31.7 years
+MTBF, six instances        2.7e4 years             5.3 years
+Tau for 1,000 years        11.9 ps                 8.0 ps                  six instances
+=========================  ======================  ======================  ===============================
 
 The grade keeps less resolution time than the base (494.8 ps): the period is 76 ps
-shorter, and its placement leaves step 1 with 8.10 fF of wire to the ready registers
-of both channel edges, against 0.30 fF in the base. Six instances keep an MTBF of
-1,000 years up to a tau of 11.9 ps, only 14% above the estimate, so the grade's
-failure rate rests more on the tau estimate than the base's does.
+shorter, and step 1 drives the ready registers of both channel edges. In release 1.2
+the path from step 1 to the mirror return decoder's ready register has 89 ps less
+slack than in release 1.1, and six instances no longer keep an MTBF of 1,000 years at
+the estimated tau; they would need a tau of 8.0 ps. No constraint holds the paths out
+of step 1 to a resolution time, so a new placement moved it. The miss stands in
+signoff/pending; the fix is a bound on those paths in the grade's constraints, which
+the next layout of the grade must take.
 
 11.8 Macro clock gates
 ----------------------
