@@ -53,6 +53,7 @@ r27    5c62e46           access    13 macro ports   n/a      n/a      n/a    n/a
 r28    b80564f           4800      67,486 cells     +27.0    0        +5.0   0 (631)   n/r    30,504 core
 r29    b80564f           4800      67,486 cells     +26.4    0        +4.6   n/r       0      30,504 core
 r30    c329796           4800      67,480 cells     +26.4    0        +1.5   n/r       n/r    30,504 core
+r32    3e4c177 + SDC     4800      reset bound      +12.2    0        +8.0   n/r       n/r    30,504 core
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -132,3 +133,6 @@ placement), not a routing overflow.
   power record and the mutant row; the scan trace and equivalence job mended.
 - r30_ports_on_wires.rst: port slack of the stages before and after the second
   constraint read against sign-off's; the grade's setup margins back at the base's.
+- r32_reset_step_bound.rst: a bound on the paths out of reset step 1, tried outside
+  the repository on the grade: it holds about 324 ps of resolution time for 14 ps of
+  setup; not taken into release 1.2.
