@@ -782,8 +782,9 @@ the path from step 1 to the mirror return decoder's ready register has 89 ps les
 slack than in release 1.1, and six instances no longer keep an MTBF of 1,000 years at
 the estimated tau; they would need a tau of 8.0 ps. No constraint holds the paths out
 of step 1 to a resolution time, so a new placement moved it. The miss stands in
-signoff/pending; the fix is a bound on those paths in the grade's constraints, which
-the next layout of the grade must take.
+signoff/pending. A bound of 563 ps on every path out of step 1, tried on a copy of the
+grade, held about 324 ps of resolution time for 14 ps of setup elsewhere (run r32);
+it is the fix that the next layout of the grade must take.
 
 11.8 Macro clock gates
 ----------------------
