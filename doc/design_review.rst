@@ -436,8 +436,9 @@ names the run that covers it.
        registers (a line waiting in either channel, or a queued or lost tag), which
        never predicts a handshake.
      - the locked bench at 0.833 ns on the grade's RTL; ``make grade-ports``: every
-       port of all 12 runs equal to the base's in every cycle; setup at SS on the
-       gates' enables in the sign-off (run r29)
+       port of all 12 runs equal to the base's in every cycle; ``make gate-enables``:
+       the least enable setup +96.6 ps at SS, at ``u_rdat0``'s read gate (run r30's
+       layout, which run r31 rebuilds byte for byte); the sign-off's gating checks
    * - DR-24
      - In the workload patrol and resilver take every idle slot, a waiting repair
        re-reads its first row in every cycle, and the map macros read the same row in
@@ -449,7 +450,8 @@ names the run that covers it.
        once, and patrol reads the repair rows only for the second copy's compare
        (specification 11.9).
      - run r27: 42.0 mW free running, 19.6 mW gated alone, 4.3 mW with the reads
-       removed; the sign-off's power at TT (run r29)
+       removed; the sign-off's power at TT, 47.3 mW in run r29 and 47.2 mW in run
+       r31, against 84.7 mW in run r26
    * - DR-25
      - The base and the grade share the constraint files and the stage scripts, so a
        design-wide maximum transition or a second constraint read changes the

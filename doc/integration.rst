@@ -547,11 +547,17 @@ East     +23.8          +113.0          +25.0         +55.9          r21
 North    +27.2          +137.2          +10.0         +53.2          r26
 West     +69.5          +101.6          +12.6         +59.8          r26
 East     +11.0          +88.8           +22.6         +47.6          r26
+North    +59.4          +174.8          +2.8          +56.1          r31
+West     +101.8         +100.0          +8.9          +60.2          r31
+East     +27.2          +92.9           +11.4         +52.8          r31
 =======  =============  ==============  ============  =============  ======
 
-In run r26 the north and east input setup figures are the ready inputs
+In runs r26 and r31 the north and east input setup figures are the ready inputs
 ``up_rsp_ready`` and ``mir_wdat_ready``, which cannot land in a flip-flop first
-(interface, section 1). The east input is the least setup slack of the grade.
+(interface, section 1). The east input is the least setup slack of the grade. In
+run r31 the least input hold is +2.8 ps at ``up_wdat_data[242]``, against +10.0 ps in
+run r26: release 1.2's repair keeps less setup in hand and moves fewer cells on the
+input paths, and hold at FF has the least margin of the grade's figures.
 
 11.3 Clocks
 -----------
@@ -621,11 +627,17 @@ Bump grid offset (x, y)          21.0, 19.0 um                    r26
 Drop VDD                         1.10% (7.67 mV at 0.7 V)         r26
 Drop VSS                         1.93% (13.5 mV at 0.7 V)         r26
 Worst point                      ``u_rdat0``, (48.352, 16.08) um  r26
+Bump grid offset (x, y)          21.0, 19.0 um                    r31
+Drop VDD                         0.44% (3.11 mV at 0.7 V)         r31
+Drop VSS                         0.76% (5.29 mV at 0.7 V)         r31
+Worst point                      ``u_rtry``, (38.902, 16.08) um   r31
 ===============================  ===============================  ======
 
-The grade takes 1.10% of VDD and 1.93% of VSS from ideal supplies at its
-bumps, and leaves the top 0.90% and 0.07% of the 2% limit. As for the base, the
-VSS share left to the top is small and must be checked at the top level.
+Release 1.2 takes 0.44% of VDD and 0.76% of VSS from ideal supplies at its bumps,
+and leaves the top 1.56% and 1.24% of the 2% limit. The grid is release 1.1's; the
+drop fell with the macros' clock pin power, which release 1.1 drew at the macro row,
+two free-running clock pins on each 64x64. The top may take release 1.2's share only
+with the macros' clocks gated as they are.
 
 11.6 Views
 ----------

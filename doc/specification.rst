@@ -730,8 +730,10 @@ macro straps stand at half the base's pitch, 0.12 um wide at 0.384 um a rail, so
 length of M4 between two crossings and the number of stacks to M8 over each macro
 are halved and doubled. The pitch and its half stay whole periods of the reserved M7
 tracks. Wider straps at the base's pitch gained nothing (run r22). M5 elsewhere, M6,
-M8 and M9 are those of the base. The drop of the grade is 1.10% on VDD and 1.93% on
-VSS at the worst bump offset (run r26).
+M8 and M9 are those of the base. The drop of release 1.1 is 1.10% on VDD and 1.93% on
+VSS at the worst bump offset (run r26). With the macro clocks gated, release 1.2 takes
+47.2 mW on the workload at TT, and its drop on the same grid is 0.44% on VDD and
+0.76% on VSS, at ``u_rtry`` (run r31).
 
 11.6 Hold repair
 ----------------
