@@ -503,7 +503,7 @@ that nothing uses (specification, sections 11.8 and 11.9), so sign-off draws the
 grade's mutants from its own RTL. The draw comes from each expression's text, so
 it holds the base's 30 and 20 changes but for the ones that the grade's RTL moved.
 The locked bench catches 25 of 30, against a bar of 26, and 20 of 20 in control
-logic (run r29). Mutant 16, a survivor of the base, is proved equivalent by the
+logic (runs r29 and r31). Mutant 16, a survivor of the base, is proved equivalent by the
 sign-off on the grade's draw and replaced. Mutant 12 of the grade's draw falls in the
 new wrapper (the chip enable of ``u_fmap0`` stuck at 0) and is caught by
 directed_patrol.

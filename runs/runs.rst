@@ -53,6 +53,9 @@ r27    5c62e46           access    13 macro ports   n/a      n/a      n/a    n/a
 r28    b80564f           4800      67,486 cells     +27.0    0        +5.0   0 (631)   n/r    30,504 core
 r29    b80564f           4800      67,486 cells     +26.4    0        +4.6   n/r       0      30,504 core
 r30    c329796           4800      67,480 cells     +26.4    0        +1.5   n/r       n/r    30,504 core
+r31    5319c06           signoff   66,038 placed    +38.6    0        +5.7   0 (287)   0      30,504 core
+r31    5319c06           ECO       66,694 placed    +24.9    0        +7.3   n/r       0      30,504 core
+r31    5319c06           4800      67,480 cells     +26.4    0        +1.5   n/r       0      30,504 core
 r32    3e4c177 + SDC     4800      reset bound      +12.2    0        +8.0   n/r       n/r    30,504 core
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
@@ -133,6 +136,9 @@ placement), not a routing overflow.
   power record and the mutant row; the scan trace and equivalence job mended.
 - r30_ports_on_wires.rst: port slack of the stages before and after the second
   constraint read against sign-off's; the grade's setup margins back at the base's.
+- r31_make_signoff.rst: release 1.2, ``make signoff`` of all three configurations from
+  a clean checkout: base and ECO byte for byte release 1.0's, the grade at SIGNOFF OPEN
+  with only its mutant row, 47.2 mW at TT; every own check passed.
 - r32_reset_step_bound.rst: a bound on the paths out of reset step 1, tried outside
   the repository on the grade: it holds about 324 ps of resolution time for 14 ps of
   setup; not taken into release 1.2.

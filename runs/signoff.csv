@@ -18,19 +18,19 @@ mfs,wire_length_um,747506
 mfs_4800,bench_read_cycles_per_line,2
 mfs_4800,bench_read_issue_cycles,4
 mfs_4800,bench_write_cycles_per_line,2
-mfs_4800,cell_area_um2,11818
+mfs_4800,cell_area_um2,11874.2
 mfs_4800,core_area_um2,30503.7
 mfs_4800,die_area_um2,32248.6
 mfs_4800,excepted_endpoints,92
 mfs_4800,exceptions,11
-mfs_4800,hold_slack_ns,0.006776
+mfs_4800,hold_slack_ns,0.001468
 mfs_4800,max_delays_ns,0.833
 mfs_4800,period_ns,0.833
-mfs_4800,power_mw,84.7051
-mfs_4800,setup_slack_ns,0.010228
-mfs_4800,synth_cells,51776
-mfs_4800,timed_endpoints,78720
-mfs_4800,wire_length_um,745216
+mfs_4800,power_mw,47.2339
+mfs_4800,setup_slack_ns,0.026424
+mfs_4800,synth_cells,52020
+mfs_4800,timed_endpoints,78822
+mfs_4800,wire_length_um,746979
 mfs_eco,bench_read_cycles_per_line,2
 mfs_eco,bench_read_issue_cycles,4
 mfs_eco,bench_write_cycles_per_line,2

@@ -7,97 +7,113 @@ returned uncorrectable to the other copy, patrols both copies in idle slots and 
 the bad one, and resilvers a swapped DIMM one 2 MB granule at a time. It is implemented
 flat in ASAP7 with eight SRAM macros, in two grades that fit one slot of the top: the
 base at 1.1 GHz for DDR5-4400, with its kit-update ECO, and `mfs_4800` at 1.2 GHz for
-DDR5-4800, built on the updated kit from the start.
+DDR5-4800, built on the updated kit from the start, whose macro clocks are gated from
+release 1.2.
 
 <img src="runs/img/units_4800.png" alt="Placed DDR5-4800 grade coloured by unit" width="480">
 
-The picture shows the placed DDR5-4800 grade (`make flow-image GRADE=mfs_4800`, run
-r26): the macro row on the south edge, the pins as white bands on the north, west and
-east edges, and the cells coloured by unit (blue `u_req` and `u_cfg`, orange
-`u_order`, red `u_rsp`, teal `u_retry`, green `u_rdec_pri` and `u_rdec_mir`, yellow
-`u_repq`, purple `u_patrol` and pacing, pink `u_steer` and `u_wenc`, grey clock, scan
-and port cells). The base's picture is runs/img/units.png.
+The picture shows the placed DDR5-4800 grade of release 1.2 (run r31): the macro row
+on the south edge, the pins as white bands on the north, west and east edges, and the
+cells coloured by unit (blue `u_req` and `u_cfg`, orange `u_order`, red `u_rsp`, teal
+`u_retry`, green `u_rdec_pri` and `u_rdec_mir`, yellow `u_repq`, purple `u_patrol`
+and pacing, pink `u_steer` and `u_wenc`, grey clock, scan and port cells). The base's
+picture is runs/img/units.png.
 
-**Release 1.1, not signed off.** Run r25 is `make signoff` from a clean checkout of
-commit 836b81a. It rebuilt the base and the ECO byte for byte as in release 1.0 (runs
-r16 and r19) and signed both off as SIGNOFF OPEN, with only the mutant score open
-(24 of 30 against a bar of 26). Its grade part ran on settings that were superseded
-while it ran, and was stopped before the grade's sign-off. Run r26 is
-`SIGNOFF_PARTS=grade make signoff` from a clean checkout of commit 260efeb, which
-rebuilt the base byte for byte again and built, checked and signed off the grade:
-SIGNOFF OPEN, 28 checks passed, with only the mutant score open (the same 24 of 30 as
-the base's), and every own check of the grade passed. No single run signed off all
-three configurations on one commit. No configuration is at SIGNOFF PASS, and
-`signoff run --release` was not run, because it allows nothing open. The commits
-after 260efeb change documents, records and runs/signoff.csv only, so every figure
-below holds for the release commit. All runs are listed in
-[runs/runs.rst](runs/runs.rst).
+**Release 1.2, not signed off.** Run r31 is `make signoff` from a clean checkout of
+commit 5319c06, in one run for all three configurations: 35 of 35 steps passed. The
+base and the ECO are release 1.0's layouts byte for byte (`make released` against run
+r25's sums) and end at SIGNOFF OPEN, as in release 1.0. The grade, with gated macro
+clocks from release 1.2, ends at SIGNOFF OPEN with 27 checks passed and only its mutant
+row open, and every own check of it passed; it takes 47.2 mW at TT on the workload,
+against 84.7 mW in release 1.1 and the target of at most 60 mW. No configuration is at
+SIGNOFF PASS, and `signoff run --release` was not run, because the mutant rows are open
+and it allows nothing open. The clean checkout lay outside the workplace, so the
+sign-off's lock check had nothing to compare there (N/A); it passed in the working
+checkout. After the run, its outputs gave the grade's power table, port slack and gate
+enables. The reset step's failure rate, taken on run r30's layout, which this run
+rebuilt byte for byte, falls short of the project's aim (open items). The commits
+after 5319c06 change documents, records, the pending list and runs/signoff.csv, and
+add the gate enable report (`make gate-enables`), which make signoff does not run;
+none changes a build input or a step of make signoff, so every figure below holds for
+the release commit. All runs are listed in [runs/runs.rst](runs/runs.rst), and release
+1.1 of the grade stays buildable from its commit 42e2749.
 
 ## Targets and results
 
-The following table holds the specification's targets against the results of the base
-and the ECO in run r25 (which repeats run r16 exactly) and of the grade in run r26. The
-base runs on the installed kit, the ECO and the grade on the updated kit (12% more wire
-capacitance on M1 to M7, banned cells). The macros have typical views only, so timing
-and power that rest on them are estimates.
+The following table holds the specification's targets against the results of run
+r31, `make signoff` from a clean checkout of commit 5319c06, for the base, the ECO
+and release 1.2 of the grade. The base runs on the installed kit, the ECO and the
+grade on the updated kit (12% more wire capacitance on M1 to M7, banned cells). The
+macros have typical views only, so timing and power that rest on them are estimates.
+Release 1.1 of the grade is in the last column (run r26).
 
-| Target | Limit | Base, run r25 | ECO, run r25 | Grade, run r26 |
-|---|---|---|---|---|
-| Clock `clk_mc` | 0.909 ns, and 0.833 ns for the grade | 0.909 ns | 0.909 ns | 0.833 ns |
-| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | +38.6 ps (func), +722.8 ps (shift) | +24.9 ps (func), +717.6 ps (shift) | +10.2 ps (func, `mir_wdat_ready`), +629.6 ps (shift) |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +19.9 ps at SS, +5.7 ps at FF | +22.2 ps at SS, +7.3 ps at FF | +26.5 ps at SS, +6.8 ps at FF |
-| Port budgets from the mean clock arrival | 360 / 320 / 500 ps | met; worst input setup +41.0 ps (`up_rsp_ready`) | met | met; worst input setup +11.0 ps (`mir_wdat_ready`), `make port-slack` |
-| Read request to channel command | <= 4 cycles | 4 (bench `workload`) | 4 | 4 (3.33 ns) |
-| Sustained demand writes | <= 2.0 cycles a line | 2.000 | 2.000 | 2.000 |
-| Sustained demand reads | <= 2.0 cycles a line | 2.000 | 2.000 | 2.000 |
-| SLVT share | <= 28% of instances | 5.50% (`make final-check`) | 5.48% | 10.4% |
-| Static IR drop at the worst bump offset | <= 2% per rail | VDD 1.06%, VSS 1.91% | VDD 1.06%, VSS 1.91% | VDD 1.10%, VSS 1.93% (3.3 and 2.2 mW a macro) |
-| Slew, capacitance, fanout | Liberty's limits | pass, 13 of 13; worst slew 0.276 ns at SS | pass, 13 of 13; worst slew 0.268 ns at SS | pass, 13 of 13; worst slew 0.279 ns at SS |
-| Clock-pin slew at TT | <= 60 ps | 44.8 ps at any tree pin (`make clock-report`) | 44.9 ps | 56.6 ps at any tree pin |
-| Port registers from the mean arrival | 5% of the period or 30 ps | 8.9 ps at SS | 9.5 ps | 13.1 ps at SS |
-| Macro clock pins from the flip-flops' mean | about 45 ps (plan) | 17.5 ps at SS | 17.7 ps | 28.5 ps at SS |
-| Outline | die 32,248 to 32,249 um2, 4:3 | die 207.360 x 155.520 um, 32,248.6 um2 | unchanged (frozen) | unchanged (fixed figures, frozen) |
-| Pins, pin order, macros | the base's, for the ECO and the grade | n/a | 0 of 1,975 pins and 0 of 8 macros differ | 0 of 1,975 pins and 0 of 8 macros differ (`make grade-frozen`) |
-| Routing | M1 to M7, M7 tracks reserved | pass; 0 signal shapes on reserved tracks | pass; 0 | pass; 0 signal shapes on reserved tracks |
-| DRC | no class beyond a stock block's | pass | pass | pass |
-| LVS, equivalence, crossings | sign-off | pass | pass | pass |
-| Gate-level simulation | sign-off | pass, 24 of 24 | pass, 24 of 24 | pass, 24 of 24 |
-| Logic cells | about 48,000 | 51,536 (sign-off's count, buffers and ties aside) | n/a (same RTL) | 51,648 (same RTL; synthesis at 0.833 ns) |
-| Scan chains | <= 600 flops each | 36 chains, at most 536, all shift (`make scan-sim`) | all shift | 36 chains, at most 536, all shift |
-| Hold buffers | none set | 4,312: scan 882, macros 200, ports 2,763, register to register 467 | 4,312 | 4,150 (5,819 with the base's margins, run r21): scan 429, macros 162, ports 2,875, register to register 684 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open), and 20 of 20 | 24 of 30 (open), 20 of 20 | 24 of 30 (open), and 20 of 20 |
-| RTL coverage | 90% of lines and branches | 98.9% lines, 98.6% branches | same | 98.9% lines, 98.6% branches |
-| Power, TT, workload | none set | 77.2 mW (SS 73.9, FF 82.6; `make power-table`) | 77.7 mW | 84.7 mW (SS 81.4, FF 90.7; `make power-table GRADE=mfs_4800`) |
-| Banned cells of the kit update | none after the ECO, none in the grade | 653 in the base (`make kit-timing`) | 0 (`make eco-banned`) | 0 (`make grade-banned`) |
-| Cells changed by the ECO | <= 5% beside the replacements | n/a | 41 of 66,038 (0.06%), 653 banned rebuilt with 1,306 cells | n/a |
+| Target | Limit | Base, run r31 | ECO, run r31 | Grade 1.2, run r31 | Grade 1.1, run r26 |
+|---|---|---|---|---|---|
+| Clock `clk_mc` | 0.909 ns, and 0.833 ns for the grade | 0.909 ns | 0.909 ns | 0.833 ns | 0.833 ns |
+| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | +38.6 ps (func), +722.8 ps (shift) | +24.9 ps (func), +717.6 ps (shift) | +26.4 ps (func, `mir_wdat_ready`), +631.1 ps (shift) | +10.2 ps (func) |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +19.9 ps at SS, +5.7 ps at FF | +22.2 ps at SS, +7.3 ps at FF | +9.6 ps at SS, +2.7 ps at FF (func), +1.5 ps at FF (shift) | +26.5 ps at SS, +6.8 ps at FF |
+| Port budgets from the mean clock arrival | 360 / 320 / 500 ps | met; worst input setup +41.0 ps (`up_rsp_ready`) | met | met; worst input setup +27.2 ps (`mir_wdat_ready`), input hold +2.8 ps (`make port-slack`) | met; +11.0 ps (`mir_wdat_ready`) |
+| Read request to channel command | <= 4 cycles | 4 (bench `workload`) | 4 | 4 (3.33 ns) | 4 |
+| Sustained demand writes | <= 2.0 cycles a line | 2.000 | 2.000 | 2.000 | 2.000 |
+| Sustained demand reads | <= 2.0 cycles a line | 2.000 | 2.000 | 2.000 | 2.000 |
+| SLVT share | <= 28% of instances | 5.50% (`make final-check`) | 5.48% | 10.28% | 10.4% |
+| Static IR drop at the worst bump offset | <= 2% per rail | VDD 1.06%, VSS 1.91% | VDD 1.06%, VSS 1.91% | VDD 0.44%, VSS 0.76% (3.3 and 2.2 mW a macro) | VDD 1.10%, VSS 1.93% |
+| Slew, capacitance, fanout | Liberty's limits; 320 ps on every pin for the grade 1.2 | pass, 13 of 13 | pass, 13 of 13 | pass, 13 of 13, every pin held to 320 ps | pass, 13 of 13 |
+| Clock-pin slew at TT | <= 60 ps | 44.8 ps at any tree pin (`make clock-report`) | 44.9 ps | 49.4 ps at any tree pin, 36.3 ps at any sink | 56.6 ps |
+| Port registers from the mean arrival | 5% of the period or 30 ps | 8.9 ps at SS | 9.5 ps | 13.2 ps at SS | 13.1 ps |
+| Macro clock pins from the flip-flops' mean | about 45 ps (plan) | 17.5 ps at SS | 17.7 ps | 5.7 ps at SS, behind their gates | 28.5 ps |
+| Macro clock gate enables | setup at SS, hold at FF | n/a | n/a | 13 of 13 met; least setup +96.6 ps at SS (`make gate-enables`) | n/a |
+| Outline | die 32,248 to 32,249 um2, 4:3 | die 207.360 x 155.520 um, 32,248.6 um2 | unchanged (frozen) | unchanged (fixed figures, frozen) | unchanged |
+| Pins, pin order, macros | the base's, for the ECO and the grade | n/a | 0 of 1,975 pins and 0 of 8 macros differ | 0 of 1,975 pins and 0 of 8 macros differ (`make grade-frozen`) | the same |
+| Routing | M1 to M7, M7 tracks reserved | pass; 0 signal shapes on reserved tracks | pass; 0 | pass; 0 | pass; 0 |
+| DRC | no class beyond a stock block's | pass | pass | pass | pass |
+| LVS, equivalence, crossings | sign-off | pass | pass | pass | pass |
+| Gate-level simulation | sign-off | pass, 24 of 24 | pass, 24 of 24 | pass, 24 of 24 | pass, 24 of 24 |
+| Every port against the base, every cycle | the grade's promise | n/a | n/a | 12 of 12 runs identical (`make grade-ports`) | n/a |
+| Logic cells | about 48,000 | 51,536 (sign-off's count, buffers and ties aside) | n/a (same RTL) | 51,890 (patched RTL) | 51,648 |
+| Scan chains | <= 600 flops each | 36 chains, at most 536, all shift (`make scan-sim`) | all shift | 36 chains, at most 537, all shift | 36, at most 536 |
+| Hold buffers | none set | 4,312: scan 882, macros 200, ports 2,763, register to register 467 | 4,312 | 3,560: scan 631, macros 39, ports 2,634, register to register 256 | 4,150 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open), and 20 of 20 | 24 of 30 (open), 20 of 20 | 25 of 30 (open) on its own draw, and 20 of 20 | 24 of 30 (open), 20 of 20 |
+| RTL coverage | 90% of lines and branches | 98.9% lines, 98.6% branches | same | 98.9% lines, 98.6% branches | 98.9%, 98.6% |
+| Power, TT, workload | the grade 1.2: at most 60 mW | 77.2 mW (SS 73.9, FF 82.6; `make power-table`) | 77.7 mW | 47.2 mW (SS 43.8, FF 53.4; `make power-table GRADE=mfs_4800 RUN=r31`) | 84.7 mW (SS 81.4, FF 90.7) |
+| Macro power at TT: limits' part, Liberty part | none set | n/r | n/r | 20.9 mW, 5.2 mW | 20.9 mW, 43.0 mW |
+| Reset step MTBF, six instances | 1,000 years a chip (the project's aim, specification 6.3) | 6.8e13 years (run r16) | same layout | 5.3 years (open; `make reset-mtbf` on run r30's equal layout) | 2.7e4 years |
+| Banned cells of the kit update | none after the ECO, none in the grade | 653 in the base (`make kit-timing`) | 0 (`make eco-banned`) | 0 (`make grade-banned`) | 0 |
+| Cells changed by the ECO | <= 5% beside the replacements | n/a | 41 of 66,038 (0.06%), 653 banned rebuilt with 1,306 cells | n/a | n/a |
 
 ## Open items
 
-- Mutants: 24 of 30 against a bar of 26, in all three configurations, which share the
-  RTL and the bench. Three attempts (runs r06, r12, r15) each added cases, and the
-  last caught mutant 2 with a check of the turn order of both channels. The six
-  survivors are studied in doc/verification.rst, section 6: three (15, 16, 24) are
-  proved to change no output of their module after a reset (run r17), one (8) moves a
-  load within the cycle, which only timing sees, one (14) changes the write data
-  payload while valid is low, where the interface leaves it undefined, and one (26) is
-  a redundant term, argued but not proved. Two more would have to be caught to meet
-  the bar; by the proofs and the arguments there, at most one (14) could be, and only
-  if the interface defined that payload, so on this draw the bar is out of reach
-  without a change to the frozen RTL. The rows stay in signoff/pending, and no
-  configuration is signed off.
-- The grade's margins are thin: setup +10.2 ps at SS on `mir_wdat_ready`, hold +6.8 ps
-  at FF, VSS drop 1.93% against 2%, clock slew 56.6 ps at TT against 60 ps. The reset
-  step's failure rate at 1.2 GHz (specification, section 11.7) keeps 1,000 years for
-  six instances only up to a tau 14% above the estimate.
-- The sign-off holds the kit's SIMPLE cells (OR, AND and the like) to their library's
-  default transition of 4,000 ps, not 320 ps (run r24). Only the flow's own slew
-  stage holds them to 320 ps, on the flow's extraction, before the last resize; no
-  check reads them again on the sign-off's parasitics.
-- The flow's stages read the constraints before any wire exists, and time the input
-  ports about 8 ps more kindly than the sign-off (run r23). The grade's setup margins
-  cover it; the base's stages are left as released.
+- Mutants: 24 of 30 against a bar of 26 in the base and the ECO, which share the RTL
+  and the bench, and 25 of 30 in the grade, whose patched RTL gives its own draw; 20
+  of 20 in control logic in all three. Three attempts (runs r06, r12, r15) each added
+  cases. The survivors are studied in doc/verification.rst, sections 6 and 7: 15 and
+  24 are proved to change no output of their module after a reset (run r17), 8 moves a
+  load within the cycle, which only timing sees, 26 is a redundant term, argued but not
+  proved, and 14 changes only a payload that the interface leaves undefined in the base
+  and nothing at all in the grade, where the macro's read clock gate has the same
+  enable (every port of all 12 runs equal, `make grade-ports-mutant`, not a proof).
+  No bench can catch any of them, so on these draws the bars are out of reach without
+  a change to the RTL. The rows stay in signoff/pending, and no configuration is signed
+  off.
+- The grade's hold at FF is thin: +2.7 ps in the functional mode and +1.5 ps in shift, against +6.8 ps in release 1.1, since the
+  repair on global routes now keeps the base's 5 ps of setup in hand instead of 13 and
+  sizes fewer cells (run r30). Its setup margin is +26.4 ps.
+- The stages time the output ports 35 to 55 ps more harshly than sign-off, and the
+  inputs up to 7 ps more harshly, after reading the ports on their wires (run r30).
+  Not traced further; it errs on the safe side.
+- The locked bench passes an `up_irq` that comes one cycle late (tests/cases/
+  grade_ports_bad.patch): it looks at the interrupt several cycles after the event.
+  `make grade-ports` catches it, by comparing every port of the grade with the base's
+  in every cycle, but the bench of release 1.0 is locked.
 - Shift power is an estimate of the project's own (doc/integration.rst, sections 7 and
-  11.4), since the sign-off's activity never shifts the chains.
+  11.4), since the sign-off's activity never shifts the chains. In the grade the
+  macros are clocked in shift only when the chains' data opens their gates.
+- Reset step 1 of the grade keeps 180.9 ps of resolution time in release 1.2 (269.8 ps
+  in release 1.1), so six instances reach an MTBF of 5.3 years at the estimated tau,
+  against 1,000 years (specification, 11.7; `make reset-mtbf`). No constraint bounds the
+  paths out of step 1. A bound of 563 ps, tried outside the repository (run r32), held
+  about 324 ps for 14 ps of setup; it is not in release 1.2. The row stands in
+  signoff/pending.
 - No view has been used in a real top. The timing models were compared with flat
   timing of the block in a one-level top of the project's own (`make handoff`); the
   macros' timing and power rest on typical views only.
@@ -107,14 +123,14 @@ and power that rest on them are estimates.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `designs/` | design file of the DDR5-4800 grade (the base's is design.json) |
+| `designs/` | design file of the DDR5-4800 grade (the base's is design.json) and the grade's RTL patch |
 | `tb/` | self-checking testbench, reference model, macro simulation models |
 | `model/` | Murphi models of the ordering and replay rules (`make model`) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, macro, pin, grid, placement, scan, clock tree, routing, repair, final and view scripts, settings by stage and grade (flow/settings/mfs_4800/); GDS merge |
 | `tools/` | everything specific to the team's EDA tools: synthesis script, make include, versions |
-| `scripts/` | CI and sign-off drivers; floorplan, final layout, clock tree, scan shift, hold count and IR feed point scripts; kit update |
-| `tests/cases/` | bad inputs that the project's own checks must fail on |
+| `scripts/` | CI and sign-off drivers; floorplan, final layout, clock tree, scan shift, hold count, gate enable and IR feed point scripts; port trace and macro access monitors; kit update |
+| `tests/` | formal cases of the surviving mutants, the grade's mutant 14 as a patch; in `cases/`, bad inputs that the project's own checks must fail on |
 | `eco/` | RTL and test patches of ECOs (none for the kit update) |
 | `signoff/` | sign-off configurations of the base, the ECO and the grade, locked limits, open items |
 | `doc/` | specification, interface, verification, design review, integration notes, pin table |
@@ -148,6 +164,12 @@ ABC for the survivor proofs) do the rest.
     make flow-image   # layout pictures, among them the units pictures of runs/img
     make pin-table    # doc/pins.rst from the placed pins
     make reset-mtbf   # failure rate of the single reset step flop (specification 6.3)
+    make released     # the base's and the ECO's netlists and DEFs against release 1.0's sums
+    make grade-rtl    # the grade's RTL: rtl/ with designs/mfs_4800_rtl.patch, in build/mfs_4800/rtl
+    make grade-ports  # every port of the 12 bench runs, grade against base, every cycle
+                      # (grade-ports-bad, grade-ports-mutant)
+    make macro-access # macro port access counts of the workload, doc/macro_access_4800.rst (RUN=name)
+    make gate-enables # setup and hold of the macro clock gates' enables on sign-off's parasitics
     make survivor-proofs  # surviving mutants proved at their module's outputs (outside CI)
     make model        # Murphi models (outside CI)
     make ci           # the CI steps; the test command
@@ -159,7 +181,13 @@ waits for); without it a target serves the base.
 The test command is `make ci`, which `.ci/run` calls. CI runs the sign-off's lock,
 design, bench, mutant and coverage checks, the four-state reset run, the flow through
 placement with its floorplan and scan check, equivalence, the scan shift and the early
-sign-off for the base, and the lock, design and bench checks at 0.833 ns for the grade.
+sign-off for the base; for the grade, the lock, design and bench checks on its patched
+RTL at 0.833 ns, the port comparison with the base and its bad case, and the bad case
+of the access table. The grade's mutants and coverage do not fit CI's time and run in
+`make signoff`, in the grade's sign-off. CI took 26 min at 4 threads in a clean clone
+of commit 5319c06 with an empty HOME, beside the release run at 8 threads (14 steps
+passed).
+
 `make signoff` runs outside CI. It builds the base to GDS, runs the `signoff` command
 on it and, beside that, the project's own checks: the four-state reset run, the scan
 shift simulation through every chain, the final layout check (SLVT share, outline and
@@ -167,9 +195,14 @@ utilization, reserved M7 tracks, layers, pins, macros), the clock tree report at
 TT and FF, the hold-buffer count by kind of path, the IR feed points and the timing at
 the updated kit's capacitance. It then builds the kit-update ECO with its own checks
 (no banned cell, outline, pins and macros frozen, at most 5% of cells changed) and the
-base's checks on its outputs, builds the grade with the base's checks on its outputs
-and the ECO's banned-cell and frozen-slot checks, builds the three hand-off view sets
-with their corner check and the comparison of their timing models with flat timing,
-and runs the `signoff` command on the ECO and on the grade. Run r25 took 2 h 20 min
-for the base and the ECO (its grade part stopped), and run r26 1 h 41 min for the grade
-alone, at 8 threads.
+base's checks on its outputs, and compares the base's and the ECO's netlists and DEFs
+with release 1.0's sums. It builds the grade with the base's checks on its outputs, the
+port comparison with the base, and the ECO's banned-cell and frozen-slot checks,
+builds the three hand-off view sets with their corner check and the comparison of
+their timing models with flat timing, and runs the `signoff` command on the ECO and on
+the grade. Run r31 took 3 h 23 min at 8 threads. The power table (`make power-table GRADE=mfs_4800
+RUN=r31`), the port slack and the gate enables of the grade are run after it on its
+outputs.
+
+Release 1.1 of the grade is built from its release commit, 42e2749, as the
+integration notes say (section 11.7).
