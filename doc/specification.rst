@@ -850,6 +850,24 @@ Macro                      Read left out                    Reason it has no use
                            that is not of the second copy   the rows
 =========================  ===============================  ====================================
 
+The grade's RTL differs from the base's in the files of the following table, and in
+nothing else (designs/mfs_4800_rtl.patch).
+
+=================  ===============================================================
+File               Change
+=================  ===============================================================
+``mfs_map_ram``    a clock gate on the macro clock, with its enable as a port
+``mfs_tp_ram``     a clock gate on each port's clock, with their enables as ports
+``mfs_steer``      the rows held at the map outputs; the maps' chip enables skip
+                   a held row and serve as their gates' enables
+``mfs_patrol``     the progress macro's gate enable; the repair rows read for the
+                   second copy's beats alone
+``mfs_repq``       an offered repair reads its first row once; the repair rows'
+                   enables serve as their gates' enables
+``mfs_retry``      the retry table's write enable and the read superset as its
+                   gates' enables
+=================  ===============================================================
+
 On the workload the maps' reads fall from 7,632 to 1 and the repair rows' from 9,516
 to 853 (run r27). The expected clock pin power of the 13 pins falls from 42.0 mW free
 running to 19.6 mW with gating at the released enables alone, and to 4.3 mW with the
