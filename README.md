@@ -95,9 +95,11 @@ Release 1.1 of the grade is in the last column (run r26).
   No bench can catch any of them, so on these draws the bars are out of reach without
   a change to the RTL. The rows stay in signoff/pending, and no configuration is signed
   off.
-- The grade's hold at FF is thin: +2.7 ps in the functional mode and +1.5 ps in shift, against +6.8 ps in release 1.1, since the
-  repair on global routes now keeps the base's 5 ps of setup in hand instead of 13 and
-  sizes fewer cells (run r30). Its setup margin is +26.4 ps.
+- The grade's hold at FF is thin: +2.7 ps in the functional mode and +1.5 ps in shift,
+  against +6.8 ps in release 1.1. Run r30 changed only the setup margins on global
+  routes and extracted wires (13 and 8 ps to the base's 5 and 0), and took hold at FF
+  from +4.6 to +1.5 ps, since the repair sized fewer cells on the input paths. Its
+  setup margin is +26.4 ps.
 - The stages time the output ports 35 to 55 ps more harshly than sign-off, and the
   inputs up to 7 ps more harshly, after reading the ports on their wires (run r30).
   Not traced further; it errs on the safe side.
