@@ -60,11 +60,13 @@ EQ_LIBS = $(abspath $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_S
 # The grade's RTL is a patched copy, made before its content is summed.
 $(FLOW_DIR)/hash/synth.sum $(FLOW_DIR)/hash/ref.sum: $(GRADE_RTL)
 
+# Synthesis is not given the grade's bound on the paths out of reset step 1:
+# it sees one gate and no wire on each of them, far inside the bound.
 $(SYNTH_NETLIST): $(FLOW_DIR)/hash/synth.sum $(GRADE_KIT)
 	@mkdir -p $(SYNTH_DIR)
 	@rm -f $@
 	@echo "flow: synthesis"
-	@PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" \
+	@env -u RESET_RESOLUTION PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" \
 	  SYNTH_SDC=$(SYNTH_SDC) GRADE=$(GRADE) TMPDIR=/tmp \
 	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-040" $(SYNTH_DIR)/synth.log
