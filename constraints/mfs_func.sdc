@@ -25,6 +25,21 @@ set_case_analysis 0 [get_ports scan_in*]
 source constraints/mfs_common.sdc
 
 # ------------------------------------------------------------------------------
+# Reset step 1
+# ------------------------------------------------------------------------------
+
+# Step 1 can go metastable when rst_mc_n is asserted, and its failure rate
+# rests on the time left to resolve before the next edge. Where
+# RESET_RESOLUTION is set (the DDR5-4800 grade), every path out of step 1 is
+# held that many ps under the period, so a met bound leaves at least that
+# much time at the slow corner.
+if {[info exists ::env(RESET_RESOLUTION)] && $::env(RESET_RESOLUTION) ne ""} {
+  set step_one_bound [expr {$mc_period - $::env(RESET_RESOLUTION)}]
+  # Tightening only: step 1 keeps RESET_RESOLUTION ps of its period for resolution
+  set_max_delay $step_one_bound -from [get_cells {rst_ready$_DFF_P_}]
+}
+
+# ------------------------------------------------------------------------------
 # Scan outputs
 # ------------------------------------------------------------------------------
 

@@ -19,7 +19,8 @@ else ifeq ($(GRADE),mfs_4800)
 DESIGN_FILE    ?= designs/mfs_4800.json
 GRADE_RTL       = build/mfs_4800/rtl/patched.ok
 DESIGN_MAX_TRANSITION = 320
-export DESIGN_MAX_TRANSITION
+RESET_RESOLUTION      = 300
+export DESIGN_MAX_TRANSITION RESET_RESOLUTION
 FLOW_DIR       ?= build/mfs_4800
 PLATFORM_DIR   ?= $(KIT_DIR)/asap7
 SIGNOFF_CONFIG ?= signoff/mfs_4800.toml

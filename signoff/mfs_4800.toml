@@ -83,11 +83,13 @@ lib  = ["$kit/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_FF_nldm_211120.lib.gz",
 # ------------------------------------------------------------------------------
 
 # The constraints take the clk_mc period, in ps, from CLK_MC_PERIOD, and hold
-# every pin to the flow's slew target of 320 ps, DESIGN_MAX_TRANSITION.
+# every pin to the flow's slew target of 320 ps, DESIGN_MAX_TRANSITION. In
+# the functional mode every path out of reset step 1 keeps RESET_RESOLUTION
+# ps of the period for resolution.
 [[mode]]
 name = "func"
 sdc  = ["constraints/mfs_func.sdc"]
-vars = { CLK_MC_PERIOD = "833", DESIGN_MAX_TRANSITION = "320" }
+vars = { CLK_MC_PERIOD = "833", DESIGN_MAX_TRANSITION = "320", RESET_RESOLUTION = "300" }
 
 [[mode]]
 name = "shift"
