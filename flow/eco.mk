@@ -157,6 +157,11 @@ eco-scan-sim:
 	@$(MAKE) --no-print-directory scan-sim PLATFORM_DIR=$(ECO_PLATFORM) NETLIST=$(ECO_FINAL)/mfs_eco.v \
 	  SCAN_DIR=$(ECO_DIR)/scan
 
+# On the ECO's sign-off timing and parasitics, once its sign-off has run
+.PHONY: eco-reset-mtbf
+eco-reset-mtbf:
+	@$(MAKE) --no-print-directory reset-mtbf $(ECO_POINT) SIGNOFF_DIR=build/signoff/mfs_eco
+
 .PHONY: eco-checks
 eco-checks: eco-banned eco-frozen eco-changes eco-final-check eco-clock-report eco-hold-count eco-ir-sources \
             eco-scan-sim

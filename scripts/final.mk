@@ -143,12 +143,33 @@ gate-enables-bad:
 	@! python3 scripts/gate_enables.py tests/cases/gate_enables_bad.txt tests/cases/gate_enables_bad.txt && \
 	  echo "gate-enables-bad: FAIL reported, as it must be"
 
-.PHONY: reset-mtbf
+# The failure rate of all six instances must reach 1,000 years; a path held
+# by a maximum delay gets the period less the bound beside its slack.
+STEP_PATHS = FINAL_DEF=$(FINAL_DEF) STEP_SPEF=$(STEP_SPEF) $(CHECKS_ENV) \
+             openroad -no_init -no_splash -threads 4 -exit scripts/step_paths.tcl
+RESET_MTBF = python3 scripts/reset_mtbf.py --timing $(STEP_TIMING) --spef $(STEP_SPEF) \
+             --kit $(PLATFORM_DIR)/lib/NLDM --rate $(RESET_RATE)
+
+.PHONY: reset-mtbf reset-mtbf-bad reset-mtbf-readings
 reset-mtbf:
 	@mkdir -p $(CHECKS_DIR)
-	@FINAL_DEF=$(FINAL_DEF) STEP_SPEF=$(STEP_SPEF) STEP_REPORT=$(CHECKS_DIR)/step_paths.tsv $(CHECKS_ENV) \
-	  openroad -no_init -no_splash -threads 4 -exit scripts/step_paths.tcl > $(CHECKS_DIR)/step_paths.log 2>&1 || \
+	@STEP_REPORT=$(CHECKS_DIR)/step_paths.tsv $(STEP_PATHS) > $(CHECKS_DIR)/step_paths.log 2>&1 || \
 	  { tail -5 $(CHECKS_DIR)/step_paths.log; exit 1; }
 	@grep "^step paths" $(CHECKS_DIR)/step_paths.log
-	@python3 scripts/reset_mtbf.py --timing $(STEP_TIMING) --paths $(CHECKS_DIR)/step_paths.tsv \
-	  --spef $(STEP_SPEF) --kit $(PLATFORM_DIR)/lib/NLDM --rate $(RESET_RATE)
+	@$(RESET_MTBF) --paths $(CHECKS_DIR)/step_paths.tsv
+
+# A path that misses its bound must fail, however its slack reads.
+reset-mtbf-bad:
+	@! $(RESET_MTBF) --paths tests/cases/step_paths_bad.tsv && echo "reset-mtbf-bad: FAIL reported, as it must be"
+
+# The resolution time under the bound against the setup slack of the same
+# paths timed without it, on one layout; each bound read 30 ps long must fail.
+reset-mtbf-readings: reset-mtbf
+	@STEP_REPORT=$(CHECKS_DIR)/step_paths_free.tsv RESET_RESOLUTION= $(STEP_PATHS) \
+	  > $(CHECKS_DIR)/step_paths_free.log 2>&1 || { tail -5 $(CHECKS_DIR)/step_paths_free.log; exit 1; }
+	@python3 scripts/step_readings.py $(CHECKS_DIR)/step_paths.tsv $(CHECKS_DIR)/step_paths_free.tsv $(CLK_MC_PERIOD)
+	@awk -F '\t' -v OFS='\t' '$$1 == "from_step_one" { $$6 += 30 } 1' $(CHECKS_DIR)/step_paths.tsv \
+	  > $(CHECKS_DIR)/step_paths_bad.tsv
+	@! python3 scripts/step_readings.py $(CHECKS_DIR)/step_paths_bad.tsv $(CHECKS_DIR)/step_paths_free.tsv \
+	  $(CLK_MC_PERIOD) > $(CHECKS_DIR)/step_readings_bad.log 2>&1 && \
+	  echo "reset-mtbf-readings: a bound read 30 ps long reported FAIL, as it must"

@@ -151,17 +151,34 @@ def read_timing(path, register):
 
 
 def read_paths(path):
+    # group, endpoint, slack, arrival, required, and the maximum delay that
+    # holds the path in place of the period, or none
     rows = []
     for line in read_text(path).splitlines():
         if line.startswith("#") or line.startswith("group\t"):
             continue
         fields = line.split("\t")
-        if len(fields) != 5:
+        if len(fields) != 6:
             fail(f"unparsed line in {path}: {line}")
-        rows.append((fields[0], fields[1], float(fields[2])))
-    if not any(group == "from_step_one" for group, _, _ in rows):
+        try:
+            slack = float(fields[2])
+            bound = None if fields[5] == "none" else float(fields[5])
+        except ValueError:
+            fail(f"unparsed line in {path}: {line}")
+        rows.append((fields[0], fields[1], slack, bound))
+    if not any(row[0] == "from_step_one" for row in rows):
         fail(f"no path out of step 1 in {path}")
     return rows
+
+
+def resolution_time(row, period):
+    # A path held to a maximum delay keeps the period less the bound beside
+    # its slack under the bound; with the latencies of both clock pins in the
+    # timing, that is its setup slack against the period.
+    _, _, slack, bound = row
+    if bound is None:
+        return slack
+    return slack + period - bound
 
 
 def read_load(path, register, libraries):
@@ -215,6 +232,7 @@ def main():
     parser.add_argument("--kit", required=True, help="the kit's NLDM Liberty folder")
     parser.add_argument("--rate", type=float, default=1.0, help="reset assertions a second")
     parser.add_argument("--register", default="rst_ready$_DFF_P_")
+    parser.add_argument("--years", type=float, default=1000.0, help="least MTBF of all instances together")
     options = parser.parse_args()
 
     period, clock_slew, master = read_timing(options.timing, options.register)
@@ -263,8 +281,11 @@ def main():
         slew = (rise + fall) / 2
     tau = sum(lookup(table(inverter_arc, kind), slew, inverter_input) for kind in ("cell_rise", "cell_fall")) / 2
 
-    # Resolution time: least slack out of step 1
-    _, endpoint, resolution = min((row for row in paths if row[0] == "from_step_one"), key=lambda row: row[2])
+    # Resolution time: least time left out of step 1
+    step_rows = [row for row in paths if row[0] == "from_step_one"]
+    least = min(step_rows, key=lambda row: resolution_time(row, period))
+    endpoint, slack, bound = least[1], least[2], least[3]
+    resolution = resolution_time(least, period)
     clock = 1e12 / period
     failures = window[0] * 1e-12 * clock * options.rate * math.exp(-resolution / tau)
     mtbf = 1 / failures
@@ -281,7 +302,10 @@ def main():
         ("hold", f"{window[2]:.1f} ps", f"data {window[3]}, slew {window[4]:.0f} ps"),
         ("window (setup + hold)", f"{window[0]:.1f} ps", "widest up to a data slew of 80 ps"),
         ("inverter FO1 delay (tau)", f"{tau:.2f} ps", f"{inverter_name}, slew {slew:.1f} ps, load {inverter_input:.3f} fF"),
-        ("resolution time", f"{resolution:.1f} ps", f"least slack out of step 1, to {endpoint}"),
+        ("bound out of step 1", "none" if bound is None else f"{bound:.1f} ps",
+         "maximum delay of the constraints"),
+        ("slack", f"{slack:.1f} ps", "under the bound" if bound is not None else "against the period"),
+        ("resolution time", f"{resolution:.1f} ps", f"least out of step 1, to {endpoint}"),
         ("reset assertions", f"{options.rate:g} a second", "assumption"),
         ("MTBF per instance", f"{mtbf:.2e} s ({mtbf / YEAR:.2e} years)", ""),
         (f"MTBF of {INSTANCES} instances", f"{chip_mtbf:.2e} s ({chip_mtbf / YEAR:.2e} years)", ""),
@@ -289,6 +313,12 @@ def main():
     ]
     for name, value, source in rows:
         print(f"reset_mtbf: {name:<26} {value:<34} {source}")
+
+    aim = chip_mtbf / YEAR >= options.years
+    print(f"reset_mtbf: {INSTANCES} instances {'keep' if aim else 'miss'} {options.years:g} years: "
+          f"{'PASS' if aim else 'FAIL'}")
+    if not aim:
+        sys.exit(1)
 
 
 main()

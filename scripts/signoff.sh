@@ -156,6 +156,27 @@ part eco && step eco-sign-off     run_signoff mfs_eco
 part grade && step grade-sign-off run_signoff mfs_4800
 
 # ------------------------------------------------------------------------------
+# Checks on the sign-off's timing
+# ------------------------------------------------------------------------------
+
+# Reset step 1 of every configuration must keep 1,000 years for six
+# instances, on the sign-off's parasitics at the slow corner. The grade's
+# bound is read both ways on its layout, and each bad case must fail.
+if part base; then
+step reset-mtbf             make --no-print-directory reset-mtbf
+fi
+if part eco; then
+step eco-reset-mtbf         make --no-print-directory eco-reset-mtbf
+fi
+if part grade; then
+step grade-reset-mtbf       "${GRADE_MAKE[@]}" reset-mtbf-readings
+step grade-reset-mtbf-bad   "${GRADE_MAKE[@]}" reset-mtbf-bad
+step grade-port-slack       "${GRADE_MAKE[@]}" port-slack
+step grade-gate-enables     "${GRADE_MAKE[@]}" gate-enables
+step grade-gate-enables-bad "${GRADE_MAKE[@]}" gate-enables-bad
+fi
+
+# ------------------------------------------------------------------------------
 # Summary
 # ------------------------------------------------------------------------------
 
