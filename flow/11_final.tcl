@@ -23,9 +23,9 @@ write_def $OUT/final/mfs_final.def
 write_verilog -remove_cells [list $TAP_CELL FILLER* DECAP*] $OUT/final/mfs_final.v
 extract_routed $OUT/final/mfs_final.spef
 utl::redirectFileBegin $OUT/reports/final_ports.txt
-report_port_slack "Ports on extracted wires, slow and fast corners, constraints as the stage read them first"
+report_port_slack "Ports on extracted wires, setup at the slow corner and hold at the fast, constraints as the stage read them first"
 read_ports_on_wires $TREE_SDC_FILE read_spef $OUT/final/mfs_final.spef
-report_port_slack "Ports on extracted wires, slow and fast corners, after the constraints are read on the wires"
+report_port_slack "Ports on extracted wires, setup at the slow corner and hold at the fast, after the constraints are read on the wires"
 utl::redirectFileEnd
 
 # ------------------------------------------------------------------------------

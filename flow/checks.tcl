@@ -109,16 +109,19 @@ proc check_supplies {} {
 # timer, to set against the sign-off's (make port-slack)
 proc report_port_slack {title} {
   utl::report $title
-  foreach {edge prefix} {north up_ west pri_ east mir_} {
-    foreach {direction side end} {input -from startpoint output -to endpoint} {
-      set ports [get_ports -quiet ${prefix}* -filter "direction == $direction"]
-      set paths [find_timing_paths $side $ports -path_delay max -group_path_count 1 -endpoint_path_count 1]
-      if {![llength $paths]} {
-        utl::error FLW 22 "no timed path at the $direction ports of the $edge edge"
+  foreach {check delay corner} {setup max slow hold min fast} {
+    foreach {edge prefix} {north up_ west pri_ east mir_} {
+      foreach {direction side end} {input -from startpoint output -to endpoint} {
+        set ports [get_ports -quiet ${prefix}* -filter "direction == $direction"]
+        set paths [find_timing_paths $side $ports -path_delay $delay -corner $corner \
+                     -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $paths]} {
+          utl::error FLW 22 "no timed path at the $direction ports of the $edge edge"
+        }
+        set path [lindex $paths 0]
+        utl::report [format "ports: %-5s %-5s %-6s %+7.1f ps  %s" $check $edge $direction \
+          [get_property $path slack] [get_full_name [get_property $path $end]]]
       }
-      set path [lindex $paths 0]
-      utl::report [format "ports: %-5s %-6s %+7.1f ps  %s" $edge $direction [get_property $path slack] \
-        [get_full_name [get_property $path $end]]]
     }
   }
 }
@@ -130,6 +133,60 @@ proc read_ports_on_wires {file args} {
   read_constraints $file
   set_propagated_clock [all_clocks]
   {*}$args
+  if {$::OUTPUTS_AT_SIGNOFF_ARRIVAL} {
+    set_outputs_at_signoff_arrival
+  }
+}
+
+# An output delay counts from its reference pin. The router's timer captures
+# a setup check at that pin's early arrival, less reconvergence pessimism, and
+# a hold check at its late arrival; sign-off's timer takes the late arrival
+# for setup and the early one for hold. Each output delay is set again against
+# the clock edge itself, with the arrival that sign-off takes folded into its
+# value: the late one at the slow corner for -max, the early one at the fast
+# corner for -min.
+proc set_outputs_at_signoff_arrival {} {
+  set written $::env(FLOW_DIR)/logs/outputs_read.sdc
+  file mkdir [file dirname $written]
+  write_sdc -digits 4 $written
+  set stream [open $written]
+  set text [read $stream]
+  close $stream
+
+  set count 0
+  set arrivals {}
+  foreach line [split $text \n] {
+    if {![regexp {^set_output_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]$} \
+            $line -> delay clock side reference port]} continue
+    if {![dict exists $arrivals $reference]} {
+      dict set arrivals $reference [reference_arrivals [get_pins $reference] $clock]
+    }
+    lassign [dict get $arrivals $reference] early_fast late_slow
+    set arrival [expr {$side eq "max" ? $late_slow : $early_fast}]
+    set_output_delay [expr {$delay - $arrival}] -clock $clock -$side [get_ports $port]
+    incr count
+  }
+  if {!$count} {
+    utl::error FLW 23 "no output delay with a reference pin in $written"
+  }
+  dict for {reference times} $arrivals {
+    utl::report [format "outputs: %d delays against %s, early %.1f ps at the fast corner, late %.1f ps at the slow corner" \
+      $count $reference {*}$times]
+  }
+}
+
+# Early arrival of the rising clock at the fast corner and late arrival at
+# the slow corner, in ps
+proc reference_arrivals {pin clock} {
+  set times {}
+  foreach {corner side} {fast early slow late} {
+    with_output_to_variable report [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
+      utl::error FLW 24 "no $corner arrival of $clock at [get_full_name $pin]: $report"
+    }
+    lappend times [set $side]
+  }
+  return $times
 }
 
 proc extract_routed {spef} {

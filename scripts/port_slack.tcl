@@ -16,6 +16,11 @@ foreach lib [corner_lib_files $PORT_CORNER] {
 }
 read_def $::env(PORT_DEF)
 set ::clock_tree_built 1
+
+# The port budgets take their reference pin as the constraints are read, so
+# the wires are read first, as sign-off reads them, and again after the
+# constraints, which set the port loads.
+read_spef $::env(PORT_SPEF)
 read_sdc constraints/mfs_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(PORT_SPEF)

@@ -63,6 +63,10 @@ set MIN_CLK_ROUTING_LAYER M4
 # reference pin at the mean clock arrival on those wires.
 set PORTS_ON_WIRES 0
 
+# With 1, each output delay read on wires is set again against the clock
+# edge, with its reference pin's arrival as sign-off's timer takes it.
+set OUTPUTS_AT_SIGNOFF_ARRIVAL 0
+
 # ------------------------------------------------------------------------------
 # Grade
 # ------------------------------------------------------------------------------
