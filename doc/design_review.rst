@@ -482,3 +482,53 @@ names the run that covers it.
      - The grade's constraints set a maximum transition of 320 ps on the whole design,
        so that the sign-off's electrical check holds every cell to the flow's target.
      - run r29: electrical in both modes at every corner
+
+7 Release 1.2.1 findings
+========================
+
+A review of release 1.2.1 of the grade (the reset step bound and the MTBF check), with
+the records of runs r31 and r32 and the kit's Liberty, found DR-28 in the following
+table. L-12 and L-13 are findings of release 1.2's own runs. Each row names the run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L-12
+     - Release 1.2 was signed off without the MTBF check, which ``make signoff`` did not
+       run; a new placement had taken reset step 1 of the grade from 269.8 to
+       180.9 ps of resolution time, 5.3 years for six instances against 1,000.
+     - serious
+     - The grade's constraints hold every path out of step 1 to the period less
+       300 ps; ``make reset-mtbf`` fails under 1,000 years and runs in ``make
+       signoff`` on the base, the ECO and the grade (specification 11.7).
+     - run r34: 344.9 ps, 3.6e7 years on the grade; the release run r35 on all three
+       configurations; ``make reset-mtbf-bad``
+   * - L-13
+     - After the second constraint read the stages timed the output ports 35 to 55 ps
+       more harshly than sign-off (run r30), so the repair saw less margin at the
+       outputs than there was.
+     - minor
+     - The router's timer captures an output at its reference pin's early arrival and
+       sign-off's at the late one (run r33). The grade's stages set each output delay
+       again with the arrival that sign-off takes (``OUTPUTS_AT_SIGNOFF_ARRIVAL``).
+       The flow's own extraction still leaves up to 14.9 ps at the west ready input.
+     - run r33: within 0.5 ps on run r31's parasitics; run r34: within 2.2 ps on
+       sign-off's parasitics, within 15 ps on the flow's
+   * - DR-28
+     - Run r32's bound of 563 ps guarantees only 270 ps of resolution time (1,000
+       years only up to a tau of 11.9 ps), and its 324 ps rested on 54.4 ps of
+       slack that a new layout need not keep; a resolution time summed by hand
+       without the launch and capture latencies can be off by up to 31 ps.
+     - minor
+     - A bound of 533 ps, which guarantees 300 ps (1,000 years up to a tau of about
+       13 ps). The check takes the slack under the bound plus the period less the
+       bound, from a timer that holds both clock latencies.
+     - ``make reset-mtbf-readings`` on run r34's layout: both readings equal to
+       0.1 ps; a bound read 30 ps long fails

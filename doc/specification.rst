@@ -417,7 +417,9 @@ stands for the gain-bandwidth of the flip-flop's master latch. The window is the
 time plus the hold time of the D pin at the flip-flop's clock slew, the widest over
 both data edges and data slews up to 80 ps. The resolution time is the least setup
 slack of the paths from step 1 to its loads, that is, the period less the path delay,
-setup time, uncertainty and derates as the timing gives them. The clock-to-output time
+setup time, uncertainty and derates as the timing gives them. Where a maximum delay
+holds those paths (the grade, section 11.7), it is the slack under the bound plus the
+period less the bound, which is the same figure. The clock-to-output time
 is part of that path delay and is listed for comparison. The assertion rate is an
 assumption: one assertion of ``rst_mc_n`` a second in every instance, far above the rate
 of power-on and recovery resets.
@@ -643,6 +645,9 @@ Hold margin, global routes   8 ps                             just under 0
 Macro clock buffers          beside the macro's clock pins    beside their tree net
 Macro clocks                 free running                     gated at each port (11.8)
 Port constraints             read once a stage                read again on wires (11.6)
+Output delays in the stages  as read                          at sign-off's reference
+                                                              arrival (11.6)
+Paths out of reset step 1    the period                       at most 533 ps (11.7)
 Maximum transition           Liberty's                        320 ps on every pin
 Read issue latency           4 cycles, 3.64 ns                4 cycles, 3.33 ns
 Pacing tick                  20 ns, 22 cycles                 20 ns, 24 cycles
@@ -754,39 +759,76 @@ global routes and 8 ps on extracted wires for that difference; release 1.2 keeps
 base's 5 and 0 ps. Release 1.1 had 4,150 hold buffers, 2,875 of them on port paths
 (run r26), against 5,819 with the base's hold margins (run r21).
 
+An output delay counts from the clock at its reference pin. For a setup check the
+router's timer takes the early arrival at that pin and credits the common clock
+path, where sign-off's timer takes the late arrival and credits nothing, and the
+other way round for hold, so the stages timed the outputs 35 to 55 ps more harshly
+than sign-off (run r33). From release 1.2.1 the grade's stages set each output delay
+again, once the constraints are read on wires, against the clock edge with the
+reference pin's late arrival at SS folded into its ``-max`` value and its early
+arrival at FF into its ``-min`` value (``OUTPUTS_AT_SIGNOFF_ARRIVAL``). On the same
+parasitics the stage and sign-off then agree within 2.2 ps at every edge (run r34).
+The router's own extraction holds 9.8% more net capacitance than sign-off's, which
+OpenROAD's extraction of the same layout matches, and keeps the final stage up to
+15 ps harsher than sign-off at the west ready input (run r34).
+
+Hold at FF is the grade's thinnest figure, +2.9 ps at ``up_wdat_data[226]`` in run
+r34. It is limited by repairing hold only where it fails, on global routes and on
+extracted wires. Taking every end under 5 ps to 6 ps on extracted wires gave +9.1 ps
+for 1,346 more hold buffers and 14 to 29 ps of setup at the north and east inputs in
+the stage (run r34), and is not done.
+
 11.7 Reset step
 ---------------
 
-The failure rate of reset step 1 (section 6.3) at the grade's clock is given in the
-following table, from ``make reset-mtbf GRADE=mfs_4800`` on the layout and sign-off
-timing of release 1.1 (run r26) and of release 1.2 (run r30, whose final DEF is byte
-for byte that of run r31). Tau, the window and the assertion rate are as in section 6.3.
+The grade's constraints hold every path out of reset step 1 to a maximum delay of the
+period less 300 ps, 533 ps at 0.833 ns (constraints/mfs_func.sdc, with
+``RESET_RESOLUTION``, which the grade's make variables and its sign-off mode set). A
+path that meets the bound keeps at least 300 ps to resolve at SS, so six instances
+keep 1,000 years up to a tau of 13.3 ps. The bound is a tightening exception of the
+grade's functional mode alone: the base and the ECO keep over 460 ps on these paths
+without it, and scan shift does not use step 1. Synthesis is not given the bound, since
+its five paths have one gate and no wire there; their length is the wire to the
+ready registers at the east, west and north edges, which the layout stages see (run
+r34).
 
-=========================  ======================  ======================  ===============================
-Item                       Release 1.1, run r26    Release 1.2, run r30    Source
-=========================  ======================  ======================  ===============================
-Clock period               833 ps                  833 ps                  ``clk_mc`` of the grade
-Clock slew at step 1       30.1 ps                 26.6 ps                 sign-off timing at SS
-Load of step 1             9.67 fF                 7.63 fF                 wire and pins
-Clock to output            147.0 ps                132.3 ps                Liberty at SS, slower edge
-Window T_w                 28.4 ps                 28.4 ps                 setup plus hold
-Tau                        10.4 ps                 10.4 ps                 INVx1_ASAP7_75t_R FO1, SS
-Resolution time t_r        269.8 ps                180.9 ps                least slack out of step 1, to
-                                                                           ``u_rdec_mir.ret_ready``
-MTBF, one instance         1.6e5 years             31.7 years
-MTBF, six instances        2.7e4 years             5.3 years
-Tau for 1,000 years        11.9 ps                 8.0 ps                  six instances
-=========================  ======================  ======================  ===============================
+A path held by the bound is timed against the bound, so its slack alone is not the
+resolution time. ``make reset-mtbf`` takes the slack under the bound plus the period
+less the bound, which, with both clock latencies in the timing, is the path's setup
+slack against the period; ``make reset-mtbf-readings`` times the paths both ways on
+one layout and fails where they differ. The check fails under 1,000 years for six
+instances, and ``make signoff`` runs it on the base, the ECO and the grade. Release
+1.2 was signed off without it.
 
-The grade keeps less resolution time than the base (494.8 ps): the period is 76 ps
-shorter, and step 1 drives the ready registers of both channel edges. In release 1.2
-the path from step 1 to the mirror return decoder's ready register has 89 ps less
-slack than in release 1.1, and six instances no longer keep an MTBF of 1,000 years at
-the estimated tau; they would need a tau of 8.0 ps. No constraint holds the paths out
-of step 1 to a resolution time, so a new placement moved it. The miss stands in
-signoff/pending. A bound of 563 ps on every path out of step 1, tried on a copy of the
-grade, held about 324 ps of resolution time for 14 ps of setup elsewhere (run r32);
-it is the fix that the next layout of the grade must take.
+The failure rate at the grade's clock is given in the following table, from ``make
+reset-mtbf GRADE=mfs_4800`` on the layout and sign-off timing of release 1.1 (run
+r26), release 1.2 (run r30, whose final DEF is that of run r31) and release 1.2.1
+(run r34b, whose final DEF is that of the release run r35). Tau, the window and the
+assertion rate are as in section 6.3.
+
+=========================  ===============  ===============  ================  ===========================
+Item                       Release 1.1,     Release 1.2,     Release 1.2.1,    Source
+                           run r26          run r30          run r34b
+=========================  ===============  ===============  ================  ===========================
+Clock period               833 ps           833 ps           833 ps            ``clk_mc`` of the grade
+Clock slew at step 1       30.1 ps          26.6 ps          27.3 ps           sign-off timing at SS
+Load of step 1             9.67 fF          7.63 fF          4.90 fF           wire and pins
+Clock to output            147.0 ps         132.3 ps         114.6 ps          Liberty at SS, slower edge
+Window T_w                 28.4 ps          28.4 ps          28.4 ps           setup plus hold
+Tau                        10.4 ps          10.4 ps          10.4 ps           INVx1_ASAP7_75t_R FO1, SS
+Bound out of step 1        none             none             533 ps            constraints
+Resolution time t_r        269.8 ps         180.9 ps         344.9 ps          least out of step 1, to
+                                                                               ``u_rdec_mir.ret_ready``
+MTBF, one instance         1.6e5 years      31.7 years       2.1e8 years
+MTBF, six instances        2.7e4 years      5.3 years        3.6e7 years
+Tau for 1,000 years        11.9 ps          8.0 ps           15.3 ps           six instances
+=========================  ===============  ===============  ================  ===========================
+
+In release 1.2.1 the least path, to the mirror return decoder's ready register at
+the east edge, keeps 44.9 ps under the bound. The grade keeps less resolution time
+than the base (494.8 ps), since the period is 76 ps shorter and step 1 drives ready
+registers at both channel edges. A bound of 563 ps, tried in run r32, would have
+guaranteed only 270 ps, and 1,000 years only up to a tau of 11.9 ps.
 
 11.8 Macro clock gates
 ----------------------

@@ -57,6 +57,9 @@ r31    5319c06           signoff   66,038 placed    +38.6    0        +5.7   0 (
 r31    5319c06           ECO       66,694 placed    +24.9    0        +7.3   n/r       0      30,504 core
 r31    5319c06           4800      67,480 cells     +26.4    0        +1.5   n/r       0      30,504 core
 r32    3e4c177 + SDC     4800      reset bound      +12.2    0        +8.0   n/r       n/r    30,504 core
+r33    5256b45           4800      port trace       n/a      n/a      n/a    n/a       n/a    n/a
+r34a   fb952cf + hold    4800      68,911 cells     +22.9    0        +9.1   n/r       n/r    30,504 core
+r34b   fb952cf           4800      67,565 cells     +23.8    0        +2.9   n/r       n/r    30,504 core
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -142,3 +145,11 @@ placement), not a routing overflow.
 - r32_reset_step_bound.rst: a bound on the paths out of reset step 1, tried outside
   the repository on the grade: it holds about 324 ps of resolution time for 14 ps of
   setup; not taken into release 1.2.
+- r33_port_timing.rst: the router's timer and sign-off's on one layout: the router
+  captures an output at its reference pin's early arrival, sign-off at the late one,
+  40 ps apart at SS; the grade's stages now set the output delays with sign-off's
+  arrival and agree within 0.5 ps on the same parasitics.
+- r34_grade_reset_bound.rst: the grade with the bound of 533 ps on the paths out of
+  reset step 1: 344.9 ps of resolution time, 3.6e7 years for six instances, setup
+  +23.8 ps and hold +2.9 ps at sign-off; a hold repair to 6 ps on extracted wires cost
+  1,346 buffers and was not taken; synthesis is not given the bound.
