@@ -521,11 +521,17 @@ following ways.
   power at TT instead of 43.0 mW, and the top sees a smaller current at the macro row.
 - From release 1.2 the grade's constraints hold every pin to 320 ps of transition,
   and the grade's view set holds the same limit in its SDC.
+- From release 1.2.1 every path out of reset step 1 is held to 533 ps, so that the
+  step keeps at least 300 ps to resolve after an assertion of ``rst_mc_n``
+  (specification, section 11.7). The bound lies inside the block and asks nothing of
+  the top. Release 1.2.1 keeps 344.9 ps, an MTBF of 3.6e7 years for six instances at
+  one assertion a second in each (run r34b, the release run's layout).
 
 Every figure of this section names its run. Run r26 is ``make signoff`` of release
-1.1 of the grade from a clean checkout (runs/r26_grade_signoff.rst), and run r31 that
-of release 1.2 (runs/r31_make_signoff.rst), or one of the project's scripts on their
-layouts and sign-off outputs.
+1.1 of the grade from a clean checkout (runs/r26_grade_signoff.rst), run r31 that of
+release 1.2 (runs/r31_make_signoff.rst) and run r35 that of release 1.2.1
+(runs/r35_make_signoff.rst), or one of the project's scripts on their layouts and
+sign-off outputs.
 
 11.2 Slack at the ports
 -----------------------
@@ -550,14 +556,25 @@ East     +11.0          +88.8           +22.6         +47.6          r26
 North    +59.4          +174.8          +2.8          +56.1          r31
 West     +101.8         +100.0          +8.9          +60.2          r31
 East     +27.2          +92.9           +11.4         +52.8          r31
+North    +50.7          +164.5          +2.9          +55.1          r35
+West     +56.7          +80.0           +12.0         +60.5          r35
+East     +34.6          +79.0           +15.0         +48.7          r35
 =======  =============  ==============  ============  =============  ======
 
-In runs r26 and r31 the north and east input setup figures are the ready inputs
-``up_rsp_ready`` and ``mir_wdat_ready``, which cannot land in a flip-flop first
-(interface, section 1). The east input is the least setup slack of the grade. In
-run r31 the least input hold is +2.8 ps at ``up_wdat_data[242]``, against +10.0 ps in
-run r26: release 1.2's repair keeps less setup in hand and moves fewer cells on the
-input paths, and hold at FF has the least margin of the grade's figures.
+In every run the north, west and east input setup figures are the ready inputs
+``up_rsp_ready``, ``pri_wdat_ready`` and ``mir_wdat_ready``, which cannot land in a
+flip-flop first (interface, section 1). In runs r26 and r31 the east input was the
+least setup slack of the grade; in run r35 it has +34.6 ps, and the least setup slack
+of the grade lies inside the block. The least input hold is +2.9 ps at
+``up_wdat_data[226]`` in run r35, and hold at FF has the least margin of the grade's
+figures (specification, section 11.6).
+
+Until run r35 ``make port-slack`` read the constraints before the parasitics, so the
+port budgets took their reference pin on a layout without wires. The rows of runs
+r21 to r31 were read that way. With the parasitics read first, as sign-off reads
+them, run r31's hold figures move by about 3 ps, the inputs up and the outputs down
+(its north input hold reads +5.9 ps against the +2.8 ps above), and its setup figures
+by under 1 ps (run r33).
 
 11.3 Clocks
 -----------
@@ -577,6 +594,9 @@ FF      191.5 / 201.1 / 221.5        119.3      30.0         14.6         25.2  
 SS      310.8 / 322.2 / 335.9        176.2      25.2         13.2         5.7           71.9        r31
 TT      232.7 / 239.6 / 252.3        132.8      19.5         11.6         5.3           49.4        r31
 FF      186.4 / 193.3 / 206.0        108.9      19.6         12.1         6.0           40.4        r31
+SS      326.9 / 337.3 / 352.8        181.9      26.0         10.4         21.0          71.6        r35
+TT      247.3 / 254.5 / 266.1        133.8      18.8         8.1          15.1          47.8        r35
+FF      200.4 / 208.0 / 217.7        107.5      17.2         9.1          11.8          37.7        r35
 ======  ===========================  =========  ===========  ===========  ============  ==========  ======
 
 In run r31 the register-group clock gates lie 159.7 to 277.4 ps from the pin at SS,
@@ -592,6 +612,13 @@ r26). The largest slew of the tree at TT is 49.4 ps, at the root buffer's input,
 no sink is over 36.3 ps, within the 60 ps limit. At SS 16 pins of the top of the tree
 reach up to 71.9 ps, which no limit covers.
 
+Release 1.2.1 (run r35) has a tree of its own, since its placement is new. The mean
+arrival at the flip-flops is 337.3 ps at SS, 254.5 ps at TT and 208.0 ps at FF. The
+macro clock pins lie 325.7 to 358.3 ps from the pin at SS, up to 21.0 ps from the
+flip-flops' mean (5.7 ps in release 1.2), within the 45 ps of section 4.2. The
+largest slew at TT is 47.8 ps, at the output of ``u_steer.u_fmap0``'s clock gate,
+and 13 pins of the tree reach up to 71.6 ps at SS, which no limit covers.
+
 11.4 Power
 ----------
 
@@ -599,7 +626,7 @@ The power of the grade is computed as in section 7, with the workload at 0.833 n
 the macros at the limits' 3.3 mW for each 256x128 and 2.2 mW for each 64x64, 20.9 mW
 in all, on top of the macros' Liberty, which is almost all clock pin energy. The
 results are given in the following table, which ``make power-table GRADE=mfs_4800
-RUN=r31`` writes from the reports of the runs, with release 1.1's rows (run r26) kept.
+RUN=r35`` writes from the reports of the runs, with the rows of runs r26 and r31 kept.
 
 .. include:: power_table_4800.rst
 
@@ -610,7 +637,9 @@ uses. The macro access counts before any layout gave 42.0 mW for the 13 clock pi
 free running and 4.3 mW gated (run r27, doc/macro_access_4800.rst). The cells alone
 take 17.7 mW at SS, 21.2 mW at TT and 27.3 mW at FF. In the shift row the macros are
 clocked only when the chains' data opens their gates. The shift row is the project's
-own estimate, as for the base (section 7.2), and has not been signed off.
+own estimate, as for the base (section 7.2), and has not been signed off. Release
+1.2.1 takes 47.1 mW at TT (run r35), 43.5 mW at SS and 53.3 mW at FF, with the same
+macro parts; its new layout moves the cells' power by under 0.4 mW at any corner.
 
 11.5 Supply grid and IR drop
 ----------------------------
@@ -631,13 +660,17 @@ Bump grid offset (x, y)          21.0, 19.0 um                    r31
 Drop VDD                         0.44% (3.11 mV at 0.7 V)         r31
 Drop VSS                         0.76% (5.29 mV at 0.7 V)         r31
 Worst point                      ``u_rtry``, (38.902, 16.08) um   r31
+Drop VDD                         0.44% (3.11 mV at 0.7 V)         r35
+Drop VSS                         0.81% (5.67 mV at 0.7 V)         r35
+Worst point                      clock buffer, (31.59, 9.18) um   r35
 ===============================  ===============================  ======
 
 Release 1.2 takes 0.44% of VDD and 0.76% of VSS from ideal supplies at its bumps,
 and leaves the top 1.56% and 1.24% of the 2% limit. The grid is release 1.1's; the
 drop fell with the macros' clock pin power, which release 1.1 drew at the macro row,
 two free-running clock pins on each 64x64. The top may take release 1.2's share only
-with the macros' clocks gated as they are.
+with the macros' clocks gated as they are. Release 1.2.1 (run r35) leaves the top
+1.56% and 1.19%.
 
 11.6 Views
 ----------
@@ -648,7 +681,11 @@ the same way. Its SDC holds every pin to 320 ps of transition. In run r31 every 
 port bit of its timing models lay within 7.6 ps of flat timing at SS, TT and FF: the
 largest difference is 7.6 ps in setup at ``pri_ret_data[28]`` (SS), and 6.4 ps in hold
 at ``pri_cmd_ready`` (SS); outputs are within 0.9 ps. In run r26 the largest was
-6.4 ps. The top should keep 8 ps of setup margin on the west return inputs.
+6.4 ps. The top should keep 8 ps of setup margin on the west return inputs. In run
+r35 (release 1.2.1) every data port bit lay within 7.8 ps: 7.8 ps in setup at
+``pri_ret_tag[0]`` and 7.2 ps in hold at ``pri_cmd_ready`` (SS), outputs within
+1.1 ps. The bound on the paths out of reset step 1 lies inside the block, and the
+view set's SDC holds it as the grade's constraints do.
 
 11.7 Rebuilding the grade
 -------------------------
@@ -664,4 +701,6 @@ grade are written from the updated kit.
 Release 1.1 of the grade, with free-running macro clocks, is built from its release
 commit 42e2749 in the same way: ``git checkout 42e2749``, then ``make kit-update`` and
 ``make GRADE=mfs_4800 synth final gds``. Its RTL is the base's, without the patch,
-and its views are those of section 11 as it stood at that commit.
+and its views are those of section 11 as it stood at that commit. Release 1.2, with
+gated macro clocks and without the reset step bound, is built from commit 5319c06
+in the same way.

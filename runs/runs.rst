@@ -60,6 +60,9 @@ r32    3e4c177 + SDC     4800      reset bound      +12.2    0        +8.0   n/r
 r33    5256b45           4800      port trace       n/a      n/a      n/a    n/a       n/a    n/a
 r34a   fb952cf + hold    4800      68,911 cells     +22.9    0        +9.1   n/r       n/r    30,504 core
 r34b   fb952cf           4800      67,565 cells     +23.8    0        +2.9   n/r       n/r    30,504 core
+r35    fb952cf           signoff   66,038 placed    +38.6    0        +5.7   0 (287)   0      30,504 core
+r35    fb952cf           ECO       66,694 placed    +24.9    0        +7.3   n/r       0      30,504 core
+r35    fb952cf           4800      67,565 cells     +23.8    0        +2.9   n/r       0      30,504 core
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -153,3 +156,7 @@ placement), not a routing overflow.
   reset step 1: 344.9 ps of resolution time, 3.6e7 years for six instances, setup
   +23.8 ps and hold +2.9 ps at sign-off; a hold repair to 6 ps on extracted wires cost
   1,346 buffers and was not taken; synthesis is not given the bound.
+- r35_make_signoff.rst: release 1.2.1, ``make signoff`` of all three configurations
+  from a clean checkout beside the working one, with the lock check: base and ECO byte
+  for byte release 1.0's, the grade at SIGNOFF OPEN with only its mutant row, reset
+  step 1 at 344.9 ps (3.6e7 years for six instances), 47.1 mW at TT; 42 of 42 steps.

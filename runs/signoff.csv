@@ -18,19 +18,19 @@ mfs,wire_length_um,747506
 mfs_4800,bench_read_cycles_per_line,2
 mfs_4800,bench_read_issue_cycles,4
 mfs_4800,bench_write_cycles_per_line,2
-mfs_4800,cell_area_um2,11874.2
+mfs_4800,cell_area_um2,11886.5
 mfs_4800,core_area_um2,30503.7
 mfs_4800,die_area_um2,32248.6
-mfs_4800,excepted_endpoints,92
-mfs_4800,exceptions,11
-mfs_4800,hold_slack_ns,0.001468
-mfs_4800,max_delays_ns,0.833
+mfs_4800,excepted_endpoints,98
+mfs_4800,exceptions,12
+mfs_4800,hold_slack_ns,0.002894
+mfs_4800,max_delays_ns,1.366
 mfs_4800,period_ns,0.833
-mfs_4800,power_mw,47.2339
-mfs_4800,setup_slack_ns,0.026424
+mfs_4800,power_mw,47.0976
+mfs_4800,setup_slack_ns,0.02377
 mfs_4800,synth_cells,52020
 mfs_4800,timed_endpoints,78822
-mfs_4800,wire_length_um,746979
+mfs_4800,wire_length_um,745308
 mfs_eco,bench_read_cycles_per_line,2
 mfs_eco,bench_read_issue_cycles,4
 mfs_eco,bench_write_cycles_per_line,2

@@ -12,72 +12,72 @@ release 1.2.
 
 <img src="runs/img/units_4800.png" alt="Placed DDR5-4800 grade coloured by unit" width="480">
 
-The picture shows the placed DDR5-4800 grade of release 1.2 (run r31): the macro row
-on the south edge, the pins as white bands on the north, west and east edges, and the
-cells coloured by unit (blue `u_req` and `u_cfg`, orange `u_order`, red `u_rsp`, teal
-`u_retry`, green `u_rdec_pri` and `u_rdec_mir`, yellow `u_repq`, purple `u_patrol`
-and pacing, pink `u_steer` and `u_wenc`, grey clock, scan and port cells). The base's
-picture is runs/img/units.png.
+The picture shows the placed DDR5-4800 grade of release 1.2.1 (run r35): the macro
+row on the south edge, the pins as white bands on the north, west and east edges, and
+the cells coloured by unit (blue `u_req` and `u_cfg`, orange `u_order`, red `u_rsp`,
+teal `u_retry`, green `u_rdec_pri` and `u_rdec_mir`, yellow `u_repq`, purple
+`u_patrol` and pacing, pink `u_steer` and `u_wenc`, grey clock, scan and port cells).
+The base's picture is runs/img/units.png.
 
-**Release 1.2, not signed off.** Run r31 is `make signoff` from a clean checkout of
-commit 5319c06, in one run for all three configurations: 35 of 35 steps passed. The
-base and the ECO are release 1.0's layouts byte for byte (`make released` against run
-r25's sums) and end at SIGNOFF OPEN, as in release 1.0. The grade, with gated macro
-clocks from release 1.2, ends at SIGNOFF OPEN with 27 checks passed and only its mutant
-row open, and every own check of it passed; it takes 47.2 mW at TT on the workload,
-against 84.7 mW in release 1.1 and the target of at most 60 mW. No configuration is at
-SIGNOFF PASS, and `signoff run --release` was not run, because the mutant rows are open
-and it allows nothing open. The clean checkout lay outside the workplace, so the
-sign-off's lock check had nothing to compare there (N/A); it passed in the working
-checkout. After the run, its outputs gave the grade's power table, port slack and gate
-enables. The reset step's failure rate, taken on run r30's layout, which this run
-rebuilt byte for byte, falls short of the project's aim (open items). The commits
-after 5319c06 change documents, records, the pending list and runs/signoff.csv, and
-add the gate enable report (`make gate-enables`), which make signoff does not run;
-none changes a build input or a step of make signoff, so every figure below holds for
-the release commit. All runs are listed in [runs/runs.rst](runs/runs.rst), and release
-1.1 of the grade stays buildable from its commit 42e2749.
+**Release 1.2.1, not signed off.** Run r35 is `make signoff` from a clean checkout of
+commit fb952cf, which names release 1.2.1, cloned beside the working checkout so that
+the sign-off's lock check ran and passed: 42 of 42 steps passed. The base and the ECO
+are release 1.0's layouts byte for byte (`make released`) and end at SIGNOFF OPEN, as
+in release 1.0. The grade ends at SIGNOFF OPEN with 28 checks passed and only its
+mutant row open, and every own check of it passed. From release 1.2.1 every path out
+of the grade's reset step 1 is held to 533 ps, so the step keeps 344.9 ps of
+resolution time, an MTBF of 3.6e7 years for six instances against the aim of 1,000
+(5.3 years in release 1.2), and `make signoff` runs that check on all three
+configurations. The grade's stages now read the output ports as sign-off does. The
+grade takes 47.1 mW at TT on the workload, against the target of at most 60 mW. No
+configuration is at SIGNOFF PASS, and `signoff run --release` was not run, because
+the mutant rows are open and it allows nothing open. The commits after fb952cf change
+documents, records, runs/signoff.csv and the power table, and none changes a build
+input or a step of make signoff, so every figure below holds for the release commit.
+All runs are listed in [runs/runs.rst](runs/runs.rst); releases 1.1 and 1.2 of the
+grade stay buildable from their commits 42e2749 and 5319c06.
 
 ## Targets and results
 
 The following table holds the specification's targets against the results of run
-r31, `make signoff` from a clean checkout of commit 5319c06, for the base, the ECO
-and release 1.2 of the grade. The base runs on the installed kit, the ECO and the
-grade on the updated kit (12% more wire capacitance on M1 to M7, banned cells). The
-macros have typical views only, so timing and power that rest on them are estimates.
-Release 1.1 of the grade is in the last column (run r26).
+r35, `make signoff` from a clean checkout of commit fb952cf, for the base, the ECO
+and release 1.2.1 of the grade, with release 1.2 of the grade (run r31) in the last
+column. The base runs on the installed kit, the ECO and the grade on the updated kit
+(12% more wire capacitance on M1 to M7, banned cells). The macros have typical views
+only, so timing and power that rest on them are estimates. Release 1.1's figures are
+in runs/r26_grade_signoff.rst.
 
-| Target | Limit | Base, run r31 | ECO, run r31 | Grade 1.2, run r31 | Grade 1.1, run r26 |
+| Target | Limit | Base, run r35 | ECO, run r35 | Grade 1.2.1, run r35 | Grade 1.2, run r31 |
 |---|---|---|---|---|---|
 | Clock `clk_mc` | 0.909 ns, and 0.833 ns for the grade | 0.909 ns | 0.909 ns | 0.833 ns | 0.833 ns |
-| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | +38.6 ps (func), +722.8 ps (shift) | +24.9 ps (func), +717.6 ps (shift) | +26.4 ps (func, `mir_wdat_ready`), +631.1 ps (shift) | +10.2 ps (func) |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +19.9 ps at SS, +5.7 ps at FF | +22.2 ps at SS, +7.3 ps at FF | +9.6 ps at SS, +2.7 ps at FF (func), +1.5 ps at FF (shift) | +26.5 ps at SS, +6.8 ps at FF |
-| Port budgets from the mean clock arrival | 360 / 320 / 500 ps | met; worst input setup +41.0 ps (`up_rsp_ready`) | met | met; worst input setup +27.2 ps (`mir_wdat_ready`), input hold +2.8 ps (`make port-slack`) | met; +11.0 ps (`mir_wdat_ready`) |
+| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | +38.6 ps (func), +722.8 ps (shift) | +24.9 ps (func), +717.6 ps (shift) | +23.8 ps (func, `u_patrol.resilver_count[12]`), +628.0 ps (shift) | +26.4 ps (func), +631.1 ps (shift) |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +19.9 ps at SS, +5.7 ps at FF | +22.2 ps at SS, +7.3 ps at FF | +17.3 ps at SS, +2.9 ps at FF (both modes) | +9.6 ps at SS, +2.7 ps (func) and +1.5 ps (shift) at FF |
+| Port budgets from the mean clock arrival | 360 / 320 / 500 ps | met; worst input setup +41.0 ps (`up_rsp_ready`) | met | met; worst input setup +34.6 ps (`mir_wdat_ready`), input hold +2.9 ps (`make port-slack`) | met; +26.4 ps (`mir_wdat_ready`) |
 | Read request to channel command | <= 4 cycles | 4 (bench `workload`) | 4 | 4 (3.33 ns) | 4 |
 | Sustained demand writes | <= 2.0 cycles a line | 2.000 | 2.000 | 2.000 | 2.000 |
 | Sustained demand reads | <= 2.0 cycles a line | 2.000 | 2.000 | 2.000 | 2.000 |
-| SLVT share | <= 28% of instances | 5.50% (`make final-check`) | 5.48% | 10.28% | 10.4% |
-| Static IR drop at the worst bump offset | <= 2% per rail | VDD 1.06%, VSS 1.91% | VDD 1.06%, VSS 1.91% | VDD 0.44%, VSS 0.76% (3.3 and 2.2 mW a macro) | VDD 1.10%, VSS 1.93% |
-| Slew, capacitance, fanout | Liberty's limits; 320 ps on every pin for the grade 1.2 | pass, 13 of 13 | pass, 13 of 13 | pass, 13 of 13, every pin held to 320 ps | pass, 13 of 13 |
-| Clock-pin slew at TT | <= 60 ps | 44.8 ps at any tree pin (`make clock-report`) | 44.9 ps | 49.4 ps at any tree pin, 36.3 ps at any sink | 56.6 ps |
-| Port registers from the mean arrival | 5% of the period or 30 ps | 8.9 ps at SS | 9.5 ps | 13.2 ps at SS | 13.1 ps |
-| Macro clock pins from the flip-flops' mean | about 45 ps (plan) | 17.5 ps at SS | 17.7 ps | 5.7 ps at SS, behind their gates | 28.5 ps |
-| Macro clock gate enables | setup at SS, hold at FF | n/a | n/a | 13 of 13 met; least setup +96.6 ps at SS (`make gate-enables`) | n/a |
+| SLVT share | <= 28% of instances | 5.50% (`make final-check`) | 5.48% | 6.04% | 10.28% |
+| Static IR drop at the worst bump offset | <= 2% per rail | VDD 1.06%, VSS 1.91% | VDD 1.06%, VSS 1.91% | VDD 0.44%, VSS 0.81% (3.3 and 2.2 mW a macro) | VDD 0.44%, VSS 0.76% |
+| Slew, capacitance, fanout | Liberty's limits; 320 ps on every pin for the grade | pass, 13 of 13 | pass, 13 of 13 | pass, 13 of 13, every pin held to 320 ps | pass, 13 of 13 |
+| Clock-pin slew at TT | <= 60 ps | 44.8 ps at any tree pin (`make clock-report`) | 44.9 ps | 47.8 ps at any tree pin | 49.4 ps |
+| Port registers from the mean arrival | 5% of the period or 30 ps | 8.9 ps at SS | 9.5 ps | 10.4 ps at SS | 13.2 ps |
+| Macro clock pins from the flip-flops' mean | about 45 ps (plan) | 17.5 ps at SS | 17.7 ps | 21.0 ps at SS, behind their gates | 5.7 ps |
+| Macro clock gate enables | setup at SS, hold at FF | n/a | n/a | 13 of 13 met; least setup +65.0 ps at SS (`u_rdat0` read gate), least hold +87.7 ps at FF (`make gate-enables`) | 13 of 13 met; +96.6 ps |
 | Outline | die 32,248 to 32,249 um2, 4:3 | die 207.360 x 155.520 um, 32,248.6 um2 | unchanged (frozen) | unchanged (fixed figures, frozen) | unchanged |
 | Pins, pin order, macros | the base's, for the ECO and the grade | n/a | 0 of 1,975 pins and 0 of 8 macros differ | 0 of 1,975 pins and 0 of 8 macros differ (`make grade-frozen`) | the same |
 | Routing | M1 to M7, M7 tracks reserved | pass; 0 signal shapes on reserved tracks | pass; 0 | pass; 0 | pass; 0 |
 | DRC | no class beyond a stock block's | pass | pass | pass | pass |
 | LVS, equivalence, crossings | sign-off | pass | pass | pass | pass |
 | Gate-level simulation | sign-off | pass, 24 of 24 | pass, 24 of 24 | pass, 24 of 24 | pass, 24 of 24 |
-| Every port against the base, every cycle | the grade's promise | n/a | n/a | 12 of 12 runs identical (`make grade-ports`) | n/a |
-| Logic cells | about 48,000 | 51,536 (sign-off's count, buffers and ties aside) | n/a (same RTL) | 51,890 (patched RTL) | 51,648 |
-| Scan chains | <= 600 flops each | 36 chains, at most 536, all shift (`make scan-sim`) | all shift | 36 chains, at most 537, all shift | 36, at most 536 |
-| Hold buffers | none set | 4,312: scan 882, macros 200, ports 2,763, register to register 467 | 4,312 | 3,560: scan 631, macros 39, ports 2,634, register to register 256 | 4,150 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open), and 20 of 20 | 24 of 30 (open), 20 of 20 | 25 of 30 (open) on its own draw, and 20 of 20 | 24 of 30 (open), 20 of 20 |
-| RTL coverage | 90% of lines and branches | 98.9% lines, 98.6% branches | same | 98.9% lines, 98.6% branches | 98.9%, 98.6% |
-| Power, TT, workload | the grade 1.2: at most 60 mW | 77.2 mW (SS 73.9, FF 82.6; `make power-table`) | 77.7 mW | 47.2 mW (SS 43.8, FF 53.4; `make power-table GRADE=mfs_4800 RUN=r31`) | 84.7 mW (SS 81.4, FF 90.7) |
-| Macro power at TT: limits' part, Liberty part | none set | n/r | n/r | 20.9 mW, 5.2 mW | 20.9 mW, 43.0 mW |
-| Reset step MTBF, six instances | 1,000 years a chip (the project's aim, specification 6.3) | 6.8e13 years (run r16) | same layout | 5.3 years (open; `make reset-mtbf` on run r30's equal layout) | 2.7e4 years |
+| Every port against the base, every cycle | the grade's promise | n/a | n/a | 12 of 12 runs identical (`make grade-ports`) | the same |
+| Logic cells | about 48,000 | 51,536 (sign-off's count, buffers and ties aside) | n/a (same RTL) | 51,890 (patched RTL) | 51,890 |
+| Scan chains | <= 600 flops each | 36 chains, at most 536, all shift (`make scan-sim`) | all shift | 36 chains, at most 537, all shift | the same |
+| Hold buffers | none set | 4,312: scan 882, macros 200, ports 2,763, register to register 467 | 4,312 | 3,810: scan 657, macros 220, ports 2,578, register to register 355 | 3,560 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open), and 20 of 20 | 24 of 30 (open), 20 of 20 | 25 of 30 (open) on its own draw, and 20 of 20 | the same |
+| RTL coverage | 90% of lines and branches | 98.9% lines, 98.6% branches | same | 98.9% lines, 98.6% branches | the same |
+| Power, TT, workload | the grade from 1.2: at most 60 mW | 77.2 mW (SS 73.9, FF 82.6; `make power-table`) | 77.7 mW | 47.1 mW (SS 43.5, FF 53.3; `make power-table GRADE=mfs_4800 RUN=r35`) | 47.2 mW (SS 43.8, FF 53.4) |
+| Macro power at TT: limits' part, Liberty part | none set | n/r | n/r | 20.9 mW, 5.2 mW | 20.9 mW, 5.2 mW |
+| Reset step 1: resolution time, MTBF of six instances | 1,000 years a chip (specification 6.3; `make reset-mtbf`) | 494.8 ps, 6.8e13 years | 467.1 ps, 4.8e12 years | 344.9 ps, 3.6e7 years, under a bound of 533 ps | 180.9 ps, 5.3 years (missed) |
 | Banned cells of the kit update | none after the ECO, none in the grade | 653 in the base (`make kit-timing`) | 0 (`make eco-banned`) | 0 (`make grade-banned`) | 0 |
 | Cells changed by the ECO | <= 5% beside the replacements | n/a | 41 of 66,038 (0.06%), 653 banned rebuilt with 1,306 cells | n/a | n/a |
 
@@ -95,14 +95,18 @@ Release 1.1 of the grade is in the last column (run r26).
   No bench can catch any of them, so on these draws the bars are out of reach without
   a change to the RTL. The rows stay in signoff/pending, and no configuration is signed
   off.
-- The grade's hold at FF is thin: +2.7 ps in the functional mode and +1.5 ps in shift,
-  against +6.8 ps in release 1.1. Run r30 changed only the setup margins on global
-  routes and extracted wires (13 and 8 ps to the base's 5 and 0), and took hold at FF
-  from +4.6 to +1.5 ps, since the repair sized fewer cells on the input paths. Its
-  setup margin is +26.4 ps.
-- The stages time the output ports 35 to 55 ps more harshly than sign-off, and the
-  inputs up to 7 ps more harshly, after reading the ports on their wires (run r30).
-  Not traced further; it errs on the safe side.
+- The grade's hold at FF is thin: +2.9 ps in both modes in release 1.2.1, at the north
+  input `up_wdat_data[226]` (+1.5 ps in release 1.2). It is limited by repairing hold
+  only where it fails. Taking every end under 5 ps to 6 ps on extracted wires gave
+  +9.1 ps for 1,346 more hold buffers and 14 to 29 ps of input setup (run r34), and was
+  not taken.
+- The stages and sign-off now time the ports alike (within 2.2 ps on the same
+  parasitics, runs r33 and r34), but the flow's own extraction holds 9.8% more wire
+  capacitance than sign-off's, so the final stage reads the west ready input 14.9 ps
+  and the north outputs 12.0 ps more harshly than sign-off; the other edges lie within
+  10 ps. OpenROAD's extraction of the same DEF equals sign-off's, so the cause is the
+  router's extraction. It errs on the safe side. Mending it needs OpenROAD's
+  extraction in every repair stage, and so a new layout.
 - The locked bench passes an `up_irq` that comes one cycle late (tests/cases/
   grade_ports_bad.patch): it looks at the interrupt several cycles after the event.
   `make grade-ports` catches it, by comparing every port of the grade with the base's
@@ -110,12 +114,10 @@ Release 1.1 of the grade is in the last column (run r26).
 - Shift power is an estimate of the project's own (doc/integration.rst, sections 7 and
   11.4), since the sign-off's activity never shifts the chains. In the grade the
   macros are clocked in shift only when the chains' data opens their gates.
-- Reset step 1 of the grade keeps 180.9 ps of resolution time in release 1.2 (269.8 ps
-  in release 1.1), so six instances reach an MTBF of 5.3 years at the estimated tau,
-  against 1,000 years (specification, 11.7; `make reset-mtbf`). No constraint bounds the
-  paths out of step 1. A bound of 563 ps, tried outside the repository (run r32), held
-  about 324 ps for 14 ps of setup; it is not in release 1.2. The row stands in
-  signoff/pending.
+- The reset step's failure rate rests on an estimated tau of 10.4 ps, from the kit's
+  inverter delay (specification, 6.3). The grade's bound guarantees 300 ps, 1,000 years
+  for six instances up to a tau of 13.3 ps, and its layout keeps 344.9 ps (up to
+  15.3 ps). No circuit simulation of the latch at SS has been run.
 - No view has been used in a real top. The timing models were compared with flat
   timing of the block in a one-level top of the project's own (`make handoff`); the
   macros' timing and power rest on typical views only.
@@ -165,7 +167,9 @@ ABC for the survivor proofs) do the rest.
     make port-slack   # worst port slack by edge on sign-off's parasitics
     make flow-image   # layout pictures, among them the units pictures of runs/img
     make pin-table    # doc/pins.rst from the placed pins
-    make reset-mtbf   # failure rate of the single reset step flop (specification 6.3)
+    make reset-mtbf   # failure rate of the single reset step flop, fails under 1,000 years
+                      # for six instances (specification 6.3, 11.7; reset-mtbf-bad)
+    make reset-mtbf-readings  # the grade's step paths with and without their bound, on one layout
     make released     # the base's and the ECO's netlists and DEFs against release 1.0's sums
     make grade-rtl    # the grade's RTL: rtl/ with designs/mfs_4800_rtl.patch, in build/mfs_4800/rtl
     make grade-ports  # every port of the 12 bench runs, grade against base, every cycle
@@ -186,9 +190,11 @@ placement with its floorplan and scan check, equivalence, the scan shift and the
 sign-off for the base; for the grade, the lock, design and bench checks on its patched
 RTL at 0.833 ns, the port comparison with the base and its bad case, and the bad case
 of the access table. The grade's mutants and coverage do not fit CI's time and run in
-`make signoff`, in the grade's sign-off. CI took 26 min at 4 threads in a clean clone
-of commit 5319c06 with an empty HOME, beside the release run at 8 threads (14 steps
-passed).
+`make signoff`, in the grade's sign-off. CI took 20 min 56 s at 4 threads in a clean
+clone of commit 5256b45 with an empty HOME and no other run on the machine (14 steps
+passed): the base's bench with its mutants and coverage 517 s, the early sign-off
+349 s, the grade's bench 132 s, and the rest under 70 s a step. The commits since
+then add no step to CI and change no result of its base steps.
 
 `make signoff` runs outside CI. It builds the base to GDS, runs the `signoff` command
 on it and, beside that, the project's own checks: the four-state reset run, the scan
@@ -202,9 +208,11 @@ with release 1.0's sums. It builds the grade with the base's checks on its outpu
 port comparison with the base, and the ECO's banned-cell and frozen-slot checks,
 builds the three hand-off view sets with their corner check and the comparison of
 their timing models with flat timing, and runs the `signoff` command on the ECO and on
-the grade. Run r31 took 3 h 23 min at 8 threads. The power table (`make power-table GRADE=mfs_4800
-RUN=r31`), the port slack and the gate enables of the grade are run after it on its
-outputs.
+the grade. On each configuration's sign-off timing it then runs the reset step check,
+which fails under 1,000 years for six instances, and for the grade the check of both
+readings of its bound, the bad case, the port slack and the macro clock gate enables.
+Run r35 took 3 h 39 min at 8 threads, 42 of 42 steps passed. The power table (`make power-table GRADE=mfs_4800 RUN=r35`) is run
+after it on its outputs.
 
-Release 1.1 of the grade is built from its release commit, 42e2749, as the
-integration notes say (section 11.7).
+Releases 1.1 and 1.2 of the grade are built from their release commits, 42e2749 and
+5319c06, as the integration notes say (section 11.7).
