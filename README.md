@@ -193,8 +193,9 @@ of the access table. The grade's mutants and coverage do not fit CI's time and r
 `make signoff`, in the grade's sign-off. CI took 20 min 56 s at 4 threads in a clean
 clone of commit 5256b45 with an empty HOME and no other run on the machine (14 steps
 passed): the base's bench with its mutants and coverage 517 s, the early sign-off
-349 s, the grade's bench 132 s, and the rest under 70 s a step. The commits since
-then add no step to CI and change no result of its base steps.
+349 s, the grade's bench 132 s, and the rest under 70 s a step. In a clean clone of
+commit 77264db, the same way and also alone on the machine, it took 18 min 21 s and
+passed 14 of 14.
 
 `make signoff` runs outside CI. It builds the base to GDS, runs the `signoff` command
 on it and, beside that, the project's own checks: the four-state reset run, the scan
