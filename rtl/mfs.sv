@@ -241,6 +241,16 @@ module mfs
   // retry and responses
   logic                    fail_set_valid;
   logic                    fail_set_copy;
+  logic [GRANULE_BITS-1:0] fail_set_granule;
+  logic                    ctrl_online;
+  logic                    st_mirrored;
+  logic [LINE_BITS-1:0]    st_next_line;
+  logic                    st_head_load;
+  logic                    mk_valid;
+  logic                    mk_copy;
+  logic [GRANULE_BITS-1:0] mk_granule;
+  logic                    mk_ready;
+  logic                    mark_busy;
   logic [1:0]              decision_valid;
   logic [1:0]              decision_respond;
   logic [1:0][1:0]         decision_status;
@@ -358,6 +368,8 @@ module mfs
     .bg_flush            (bg_flush),
     .fail_set_valid      (fail_set_valid),
     .fail_set_copy       (fail_set_copy),
+    .fail_set_granule    (fail_set_granule),
+    .ctrl_online         (ctrl_online),
     .patrol_ptr          (patrol_ptr),
     .resilver_ptr        (resilver_ptr),
     .patrol_active       (patrol_active),
@@ -402,6 +414,7 @@ module mfs
     .map_addr_map       (map_addr_map),
     .cfg_rdata          (cfg_rdata),
     .cfg_rerror         (cfg_rerror),
+    .ctrl_online        (ctrl_online),
     .map_ready          (map_ready),
     .clear_active       (clear_active),
     .clear_row          (clear_row),
@@ -410,8 +423,11 @@ module mfs
     .st_line            (st_line),
     .st_tag             (st_tag),
     .st_target          (st_target),
+    .st_mirrored        (st_mirrored),
     .st_ready           (st_ready),
     .stream_busy        (stream_busy),
+    .st_next_line       (st_next_line),
+    .st_head_load       (st_head_load),
     .alloc_valid        (alloc_valid),
     .alloc_tag          (alloc_tag),
     .alloc_line         (alloc_line),
@@ -433,6 +449,11 @@ module mfs
     .mm_ready           (mm_ready),
     .mm_rsp_valid       (mm_rsp_valid),
     .mm_rsp_failed      (mm_rsp_failed),
+    .mk_valid           (mk_valid),
+    .mk_copy            (mk_copy),
+    .mk_granule         (mk_granule),
+    .mk_ready           (mk_ready),
+    .mark_busy          (mark_busy),
     .pm_valid           (pm_valid),
     .pm_write           (pm_write),
     .pm_granule         (pm_granule),
@@ -452,6 +473,7 @@ module mfs
     .st_line        (st_line),
     .st_tag         (st_tag),
     .st_target      (st_target),
+    .st_mirrored    (st_mirrored),
     .st_ready       (st_ready),
     .stream_busy    (stream_busy),
     .wq_line_valid  (wq_line_valid),
@@ -464,6 +486,11 @@ module mfs
     .match_line     (match_line),
     .wr_match_valid (wr_match_valid),
     .line_hold      (line_hold),
+    .mk_valid       (mk_valid),
+    .mk_copy        (mk_copy),
+    .mk_granule     (mk_granule),
+    .mk_ready       (mk_ready),
+    .mark_busy      (mark_busy),
     .rd_issue_valid (rd_issue_valid),
     .rd_issue_tag   (rd_issue_tag),
     .ri_valid       (ri_valid),
@@ -572,6 +599,7 @@ module mfs
     .offline             (offline),
     .fail_set_valid      (fail_set_valid),
     .fail_set_copy       (fail_set_copy),
+    .fail_set_granule    (fail_set_granule),
     .alloc_valid         (alloc_valid),
     .alloc_tag           (alloc_tag),
     .alloc_line          (alloc_line),
@@ -588,6 +616,8 @@ module mfs
     .ri_tag              (ri_tag),
     .ri_ready            (ri_ready),
     .match_line          (match_line),
+    .match_next_line     (st_next_line),
+    .match_head_load     (st_head_load),
     .line_hold           (line_hold),
     .rb_valid            ({mir_demand_valid, pri_demand_valid}),
     .rb_ready            ({mir_demand_ready, pri_demand_ready}),
@@ -652,6 +682,8 @@ module mfs
     .test_mode        (test_mode),
     .bg_flush         (bg_flush),
     .match_line       (match_line),
+    .match_next_line  (st_next_line),
+    .match_head_load  (st_head_load),
     .wr_match_valid   (wr_match_valid),
     .reserve_ready    (reserve_ready),
     .reserve_entry    (reserve_entry),

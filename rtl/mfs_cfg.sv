@@ -37,6 +37,8 @@ module mfs_cfg
   output logic                    bg_flush,
   output logic                    fail_set_valid,
   output logic                    fail_set_copy,
+  output logic [GRANULE_BITS-1:0] fail_set_granule,
+  output logic                    ctrl_online,
 
   // status
   input  logic [LINE_BITS-1:0]    patrol_ptr,
@@ -131,11 +133,15 @@ module mfs_cfg
   assign bg_flush           = write_ctrl | write_range | write_map_data;
 
   // A failed bit set through MAP_DATA, for retry
-  assign fail_set_valid = write_map_data & intake_data[0] & !map_addr_map[1];
-  assign fail_set_copy  = map_addr_map[0];
+  assign fail_set_valid   = write_map_data & intake_data[0] & !map_addr_map[1];
+  assign fail_set_copy    = map_addr_map[0];
+  assign fail_set_granule = map_addr_granule;
 
   // A CTRL write that takes a channel offline acts from the intake already
   assign offline = offline_written | offline_early;
+
+  // A CTRL write in the intake that brings a channel back
+  assign ctrl_online = intake_valid & (intake_op == OP_CFG_WRITE) & (intake_addr == 31'(REG_CTRL)) & ((offline_written & ~intake_data[5:4]) != 2'b00);
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin

@@ -20,6 +20,7 @@ module mfs_order
   input  logic [LINE_BITS-1:0]    st_line,
   input  logic [5:0]              st_tag,
   input  logic [1:0]              st_target,
+  input  logic                    st_mirrored,
   output logic                    st_ready,
   input  logic                    stream_busy,
 
@@ -67,6 +68,13 @@ module mfs_order
   output logic                    bg_ready,
   output logic                    bg_dropped,
 
+  // failed bits of missed writes
+  output logic                    mk_valid,
+  output logic                    mk_copy,
+  output logic [GRANULE_BITS-1:0] mk_granule,
+  input  logic                    mk_ready,
+  output logic                    mark_busy,
+
   // events
   output logic                    evt_repair,
 
@@ -93,8 +101,9 @@ module mfs_order
   output logic [CODE_BITS-1:0]    mir_wdat_data
 );
 
-  localparam int CMD_DEPTH  = 8;
-  localparam int WDAT_DEPTH = 4;
+  localparam int CMD_DEPTH   = 8;
+  localparam int WDAT_DEPTH  = 4;
+  localparam int TRACK_DEPTH = 16;
 
   // The beats reserved per channel count the queue, the output register and
   // the beats of entered writes still in the encoder pipeline. A write needs
@@ -125,20 +134,14 @@ module mfs_order
   // Demand slot state
   // ==========================================================================
 
-  // A write enters no earlier than its second cycle at the head. Its
-  // match_line is then a cycle old, and every consumer's equality bits and
-  // line_hold refer to it.
-  logic head_stable;
   logic flush_last;
   logic flush_block;
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
-      head_stable <= 1'b0;
-      flush_last  <= 1'b0;
+      flush_last <= 1'b0;
     end else begin
-      head_stable <= st_valid & ~st_ready;
-      flush_last  <= bg_flush;
+      flush_last <= bg_flush;
     end
   end
 
@@ -199,7 +202,7 @@ module mfs_order
 
   assign ri_go       = ri_valid & ((ri_target & ~cmd_room) == 2'b00);
   assign st_read_go  = st_valid & ~st_write & ((st_target & ~cmd_room) == 2'b00);
-  assign st_write_go = st_valid & st_write & head_stable & ~write_busy & wq_line_valid & ((st_target & ~(cmd_room & wdat_room)) == 2'b00) & (~line_hold | (st_target == 2'b00));
+  assign st_write_go = st_valid & st_write & ~write_busy & ~miss_held & wq_line_valid & ((st_target & ~(cmd_room & wdat_room)) == 2'b00) & (~line_hold | (st_target == 2'b00));
   assign rp_go       = rp_valid & ~write_busy & ((rp_target & ~(cmd_room & wdat_room)) == 2'b00);
   assign bg_go       = bg_valid & bg_checked & (bg_drop | ((bg_target & ~cmd_empty) == 2'b00));
 
@@ -320,6 +323,93 @@ module mfs_order
   assign enc_beat   = seq_demand ? wq_data : rp_beat;
   assign enc_poison = seq_poison;
   assign wq_pop     = (seq_first | seq_second) & seq_demand;
+
+  // ==========================================================================
+  // Missed writes
+  // ==========================================================================
+
+  // A mirrored demand write that leaves a copy out, because that channel is
+  // offline, sets the copy's failed bit of its granule. Mirrored writes wait
+  // while such a bit is still to be set.
+  logic [1:0]              grant_miss;
+  logic [1:0]              miss_valid;
+  logic [1:0]              miss_take;
+  logic [GRANULE_BITS-1:0] miss_granule;
+  logic                    miss_held;
+  logic [1:0]              drain_valid;
+  logic [1:0]              drain_take;
+  logic [1:0]              drain_busy;
+  logic [1:0][GRANULE_BITS-1:0] drain_granule;
+  logic [1:0]              offline_last;
+  logic [1:0]              offline_rise;
+
+  assign grant_miss   = {2{grant_st & st_write & st_mirrored}} & ~(st_target & ~offline);
+  assign miss_held    = st_mirrored & (miss_valid != 2'b00);
+  assign offline_rise = offline & ~offline_last;
+
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      miss_valid   <= '0;
+      offline_last <= '0;
+    end else begin
+      miss_valid   <= (miss_valid & ~miss_take) | grant_miss;
+      offline_last <= offline;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_miss != 2'b00) begin
+      miss_granule <= st_line[LINE_BITS-1 -: GRANULE_BITS];
+    end
+  end
+
+  // One bit a cycle to the map port, the drains of the queues first
+  logic                    mark_load;
+  logic                    mark_next_copy;
+  logic [GRANULE_BITS-1:0] mark_next_granule;
+  logic                    mark_any;
+
+  assign mark_any  = (drain_valid != 2'b00) | (miss_valid != 2'b00);
+  assign mark_load = ~mk_valid | mk_ready;
+
+  always_comb begin
+    drain_take = '0;
+    miss_take  = '0;
+    if (drain_valid[0]) begin
+      drain_take[0]     = mark_load;
+      mark_next_copy    = 1'b0;
+      mark_next_granule = drain_granule[0];
+    end else if (drain_valid[1]) begin
+      drain_take[1]     = mark_load;
+      mark_next_copy    = 1'b1;
+      mark_next_granule = drain_granule[1];
+    end else if (miss_valid[0]) begin
+      miss_take[0]      = mark_load;
+      mark_next_copy    = 1'b0;
+      mark_next_granule = miss_granule;
+    end else begin
+      miss_take[1]      = mark_load & miss_valid[1];
+      mark_next_copy    = 1'b1;
+      mark_next_granule = miss_granule;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      mk_valid <= 1'b0;
+    end else if (mark_load) begin
+      mk_valid <= mark_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mark_load) begin
+      mk_copy    <= mark_next_copy;
+      mk_granule <= mark_next_granule;
+    end
+  end
+
+  assign mark_busy = mk_valid | mark_any | (grant_miss != 2'b00) | (drain_busy != 2'b00) | (offline_rise != 2'b00);
 
   // ==========================================================================
   // Channel queues
@@ -543,6 +633,78 @@ module mfs_order
 
     assign wdat_out[channel]       = wdat_out_q;
     assign wdat_out_valid[channel] = wdat_out_valid_q;
+
+    // ------------------------------------------------------------------------
+    // Writes not yet taken
+    // ------------------------------------------------------------------------
+
+    // Each write that enters the queue is tracked until its command and last
+    // beat have been taken, and one cycle longer, because a transfer at
+    // either edge after the offline bit's acceptance is dropped by the
+    // scheduler. When the channel is taken offline, every demand write still
+    // tracked sets the copy's failed bit.
+    logic [TRACK_DEPTH-1:0][GRANULE_BITS-1:0] track_granule;
+    logic [TRACK_DEPTH-1:0]                   track_mark;
+    logic [3:0]                               track_wptr;
+    logic [3:0]                               track_cptr;
+    logic [3:0]                               track_dptr;
+    logic [3:0]                               track_oldest;
+    logic [3:0]                               track_oldest_q;
+    logic [3:0]                               track_commands;
+    logic [3:0]                               track_beats;
+    logic                                     track_push;
+    logic                                     track_command;
+    logic                                     track_last;
+    logic                                     drain_active;
+    logic [3:0]                               drain_ptr;
+    logic                                     drain_end;
+
+    assign track_push     = in_valid[channel] & in_command.write;
+    assign track_command  = cmd_out_valid_q & cmd_ready_in[channel] & cmd_out_q.write;
+    assign track_last     = wdat_sent & wdat_out_q.last;
+    assign track_commands = track_wptr - track_cptr;
+    assign track_beats    = track_wptr - track_dptr;
+    assign track_oldest   = (track_commands > track_beats) ? track_cptr : track_dptr;
+
+    always_ff @(posedge clk) begin
+      if (track_push) begin
+        track_granule[track_wptr] <= in_command.line[LINE_BITS-1 -: GRANULE_BITS];
+        track_mark[track_wptr]    <= grant_st & st_mirrored;
+      end
+    end
+
+    assign drain_end              = drain_ptr == track_wptr;
+    assign drain_valid[channel]   = drain_active & ~drain_end & track_mark[drain_ptr];
+    assign drain_granule[channel] = track_granule[drain_ptr];
+    assign drain_busy[channel]    = drain_active;
+
+    always_ff @(posedge clk) begin
+      if (rst_logic) begin
+        track_wptr     <= '0;
+        track_cptr     <= '0;
+        track_dptr     <= '0;
+        track_oldest_q <= '0;
+        drain_active   <= 1'b0;
+        drain_ptr      <= '0;
+      end else if (drain_active) begin
+        if (drain_end) begin
+          drain_active <= 1'b0;
+          track_cptr   <= track_wptr;
+          track_dptr   <= track_wptr;
+          track_oldest_q <= track_wptr;
+        end else if (drain_take[channel] | ~track_mark[drain_ptr]) begin
+          drain_ptr <= drain_ptr + 4'd1;
+        end
+      end else if (offline_rise[channel]) begin
+        drain_active <= 1'b1;
+        drain_ptr    <= track_oldest_q;
+      end else if (~offline[channel]) begin
+        track_wptr     <= track_wptr + 4'(track_push);
+        track_cptr     <= track_cptr + 4'(track_command);
+        track_dptr     <= track_dptr + 4'(track_last);
+        track_oldest_q <= track_oldest;
+      end
+    end
   end
 
   // ==========================================================================

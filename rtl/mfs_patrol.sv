@@ -770,7 +770,7 @@ module mfs_patrol
       resilver_ptr_load = resilver_rewind;
       resilver_ptr_next = granule_start(resilver_granule);
     end else if ((resilver_state == R_SEARCH) & search_result[RESILVER]) begin
-      resilver_ptr_load = ~resilver_finish & (resilver_next_granule != resilver_ptr[LINE_BITS-1 -: GRANULE_BITS]);
+      resilver_ptr_load = ~resilver_finish & ((resilver_next_granule != resilver_ptr[LINE_BITS-1 -: GRANULE_BITS]) | (resilver_ptr[OFFSET_BITS-1:0] != '0));
       resilver_ptr_next = granule_start(resilver_next_granule);
     end else if ((resilver_state == R_COPY) & resilver_issued) begin
       resilver_ptr_load = 1'b1;

@@ -14,6 +14,8 @@ module mfs_repq
 
   // demand write match
   input  logic [LINE_BITS-1:0]    match_line,
+  input  logic [LINE_BITS-1:0]    match_next_line,
+  input  logic                    match_head_load,
   input  logic                    wr_match_valid,
 
   // entry reservation from patrol
@@ -88,7 +90,7 @@ module mfs_repq
   assign reserve_fire    = reserve_valid & reserve_ready;
   assign rp_fire         = rp_valid & rp_ready;
   assign complete_repair = complete_target != 2'b00;
-  assign reserve_equal   = reserve_line == match_line;
+  assign reserve_equal   = match_head_load ? (reserve_line == match_next_line) : (reserve_line == match_line);
 
   always_comb begin
     reserve_select                  = '0;
@@ -136,7 +138,8 @@ module mfs_repq
   // ==========================================================================
 
   // The equality bit is computed against the value each line takes at this
-  // edge, so an entry reserved in the cycle before a write is matched too.
+  // edge and against the line at the head of the order after it, so an entry
+  // reserved in the cycle before a write is matched too.
   for (genvar entry = 0; entry < REPAIR_DEPTH; entry++) begin : g_line
     logic                 line_clk;
     logic [LINE_BITS-1:0] line_q;
@@ -160,7 +163,7 @@ module mfs_repq
       if (reserve_select[entry]) begin
         line_equal[entry] <= reserve_equal;
       end else begin
-        line_equal[entry] <= entry_line[entry] == match_line;
+        line_equal[entry] <= match_head_load ? (entry_line[entry] == match_next_line) : line_equal[entry];
       end
     end
   end

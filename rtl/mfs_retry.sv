@@ -13,6 +13,7 @@ module mfs_retry
   input  logic [1:0]               offline,
   input  logic                     fail_set_valid,
   input  logic                     fail_set_copy,
+  input  logic [GRANULE_BITS-1:0]  fail_set_granule,
 
   // retry row write from steer
   input  logic                     alloc_valid,
@@ -35,6 +36,8 @@ module mfs_retry
 
   // demand write hold
   input  logic [LINE_BITS-1:0]     match_line,
+  input  logic [LINE_BITS-1:0]     match_next_line,
+  input  logic                     match_head_load,
   output logic                     line_hold,
 
   // demand beats, index 0 primary and 1 mirror
@@ -155,15 +158,23 @@ module mfs_retry
   // Line addresses in flight
   // ==========================================================================
 
-  // Each equality bit is registered against the next line of its tag, so a
-  // row written in this cycle compares through the single alloc comparator.
+  // Each equality bit is registered against the line that the head of the
+  // order holds after this edge, and against the next line of its tag, so a
+  // write may enter in its first cycle at the head. A row written in this
+  // cycle compares through the two alloc comparators.
   logic [TAGS-1:0] line_equal;
   logic [TAGS-1:0] line_equal_q;
   logic [TAGS-1:0] in_first;
   logic [TAGS-1:0] pending;
   logic            alloc_equal;
+  logic            alloc_equal_next;
 
-  assign alloc_equal = alloc_line == match_line;
+  logic [TAGS-1:0] granule_hit;
+  logic            alloc_granule_hit;
+
+  assign alloc_equal       = match_head_load ? alloc_equal_next : (alloc_line == match_line);
+  assign alloc_equal_next  = alloc_line == match_next_line;
+  assign alloc_granule_hit = alloc_line[LINE_BITS-1 -: GRANULE_BITS] == fail_set_granule;
 
   for (genvar tag = 0; tag < TAGS; tag++) begin : g_cam
     logic                 line_clk;
@@ -180,14 +191,21 @@ module mfs_retry
       line <= alloc_line;
     end
 
-    assign line_equal[tag] = alloc_hit[tag] ? alloc_equal : (line == match_line);
+    assign line_equal[tag]  = alloc_hit[tag] ? alloc_equal : (match_head_load ? (line == match_next_line) : line_equal_q[tag]);
+    assign granule_hit[tag] = alloc_hit[tag] ? alloc_granule_hit : (line[LINE_BITS-1 -: GRANULE_BITS] == fail_set_granule);
   end
 
   always_ff @(posedge clk) begin
-    line_equal_q <= line_equal;
+    if (rst_logic) begin
+      line_equal_q <= '0;
+    end else begin
+      line_equal_q <= line_equal;
+    end
   end
 
-  assign line_hold = |(line_equal_q & (in_first | pending));
+  // A read issued in the cycle before counts from its issue report, because
+  // a write behind it may reach the head in the next cycle.
+  assign line_hold = |(line_equal_q & (in_first | pending | issue_hit));
 
   // ==========================================================================
   // Tag state
@@ -205,9 +223,13 @@ module mfs_retry
   logic [TAGS-1:0] lost_set;
   logic [TAGS-1:0] block_set;
   logic [1:0]      offline_last;
-  logic [1:0]      block_now;
-  logic [1:0]      block_last;
+  logic [1:0]      offline_rise;
+  logic [1:0]      offline_rise_last;
+  logic [1:0]      fail_now;
+  logic [1:0]      fail_last;
+  logic [GRANULE_BITS-1:0] fail_granule_last;
   logic            alloc_block;
+  logic            alloc_other;
   logic            attempt_end;
   logic            reissue;
   logic            reissue_wait;
@@ -215,18 +237,23 @@ module mfs_retry
   logic            fetch_poisoned;
   logic            ri_free;
 
-  // A failed bit set, or a channel taken offline, forbids any later reissue
-  // to that copy, also for a read steered before it.
-  assign block_now[0] = (fail_set_valid & ~fail_set_copy) | (offline[0] & ~offline_last[0]);
-  assign block_now[1] = (fail_set_valid & fail_set_copy) | (offline[1] & ~offline_last[1]);
+  // A channel taken offline forbids any later reissue to its copy, and a
+  // failed bit set forbids it for reads of that granule, also for a read
+  // steered before it.
+  assign offline_rise = offline & ~offline_last;
+  assign fail_now[0]  = fail_set_valid & ~fail_set_copy;
+  assign fail_now[1]  = fail_set_valid & fail_set_copy;
 
   // A set that acts while the read is in cycle 2 comes after its map row was
   // read and before its retry row is written, so it is kept one cycle for
   // the row written at the next edge.
-  assign alloc_block = alloc_copy ? block_last[0] : block_last[1];
+  assign alloc_other = ~alloc_copy;
+  assign alloc_block = offline_rise_last[alloc_other] | (fail_last[alloc_other] & (alloc_line[LINE_BITS-1 -: GRANULE_BITS] == fail_granule_last));
 
   assign copy_next            = (alloc_hit & {TAGS{alloc_copy}}) | (copy & ~alloc_hit);
-  assign block_set            = (copy_next & {TAGS{block_now[0]}}) | (~copy_next & {TAGS{block_now[1]}}) | (alloc_hit & {TAGS{alloc_block}});
+  assign block_set            = (copy_next & ({TAGS{offline_rise[0]}} | ({TAGS{fail_now[0]}} & granule_hit))) |
+                                (~copy_next & ({TAGS{offline_rise[1]}} | ({TAGS{fail_now[1]}} & granule_hit))) |
+                                (alloc_hit & {TAGS{alloc_block}});
   assign offline_of_copy      = (copy & {TAGS{offline[1]}}) | (~copy & {TAGS{offline[0]}});
   assign offline_of_other     = (copy & {TAGS{offline[0]}}) | (~copy & {TAGS{offline[1]}});
   assign offline_last_of_copy = (copy & {TAGS{offline_last[1]}}) | (~copy & {TAGS{offline_last[0]}});
@@ -249,8 +276,9 @@ module mfs_retry
       lost         <= '0;
       blocked      <= '0;
       copy         <= '0;
-      offline_last <= '0;
-      block_last   <= '0;
+      offline_last      <= '0;
+      offline_rise_last <= '0;
+      fail_last         <= '0;
     end else begin
       in_first     <= (in_first | issue_hit) & ~(decide_hit & {TAGS{attempt_end}});
       in_second    <= (in_second | accept_hit) & ~(decide_hit & {TAGS{attempt_end}});
@@ -259,8 +287,15 @@ module mfs_retry
       lost         <= (lost | lost_set) & ~(decide_hit & {TAGS{attempt_end}});
       blocked      <= (block_set & ~in_second) | (blocked & ~alloc_hit);
       copy         <= copy_next;
-      offline_last <= offline;
-      block_last   <= block_now;
+      offline_last      <= offline;
+      offline_rise_last <= offline_rise;
+      fail_last         <= fail_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fail_set_valid) begin
+      fail_granule_last <= fail_set_granule;
     end
   end
 
@@ -493,7 +528,7 @@ module mfs_retry
   assign attempt_end    = line_live | sweep_live;
   assign attempt_failed = (line_live & line_uncorrectable) | sweep_live;
   assign other_online   = ~offline[~tag_copy];
-  assign other_blocked  = tag_blocked | block_now[~tag_copy];
+  assign other_blocked  = tag_blocked | offline_rise[~tag_copy] | (fail_now[~tag_copy] & (row.line[LINE_BITS-1 -: GRANULE_BITS] == fail_set_granule));
   assign retry_allowed  = tag_first & ~other_blocked & row.mirrored & ~row.other_failed & other_online;
   assign reissue        = attempt_failed & retry_allowed;
   assign fetch_allowed  = fetch_live & ~other_blocked & other_online;
@@ -540,7 +575,7 @@ module mfs_retry
 
   // A set of the target copy's failed bit while the reissue waits for its
   // slot takes it back, and the fetch then answers the read poisoned.
-  assign ri_cancel = ri_valid & ~ri_ready & block_now[ri_channel];
+  assign ri_cancel = ri_valid & ~ri_ready & (offline_rise[ri_channel] | (fail_now[ri_channel] & (ri_line[LINE_BITS-1 -: GRANULE_BITS] == fail_set_granule)));
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin

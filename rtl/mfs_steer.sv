@@ -30,6 +30,7 @@ module mfs_steer
   input  logic [1:0]              map_addr_map,
   input  logic [63:0]             cfg_rdata,
   input  logic                    cfg_rerror,
+  input  logic                    ctrl_online,
 
   // map clear after reset
   output logic                    map_ready,
@@ -42,8 +43,11 @@ module mfs_steer
   output logic [LINE_BITS-1:0]    st_line,
   output logic [5:0]              st_tag,
   output logic [1:0]              st_target,
+  output logic                    st_mirrored,
   input  logic                    st_ready,
   output logic                    stream_busy,
+  output logic [LINE_BITS-1:0]    st_next_line,
+  output logic                    st_head_load,
 
   // retry row write
   output logic                    alloc_valid,
@@ -74,6 +78,13 @@ module mfs_steer
   output logic                    mm_rsp_valid,
   output logic [1:0]              mm_rsp_failed,
 
+  // failed bits of missed writes
+  input  logic                    mk_valid,
+  input  logic                    mk_copy,
+  input  logic [GRANULE_BITS-1:0] mk_granule,
+  output logic                    mk_ready,
+  input  logic                    mark_busy,
+
   // progress map access
   output logic                    pm_valid,
   output logic                    pm_write,
@@ -90,6 +101,7 @@ module mfs_steer
     logic [LINE_BITS-1:0] line;
     logic [5:0]           tag;
     logic [1:0]           target;
+    logic                 mirrored;
   } order_entry_t;
 
   typedef struct packed {
@@ -121,71 +133,142 @@ module mfs_steer
   // Intake view, cycle 1
   // ==========================================================================
 
-  logic       intake_cfg;
-  logic       intake_map;
-  logic       advance;
-  logic [7:0] stream_row;
+  logic                    intake_cfg;
+  logic                    intake_map;
+  logic                    intake_map_write;
+  logic                    map_write_wait;
+  logic                    online_wait;
+  logic                    mark_take;
+  logic                    stream_lookup;
+  logic                    advance;
+  logic [7:0]              stream_row;
+  logic [GRANULE_BITS-1:0] stream_granule;
 
-  assign intake_cfg = (intake_op == OP_CFG_WRITE) | (intake_op == OP_CFG_READ);
-  assign intake_map = intake_cfg & (intake_addr[30:8] == '0) & (intake_addr[7:0] == REG_MAP_DATA);
-  assign advance    = intake_valid & steer_ready;
-  assign stream_row = intake_map ? map_addr_granule[14:7] : intake_addr[29:22];
+  assign intake_cfg       = (intake_op == OP_CFG_WRITE) | (intake_op == OP_CFG_READ);
+  assign intake_map       = intake_cfg & (intake_addr[30:8] == '0) & (intake_addr[7:0] == REG_MAP_DATA);
+  assign intake_map_write = intake_map & (intake_op == OP_CFG_WRITE) & ~map_addr_map[1];
+  assign advance          = intake_valid & steer_ready;
+  assign stream_granule   = intake_map ? map_addr_granule : intake_addr[29:15];
+  assign stream_row       = stream_granule[14:7];
+
+  // Only reads and MAP_DATA accesses look up the maps. A read is looked up
+  // in every cycle that it sits in the intake, so the macro address never
+  // waits for steer_ready. The failed bit of a missed write takes the port
+  // from the stream, because a write ahead may wait for it.
+  assign stream_lookup = intake_valid & ((intake_op == OP_READ) | (intake_map & ~map_write_wait)) & ~mark_take;
 
   // ==========================================================================
-  // Auxiliary map access: MAP_DATA and maintenance
+  // Map port
   // ==========================================================================
 
-  // One access at a time owns the cycle after its row read, for the bit
-  // select of a lookup or MAP_DATA read or for the row write of a
-  // read-modify-write. The maps are read whenever the intake holds a request,
-  // advancing or not, and the macro address and enable never wait for
-  // steer_ready. A row read for a request that does not advance is not used.
+  // Stream lookups take the port first, after the failed bits of missed
+  // writes. A map write reads its row and writes it back in the next cycle
+  // if the port is free, or else holds it as the pending write until a free
+  // cycle. Lookups see the held write through the
+  // forward below. One write is in flight at a time. A MAP_DATA write may
+  // follow one of the same bit, because it rewrites that bit.
   logic                    aux_valid;
   logic                    aux_stream;
   logic                    aux_write;
   logic [1:0]              aux_map;
   logic [GRANULE_BITS-1:0] aux_granule;
   logic                    aux_value;
-  logic                    aux_stall;
+  logic                    aux_rmw;
+  logic                    aux_clk;
+  logic                    port_free;
+  logic                    write_now;
+  logic                    hold_now;
+  logic                    drain_now;
   logic                    mm_grant;
-  logic                    rmw_now;
+  logic                    mk_grant;
+  logic                    mark_skip;
+  logic                    marked_valid;
+  logic                    marked_copy;
+  logic [GRANULE_BITS-1:0] marked_granule;
+  logic                    pend_valid;
+  logic                    pend_copy;
+  logic [GRANULE_BITS-1:0] pend_granule;
+  logic                    pend_value;
+  logic [127:0]            pend_row;
+  logic                    pend_clk;
+  logic                    pend_same;
+  logic                    aux_same;
 
-  assign rmw_now  = aux_valid & aux_write & ~aux_map[1];
-  assign mm_grant = mm_valid & ~clear_active & ~rmw_now & ~intake_valid;
+  assign aux_rmw   = aux_valid & aux_write & ~aux_map[1];
+  assign port_free = ~clear_active & ~stream_lookup;
+  assign write_now = aux_rmw & port_free;
+  assign hold_now  = aux_rmw & ~port_free;
+  assign drain_now = pend_valid & port_free & ~aux_rmw;
+
+  assign pend_same      = (pend_granule == map_addr_granule) & (pend_copy == map_addr_map[0]);
+  assign aux_same       = (aux_granule == map_addr_granule) & (aux_map[0] == map_addr_map[0]);
+  assign map_write_wait = intake_map_write & ((pend_valid & ~pend_same) | (aux_rmw & ~aux_same));
+
+  // A CTRL write that brings a channel back waits until every request ahead
+  // has entered the queues and every failed bit of a missed write is set.
+  assign online_wait = ctrl_online & (dec_valid | st_valid | mark_busy);
+
+  assign mark_take = mk_valid & ~mark_skip & ~clear_active & ~aux_rmw;
+  assign mk_grant  = mark_take & ~pend_valid;
+  assign mm_grant = mm_valid & ~mk_valid & port_free & ~aux_rmw & ~pend_valid;
+  assign mk_ready = mk_grant | mark_skip;
   assign mm_ready = mm_grant;
+
+  // A bit just set by the last mark needs no second write, until another
+  // write of the failed maps may have cleared it.
+  assign mark_skip = mk_valid & marked_valid & (marked_copy == mk_copy) & (marked_granule == mk_granule);
+
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      marked_valid <= 1'b0;
+    end else if (mk_grant) begin
+      marked_valid <= 1'b1;
+    end else if ((advance & intake_map_write) | (mm_grant & mm_clear)) begin
+      marked_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mk_grant) begin
+      marked_copy    <= mk_copy;
+      marked_granule <= mk_granule;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       aux_valid <= 1'b0;
-      aux_stall <= 1'b0;
     end else begin
-      aux_valid <= (advance & intake_map) | mm_grant;
-      aux_stall <= aux_valid & aux_stream;
+      aux_valid <= (advance & intake_map) | mk_grant | mm_grant;
     end
   end
 
-  logic aux_clk;
-
   mfs_clock_gate u_aux_gate (
     .clk       (clk),
-    .enable    ((intake_valid & intake_map) | mm_grant | rst_logic),
+    .enable    ((intake_valid & intake_map) | mk_grant | mm_grant | rst_logic),
     .test_mode (test_mode),
     .gated_clk (aux_clk)
   );
 
   always_ff @(posedge aux_clk) begin
-    if (intake_valid) begin
-      aux_stream  <= 1'b1;
-      aux_write   <= intake_op == OP_CFG_WRITE;
-      aux_map     <= map_addr_map;
-      aux_granule <= map_addr_granule;
-      aux_value   <= intake_bit;
-    end else begin
+    if (mk_grant) begin
+      aux_stream  <= 1'b0;
+      aux_write   <= 1'b1;
+      aux_map     <= {1'b0, mk_copy};
+      aux_granule <= mk_granule;
+      aux_value   <= 1'b1;
+    end else if (mm_grant) begin
       aux_stream  <= 1'b0;
       aux_write   <= mm_clear;
       aux_map     <= {1'b0, mm_copy};
       aux_granule <= mm_granule;
       aux_value   <= 1'b0;
+    end else begin
+      aux_stream  <= 1'b1;
+      aux_write   <= intake_op == OP_CFG_WRITE;
+      aux_map     <= map_addr_map;
+      aux_granule <= map_addr_granule;
+      aux_value   <= intake_bit;
     end
   end
 
@@ -195,37 +278,50 @@ module mfs_steer
 
   logic [127:0] map_row0;
   logic [127:0] map_row1;
-  logic [127:0] rmw_source;
+  logic [127:0] aux_row;
   logic [127:0] map_wdata;
   logic [7:0]   map_addr;
   logic [1:0]   map_ce;
   logic [1:0]   map_we;
 
-  assign rmw_source = aux_map[0] ? map_row1 : map_row0;
+  // The row read in the cycle before, with the written bit
+  always_comb begin
+    aux_row                   = aux_map[0] ? map_row1 : map_row0;
+    aux_row[aux_granule[6:0]] = aux_value;
+  end
 
   always_comb begin
-    map_wdata = rmw_source;
-    map_wdata[aux_granule[6:0]] = aux_value;
     if (clear_active) begin
       map_wdata = '0;
+    end else if (aux_rmw) begin
+      map_wdata = aux_row;
+    end else begin
+      map_wdata = pend_row;
     end
   end
 
   always_comb begin
     if (clear_active) begin
       map_addr = clear_row;
-    end else if (rmw_now) begin
-      map_addr = aux_granule[14:7];
-    end else if (intake_valid) begin
+    end else if (stream_lookup) begin
       map_addr = stream_row;
+    end else if (aux_rmw) begin
+      map_addr = aux_granule[14:7];
+    end else if (pend_valid) begin
+      map_addr = pend_granule[14:7];
+    end else if (mk_valid) begin
+      map_addr = mk_granule[14:7];
     end else begin
       map_addr = mm_granule[14:7];
     end
   end
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_map_port
-    assign map_ce[copy] = clear_active | intake_valid | mm_valid | (rmw_now & (aux_map[0] == 1'(copy)));
-    assign map_we[copy] = clear_active | (rmw_now & (aux_map[0] == 1'(copy)));
+    logic row_write;
+
+    assign row_write    = (write_now & (aux_map[0] == 1'(copy))) | (drain_now & (pend_copy == 1'(copy)));
+    assign map_ce[copy] = clear_active | stream_lookup | mk_grant | mm_grant | row_write;
+    assign map_we[copy] = clear_active | row_write;
   end
 
   mfs_map_ram u_fmap0 (
@@ -247,38 +343,88 @@ module mfs_steer
   );
 
   // ==========================================================================
+  // Pending map write
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      pend_valid <= 1'b0;
+    end else begin
+      pend_valid <= hold_now | (pend_valid & ~drain_now & ~aux_rmw);
+    end
+  end
+
+  mfs_clock_gate u_pend_gate (
+    .clk       (clk),
+    .enable    (hold_now | rst_logic),
+    .test_mode (test_mode),
+    .gated_clk (pend_clk)
+  );
+
+  always_ff @(posedge pend_clk) begin
+    pend_row     <= aux_row;
+    pend_copy    <= aux_map[0];
+    pend_granule <= aux_granule;
+    pend_value   <= aux_value;
+  end
+
+  // ==========================================================================
   // Copy choice, cycle 2
   // ==========================================================================
 
   // The bit index is decoded in the cycle of the row read, and only the
   // AND-OR of the map row is left behind the macro access. The index is taken
   // with every row read of the stream or of maintenance, and one bit select
-  // serves both.
-  logic [6:0]  index_next;
-  logic [7:0]  index_low;
-  logic [15:0] index_high;
-  logic        index_clk;
+  // serves both. A write not yet in the macro is forwarded by a compare in
+  // the same cycle.
+  logic [6:0]              lookup_index;
+  logic [7:0]              index_low;
+  logic [15:0]             index_high;
+  logic                    index_clk;
+  logic                    forward_source;
+  logic                    forward_copy;
+  logic [GRANULE_BITS-1:0] forward_granule;
+  logic [1:0]              forward_hit;
+  logic                    forward_value;
 
   always_comb begin
-    if (!intake_valid) begin
-      index_next = mm_granule[6:0];
-    end else if (intake_map) begin
-      index_next = map_addr_granule[6:0];
+    if (stream_lookup) begin
+      lookup_index = stream_granule[6:0];
+    end else if (mk_valid) begin
+      lookup_index = mk_granule[6:0];
     end else begin
-      index_next = intake_addr[21:15];
+      lookup_index = mm_granule[6:0];
     end
   end
 
   mfs_clock_gate u_index_gate (
     .clk       (clk),
-    .enable    (intake_valid | mm_grant | rst_logic),
+    .enable    (stream_lookup | mk_grant | mm_grant | rst_logic),
     .test_mode (test_mode),
     .gated_clk (index_clk)
   );
 
   always_ff @(posedge index_clk) begin
-    index_low  <= 8'(1 << index_next[2:0]);
-    index_high <= 16'(1 << index_next[6:3]);
+    index_low  <= 8'(1 << lookup_index[2:0]);
+    index_high <= 16'(1 << lookup_index[6:3]);
+  end
+
+  // The write held after this cycle: the one taken now, else the pending one
+  assign forward_source  = hold_now | (pend_valid & ~aux_rmw);
+  assign forward_copy    = hold_now ? aux_map[0] : pend_copy;
+  assign forward_granule = hold_now ? aux_granule : pend_granule;
+
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      forward_hit <= '0;
+    end else begin
+      forward_hit[0] <= stream_lookup & forward_source & ~forward_copy & (forward_granule == stream_granule);
+      forward_hit[1] <= stream_lookup & forward_source & forward_copy & (forward_granule == stream_granule);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    forward_value <= hold_now ? aux_value : pend_value;
   end
 
   function automatic logic select_bit(input logic [127:0] row, input logic [7:0] low, input logic [15:0] high);
@@ -300,8 +446,8 @@ module mfs_steer
   logic [1:0] dec_target;
   logic       read_dropped;
 
-  assign failed0  = select_bit(map_row0, index_low, index_high);
-  assign failed1  = select_bit(map_row1, index_low, index_high);
+  assign failed0  = forward_hit[0] ? forward_value : select_bit(map_row0, index_low, index_high);
+  assign failed1  = forward_hit[1] ? forward_value : select_bit(map_row1, index_low, index_high);
   assign copy0_ok = ~failed0 & ~offline[0];
   assign copy1_ok = ~failed1 & ~offline[1];
   assign dec_read = dec_valid & (dec_kind == KIND_READ);
@@ -335,42 +481,54 @@ module mfs_steer
   end
 
   // ==========================================================================
-  // Auxiliary bit select and responses
+  // MAP_DATA reads and maintenance answers
   // ==========================================================================
 
-  logic [1:0]         aux_bits;
-  logic               aux_read_bit;
-  logic               map_read_pending;
-  logic               map_read_progress;
-  logic               map_read_bit;
-  logic [ID_BITS-1:0] map_read_id;
+  // The resilver progress map is read in the intake cycle. A progress read
+  // right behind a progress write of the same bit takes the written value,
+  // because that write holds the macro in the read's cycle.
+  logic dec_map_read;
+  logic map_bit;
+  logic progress_wrote;
+  logic progress_value;
+  logic progress_forward;
+  logic progress_forward_value;
 
-  assign aux_bits     = {failed1, failed0};
-  assign aux_read_bit = ~aux_map[1] & aux_bits[aux_map[0]];
+  assign dec_map_read = aux_valid & aux_stream & ~aux_write;
+  assign pm_valid     = intake_valid & intake_map & (map_addr_map == 2'd2);
+  assign pm_write     = advance & (intake_op == OP_CFG_WRITE);
+  assign pm_granule   = map_addr_granule;
+  assign pm_bit       = intake_bit;
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
-      map_read_pending <= 1'b0;
+      progress_wrote   <= 1'b0;
+      progress_forward <= 1'b0;
       mm_rsp_valid     <= 1'b0;
     end else begin
-      map_read_pending <= aux_valid & aux_stream & ~aux_write;
+      progress_wrote   <= pm_valid & pm_write;
+      progress_forward <= progress_wrote;
       mm_rsp_valid     <= aux_valid & ~aux_stream & ~aux_write;
     end
   end
 
   always_ff @(posedge clk) begin
+    progress_value         <= intake_bit;
+    progress_forward_value <= progress_value;
     if (aux_valid) begin
-      map_read_progress <= aux_map == 2'd2;
-      map_read_bit      <= aux_read_bit;
-      map_read_id       <= dec_id;
-      mm_rsp_failed     <= aux_bits;
+      mm_rsp_failed <= {failed1, failed0};
     end
   end
 
-  assign pm_valid   = aux_valid & aux_stream & (aux_map == 2'd2);
-  assign pm_write   = aux_write;
-  assign pm_granule = aux_granule;
-  assign pm_bit     = aux_value;
+  always_comb begin
+    if (aux_map == 2'd2) begin
+      map_bit = progress_forward ? progress_forward_value : pm_rbit;
+    end else if (aux_map == 2'd3) begin
+      map_bit = 1'b0;
+    end else begin
+      map_bit = aux_map[0] ? failed1 : failed0;
+    end
+  end
 
   // ==========================================================================
   // Demand tags
@@ -529,10 +687,11 @@ module mfs_steer
     endcase
   end
 
-  assign order_in.write  = dec_kind != KIND_READ;
-  assign order_in.line   = dec_line;
-  assign order_in.tag    = tag_next;
-  assign order_in.target = dec_target;
+  assign order_in.write    = dec_kind != KIND_READ;
+  assign order_in.line     = dec_line;
+  assign order_in.tag      = tag_next;
+  assign order_in.target   = dec_target;
+  assign order_in.mirrored = dec_mirrored & (dec_kind == KIND_WRITE);
 
   mfs_clock_gate u_order_head_gate (
     .clk       (clk),
@@ -591,7 +750,12 @@ module mfs_steer
   assign st_line     = order_head.line;
   assign st_tag      = order_head.tag;
   assign st_target   = order_head.target;
+  assign st_mirrored = order_head.mirrored;
   assign stream_busy = intake_valid | dec_valid | st_valid;
+
+  // The line at the head after this edge, for the write matches
+  assign st_next_line = order_back_any ? order_back[order_back_rptr].line : dec_line;
+  assign st_head_load = order_head_load;
 
   // ==========================================================================
   // Immediate response queue to rsp
@@ -611,45 +775,35 @@ module mfs_steer
   logic       imm_room;
   logic       imm_head_clk;
   logic       imm_back_clk;
-  logic       dec_map_read;
 
-  assign dec_map_read  = aux_valid & aux_stream;
-  assign imm_from_dec  = dec_valid & ((dec_kind == KIND_READ) | (dec_kind == KIND_ERR_READ) | (dec_kind == KIND_ERR_OTHER) | ((dec_kind == KIND_CFG_READ) & ~dec_map_read));
-  assign imm_write     = imm_from_dec | map_read_pending;
-  assign imm_push      = map_read_pending | (imm_from_dec & ~(dec_read & ~read_poisoned));
+  assign imm_from_dec  = dec_valid & ((dec_kind == KIND_READ) | (dec_kind == KIND_ERR_READ) | (dec_kind == KIND_ERR_OTHER) | (dec_kind == KIND_CFG_READ));
+  assign imm_write     = imm_from_dec;
+  assign imm_push      = imm_from_dec & ~(dec_read & ~read_poisoned);
   assign imm_pop       = imm_valid & imm_ready;
   assign imm_head_load = ~imm_valid | imm_pop;
   assign imm_to_back   = imm_push & ~(imm_head_load & ~imm_back_held);
   assign imm_room      = ~imm_valid | (~imm_back_held & ~imm_from_dec);
 
   always_comb begin
-    if (map_read_pending) begin
-      imm_in.id        = map_read_id;
-      imm_in.status    = STATUS_OK;
-      imm_in.data      = {63'b0, map_read_progress ? pm_rbit : map_read_bit};
-      imm_in.two_beats = 1'b0;
-    end else begin
-      imm_in.id        = dec_id;
-      imm_in.data      = '0;
-      imm_in.two_beats = 1'b1;
-      case (dec_kind)
-        KIND_READ: begin
-          imm_in.status = STATUS_POISONED;
-        end
-        KIND_CFG_READ: begin
-          imm_in.status    = cfg_rerror ? STATUS_DECODE : STATUS_OK;
-          imm_in.data      = cfg_rdata;
-          imm_in.two_beats = 1'b0;
-        end
-        KIND_ERR_OTHER: begin
-          imm_in.status    = STATUS_DECODE;
-          imm_in.two_beats = 1'b0;
-        end
-        default: begin
-          imm_in.status = STATUS_DECODE;
-        end
-      endcase
-    end
+    imm_in.id        = dec_id;
+    imm_in.status    = STATUS_DECODE;
+    imm_in.data      = '0;
+    imm_in.two_beats = 1'b1;
+    case (dec_kind)
+      KIND_READ: begin
+        imm_in.status = STATUS_POISONED;
+      end
+      KIND_CFG_READ: begin
+        imm_in.status    = (cfg_rerror & ~dec_map_read) ? STATUS_DECODE : STATUS_OK;
+        imm_in.data      = dec_map_read ? {63'b0, map_bit} : cfg_rdata;
+        imm_in.two_beats = 1'b0;
+      end
+      KIND_ERR_OTHER: begin
+        imm_in.two_beats = 1'b0;
+      end
+      default: begin
+      end
+    endcase
   end
 
   mfs_clock_gate u_imm_head_gate (
@@ -697,6 +851,6 @@ module mfs_steer
 
   // A request may enter decode only if cycle 2 can take it whatever its kind:
   // room in both queues, a tag, and a map port that no map access holds.
-  assign steer_ready = ~clear_active & ~(aux_valid & (aux_stream | aux_write)) & ~aux_stall & order_room & imm_room & tag_room;
+  assign steer_ready = ~clear_active & ~mark_take & ~map_write_wait & ~online_wait & order_room & imm_room & tag_room;
 
 endmodule
