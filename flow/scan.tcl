@@ -246,6 +246,9 @@ proc scan_sweep {nets} {
     set inst [$driver getInst]
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
     set input [[$inst findITerm A] getNet]
+    # Repair may have kept the buffer of an untimed scan net as dont_touch,
+    # but it now drives nothing.
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
     incr removed
