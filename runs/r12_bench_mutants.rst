@@ -52,6 +52,7 @@ and the row mfs:mutants:all stays in signoff/pending.
 Not run: gate-level simulation and the full sign-off.
 
 The output timing check (every output changes only in the time step of a rising
-``clk_mc`` edge) was withdrawn after run r13: it holds in the zero-delay RTL
-simulation only, and failed every gate-level run of the routed netlist there ("an
-output changed 0.043 ns after the rising edge"). It caught no mutant.
+``clk_mc`` edge) caught no mutant here. It failed the gate-level runs of run r13 ("an
+output changed 0.043 ns after the rising edge") and was withdrawn after that run, on
+a wrong cause, since restored: its port list held ``scan_out``, which moves on
+``clk_ref`` edges in the stitched netlist (run r13's record gives the cause).

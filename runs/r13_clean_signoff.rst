@@ -36,8 +36,15 @@ the time step of a rising ``clk_mc`` edge::
     error run: the workload test=workload,seed=1 fails on the final netlist: ...
     an output changed 0.863 ns after the rising edge of clk_mc
 
-The check holds in zero-delay simulation of the RTL only, and caught no mutant in run
-r12. It was withdrawn (commit 0ad7afd). ``signoff run --only bench,gatesim,power,ir``
+The record first gave the cause as the check holding in zero-delay RTL simulation
+only, and the check was withdrawn (commit 0ad7afd). That cause was wrong. The
+sign-off's gate-level simulation takes cells from Liberty with no delay, and the
+offset was 0.043 ns in every run with seed 1 and 0.519 ns with seed 2, which follows
+the seed's ``clk_ref`` phase, not a cell delay. The check's list held ``scan_out``. In
+the stitched netlist ``scan_out[0]`` is driven by the last flop of chain 0, which holds
+the ``clk_ref`` registers (the pacing prescaler and toggle), so in the functional mode
+that output moves on ``clk_ref`` edges. The RTL ties it to 0, so the RTL runs passed.
+The check was later restored with ``scan_out`` left out of its list. ``signoff run --only bench,gatesim,power,ir``
 with that bench on the r13 layout (``-D flow`` on the r13 build folder) then passed all
 four: gate-level simulation 24 of 24, power 77.2 mW at TT, IR drop VDD 1.06% and VSS
 1.91% at the worst bump offset (runs/excerpts/r13_bench_fix.txt).
