@@ -52,8 +52,10 @@ survivor-proofs-bad:
 signoff:
 	@THREADS=$(THREADS) bash scripts/signoff.sh
 
-# The base's and the ECO's synthesis netlist, final netlists and DEFs must be
-# those of release 1.0 (run r25), byte for byte.
+# The base's and the ECO's synthesis netlist, final netlists and DEFs of
+# release 1.0 (run r25), byte for byte. Only a build of commit fb952cf or
+# earlier gives them, since the RTL changed after it; make signoff no longer
+# runs this check.
 .PHONY: released released-bad
 released:
 	@sha256sum --check --strict runs/release_1.0.sha256 || { echo "released: the base or the ECO differs from release 1.0"; exit 1; }

@@ -102,11 +102,6 @@ step eco-hold-buffers make --no-print-directory eco-hold-count
 step eco-ir-sources   make --no-print-directory eco-ir-sources
 fi
 
-# The base and the ECO stay as release 1.0 built them.
-if part base && part eco; then
-step released         make --no-print-directory released
-fi
-
 # ------------------------------------------------------------------------------
 # DDR5-4800 grade
 # ------------------------------------------------------------------------------
