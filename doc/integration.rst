@@ -243,10 +243,11 @@ section 7).
 ===============  ====================  ===================================================
 Reset            Minimum length        Order and effect
 ===============  ====================  ===================================================
-``rst_mc_n``     8 ``clk_mc`` cycles   every ready output is low from the second ``clk_mc``
-                                       edge after the fall and every valid output from the
-                                       third; after the release ``up_req_ready`` stays low
-                                       for the 256 cycles that clear the maps
+``rst_mc_n``     8 ``clk_mc`` cycles   every ready output is low from the second or third
+                                       ``clk_mc`` edge after the fall and every valid output
+                                       from the third or fourth; after the release
+                                       ``up_req_ready`` stays low for the 256 cycles that
+                                       clear the maps
 ``rst_ref_n``    4 ``clk_ref`` cycles  pacing stops, and traffic continues
 both             both lengths          as ``rst_mc_n`` alone, with pacing restarted
 ===============  ====================  ===================================================

@@ -16,8 +16,9 @@ transfer happens on a rising edge of ``clk_mc`` at which both valid and ready ar
 high. Every output, ready included, is driven from a flip-flop. A valid output stays
 high, and its payload stays unchanged, until the transfer is taken. The one exception
 is a channel taken offline (``CTRL`` bits 4 and 5), whose command and write data valid
-outputs fall at once without a transfer. While a valid output is low, its payload is
-not defined.
+outputs are low after the second ``clk_mc`` edge that follows the acceptance of the
+``CTRL`` write, without a transfer. While a valid output is low, its payload is not
+defined.
 
 The upstream port and both channel schedulers are in the ``clk_mc`` reset domain, so
 they are reset by ``rst_mc_n`` together with the block.
@@ -48,7 +49,8 @@ Port               Dir   Width  Description
 ``up_rsp_valid``   out   1      response valid
 ``up_rsp_ready``   in    1      response ready
 ``up_rsp_last``    out   1      last beat of a response
-``up_rsp_data``    out   256    read data beat, or register value in bits 63:0
+``up_rsp_data``    out   256    read data beat, or register value in bits 63:0 with
+                                bits 255:64 zero
 ``up_rsp_id``      out   8      identifier of the request
 ``up_rsp_status``  out   2      response status, see table 2.5
 ``up_irq``         out   1      interrupt, level, see register ``IRQ_STATUS``
@@ -141,8 +143,9 @@ request, and the beats of successive writes are taken in the order of the writes
 beat with ``up_wdat_last`` at the wrong position is a protocol error of the upstream
 and is not checked. Beat 0 carries bytes 0 to 31 of the line and beat 1 bytes 32 to 63.
 
-A read response is two consecutive beats with the same ``up_rsp_id``, the second with
-``up_rsp_last`` high. A configuration read response and any response to a reserved
+A read response is two beats with the same ``up_rsp_id``, the second with
+``up_rsp_last`` high. They are consecutive beats of ``up_rsp``, and idle cycles may lie
+between them. A configuration read response and any response to a reserved
 operation is one beat with ``up_rsp_last`` high. Responses to different requests may
 be returned in any order. The upstream must keep each ``up_req_id`` unique among its
 outstanding reads.
@@ -150,13 +153,23 @@ outstanding reads.
 3.2 Channels
 ------------
 
-A write command is followed on the write data port by exactly two beats, in command
-order. The scheduler must keep the order of commands to one line. A read return is
-two consecutive beats with the command's tag, the second with ``*_ret_last`` high.
+Each write command has exactly two beats on the write data port, and the beats of
+successive writes follow the order of their commands. Only the order within each port
+is kept. The beats may be taken before, with or after their command, and while the
+command port stalls the write data port may run ahead of it by up to nine lines
+(18 beats). The scheduler must keep the order of commands to one line.
+
+A read return is two beats with the command's tag, the second with ``*_ret_last``
+high. They are consecutive beats of that port, and idle cycles may lie between them.
 Returns of different tags may arrive in any order. Tags 0 to 63 are demand reads and
 tags 64 to 127 belong to patrol and resilver. A channel scheduler never returns a tag
-that has no read outstanding, and returns nothing for the reads it held when its
-channel was taken offline.
+that has no read outstanding.
+
+When its channel is taken offline, a scheduler returns nothing for the reads it holds
+and drops the writes it holds. A command or write data beat taken at either of the two
+``clk_mc`` edges after the acceptance of the ``CTRL`` write counts as held. The block
+treats a mirrored demand write whose command or beat was held as not reached, and sets
+that copy's failed bit of the write's granule (specification 3.7).
 
 4 Codeword format
 =================
@@ -172,10 +185,11 @@ every decoder reports as uncorrectable.
 =========================
 
 Registers are 64 bits wide and addressed by ``up_req_addr[7:0]`` of a configuration
-access. Bits 30:8 of the address must be zero, or the access is answered with a decode
-error. A configuration write to a read-only or missing register is dropped, counted
-as a decode error and reported in ``IRQ_STATUS``. Unused bits read as zero. The
-registers are listed in the following table.
+access. Bits 30:8 of the address must be zero. A configuration read with bits 30:8 set
+is answered with a decode error. Such a write, and a configuration write to a read-only
+or missing register, is dropped, counted as a decode error and reported in
+``IRQ_STATUS``. Unused bits read as zero. The registers are listed in the following
+table.
 
 ========  =================  ======  =======================================================
 Number    Name               Access  Contents
@@ -185,9 +199,24 @@ Number    Name               Access  Contents
                                      copy, 4 channel 0 offline, 5 channel 1 offline
 0x02      ``PACE``           RW      15:0 patrol interval in ticks, 31:16 resilver interval
                                      in ticks (0 means every idle slot)
-0x03      ``PATROL_PTR``     RW      29:0 next line the patrol walker visits
-0x04      ``RESILVER_PTR``   RW      29:0 next line the resilver walker copies
-0x05      ``STATUS``         RO      0 patrol active, 1 resilver active, 2 resilver done,
+0x03      ``PATROL_PTR``     RW      29:0 next line the patrol walker visits. A written
+                                     line outside every enabled range reads as the first
+                                     line of the next range above it, or of the lowest
+                                     base past the highest range, and the reset value
+                                     reads as the lowest base once a range is enabled.
+                                     The move follows a search of the ranges and is seen
+                                     by a read performed 11 cycles or more after the
+                                     ``PATROL_PTR`` or ``RANGE`` write
+0x04      ``RESILVER_PTR``   RW      29:0 next line the resilver walker copies. A walk
+                                     starts at the first line of the pointer's granule
+0x05      ``STATUS``         RO      0 patrol active, set while ``CTRL`` bit 0 is set and
+                                     an enabled range with its base below its limit
+                                     exists to walk (a change of the ranges shows after
+                                     the same search as ``PATROL_PTR``).
+                                     1 resilver active, set from the start of a resilver
+                                     walk until it is done or ``CTRL`` bit 1 clears.
+                                     2 resilver done, set from the end of a walk until
+                                     the next walk starts.
                                      3 map clear after reset done
 0x06      ``IRQ_STATUS``     RW1C    one bit per event, table 5.2
 0x07      ``IRQ_ENABLE``     RW      one bit per event, table 5.2
@@ -209,14 +238,22 @@ not a decode error.
 ========  ======================  ==========================================================
 Number    Name                    Counts
 ========  ======================  ==========================================================
-0x18      ``CNT_CORRECTED``       demand returns with a corrected codeword
-0x19      ``CNT_UNCORRECTABLE``   demand returns that were uncorrectable
+0x18      ``CNT_CORRECTED``       demand returns with a corrected codeword and none
+                                  uncorrectable
+0x19      ``CNT_UNCORRECTABLE``   demand returns with an uncorrectable codeword. Reads
+                                  that a channel taken offline handles as uncorrectable
+                                  are not counted here, only in ``CNT_RETRY`` when they
+                                  are reissued
 0x1A      ``CNT_RETRY``           demand reads reissued to the other copy
 0x1B      ``CNT_POISONED``        responses answered poisoned
-0x1C      ``CNT_DECODE``          requests dropped or answered with decode error, one each
+0x1C      ``CNT_DECODE``          requests answered with a decode error, and writes
+                                  dropped as decode errors (configuration writes and
+                                  window 1 writes inside an enabled range), one each.
+                                  A write dropped for an offline channel is not counted
 0x1D      ``CNT_PATROL``          patrol pairs compared
 0x1E      ``CNT_MISMATCH``        patrol pairs reported (specification 3.3)
-0x1F      ``CNT_REPAIR``          repair writes entered into a channel queue
+0x1F      ``CNT_REPAIR``          repair entries that entered a channel queue, one for
+                                  each entry, whether it writes one copy or both
 0x20      ``CNT_STALE``           demand writes that discarded background reads or repairs
 ========  ======================  ==========================================================
 
@@ -229,10 +266,10 @@ to a bit of ``IRQ_STATUS`` clears it. The events are listed in the following tab
 =====  ========================================================================
 Bit    Event
 =====  ========================================================================
-0      a demand return was corrected
-1      a demand return was uncorrectable
+0      a demand return had a corrected codeword and none uncorrectable
+1      a demand return had an uncorrectable codeword (as ``CNT_UNCORRECTABLE``)
 2      a response was answered poisoned
-3      a decode error
+3      a decode error (as ``CNT_DECODE``)
 4      a patrol pair mismatched or was uncorrectable in both copies
 5      a resilver granule finished
 6      a patrol request from a demand read error was dropped (queue full)
@@ -252,10 +289,32 @@ demand write, then demand read of its line    the read returns the write's data
 demand read, then demand write of its line    the read returns the data from before the write, from
                                               either copy; the write waits ahead of the channel queues
                                               until the read can no longer need a reissue
-demand read uncorrectable in one copy         reissued to the other copy, unless that copy's failed bit
-                                              was set when the read was steered or before the reissue,
-                                              or its channel is offline; then answered poisoned
+demand read uncorrectable in one copy         reissued to the other copy with the same tag. It is
+                                              answered poisoned instead when the read is not mirrored,
+                                              when the other copy's failed bit of the read's granule was
+                                              set when the read was steered or is set by a ``MAP_DATA``
+                                              write before the reissue enters that channel's queue, or
+                                              when the other channel is offline or was offline when the
+                                              read was steered. A bit set at the edge at which the
+                                              reissue enters the queue also makes the read answered
+                                              poisoned. A bit set after that edge does not stop the
+                                              reissue, and the read is answered from the reissue's
+                                              return. A
+                                              channel taken offline while the reissue is out makes the
+                                              read answered poisoned
 two writes to one line                        the later write's data remains in both copies
+mirrored demand write and a channel taken     the write misses that copy when the channel is offline at
+offline                                       the write's steering or queue entry, or when the scheduler
+                                              has not taken its command and both beats by the edge at
+                                              which the ``CTRL`` write is accepted, which can happen to a
+                                              write accepted before it. The copy's failed bit of the write's
+                                              granule is then set before a ``CTRL`` write that brings
+                                              the channel back takes effect, and that ``CTRL`` write
+                                              waits in the intake, with the requests behind it, until
+                                              it is. A ``MAP_DATA`` read of the bit may still return 0
+                                              while the channel is offline, and returns 1 once it is
+                                              back. Reads then avoid the copy in that granule, patrol
+                                              skips the granule and resilver rebuilds it
 patrol or resilver read, demand write         the background read is marked stale and makes no repair;
 of its line                                   a repair not yet in a channel queue is killed; the demand
                                               write's data remains in both copies
@@ -298,13 +357,13 @@ are counted in cycles of the named clock while the reset input is low.
 ===================  ==========  ======================================================================
 Reset                Minimum     Effect at the ports
 ===================  ==========  ======================================================================
-``rst_mc_n`` alone   8 clk_mc    every ready output is low from the second ``clk_mc`` edge after the
-                                 reset input falls, and every valid output from the third, until the
-                                 release; all traffic, repair and patrol state is lost; after the
-                                 release the three maps are cleared in 256 cycles, with
-                                 ``up_req_ready`` low, and the first pacing tick is discarded
+``rst_mc_n`` alone   8 clk_mc    every ready output is low from the second or third ``clk_mc`` edge
+                                 after the reset input falls, and every valid output from the third or
+                                 fourth, until the release; all traffic, repair and patrol state is
+                                 lost; after the release the three maps are cleared in 256 cycles,
+                                 with ``up_req_ready`` low, and the first pacing tick is discarded
 ``rst_ref_n`` alone  4 clk_ref   pacing stops while the reset is low; traffic continues; one extra
-                                 tick can be counted at the release
+                                 tick can be counted at the assertion
 both                 8 clk_mc    as ``rst_mc_n`` alone, with pacing restarted
                      and 4
                      clk_ref

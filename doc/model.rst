@@ -198,11 +198,15 @@ test that each needs in the testbench is given with it.
    channels. Test: uncorrectable returns on both channels while both command
    queues are held full, with a watchdog.
 #. **The no-retry bit follows configuration writes.** Each read in flight keeps
-   its channel and a no-retry bit in flip-flops. A configuration write that
-   sets the failed bit or the offline bit of a copy sets the no-retry bit of
-   every read in flight whose reissue would go to that copy. The bit captured
-   in cycle 2 alone is stale after such a write (section 5, trace 1). Test:
-   that trace, expecting a poisoned answer.
+   its channel and a no-retry bit in flip-flops. A ``MAP_DATA`` write that sets
+   a copy's failed bit of a granule sets the no-retry bit of every read in
+   flight of that granule whose reissue would go to that copy, and a ``CTRL``
+   write that takes a channel offline sets it for every read in flight whose
+   reissue would go to that channel. The bit captured in cycle 2 alone is stale
+   after such a write (section 5, trace 1). The models hold one granule, so
+   they cannot tell this rule from one that stops every reissue to the copy.
+   Test: that trace, expecting a poisoned answer, and the same trace with the
+   bit set in another granule, expecting the reissue to return the good copy.
 #. **The write hold matches the channel line address without the window
    bit.** A window 1 write to a line whose range was just removed is held
    behind a mirrored read of that line, so the read's reissue still finds the
@@ -262,10 +266,11 @@ test that each needs in the testbench is given with it.
    Test: as above, with the reissue of another read taking the slot in the
    cycle the offline bit is set.
 #. **The no-retry bit covers the row written at the same edge.** A failed-bit
-   or offline write that acts at the edge at which a read's retry row is
-   written sets that row's no-retry bit too. Test: a read followed back to back
-   by a ``MAP_DATA`` write that sets the other copy's failed bit, then an
-   uncorrectable first return, which must be answered poisoned.
+   write of the read's granule, or an offline write, that acts at the edge at
+   which a read's retry row is written sets that row's no-retry bit too. Test:
+   a read followed back to back by a ``MAP_DATA`` write that sets the other
+   copy's failed bit of its granule, then an uncorrectable first return, which
+   must be answered poisoned.
 #. **An offline bit acts ahead of the order.** The offline bit must take effect
    while the write that sets it waits in the intake (section 5, trace 6). A
    scheduler may stop taking commands only after that write has been accepted.
@@ -276,10 +281,17 @@ test that each needs in the testbench is given with it.
 #. **One global-order slot a cycle.** The slot goes to a reissue first, then the
    cycle 3 request, then a repair write, then a background read. Repair writes
    and background reads take it only when the intake, steering and cycle 3
-   registers are empty, no reissue is pending and the target channel's output
-   register and queue hold no demand command. So no background command enters
-   in the cycle of a flush, because the configuration write is still in the
-   intake.
+   registers hold no request, no reissue is pending and no flush acted at the
+   edge before. A repair write also needs room in its target queues, and a
+   background read needs its target queues empty, while an output register
+   may still hold a command. A read answered poisoned without a channel access
+   leaves at the steering register, so it takes no slot and holds back nothing
+   after that register. So no background command enters in the cycle of a
+   flush, because the configuration write is still in the intake, nor in the
+   cycle after it. The pipeline model instead holds repair writes and
+   background reads back while the target channel's output register or queue
+   holds a demand command, and keeps a read answered poisoned in the cycle 3
+   register for one cycle.
 #. **Match in the slot cycle, from the cycle 3 register.** The intake is still
    empty in the cycle a write is accepted, so a patrol pair may enter the
    queues in that same cycle and is missed by a match made at acceptance
@@ -294,9 +306,15 @@ test that each needs in the testbench is given with it.
 #. **One compare a cycle.** The compare register takes one complete background
    entry a cycle. Entries completed at the same edge wait in the background
    table, where the stale marks still reach them.
-#. **Map port.** Resilver clears a failed bit only in a cycle in which no
+#. **Map port.** Map writes never overlap a map read or another map write. In
+   the pipeline model resilver clears a failed bit only in a cycle in which no
    request moves from the intake into steering and no configuration write
-   acts, so map writes never overlap a map read or another map write.
+   acts. The RTL writes a map bit (a ``MAP_DATA`` write, the resilver clear or
+   the failed bit of a missed write) back in the cycle after its row read when
+   no lookup takes the port, and otherwise holds it and forwards it to every
+   lookup until a free cycle, so neither a ``MAP_DATA`` access nor the resilver
+   clear stalls the request stream (specification 3.6). The failed bit of a
+   missed write takes the port from the stream for its row read.
 #. **Tags.** The tag is allocated from the registered free state in cycle 2,
    and the row is written at that edge, so the write hold sees the read from
    its cycle 3 on. A tag freed at an edge is reused from the next cycle.
@@ -465,7 +483,9 @@ The models leave out the following, which the testbench covers.
   clearing an offline bit and window 1 reads. An offline bit is cleared only
   after the scheduler has drained, as the specification requires, because a
   return that the channel still holds would otherwise be taken as the answer
-  to a new read with the same tag.
+  to a new read with the same tag. The failed bits that the RTL sets for
+  writes missed by an offline channel (specification 3.7) are therefore not
+  modelled.
 * Patrol pacing and its walk. Patrol may pick any line in any cycle that the
   rules allow. The patrol queued after a demand read error is left out.
 * Triple-bit miscorrection, which decodes as corrected with wrong data.

@@ -85,21 +85,41 @@ Cycle  Work
 4      ``pri_cmd_valid`` or ``mir_cmd_valid`` is high at the latest
 =====  ========================================================================
 
+Cycle 4 holds also for a read accepted right behind a write or a configuration access,
+``MAP_DATA`` included. A read reaches its command later only in the following cases.
+
+- No demand tag is free (below).
+- Its channel's command port is not ready, or earlier commands wait in that channel's
+  queue.
+- A reissue takes the command slot, since reissues go before the stream.
+- A request ahead of it waits, such as a demand write held by the rule of section 3.1
+  or waiting for its two ``up_wdat`` beats, for write data room or for the encoder,
+  which takes one write every two cycles, a mirrored write waiting for the failed bit
+  of a missed write, a ``MAP_DATA`` write waiting for an earlier map write of another
+  bit, or a ``CTRL`` write that brings a channel back (section 3.7).
+- The failed bit of a missed write takes the map port in the read's intake cycle
+  (section 3.7).
+- The maps are cleared after reset, with ``up_req_ready`` low.
+
 A mirrored read goes to copy 0 unless copy 0's failed bit is set or channel 0 is
 offline, and then to copy 1. If both copies are failed or offline, the read is answered
 poisoned without a channel access. The retry row of the tag keeps the line address, the
 identifier, the copy read and the other copy's failed bit at steering time.
 
-Demand reads use tags 0 to 63. A return is checked codeword by codeword. If every
-codeword is clean or corrected, the line is answered ``ok`` or ``corrected``. If any
-codeword is uncorrectable, the read is reissued once to the other copy with the same
-tag, unless it was not mirrored, the other copy's failed bit in the retry row is set,
-or the other channel is offline. The read is then answered poisoned. A read steered
-while the other channel was offline is not reissued to that copy, even if the channel
-is back online when the read returns, since that copy lacks the writes made while its
-channel was offline. A corrected or
-uncorrectable demand return also queues a patrol of its line, when the line is mirrored. Demand read data never
-becomes repair data.
+Demand reads use tags 0 to 63. While all 64 are in use, no request of any kind leaves
+the intake, so a read that reaches it waits there with every request behind it. A tag is
+released two cycles before the first beat of its read's response can be valid on
+``up_rsp``. A read waiting for it then proceeds as if it had been accepted in the cycle
+of the release, and its command is valid in the fourth cycle after it. A return is
+checked codeword by codeword. If every codeword is clean or corrected, the line is
+answered ``ok`` or ``corrected``. If any codeword is uncorrectable, the read is reissued
+once to the other copy with the same tag, unless it was not mirrored, the other copy's
+failed bit in the retry row is set, or the other channel is offline. The read is then
+answered poisoned. A read steered while the other channel was offline is not reissued to
+that copy, even if the channel is back online when the read returns, since that copy
+lacks the writes made while its channel was offline. A corrected or uncorrectable demand
+return also queues a patrol of its line, when the line is mirrored. Demand read data
+never becomes repair data.
 
 3.3 Patrol
 ----------
@@ -113,15 +133,32 @@ the last line of the highest enabled range, the walker wraps to the lowest base.
 
 A granule skipped because a failed bit is set costs one pacing visit, and lines outside
 every enabled range cost none. Lines queued by demand read errors are patrolled without
-waiting for the pacing interval, and only while patrol is enabled; the queue is cleared
-when patrol is disabled. When patrol and resilver are both due, they take turns. A write
-to ``PATROL_PTR`` moves the walker at once.
+waiting for the pacing interval, and only while patrol is enabled. The queue is cleared
+when patrol is disabled, and while patrol is disabled demand read errors queue nothing
+and set no ``IRQ_STATUS`` bit 6. When patrol and resilver are both due, they take turns.
+A write to ``PATROL_PTR`` moves the walker at once.
+
+On an idle block the commands of a visit are valid in the fourth cycle after its tick.
+The first visit in a granule also waits for the granule's failed-map lookup, which
+starts at the tick, and its commands are valid in the eighth cycle, so a jump between
+ranges, like any move into a new granule, delays one visit by 4 cycles. A ``CTRL``,
+``RANGE``, ``MAP_DATA`` or ``PATROL_PTR`` write makes the walker search the ranges
+again, and a visit that falls due during the search waits for it. The first visit after
+patrol is enabled falls due at the ``PACE[15:0]``-th tick after the ``CTRL`` write is
+performed, and its commands are valid 8 to 17 cycles after that tick. A delayed visit
+does not move the next one, which keeps its own tick.
 
 Before a patrol pair is issued, one repair queue entry is reserved for it. The pair
-enters both channel queues in one cycle, with tag 64 + *entry* on each, and only in a
-command slot for which no demand request is waiting in the intake, the steering stage
-or that channel's queue. The line is checked against the enabled ranges again in the
-cycle the pair enters the queues, and the pair is dropped if it has left them.
+enters both channel queues in one cycle, with tag 64 + *entry* on each. Patrol pairs,
+resilver reads and repair writes take the command slot only in a cycle in which no
+request is in the intake, the steering stage or the cycle 3 register, no reissue waits,
+and no configuration write discarded background work at the edge before. A repair write
+goes first and needs room in its channel queues. A background read needs its channels'
+queues empty, though their output registers may still hold a command. A read answered
+poisoned without a channel access leaves the stream in the steering stage, so it takes
+no command slot and holds back nothing after that stage. The line is checked against the
+enabled ranges again in the cycle the pair enters the queues, and the pair is dropped if
+it has left them.
 
 The two returned copies are checked and compared, and the outcome follows the
 following table. Corrected means a single-bit error was corrected.
@@ -150,29 +187,31 @@ stale pair reports nothing.
 
 Resilver is enabled by ``CTRL`` bit 1 and rebuilds the copy that ``CTRL`` bit 2 names
 (the target) from the other copy (the source). It walks the granules of the enabled
-ranges from the granule of ``RESILVER_PTR``, starting within that granule at the line
-the pointer gives, and works on every granule whose target failed bit is set and
-whose source failed bit is clear. For each line it reserves a repair entry, reads the
-source copy with tag 64 + *entry*, and queues a repair write of the returned data to
-the target. When the source line is uncorrectable, the repair writes the data with a
-poisoned codeword (section 5), so the target does not hold clean zeros.
+ranges from the granule that ``RESILVER_PTR`` names, starting at that granule's first
+line (bits 14:0 of the pointer are not used for the start), and works on every granule
+whose target failed bit is set and whose source failed bit is clear. For each line it
+reserves a repair entry, reads the source copy with tag 64 + *entry*, and queues a
+repair write of the returned data to the target. When the source line is uncorrectable,
+the repair writes the data with a poisoned codeword (section 5), so the target does not
+hold clean zeros.
 
 Resilver moves to one line each ``PACE[31:16]`` ticks, or into every idle slot when
 that field is 0. It holds while either channel is offline.
 
 Resilver counts the lines of the current granule whose read has been issued and whose
-repair has not yet entered the target channel's queue. A repair killed by a demand
-write counts as done, because the demand write has written both copies. The target
-failed bit of the granule is cleared, and its progress bit in the resilver progress
-map set, only when the walker has issued the granule's last line and that count is
-zero. Because the channel scheduler keeps the order of commands to one line, any read
-steered to the target after the clear sees every repaired line. ``IRQ_STATUS`` bit 5
-is set at the end of each granule. When the walker has passed every enabled range once,
-``STATUS`` bit 2 is set and resilver stops until it is enabled again. The walk starts
-on a rising ``CTRL`` bit 1 and on a ``RESILVER_PTR`` write while resilver is enabled,
-and wraps once from the highest range to the lowest base. It is done when it comes back
-to its start granule. A configuration write that discards background work (section
-3.6) restarts the current granule from its first line.
+repair has not yet entered the target channel's queue. A repair killed by a demand write
+counts as done, because the demand write has written both copies. The target failed bit
+of the granule is cleared, and its progress bit in the resilver progress map set, only
+when the walker has issued all 32,768 lines of the granule and that count is zero, so
+that every line has been copied or written by a demand write. Because the channel
+scheduler keeps the order of commands to one line, any read steered to the target after
+the clear sees every repaired line. ``IRQ_STATUS`` bit 5 is set at the end of each
+granule. When the walker has passed every enabled range once, ``STATUS`` bit 2 is set
+and resilver stops until it is enabled again. The walk starts on a rising ``CTRL`` bit 1
+and on a ``RESILVER_PTR`` write while resilver is enabled, and wraps once from the
+highest range to the lowest base. It is done when it comes back to its start granule. A
+configuration write that discards background work (section 3.6) restarts the current
+granule from its first line.
 
 3.5 Repair queue
 ----------------
@@ -187,58 +226,84 @@ Each demand write, in the cycle it enters the channel queues, is matched against
 entry. Every matching entry that has not yet entered a channel queue is killed, and
 every background read of that line in flight, and every compare result not yet in the
 queue, is marked stale. A killed or stale entry makes no repair and is freed once its
-reads have returned. A ready entry issues its repair write in a command slot that no
-demand write is waiting for, to one or both channels in one cycle, and is freed when
-the write has entered the queues.
+reads have returned. A ready entry issues its repair write in a free command slot
+(section 3.3), to one or both channels in one cycle, and is freed when the write has
+entered the queues.
 
 3.6 Configuration
 -----------------
 
-Configuration accesses arrive as requests with operation 2 (write) or 3 (read) and
-are performed in the cycle after their acceptance, in the acceptance order, so every
-request accepted after a configuration write sees its effect. A write to ``CTRL``, any
-``RANGE`` or ``MAP_DATA`` also kills every repair entry that has not yet entered a
-channel queue and marks every background read in flight stale, so no patrol or
-resilver work started under the old configuration writes memory.
+Configuration accesses arrive as requests with operation 2 (write) or 3 (read) and are
+performed when they leave the intake, in the acceptance order (the offline bits of
+section 3.7 excepted), so every request accepted after a configuration write sees its
+effect. A write to ``CTRL``, any ``RANGE`` or ``MAP_DATA`` also kills every repair entry
+that has not yet entered a channel queue and marks every background read in flight
+stale, so no patrol or resilver work started under the old configuration writes memory.
 
-``MAP_DATA`` reads and writes the map bit that ``MAP_ADDR`` selects, as a
-read-modify-write of the map macro in the request stream, which stalls the stream for
-two cycles.
+``MAP_DATA`` reads and writes the map bit that ``MAP_ADDR`` selects at its place in the
+order, and does not stall the request stream. A read accepted after a ``MAP_DATA``
+write is steered with the new bit.
 
 3.7 Offline channels
 --------------------
 
 ``CTRL`` bits 4 and 5 take channel 0 or 1 out of service, for example for a DIMM swap.
-A ``CTRL`` write that sets an offline bit takes that effect in the cycle after its
-acceptance, even while requests ahead of it wait, because a channel that stops taking
-write data could otherwise hold the request stream and the write for ever. Every other
-effect of the write, clearing an offline bit included, waits for its place in the
+A ``CTRL`` write that sets an offline bit acts ahead of the order, even while requests
+ahead of it wait, because a channel that stops taking write data could otherwise hold
+the request stream and the write for ever. The channel's command and write data valid
+outputs are then low after the edge that interface section 1 gives, and a command or
+beat taken at that edge or the one before it counts as held by the scheduler
+(interface, section 3.2). Every other effect of the write waits for its place in the
 order. A demand write is steered with the offline bits of its decode cycle.
+
 While a channel is offline its commands and write data are discarded and never block
 the other channel, reads are steered to the other copy, and its return port is held
 ready with returns dropped. When the bit is set, every demand read outstanding on that
 channel is handled as if it had returned uncorrectable, so it is reissued to the other
-copy or answered poisoned. A read already steered to a copy whose failed bit is set
-later, or whose channel is taken offline before the read returns, is not reissued to that
-copy. While either channel is offline, each due patrol visit moves the walker one line
-without a read, the queue of lines from demand errors is dropped, and resilver holds.
-Background reads outstanding on the channel are lost, and their entries are freed.
+copy or answered poisoned. A read is not reissued to a copy whose channel is taken
+offline before the read returns, or whose failed bit of the read's granule is set after
+the read was steered (section 3.9). While either channel is offline, each due patrol
+visit moves the walker one line without a read, the queue of lines from demand errors
+is dropped, and resilver holds. Background reads outstanding on the channel are lost,
+and their entries are freed.
+
+A mirrored demand write (window 0 inside an enabled range) that does not reach a copy
+sets that copy's failed bit of the write's granule. A write does not reach a copy when
+the copy's channel is offline when the write is steered or enters the channel queues, or
+when its scheduler has not taken the write's command and both write data beats by the
+edge at which the ``CTRL`` write that takes the channel offline is accepted. A write
+answered with a decode error, an unmirrored write and a repair write set no bit, and a
+mirrored write with both channels offline sets both copies' bits. The bit is set a few
+cycles after the event, in a free cycle of the map port, and the next mirrored write
+waits until that bit has been passed to the port. A ``CTRL`` write that clears an
+offline bit waits in the intake until every request ahead of it has entered the channel
+queues and every such bit is set, and the requests behind it wait with it. A
+``MAP_DATA`` read of a copy whose channel is offline can therefore still return 0 for a
+bit that is about to be set, and returns 1 once the channel is back. These bits stop no
+reissue by themselves, since the offline bit already does. Once the channel is back,
+reads avoid the copy in those granules, patrol skips them, and resilver with that copy
+as target rebuilds them and clears the bits.
 
 A scheduler must return nothing for reads it held when its channel was taken offline,
-because their tags and entries are reused. The offline bit must stay set until the
-scheduler has drained.
+because their tags and entries are reused, and must drop the writes it held. The
+offline bit must stay set until the scheduler has drained.
 
 3.8 Rules for software
 ----------------------
 
-The block cannot enforce the following rules, which the protocol models showed to be
-needed.
+The block cannot enforce the following rules, so software must keep them.
 
-- A DIMM is swapped only after its copy's failed bits are set and its channel is taken
-  offline, and resilver is started only after the new DIMM is in and the channel is
-  back online.
+- A DIMM is swapped only after its copy's failed bits are set in the granules that it
+  holds and its channel is taken offline, and resilver is started only after the new
+  DIMM is in and the channel is back online. The block itself sets the failed bits of
+  the other granules that mirrored writes missed while the channel was offline
+  (section 3.7), so resilver rebuilds those granules too.
 - A range is not removed while the failed bit of copy 0 is set in any of its granules,
   because window 0 then reads the primary channel alone.
+- A range is enabled over lines in use only with copy 1's failed bits set in its
+  granules, and resilver then copies copy 0 to copy 1. This holds also for a range
+  enabled again after writes through either window while it was off, because the two
+  copies of its lines differ and a reissue to copy 1 would return unrelated data as ok.
 - A channel scheduler stops taking commands only after the ``CTRL`` write that takes
   its channel offline has been accepted.
 
@@ -256,8 +321,10 @@ The models (doc/model.rst) fixed the following points, which the RTL follows.
 - A read that reaches an offline channel's queue after the bit has acted is handled as
   returned uncorrectable, never dropped, and the offline pass skips reads that have
   not yet entered a queue.
-- A ``MAP_DATA`` write that sets a failed bit also stops the reissue, to that copy, of
-  reads already in flight, including a read steered at the same edge.
+- A ``MAP_DATA`` write that sets a copy's failed bit of a granule also stops the
+  reissue, to that copy, of the reads of that granule already in flight, including a
+  read steered at the same edge. Reads of other granules are reissued as before, and a
+  channel taken offline stops every reissue to its copy.
 
 4 Units
 =======
@@ -389,7 +456,7 @@ Reset                Minimum        Effect
                                     release is discarded; the three 256x128 maps are cleared in
                                     256 cycles after the release, with ``up_req_ready`` low
 ``rst_ref_n`` alone  4 ``clk_ref``  stops pacing; demand traffic, patrol state and repairs are
-                                    kept; one extra tick can be counted at the release
+                                    kept; one extra tick can be counted at the assertion
 both together        both lengths   as ``rst_mc_n`` alone
 ===================  =============  ==============================================================
 
@@ -572,8 +639,9 @@ stages.
 The RTL is frozen at the commit that adds this section, after the last changes that
 reports and failing tests called for: inputs that land in a flip-flop first, a reset
 on the retry memory's control registers, and the failed-bit block of M-2. A later RTL
-change needs a reason from a report, a review or a failing test, and is then made as
-an ECO. The sizes and the outline at freeze are given in the following table, from
+change needs a reason from a report, a review or a failing test. It is made as an ECO
+on the routed database, or, where it mends the function of every configuration, in the
+RTL with a new layout of each. The sizes and the outline at freeze are given in the following table, from
 the synthesis and floorplan of run r08.
 
 ==================  =======================  ==========================================
