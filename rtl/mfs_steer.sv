@@ -773,6 +773,7 @@ module mfs_steer
   logic       imm_head_load;
   logic       imm_to_back;
   logic       imm_room;
+  logic [1:0] imm_after;
   logic       imm_head_clk;
   logic       imm_back_clk;
 
@@ -782,7 +783,8 @@ module mfs_steer
   assign imm_pop       = imm_valid & imm_ready;
   assign imm_head_load = ~imm_valid | imm_pop;
   assign imm_to_back   = imm_push & ~(imm_head_load & ~imm_back_held);
-  assign imm_room      = ~imm_valid | (~imm_back_held & ~imm_from_dec);
+  assign imm_after     = 2'(imm_valid) + 2'(imm_back_held) + 2'(imm_from_dec) - 2'(imm_pop);
+  assign imm_room      = imm_after <= 2'd1;
 
   always_comb begin
     imm_in.id        = dec_id;
