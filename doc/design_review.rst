@@ -532,3 +532,77 @@ that covers it.
        bound, from a timer that holds both clock latencies.
      - ``make reset-mtbf-readings`` on run r34's layout: both readings equal to
        0.1 ps; a bound read 30 ps long fails
+
+8 Function findings of the released RTL
+=======================================
+
+Simulation of the released RTL (releases 1.0 to 1.2.1, base and grade alike) found
+the faults F-1 to F-7 in the following table, three of which lose or corrupt data.
+The RTL was mended in every configuration and each configuration laid out again.
+Each row names the bench case that fails on the released RTL and passes on the mended
+one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F-1
+     - A mirrored write that missed a copy while its channel was offline, or whose
+       command or data was still queued when the channel was taken offline, left
+       that copy's failed bit clear; once the channel was back, a reissue or a
+       patrol repair used the stale copy as good data.
+     - critical
+     - The copy's failed bit of the write's granule is set for every write it
+       missed, before the ``CTRL`` write that brings the channel back takes
+       effect (specification 3.7).
+     - ``offline_missed_reissue``, ``offline_missed_patrol``,
+       ``offline_missed_queued``
+   * - F-2
+     - A failed bit set for one granule stopped the reissue of reads of every
+       granule, so a recoverable line was answered poisoned.
+     - serious
+     - The block compares the granule of each read in flight (specification 3.9).
+     - ``failed_bit_other_granule``
+   * - F-3
+     - Resilver started by a ``RESILVER_PTR`` write inside a granule cleared the
+       granule's failed bit without copying the lines below the start line.
+     - critical
+     - A walk starts at the first line of the pointer's granule (specification
+       3.4).
+     - ``resilver_start_granule``; ``dr06_resilver_poison`` follows the new start
+   * - F-4
+     - A read accepted right behind a demand write reached its command in 5
+       cycles, since a write entered the queues no earlier than its second cycle
+       at the head of the order.
+     - serious
+     - A write enters in its first cycle at the head. The line matches of the
+       retry table and the repair queue are registered against the line that the
+       head holds after each edge.
+     - ``read_behind_write``; the read issue probe
+   * - F-5
+     - A read accepted right behind a ``MAP_DATA`` access reached its command in 6
+       cycles, since the read-modify-write held the map port and the stream for
+       two cycles.
+     - serious
+     - A map write waits for a free port cycle and is forwarded to every lookup
+       until then; ``MAP_DATA`` reads answer from the decode cycle (specification
+       3.6).
+     - ``read_behind_map_data``; the read issue probe
+   * - F-6
+     - The read issue figure came from isolated reads into an idle channel only.
+     - serious
+     - Every demand read that meets a ready channel with a tag free is measured in
+       the workload's mixed phase and in the random runs (doc/verification.rst).
+     - ``make bench-cases`` with tests/cases/bench_read_issue.patch
+   * - F-7
+     - The output timing check was withdrawn on a wrong cause; its list held
+       ``scan_out``, which moves on ``clk_ref`` edges in the stitched netlist.
+     - minor
+     - The check is back with ``scan_out`` left out of its list.
+     - ``make bench-cases`` with tests/cases/bench_output_edge.patch; the
+       sign-off's gate-level runs

@@ -59,12 +59,26 @@ The bench is made of the following files.::
   no repair outside every enabled range.
 - Every channel read: a demand tag only for a line with a demand read steered
   to that copy; background reads only with patrol or resilver enabled, inside
-  a range, never of a failed copy, never while a channel is offline; no tag
-  reused while outstanding.
+  a range, never of a failed copy (nor of a copy whose failed bit was set more
+  than 64 cycles before, whatever the configuration did since), never while a
+  channel is offline; no tag reused while outstanding.
+- Missed writes: a mirrored demand write that a copy misses, because its
+  channel was offline when the write was steered, or because its command or a
+  beat was not taken by the edge at which the ``CTRL`` write that takes the
+  channel offline was accepted, sets that copy's failed bit of its granule.
+  The bit reads 1 once the channel is back online, and from then on demand
+  reads, reissues and background reads leave that copy of the granule alone.
+  A repair is never made from a copy that missed a write of its line.
 - Transfer rules: valid held and payload stable until taken on up_rsp, cmd and
   wdat (offline channels excepted, interface section 1); write beats only for
   taken write commands, last on the second; return port held ready while
-  offline.
+  offline. The command and write data valid outputs of a channel taken offline
+  are low from the third edge after the ``CTRL`` write's acceptance, and the
+  channel model drops what it takes at the two edges before that.
+- Output timing: every output changes only in the time step of a rising
+  ``clk_mc`` edge. ``scan_out`` is left out, because in the stitched netlist a
+  chain that holds the ``clk_ref`` registers drives it on ``clk_ref`` edges (the
+  RTL ties it to 0).
 - Reset: readies low from the second edge after rst_mc_n falls and valids from
   the third (checked at the third and fourth edges onwards), up_req_ready low
   for 256 edges after the release and high by edge 300, no control output
@@ -72,7 +86,8 @@ The bench is made of the following files.::
 - At rest: every demand write reached its copies, and each copy of each
   touched line holds its expected codeword.
 - Watchdog: a run longer than its cycle limit, or 6000 cycles without an
-  upstream transfer while work is queued, fails with a state dump.
+  upstream transfer while work is queued, fails with a state dump. A run
+  stops after 20 errors; +max_errors=N raises that limit for diagnosis.
 
 3 Runs
 ======
@@ -90,9 +105,8 @@ grade's sign-off, run r26).::
         workload_setup, workload_read_issue, workload_writes, workload_reads,
         workload_mixed. Range of granules 0-7, copy 1 failed in granules 6-7,
         PACE 0 (patrol every tick, resilver every idle slot), patrol and resilver
-        on. Prints FIGURE read_issue_cycles (largest acceptance-to-command-valid
-        count over 40 isolated reads that met a ready, empty primary channel, that
-        is no other command presented on it in between), FIGURE
+        on. Prints FIGURE read_issue_cycles, the largest count of the read issue
+        probe (section 3.1) over 40 isolated reads and the mixed phase, FIGURE
         write_cycles_per_line (1,500 writes back to back), FIGURE
         read_cycles_per_line (1,500 reads, return latency 20-60); both rates are
         taken over lines 200 to 1,200, so the window holds neither the start nor
@@ -107,11 +121,15 @@ grade's sign-off, run r26).::
         errors (10, 3, 1 per thousand returns) and persistent errors on hot lines,
         patrol on. Interface section 6 rows: write then read, read then write,
         two writes, uncorrectable retry, background read against demand write.
+        The read issue probe runs throughout and fails the run on a read over
+        4 cycles without a documented reason.
     +test=random_failover +seed=1
         random_failover: random traffic with three offline periods of a random
         channel (its scheduler stalled or half ready), then a swap of copy 1 with
-        its granules marked failed and a resilver from the tail of granule 4.
-        Specification sections 3.4 and 3.7.
+        its granules marked failed and a resilver from a pointer near the end of
+        granule 0, whose walk starts at the granule's first line and meets the
+        hot lines. Writes missed while offline fail their copy's granules.
+        Read issue probe as in random. Specification sections 3.4 and 3.7.
     +test=directed_order +seed=1
         return_beat_gaps        returns on both channels with 1 to 4 idle cycles
                                 between their two beats, steered to copy 1 then
@@ -159,21 +177,33 @@ grade's sign-off, run r26).::
                                 at one edge (return latency 4): the pair is
                                 answered with the other channel's line first
                                 (interface, section 6).
+        read_behind_write       a read accepted right behind a write whose
+                                beats were taken ahead, block idle: the write's
+                                commands and the read's are valid 4 cycles after
+                                their acceptance, in four variants.
+        read_behind_map_data    a read right behind a MAP_DATA write or read,
+                                a PACE write and a read of CTRL: within 4
+                                cycles, and steered with the new bit.
     +test=directed_failover +seed=1
         dr04_swap_failed_map    DR-4: copy 1 swapped (zeros) and failed: an
                                 uncorrectable copy 0 read is poisoned, a clean one
                                 ok; patrol over the failed granule reads and
                                 writes nothing.
-        dr06_resilver_poison    DR-6: resilver of that granule; the line with an
-                                uncorrectable source gets a poisoned codeword,
-                                the others are copied, failed bit cleared,
-                                progress bit set, STATUS bit 2, IRQ bit 5; the
-                                line then reads poisoned.
-        resilver_clear_order    target copy 0, one line's source return held,
-                                others returned out of order: failed bit and IRQ
-                                bit 5 stay clear while it is outstanding; a demand
-                                write to it; after the clear every read steered to
-                                copy 0 returns the resilvered data.
+        resilver_clear_order    copy 0 swapped and failed, then one resilver
+                                walk of the whole granule from a pointer near
+                                its end (about 150,000 cycles), shared by the
+                                next two cases: one of the last lines has its
+                                source return held, the others return out of
+                                order; the failed bit and IRQ bit 5 stay clear
+                                while it is outstanding; a demand write to it;
+                                after the clear every read steered to copy 0
+                                returns the resilvered data.
+        dr06_resilver_poison    DR-6: the line with an uncorrectable source has
+                                a poisoned codeword in copy 0 and reads
+                                poisoned; progress bit, STATUS bit 2, IRQ bit 5.
+        resilver_start_granule  lines below the pointer's line (the first two,
+                                line 100 and the one just below) were copied
+                                before the clear and read ok from copy 0.
         offline_good_copy       24 reads held on channel 0, three lines written
                                 behind them, when it goes offline: the reads are
                                 retried on copy 1 with the old data, the writes
@@ -183,11 +213,12 @@ grade's sign-off, run r26).::
                                 and reads held on channel 1 when it goes offline:
                                 answered poisoned, as are reads steered to it later.
         m01_decode_write_resilver  M-1: resilver of copy 1 (zeros) with copy 0 of
-                                the first line uncorrectable; a window 1 write of
-                                that line (decode error) while its source read is
-                                held, and at 20 offsets after the return; copy 1
-                                gets the poisoned codeword, and the line reads
-                                poisoned once the failed bit has cleared.
+                                the granule's first line uncorrectable; a window
+                                1 write of that line (decode error) while its
+                                source read is held, and at 20 offsets after the
+                                return; copy 1 gets the poisoned codeword; the
+                                walk is stopped, the failed bit cleared, and the
+                                line reads poisoned.
         m02_failed_bit_in_flight  M-2: copy 1's failed bit set while a read of an
                                 uncorrectable copy 0 is held at the channel:
                                 answered poisoned, copy 1 (zeros) never read.
@@ -221,6 +252,18 @@ grade's sign-off, run r26).::
                                 and 3.7).
         both_copies_failed      both failed bits: read poisoned without any
                                 channel read; writes still reach both copies.
+        offline_missed_reissue  a write reaches copy 0 only while channel 1 is
+                                offline: copy 1's failed bit reads 1 once it is
+                                back, and an uncorrectable copy 0 is poisoned.
+        offline_missed_patrol   the same with channel 0 offline: patrol skips
+                                the granule and the read returns the later data.
+        offline_missed_queued   a write's command, then its data, held at the
+                                mirror port while channel 1 goes offline and
+                                released at 10 offsets around that edge: copy 1
+                                failed exactly when the write was not taken.
+        failed_bit_other_granule  copy 1's failed bit set for another granule
+                                while an uncorrectable copy 0 read is out, at 6
+                                offsets: reissued to copy 1 and answered ok.
     +test=directed_patrol +seed=1
         patrol_clean_clean_equal ... patrol_uncorrectable_uncorrectable
                                 one case per row of the patrol outcome table
@@ -305,8 +348,76 @@ grade's sign-off, run r26).::
     pair after a CTRL write, by 16 cycles.
 
     +period_ns=0.909 is added last by sign-off; clk_ref runs at 10 ns with a phase
-    drawn from the seed. All runs took about 5 s together in Verilator on the
-    full RTL (0.1 to 0.9 s each).
+    drawn from the seed. All runs take about 4 s together in Verilator on the
+    full RTL: 0.02 to 0.3 s each, and 2 to 3 s for directed_failover, whose
+    resilver walk copies a whole granule in about 150,000 cycles.
+
+3.1 Read issue probe
+--------------------
+
+The probe in mfs_tb follows every demand read from the edge at which it is
+accepted to the first edge at which its command is valid on a channel, the
+count that the specification's pipeline table (section 3.2) bounds by 4. A
+first command is told apart from a reissue by its tag, and is matched to the
+oldest waiting read of its line that steering can send to that channel. Demand
+writes are followed the same way. A read within 4 cycles is measured. A read
+that takes longer is left out only for a reason that the specification gives
+for a longer issue, as the ports show it, and is counted under that reason. The
+reasons and how the probe finds them are listed in the following table.
+
+==========================================  ==================================================
+Reason                                      Seen at the ports
+==========================================  ==================================================
+no demand tag free                          64 earlier demand reads not yet answered when
+                                            the read was accepted
+channel not ready or offline                its channel presented other commands at every
+                                            edge from the read's fourth cycle on and stalled
+                                            since it was last idle, or an offline bit was set
+                                            from 32 cycles before the read's acceptance on
+write held for a read of its line           a write ahead, with an earlier read of its line
+                                            that had not returned correctable, been reissued
+                                            or answered by 2 cycles before the acceptance
+write waiting for its beats                 a write ahead whose second beat was taken after
+                                            its request and 2 cycles before the acceptance or
+                                            later
+write waiting for write data room           a write ahead, not yet out or out only after the
+                                            acceptance, with its command or write data port
+                                            stalled from 2 cycles before the acceptance on
+reissue ahead                               an uncorrectable first return not yet reissued or
+                                            answered, or a reissue out from 2 cycles before
+                                            the acceptance on
+offline bit cleared ahead                   a ``CTRL`` write that cleared an offline bit
+                                            within 64 cycles before the acceptance
+failed bit of a missed write being set      a mirrored write accepted while a channel was
+                                            offline, within 16 cycles before the acceptance
+reset                                       the read was lost to ``rst_mc_n``
+response port busy                          ``up_rsp`` stalled within 4 cycles of the
+                                            acceptance, or valid in every cycle from 2
+                                            cycles before it on, so that immediate
+                                            responses (configuration reads, reads answered
+                                            without a channel access, decode errors) fill
+                                            their queue and hold the intake
+answered without a channel access           the read had no command
+==========================================  ==================================================
+
+A request ahead that was late for one of these reasons and came out only after
+the read's acceptance passes its reason on, since the read waited in the
+backlog behind it. A reason of a read waiting in the other channel's queue is
+not passed on.
+
+The reasons are judged from the ports and can excuse a read that would have been
+late for another cause. The response port reason is the broadest: in random seed
+1 it leaves out 529 reads against 833 measured, since random traffic keeps
+``up_rsp`` busy most of the time. Every run prints its counts.
+
+The workload measures in its isolated-read and mixed phases and prints the
+largest count as FIGURE read_issue_cycles; it fails only if fewer than 10
+isolated reads were measured. The random runs measure all their traffic, note
+the reads measured, the largest count and the reads left out by reason, and
+fail on every measured read over 4 cycles ("read issue: read id ... after 5
+cycles, more than 4 (requests ahead: ...)") and when fewer than 100 reads were
+measured. The cases read_behind_write and read_behind_map_data fail the same
+way, and also when the probe leaves one of their reads out.
 
 4 Four-state run
 ================
@@ -325,8 +436,8 @@ is unknown after reset").
 5 Checks against broken RTL
 ===========================
 
-The checks added for the mutant survivors were each seen to fail on a broken
-copy of the RTL in tests/cases/. ``make bench-cases`` applies each patch to a
+The checks below were each seen to fail on a broken copy of the RTL in
+tests/cases/. ``make bench-cases`` applies each patch to a
 copy of rtl/ under build/, runs the run that the patch names in the four-state
 simulator, and fails unless the run ends in BENCH FAIL with the expected
 message. The cases are listed in the following table.
@@ -340,6 +451,13 @@ bench_channel_turns.patch    the retry table takes the       directed_order fail
 bench_pace_interval.patch    patrol visits every PACE + 1    reset_ref fails in pacing_intervals
                              ticks (PACE 0 unchanged)        ("4 patrol pairs at PACE 1"); the bench
                                                              before these checks passed all 12 runs
+bench_output_edge.patch      response output register        workload fails at the first edge ("an
+                             clocked on the falling edge     output changed 0.455 ns after the rising
+                                                             edge of clk_mc")
+bench_read_issue.patch       a demand write enters the       directed_order fails in read_behind_write
+                             channel queues a cycle after    ("read issue: read id ... after 5 cycles,
+                             it reaches the head of the      more than 4"); the random runs fail on
+                             order                           it too
 ===========================  ==============================  =======================================
 
 6 Mutants

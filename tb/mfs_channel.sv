@@ -292,17 +292,18 @@ module mfs_channel
       last_wdat_valid <= 1'b0;
     end else begin
       check_transfer_rules();
-      if (mfs_model::settled_offline(CHANNEL) && (cmd_valid || wdat_valid)) begin
-        mfs_model::fail($sformatf("channel %0d presents a command (%b, write %b line %h tag %0d) or write data (%b) while offline",
-                                  CHANNEL, cmd_valid, cmd_write, cmd_addr, cmd_tag, wdat_valid));
+      if (mfs_model::valids_low(CHANNEL) && (cmd_valid || wdat_valid)) begin
+        mfs_model::fail($sformatf("channel %0d presents a command (%b, write %b line %h tag %0d) or write data (%b) %0d edges after going offline",
+                                  CHANNEL, cmd_valid, cmd_write, cmd_addr, cmd_tag, wdat_valid,
+                                  mfs_model::cycle - mfs_model::offline_cycle[CHANNEL]));
       end
       if (mfs_model::settled_offline(CHANNEL) && !ret_ready) begin
         mfs_model::fail($sformatf("channel %0d return port not held ready while offline", CHANNEL));
       end
-      if (cmd_valid && cmd_ready && !mfs_model::offline(CHANNEL)) begin
+      if (cmd_valid && cmd_ready && !mfs_model::dropping(CHANNEL)) begin
         take_command();
       end
-      if (wdat_valid && wdat_ready && !mfs_model::offline(CHANNEL)) begin
+      if (wdat_valid && wdat_ready && !mfs_model::dropping(CHANNEL)) begin
         take_beat();
       end
 

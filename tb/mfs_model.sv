@@ -71,6 +71,7 @@ package mfs_model;
   real    period_ns      = 0.909;
   real    ref_period_ns  = 10.0;
   longint watchdog_cycles = 200000;
+  int     max_errors      = MAX_ERRORS;
 
   // Clock edges and port levels as the cases see them
   event   clock_edge;
@@ -83,6 +84,7 @@ package mfs_model;
 
   // Observers: read issue, throughput and repair entries in flight
   bit          probe_on     = 1'b0;
+  bit          probe_strict = 1'b0;
   int          probe_max    = -1;
   int          probe_count  = 0;
   bit          rate_on      = 1'b0;
@@ -92,6 +94,26 @@ package mfs_model;
   int          entry_peak   = 0;
   bit          pair_log     = 1'b0;
   longint      pair_times  [$];
+
+  // Requests taken and commands presented, logged for the cases that time them
+  typedef struct {
+    longint      at;
+    logic [2:0]  op;
+    logic [30:0] addr;
+    int          id;
+  } accept_event_t;
+
+  typedef struct {
+    longint      at;
+    int          channel;
+    bit          write;
+    logic [29:0] line;
+    int          tag;
+  } command_event_t;
+
+  bit             port_log_on = 1'b0;
+  accept_event_t  accept_log  [$];
+  command_event_t command_log [$];
 
   function automatic void fail(string message);
     errors++;
@@ -214,6 +236,10 @@ package mfs_model;
   longint      offline_cycle [2];
   int          decode_count;
 
+  // Offline bits set (channel) and cleared (channel + 2), for the read issue probe
+  longint      issue_ctrl_cycle   [$];
+  int          issue_ctrl_channel [$];
+
   // Failed maps (copy 0, copy 1) and resilver progress (index 2)
   bit map_bit    [3][GRANULES];
   bit map_unsure [3][GRANULES];
@@ -225,6 +251,18 @@ package mfs_model;
   // Offline for long enough that the block must have let go of the port
   function automatic bit settled_offline(int channel);
     return offline(channel) && (cycle - offline_cycle[channel] > GRACE);
+  endfunction
+
+  // The scheduler drops what it takes from the edge after the acceptance of
+  // the CTRL write that takes its channel offline
+  function automatic bit dropping(int channel);
+    return offline(channel) && (cycle > offline_cycle[channel]);
+  endfunction
+
+  // Command and write data valid of an offline channel are low from the third
+  // edge after that acceptance
+  function automatic bit valids_low(int channel);
+    return offline(channel) && (cycle - offline_cycle[channel] >= 3);
   endfunction
 
   function automatic int granule_of(logic [29:0] line);
@@ -267,6 +305,7 @@ package mfs_model;
     longint       seq;
     logic [511:0] data;
     bit           may_drop;
+    bit           mirrored;
   } pending_t;
 
   typedef struct {
@@ -303,6 +342,13 @@ package mfs_model;
   longint        back_last   [longint];
   longint        offline_events [2][$];
   longint        failed_events  [2][int];
+
+  // Failed bits of granules whose mirrored writes a copy missed while its
+  // channel was offline: set at the latest when the channel is back
+  bit            fail_pending  [2][int];
+  bit            fail_maybe    [2][int];
+  bit            fail_raced    [2][int];
+  longint        map_set_cycle [2][int];
 
   function automatic longint key_of(int channel, logic [29:0] line);
     return (longint'(channel) << 30) | longint'(line);
@@ -452,13 +498,46 @@ package mfs_model;
     end
   endfunction
 
+  // A write that a copy never receives: a mirrored one fails the copy's
+  // granule, any other only leaves the copy behind
+  function automatic void discard(longint key, pending_t entry);
+    if (entry.mirrored) begin
+      fail_pending[int'(key >> 30)][granule_of(key[29:0])] = 1'b1;
+    end else begin
+      missed[key][entry.seq] = 1'b1;
+    end
+  endfunction
+
+  // Failed bits of the missed writes, as the channel comes back online
+  function automatic void apply_missed(int channel);
+    foreach (fail_pending[channel][granule]) begin
+      if (!map_bit[channel][granule] || map_unsure[channel][granule]) begin
+        map_set_cycle[channel][granule] = cycle;
+      end
+      map_bit[channel][granule]    = 1'b1;
+      map_unsure[channel][granule] = fail_raced[channel].exists(granule);
+      if (trace_on || trace_all) begin
+        note($sformatf("copy %0d failed in granule %0d by missed writes", channel, granule));
+      end
+    end
+    fail_pending[channel].delete();
+    fail_maybe[channel].delete();
+    fail_raced[channel].delete();
+  endfunction
+
+  // A failed bit that a missed write is still to set, while its channel is offline
+  function automatic bit fail_coming(int map, int granule);
+    return map < 2 && offline(map) &&
+           (fail_pending[map].exists(granule) || fail_maybe[map].exists(granule));
+  endfunction
+
   // Back online: the writes the channel discarded while offline are gone
   function automatic void drop_discarded(int channel);
     location_t record;
     foreach (pending[key]) begin
       if (int'(key >> 30) == channel) begin
         while (pending[key].size() > 0 && pending[key][0].may_drop) begin
-          missed[key][pending[key][0].seq] = 1'b1;
+          discard(key, pending[key][0]);
           void'(pending[key].pop_front());
         end
         if (pending[key].size() == 0) begin
@@ -470,6 +549,7 @@ package mfs_model;
         end
       end
     end
+    apply_missed(channel);
   endfunction
 
   function automatic void cfg_write(logic [30:0] addr, logic [63:0] data);
@@ -495,6 +575,8 @@ package mfs_model;
           if (cfg_ctrl[4 + channel] != prior[4 + channel]) begin
             offline_cycle[channel] = cycle;
             offline_events[channel].push_back(cycle);
+            issue_ctrl_cycle.push_back(cycle);
+            issue_ctrl_channel.push_back(cfg_ctrl[4 + channel] ? channel : channel + 2);
           end
           if (!cfg_ctrl[4 + channel] && prior[4 + channel]) begin
             drop_discarded(channel);
@@ -504,6 +586,9 @@ package mfs_model;
               if (int'(key >> 30) == channel) begin
                 for (int index = 0; index < pending[key].size(); index++) begin
                   pending[key][index].may_drop = 1'b1;
+                  if (pending[key][index].mirrored) begin
+                    fail_maybe[channel][granule_of(key[29:0])] = 1'b1;
+                  end
                 end
               end
             end
@@ -531,6 +616,16 @@ package mfs_model;
       REG_MAP_DATA: begin
         map     = int'(cfg_map_addr[17:16]);
         granule = int'(cfg_map_addr[14:0]);
+        if (fail_coming(map, granule)) begin
+          if (data[0]) begin
+            fail_raced[map].delete(granule);
+          end else begin
+            fail_raced[map][granule] = 1'b1;
+          end
+        end
+        if (map < 2 && data[0] && (!map_bit[map][granule] || map_unsure[map][granule])) begin
+          map_set_cycle[map][granule] = cycle;
+        end
         if (map < 3) begin
           map_bit[map][granule]    = data[0];
           map_unsure[map][granule] = 1'b0;
@@ -586,6 +681,9 @@ package mfs_model;
         granule = int'(cfg_map_addr[14:0]);
         if (map == 3) begin
           value = '0;
+        end else if (fail_coming(map, granule) &&
+                     !(map_bit[map][granule] && !map_unsure[map][granule])) begin
+          mask = ~64'h1;
         end else if (!map_unsure[map][granule]) begin
           value = 64'(map_bit[map][granule]);
         end else begin
@@ -632,7 +730,9 @@ package mfs_model;
     trace(line, $sformatf("write to copies %b%b, sequence %0d", target[1], target[0],
                           write_seq[longint'(line)]));
     for (int channel = 0; channel < 2; channel++) begin
-      if (!target[channel]) begin
+      if (!target[channel] && window == 1'b0 && in_range(line)) begin
+        fail_pending[channel][granule_of(line)] = 1'b1;
+      end else if (!target[channel]) begin
         missed[key_of(channel, line)][write_seq[longint'(line)]] = 1'b1;
       end
     end
@@ -647,6 +747,7 @@ package mfs_model;
         entry.seq         = write_seq[longint'(line)];
         entry.data        = data;
         entry.may_drop    = 1'b0;
+        entry.mirrored    = (window == 1'b0) && in_range(line);
         pending[key].push_back(entry);
       end
     end
@@ -847,13 +948,21 @@ package mfs_model;
         fail($sformatf("channel %0d background read of line %h while a channel is offline",
                        channel, line));
       end
+      if (map_bit[channel][granule] && !map_unsure[channel][granule] &&
+          map_set_cycle[channel].exists(granule)) begin
+        if (cycle - map_set_cycle[channel][granule] > GRACE) begin
+          fail($sformatf("channel %0d background read of line %h, whose copy is failed since cycle %0d",
+                         channel, line, map_set_cycle[channel][granule]));
+        end
+      end
     end
   endfunction
 
   // A background read of a copy that had seen demand writes up to one
   // sequence is current for a target that has landed writes up to another,
   // unless the copy was still to receive one of the writes in between. Writes
-  // the copy never receives (offline) leave it behind without an ordering fault.
+  // lost to a reset, and unmirrored writes, leave the copy behind without an
+  // ordering fault; a mirrored write that an offline copy missed does not.
   function automatic bit current(int copy, logic [29:0] line, longint seen, longint landed);
     for (longint seq = seen + 1; seq <= landed; seq++) begin
       if (!missed.exists(key_of(copy, line))) begin
@@ -1187,12 +1296,755 @@ package mfs_model;
   endfunction
 
   // ==========================================================================
+  // Read issue probe
+  // ==========================================================================
+
+  // Every demand read is followed from its acceptance to the first edge at
+  // which its command is valid on a channel, and every demand write to the
+  // first edge at which one of its commands is. A request that takes longer
+  // than the limit is left out only for a reason that the specification
+  // gives for a longer issue, found from the ports. A request that waits
+  // for such a reason passes it on to the requests behind it that it holds
+  // up. Each read left out is counted under its reason.
+  localparam int ISSUE_LIMIT  = 4;
+  localparam int ISSUE_WINDOW = 256;
+
+  localparam int WAIT_TAGS    = 0;
+  localparam int WAIT_CHANNEL = 1;
+  localparam int WAIT_HELD    = 2;
+  localparam int WAIT_DATA    = 3;
+  localparam int WAIT_ROOM    = 4;
+  localparam int WAIT_REISSUE = 5;
+  localparam int WAIT_ONLINE  = 6;
+  localparam int WAIT_MARK    = 7;
+  localparam int WAIT_RESET   = 8;
+  localparam int WAIT_RESPOND = 9;
+  localparam int WAIT_NONE    = 10;
+  localparam int WAITS        = 11;
+
+  function automatic string wait_name(int reason);
+    case (reason)
+      WAIT_TAGS:    return "no demand tag free";
+      WAIT_CHANNEL: return "channel not ready or offline";
+      WAIT_HELD:    return "write held for a read of its line";
+      WAIT_DATA:    return "write waiting for its beats";
+      WAIT_ROOM:    return "write waiting for write data room";
+      WAIT_REISSUE: return "reissue ahead";
+      WAIT_ONLINE:  return "offline bit cleared ahead";
+      WAIT_MARK:    return "failed bit of a missed write being set";
+      WAIT_RESET:   return "reset";
+      WAIT_RESPOND: return "response port busy";
+      default:      return "answered without a channel access";
+    endcase
+  endfunction
+
+  typedef struct {
+    int          id;
+    longint      accepted;
+    logic [29:0] line;
+    bit          first_ok [2];
+    bit          tags_full;
+    bit          counted;
+    int          channel;
+    int          tag;
+    longint      presented;
+    int          excuse;
+    longint      hold_end;
+    bit          returned;
+    bit          done;
+    longint      done_at;
+  } issue_read_t;
+
+  typedef struct {
+    longint      accepted;
+    logic [29:0] line;
+    bit          targets [2];
+    bit          unsent [2];
+    bit          marks;
+    longint      presented;
+    int          excuse;
+  } issue_write_t;
+
+  // Reads and writes in acceptance order, with their acceptance edges: reads
+  // by serial, writes by number (negative, less one)
+  longint       issue_order      [$];
+  longint       issue_order_at   [$];
+
+  issue_read_t  issue_reads      [longint];
+  longint       issue_waiting    [longint][$];
+  longint       issue_line_open  [longint][$];
+  longint       issue_by_tag     [int];
+  longint       issue_by_id      [int];
+  issue_write_t issue_writes     [longint];
+  longint       issue_unsent     [longint][$];
+  longint       issue_holders    [longint][$];
+  longint       issue_data       [longint];
+  longint       issue_reissue    [longint];
+  longint       issue_spans_from [$];
+  longint       issue_spans_to   [$];
+  longint       issue_serial      = 0;
+  longint       issue_write_count = 0;
+  longint       issue_beat_count  = 0;
+  int           issue_open        = 0;
+  int           issue_ctrl_seen   = 0;
+  longint       issue_rsp_stall    = -1000;
+  longint       issue_rsp_idle     = 0;
+  longint       issue_cmd_idle     [2] = '{0, 0};
+  longint       issue_cmd_stall    [2] = '{-1000, -1000};
+  longint       issue_cmd_backlog  [2] = '{-1000, -1000};
+  longint       issue_wdat_backlog [2] = '{-1000, -1000};
+  bit           issue_cmd_stalled  [2] = '{1'b0, 1'b0};
+  bit           issue_wdat_stalled [2] = '{1'b0, 1'b0};
+  logic [287:0] issue_first_beat   [2];
+  longint       issue_recent_at  [$];
+  logic [7:0]   issue_recent_reg [$];
+  logic [2:0]   issue_recent_op  [$];
+  int           probe_excluded [WAITS];
+  int           probe_latency  [int];
+  int           probe_reason   [int];
+
+  function automatic void probe_clear();
+    probe_count = 0;
+    probe_max   = -1;
+    for (int reason = 0; reason < WAITS; reason++) begin
+      probe_excluded[reason] = 0;
+    end
+  endfunction
+
+  function automatic string probe_summary();
+    string text;
+    text = $sformatf("read issue: %0d reads measured, largest %0d cycles; left out:",
+                     probe_count, probe_max);
+    for (int reason = 0; reason < WAITS; reason++) begin
+      text = {text, $sformatf(" %s %0d%s", wait_name(reason), probe_excluded[reason],
+                              (reason < WAITS - 1) ? "," : "")};
+    end
+    return text;
+  endfunction
+
+  // The requests accepted just before one, for the message of a slow read
+  function automatic string issue_ahead(longint start);
+    string text;
+    text = "";
+    foreach (issue_recent_at[index]) begin
+      if (issue_recent_at[index] < start && issue_recent_at[index] >= start - 8) begin
+        text = {text, $sformatf(" %s at -%0d",
+                                (issue_recent_op[index] == OP_READ)      ? "read" :
+                                (issue_recent_op[index] == OP_WRITE)     ? "write" :
+                                (issue_recent_op[index] == OP_CFG_WRITE) ?
+                                  $sformatf("configuration write of %h", issue_recent_reg[index]) :
+                                (issue_recent_op[index] == OP_CFG_READ)  ?
+                                  $sformatf("configuration read of %h", issue_recent_reg[index]) :
+                                "reserved operation",
+                                start - issue_recent_at[index])};
+      end
+    end
+    return (text == "") ? " none" : text;
+  endfunction
+
+  // The reads and writes ahead of a slow read, with the edge at which each
+  // was accepted and came out and its own reason, relative to the read
+  function automatic string issue_explain(longint start);
+    string  text;
+    longint entry;
+    longint number;
+    text = "";
+    foreach (issue_order[index]) begin
+      entry = issue_order[index];
+      if (entry >= 0 && issue_reads.exists(entry)) begin
+        if (issue_reads[entry].accepted >= start) break;
+        if (issue_reads[entry].accepted >= start - 24) begin
+          text = {text, $sformatf(" read %0d/%0d ch%0d %0d;", issue_reads[entry].accepted - start,
+                                  issue_reads[entry].presented - start, issue_reads[entry].channel,
+                                  issue_reads[entry].excuse)};
+        end
+      end else if (entry < 0 && issue_writes.exists(-1 - entry)) begin
+        number = -1 - entry;
+        if (issue_writes[number].accepted >= start) break;
+        if (issue_writes[number].accepted >= start - 24) begin
+          text = {text, $sformatf(" write %0d/%0d data %0d %0d;", issue_writes[number].accepted - start,
+                                  issue_writes[number].presented - start,
+                                  issue_data.exists(number) ? issue_data[number] - start : 999,
+                                  issue_writes[number].excuse)};
+        end
+      end
+    end
+    return text;
+  endfunction
+
+  // The copies that steering can choose first, from the decode at acceptance
+  function automatic void issue_targets(logic [30:0] addr, bit write, output bit targets [2]);
+    logic [29:0] line;
+    int          granule;
+    bit          readable [2];
+    bit          certain;
+    line    = addr[29:0];
+    granule = granule_of(line);
+    targets = '{1'b0, 1'b0};
+    if (addr[30] == 1'b0 && in_range(line)) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        readable[channel] = !offline(channel) &&
+                            (write || !map_bit[channel][granule] || map_unsure[channel][granule]);
+      end
+      certain    = !offline(0) && !map_bit[0][granule] && !map_unsure[0][granule];
+      targets[0] = readable[0];
+      targets[1] = readable[1] && (write || !certain);
+    end else if (!(addr[30] == 1'b1 && in_range(line))) begin
+      targets[addr[30]] = !offline(int'(addr[30]));
+    end
+  endfunction
+
+  function automatic void issue_request(logic [2:0] op, logic [30:0] addr, logic [7:0] id);
+    issue_read_t  read;
+    issue_write_t write;
+    issue_recent_at.push_back(cycle);
+    issue_recent_op.push_back(op);
+    issue_recent_reg.push_back(addr[7:0]);
+    if (issue_recent_at.size() > 8) begin
+      void'(issue_recent_at.pop_front());
+      void'(issue_recent_op.pop_front());
+      void'(issue_recent_reg.pop_front());
+    end
+    if (op == OP_WRITE) begin
+      write.accepted  = cycle;
+      write.line      = addr[29:0];
+      write.marks     = addr[30] == 1'b0 && in_range(addr[29:0]) && (offline(0) || offline(1));
+      write.presented = -1;
+      write.excuse    = -1;
+      issue_targets(addr, 1'b1, write.targets);
+      write.unsent = write.targets;
+      issue_writes[issue_write_count] = write;
+      if (issue_line_open.exists(longint'(write.line))) begin
+        issue_holders[issue_write_count] = issue_line_open[longint'(write.line)];
+      end
+      if (write.targets[0] || write.targets[1]) begin
+        issue_unsent[longint'(write.line)].push_back(issue_write_count);
+      end
+      issue_order.push_back(-1 - issue_write_count);
+      issue_order_at.push_back(cycle);
+      issue_write_count++;
+      return;
+    end
+    if (op != OP_READ) begin
+      return;
+    end
+    read.id        = int'(id);
+    read.accepted  = cycle;
+    read.line      = addr[29:0];
+    issue_targets(addr, 1'b0, read.first_ok);
+    read.tags_full = (issue_open >= 64);
+    read.counted   = probe_on;
+    read.channel   = -1;
+    read.tag       = -1;
+    read.presented = -1;
+    read.excuse    = -1;
+    read.hold_end  = -1;
+    read.returned  = 1'b0;
+    read.done      = 1'b0;
+    read.done_at   = 0;
+    issue_reads[issue_serial] = read;
+    issue_waiting[longint'(read.line)].push_back(issue_serial);
+    issue_line_open[longint'(read.line)].push_back(issue_serial);
+    issue_by_id[int'(id)] = issue_serial;
+    issue_order.push_back(issue_serial);
+    issue_order_at.push_back(cycle);
+    issue_serial++;
+    issue_open++;
+  endfunction
+
+  function automatic void issue_beat(logic last);
+    if (last) begin
+      issue_data[issue_beat_count] = cycle;
+      issue_beat_count++;
+    end
+  endfunction
+
+  // Its channel presented other commands at every edge from the request's
+  // fourth cycle on, and stalled since it was last idle
+  function automatic bit issue_port_busy(int channel, longint start);
+    return issue_cmd_idle[channel] < start + ISSUE_LIMIT &&
+           issue_cmd_stall[channel] > issue_cmd_idle[channel];
+  endfunction
+
+  // The wait of a write ahead of a request accepted at an edge: its beats
+  // or the reads it is held for, if that wait went on until two cycles
+  // before the acceptance or later
+  function automatic int issue_write_ahead(longint number, longint start);
+    longint accepted;
+    longint ended;
+    accepted = issue_writes[number].accepted;
+    if (!issue_data.exists(number)) begin
+      return WAIT_DATA;
+    end
+    if (issue_data[number] >= accepted && issue_data[number] >= start - 2) begin
+      return WAIT_DATA;
+    end
+    if (issue_holders.exists(number)) begin
+      for (int index = 0; index < issue_holders[number].size(); index++) begin
+        if (issue_reads.exists(issue_holders[number][index])) begin
+          ended = issue_reads[issue_holders[number][index]].hold_end;
+          if (ended < 0 || (ended >= accepted && ended >= start - 2)) begin
+            return WAIT_HELD;
+          end
+        end
+      end
+    end
+    if (issue_writes[number].marks && accepted >= start - ISSUE_WINDOW / 16) begin
+      return WAIT_MARK;
+    end
+
+    // Still in the order, or only just out, with a channel that it needs
+    // not ready
+    if (issue_writes[number].presented < 0 || issue_writes[number].presented >= start) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        if (issue_writes[number].targets[channel] &&
+            (issue_wdat_backlog[channel] >= start - 2 || issue_cmd_backlog[channel] >= start - 2)) begin
+          return WAIT_ROOM;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // Waits that hold up every request: a busy response port, offline bits,
+  // the marks of missed writes, reissues taking their slots, the waits of
+  // writes ahead, and a request ahead that was late for a reason of its own
+  // and came out only after this one was accepted. A read ahead that waits
+  // in the queue of another channel holds up nothing here.
+  function automatic int issue_stream_wait(longint start);
+    longint entry;
+    longint number;
+    int     reason;
+    if (issue_response_busy(start)) begin
+      return WAIT_RESPOND;
+    end
+    foreach (issue_ctrl_cycle[index]) begin
+      if (issue_ctrl_channel[index] < 2 && issue_ctrl_cycle[index] >= start - ISSUE_WINDOW / 8) begin
+        return WAIT_CHANNEL;
+      end
+      if (issue_ctrl_channel[index] >= 2 && issue_ctrl_cycle[index] >= start - ISSUE_WINDOW / 4) begin
+        return WAIT_ONLINE;
+      end
+    end
+    foreach (issue_reissue[serial]) begin
+      return WAIT_REISSUE;
+    end
+    foreach (issue_spans_to[index]) begin
+      if (issue_spans_to[index] >= start - 2) begin
+        return WAIT_REISSUE;
+      end
+    end
+    for (int index = issue_order.size() - 1; index >= 0; index--) begin
+      if (issue_order_at[index] >= start) continue;
+      if (issue_order_at[index] < start - ISSUE_WINDOW) break;
+      entry = issue_order[index];
+      if (entry >= 0) begin
+        if (!issue_reads.exists(entry)) continue;
+        if (issue_reads[entry].presented >= start && issue_reads[entry].excuse >= 0 &&
+            issue_reads[entry].excuse != WAIT_CHANNEL) begin
+          return issue_reads[entry].excuse;
+        end
+      end else begin
+        number = -1 - entry;
+        if (!issue_writes.exists(number)) continue;
+        reason = issue_write_ahead(number, start);
+        if (reason >= 0) begin
+          return reason;
+        end
+        if (issue_writes[number].presented >= start && issue_writes[number].excuse >= 0 &&
+            issue_writes[number].excuse != WAIT_CHANNEL) begin
+          return issue_writes[number].excuse;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // The reason for which a late write waited, if any
+  function automatic int issue_write_wait(longint number);
+    issue_write_t write;
+    int           reason;
+    write  = issue_writes[number];
+    reason = issue_write_ahead(number, write.accepted);
+    if (reason >= 0) begin
+      return reason;
+    end
+    for (int channel = 0; channel < 2; channel++) begin
+      if (write.targets[channel] && issue_wdat_backlog[channel] >= write.accepted) begin
+        return WAIT_ROOM;
+      end
+      if (write.targets[channel] && issue_port_busy(channel, write.accepted)) begin
+        return WAIT_CHANNEL;
+      end
+    end
+    return issue_stream_wait(write.accepted);
+  endfunction
+
+  // The reason for which a late read waited, if any
+  function automatic int issue_read_wait(issue_read_t read, int channel);
+    if (read.tags_full) begin
+      return WAIT_TAGS;
+    end
+    if (issue_port_busy(channel, read.accepted)) begin
+      return WAIT_CHANNEL;
+    end
+    return issue_stream_wait(read.accepted);
+  endfunction
+
+  function automatic void issue_judge(longint serial, int channel);
+    issue_read_t read;
+    int          latency;
+    int          reason;
+    string       text;
+    read    = issue_reads[serial];
+    latency = int'(cycle - read.accepted);
+    reason  = (latency > ISSUE_LIMIT) ? issue_read_wait(read, channel) : -1;
+    issue_reads[serial].excuse = reason;
+    probe_latency[read.id] = latency;
+    probe_reason[read.id]  = reason;
+    if (!read.counted) begin
+      return;
+    end
+    if (reason >= 0) begin
+      probe_excluded[reason]++;
+      return;
+    end
+    probe_count++;
+    if (latency > probe_max) begin
+      probe_max = latency;
+    end
+    if (latency > ISSUE_LIMIT) begin
+      text = $sformatf("read issue: read id %0d of line %h accepted at cycle %0d has its command valid on channel %0d after %0d cycles, more than %0d (requests ahead:%s; up_rsp last stalled at %0d)",
+                       read.id, read.line, read.accepted, channel, latency, ISSUE_LIMIT,
+                       issue_ahead(read.accepted), issue_rsp_stall - read.accepted);
+      if (probe_strict) begin
+        fail(text);
+      end else begin
+        note(text);
+      end
+      note($sformatf("read issue: ahead (accepted/out relative, reason):%s idle %0d stall %0d",
+                     issue_explain(read.accepted), issue_cmd_idle[channel] - read.accepted,
+                     issue_cmd_stall[channel] - read.accepted));
+    end
+  endfunction
+
+  function automatic void issue_reissue_close(longint serial, longint from);
+    issue_spans_from.push_back(from);
+    issue_spans_to.push_back(cycle);
+    issue_reissue.delete(serial);
+  endfunction
+
+  // A write command whose valid rose at this edge: the oldest write of its
+  // line still to come on that channel; older ones were dropped offline
+  function automatic void issue_write_command(int channel, logic [29:0] line);
+    longint key;
+    longint number;
+    int     pick;
+    key  = longint'(line);
+    pick = -1;
+    if (!issue_unsent.exists(key)) begin
+      return;
+    end
+    for (int index = 0; index < issue_unsent[key].size(); index++) begin
+      if (pick < 0 && issue_writes.exists(issue_unsent[key][index])) begin
+        if (issue_writes[issue_unsent[key][index]].unsent[channel]) begin
+          pick = index;
+        end
+      end
+    end
+    if (pick < 0) begin
+      return;
+    end
+    number = issue_unsent[key][pick];
+    for (int index = pick - 1; index >= 0; index--) begin
+      if (issue_writes.exists(issue_unsent[key][index])) begin
+        issue_writes[issue_unsent[key][index]].unsent[channel] = 1'b0;
+      end
+    end
+    issue_writes[number].unsent[channel] = 1'b0;
+    if (issue_writes[number].presented < 0) begin
+      issue_writes[number].presented = cycle;
+      if (cycle - issue_writes[number].accepted > ISSUE_LIMIT) begin
+        issue_writes[number].excuse = issue_write_wait(number);
+      end
+    end
+    for (int index = issue_unsent[key].size() - 1; index >= 0; index--) begin
+      if (!issue_writes.exists(issue_unsent[key][index])) begin
+        issue_unsent[key].delete(index);
+      end else if (!issue_writes[issue_unsent[key][index]].unsent[0] &&
+                   !issue_writes[issue_unsent[key][index]].unsent[1]) begin
+        issue_unsent[key].delete(index);
+      end
+    end
+    if (issue_unsent[key].size() == 0) begin
+      issue_unsent.delete(key);
+    end
+  endfunction
+
+  // A command whose valid rose at this edge
+  function automatic void issue_command(int channel, logic write, logic [29:0] line,
+                                        logic [6:0] tag);
+    longint serial;
+    longint key;
+    int     pick;
+    if (write) begin
+      issue_write_command(channel, line);
+      return;
+    end
+    if (tag >= 7'd64) begin
+      return;
+    end
+    if (issue_by_tag.exists(int'(tag))) begin
+      serial = issue_by_tag[int'(tag)];
+      if (issue_reads.exists(serial)) begin
+        if (!issue_reads[serial].done && issue_reads[serial].channel == 1 - channel &&
+            issue_reads[serial].line == line) begin
+          if (issue_reads[serial].hold_end < 0) begin
+            issue_reads[serial].hold_end = cycle;
+          end
+          issue_reissue_close(serial, issue_reissue.exists(serial) ? issue_reissue[serial] : cycle - 8);
+          return;
+        end
+      end
+    end
+    key  = longint'(line);
+    pick = -1;
+    if (issue_waiting.exists(key)) begin
+      for (int index = 0; index < issue_waiting[key].size(); index++) begin
+        if (pick < 0 && issue_reads[issue_waiting[key][index]].first_ok[channel]) begin
+          pick = index;
+        end
+      end
+      if (pick < 0 && issue_waiting[key].size() > 0) begin
+        pick = 0;
+      end
+    end
+    if (pick < 0) begin
+      return;
+    end
+    serial = issue_waiting[key][pick];
+    issue_waiting[key].delete(pick);
+    if (issue_waiting[key].size() == 0) begin
+      issue_waiting.delete(key);
+    end
+    issue_reads[serial].channel   = channel;
+    issue_reads[serial].tag       = int'(tag);
+    issue_reads[serial].presented = cycle;
+    issue_by_tag[int'(tag)]       = serial;
+    issue_judge(serial, channel);
+  endfunction
+
+  // A return beat taken; a first attempt that returns correctable releases
+  // the writes held for it
+  function automatic void issue_return(int channel, logic last, logic [287:0] data,
+                                       logic [6:0] tag);
+    longint       serial;
+    logic [511:0] value;
+    int           result;
+    if (!last) begin
+      issue_first_beat[channel] = data;
+      return;
+    end
+    if (tag >= 7'd64 || !issue_by_tag.exists(int'(tag))) begin
+      return;
+    end
+    serial = issue_by_tag[int'(tag)];
+    if (!issue_reads.exists(serial)) begin
+      return;
+    end
+    if (issue_reads[serial].channel != channel || issue_reads[serial].returned) begin
+      return;
+    end
+    issue_reads[serial].returned = 1'b1;
+    decode_line({data, issue_first_beat[channel]}, value, result);
+    if (result != CLASS_UNCORR) begin
+      issue_reads[serial].hold_end = cycle;
+    end else if (!issue_reads[serial].done) begin
+      issue_reissue[serial] = cycle;
+    end
+  endfunction
+
+  function automatic void issue_response_port(logic valid, logic ready);
+    if (valid && !ready) begin
+      issue_rsp_stall = cycle;
+    end
+    if (!valid) begin
+      issue_rsp_idle = cycle;
+    end
+  endfunction
+
+  // Immediate responses (configuration reads, reads answered without a
+  // channel access, decode errors) share up_rsp with read data, and a full
+  // immediate queue holds the stream: up_rsp stalled around the request, or
+  // busy in every cycle from two cycles before it on
+  function automatic bit issue_response_busy(longint start);
+    return issue_rsp_stall >= start - ISSUE_LIMIT || issue_rsp_idle < start - 2;
+  endfunction
+
+  function automatic void issue_response(logic [7:0] id);
+    longint serial;
+    longint key;
+    if (!issue_by_id.exists(int'(id))) begin
+      return;
+    end
+    serial = issue_by_id[int'(id)];
+    issue_by_id.delete(int'(id));
+    if (!issue_reads.exists(serial)) begin
+      return;
+    end
+    issue_reads[serial].done    = 1'b1;
+    issue_reads[serial].done_at = cycle;
+    issue_open--;
+    key = longint'(issue_reads[serial].line);
+    if (issue_line_open.exists(key)) begin
+      for (int index = 0; index < issue_line_open[key].size(); index++) begin
+        if (issue_line_open[key][index] == serial) begin
+          issue_line_open[key].delete(index);
+          break;
+        end
+      end
+      if (issue_line_open[key].size() == 0) begin
+        issue_line_open.delete(key);
+      end
+    end
+    if (issue_reads[serial].hold_end < 0) begin
+      issue_reads[serial].hold_end = cycle;
+    end
+    if (issue_reissue.exists(serial)) begin
+      issue_reissue_close(serial, issue_reissue[serial]);
+    end
+    if (issue_reads[serial].channel < 0) begin
+      if (issue_reads[serial].counted) begin
+        probe_excluded[WAIT_NONE]++;
+      end
+      key = longint'(issue_reads[serial].line);
+      if (issue_waiting.exists(key)) begin
+        for (int index = 0; index < issue_waiting[key].size(); index++) begin
+          if (issue_waiting[key][index] == serial) begin
+            issue_waiting[key].delete(index);
+            break;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Reads on a channel taken offline are handled as returned uncorrectable
+  function automatic void issue_offline();
+    int channel;
+    while (issue_ctrl_seen < issue_ctrl_channel.size()) begin
+      channel = issue_ctrl_channel[issue_ctrl_seen];
+      if (channel < 2) begin
+        foreach (issue_reads[serial]) begin
+          if (issue_reads[serial].channel == channel && !issue_reads[serial].returned &&
+              !issue_reads[serial].done && !issue_reissue.exists(serial)) begin
+            issue_reissue[serial] = issue_ctrl_cycle[issue_ctrl_seen];
+          end
+        end
+      end
+      issue_ctrl_seen++;
+    end
+  endfunction
+
+  // Port state after this edge: a port that stalled stays backlogged until
+  // its valid is low
+  function automatic void issue_ports(int channel, logic cmd_valid, logic cmd_ready,
+                                      logic wdat_valid, logic wdat_ready);
+    if (cmd_valid && !cmd_ready) begin
+      issue_cmd_stalled[channel] = 1'b1;
+      issue_cmd_stall[channel]   = cycle;
+    end else if (!cmd_valid) begin
+      issue_cmd_stalled[channel] = 1'b0;
+      issue_cmd_idle[channel]    = cycle;
+    end
+    if (issue_cmd_stalled[channel]) begin
+      issue_cmd_backlog[channel] = cycle;
+    end
+    if (wdat_valid && !wdat_ready) begin
+      issue_wdat_stalled[channel] = 1'b1;
+    end else if (!wdat_valid) begin
+      issue_wdat_stalled[channel] = 1'b0;
+    end
+    if (issue_wdat_stalled[channel]) begin
+      issue_wdat_backlog[channel] = cycle;
+    end
+  endfunction
+
+  // Old records are dropped once nothing can refer to them
+  function automatic void issue_prune();
+    longint oldest;
+    longint entry;
+    oldest = cycle - 4 * ISSUE_WINDOW;
+    foreach (issue_reads[serial]) begin
+      if (issue_reads[serial].done && issue_reads[serial].done_at < oldest) begin
+        issue_reads.delete(serial);
+      end
+    end
+    foreach (issue_writes[number]) begin
+      if (issue_writes[number].accepted < oldest) begin
+        issue_writes.delete(number);
+        issue_holders.delete(number);
+        issue_data.delete(number);
+      end
+    end
+    while (issue_order.size() > 0) begin
+      entry = issue_order[0];
+      if (entry >= 0 && issue_reads.exists(entry)) break;
+      if (entry < 0 && issue_writes.exists(-1 - entry)) break;
+      void'(issue_order.pop_front());
+      void'(issue_order_at.pop_front());
+    end
+    while (issue_spans_to.size() > 0 && issue_spans_to[0] < oldest) begin
+      void'(issue_spans_from.pop_front());
+      void'(issue_spans_to.pop_front());
+    end
+    while (issue_ctrl_cycle.size() > 0 && issue_ctrl_cycle[0] < oldest && issue_ctrl_seen > 0) begin
+      void'(issue_ctrl_cycle.pop_front());
+      void'(issue_ctrl_channel.pop_front());
+      issue_ctrl_seen--;
+    end
+  endfunction
+
+  // rst_mc_n: reads not yet presented are lost
+  function automatic void issue_reset();
+    foreach (issue_reads[serial]) begin
+      if (!issue_reads[serial].done && issue_reads[serial].channel < 0 &&
+          issue_reads[serial].counted) begin
+        probe_excluded[WAIT_RESET]++;
+      end
+    end
+    issue_order.delete();
+    issue_order_at.delete();
+    issue_reads.delete();
+    issue_waiting.delete();
+    issue_line_open.delete();
+    issue_by_tag.delete();
+    issue_by_id.delete();
+    issue_writes.delete();
+    issue_unsent.delete();
+    issue_holders.delete();
+    issue_data.delete();
+    issue_reissue.delete();
+    issue_spans_from.delete();
+    issue_spans_to.delete();
+    issue_ctrl_cycle.delete();
+    issue_ctrl_channel.delete();
+    issue_ctrl_seen    = 0;
+    issue_write_count  = 0;
+    issue_beat_count   = 0;
+    issue_open         = 0;
+    issue_cmd_stalled  = '{1'b0, 1'b0};
+    issue_wdat_stalled = '{1'b0, 1'b0};
+  endfunction
+
+  // ==========================================================================
   // Reset and checks at rest
   // ==========================================================================
 
   // rst_mc_n: requests, returns and write beats in flight are lost
   function automatic void reset();
     location_t record;
+    issue_reset();
     in_reset = 1'b1;
     reset_count++;
     request_queue.delete();
@@ -1242,6 +2094,12 @@ package mfs_model;
     offline_events[1].delete();
     failed_events[0].delete();
     failed_events[1].delete();
+    for (int channel = 0; channel < 2; channel++) begin
+      fail_pending[channel].delete();
+      fail_maybe[channel].delete();
+      fail_raced[channel].delete();
+      map_set_cycle[channel].delete();
+    end
     decode_count       = 0;
   endfunction
 
@@ -1256,7 +2114,11 @@ package mfs_model;
         end
       end
       for (int index = 0; index < pending[key].size(); index++) begin
-        missed[key][pending[key][index].seq] = 1'b1;
+        if (pending[key][index].may_drop) begin
+          discard(key, pending[key][index]);
+        end else begin
+          missed[key][pending[key][index].seq] = 1'b1;
+        end
       end
       record = location(key);
       record.ref_data   = record.commit_data;
@@ -1265,6 +2127,11 @@ package mfs_model;
       locations[key]    = record;
     end
     pending.delete();
+    for (int channel = 0; channel < 2; channel++) begin
+      if (!offline(channel)) begin
+        apply_missed(channel);
+      end
+    end
   endfunction
 
   // Every copy holds its reference line as a clean or poisoned codeword

@@ -70,6 +70,28 @@ package mfs_sequence;
       send(OP_WRITE, addr, '0, data, -1, 1'b0, id);
     endtask
 
+    // The two beats of a write, queued ahead of its request
+    static task automatic write_beats(logic [511:0] data);
+      beat_t beat;
+      beat.data = data[255:0];
+      beat.last = 1'b0;
+      beat_queue.push_back(beat);
+      beat.data = data[511:256];
+      beat.last = 1'b1;
+      beat_queue.push_back(beat);
+    endtask
+
+    static task automatic write_request(logic [30:0] addr, logic [511:0] data);
+      request_t request;
+      request.op            = OP_WRITE;
+      request.addr          = addr;
+      request.id            = 8'($urandom_range(255, 0));
+      request.data          = '0;
+      request.line          = data;
+      request.expect_status = -1;
+      request_queue.push_back(request);
+    endtask
+
     static task automatic read_line(logic [30:0] addr, int expect_status = -1);
       int id;
       send(OP_READ, addr, '0, '0, expect_status, 1'b0, id);
@@ -490,6 +512,7 @@ package mfs_sequence;
 
       begin_case("workload_read_issue");
       demand_latency[0] = '{8, 16};
+      probe_clear();
       probe_on = 1'b1;
       for (int index = 0; index < 40; index++) begin
         read_line({1'b0, line_at(int'($urandom_range(3, 0)), int'($urandom_range(32767, 0)))});
@@ -498,9 +521,9 @@ package mfs_sequence;
       end
       probe_on = 1'b0;
       if (probe_count < 10) begin
-        fail($sformatf("only %0d reads met an empty primary queue", probe_count));
+        fail($sformatf("read issue: only %0d reads measured", probe_count));
       end
-      note($sformatf("read issue: %0d reads measured, largest %0d cycles", probe_count, probe_max));
+      note(probe_summary());
       end_case();
 
       // Each rate is taken over lines 200 to 1,200 of a stream of 1,500, so the
@@ -547,11 +570,14 @@ package mfs_sequence;
       end
       random_knobs();
       traffic_config = 1'b0;
+      probe_on = 1'b1;
       fork
         traffic(50, 45, 0);
       join_none
       tick(2000);
       stop_traffic();
+      probe_on = 1'b0;
+      note(probe_summary());
       default_knobs();
       rest();
       check_memory();
@@ -581,15 +607,34 @@ package mfs_sequence;
       cfg_write(REG_PACE, 64'h0000_0001);
       cfg_write(REG_PATROL_PTR, 64'(line_at(0, 96)));
       ctrl_write(64'h1);
+      probe_start();
       for (int phase = 0; phase < 6; phase++) begin
         random_knobs();
         random_errors_on();
         run_traffic(2500, 45, 40, 6);
       end
+      probe_stop();
       default_knobs();
       rest();
       check_memory();
       end_case();
+    endtask
+
+    // The read issue probe in a random run: every measured read within the
+    // limit, or the run fails
+    static task automatic probe_start();
+      probe_clear();
+      probe_on     = 1'b1;
+      probe_strict = 1'b1;
+    endtask
+
+    static task automatic probe_stop();
+      probe_on     = 1'b0;
+      probe_strict = 1'b0;
+      note(probe_summary());
+      if (probe_count < 100) begin
+        fail($sformatf("read issue: only %0d reads measured", probe_count));
+      end
     endtask
 
     // Offline periods, a swap and a resilver under random traffic
@@ -601,6 +646,7 @@ package mfs_sequence;
       cfg_write(REG_PACE, 64'h0000_0001);
       cfg_write(REG_PATROL_PTR, 64'(line_at(0, 96)));
       ctrl_write(64'h1);
+      probe_start();
       random_knobs();
       run_traffic(1500, 45, 40, 4);
 
@@ -615,7 +661,9 @@ package mfs_sequence;
         run_traffic(600, 45, 40, 2);
       end
 
-      // Swap copy 1, mark its granules failed, then resilver from the tail of granule 4
+      // Swap copy 1 and mark its granules failed, then resilver from a pointer
+      // in the middle of granule 0, which starts at the granule's first line,
+      // so the walk meets the hot lines from line 100 on
       ctrl_write(ctrl_value | 64'h20);
       wait_upstream();
       tick(GRACE + 8);
@@ -623,10 +671,11 @@ package mfs_sequence;
       map_write(1, 0, 1'b1);
       map_write(1, 1, 1'b1);
       map_write(1, 4, 1'b1);
-      cfg_write(REG_RESILVER_PTR, 64'(line_at(4, 32768 - 200)));
+      cfg_write(REG_RESILVER_PTR, 64'(line_at(0, 32768 - 200)));
       ctrl_write(64'h7);
       random_knobs();
       run_traffic(4000, 45, 40, 2);
+      probe_stop();
       default_knobs();
       rest();
       check_memory();
@@ -669,8 +718,9 @@ package mfs_sequence;
                          offset, line));
         end
       end
+      // A resilver walk starts at the first line of the pointer's granule
       for (int offset = 0; offset < 16; offset++) begin
-        line     = line_at(3, 32768 - 4);
+        line     = line_at(3, 0);
         old_data = random_line();
         new_data = random_line();
         memory_write(0, line, old_data, 1'b0);
@@ -1179,6 +1229,157 @@ package mfs_sequence;
       end_case();
     endtask
 
+    // Edge of the first command of a line on a channel after a given edge,
+    // from the port log; -1 if there is none
+    static function automatic longint first_command(int channel, bit write, logic [29:0] line,
+                                                    longint after);
+      foreach (command_log[index]) begin
+        if (command_log[index].at > after && command_log[index].channel == channel &&
+            command_log[index].write == write && command_log[index].line == line) begin
+          return command_log[index].at;
+        end
+      end
+      return -1;
+    endfunction
+
+    // The read accepted right behind the request before it: its command must
+    // be valid within the limit, and the probe must have measured it
+    static function automatic void check_issue(string behind, int channel, logic [29:0] line,
+                                               int id);
+      longint seen;
+      if (accept_log.size() < 2) begin
+        fail($sformatf("behind %s: %0d requests logged", behind, accept_log.size()));
+        return;
+      end
+      if (accept_log[1].at != accept_log[0].at + 1) begin
+        fail($sformatf("behind %s: the read was accepted %0d cycles after the request ahead",
+                       behind, accept_log[1].at - accept_log[0].at));
+      end
+      seen = first_command(channel, 1'b0, line, accept_log[1].at);
+      if (seen < 0) begin
+        fail($sformatf("behind %s: no command of the read on channel %0d", behind, channel));
+      end else if (seen - accept_log[1].at > ISSUE_LIMIT) begin
+        fail($sformatf("read right behind %s: command valid on channel %0d after %0d cycles, more than %0d",
+                       behind, channel, seen - accept_log[1].at, ISSUE_LIMIT));
+      end
+      if (!probe_reason.exists(id) || probe_reason[id] >= 0) begin
+        fail($sformatf("behind %s: the read issue probe left the read out (%s)", behind,
+                       probe_reason.exists(id) ? wait_name(probe_reason[id]) : "not seen"));
+      end
+    endfunction
+
+    // A read right behind a write, both channels ready and the block idle,
+    // the write's beats taken ahead of its request: the write's commands and
+    // the read's are valid 4 cycles after their acceptance
+    static task automatic case_read_behind_write();
+      logic [30:0]  written;
+      logic [30:0]  read;
+      logic [511:0] data;
+      int           channel;
+      int           id;
+      longint       seen;
+      string        variant [4] = '{"a write, another line", "a write of its line",
+                                    "a write, window 1 read", "an unmirrored write"};
+      begin_case("read_behind_write");
+      ranges_off();
+      range_write(0, 21, 22, 1'b1);
+      probe_on     = 1'b1;
+      probe_strict = 1'b1;
+      for (int round = 0; round < 8; round++) begin
+        written = {1'b0, line_at(21, 40 + round)};
+        read    = {1'b0, line_at(21, 80 + round)};
+        channel = 0;
+        case (round % 4)
+          1: read = written;
+          2: begin
+            read    = {1'b1, line_at(23, round)};
+            channel = 1;
+          end
+          3: written = {1'b0, line_at(22, 40 + round)};
+          default: ;
+        endcase
+        data = random_line();
+        wait_quiet();
+        write_beats(data);
+        while (beat_queue.size() > 0) begin
+          tick();
+        end
+        tick(2);
+        accept_log.delete();
+        command_log.delete();
+        port_log_on = 1'b1;
+        write_request(written, data);
+        send(OP_READ, read, '0, '0, STATUS_OK, 1'b0, id);
+        wait_upstream();
+        tick(8);
+        port_log_on = 1'b0;
+        check_issue(variant[round % 4], channel, read[29:0], id);
+        for (int target = 0; target < 2; target++) begin
+          if (target == 0 || round % 4 != 3) begin
+            seen = first_command(target, 1'b1, written[29:0], accept_log[0].at);
+            if (seen < 0 || seen - accept_log[0].at > ISSUE_LIMIT) begin
+              fail($sformatf("write accepted at cycle %0d with its beats taken: command valid on channel %0d after %0d cycles, not %0d",
+                             accept_log[0].at, target, seen - accept_log[0].at, ISSUE_LIMIT));
+            end
+          end
+        end
+      end
+      probe_on     = 1'b0;
+      probe_strict = 1'b0;
+      rest();
+      end_case();
+    endtask
+
+    // A read right behind a MAP_DATA write or read, and for comparison behind
+    // a PACE write and a configuration read of CTRL: within the limit, and
+    // steered with the bit that the MAP_DATA write set
+    static task automatic case_read_behind_map();
+      logic [29:0] line;
+      logic [63:0] value;
+      int          id;
+      int          cfg_id;
+      int          channel;
+      string       variant [6] = '{"a MAP_DATA write of 1", "a MAP_DATA write of 0",
+                                   "a MAP_DATA read", "a MAP_DATA read after a write",
+                                   "a PACE write", "a configuration read of CTRL"};
+      begin_case("read_behind_map_data");
+      ranges_off();
+      range_write(0, 26, 27, 1'b1);
+      probe_on     = 1'b1;
+      probe_strict = 1'b1;
+      for (int round = 0; round < 12; round++) begin
+        line = line_at(26, 10 + round);
+        wait_quiet();
+        cfg_write(REG_MAP_ADDR, {46'h0, 2'd0, 1'b0, 15'd26});
+        if (round % 6 == 3) begin
+          cfg_write(REG_MAP_DATA, 64'(round / 6));
+        end
+        wait_upstream();
+        tick(4);
+        accept_log.delete();
+        command_log.delete();
+        port_log_on = 1'b1;
+        case (round % 6)
+          0: cfg_write(REG_MAP_DATA, 64'h1);
+          1: cfg_write(REG_MAP_DATA, 64'h0);
+          2, 3: send(OP_CFG_READ, {23'h0, REG_MAP_DATA}, '0, '0, -1, 1'b0, cfg_id);
+          4: cfg_write(REG_PACE, 64'h0);
+          default: send(OP_CFG_READ, {23'h0, REG_CTRL}, '0, '0, -1, 1'b0, cfg_id);
+        endcase
+        send(OP_READ, {1'b0, line}, '0, '0, STATUS_OK, 1'b0, id);
+        wait_upstream();
+        channel = int'(map_bit[0][26]);
+        tick(8);
+        port_log_on = 1'b0;
+        check_issue(variant[round % 6], channel, line, id);
+      end
+      map_write(0, 26, 1'b0);
+      probe_on     = 1'b0;
+      probe_strict = 1'b0;
+      rest();
+      end_case();
+    endtask
+
     static task automatic run_directed_order();
       watchdog_cycles = 60000;
       case_beat_gaps();
@@ -1194,6 +1395,8 @@ package mfs_sequence;
       case_ranges();
       case_retry_collisions();
       case_channel_turns();
+      case_read_behind_write();
+      case_read_behind_map();
       begin_case("order_memory_check");
       check_memory();
       end_case();
@@ -1244,95 +1447,56 @@ package mfs_sequence;
       end_case();
     endtask
 
-    // DR-6: resilver from an uncorrectable source writes a poisoned codeword
-    static task automatic case_dr06();
-      logic [29:0] lines [8];
-      logic [63:0] value;
-      bit          seen;
-      bit          bit_value;
-      begin_case("dr06_resilver_poison");
-      for (int index = 0; index < 8; index++) begin
-        lines[index] = line_at(8, 32760 + index);
-      end
-      cfg_write(REG_IRQ_STATUS, 64'h7F);
-      cfg_write(REG_IRQ_ENABLE, 64'h20);
-      cfg_write(REG_PACE, 64'h0);
-      cfg_write(REG_RESILVER_PTR, 64'(lines[0]));
-      ctrl_write(64'h6);
-      wait_irq(3000, seen);
-      if (!seen) begin
-        fail("resilver of the granule did not finish");
-      end
-      tick(20);
-      if (write_kind(stored(key_of(1, lines[0]))) != 1) begin
-        fail("copy 1 of the uncorrectable line was not written with a poisoned codeword");
-      end
-      for (int index = 1; index < 8; index++) begin
-        if (data_of(stored(key_of(1, lines[index]))) != location(key_of(0, lines[index])).ref_data) begin
-          fail($sformatf("line %h not copied to copy 1", lines[index]));
-        end
-      end
-      map_read(1, 8, bit_value);
-      if (bit_value) begin
-        fail("failed bit of copy 1 still set after the granule was resilvered");
-      end
-      map_read(2, 8, bit_value);
-      if (!bit_value) begin
-        fail("resilver progress bit not set after the granule was resilvered");
-      end
-      for (int poll = 0; poll < 20; poll++) begin
-        cfg_read(REG_STATUS, value);
-        if (value[2]) begin
-          break;
-        end
-        tick(50);
-      end
-      if (!value[2]) begin
-        fail("STATUS bit 2 (resilver done) not set");
-      end
-      map_unsure[1][8] = 1'b0;
-      map_bit[1][8]    = 1'b0;
-      map_unsure[2][8] = 1'b0;
-      map_bit[2][8]    = 1'b1;
-      read_line({1'b0, lines[0]}, STATUS_POISONED);
-      read_line({1'b0, lines[3]}, STATUS_OK);
-      cfg_write(REG_IRQ_ENABLE, 64'h0);
-      rest();
-      end_case();
-    endtask
+    // ------------------------------------------------------------------------
+    // One resilver walk of granule 10, with copy 0 as the target, serves the
+    // next three cases. The pointer names a line near the granule's end, and
+    // the walk starts at the granule's first line, so a whole granule is
+    // copied: about 150,000 cycles.
+    // ------------------------------------------------------------------------
+
+    localparam int WALK_LIMIT  = 400000;
+    localparam int WALK_POISON = 5;
+
+    static logic [29:0] walk_tail [24];
+    static logic [29:0] walk_head [4];
 
     // The failed bit clears only after every line, returned out of order
     static task automatic case_resilver_clear();
-      logic [29:0] lines [24];
       bit          bit_value;
       bit          seen;
-      logic [63:0] value;
-      int          status;
       begin_case("resilver_clear_order");
       ranges_off();
       range_write(0, 10, 11, 1'b1);
       for (int index = 0; index < 24; index++) begin
-        lines[index] = line_at(10, 32768 - 24 + index);
-        write_line({1'b0, lines[index]}, random_line());
+        walk_tail[index] = line_at(10, 32768 - 24 + index);
+        write_line({1'b0, walk_tail[index]}, random_line());
+      end
+      walk_head[0] = line_at(10, 0);
+      walk_head[1] = line_at(10, 1);
+      walk_head[2] = line_at(10, 100);
+      walk_head[3] = line_at(10, 32768 - 25);
+      foreach (walk_head[index]) begin
+        write_line({1'b0, walk_head[index]}, random_line());
       end
       wait_quiet();
       settle();
+      inject(1, walk_tail[WALK_POISON], ERROR_DOUBLE, 2);
       take_offline_and_swap(0);
       map_write(0, 10, 1'b1);
       ctrl_write(64'h0);
       back_latency[1]  = '{1, 150};
-      hold_line[1]     = lines[0];
+      hold_line[1]     = walk_tail[0];
       hold_line_on[1]  = 1'b1;
       cfg_write(REG_IRQ_STATUS, 64'h7F);
       cfg_write(REG_IRQ_ENABLE, 64'h20);
       cfg_write(REG_PACE, 64'h0);
-      cfg_write(REG_RESILVER_PTR, 64'(lines[0]));
+      cfg_write(REG_RESILVER_PTR, 64'(walk_tail[0]));
       ctrl_write(64'h2);
       for (int index = 0; index < 24; index++) begin
-        wait_back_read(1, lines[index], 1, 2000);
+        wait_back_read(1, walk_tail[index], 1, WALK_LIMIT);
       end
       for (int index = 0; index < 40; index++) begin
-        read_line({1'b0, lines[$urandom_range(23, 0)]});
+        read_line({1'b0, walk_tail[$urandom_range(23, 0)]});
         tick(4);
       end
       tick(300);
@@ -1346,7 +1510,7 @@ package mfs_sequence;
         end
         tick(30);
       end
-      write_line({1'b0, lines[0]}, random_line());
+      write_line({1'b0, walk_tail[0]}, random_line());
       tick(40);
       hold_line_on[1] = 1'b0;
       wait_irq(3000, seen);
@@ -1359,19 +1523,75 @@ package mfs_sequence;
       end
       map_unsure[0][10] = 1'b0;
       map_bit[0][10]    = 1'b0;
+      map_unsure[2][10] = 1'b0;
+      map_bit[2][10]    = 1'b1;
       for (int index = 0; index < 24; index++) begin
-        read_line({1'b0, lines[index]}, STATUS_OK);
+        if (index != WALK_POISON) begin
+          read_line({1'b0, walk_tail[index]}, STATUS_OK);
+        end
       end
       wait_upstream();
       tick(50);
       for (int index = 0; index < 24; index++) begin
-        if (location(key_of(0, lines[index])).demand_writes +
-            location(key_of(0, lines[index])).repair_writes == 0) begin
-          fail($sformatf("line %h of the granule never written to copy 0", lines[index]));
+        if (location(key_of(0, walk_tail[index])).demand_writes +
+            location(key_of(0, walk_tail[index])).repair_writes == 0) begin
+          fail($sformatf("line %h of the granule never written to copy 0", walk_tail[index]));
         end
       end
-      cfg_write(REG_IRQ_ENABLE, 64'h0);
       default_knobs();
+      end_case();
+    endtask
+
+    // DR-6: resilver from an uncorrectable source writes a poisoned codeword
+    static task automatic case_dr06();
+      logic [63:0] value;
+      bit          bit_value;
+      begin_case("dr06_resilver_poison");
+      if (write_kind(stored(key_of(0, walk_tail[WALK_POISON]))) != 1) begin
+        fail("copy 0 of the uncorrectable line was not written with a poisoned codeword");
+      end
+      for (int index = 1; index < 24; index++) begin
+        if (index != WALK_POISON &&
+            data_of(stored(key_of(0, walk_tail[index]))) != location(key_of(1, walk_tail[index])).ref_data) begin
+          fail($sformatf("line %h not copied to copy 0", walk_tail[index]));
+        end
+      end
+      map_read(2, 10, bit_value);
+      if (!bit_value) begin
+        fail("resilver progress bit not set after the granule was resilvered");
+      end
+      for (int poll = 0; poll < 20; poll++) begin
+        cfg_read(REG_STATUS, value);
+        if (value[2]) begin
+          break;
+        end
+        tick(50);
+      end
+      if (!value[2]) begin
+        fail("STATUS bit 2 (resilver done) not set");
+      end
+      cfg_read(REG_IRQ_STATUS, value);
+      if (!value[5]) begin
+        fail("IRQ_STATUS bit 5 (resilver granule finished) not set");
+      end
+      read_line({1'b0, walk_tail[WALK_POISON]}, STATUS_POISONED);
+      wait_upstream();
+      end_case();
+    endtask
+
+    // The lines below the pointer's line were copied too: the walk started
+    // at the first line of the pointer's granule
+    static task automatic case_resilver_start();
+      begin_case("resilver_start_granule");
+      foreach (walk_head[index]) begin
+        if (data_of(stored(key_of(0, walk_head[index]))) != location(key_of(1, walk_head[index])).ref_data) begin
+          fail($sformatf("line %h, below the pointer's line %h, was not copied to copy 0 before the failed bit cleared",
+                         walk_head[index], walk_tail[0]));
+        end
+        read_line({1'b0, walk_head[index]}, STATUS_OK);
+      end
+      wait_upstream();
+      cfg_write(REG_IRQ_ENABLE, 64'h0);
       rest();
       end_case();
     endtask
@@ -1511,13 +1731,14 @@ package mfs_sequence;
     endtask
 
     // M-1: a window 1 write answered with a decode error kills no resilver
-    // repair, so the failed bit never clears over a zeroed line
+    // repair, so copy 1 of the line gets its poisoned codeword. The walk
+    // starts at the granule's first line, where the lines are, and is stopped
+    // once they are copied; the failed bit is then cleared by hand.
     static task automatic case_m01();
       logic [29:0] lines [4];
       int          granule;
-      bit          seen;
+      longint      start;
       begin_case("m01_decode_write_resilver");
-      cfg_write(REG_IRQ_ENABLE, 64'h20);
       cfg_write(REG_PACE, 64'h0);
       back_latency[0] = '{4, 4};
       for (int offset = -1; offset < 20; offset++) begin
@@ -1528,12 +1749,11 @@ package mfs_sequence;
         // Copy 1 of the granule is still zeros, and copy 0 of its first line
         // is uncorrectable
         for (int index = 0; index < 4; index++) begin
-          lines[index] = line_at(granule, 32768 - 4 + index);
+          lines[index] = line_at(granule, index);
           memory_write(0, lines[index], random_line(), 1'b0);
         end
         inject(0, lines[0], ERROR_DOUBLE, (offset + 1) % 8);
         map_write(1, granule, 1'b1);
-        cfg_write(REG_IRQ_STATUS, 64'h7F);
         hold_line[0]    = lines[0];
         hold_line_on[0] = 1'b1;
         cfg_write(REG_RESILVER_PTR, 64'(lines[0]));
@@ -1552,24 +1772,22 @@ package mfs_sequence;
           tick(offset);
           write_line({1'b1, lines[0]}, random_line());
         end
-        wait_irq(3000, seen);
-        if (!seen) begin
-          fail($sformatf("offset %0d: resilver of granule %0d did not finish", offset, granule));
+        start = cycle;
+        while ((write_kind(stored(key_of(1, lines[0]))) != 1 ||
+                location(key_of(1, lines[3])).repair_writes == 0) && cycle - start < 2000) begin
+          tick();
         end
         tick(20);
         if (write_kind(stored(key_of(1, lines[0]))) != 1) begin
           fail($sformatf("offset %0d: copy 1 of line %h holds no poisoned codeword", offset,
                          lines[0]));
         end
-        map_unsure[1][granule] = 1'b0;
-        map_bit[1][granule]    = 1'b0;
-        map_unsure[2][granule] = 1'b0;
-        map_bit[2][granule]    = 1'b1;
+        rest();
+        map_write(1, granule, 1'b0);
         read_line({1'b0, lines[0]}, STATUS_POISONED);
         read_line({1'b0, lines[1]}, STATUS_OK);
         rest();
       end
-      cfg_write(REG_IRQ_ENABLE, 64'h0);
       default_knobs();
       rest();
       end_case();
@@ -1818,11 +2036,191 @@ package mfs_sequence;
       end_case();
     endtask
 
+    // A mirrored write that reaches copy 0 alone while channel 1 is offline
+    // leaves copy 1's failed bit of its granule set once the channel is back,
+    // so an uncorrectable copy 0 is not retried on copy 1
+    static task automatic case_missed_reissue();
+      logic [29:0] line;
+      bit          bit_value;
+      begin_case("offline_missed_reissue");
+      ranges_off();
+      range_write(0, 24, 25, 1'b1);
+      line = line_at(24, 300);
+      write_line({1'b0, line}, random_line());
+      wait_quiet();
+      ctrl_write(64'h20);
+      write_line({1'b0, line}, random_line());
+      wait_quiet();
+      tick(GRACE + 8);
+      ctrl_write(64'h0);
+      map_read(1, 24, bit_value);
+      if (!bit_value) begin
+        fail("copy 1's failed bit is clear after channel 1 missed a write of the granule");
+      end
+      inject(0, line, ERROR_DOUBLE, 4);
+      read_line({1'b0, line}, STATUS_POISONED);
+      wait_upstream();
+      rest();
+      end_case();
+    endtask
+
+    // The same with channel 0 offline: patrol skips the granule, so the only
+    // copy of the later write is never repaired with the earlier data
+    static task automatic case_missed_patrol();
+      logic [29:0]  line;
+      logic [511:0] later;
+      logic [63:0]  value;
+      int           repairs;
+      int           reads [2];
+      int           id;
+      int           status;
+      begin_case("offline_missed_patrol");
+      ranges_off();
+      range_write(0, 25, 26, 1'b1);
+      line  = line_at(25, 300);
+      later = random_line();
+      write_line({1'b0, line}, random_line());
+      wait_quiet();
+      ctrl_write(64'h10);
+      write_line({1'b0, line}, later);
+      wait_quiet();
+      tick(GRACE + 8);
+      ctrl_write(64'h0);
+      wait_ctrl();
+      tick(GRACE + 8);
+      repairs  = location(key_of(1, line)).repair_writes;
+      reads[0] = back_reads_of(0, line);
+      reads[1] = back_reads_of(1, line);
+      cfg_write(REG_PACE, 64'h1);
+      cfg_write(REG_PATROL_PTR, 64'(line));
+      ctrl_write(64'h1);
+      tick(400);
+      rest();
+      if (back_reads_of(0, line) != reads[0] || back_reads_of(1, line) != reads[1]) begin
+        fail("patrol read a line of a granule in which copy 0 missed a write");
+      end
+      if (location(key_of(1, line)).repair_writes != repairs) begin
+        fail("copy 1, the only copy of the later write, was repaired");
+      end
+      send(OP_READ, {1'b0, line}, '0, '0, STATUS_OK, 1'b1, id);
+      wait_response(id, value, status);
+      if (value != later[63:0]) begin
+        fail($sformatf("read of line %h returned %h, not the later write %h", line, value,
+                       later[63:0]));
+      end
+      rest();
+      end_case();
+    endtask
+
+    // Channel 1 taken offline while a mirrored write's command, or its write
+    // data, waits at the mirror port, which is released at offsets around the
+    // CTRL write's acceptance. The write reaches copy 1 only if its command and
+    // both beats were taken by that edge; otherwise copy 1's failed bit of its
+    // granule is set. The model decides each offset from the edges seen.
+    static task automatic case_missed_queued();
+      logic [29:0] line;
+      int          granule;
+      int          outcome [2][2];
+      bit          failed;
+      bit          bit_value;
+      begin_case("offline_missed_queued");
+      outcome = '{'{0, 0}, '{0, 0}};
+      for (int stall = 0; stall < 2; stall++) begin
+        for (int offset = -6; offset < 4; offset++) begin
+          granule = 200 + 10 * stall + offset + 6;
+          ranges_off();
+          range_write(0, granule, granule + 1, 1'b1);
+          line = line_at(granule, 7);
+          write_line({1'b0, line}, random_line());
+          wait_quiet();
+          if (stall == 0) begin
+            cmd_ready_pct[1] = 0;
+          end else begin
+            wdat_ready_pct[1] = 0;
+          end
+          write_line({1'b0, line}, random_line());
+          wait_upstream();
+          tick(12);
+
+          // Port released, then the CTRL write, or the other way round
+          if (offset < 0) begin
+            cmd_ready_pct[1]  = 100;
+            wdat_ready_pct[1] = 100;
+            tick(-offset);
+            ctrl_write(64'h20);
+          end else begin
+            ctrl_write(64'h20);
+            tick(offset);
+            cmd_ready_pct[1]  = 100;
+            wdat_ready_pct[1] = 100;
+          end
+          wait_ctrl();
+          wait_upstream();
+          tick(GRACE + 8);
+          ctrl_write(64'h0);
+          wait_ctrl();
+          failed = map_bit[1][granule];
+          outcome[stall][failed]++;
+          map_read(1, granule, bit_value);
+          inject(0, line, ERROR_DOUBLE, (offset + 6) % 8);
+          read_line({1'b0, line});
+          wait_upstream();
+          note($sformatf("%s stalled, port released %0d cycles %s the CTRL write: %s",
+                         (stall == 0) ? "command" : "write data", (offset < 0) ? -offset : offset,
+                         (offset < 0) ? "before" : "after",
+                         failed ? "copy 1 failed" : "write reached copy 1"));
+        end
+        if (outcome[stall][0] == 0 || outcome[stall][1] == 0) begin
+          fail($sformatf("%s stalled: the sweep never crossed the edge (%0d reached, %0d failed)",
+                         (stall == 0) ? "command" : "write data", outcome[stall][0],
+                         outcome[stall][1]));
+        end
+      end
+      default_knobs();
+      rest();
+      end_case();
+    endtask
+
+    // A failed bit set for another granule stops no reissue: the read of a
+    // line whose first copy returns uncorrectable is reissued to copy 1 and
+    // answered with its data
+    static task automatic case_failed_other_granule();
+      logic [29:0]  line;
+      logic [511:0] data;
+      int           reads_before;
+      longint       start;
+      begin_case("failed_bit_other_granule");
+      ranges_off();
+      range_write(0, 28, 32, 1'b1);
+      demand_latency[0] = '{40, 40};
+      for (int offset = 5; offset <= 15; offset += 2) begin
+        line = line_at(28, 600 + offset);
+        data = random_line();
+        memory_write(0, line, data, 1'b0);
+        memory_write(1, line, data, 1'b0);
+        inject(0, line, ERROR_DOUBLE, offset % 8);
+        reads_before = channel_reads[0];
+        read_line({1'b0, line}, STATUS_OK);
+        start = cycle;
+        while (channel_reads[0] == reads_before && cycle - start < 400) begin
+          tick();
+        end
+        tick(offset - 5);
+        map_write(1, 30, 1'b1);
+        wait_upstream();
+        map_write(1, 30, 1'b0);
+      end
+      default_knobs();
+      rest();
+      end_case();
+    endtask
+
     static task automatic run_directed_failover();
-      watchdog_cycles = 60000;
+      watchdog_cycles = 500000;
       case_dr04();
-      case_dr06();
       case_resilver_clear();
+      case_dr06();
+      case_resilver_start();
       case_offline();
       case_both_failed();
       case_online_behind_read();
@@ -1832,6 +2230,10 @@ package mfs_sequence;
       case_m05();
       case_offline_pulse();
       case_copy1_offline_edge();
+      case_missed_reissue();
+      case_missed_patrol();
+      case_missed_queued();
+      case_failed_other_granule();
       begin_case("failover_memory_check");
       check_memory();
       end_case();
@@ -2147,7 +2549,7 @@ package mfs_sequence;
         memory_write(0, line_at(14, 100 + index), random_line(), 1'b0);
       end
       for (int index = 0; index < 400; index++) begin
-        line = line_at(15, 32768 - 400 + index);
+        line = line_at(15, index);
         memory_write(0, line, random_line(), 1'b0);
       end
       swap(1);
@@ -2159,7 +2561,7 @@ package mfs_sequence;
       map_write(1, 15, 1'b1);
       cfg_write(REG_PACE, 64'h0);
       cfg_write(REG_PATROL_PTR, 64'(line_at(14, 100)));
-      cfg_write(REG_RESILVER_PTR, 64'(line_at(15, 32768 - 400)));
+      cfg_write(REG_RESILVER_PTR, 64'(line_at(15, 0)));
 
       // Held background returns fill every repair entry first
       back_latency[0] = '{300, 600};
@@ -2194,7 +2596,7 @@ package mfs_sequence;
       settle();
       checked = 0;
       for (int index = 0; index < 400; index++) begin
-        line = line_at(15, 32768 - 400 + index);
+        line = line_at(15, index);
         if (back_reads_of(0, line) > 0 && back_last[key_of(0, line)] < cutoff) begin
           checked++;
           if (location(key_of(1, line)).repair_writes + location(key_of(1, line)).demand_writes == 0) begin

@@ -316,6 +316,27 @@ module mfs_tb;
     end
   end
 
+  // Every output changes only in the time step of a rising clk_mc edge.
+  // scan_out is left out, because in the stitched netlist a chain that
+  // holds the clk_ref registers drives it on clk_ref edges.
+  realtime rise_time = 0.0;
+
+  always @(posedge clk_mc) begin
+    rise_time = $realtime;
+  end
+
+  always @(up_req_ready or up_wdat_ready or up_rsp_valid or up_rsp_last or up_rsp_data or
+           up_rsp_id or up_rsp_status or up_irq or
+           pri_cmd_valid or pri_cmd_write or pri_cmd_addr or pri_cmd_tag or pri_wdat_valid or
+           pri_wdat_last or pri_wdat_data or pri_ret_ready or
+           mir_cmd_valid or mir_cmd_write or mir_cmd_addr or mir_cmd_tag or mir_wdat_valid or
+           mir_wdat_last or mir_wdat_data or mir_ret_ready) begin
+    if (ever_reset && $realtime != rise_time) begin
+      fail($sformatf("an output changed %0.3f ns after the rising edge of clk_mc",
+                     $realtime - rise_time));
+    end
+  end
+
   // Port levels every 50 cycles when tracing everything
   always @(posedge clk_mc) begin
     if (trace_all && cycle % 50 == 0) begin
@@ -351,7 +372,7 @@ module mfs_tb;
       fail($sformatf("watchdog: run longer than %0d cycles", watchdog_cycles));
       finish_run();
     end
-    if (errors > MAX_ERRORS) begin
+    if (errors > max_errors) begin
       note("too many errors, run stopped");
       finish_run();
     end
@@ -362,38 +383,66 @@ module mfs_tb;
   // Observers
   // ==========================================================================
 
-  // Read issue: acceptance to command valid, for reads that met a ready,
-  // empty primary channel
-  bit          probe_armed  = 1'b0;
-  bit          probe_clean  = 1'b0;
-  longint      probe_start  = 0;
-  logic [29:0] probe_line   = '0;
+  // Read issue: every demand read from its acceptance to its command valid
+  bit last_cmd_valid [2] = '{1'b0, 1'b0};
+  bit last_cmd_taken [2] = '{1'b0, 1'b0};
+
+  function automatic void command_seen(int channel, logic valid, logic ready, logic write,
+                                       logic [29:0] addr, logic [6:0] tag);
+    command_event_t item;
+    if (valid === 1'b1 && (!last_cmd_valid[channel] || last_cmd_taken[channel])) begin
+      issue_command(channel, write, addr, tag);
+      if (port_log_on) begin
+        item.at      = cycle;
+        item.channel = channel;
+        item.write   = write;
+        item.line    = addr;
+        item.tag     = int'(tag);
+        command_log.push_back(item);
+      end
+    end
+    last_cmd_valid[channel] = (valid === 1'b1);
+    last_cmd_taken[channel] = (valid === 1'b1) && (ready === 1'b1);
+  endfunction
 
   always @(posedge clk_mc) begin
-    if (probe_on && rst_mc_n) begin
-      if (probe_armed) begin
-        if (pri_cmd_ready !== 1'b1) begin
-          probe_clean = 1'b0;
-        end
-        if (pri_cmd_valid === 1'b1) begin
-          if (!pri_cmd_write && pri_cmd_tag < 7'd64 && pri_cmd_addr == probe_line) begin
-            if (probe_clean) begin
-              probe_count++;
-              if (int'(cycle - probe_start) > probe_max) begin
-                probe_max = int'(cycle - probe_start);
-              end
-            end
-            probe_armed = 1'b0;
-          end else begin
-            probe_clean = 1'b0;
-          end
+    accept_event_t item;
+    if (rst_mc_n !== 1'b1) begin
+      last_cmd_valid = '{1'b0, 1'b0};
+      last_cmd_taken = '{1'b0, 1'b0};
+    end else begin
+      issue_offline();
+      command_seen(0, pri_cmd_valid, pri_cmd_ready, pri_cmd_write, pri_cmd_addr, pri_cmd_tag);
+      command_seen(1, mir_cmd_valid, mir_cmd_ready, mir_cmd_write, mir_cmd_addr, mir_cmd_tag);
+      if (pri_ret_valid === 1'b1 && pri_ret_ready === 1'b1) begin
+        issue_return(0, pri_ret_last, pri_ret_data, pri_ret_tag);
+      end
+      if (mir_ret_valid === 1'b1 && mir_ret_ready === 1'b1) begin
+        issue_return(1, mir_ret_last, mir_ret_data, mir_ret_tag);
+      end
+      if (up_rsp_valid === 1'b1 && up_rsp_ready === 1'b1 && up_rsp_last === 1'b1) begin
+        issue_response(up_rsp_id);
+      end
+      issue_response_port(up_rsp_valid === 1'b1, up_rsp_ready === 1'b1);
+      if (up_req_valid === 1'b1 && up_req_ready === 1'b1) begin
+        issue_request(up_req_op, up_req_addr, up_req_id);
+        if (port_log_on) begin
+          item.at   = cycle;
+          item.op   = up_req_op;
+          item.addr = up_req_addr;
+          item.id   = int'(up_req_id);
+          accept_log.push_back(item);
         end
       end
-      if (up_req_valid && up_req_ready && up_req_op == OP_READ) begin
-        probe_armed = 1'b1;
-        probe_start = cycle;
-        probe_line  = up_req_addr[29:0];
-        probe_clean = (pri_cmd_valid !== 1'b1);
+      if (up_wdat_valid === 1'b1 && up_wdat_ready === 1'b1) begin
+        issue_beat(up_wdat_last);
+      end
+      issue_ports(0, pri_cmd_valid === 1'b1, pri_cmd_ready === 1'b1, pri_wdat_valid === 1'b1,
+                  pri_wdat_ready === 1'b1);
+      issue_ports(1, mir_cmd_valid === 1'b1, mir_cmd_ready === 1'b1, mir_wdat_valid === 1'b1,
+                  mir_wdat_ready === 1'b1);
+      if (cycle % 256 == 0) begin
+        issue_prune();
       end
     end
   end
@@ -481,6 +530,7 @@ module mfs_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("max_errors=%d", max_errors));
     void'($urandom(seed));
     trace_on  = $value$plusargs("trace_line=%h", trace_line);
     trace_all = $test$plusargs("trace_all");
