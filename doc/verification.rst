@@ -391,6 +391,9 @@ offline bit cleared ahead                   a ``CTRL`` write that cleared an off
 failed bit of a missed write being set      a mirrored write accepted while a channel was
                                             offline, within 16 cycles before the acceptance
 reset                                       the read was lost to ``rst_mc_n``
+write waiting for the encoder               a write ahead that came out after the acceptance,
+                                            two cycles after the write before it, since the
+                                            encoder takes one write every two cycles
 response port busy                          ``up_rsp`` stalled within 4 cycles of the
                                             acceptance, or valid in every cycle from 2
                                             cycles before it on, so that immediate

@@ -1319,8 +1319,9 @@ package mfs_model;
   localparam int WAIT_MARK    = 7;
   localparam int WAIT_RESET   = 8;
   localparam int WAIT_RESPOND = 9;
-  localparam int WAIT_NONE    = 10;
-  localparam int WAITS        = 11;
+  localparam int WAIT_ENCODER = 10;
+  localparam int WAIT_NONE    = 11;
+  localparam int WAITS        = 12;
 
   function automatic string wait_name(int reason);
     case (reason)
@@ -1334,6 +1335,7 @@ package mfs_model;
       WAIT_MARK:    return "failed bit of a missed write being set";
       WAIT_RESET:   return "reset";
       WAIT_RESPOND: return "response port busy";
+      WAIT_ENCODER: return "write waiting for the encoder";
       default:      return "answered without a channel access";
     endcase
   endfunction
@@ -1591,6 +1593,14 @@ package mfs_model;
     end
     if (issue_writes[number].marks && accepted >= start - ISSUE_WINDOW / 16) begin
       return WAIT_MARK;
+    end
+
+    // Out only after the acceptance, two cycles behind the write before it:
+    // the encoder takes one write every two cycles
+    if (number > 0 && issue_writes.exists(number - 1) && issue_writes[number].presented >= start &&
+        issue_writes[number - 1].presented >= 0 &&
+        issue_writes[number].presented == issue_writes[number - 1].presented + 2) begin
+      return WAIT_ENCODER;
     end
 
     // Still in the order, or only just out, with a channel that it needs
