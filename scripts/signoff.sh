@@ -64,8 +64,7 @@ run_signoff() {
 }
 
 # The base's sign-off runs beside the steps that only read the base, and the
-# ECO's and the grade's sign-offs after it, so that one sign-off runs at a
-# time.
+# ECO's and the grade's sign-offs after it, beside each other.
 mkdir -p build/signoff
 if part base; then
 step sign-off run_signoff mfs > build/signoff/steps_base.txt 2>&1 &
@@ -147,8 +146,31 @@ if part base; then
     failures+=("sign-off")
   fi
 fi
-part eco && step eco-sign-off     run_signoff mfs_eco
-part grade && step grade-sign-off run_signoff mfs_4800
+
+# The ECO's and the grade's sign-offs run side by side, each with half the
+# threads, and their lines and counts come from their subshells.
+collect() {
+  local name=$1
+  wait "$2"
+  cat "build/signoff/steps_$3.txt"
+  if grep -q "^signoff: ${name} passed" "build/signoff/steps_$3.txt"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+  fi
+}
+HALF=$(( (THREADS + 1) / 2 ))
+if part eco; then
+  ( THREADS=${HALF}; step eco-sign-off run_signoff mfs_eco ) > build/signoff/steps_eco.txt 2>&1 &
+  eco_signoff=$!
+fi
+if part grade; then
+  ( THREADS=${HALF}; step grade-sign-off run_signoff mfs_4800 ) > build/signoff/steps_grade.txt 2>&1 &
+  grade_signoff=$!
+fi
+part eco && collect eco-sign-off ${eco_signoff} eco
+part grade && collect grade-sign-off ${grade_signoff} grade
 
 # ------------------------------------------------------------------------------
 # Checks on the sign-off's timing
