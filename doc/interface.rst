@@ -299,9 +299,8 @@ demand read uncorrectable in one copy         reissued to the other copy with th
                                               reissue enters the queue also makes the read answered
                                               poisoned. A bit set after that edge does not stop the
                                               reissue, and the read is answered from the reissue's
-                                              return. A
-                                              channel taken offline while the reissue is out makes the
-                                              read answered poisoned
+                                              return. A channel taken offline while the reissue is out
+                                              makes the read answered poisoned
 two writes to one line                        the later write's data remains in both copies
 mirrored demand write and a channel taken     the write misses that copy when the channel is offline at
 offline                                       the write's steering or queue entry, or when the scheduler

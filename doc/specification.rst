@@ -274,8 +274,9 @@ when its scheduler has not taken the write's command and both write data beats b
 edge at which the ``CTRL`` write that takes the channel offline is accepted. A write
 answered with a decode error, an unmirrored write and a repair write set no bit, and a
 mirrored write with both channels offline sets both copies' bits. The bit is set a few
-cycles after the event, in a free cycle of the map port, and the next mirrored write
-waits until that bit has been passed to the port. A ``CTRL`` write that clears an
+cycles after the event and takes the map port from the request stream for one or two
+cycles, unless the previous such bit was the same one. The next mirrored write waits
+until the bit has been passed to the port. A ``CTRL`` write that clears an
 offline bit waits in the intake until every request ahead of it has entered the channel
 queues and every such bit is set, and the requests behind it wait with it. A
 ``MAP_DATA`` read of a copy whose channel is offline can therefore still return 0 for a
