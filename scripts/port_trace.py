@@ -72,17 +72,36 @@ def read_log(folder, name, side):
 # Comparison
 # ------------------------------------------------------------------------------
 
+# A digit that the base leaves unknown, such as a write data payload read from
+# a memory row never written, matches any digit of the grade; the reverse does
+# not hold.
+UNKNOWN = "xXzZ"
+
+
+def same_value(old, new):
+    if old == new:
+        return True
+    if len(old) != len(new):
+        return False
+    return all(a == b or a in UNKNOWN for a, b in zip(old, new))
+
+
 def first_difference(fields, base, grade):
-    """Edge and differing ports of the first line that differs, or None."""
+    """Edge and differing ports of the first line that differs, or None, and
+    the count of edges that matched only through unknown digits of the base."""
+    unknown = 0
     for base_line, grade_line in zip(base, grade):
         if base_line == grade_line:
             continue
         base_values = base_line.split()
         grade_values = grade_line.split()
         ports = [f"{field} {old} -> {new}"
-                 for field, old, new in zip(fields, base_values, grade_values) if old != new]
-        return base_values[0], ports
-    return None
+                 for field, old, new in zip(fields, base_values, grade_values)
+                 if not same_value(old, new)]
+        if ports:
+            return (base_values[0], ports), unknown
+        unknown += 1
+    return None, unknown
 
 
 def compare_run(folder, name):
@@ -91,7 +110,7 @@ def compare_run(folder, name):
     if base_fields != grade_fields:
         raise RunError("the two traces name different ports")
 
-    difference = first_difference(base_fields, base, grade)
+    difference, unknown = first_difference(base_fields, base, grade)
     if difference:
         edge, ports = difference
         shown = "; ".join(ports[:SHOWN_FIELDS])
@@ -100,7 +119,7 @@ def compare_run(folder, name):
         raise RunError(f"differs at edge {edge}: {shown}")
     if len(base) != len(grade):
         raise RunError(f"differs in length: base {len(base)} edges, grade {len(grade)}")
-    return len(base)
+    return len(base), unknown
 
 
 # ------------------------------------------------------------------------------
@@ -118,8 +137,9 @@ def compare(args):
     failed = 0
     for name, _ in runs:
         try:
-            edges = compare_run(args.folder, name)
-            print(f"ports: {name} identical, {edges} edges")
+            edges, unknown = compare_run(args.folder, name)
+            note = f", {unknown} of them equal only where the base is unknown" if unknown else ""
+            print(f"ports: {name} identical, {edges} edges{note}")
         except RunError as error:
             failed += 1
             print(f"ports: {name} {error}")
