@@ -264,6 +264,26 @@ grade's sign-off, run r26).::
         failed_bit_other_granule  copy 1's failed bit set for another granule
                                 while an uncorrectable copy 0 read is out, at 6
                                 offsets: reissued to copy 1 and answered ok.
+        copy0_online_before_return  a read of copy 0 steered while channel 1 was
+                                offline and held at channel 0; channel 1 back
+                                online, then the uncorrectable return released
+                                1 to 19 cycles later: poisoned, copy 1 never
+                                read (specification 3.2).
+        offline_missed_each_place  channel 1 taken offline while one mirrored
+                                write waits at the mirror port (command port
+                                stalled, then write data port). One write to
+                                channel 1 per round, so 16 rounds meet every
+                                place of the tracking of writes not yet taken;
+                                the granules of the second pass are the
+                                complements of the first (0x2A50 to 0x2A5F and
+                                0x55A0 to 0x55AF): copy 1's failed bit of
+                                exactly that granule reads 1.
+        missed_bit_meets_map_data  one channel offline, a mirrored write that
+                                misses its copy, and a MAP_DATA write of the
+                                other copy's bit of the same granule 0 to 11
+                                cycles behind it, for each channel: the missed
+                                copy's failed bit reads 1 once the channel is
+                                back.
     +test=directed_patrol +seed=1
         patrol_clean_clean_equal ... patrol_uncorrectable_uncorrectable
                                 one case per row of the patrol outcome table
@@ -298,6 +318,12 @@ grade's sign-off, run r26).::
                                 back online, held pairs fill every entry again,
                                 so the offline channel's entries were freed. Once
                                 for each channel.
+        held_write_kills_entry  held patrol pairs own every repair entry, copy 1
+                                of each line with a single-bit error; a demand
+                                write to each line waits 3 to 10 cycles at the
+                                head of the order for its beats: every entry is
+                                killed, no repair lands, both copies hold the
+                                demand data.
     +test=reset_mc +seed=1
         dr07_reset_midtraffic   DR-7: rst_mc_n in mid-traffic with returns and
                                 write beats outstanding (port models reset too),
@@ -348,9 +374,10 @@ grade's sign-off, run r26).::
     pair after a CTRL write, by 16 cycles.
 
     +period_ns=0.909 is added last by sign-off; clk_ref runs at 10 ns with a phase
-    drawn from the seed. All runs take about 4 s together in Verilator on the
-    full RTL: 0.02 to 0.3 s each, and 2 to 3 s for directed_failover, whose
-    resilver walk copies a whole granule in about 150,000 cycles.
+    drawn from the seed. All runs take about 6.5 s of processor time together
+    in Verilator on the full RTL, measured on a loaded machine: 0.04 to 0.4 s
+    each, and 3.7 s for directed_failover, whose resilver walk copies a whole
+    granule in about 150,000 of its 190,000 cycles.
 
 3.1 Read issue probe
 --------------------
@@ -466,23 +493,52 @@ bench_read_issue.patch       a demand write enters the       directed_order fail
 6 Mutants
 =========
 
-Sign-off draws 30 mutants over all modules and 20 in control logic. The bench
-catches 24 of 30, against a bar of 26, and 20 of 20 in control logic
-(run r15, runs/excerpts/r15_bench_mutants.txt). Mutant 22 was proved
-equivalent. Mutant 2 (the retry table always takes the mirror channel's line
-when both channels wait) is caught by case channel_turns of directed_order,
-which checks the turn order that the interface (section 6) now gives. The bench
-of run r12, without that case, caught 23.
+Sign-off draws 30 mutants over all modules and 20 in control logic. On the RTL
+that sets the failed bits of missed writes (specification 3.7), the bench
+without the cases below caught 21 of 30, against a bar of 26, and 19 of 20 in
+control logic. Mutant 24 of that draw was proved equivalent by the sign-off. Of
+the ten survivors, five sit in logic that the ports can reach, and a case of
+section 3 now catches each of them. Each of the five was rebuilt by hand in a
+copy of the RTL from the change that the draw gives, and the run that holds its
+case was run on it in the simulator and in Verilator: the run fails on the
+mutant and passes on the unchanged RTL. The same holds on the grade's RTL at
+0.833 ns. The sign-off's own mutant check has not been run on this bench. The
+caught mutants are listed in the following table.
 
-The six survivors were each studied for a case that makes them visible at the
-ports, and none was found. Three of them (15, 16 and 24) are proved to change no
-output of their module after a reset (section 6.1). Each of them was also
-rebuilt by hand in a copy of the RTL (mutant 8 on entry 1 of both return
-buffers, mutant 16 on all four slots) and run through all 12 runs while a hash
-of every output at every ``clk_mc`` edge was compared with the unchanged RTL.
-This comparison was made outside the bench, on the bench of run r12, and is not
-kept in the repository.
-The survivors are listed in the following table.
+======  ==================================  ============================  ============================================
+Mutant  Change                              Case and run                  First error on the mutant
+======  ==================================  ============================  ============================================
+4       the line match of repair entry 16   held_write_kills_entry,       "channel 1 write of line 002401a0 ... is
+        is not held while the head of the   directed_repair_queue         neither a demand write nor a repair from
+        order stays                                                       current data"
+22      the map write wait applies to       missed_bit_meets_map_data,    "offset 4: copy 0's failed bit of granule
+        ``MAP_DATA`` reads instead of       directed_failover             84 is clear after a MAP_DATA write of copy
+        writes                                                            1's bit"
+23      bit 11 of the granule in place 5    offline_missed_each_place,    "pass 0 round 15: copy 1's failed bit of
+        of the mirror channel's tracking    directed_failover             granule 00002a5f is clear after channel 1
+        of writes stuck at 0                                              missed a write of it"
+27      the same-bit test of the map write  missed_bit_meets_map_data,    as mutant 22, at offsets 4 and 5 of
+        wait takes the ``MAP_DATA`` write   directed_failover             channel 0
+        as one of copy 0
+108     the copy choice ignores channel 1   copy0_online_before_return,   "channel 1 read of line 0021000a tag 0 has
+        offline (control logic)             directed_failover             no demand read steered there"
+======  ==================================  ============================  ============================================
+
+Mutant 4 only shows when a demand write waits at the head of the order after
+the cycle in which its line was matched, so held_write_kills_entry holds the
+beats back, and it fills every entry, because the change is in entry 16 alone.
+Mutants 22 and 27 lose the failed bit of a missed write when a ``MAP_DATA``
+write of another bit takes the map port in the cycle after the mark, so that
+case sweeps the ``MAP_DATA`` write over 12 cycles behind the write. Mutant 23
+changes one bit of one of 16 places, which the case reaches by sending one
+write to channel 1 per round. The round that fails depends on the writes that
+channel 1 took before the case (round 15 in the simulator, 14 in Verilator).
+Mutant 108 reissues to copy 1 a read that was
+steered to copy 0 while channel 1 was offline, once the channel is back
+(specification 3.2).
+
+The five mutants that stay are listed in the following table with the reason that
+no port shows them.
 
 ======  ======================================  ==============================================
 Mutant  Change                                  Why no port shows it
@@ -493,54 +549,53 @@ Mutant  Change                                  Why no port shows it
                                                 only while it holds a beat, and the return
                                                 credit (at most four beats in the syndrome
                                                 stage and the buffer) never lets a beat be
-                                                written into a full entry. Output hashes equal
-                                                in all 12 runs.
+                                                written into a full entry. Only timing sees
+                                                the earlier load.
 14      read enable of repair data macro 1      Every read whose data is used was enabled
         stuck at 1                              already. The extra reads change only the
                                                 write data payload of both channels while
-                                                ``*_wdat_valid`` is low, and only from a reset
-                                                until the first write beat after it (397
-                                                cycles in run reset_random on the current
-                                                bench). The payload there is the code of the
-                                                last word that the repair data memory read
-                                                before the reset, which the ports cannot
-                                                know, so the interface leaves it undefined
+                                                ``*_wdat_valid`` is low, from a reset until
+                                                the first write beat after it, where the
+                                                interface leaves the payload undefined
                                                 (section 1).
 15      pacing synchronizer output inverted     A tick is a change of the synchronized bit, and
-                                                inverting the bit keeps every change. Only the
-                                                first ``clk_mc`` edge after power-up can
-                                                differ, and a tick there reaches only
-                                                registers that the reset clears before any
-                                                check. Output hashes equal in all 12 runs, and
-                                                the exact pacing checks pass on it.
+                                                inverting the bit keeps every change. Proved to
+                                                change no output after a reset (section 6.1).
 16      a response slot never marks itself      The flag only keeps a slot from being picked
         started                                 twice. No slot is picked while a second beat
                                                 waits to be sent, and the slot is freed when
-                                                its second beat leaves. Output hashes equal in
-                                                all 12 runs.
-24      reset value of the patrol compare       Every use of the entry number waits for its
+                                                its second beat leaves. Proved (section 6.1).
+26      reset value of the patrol compare       Every use of the entry number waits for its
         stage's entry number                    valid bit, which is reset, and the number is
-                                                loaded at the edge that sets that bit. Output
-                                                hashes equal in all 12 runs.
-26      taking channel 0 offline no longer      The term only blocks reissues to copy 0 of
-        blocks reissues to copy 0               reads steered to copy 1. A read goes to copy 1
-                                                only when copy 0 is failed or its channel
-                                                offline, and its retry row then carries the
-                                                other-copy-failed bit, which forbids the
-                                                reissue already. Output hashes equal in all 12
-                                                runs.
+                                                loaded at the edge that sets that bit. The
+                                                write row of the repair data macros follows it
+                                                while their write enable is low. Proved
+                                                (section 6.1).
 ======  ======================================  ==============================================
+
+Each of the five was also rebuilt by hand, and all 12 runs were run on it with
+every port of mfs traced at every ``clk_mc`` edge (scripts/port_trace.sv) and
+compared with the unchanged RTL. For mutants 8, 15, 16 and 26 every port is
+equal at every edge of every run. For mutant 14 only ``pri_wdat_data`` and
+``mir_wdat_data`` differ, at 429 edges of reset_mc and 1,790 of reset_random,
+and always while their valid is low. The comparison was made outside the bench
+and is not kept in the repository.
 
 Outside a reset, the write data payload of a channel whose valid is low follows
 the encoder's register, which loads only with a beat. It therefore shows the code
 of the last beat encoded, also that of a write to the other channel or of a write
-that is dropped (for example a window 1 write inside a range). A trace of the
-runs workload, random, random_failover and reset_random (seed 1) outside the
-bench found 379 to 871 channel-cycles per run with a payload that never appeared
-with valid high at either port. The payload while valid is low cannot be stated
-from the ports, and after a reset it is not defined at all, so no check of it
-was added and mutant 14 stays. Mutant 8 moves a load within the cycle, which
-static timing sees and a simulation without delays does not.
+that is dropped (for example a window 1 write inside a range). The payload while
+valid is low cannot be stated from the ports, and after a reset it is not defined
+at all, so no check of it was added and mutant 14 stays. Mutant 8 moves a load
+within the cycle, which static timing sees and a simulation without delays does
+not.
+
+With the cases of section 3 the draw stands at 25 of 30 and 20 of 20 in control
+logic. The bar of 26 needs one more of the five above. Three of them are proved
+to change no output after a reset, and of the other two only mutant 14 reaches a
+port, in a payload that the interface leaves undefined. The bar is therefore out
+of reach of any bench without a change to the RTL; for mutants 8 and 14 this
+rests on the arguments above, not on a proof.
 
 6.1 Proofs of the survivors
 ---------------------------
@@ -565,56 +620,40 @@ delays, from a start of zeros:
   may be compared only while a named output of the unchanged copy is high, with
   the reason in the case.
 
-The outcomes are listed in the following table (run r17).
+The cases are named after the draw in which they were written, and case
+m24_in_entry_reset is this draw's mutant 26. The outcomes on the current RTL are
+listed in the following table.
 
-======  ====================  ===========  ==========================================
-Mutant  Module                Outcome      Condition of the case
-======  ====================  ===========  ==========================================
-15      mfs_patrol behind     equivalent   one synchronizer shared by both copies;
-        the pacing                         the changed copy reads its output inverted
+======  ====================  ===================  ===========  ==========================================
+Mutant  Module                Case                 Outcome      Condition of the case
+======  ====================  ===================  ===========  ==========================================
+15      mfs_patrol behind     m15_pace_inverted    equivalent   one synchronizer shared by both copies;
+        the pacing                                              the changed copy reads its output inverted
         synchronizer
-16      mfs_rsp               equivalent   none
-24      mfs_patrol            equivalent   the repair data memory's write row and
-                                           data compared only with its write enable
-                                           (``row_write``), which is the only time
-                                           the memory takes them
-0       mfs_rsp               differs      caught by the bench; trace in cycle 4
-2       mfs_retry             differs      caught by the bench; trace in cycle 4
-19      mfs_patrol            differs      caught by the bench; trace in cycle 2
-======  ====================  ===========  ==========================================
+16      mfs_rsp               m16_slot_start       equivalent   none
+26      mfs_patrol            m24_in_entry_reset   equivalent   the repair data memory's write row and
+                                                                data compared only with its write enable
+                                                                (``row_write``), which is the only time
+                                                                the memory takes them
+======  ====================  ===================  ===========  ==========================================
 
-No bench can therefore catch mutants 15, 16 or 24 once the block has been
-reset. For mutant 15 the reset is the condition: from a start of zeros without
-a reset, the changed copy counts its first toggle as a change, so a later tick
-can come one toggle early. ``make survivor-proofs-bad`` sees the script fail on
-a mutant that the bench catches when it is expected to be equivalent, and on a
+Case m16_slot_start changes all four response slots. The same change in any one
+slot alone was also proved equivalent, in four proofs outside
+tests/survivors.toml. For mutant 15 the reset is the condition: from a start of
+zeros without a reset, the changed copy counts its first toggle as a change, so
+a later tick can come one toggle early. The cases m00_start_bad,
+m02_line_channel_bad and m19_hold_write_bad, changes that the bench catches,
+must find a trace (they were not run again on the current RTL), and
+``make survivor-proofs-bad`` sees the script fail on a
+mutant that the bench catches when it is expected to be equivalent, and on a
 change whose text is not in the RTL (tests/cases/survivors_bad.toml).
 
-The other three survivors were not proved:
-
-- Mutant 26 was tried on mfs_retry with the retry table kept as a memory (the
-  bench's model of the macro takes the unchanged copy's inputs and feeds both)
-  and the steering rule (a read steered to copy 1 carries the other-copy-failed
-  bit) as an assumption on the inputs (tests/survivors_open.toml, outside
-  ``make survivor-proofs``). The proof finds a trace in cycle 4. A trace of the
-  same case taken with SymbiYosys's PDR engine and read by hand (it is not kept)
-  used inputs that the rest of the block never gives: a returned beat for a tag
-  in the cycle of its issue and before its allocation, and an allocation during
-  the reset. A proof would need the units that feed the retry table, and the
-  mutant stays argued, as in the table above.
-- Mutant 8 differs at the return buffer's outputs between the falling and the
-  next rising edge, which a model of rising edges cannot hold; the argument is
-  that no register samples the buffer while the entry is being written.
-- Mutant 14 changes a read enable of a cut memory, so its copy differs at once at
-  the cut; at the block's ports it changes only the payload that the interface
-  leaves undefined (above).
-
-The bar of 26 of 30 needs two of the six caught. Three are proved impossible to
-catch after a reset, and of the other three only mutant 14 can reach a port, in a
-payload that no specification of the block defines. On this draw the bar is out
-of reach of any bench without a change to the RTL, which the RTL freeze and the
-project's rules do not allow for this purpose; for mutants 8 and 26 this rests on
-the arguments above, not on a proof.
+Mutant 8 differs at the return buffer's outputs between the falling and the
+next rising edge, which a model of rising edges cannot hold; the argument is
+that no register samples the buffer while the entry is being written. Mutant 14
+changes a read enable of a cut memory, so its copy differs at once at the cut;
+at the block's ports it changes only the payload that the interface leaves
+undefined (above).
 
 7 Mutants of the DDR5-4800 grade
 ================================
@@ -622,25 +661,26 @@ the arguments above, not on a proof.
 The grade's RTL is the base's with gated macro clocks and without the macro reads
 that nothing uses (specification, sections 11.8 and 11.9), so sign-off draws the
 grade's mutants from its own RTL. The draw comes from each expression's text, so
-it holds the base's 30 and 20 changes but for the ones that the grade's RTL moved.
-The locked bench catches 25 of 30, against a bar of 26, and 20 of 20 in control
-logic (runs r29 and r31). Mutant 16, a survivor of the base, is proved equivalent by the
-sign-off on the grade's draw and replaced. Mutant 12 of the grade's draw falls in the
-new wrapper (the chip enable of ``u_fmap0`` stuck at 0) and is caught by
-directed_patrol.
+it holds the base's changes but for the ones that the grade's RTL moved. The
+grade's draw on the current RTL has not been run with this bench.
 
-The five survivors are the base's changes 8, 14, 15, 24 and 26, and section 6 gives
-why no port shows 8, 15, 24 and 26. In the grade, mutant 14 (the read enable of
-``u_rdat1`` stuck at 1) no longer changes even the undefined payload: the macro's
-read clock gate has the read enable itself as its enable, so the macro is clocked
-only in the cycles in which that enable was high already, and reads exactly as
-before. ``make grade-ports-mutant`` rebuilds the mutant from tests/grade_m14.patch in a
-copy of the grade's RTL and finds every port of all 12 runs equal to the base's in
-every cycle. That is a comparison on the bench's runs, not a proof, and the
-sign-off's own analysis of idle memory pins did not decide it.
+The changes of mutants 4, 22, 23, 27 and 108 are in code that the grade's patch
+leaves as it is. Each was rebuilt in a copy of the grade's RTL (rtl/ with
+designs/mfs_4800_rtl.patch) and its run fails there at 0.833 ns with the error
+of section 6, while all 12 runs pass on the unchanged grade's RTL. Mutants 8, 15,
+16 and 26 stay for the reasons of section 6. In the grade, mutant 14 (the read
+enable of ``u_rdat1`` stuck at 1) no longer changes even the undefined payload:
+the macro's read clock gate has the read enable itself as its enable, so the
+macro is clocked only in the cycles in which that enable was high already, and
+reads exactly as before. ``make grade-ports-mutant`` rebuilds the mutant from
+tests/grade_m14.patch in a copy of the grade's RTL and compares every port of all
+12 runs with the base's; a trace of the mutant against the unchanged grade's RTL,
+made for this section, found every port equal at every edge of all 12 runs. That
+is a comparison on the bench's runs, not a proof.
 
-The bar of 26 needs one more of the five caught, and none of them can reach a port,
-so the grade's mutant row stays open in signoff/pending, as the base's does.
+If the grade's draw holds the same changes, it stands at 25 of 30, against a bar of
+26, and 20 of 20 in control logic, and none of its survivors can reach a port, so
+the grade's mutant row stays open in signoff/pending, as the base's does.
 
 A further check that the bench does not make is ``make grade-ports``, in CI, which
 runs all 12 runs on the base's and the grade's RTL and compares every output and

@@ -2215,6 +2215,126 @@ package mfs_sequence;
       end_case();
     endtask
 
+    // A read of copy 0, steered while channel 1 was offline, is not reissued
+    // to copy 1 once the channel is back before the uncorrectable return
+    static task automatic case_copy0_online_return();
+      logic [29:0] line;
+      int          reads_before;
+      int          mirror_before;
+      longint      start;
+      begin_case("copy0_online_before_return");
+      ranges_off();
+      range_write(0, 66, 67, 1'b1);
+      for (int round = 0; round < 4; round++) begin
+        line = line_at(66, 10 + round);
+        memory_write(0, line, random_line(), 1'b0);
+        memory_write(1, line, location(key_of(0, line)).ref_data, 1'b0);
+        inject(0, line, ERROR_DOUBLE, round);
+        ctrl_write(64'h20);
+        wait_ctrl();
+        tick(GRACE + 8);
+        hold_demand[0] = 1'b1;
+        reads_before   = channel_reads[0];
+        mirror_before  = channel_reads[1];
+        read_line({1'b0, line}, STATUS_POISONED);
+        start = cycle;
+        while (channel_reads[0] == reads_before && cycle - start < 400) begin
+          tick();
+        end
+        if (channel_reads[0] == reads_before) begin
+          fail($sformatf("the read of line %h did not reach channel 0", line));
+        end
+        ctrl_write(64'h0);
+        wait_ctrl();
+        tick(1 + 6 * round);
+        hold_demand[0] = 1'b0;
+        wait_upstream();
+        tick(8);
+        if (channel_reads[1] != mirror_before) begin
+          fail($sformatf("the read of line %h was reissued to copy 1", line));
+        end
+      end
+      rest();
+      end_case();
+    endtask
+
+    // Channel 1 taken offline while one mirrored write waits at its port. Each
+    // round sends exactly one write to channel 1, so 16 rounds meet every
+    // place that tracks writes not yet taken, and the second pass gives each
+    // place the complement of the first pass's granule. Copy 1's failed bit
+    // is set for exactly the write's granule.
+    static task automatic case_missed_each_place();
+      int granule;
+      bit bit_value;
+      begin_case("offline_missed_each_place");
+      ranges_off();
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int round = 0; round < 16; round++) begin
+          granule = (16'h2A50 ^ round) ^ ((pass == 1) ? 16'h7FFF : 16'h0);
+          range_write(0, granule, granule + 1, 1'b1);
+          if (pass == 0) begin
+            cmd_ready_pct[1] = 0;
+          end else begin
+            wdat_ready_pct[1] = 0;
+          end
+          write_line({1'b0, line_at(granule, 100 + round)}, random_line());
+          wait_upstream();
+          tick(12);
+          ctrl_write(64'h20);
+          wait_ctrl();
+          tick(GRACE + 8);
+          cmd_ready_pct[1]  = 100;
+          wdat_ready_pct[1] = 100;
+          ctrl_write(64'h0);
+          wait_ctrl();
+          map_read(1, granule, bit_value);
+          if (!bit_value) begin
+            fail($sformatf("pass %0d round %0d: copy 1's failed bit of granule %h is clear after channel 1 missed a write of it",
+                           pass, round, granule));
+          end
+          map_write(1, granule, 1'b0);
+        end
+      end
+      default_knobs();
+      rest();
+      end_case();
+    endtask
+
+    // The failed bit of a write that copy c misses, on its way to the map
+    // port, meets a MAP_DATA write of the other copy's bit of the same
+    // granule, at 12 offsets: both bits end as they were written
+    static task automatic case_missed_meets_map_data();
+      int granule;
+      bit bit_value;
+      begin_case("missed_bit_meets_map_data");
+      ranges_off();
+      for (int channel = 0; channel < 2; channel++) begin
+        for (int offset = 0; offset < 12; offset++) begin
+          granule = 80 + 12 * channel + offset;
+          range_write(0, granule, granule + 1, 1'b1);
+          cfg_write(REG_MAP_ADDR, {46'h0, 2'(1 - channel), 1'b0, 15'(granule)});
+          ctrl_write(64'h10 << channel);
+          wait_ctrl();
+          wait_upstream();
+          tick(GRACE + 8);
+          write_line({1'b0, line_at(granule, 5)}, random_line());
+          tick(offset);
+          cfg_write(REG_MAP_DATA, 64'h0);
+          wait_upstream();
+          ctrl_write(64'h0);
+          wait_ctrl();
+          map_read(channel, granule, bit_value);
+          if (!bit_value) begin
+            fail($sformatf("offset %0d: copy %0d's failed bit of granule %0d is clear after a MAP_DATA write of copy %0d's bit",
+                           offset, channel, granule, 1 - channel));
+          end
+          map_write(channel, granule, 1'b0);
+        end
+      end
+      rest();
+      end_case();
+    endtask
+
     static task automatic run_directed_failover();
       watchdog_cycles = 500000;
       case_dr04();
@@ -2234,6 +2354,9 @@ package mfs_sequence;
       case_missed_patrol();
       case_missed_queued();
       case_failed_other_granule();
+      case_copy0_online_return();
+      case_missed_each_place();
+      case_missed_meets_map_data();
       begin_case("failover_memory_check");
       check_memory();
       end_case();
@@ -2532,6 +2655,68 @@ package mfs_sequence;
       end_case();
     endtask
 
+    // Held patrol pairs own every repair entry, copy 1 of each line with a
+    // single-bit error. A demand write to each line then waits at the head of
+    // the order for its beats, 3 to 10 cycles, before it enters the queues:
+    // it still kills its line's entry, so no repair lands over it.
+    static task automatic case_held_write_kill();
+      logic [29:0]  lines [$];
+      logic [29:0]  line;
+      logic [511:0] data [$];
+      int           repairs [$];
+      longint       start;
+      begin_case("held_write_kills_entry");
+      ranges_off();
+      range_write(0, 72, 73, 1'b1);
+      for (int index = 0; index < entry_limit; index++) begin
+        line = line_at(72, 400 + index);
+        memory_write(0, line, random_line(), 1'b0);
+        memory_write(1, line, location(key_of(0, line)).ref_data, 1'b0);
+        inject(1, line, ERROR_SINGLE, index % 8);
+        lines.push_back(line);
+      end
+      hold_back = '{1'b1, 1'b1};
+      cfg_write(REG_PACE, 64'h0);
+      cfg_write(REG_PATROL_PTR, 64'(lines[0]));
+      ctrl_write(64'h1);
+      start = cycle;
+      while (back_reads_of(1, lines[entry_limit - 1]) == 0 && cycle - start < 3000) begin
+        tick();
+      end
+      tick(40);
+      foreach (lines[index]) begin
+        if (back_reads_of(0, lines[index]) == 0 || back_reads_of(1, lines[index]) == 0) begin
+          fail($sformatf("line %h has no patrol pair held", lines[index]));
+        end
+      end
+
+      // Patrol stays enabled, since a CTRL write would kill the entries itself
+      foreach (lines[index]) begin
+        data.push_back(random_line());
+        repairs.push_back(location(key_of(1, lines[index])).repair_writes);
+        write_request({1'b0, lines[index]}, data[index]);
+        tick(3 + index % 8);
+        write_beats(data[index]);
+        wait_upstream();
+      end
+      tick(20);
+      hold_back = '{1'b0, 1'b0};
+      tick(300);
+      rest();
+      foreach (lines[index]) begin
+        if (location(key_of(1, lines[index])).repair_writes != repairs[index]) begin
+          fail($sformatf("line %h: copy 1 repaired after a demand write that waited at the head",
+                         lines[index]));
+        end
+        if (stored(key_of(0, lines[index])) != encode_line(data[index]) ||
+            stored(key_of(1, lines[index])) != encode_line(data[index])) begin
+          fail($sformatf("line %h: a copy does not hold the demand write", lines[index]));
+        end
+      end
+      default_knobs();
+      end_case();
+    endtask
+
     static task automatic run_directed_repair_queue();
       logic [63:0] value;
       longint      cutoff;
@@ -2620,6 +2805,7 @@ package mfs_sequence;
       check_memory();
       end_case();
       case_offline_entries();
+      case_held_write_kill();
     endtask
 
     // ========================================================================
