@@ -30,7 +30,7 @@ proc allowed {name} {
 
 # The smallest cell of the same family and flavour with the step's drive, or
 # else the strongest one above the present drive
-proc stronger_cell {master} {
+proc stronger_cell {master step} {
   lassign [cell_drive $master] family drive flavour
   if {$family eq ""} { return "" }
   set best ""
@@ -39,8 +39,8 @@ proc stronger_cell {master} {
     set name [get_name $cell]
     lassign [cell_drive $name] other_family other_drive
     if {$other_family ne $family || $other_drive <= $drive || ![allowed $name]} continue
-    set enough      [expr {$other_drive >= $::DRIVE_STEP * $drive}]
-    set best_enough [expr {$best ne "" && $best_drive >= $::DRIVE_STEP * $drive}]
+    set enough      [expr {$other_drive >= $step * $drive}]
+    set best_enough [expr {$best ne "" && $best_drive >= $step * $drive}]
     if {$best eq "" || ($enough && (!$best_enough || $other_drive < $best_drive)) ||
         (!$enough && !$best_enough && $other_drive > $best_drive)} {
       set best       $name
@@ -73,7 +73,12 @@ foreach entry $entries {
     utl::error FLW 933 "driver $name of the slew list is not in the design"
   }
   set master [[$inst getMaster] getName]
-  set cell   [stronger_cell $master]
+  set step   $DRIVE_STEP
+  if {$DRIVE_STEP_BY_SLEW} {
+    set target [expr {$DRIVE_SLEW_LIMIT * (100 - $DRIVE_SLEW_MARGIN) / 100.0}]
+    set step   [expr {max($DRIVE_STEP, $DRIVE_STEP * pow($slew / $target, 2))}]
+  }
+  set cell   [stronger_cell $master $step]
   if {$cell ne ""} {
     lappend plan [list $name $master $cell $net $slew]
     continue

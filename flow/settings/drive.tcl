@@ -10,6 +10,11 @@ set DRIVE_SLEW_LIMIT  320
 set DRIVE_SLEW_MARGIN 10
 set DRIVE_STEP        2
 
+# With this set, the step grows with the square of the slew's overshoot of
+# the margin, since the wire's own share of a long net's slew does not fall
+# with the drive.
+set DRIVE_STEP_BY_SLEW 0
+
 # A driver with no stronger cell in its family drives a buffer of this
 # family, in its threshold, which takes over its loads.
 set DRIVE_BUFFER      BUFx6f
