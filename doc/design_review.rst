@@ -537,10 +537,11 @@ that covers it.
 =======================================
 
 Simulation of the released RTL (releases 1.0 to 1.2.1, base and grade alike) found
-the faults F-1 to F-7 in the following table, three of which lose or corrupt data.
-The RTL was mended in every configuration and each configuration laid out again.
-Each row names the bench case that fails on the released RTL and passes on the mended
-one.
+the faults F-1 to F-7 in the following table, three of which lose or corrupt data,
+and the read issue probe found F-8 on the mended RTL. The RTL was mended in every
+configuration and each configuration laid out again; L-14 and L-15 are findings of
+those layouts' first sign-off run. Each F row names the bench case that fails on the
+released RTL and passes on the mended one.
 
 .. list-table::
    :header-rows: 1
@@ -606,3 +607,27 @@ one.
      - The check is back with ``scan_out`` left out of its list.
      - ``make bench-cases`` with tests/cases/bench_output_edge.patch; the
        sign-off's gate-level runs
+   * - F-8
+     - A read behind two configuration reads waited a cycle in the intake, since
+       the room of the immediate response queue did not count the head leaving at
+       the same edge (5 cycles, found by the read issue probe in random seed 1).
+     - minor
+     - The room counts the head's pop, which the response unit gives from a
+       register.
+     - the read issue probe in the random runs
+   * - L-14
+     - The grade's driver stage took a long net's buffer up by one step of twice the
+       drive, and the net stayed over the grade's 320 ps slew limit, since most of
+       its slew is the wire's (run r36).
+     - serious
+     - For the grade the step grows with the square of the slew's overshoot of the
+       margin (``DRIVE_STEP_BY_SLEW``).
+     - run r37: electrical 13 of 13
+   * - L-15
+     - The grade's port comparison read an unknown payload of the base, from repair
+       data rows never written, as a difference from the grade's gated macro output
+       (run r36, ``reset_mc``).
+     - minor
+     - An unknown digit of the base matches any digit of the grade, and each run
+       prints how many edges matched only so.
+     - run r37: 12 of 12 runs identical, 4,572 edges of ``reset_mc`` matched so

@@ -517,7 +517,9 @@ MTBF, six instances        2.1e21 s (6.8e13 years)     run r16
 The result rests on tau. At 0.63 V the latch's metastable point lies near the
 transistors' threshold voltage, where the gain-bandwidth is lower than a full-swing
 inverter delay suggests. Six instances keep an MTBF of 1,000 years up to a tau of
-22.0 ps, about twice the estimate. A circuit simulation of the latch at SS has not been
+22.0 ps, about twice the estimate. The layout of the RTL mended after release 1.2.1
+(run r37) keeps 367.5 ps of resolution time, 3.4e8 years for six instances, and 1,000
+years up to a tau of 16.3 ps. A circuit simulation of the latch at SS has not been
 run.
 
 6.4 Scan
@@ -894,7 +896,9 @@ Tau for 1,000 years        11.9 ps          8.0 ps           15.3 ps           s
 =========================  ===============  ===============  ================  ===========================
 
 In release 1.2.1 the least path, to the mirror return decoder's ready register at
-the east edge, keeps 44.9 ps under the bound. The grade keeps less resolution time
+the east edge, keeps 44.9 ps under the bound. The grade's layout of the mended RTL
+(run r37) keeps 414.0 ps, 2.7e10 years for six instances, and 1,000 years up to a tau
+of 18.3 ps. The grade keeps less resolution time
 than the base (494.8 ps), since the period is 76 ps shorter and step 1 drives ready
 registers at both channel edges. A bound of 563 ps, tried in run r32, would have
 guaranteed only 270 ps, and 1,000 years only up to a tau of 11.9 ps.

@@ -63,6 +63,12 @@ r34b   fb952cf           4800      67,565 cells     +23.8    0        +2.9   n/r
 r35    fb952cf           signoff   66,038 placed    +38.6    0        +5.7   0 (287)   0      30,504 core
 r35    fb952cf           ECO       66,694 placed    +24.9    0        +7.3   n/r       0      30,504 core
 r35    fb952cf           4800      67,565 cells     +23.8    0        +2.9   n/r       0      30,504 core
+r36    ea97cee           signoff   73,415 placed    +29.8    0        +9.1   n/r       0      30,504 core
+r36    ea97cee           ECO       74,273 placed    +22.3    0        +9.5   n/r       0      30,504 core
+r36    ea97cee           4800      73,312 cells     +27.8    0        +6.3   n/r       0      30,504 core
+r37    d570983           signoff   73,415 placed    +29.8    0        +9.1   n/r       0      30,504 core
+r37    d570983           ECO       74,273 placed    +22.3    0        +9.5   n/r       0      30,504 core
+r37    d570983           4800      73,312 cells     +25.4    0        +6.3   n/r       0      30,504 core
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -160,3 +166,10 @@ placement), not a routing overflow.
   from a clean checkout beside the working one, with the lock check: base and ECO byte
   for byte release 1.0's, the grade at SIGNOFF OPEN with only its mutant row, reset
   step 1 at 344.9 ps (3.6e7 years for six instances), 47.1 mW at TT; 42 of 42 steps.
+- r36_mended_rtl.rst: the first ``make signoff`` of the RTL mended after release
+  1.2.1, all three configurations laid out anew: base and ECO at SIGNOFF OPEN with
+  only their mutant rows, the grade failed on one long net over 320 ps and the port
+  comparison on an unknown payload of the base; the driver step and the comparison
+  mended.
+- r37_make_signoff.rst: ``make signoff`` of commit d570983, the mended RTL, all three
+  configurations; the ECO's sign-off run again after the kernel stopped it for memory.
