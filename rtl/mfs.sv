@@ -250,6 +250,7 @@ module mfs
   logic                    mk_copy;
   logic [GRANULE_BITS-1:0] mk_granule;
   logic                    mk_ready;
+  logic                    mk_urgent;
   logic                    mark_busy;
   logic [1:0]              decision_valid;
   logic [1:0]              decision_respond;
@@ -453,6 +454,7 @@ module mfs
     .mk_copy            (mk_copy),
     .mk_granule         (mk_granule),
     .mk_ready           (mk_ready),
+    .mk_urgent          (mk_urgent),
     .mark_busy          (mark_busy),
     .pm_valid           (pm_valid),
     .pm_write           (pm_write),
@@ -490,6 +492,7 @@ module mfs
     .mk_copy        (mk_copy),
     .mk_granule     (mk_granule),
     .mk_ready       (mk_ready),
+    .mk_urgent      (mk_urgent),
     .mark_busy      (mark_busy),
     .rd_issue_valid (rd_issue_valid),
     .rd_issue_tag   (rd_issue_tag),

@@ -73,6 +73,7 @@ module mfs_order
   output logic                    mk_copy,
   output logic [GRANULE_BITS-1:0] mk_granule,
   input  logic                    mk_ready,
+  output logic                    mk_urgent,
   output logic                    mark_busy,
 
   // events
@@ -329,8 +330,9 @@ module mfs_order
   // ==========================================================================
 
   // A mirrored demand write that leaves a copy out, because that channel is
-  // offline, sets the copy's failed bit of its granule. Mirrored writes wait
-  // while such a bit is still to be set.
+  // offline, sets the copy's failed bit of its granule, and so does every
+  // demand or repair write that the queue drops as its channel goes offline.
+  // Mirrored writes wait while the bit of a missed write is still to be set.
   logic [1:0]              grant_miss;
   logic [1:0]              miss_valid;
   logic [1:0]              miss_take;
@@ -408,6 +410,10 @@ module mfs_order
       mk_granule <= mark_next_granule;
     end
   end
+
+  // A missed write's bit behind the mark register holds the mirrored writes,
+  // so the mark may then take the map port from a read.
+  assign mk_urgent = miss_valid != 2'b00;
 
   assign mark_busy = mk_valid | mark_any | (grant_miss != 2'b00) | (drain_busy != 2'b00) | (offline_rise != 2'b00);
 
@@ -641,8 +647,8 @@ module mfs_order
     // Each write that enters the queue is tracked until its command and last
     // beat have been taken, and one cycle longer, because a transfer at
     // either edge after the offline bit's acceptance is dropped by the
-    // scheduler. When the channel is taken offline, every demand write still
-    // tracked sets the copy's failed bit.
+    // scheduler. When the channel is taken offline, every mirrored demand
+    // write and every repair write still tracked sets the copy's failed bit.
     logic [TRACK_DEPTH-1:0][GRANULE_BITS-1:0] track_granule;
     logic [TRACK_DEPTH-1:0]                   track_mark;
     logic [3:0]                               track_wptr;
@@ -669,7 +675,7 @@ module mfs_order
     always_ff @(posedge clk) begin
       if (track_push) begin
         track_granule[track_wptr] <= in_command.line[LINE_BITS-1 -: GRANULE_BITS];
-        track_mark[track_wptr]    <= grant_st & st_mirrored;
+        track_mark[track_wptr]    <= (grant_st & st_mirrored) | grant_rp;
       end
     end
 

@@ -83,6 +83,7 @@ module mfs_steer
   input  logic                    mk_copy,
   input  logic [GRANULE_BITS-1:0] mk_granule,
   output logic                    mk_ready,
+  input  logic                    mk_urgent,
   input  logic                    mark_busy,
 
   // progress map access
@@ -139,6 +140,7 @@ module mfs_steer
   logic                    map_write_wait;
   logic                    online_wait;
   logic                    mark_take;
+  logic                    intake_read;
   logic                    stream_lookup;
   logic                    advance;
   logic [7:0]              stream_row;
@@ -153,20 +155,25 @@ module mfs_steer
 
   // Only reads and MAP_DATA accesses look up the maps. A read is looked up
   // in every cycle that it sits in the intake, so the macro address never
-  // waits for steer_ready. The failed bit of a missed write takes the port
-  // from the stream, because a write ahead may wait for it.
-  assign stream_lookup = intake_valid & ((intake_op == OP_READ) | (intake_map & ~map_write_wait)) & ~mark_take;
+  // waits for steer_ready. A MAP_DATA access waits while a failed bit of a
+  // missed write is to be set.
+  assign intake_read   = intake_valid & (intake_op == OP_READ);
+  assign stream_lookup = (intake_read | (intake_valid & intake_map & ~map_write_wait & ~mk_valid)) & ~mark_take;
 
   // ==========================================================================
   // Map port
   // ==========================================================================
 
-  // Stream lookups take the port first, after the failed bits of missed
-  // writes. A map write reads its row and writes it back in the next cycle
-  // if the port is free, or else holds it as the pending write until a free
-  // cycle. Lookups see the held write through the
-  // forward below. One write is in flight at a time. A MAP_DATA write may
-  // follow one of the same bit, because it rewrites that bit.
+  // Stream lookups take the port first. The failed bit of a missed write
+  // takes a cycle in which no read waits for the port, or any cycle while a
+  // further missed write, and with it the mirrored writes, waits behind it.
+  // Its copy is offline until the bit is set, since the CTRL write that
+  // brings the channel back waits for it, so no read's choice depends on it.
+  // A map write reads its row and writes it back in the next cycle if the
+  // port is free, or else holds it as the pending write until a free cycle.
+  // Lookups see the held write through the forward below. One write is in
+  // flight at a time. A MAP_DATA write may follow one of the same bit,
+  // because it rewrites that bit.
   logic                    aux_valid;
   logic                    aux_stream;
   logic                    aux_write;
@@ -208,7 +215,7 @@ module mfs_steer
   // has entered the queues and every failed bit of a missed write is set.
   assign online_wait = ctrl_online & (dec_valid | st_valid | mark_busy);
 
-  assign mark_take = mk_valid & ~mark_skip & ~clear_active & ~aux_rmw;
+  assign mark_take = mk_valid & ~mark_skip & ~clear_active & ~aux_rmw & (~intake_read | mk_urgent);
   assign mk_grant  = mark_take & ~pend_valid;
   assign mm_grant = mm_valid & ~mk_valid & port_free & ~aux_rmw & ~pend_valid;
   assign mk_ready = mk_grant | mark_skip;
@@ -853,6 +860,6 @@ module mfs_steer
 
   // A request may enter decode only if cycle 2 can take it whatever its kind:
   // room in both queues, a tag, and a map port that no map access holds.
-  assign steer_ready = ~clear_active & ~mark_take & ~map_write_wait & ~online_wait & order_room & imm_room & tag_room;
+  assign steer_ready = ~clear_active & ~(intake_read & mark_take) & ~(intake_map & mk_valid) & ~map_write_wait & ~online_wait & order_room & imm_room & tag_room;
 
 endmodule
