@@ -165,11 +165,12 @@ Returns of different tags may arrive in any order. Tags 0 to 63 are demand reads
 tags 64 to 127 belong to patrol and resilver. A channel scheduler never returns a tag
 that has no read outstanding.
 
-When its channel is taken offline, a scheduler returns nothing for the reads it holds
-and drops the writes it holds. A command or write data beat taken at either of the two
-``clk_mc`` edges after the acceptance of the ``CTRL`` write counts as held. The block
-treats a mirrored demand write whose command or beat was held as not reached, and sets
-that copy's failed bit of the write's granule (specification 3.7).
+When its channel is taken offline, a scheduler returns nothing for the reads it holds.
+It completes every write whose command and both beats it took by the edge at which the
+``CTRL`` write was accepted, and may drop the writes it takes at the two ``clk_mc`` edges
+after it, which count as held. The block treats a mirrored demand write or a repair
+write whose command or beat was held as not reached, and sets that copy's failed bit of
+the write's granule (specification 3.7).
 
 4 Codeword format
 =================

@@ -97,8 +97,9 @@ Cycle 4 holds also for a read accepted right behind a write or a configuration a
   which takes one write every two cycles, a mirrored write waiting for the failed bit
   of a missed write, a ``MAP_DATA`` write waiting for an earlier map write of another
   bit, or a ``CTRL`` write that brings a channel back (section 3.7).
-- The failed bit of a missed write takes the map port in the read's intake cycle
-  (section 3.7).
+- While ``up_rsp`` stalls with five immediate responses waiting (configuration reads,
+  decode errors and reads answered poisoned without a channel access), a request leaves
+  the intake only in every second cycle, and with six, not at all.
 - The maps are cleared after reset, with ``up_req_ready`` low.
 
 A mirrored read goes to copy 0 unless copy 0's failed bit is set or channel 0 is
@@ -205,7 +206,9 @@ of the granule is cleared, and its progress bit in the resilver progress map set
 when the walker has issued all 32,768 lines of the granule and that count is zero, so
 that every line has been copied or written by a demand write. Because the channel
 scheduler keeps the order of commands to one line, any read steered to the target after
-the clear sees every repaired line. ``IRQ_STATUS`` bit 5 is set at the end of each
+the clear sees every repaired line. Repairs that still wait in the target channel's
+queue at the clear and are then discarded, because the channel is taken offline, set the
+bit again (section 3.7). ``IRQ_STATUS`` bit 5 is set at the end of each
 granule. When the walker has passed every enabled range once, ``STATUS`` bit 2 is set
 and resilver stops until it is enabled again. The walk starts on a rising ``CTRL`` bit 1
 and on a ``RESILVER_PTR`` write while resilver is enabled, and wraps once from the
@@ -267,15 +270,17 @@ visit moves the walker one line without a read, the queue of lines from demand e
 is dropped, and resilver holds. Background reads outstanding on the channel are lost,
 and their entries are freed.
 
-A mirrored demand write (window 0 inside an enabled range) that does not reach a copy
-sets that copy's failed bit of the write's granule. A write does not reach a copy when
+A mirrored demand write (window 0 inside an enabled range) or a repair write that does
+not reach a copy sets that copy's failed bit of the write's granule. A write does not reach a copy when
 the copy's channel is offline when the write is steered or enters the channel queues, or
 when its scheduler has not taken the write's command and both write data beats by the
 edge at which the ``CTRL`` write that takes the channel offline is accepted. A write
-answered with a decode error, an unmirrored write and a repair write set no bit, and a
-mirrored write with both channels offline sets both copies' bits. The bit is set a few
-cycles after the event and takes the map port from the request stream for one or two
-cycles, unless the previous such bit was the same one. The next mirrored write waits
+answered with a decode error and an unmirrored write set no bit, nor does a repair write
+whose channel is offline when it would enter the queues, and a mirrored write with both
+channels offline sets both copies' bits. The bit is set a few cycles after the event,
+unless the previous such bit was the same one. It takes the map port in a cycle in which
+no read waits in the intake, or in any cycle while the bit of a further missed write
+waits behind it, and a ``MAP_DATA`` access waits for it. The next mirrored write waits
 until the bit has been passed to the port. A ``CTRL`` write that clears an
 offline bit waits in the intake until every request ahead of it has entered the channel
 queues and every such bit is set, and the requests behind it wait with it. A
@@ -286,8 +291,10 @@ reads avoid the copy in those granules, patrol skips them, and resilver with tha
 as target rebuilds them and clears the bits.
 
 A scheduler must return nothing for reads it held when its channel was taken offline,
-because their tags and entries are reused, and must drop the writes it held. The
-offline bit must stay set until the scheduler has drained.
+because their tags and entries are reused. It must complete every write whose command
+and both beats it took by the edge at which the ``CTRL`` write was accepted, and may
+drop the writes it takes at the two edges after it. The offline bit must stay set until
+the scheduler has drained.
 
 3.8 Rules for software
 ----------------------
