@@ -1316,12 +1316,11 @@ package mfs_model;
   localparam int WAIT_ROOM    = 4;
   localparam int WAIT_REISSUE = 5;
   localparam int WAIT_ONLINE  = 6;
-  localparam int WAIT_MARK    = 7;
-  localparam int WAIT_RESET   = 8;
-  localparam int WAIT_RESPOND = 9;
-  localparam int WAIT_ENCODER = 10;
-  localparam int WAIT_NONE    = 11;
-  localparam int WAITS        = 12;
+  localparam int WAIT_RESET   = 7;
+  localparam int WAIT_RESPOND = 8;
+  localparam int WAIT_ENCODER = 9;
+  localparam int WAIT_NONE    = 10;
+  localparam int WAITS        = 11;
 
   function automatic string wait_name(int reason);
     case (reason)
@@ -1332,7 +1331,6 @@ package mfs_model;
       WAIT_ROOM:    return "write waiting for write data room";
       WAIT_REISSUE: return "reissue ahead";
       WAIT_ONLINE:  return "offline bit cleared ahead";
-      WAIT_MARK:    return "failed bit of a missed write being set";
       WAIT_RESET:   return "reset";
       WAIT_RESPOND: return "response port busy";
       WAIT_ENCODER: return "write waiting for the encoder";
@@ -1362,7 +1360,6 @@ package mfs_model;
     logic [29:0] line;
     bit          targets [2];
     bit          unsent [2];
-    bit          marks;
     longint      presented;
     int          excuse;
   } issue_write_t;
@@ -1510,7 +1507,6 @@ package mfs_model;
     if (op == OP_WRITE) begin
       write.accepted  = cycle;
       write.line      = addr[29:0];
-      write.marks     = addr[30] == 1'b0 && in_range(addr[29:0]) && (offline(0) || offline(1));
       write.presented = -1;
       write.excuse    = -1;
       issue_targets(addr, 1'b1, write.targets);
@@ -1591,10 +1587,6 @@ package mfs_model;
         end
       end
     end
-    if (issue_writes[number].marks && accepted >= start - ISSUE_WINDOW / 16) begin
-      return WAIT_MARK;
-    end
-
     // Out only after the acceptance, two cycles behind the write before it:
     // the encoder takes one write every two cycles
     if (number > 0 && issue_writes.exists(number - 1) && issue_writes[number].presented >= start &&
@@ -1617,10 +1609,10 @@ package mfs_model;
   endfunction
 
   // Waits that hold up every request: a busy response port, offline bits,
-  // the marks of missed writes, reissues taking their slots, the waits of
-  // writes ahead, and a request ahead that was late for a reason of its own
-  // and came out only after this one was accepted. A read ahead that waits
-  // in the queue of another channel holds up nothing here.
+  // reissues taking their slots, the waits of writes ahead, and a request
+  // ahead that was late for a reason of its own and came out only after
+  // this one was accepted. A read ahead that waits in the queue of another
+  // channel holds up nothing here.
   function automatic int issue_stream_wait(longint start);
     longint entry;
     longint number;
