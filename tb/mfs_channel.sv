@@ -44,6 +44,7 @@ module mfs_channel
   return_t      deferred [$];
   int           ahead    [$];
   logic [29:0]  write_lines [$];
+  logic [575:0] lines_ahead [$];
   logic [287:0] first_beat;
   bit           have_first;
   bit           tag_busy [128];
@@ -146,6 +147,13 @@ module mfs_channel
       if (cmd_tag != '0) begin
         mfs_model::fail($sformatf("channel %0d write command with tag %0d", CHANNEL, cmd_tag));
       end
+      if (mfs_model::stall_after_on[CHANNEL] && cmd_addr == mfs_model::stall_after_line[CHANNEL]) begin
+        mfs_model::stall_held[CHANNEL] = 1'b1;
+      end
+      if (lines_ahead.size() > 0) begin
+        mfs_model::channel_write(CHANNEL, cmd_addr, lines_ahead.pop_front());
+        return;
+      end
       write_lines.push_back(cmd_addr);
       return;
     end
@@ -188,8 +196,10 @@ module mfs_channel
     end
   endfunction
 
+  // Beats ahead of their command are taken only while the command port is
+  // held, up to the nine lines that the interface allows
   function automatic void take_beat();
-    if (write_lines.size() == 0) begin
+    if (write_lines.size() == 0 && !mfs_model::stall_held[CHANNEL]) begin
       mfs_model::fail($sformatf("channel %0d write beat with no write command", CHANNEL));
       return;
     end
@@ -200,6 +210,9 @@ module mfs_channel
     if (!have_first) begin
       first_beat = wdat_data;
       have_first = 1'b1;
+    end else if (write_lines.size() == 0) begin
+      lines_ahead.push_back({wdat_data, first_beat});
+      have_first = 1'b0;
     end else begin
       mfs_model::channel_write(CHANNEL, write_lines[0], {wdat_data, first_beat});
       landed(write_lines.pop_front());
@@ -211,6 +224,7 @@ module mfs_channel
   // every write, so nothing of them comes back when the channel returns.
   function automatic void drain();
     write_lines.delete();
+    lines_ahead.delete();
     have_first = 1'b0;
     foreach (waiting[position]) begin
       tag_busy[waiting[position].tag] = 1'b0;
@@ -282,6 +296,7 @@ module mfs_channel
       deferred.delete();
       ahead.delete();
       write_lines.delete();
+      lines_ahead.delete();
       have_first = 1'b0;
       sending    = 1'b0;
       gap_left   = 0;
@@ -299,6 +314,9 @@ module mfs_channel
       end
       if (mfs_model::settled_offline(CHANNEL) && !ret_ready) begin
         mfs_model::fail($sformatf("channel %0d return port not held ready while offline", CHANNEL));
+      end
+      if (mfs_model::offline(CHANNEL)) begin
+        mfs_model::stall_held[CHANNEL] = 1'b0;
       end
       if (cmd_valid && cmd_ready && !mfs_model::dropping(CHANNEL)) begin
         take_command();
@@ -349,9 +367,10 @@ module mfs_channel
         ret_tag   <= '0;
       end
 
-      cmd_ready  <= chance(mfs_model::cmd_ready_pct[CHANNEL]);
+      cmd_ready  <= chance(mfs_model::cmd_ready_pct[CHANNEL]) && !mfs_model::stall_held[CHANNEL];
       wdat_ready <= chance(mfs_model::wdat_ready_pct[CHANNEL]) &&
-                    (write_lines.size() > 0);
+                    (write_lines.size() > 0 ||
+                     (mfs_model::stall_held[CHANNEL] && lines_ahead.size() < 9));
       last_cmd_valid    <= cmd_valid;
       last_cmd_ready    <= cmd_ready;
       last_cmd_payload  <= {cmd_write, cmd_addr, cmd_tag};
@@ -359,7 +378,7 @@ module mfs_channel
       last_wdat_ready   <= wdat_ready;
       last_wdat_payload <= {wdat_last, wdat_data};
       mfs_model::busy_returns[CHANNEL] = waiting.size() + deferred.size() + int'(sending);
-      mfs_model::busy_writes[CHANNEL]  = write_lines.size();
+      mfs_model::busy_writes[CHANNEL]  = write_lines.size() + lines_ahead.size();
     end
   end
 

@@ -113,6 +113,7 @@ package mfs_model;
 
   bit             port_log_on = 1'b0;
   accept_event_t  accept_log  [$];
+  longint         beat_log    [$];
   command_event_t command_log [$];
 
   function automatic void fail(string message);
@@ -214,6 +215,12 @@ package mfs_model;
   int  back_reads      [2] = '{0, 0};
   bit  hold_line_on    [2] = '{1'b0, 1'b0};
   logic [29:0] hold_line [2] = '{30'h0, 30'h0};
+
+  // Command port held not ready from the edge that takes a write of one line
+  // until the channel is taken offline
+  bit  stall_after_on   [2] = '{1'b0, 1'b0};
+  logic [29:0] stall_after_line [2] = '{30'h0, 30'h0};
+  bit  stall_held       [2] = '{1'b0, 1'b0};
   int  up_valid_pct    = 100;
   int  up_wdat_pct     = 100;
   int  up_rsp_pct      = 100;
@@ -328,6 +335,12 @@ package mfs_model;
     logic [511:0] data;
   } repair_event_t;
 
+  typedef struct {
+    longint       seq;
+    bit           queued;
+    bit           cut;
+  } repair_open_t;
+
   logic [575:0]  store       [longint];
   logic [575:0]  persistent  [longint];
   location_t     locations   [longint];
@@ -342,6 +355,12 @@ package mfs_model;
   longint        back_last   [longint];
   longint        offline_events [2][$];
   longint        failed_events  [2][int];
+
+  // Repair writes expected at a copy, from the background read of their
+  // source until a write of the line lands there. A repair known to be in
+  // the channel queue (queued) when the channel goes offline (cut) fails the
+  // copy's granule; any other only may.
+  repair_open_t  repair_open    [longint];
 
   // Failed bits of granules whose mirrored writes a copy missed while its
   // channel was offline: set at the latest when the channel is back
@@ -531,6 +550,64 @@ package mfs_model;
            (fail_pending[map].exists(granule) || fail_maybe[map].exists(granule));
   endfunction
 
+  // A repair write that a copy can expect from a background read
+  function automatic void expect_repair(int channel, logic [29:0] line);
+    longint       key;
+    repair_open_t entry;
+    key = key_of(channel, line);
+    if (repair_open.exists(key)) begin
+      return;
+    end
+    entry.seq    = write_seq.exists(longint'(line)) ? write_seq[longint'(line)] : 0;
+    entry.queued = 1'b0;
+    entry.cut    = 1'b0;
+    repair_open[key] = entry;
+  endfunction
+
+  // The target bit of a resilvered granule was seen clear, so every repair
+  // of the granule has entered the target queue or was killed by a demand
+  // write, which then fails the copy itself if it is dropped
+  function automatic void resilver_cleared(int copy, int granule);
+    map_bit[copy][granule]    = 1'b0;
+    map_unsure[copy][granule] = 1'b0;
+    map_bit[2][granule]       = 1'b1;
+    map_unsure[2][granule]    = 1'b0;
+    foreach (repair_open[key]) begin
+      if (int'(key >> 30) == copy && granule_of(key[29:0]) == granule) begin
+        repair_open[key].queued = 1'b1;
+      end
+    end
+  endfunction
+
+  // Repairs still open when the channel went offline were dropped with its
+  // queue, or never issued
+  function automatic void drop_repairs(int channel);
+    longint keys  [$];
+    int     maybe [int];
+    int     granule;
+    foreach (repair_open[key]) begin
+      if (int'(key >> 30) == channel && repair_open[key].cut) begin
+        keys.push_back(key);
+      end
+    end
+    foreach (keys[index]) begin
+      granule = granule_of(keys[index][29:0]);
+      if (repair_open[keys[index]].queued) begin
+        fail_pending[channel][granule] = 1'b1;
+      end else begin
+        maybe[granule] = 1;
+      end
+      repair_open.delete(keys[index]);
+    end
+    foreach (maybe[granule]) begin
+      if (!fail_pending[channel].exists(granule) &&
+          (!map_bit[channel][granule] || map_unsure[channel][granule])) begin
+        map_bit[channel][granule]    = 1'b1;
+        map_unsure[channel][granule] = 1'b1;
+      end
+    end
+  endfunction
+
   // Back online: the writes the channel discarded while offline are gone
   function automatic void drop_discarded(int channel);
     location_t record;
@@ -549,6 +626,7 @@ package mfs_model;
         end
       end
     end
+    drop_repairs(channel);
     apply_missed(channel);
   endfunction
 
@@ -582,6 +660,12 @@ package mfs_model;
             drop_discarded(channel);
           end
           if (cfg_ctrl[4 + channel] && !prior[4 + channel]) begin
+            foreach (repair_open[key]) begin
+              if (int'(key >> 30) == channel) begin
+                repair_open[key].cut = 1'b1;
+                fail_maybe[channel][granule_of(key[29:0])] = 1'b1;
+              end
+            end
             foreach (pending[key]) begin
               if (int'(key >> 30) == channel) begin
                 for (int index = 0; index < pending[key].size(); index++) begin
@@ -925,6 +1009,20 @@ package mfs_model;
       if (background[key].size() > 8) begin
         void'(background[key].pop_front());
       end
+
+      // Resilver reads the source and repairs the target. Patrol repairs a
+      // copy that returned an error, and copy 1 when two clean copies differ.
+      if (cfg_ctrl[1] && channel != int'(cfg_ctrl[2]) && map_bit[cfg_ctrl[2]][granule]) begin
+        expect_repair(int'(cfg_ctrl[2]), line);
+      end else if (result != CLASS_CLEAN) begin
+        expect_repair(channel, line);
+      end else if (background.exists(key_of(1 - channel, line)) &&
+                   cycle - back_last[key_of(1 - channel, line)] <= GRACE) begin
+        if (background[key_of(1 - channel, line)][$].result == CLASS_CLEAN &&
+            background[key_of(1 - channel, line)][$].data != data) begin
+          expect_repair(1, line);
+        end
+      end
       if (cycle - ctrl_change_cycle > GRACE && !cfg_ctrl[0] && !cfg_ctrl[1]) begin
         fail($sformatf("channel %0d background read of line %h with patrol and resilver off",
                        channel, line));
@@ -1014,6 +1112,11 @@ package mfs_model;
       end
     end
     if (found >= 0) begin
+      if (repair_open.exists(key)) begin
+        if (repair_open[key].seq < pending[key][found].seq) begin
+          repair_open.delete(key);
+        end
+      end
       record.epoch         = pending[key][found].seq;
       record.commit_data   = data;
       record.commit_poison = 1'b0;
@@ -1079,6 +1182,7 @@ package mfs_model;
     if (cycle - range_change_cycle > GRACE && !in_range(line)) begin
       fail($sformatf("channel %0d repair of line %h outside every range", channel, line));
     end
+    repair_open.delete(key);
     record.commit_data   = data;
     record.commit_poison = (kind == 1);
     record.commit_valid  = 1'b1;
@@ -2056,6 +2160,7 @@ package mfs_model;
     returns.delete();
     repairs.delete();
     background.delete();
+    repair_open.delete();
     for (int id = 0; id < 256; id++) begin
       id_busy[id]   = 1'b0;
       id_waited[id] = 1'b0;

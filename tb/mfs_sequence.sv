@@ -257,6 +257,8 @@ package mfs_sequence;
         beat_gap_pct[channel]      = 0;
         beat_gap_fixed[channel]    = 0;
         hold_line_on[channel]      = 1'b0;
+        stall_after_on[channel]    = 1'b0;
+        stall_held[channel]        = 1'b0;
         single_rate[channel]       = 0;
         double_rate[channel]       = 0;
         triple_rate[channel]       = 0;

@@ -436,6 +436,9 @@ module mfs_tb;
       end
       if (up_wdat_valid === 1'b1 && up_wdat_ready === 1'b1) begin
         issue_beat(up_wdat_last);
+        if (port_log_on) begin
+          beat_log.push_back(cycle);
+        end
       end
       issue_ports(0, pri_cmd_valid === 1'b1, pri_cmd_ready === 1'b1, pri_wdat_valid === 1'b1,
                   pri_wdat_ready === 1'b1);
