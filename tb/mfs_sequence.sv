@@ -2337,8 +2337,279 @@ package mfs_sequence;
       end_case();
     endtask
 
+    // ------------------------------------------------------------------------
+    // Repairs dropped with the target queue
+    // ------------------------------------------------------------------------
+
+    // Resilver of granule g into the target copy, whose command port stalls
+    // from the edge that takes the repair of line 32,763. The last four
+    // repairs wait in its queue when the failed bit clears, and the CTRL
+    // write that takes the target offline drops them. Back online, the
+    // copy's failed bit of g reads 1 and reads of those lines stay off it.
+    static task automatic case_missed_repair(int target);
+      int          granule;
+      int          source;
+      logic [29:0] line;
+      logic [63:0] value;
+      logic [63:0] offline_ctrl;
+      bit          bit_value;
+      int          reads_before;
+      longint      start;
+      begin_case($sformatf("offline_missed_repair_copy%0d", target));
+      source  = 1 - target;
+      granule = 300 + 10 * target;
+      ranges_off();
+      range_write(0, granule, granule + 2, 1'b1);
+      for (int offset = 32752; offset < 32768; offset++) begin
+        write_line({1'b0, line_at(granule, offset)}, random_line());
+      end
+      wait_quiet();
+      settle();
+
+      // DIMM swap of the target copy
+      map_write(target, granule, 1'b1);
+      map_write(target, granule + 1, 1'b1);
+      take_offline_and_swap(target);
+      ctrl_write(64'h0);
+      wait_ctrl();
+
+      // Resilver until the target port stalls
+      stall_after_line[target] = line_at(granule, 32763);
+      stall_after_on[target]   = 1'b1;
+      cfg_write(REG_IRQ_STATUS, 64'h7F);
+      cfg_write(REG_PACE, 64'h0);
+      cfg_write(REG_RESILVER_PTR, 64'(line_at(granule, 0)));
+      ctrl_write(64'h2 | (64'(target) << 2));
+      start = cycle;
+      while (!stall_held[target] && cycle - start < WALK_LIMIT) begin
+        tick();
+      end
+      stall_after_on[target] = 1'b0;
+      if (!stall_held[target]) begin
+        fail($sformatf("no repair of line %h reached channel %0d", line_at(granule, 32763), target));
+      end
+      tick(20);
+      map_read(target, granule, bit_value);
+      cfg_read(REG_IRQ_STATUS, value);
+      if (bit_value || !value[5]) begin
+        fail($sformatf("granule %0d not reported resilvered while its last repairs wait (failed bit %0d, IRQ_STATUS %h)",
+                       granule, bit_value, value));
+      end
+      resilver_cleared(target, granule);
+
+      // Target offline with the repairs queued, then back
+      offline_ctrl = 64'h2 | (64'(target) << 2) | (64'h10 << target);
+      ctrl_write(offline_ctrl);
+      wait_ctrl();
+      tick(120);
+      ctrl_write(64'h0);
+      wait_ctrl();
+      map_read(target, granule, bit_value);
+      if (!bit_value) begin
+        fail($sformatf("copy %0d's failed bit of granule %0d is clear after channel %0d dropped repairs of it",
+                       target, granule, target));
+      end
+
+      // Reads of the dropped lines: the source is uncorrectable, the target failed
+      reads_before = channel_reads[target];
+      for (int offset = 32764; offset < 32768; offset++) begin
+        line = line_at(granule, offset);
+        inject(source, line, ERROR_DOUBLE, offset % 8);
+        read_line({1'b0, line}, STATUS_POISONED);
+      end
+      wait_upstream();
+      tick(8);
+      if (channel_reads[target] != reads_before) begin
+        fail($sformatf("%0d reads of lines whose repairs were dropped reached copy %0d",
+                       channel_reads[target] - reads_before, target));
+      end
+      default_knobs();
+      rest();
+      end_case();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Reads behind writes that miss an offline copy
+    // ------------------------------------------------------------------------
+
+    // Issue of every read in the log, from its acceptance to its command
+    // valid on channel 0; -1 for a read without a command
+    static function automatic void reads_logged(output int latency [$], output logic [29:0] lines [$],
+                                                output longint accepted [$]);
+      longint seen;
+      latency.delete();
+      lines.delete();
+      accepted.delete();
+      foreach (accept_log[entry]) begin
+        if (accept_log[entry].op == OP_READ) begin
+          seen = first_command(0, 1'b0, accept_log[entry].addr[29:0], accept_log[entry].at);
+          latency.push_back((seen < 0) ? -1 : int'(seen - accept_log[entry].at));
+          lines.push_back(accept_log[entry].addr[29:0]);
+          accepted.push_back(accept_log[entry].at);
+        end
+      end
+    endfunction
+
+    // Channel 1 offline, block idle: a mirrored write to a granule whose
+    // copy 1 bit is still clear, its beats taken ahead, then 0 to 5
+    // configuration reads and a read of another granule, back to back. The
+    // read's command is valid within 4 cycles. Beats at the two edges before
+    // the write and three reads between must come up at least once.
+    static task automatic case_missed_read_issue();
+      logic [511:0] data;
+      logic [29:0]  line;
+      int           latency [$];
+      logic [29:0]  lines [$];
+      longint       accepted [$];
+      int           id;
+      int           cfg_id;
+      int           between;
+      int           write_at;
+      int           exact;
+      string        where;
+      begin_case("offline_missed_read_issue");
+      ranges_off();
+      range_write(0, 400, 440, 1'b1);
+      ctrl_write(64'h20);
+      wait_ctrl();
+      tick(GRACE + 8);
+      probe_on     = 1'b1;
+      probe_strict = 1'b1;
+      exact        = 0;
+      for (int round = 0; round < 24; round++) begin
+        between = round / 4;
+        line    = line_at(439, 10 + round);
+        data    = random_line();
+        wait_quiet();
+        accept_log.delete();
+        command_log.delete();
+        beat_log.delete();
+        port_log_on = 1'b1;
+        write_beats(data);
+        tick(round % 4);
+        write_request({1'b0, line_at(400 + round, 20)}, data);
+        for (int count = 0; count < between; count++) begin
+          send(OP_CFG_READ, {23'h0, REG_PACE}, '0, '0, -1, 1'b0, cfg_id);
+        end
+        send(OP_READ, {1'b0, line}, '0, '0, STATUS_OK, 1'b0, id);
+        wait_upstream();
+        tick(8);
+        port_log_on = 1'b0;
+        where = $sformatf("round %0d, %0d configuration reads between", round, between);
+        write_at = int'(accept_log[0].at);
+        if (between == 3 && accept_log.size() == 5 && accept_log[4].at == write_at + 4 &&
+            beat_log.size() == 2 && beat_log[0] == write_at - 2 && beat_log[1] == write_at - 1) begin
+          exact++;
+        end
+        reads_logged(latency, lines, accepted);
+        if (latency.size() != 1 || latency[0] < 0) begin
+          fail($sformatf("%s: no command of the read on channel 0", where));
+        end else if (latency[0] > ISSUE_LIMIT) begin
+          fail($sformatf("%s: read accepted at cycle %0d has its command valid after %0d cycles, more than %0d",
+                         where, accepted[0], latency[0], ISSUE_LIMIT));
+        end
+        if (!probe_reason.exists(id) || probe_reason[id] >= 0) begin
+          fail($sformatf("%s: the read issue probe left the read out (%s)", where,
+                         probe_reason.exists(id) ? wait_name(probe_reason[id]) : "not seen"));
+        end
+      end
+      if (exact == 0) begin
+        fail("no round had the beats at the two edges before the write and three reads between");
+      end
+      probe_on     = 1'b0;
+      probe_strict = 1'b0;
+      ctrl_write(64'h0);
+      wait_ctrl();
+      rest();
+      end_case();
+    endtask
+
+    // Channel 1 offline: mirrored writes to new granules alternate with reads
+    // of another granule, the beats of the writes sent ahead of them. Every
+    // read's command is valid within 4 cycles.
+    static task automatic case_missed_alternating();
+      logic [511:0] data [32];
+      int           latency [$];
+      logic [29:0]  lines [$];
+      longint       accepted [$];
+      int           ids [$];
+      int           id;
+      int           late;
+      int           first;
+      int           largest;
+      int           left_out [WAITS];
+      string        reasons;
+      begin_case("offline_missed_alternating");
+      ranges_off();
+      range_write(0, 450, 490, 1'b1);
+      ctrl_write(64'h20);
+      wait_ctrl();
+      tick(GRACE + 8);
+      probe_on     = 1'b1;
+      probe_strict = 1'b1;
+      wait_quiet();
+      accept_log.delete();
+      command_log.delete();
+      port_log_on = 1'b1;
+      foreach (data[round]) begin
+        data[round] = random_line();
+        write_beats(data[round]);
+      end
+      tick(8);
+      foreach (data[round]) begin
+        write_request({1'b0, line_at(450 + round, 30)}, data[round]);
+        send(OP_READ, {1'b0, line_at(489, round)}, '0, '0, STATUS_OK, 1'b0, id);
+        ids.push_back(id);
+      end
+      wait_upstream();
+      tick(8);
+      port_log_on = 1'b0;
+      // One error for the whole stream, so the run goes on to its memory check
+      reads_logged(latency, lines, accepted);
+      late    = 0;
+      first   = -1;
+      largest = 0;
+      foreach (latency[index]) begin
+        if (latency[index] < 0 || latency[index] > ISSUE_LIMIT) begin
+          late++;
+          if (first < 0) begin
+            first = index;
+          end
+        end
+        if (latency[index] > largest) begin
+          largest = latency[index];
+        end
+      end
+      left_out = '{default: 0};
+      foreach (ids[index]) begin
+        if (probe_reason.exists(ids[index]) && probe_reason[ids[index]] >= 0) begin
+          left_out[probe_reason[ids[index]]]++;
+        end
+      end
+      reasons = "";
+      foreach (left_out[reason]) begin
+        if (left_out[reason] > 0) begin
+          reasons = {reasons, $sformatf(" %s %0d", wait_name(reason), left_out[reason])};
+        end
+      end
+      note($sformatf("%0d reads between writes that miss copy 1: largest issue %0d cycles; left out by the probe:%s",
+                     latency.size(), largest, (reasons == "") ? " none" : reasons));
+      if (latency.size() != 32) begin
+        fail($sformatf("%0d of the 32 reads logged", latency.size()));
+      end else if (late > 0) begin
+        fail($sformatf("%0d of 32 reads between writes that miss copy 1 over %0d cycles, largest %0d (first: line %h accepted at cycle %0d)",
+                       late, ISSUE_LIMIT, largest, lines[first], accepted[first]));
+      end
+      probe_on     = 1'b0;
+      probe_strict = 1'b0;
+      ctrl_write(64'h0);
+      wait_ctrl();
+      rest();
+      end_case();
+    endtask
+
     static task automatic run_directed_failover();
-      watchdog_cycles = 500000;
+      watchdog_cycles = 900000;
       case_dr04();
       case_resilver_clear();
       case_dr06();
@@ -2359,6 +2630,10 @@ package mfs_sequence;
       case_copy0_online_return();
       case_missed_each_place();
       case_missed_meets_map_data();
+      case_missed_repair(1);
+      case_missed_repair(0);
+      case_missed_read_issue();
+      case_missed_alternating();
       begin_case("failover_memory_check");
       check_memory();
       end_case();
