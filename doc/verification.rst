@@ -31,7 +31,10 @@ The bench is made of the following files.::
                          different tags in random order and latency, idle
                          cycles between return beats (random or fixed), errors
                          injected at rates or on chosen lines, DIMM swap, reset by
-                         rst_mc_n, drained while its channel is offline.
+                         rst_mc_n, drained while its channel is offline; its
+                         command port can be held from the edge that takes a
+                         chosen write, with write data taken ahead meanwhile
+                         (up to nine lines, interface section 3.2).
     tb/mfs_upstream.sv   upstream driver and response checker: random valid gaps
                          and up_rsp_ready, write beats before, with or after their
                          request, response assembly and transfer rules.
@@ -66,9 +69,11 @@ The bench is made of the following files.::
   channel was offline when the write was steered, or because its command or a
   beat was not taken by the edge at which the ``CTRL`` write that takes the
   channel offline was accepted, sets that copy's failed bit of its granule.
-  The bit reads 1 once the channel is back online, and from then on demand
-  reads, reissues and background reads leave that copy of the granule alone.
-  A repair is never made from a copy that missed a write of its line.
+  A repair write that the channel drops as it goes offline (still in the
+  block's queue, or taken at one of those two edges) sets the bit in the same
+  way. The bit reads 1 once the channel is back online, and from then on
+  demand reads, reissues and background reads leave that copy of the granule
+  alone. A repair is never made from a copy that missed a write of its line.
 - Transfer rules: valid held and payload stable until taken on up_rsp, cmd and
   wdat (offline channels excepted, interface section 1); write beats only for
   taken write commands, last on the second; return port held ready while
@@ -284,6 +289,36 @@ grade's sign-off, run r26).::
                                 cycles behind it, for each channel: the missed
                                 copy's failed bit reads 1 once the channel is
                                 back.
+        offline_missed_repair_copy1  copy 1 swapped and failed in granules 310
+                                and 311, resilver from the first line of 310.
+                                The mirror command port stalls from the edge
+                                that takes the repair of line 32,763, while its
+                                write data port runs ahead, so the last four
+                                repairs wait in the queue when the failed bit
+                                clears (checked 0, with IRQ bit 5). CTRL 0x26
+                                is accepted and the port is released at that
+                                edge, CTRL 0x00 120 cycles later: copy 1's bit
+                                reads 1, and reads of lines 32,764 to 32,767
+                                with an uncorrectable copy 0 are poisoned and
+                                never reach copy 1.
+        offline_missed_repair_copy0  the same with copy 0 as target (granules
+                                300 and 301, CTRL 0x12): the bit reads 1, and
+                                reads of the four lines with an uncorrectable
+                                copy 1 are poisoned and never reach copy 0.
+        offline_missed_read_issue  channel 1 offline, block idle: a write to a
+                                granule whose copy 1 bit is clear, its beats
+                                taken 0 to 3 cycles ahead, then 0 to 5
+                                configuration reads and a read of another
+                                granule (24 rounds). Every read's command is
+                                valid within 4 cycles and measured by the read
+                                issue probe. At least one round must have the
+                                beats at the two edges before the write and
+                                three reads between.
+        offline_missed_alternating  channel 1 offline: 32 writes to new
+                                granules alternate with 32 reads, the beats of
+                                all writes sent ahead. Every read's command must
+                                be valid within 4 cycles. Fails on the current
+                                RTL (section 8).
     +test=directed_patrol +seed=1
         patrol_clean_clean_equal ... patrol_uncorrectable_uncorrectable
                                 one case per row of the patrol outcome table
@@ -374,10 +409,10 @@ grade's sign-off, run r26).::
     pair after a CTRL write, by 16 cycles.
 
     +period_ns=0.909 is added last by sign-off; clk_ref runs at 10 ns with a phase
-    drawn from the seed. All runs take about 6.5 s of processor time together
-    in Verilator on the full RTL, measured on a loaded machine: 0.04 to 0.4 s
-    each, and 3.7 s for directed_failover, whose resilver walk copies a whole
-    granule in about 150,000 of its 190,000 cycles.
+    drawn from the seed. Every run but directed_failover takes 0.04 to 0.4 s of
+    processor time in Verilator on the full RTL, measured on a loaded machine.
+    directed_failover runs 483,000 cycles, of which three resilver walks of a
+    whole granule take about 145,000 each (6 s in the simulator).
 
 3.1 Read issue probe
 --------------------
@@ -415,8 +450,6 @@ reissue ahead                               an uncorrectable first return not ye
                                             the acceptance on
 offline bit cleared ahead                   a ``CTRL`` write that cleared an offline bit
                                             within 64 cycles before the acceptance
-failed bit of a missed write being set      a mirrored write accepted while a channel was
-                                            offline, within 16 cycles before the acceptance
 reset                                       the read was lost to ``rst_mc_n``
 write waiting for the encoder               a write ahead that came out after the acceptance,
                                             two cycles after the write before it, since the
@@ -438,7 +471,10 @@ not passed on.
 The reasons are judged from the ports and can excuse a read that would have been
 late for another cause. The response port reason is the broadest: in random seed
 1 it leaves out 529 reads against 833 measured, since random traffic keeps
-``up_rsp`` busy most of the time. Every run prints its counts.
+``up_rsp`` busy most of the time. A write ahead that misses an offline copy is no
+reason, because the requirements allow none, but the encoder and response port
+reasons can still excuse such a read: in offline_missed_alternating they leave
+out 29 of the 32 reads, and 29 are late. Every run prints its counts.
 
 The workload measures in its isolated-read and mixed phases and prints the
 largest count as FIGURE read_issue_cycles; it fails only if fewer than 10
@@ -698,3 +734,19 @@ is caught in 10 of them by the comparison.
 - STATUS bits 0 and 1 (patrol and resilver active) are not checked; their
   exact timing is not specified.
 - Counter saturation at 2^32 - 1 is not reached.
+
+8.1 Known misses
+----------------
+
+The following case fails on the current RTL and stays in the bench, so
+directed_failover ends in BENCH FAIL on the base and on the grade.
+
+============================  ================================================
+Case                          Result on the current RTL
+============================  ================================================
+offline_missed_alternating    29 of 32 reads have their command valid after 5
+                              cycles. Each write to a new granule holds the
+                              next mirrored write until its failed bit has
+                              been passed to the map port (specification 3.7),
+                              and the read behind that write waits with it.
+============================  ================================================
