@@ -158,7 +158,7 @@ module mfs_steer
   // waits for steer_ready. A MAP_DATA access waits while a failed bit of a
   // missed write is to be set.
   assign intake_read   = intake_valid & (intake_op == OP_READ);
-  assign stream_lookup = (intake_read | (intake_valid & intake_map & ~map_write_wait & ~mk_valid)) & ~mark_take;
+  assign stream_lookup = (intake_read | (intake_valid & intake_map & ~map_write_wait & ~mark_wait)) & ~mark_take;
 
   // ==========================================================================
   // Map port
@@ -169,6 +169,9 @@ module mfs_steer
   // further missed write, and with it the mirrored writes, waits behind it.
   // Its copy is offline until the bit is set, since the CTRL write that
   // brings the channel back waits for it, so no read's choice depends on it.
+  // A bit in the row of the pending write, or of the row last written from
+  // it, is merged into that row without a read, so that a stream of missed
+  // writes to one row costs one port cycle for each write back.
   // A map write reads its row and writes it back in the next cycle if the
   // port is free, or else holds it as the pending write until a free cycle.
   // Lookups see the held write through the forward below. One write is in
@@ -198,7 +201,13 @@ module mfs_steer
   logic                    pend_value;
   logic [127:0]            pend_row;
   logic                    pend_clk;
+  logic                    pend_row_clk;
   logic                    pend_same;
+  logic                    pend_merged;
+  logic                    row_known;
+  logic                    known_valid;
+  logic                    mark_merge;
+  logic                    mark_wait;
   logic                    aux_same;
 
   assign aux_rmw   = aux_valid & aux_write & ~aux_map[1];
@@ -213,12 +222,16 @@ module mfs_steer
 
   // A CTRL write that brings a channel back waits until every request ahead
   // has entered the queues and every failed bit of a missed write is set.
-  assign online_wait = ctrl_online & (dec_valid | st_valid | mark_busy);
+  assign online_wait = ctrl_online & (dec_valid | st_valid | mark_busy | pend_merged);
 
-  assign mark_take = mk_valid & ~mark_skip & ~clear_active & ~aux_rmw & (~intake_read | mk_urgent);
+  // Merged bits are not forwarded, so MAP_DATA accesses wait for them
+  assign mark_wait  = mk_valid | pend_merged;
+  assign mark_merge = mk_valid & ~mark_skip & ~clear_active & ~aux_rmw & row_known & (pend_copy == mk_copy) & (pend_granule[14:7] == mk_granule[14:7]);
+
+  assign mark_take = mk_valid & ~mark_skip & ~mark_merge & ~clear_active & ~aux_rmw & (~intake_read | mk_urgent);
   assign mk_grant  = mark_take & ~pend_valid;
   assign mm_grant = mm_valid & ~mk_valid & port_free & ~aux_rmw & ~pend_valid;
-  assign mk_ready = mk_grant | mark_skip;
+  assign mk_ready = mk_grant | mark_skip | mark_merge;
   assign mm_ready = mm_grant;
 
   // A bit just set by the last mark needs no second write, until another
@@ -353,11 +366,19 @@ module mfs_steer
   // Pending map write
   // ==========================================================================
 
+  // The pending row, or the row last written from it until another write,
+  // holds the macro's newest contents of that row
+  assign row_known = pend_valid | known_valid;
+
   always_ff @(posedge clk) begin
     if (rst_logic) begin
-      pend_valid <= 1'b0;
+      pend_valid  <= 1'b0;
+      pend_merged <= 1'b0;
+      known_valid <= 1'b0;
     end else begin
-      pend_valid <= hold_now | (pend_valid & ~drain_now & ~aux_rmw);
+      pend_valid  <= hold_now | mark_merge | (pend_valid & ~drain_now & ~aux_rmw);
+      pend_merged <= mark_merge | (pend_merged & ~drain_now);
+      known_valid <= drain_now | (known_valid & ~write_now & ~clear_active);
     end
   end
 
@@ -368,11 +389,25 @@ module mfs_steer
     .gated_clk (pend_clk)
   );
 
+  mfs_clock_gate u_pend_row_gate (
+    .clk       (clk),
+    .enable    (hold_now | mark_merge | rst_logic),
+    .test_mode (test_mode),
+    .gated_clk (pend_row_clk)
+  );
+
   always_ff @(posedge pend_clk) begin
-    pend_row     <= aux_row;
     pend_copy    <= aux_map[0];
     pend_granule <= aux_granule;
     pend_value   <= aux_value;
+  end
+
+  always_ff @(posedge pend_row_clk) begin
+    if (hold_now) begin
+      pend_row <= aux_row;
+    end else begin
+      pend_row <= pend_row | (128'd1 << mk_granule[6:0]);
+    end
   end
 
   // ==========================================================================
@@ -860,6 +895,6 @@ module mfs_steer
 
   // A request may enter decode only if cycle 2 can take it whatever its kind:
   // room in both queues, a tag, and a map port that no map access holds.
-  assign steer_ready = ~clear_active & ~(intake_read & mark_take) & ~(intake_map & mk_valid) & ~map_write_wait & ~online_wait & order_room & imm_room & tag_room;
+  assign steer_ready = ~clear_active & ~(intake_read & mark_take) & ~(intake_map & mark_wait) & ~map_write_wait & ~online_wait & order_room & imm_room & tag_room;
 
 endmodule
