@@ -2527,7 +2527,9 @@ package mfs_sequence;
     // Channel 1 offline: mirrored writes to new granules alternate with reads
     // of another granule, the beats of the writes sent ahead of them. Every
     // read's command is valid within 4 cycles.
-    static task automatic case_missed_alternating();
+    // Writes to granules stride apart alternate with reads, and every read must
+    // reach its command within limit cycles
+    static task automatic case_missed_alternating(string name, int stride, int limit);
       logic [511:0] data [32];
       int           latency [$];
       logic [29:0]  lines [$];
@@ -2539,9 +2541,9 @@ package mfs_sequence;
       int           largest;
       int           left_out [WAITS];
       string        reasons;
-      begin_case("offline_missed_alternating");
+      begin_case(name);
       ranges_off();
-      range_write(0, 450, 490, 1'b1);
+      range_write(0, 450, 490 + 32 * stride, 1'b1);
       ctrl_write(64'h20);
       wait_ctrl();
       tick(GRACE + 8);
@@ -2557,7 +2559,7 @@ package mfs_sequence;
       end
       tick(8);
       foreach (data[round]) begin
-        write_request({1'b0, line_at(450 + round, 30)}, data[round]);
+        write_request({1'b0, line_at(450 + stride * round, 30)}, data[round]);
         send(OP_READ, {1'b0, line_at(489, round)}, '0, '0, STATUS_OK, 1'b0, id);
         ids.push_back(id);
       end
@@ -2570,7 +2572,7 @@ package mfs_sequence;
       first   = -1;
       largest = 0;
       foreach (latency[index]) begin
-        if (latency[index] < 0 || latency[index] > ISSUE_LIMIT) begin
+        if (latency[index] < 0 || latency[index] > limit) begin
           late++;
           if (first < 0) begin
             first = index;
@@ -2598,7 +2600,7 @@ package mfs_sequence;
         fail($sformatf("%0d of the 32 reads logged", latency.size()));
       end else if (late > 0) begin
         fail($sformatf("%0d of 32 reads between writes that miss copy 1 over %0d cycles, largest %0d (first: line %h accepted at cycle %0d)",
-                       late, ISSUE_LIMIT, largest, lines[first], accepted[first]));
+                       late, limit, largest, lines[first], accepted[first]));
       end
       probe_on     = 1'b0;
       probe_strict = 1'b0;
@@ -2633,7 +2635,8 @@ package mfs_sequence;
       case_missed_repair(1);
       case_missed_repair(0);
       case_missed_read_issue();
-      case_missed_alternating();
+      case_missed_alternating("offline_missed_alternating", 1, ISSUE_LIMIT);
+      case_missed_alternating("offline_missed_alternating_rows", 128, ISSUE_LISTED);
       begin_case("failover_memory_check");
       check_memory();
       end_case();
