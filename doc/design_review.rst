@@ -538,9 +538,9 @@ that covers it.
 
 Simulation of the released RTL (releases 1.0 to 1.2.1, base and grade alike) found
 the faults F-1 to F-7 in the following table, three of which lose or corrupt data,
-and the read issue probe found F-8 on the mended RTL. The RTL was mended in every
-configuration and each configuration laid out again; L-14 and L-15 are findings of
-those layouts' first sign-off run. Each F row names the bench case that fails on the
+and the read issue probe found F-8 on the mended RTL, and simulation of that RTL F-9
+and F-10. The RTL was mended in every configuration and each configuration laid out
+again; L-14 and L-15 are findings of those layouts' first sign-off run. Each F row names the bench case that fails on the
 released RTL and passes on the mended one.
 
 .. list-table::
@@ -615,6 +615,29 @@ released RTL and passes on the mended one.
      - The room counts the head's pop, which the response unit gives from a
        register.
      - the read issue probe in the random runs
+   * - F-9
+     - A resilver repair still waiting in the target channel's queue when the
+       granule's failed bit was cleared, and then discarded by a ``CTRL`` write
+       that took the target offline, left the copy with the new DIMM's content
+       and its bit clear; reads and reissues took that content as good data.
+     - critical
+     - A repair write that its channel drops as it goes offline sets the copy's
+       failed bit of its granule, as a mirrored demand write does
+       (specification 3.4 and 3.7).
+     - ``offline_missed_repair_copy1``, ``offline_missed_repair_copy0``
+   * - F-10
+     - With a channel offline, a read that met the failed bit of a missed write
+       reached its command in 5 cycles, since the bit's row read took the map
+       port in the read's intake cycle; writes to new granules alternating with
+       reads gave 5 cycles for nearly every read, and 6 for one.
+     - serious
+     - The bit takes the port only when no read waits for it, or while a further
+       missed write waits behind it, and a bit in the held or last written map
+       row is merged without a read. Bits of different rows alternating with
+       reads at the full rate still give 5 cycles, listed as open
+       (specification 3.2).
+     - ``offline_missed_read_issue``, ``offline_missed_alternating``,
+       ``offline_missed_alternating_rows``; the read issue probe
    * - L-14
      - The grade's driver stage took a long net's buffer up by one step of twice the
        drive, and the net stayed over the grade's 320 ps slew limit, since most of

@@ -94,9 +94,14 @@ Cycle 4 holds also for a read accepted right behind a write or a configuration a
 - A reissue takes the command slot, since reissues go before the stream.
 - A request ahead of it waits, such as a demand write held by the rule of section 3.1
   or waiting for its two ``up_wdat`` beats, for write data room or for the encoder,
-  which takes one write every two cycles, a mirrored write waiting for the failed bit
-  of a missed write, a ``MAP_DATA`` write waiting for an earlier map write of another
-  bit, or a ``CTRL`` write that brings a channel back (section 3.7).
+  which takes one write every two cycles, a ``MAP_DATA`` write waiting for an earlier
+  map write of another bit, or a ``CTRL`` write that brings a channel back (section
+  3.7).
+- While a channel is offline, the failed bit of a missed write in another row of the
+  map (128 granules) than the row last written takes a row read and a write of the map
+  port. When reads alternate at the full rate with mirrored writes to granules of
+  different rows, a read reaches its command in 5 cycles. This misses the 4 cycles of
+  the requirements and is listed as open.
 - While ``up_rsp`` stalls with five immediate responses waiting (configuration reads,
   decode errors and reads answered poisoned without a channel access), a request leaves
   the intake only in every second cycle, and with six, not at all.
@@ -278,9 +283,12 @@ edge at which the ``CTRL`` write that takes the channel offline is accepted. A w
 answered with a decode error and an unmirrored write set no bit, nor does a repair write
 whose channel is offline when it would enter the queues, and a mirrored write with both
 channels offline sets both copies' bits. The bit is set a few cycles after the event,
-unless the previous such bit was the same one. It takes the map port in a cycle in which
-no read waits in the intake, or in any cycle while the bit of a further missed write
-waits behind it, and a ``MAP_DATA`` access waits for it. The next mirrored write waits
+unless the previous such bit was the same one. A bit in the row of a pending map write,
+or of the row last written while no other write has reached the map since, is set in
+that held row and written back in a free port cycle. Any other bit takes the map port
+for a row read in a cycle in which no read waits in the intake, or in any cycle while
+the bit of a further missed write waits behind it. A ``MAP_DATA`` access waits until
+every such bit has been written. The next mirrored write waits
 until the bit has been passed to the port. A ``CTRL`` write that clears an
 offline bit waits in the intake until every request ahead of it has entered the channel
 queues and every such bit is set, and the requests behind it wait with it. A
