@@ -2527,6 +2527,62 @@ package mfs_sequence;
     // Channel 1 offline: mirrored writes to new granules alternate with reads
     // of another granule, the beats of the writes sent ahead of them. Every
     // read's command is valid within 4 cycles.
+    // A MAP_DATA write of the pending row's bit must not overwrite the bits of
+    // missed writes merged into that row while reads hold the map port
+    static task automatic case_missed_merged_map_write();
+      logic [511:0] data [2];
+      bit           value;
+      int           id;
+      int           granule;
+      begin_case("offline_missed_merged_map_write");
+      ranges_off();
+      range_write(0, 600, 660, 1'b1);
+      ctrl_write(64'h20);
+      wait_ctrl();
+      tick(GRACE + 8);
+      for (int round = 0; round < 12; round++) begin
+        granule = 600 + 4 * round;
+        wait_quiet();
+        cfg_write(REG_MAP_ADDR, {46'h0, 2'd1, 1'b0, 15'(granule)});
+        wait_upstream();
+        tick(4);
+        foreach (data[index]) begin
+          data[index] = random_line();
+          write_beats(data[index]);
+        end
+        tick(4);
+        write_request({1'b0, line_at(granule, 5)}, data[0]);
+        for (int count = 0; count < 1 + round % 3; count++) begin
+          send(OP_READ, {1'b0, line_at(650, 16 * round + count)}, '0, '0, STATUS_OK, 1'b0, id);
+        end
+        write_request({1'b0, line_at(granule + 1, 5)}, data[1]);
+        for (int count = 0; count < 2 + round / 3; count++) begin
+          send(OP_READ, {1'b0, line_at(650, 16 * round + 8 + count)}, '0, '0, STATUS_OK, 1'b0, id);
+        end
+        cfg_write(REG_MAP_DATA, 64'h1);
+        wait_upstream();
+        tick(16);
+      end
+      ctrl_write(64'h0);
+      wait_ctrl();
+      for (int round = 0; round < 12; round++) begin
+        granule = 600 + 4 * round;
+        for (int offset = 0; offset < 2; offset++) begin
+          map_read(1, granule + offset, value);
+          if (value != 1'b1) begin
+            fail($sformatf("round %0d: copy 1's failed bit of granule %0d reads 0 after a write missed it",
+                           round, granule + offset));
+          end
+        end
+      end
+      for (int round = 0; round < 12; round++) begin
+        map_write(1, 600 + 4 * round, 1'b0);
+        map_write(1, 601 + 4 * round, 1'b0);
+      end
+      rest();
+      end_case();
+    endtask
+
     // Writes to granules stride apart alternate with reads, and every read must
     // reach its command within limit cycles
     static task automatic case_missed_alternating(string name, int stride, int limit);
@@ -2637,6 +2693,7 @@ package mfs_sequence;
       case_missed_read_issue();
       case_missed_alternating("offline_missed_alternating", 1, ISSUE_LIMIT);
       case_missed_alternating("offline_missed_alternating_rows", 128, ISSUE_LISTED);
+      case_missed_merged_map_write();
       begin_case("failover_memory_check");
       check_memory();
       end_case();
