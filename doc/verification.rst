@@ -322,6 +322,12 @@ grade's sign-off, run r26).::
         offline_missed_alternating_rows  the same with each write in a new map
                                 row (granules 128 apart): every read within
                                 the listed 5 cycles (specification 3.2).
+        offline_missed_merged_map_write  channel 1 offline, 12 rounds: a write
+                                to granule g, 1 to 3 reads, a write to g+1
+                                whose bit is merged into the held map row
+                                while reads hold the port, 2 to 5 reads, and a
+                                MAP_DATA write of copy 1's bit of g. Both bits
+                                of every round read 1 once the channel is back.
     +test=directed_patrol +seed=1
         patrol_clean_clean_equal ... patrol_uncorrectable_uncorrectable
                                 one case per row of the patrol outcome table
