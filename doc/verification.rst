@@ -539,36 +539,39 @@ bench_read_issue.patch       a demand write enters the       directed_order fail
 6 Mutants
 =========
 
-Sign-off draws 30 mutants over all modules and 20 in control logic. On the RTL
-that sets the failed bits of missed writes (specification 3.7), the bench
-without the cases below caught 21 of 30, against a bar of 26, and 19 of 20 in
-control logic. Mutant 24 of that draw was proved equivalent by the sign-off. Of
-the ten survivors, five sit in logic that the ports can reach, and a case of
-section 3 now catches each of them. Each of the five was rebuilt by hand in a
-copy of the RTL from the change that the draw gives, and the run that holds its
-case was run on it in the simulator and in Verilator: the run fails on the
-mutant and passes on the unchanged RTL. The same holds on the grade's RTL at
-0.833 ns. The sign-off's own mutant check has not been run on this bench. The
-caught mutants are listed in the following table.
+Sign-off draws 30 mutants over all modules and 20 in control logic. The draw
+comes from each expression's text, so it changes with the RTL. On the current
+RTL the bench catches 26 of 30, against a bar of 26, and 20 of 20 in control
+logic (sign-off's mutant check, run r39). Mutant 25 is proved equivalent by the
+sign-off, and mutant 17, which keeps a response slot from marking itself
+started, is set aside by its rule (case m16_slot_start of section 6.1 proves it
+equivalent). The cases of section 3 that were written for survivors are listed
+in the following table, with the numbers of the draw in which each was found:
+the draw of run r37's RTL, and mutant 16 of the current draw (c16). Each was rebuilt
+by hand in a copy of the RTL, and the run that holds its case fails on the
+mutant and passes on the unchanged RTL, in the simulator.
 
-======  ==================================  ============================  ============================================
-Mutant  Change                              Case and run                  First error on the mutant
-======  ==================================  ============================  ============================================
-4       the line match of repair entry 16   held_write_kills_entry,       "channel 1 write of line 002401a0 ... is
-        is not held while the head of the   directed_repair_queue         neither a demand write nor a repair from
-        order stays                                                       current data"
-22      the map write wait applies to       missed_bit_meets_map_data,    "offset 4: copy 0's failed bit of granule
-        ``MAP_DATA`` reads instead of       directed_failover             84 is clear after a MAP_DATA write of copy
-        writes                                                            1's bit"
-23      bit 11 of the granule in place 5    offline_missed_each_place,    "pass 0 round 15: copy 1's failed bit of
-        of the mirror channel's tracking    directed_failover             granule 00002a5f is clear after channel 1
-        of writes stuck at 0                                              missed a write of it"
-27      the same-bit test of the map write  missed_bit_meets_map_data,    as mutant 22, at offsets 4 and 5 of
-        wait takes the ``MAP_DATA`` write   directed_failover             channel 0
+======  ==================================  =================================  ============================================
+Mutant  Change                              Case and run                       First error on the mutant
+======  ==================================  =================================  ============================================
+4       the line match of repair entry 16   held_write_kills_entry,            "channel 1 write of line 002401a0 ... is
+        is not held while the head of the   directed_repair_queue              neither a demand write nor a repair from
+        order stays                                                            current data"
+22      the map write wait applies to       missed_bit_meets_map_data,         "offset 4: copy 0's failed bit of granule
+        ``MAP_DATA`` reads instead of       directed_failover                  84 is clear after a MAP_DATA write of copy
+        writes                                                                 1's bit"
+23      bit 11 of the granule in place 5    offline_missed_each_place,         "pass 0 round 15: copy 1's failed bit of
+        of the mirror channel's tracking    directed_failover                  granule 00002a5f is clear after channel 1
+        of writes stuck at 0                                                   missed a write of it"
+27      the same-bit test of the map write  missed_bit_meets_map_data,         as mutant 22, at offsets 4 and 5 of
+        wait takes the ``MAP_DATA`` write   directed_failover                  channel 0
         as one of copy 0
-108     the copy choice ignores channel 1   copy0_online_before_return,   "channel 1 read of line 0021000a tag 0 has
-        offline (control logic)             directed_failover             no demand read steered there"
-======  ==================================  ============================  ============================================
+108     the copy choice ignores channel 1   copy0_online_before_return,        "channel 1 read of line 0021000a tag 0 has
+        offline (control logic)             directed_failover                  no demand read steered there"
+c16     ``MAP_DATA`` accesses stop waiting  offline_missed_merged_map_write,   "round 9: copy 1's failed bit of granule
+        for merged bits a cycle after the   directed_failover                  637 reads 0 after a write missed it"
+        merge (``~drain_now`` stuck at 0)
+======  ==================================  =================================  ============================================
 
 Mutant 4 only shows when a demand write waits at the head of the order after
 the cycle in which its line was matched, so held_write_kills_entry holds the
@@ -581,10 +584,13 @@ write to channel 1 per round. The round that fails depends on the writes that
 channel 1 took before the case (round 15 in the simulator, 14 in Verilator).
 Mutant 108 reissues to copy 1 a read that was
 steered to copy 0 while channel 1 was offline, once the channel is back
-(specification 3.2).
+(specification 3.2). Mutant c16, mutant 16 of the current draw, lets a ``MAP_DATA`` write of the
+held row's bit replace that row while missed-write bits merged into it are not
+yet written, so those bits are lost; the case holds the map port with reads
+between the writes and the ``MAP_DATA`` write.
 
-The five mutants that stay are listed in the following table with the reason that
-no port shows them.
+The four mutants that survive in the current draw are listed in the following
+table with the reason that no port shows them.
 
 ======  ======================================  ==============================================
 Mutant  Change                                  Why no port shows it
@@ -607,11 +613,7 @@ Mutant  Change                                  Why no port shows it
 15      pacing synchronizer output inverted     A tick is a change of the synchronized bit, and
                                                 inverting the bit keeps every change. Proved to
                                                 change no output after a reset (section 6.1).
-16      a response slot never marks itself      The flag only keeps a slot from being picked
-        started                                 twice. No slot is picked while a second beat
-                                                waits to be sent, and the slot is freed when
-                                                its second beat leaves. Proved (section 6.1).
-26      reset value of the patrol compare       Every use of the entry number waits for its
+27      reset value of the patrol compare       Every use of the entry number waits for its
         stage's entry number                    valid bit, which is reset, and the number is
                                                 loaded at the edge that sets that bit. The
                                                 write row of the repair data macros follows it
@@ -619,10 +621,12 @@ Mutant  Change                                  Why no port shows it
                                                 (section 6.1).
 ======  ======================================  ==============================================
 
-Each of the five was also rebuilt by hand, and all 12 runs were run on it with
-every port of mfs traced at every ``clk_mc`` edge (scripts/port_trace.sv) and
-compared with the unchanged RTL. For mutants 8, 15, 16 and 26 every port is
-equal at every edge of every run. For mutant 14 only ``pri_wdat_data`` and
+On the RTL of run r37 each of these (then numbered 8, 14, 15 and 26) and the
+response slot's mutant were also rebuilt by hand, and all 12 runs were run on
+each with every port of mfs traced at every ``clk_mc`` edge
+(scripts/port_trace.sv) and compared with the unchanged RTL; this was not
+repeated on the current RTL. Every port was equal at every edge of every run but
+for mutant 14. For mutant 14 only ``pri_wdat_data`` and
 ``mir_wdat_data`` differ, at 429 edges of reset_mc and 1,790 of reset_random,
 and always while their valid is low. The comparison was made outside the bench
 and is not kept in the repository.
@@ -636,12 +640,8 @@ at all, so no check of it was added and mutant 14 stays. Mutant 8 moves a load
 within the cycle, which static timing sees and a simulation without delays does
 not.
 
-With the cases of section 3 the draw stands at 25 of 30 and 20 of 20 in control
-logic. The bar of 26 needs one more of the five above. Three of them are proved
-to change no output after a reset, and of the other two only mutant 14 reaches a
-port, in a payload that the interface leaves undefined. The bar is therefore out
-of reach of any bench without a change to the RTL; for mutants 8 and 14 this
-rests on the arguments above, not on a proof.
+With the cases of section 3 the draw stands at 26 of 30 and 20 of 20 in control
+logic, which meets both bars.
 
 6.1 Proofs of the survivors
 ---------------------------
@@ -666,8 +666,9 @@ delays, from a start of zeros:
   may be compared only while a named output of the unchanged copy is high, with
   the reason in the case.
 
-The cases are named after the draw in which they were written, and case
-m24_in_entry_reset is this draw's mutant 26. The outcomes on the current RTL are
+The cases are named after the draw in which they were written: case
+m16_slot_start is the current draw's mutant 17 and m24_in_entry_reset its
+mutant 27. The outcomes on the current RTL are
 listed in the following table.
 
 ======  ====================  ===================  ===========  ==========================================
@@ -676,8 +677,8 @@ Mutant  Module                Case                 Outcome      Condition of the
 15      mfs_patrol behind     m15_pace_inverted    equivalent   one synchronizer shared by both copies;
         the pacing                                              the changed copy reads its output inverted
         synchronizer
-16      mfs_rsp               m16_slot_start       equivalent   none
-26      mfs_patrol            m24_in_entry_reset   equivalent   the repair data memory's write row and
+17      mfs_rsp               m16_slot_start       equivalent   none
+27      mfs_patrol            m24_in_entry_reset   equivalent   the repair data memory's write row and
                                                                 data compared only with its write enable
                                                                 (``row_write``), which is the only time
                                                                 the memory takes them
@@ -707,15 +708,16 @@ undefined (above).
 The grade's RTL is the base's with gated macro clocks and without the macro reads
 that nothing uses (specification, sections 11.8 and 11.9), so sign-off draws the
 grade's mutants from its own RTL. The draw comes from each expression's text, so
-it holds the base's changes but for the ones that the grade's RTL moved. In run r37
-the grade's draw caught 25 of 30 and 20 of 20 in control logic, and its survivors
-are the base's 8, 14, 15, 16 and 26.
+it holds the base's changes but for the ones that the grade's RTL moved. On the
+current RTL the grade's draw is caught at 26 of 30 and 20 of 20 in control logic
+(sign-off's mutant check, run r39). Mutants 17 and 25 are proved equivalent by the
+sign-off, and the survivors are the base's 8, 14, 15 and 27.
 
-The changes of mutants 4, 22, 23, 27 and 108 are in code that the grade's patch
-leaves as it is. Each was rebuilt in a copy of the grade's RTL (rtl/ with
-designs/mfs_4800_rtl.patch) and its run fails there at 0.833 ns with the error
-of section 6, while all 12 runs pass on the unchanged grade's RTL. Mutants 8, 15,
-16 and 26 stay for the reasons of section 6. In the grade, mutant 14 (the read
+On the RTL of run r37 the changes of mutants 4, 22, 23, 27 and 108 of that draw,
+in code that the grade's patch leaves as it is, were rebuilt in a copy of the
+grade's RTL (rtl/ with designs/mfs_4800_rtl.patch), and each run failed there at
+0.833 ns with the error of section 6. Mutants 8, 15 and 27 stay for the reasons
+of section 6. In the grade, mutant 14 (the read
 enable of ``u_rdat1`` stuck at 1) no longer changes even the undefined payload:
 the macro's read clock gate has the read enable itself as its enable, so the
 macro is clocked only in the cycles in which that enable was high already, and
@@ -725,8 +727,8 @@ tests/grade_m14.patch in a copy of the grade's RTL and compares every port of al
 made for this section, found every port equal at every edge of all 12 runs. That
 is a comparison on the bench's runs, not a proof.
 
-None of the grade's survivors can reach a port, so its mutant row stays open in
-signoff/pending, against the bar of 26, as the base's does.
+None of the grade's survivors can reach a port. With 26 of 30 the grade meets
+the bar, as the base does.
 
 A further check that the bench does not make is ``make grade-ports``, in CI, which
 runs all 12 runs on the base's and the grade's RTL and compares every output and
