@@ -690,7 +690,8 @@ tests/survivors.toml. For mutant 15 the reset is the condition: from a start of
 zeros without a reset, the changed copy counts its first toggle as a change, so
 a later tick can come one toggle early. The cases m00_start_bad,
 m02_line_channel_bad and m19_hold_write_bad, changes that the bench catches,
-must find a trace (they were not run again on the current RTL), and
+must find a trace (all six cases ran on the current RTL with the expected
+outcome), and
 ``make survivor-proofs-bad`` sees the script fail on a
 mutant that the bench catches when it is expected to be equivalent, and on a
 change whose text is not in the RTL (tests/cases/survivors_bad.toml).
