@@ -56,9 +56,33 @@ proc net_pins {} {
   return $pins
 }
 
+# Repair leaves flip-flops as they are, so a flop that ends a failing setup
+# path may take a faster flavour of its own cell, of the same footprint.
+proc swap_endpoint_flavour {flavour} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [sta::sta_to_db_pin [get_property $path endpoint]]
+    if {$pin eq "NULL"} continue
+    set inst   [$pin getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} continue
+    set name [$master getName]
+    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $name -> stem own] || $own eq $flavour} continue
+    set faster [[ord::get_db] findMaster $stem$flavour]
+    if {$faster eq "NULL"} continue
+    $inst swapMaster $faster
+    puts "eco: [$inst getName] $name -> [$faster getName]"
+    incr swapped
+  }
+  return $swapped
+}
+
 set pins_before [net_pins]
 remove_fillers
 global_route -start_incremental
+if {$ECO_ENDPOINT_FLAVOUR ne ""} {
+  puts "eco: [swap_endpoint_flavour $ECO_ENDPOINT_FLAVOUR] flops at failing setup ends take the $ECO_ENDPOINT_FLAVOUR flavour"
+}
 # Each repair runs only where its check fails, so that a design that meets
 # timing keeps its cells.
 repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_CAP_MARGIN

@@ -68,8 +68,47 @@ puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
 # Trees
 # ------------------------------------------------------------------------------
 
+# Register clock gates may take another cell before the tree is built
+set swapped 0
+if {$CTS_REGISTER_GATE_CELL ne ""} {
+  set register_gate [[ord::get_db] findMaster $CTS_REGISTER_GATE_CELL]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $CTS_REGISTER_GATE_FROM} continue
+    $inst swapMaster $register_gate
+    incr swapped
+  }
+}
+puts "cts: $swapped register clock gates take $CTS_REGISTER_GATE_CELL"
+
+set gate_places {}
+foreach inst [$block getInsts] {
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+    dict set gate_places [$inst getName] [$inst getLocation]
+  }
+}
+
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
   -max_slew $CTS_MAX_SLEW -max_skew $CTS_MAX_SKEW -distance_between_buffers $CTS_BUFFER_DISTANCE
+
+# The tree moves a clock gate towards the registers that it clocks and leaves
+# the logic of its enable behind, so an enable path from a port can cross the
+# block twice. The enable's driver is moved beside its gate when it drives
+# nothing else; legalizing and repair follow below.
+set followed 0
+if {$CTS_GATE_ENABLE_FOLLOW} {
+  dict for {name place} $gate_places {
+    set gate [$block findInst $name]
+    if {[$gate getLocation] eq $place} continue
+    set net [[$gate findITerm ENA] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [$driver isDoNotTouch] || [[$driver getMaster] isSequential]} continue
+    $driver setLocation {*}[$gate getLocation]
+    $driver setPlacementStatus PLACED
+    incr followed
+  }
+}
+puts "cts: $followed clock gate enable drivers moved beside their gates"
 
 # ------------------------------------------------------------------------------
 # Macro clock pins on the register tree

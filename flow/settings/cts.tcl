@@ -58,6 +58,15 @@ set CTS_MACRO_GATES       0
 set CTS_MACRO_GATE_CELL   ICGx5_ASAP7_75t_L
 set CTS_MACRO_GATE_OFFSET -1.0
 
+# With 1, the driver of a clock gate's enable is moved beside the gate when
+# the tree has moved the gate and the driver feeds nothing else.
+set CTS_GATE_ENABLE_FOLLOW 0
+
+# Cell that the register clock gates, as synthesis maps them
+# (CTS_REGISTER_GATE_FROM), take before the tree; empty keeps them.
+set CTS_REGISTER_GATE_FROM ICGx1_ASAP7_75t_L
+set CTS_REGISTER_GATE_CELL ""
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------

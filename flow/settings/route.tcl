@@ -53,6 +53,10 @@ set ECO_HOLD_MARGIN  2
 set ECO_SLEW_MARGIN  20
 set ECO_CAP_MARGIN   10
 
+# Flavour that a flop at the end of a failing setup path takes before the
+# repair, a faster cell of the same footprint; empty leaves flops as they are.
+set ECO_ENDPOINT_FLAVOUR ""
+
 # ------------------------------------------------------------------------------
 # Extraction
 # ------------------------------------------------------------------------------

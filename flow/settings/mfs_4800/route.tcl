@@ -11,3 +11,11 @@
 # meet hold, and gave most mirror return bits a fifth hold buffer, in their
 # setup paths at SS. The value is just under 0 to stop that padding.
 set GRT_HOLD_MARGIN -0.001
+
+# ------------------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------------------
+
+# The last setup misses end at the mirror's write data room counter, whose
+# scan flops repair may not size
+set ECO_ENDPOINT_FLAVOUR SL
