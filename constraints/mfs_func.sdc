@@ -30,9 +30,9 @@ source constraints/mfs_common.sdc
 
 # Step 1 can go metastable when rst_mc_n is asserted, and its failure rate
 # rests on the time left to resolve before the next edge. Where
-# RESET_RESOLUTION is set (the DDR5-4800 grade), every path out of step 1 is
-# held that many ps under the period, so a met bound leaves at least that
-# much time at the slow corner.
+# RESET_RESOLUTION is set (the make include of each configuration), every
+# path out of step 1 is held that many ps under the period, so a met bound
+# leaves at least that much time at the slow corner.
 if {[info exists ::env(RESET_RESOLUTION)] && $::env(RESET_RESOLUTION) ne ""} {
   set step_one_bound [expr {$mc_period - $::env(RESET_RESOLUTION)}]
   # Tightening only: step 1 keeps RESET_RESOLUTION ps of its period for resolution

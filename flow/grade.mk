@@ -15,6 +15,8 @@ PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_CONFIG ?= signoff/mfs.toml
 GRADE_KIT       =
 GRADE_RTL       =
+RESET_RESOLUTION = 300
+export RESET_RESOLUTION
 else ifeq ($(GRADE),mfs_4800)
 DESIGN_FILE    ?= designs/mfs_4800.json
 GRADE_RTL       = build/mfs_4800/rtl/patched.ok

@@ -19,11 +19,13 @@ gds   = "$flow/final/mfs_final.gds"
 # Modes
 # ------------------------------------------------------------------------------
 
-# The constraints take the clk_mc period, in ps, from CLK_MC_PERIOD.
+# The constraints take the clk_mc period, in ps, from CLK_MC_PERIOD. In the
+# functional mode every path out of reset step 1 keeps RESET_RESOLUTION ps of
+# the period for resolution.
 [[mode]]
 name = "func"
 sdc  = ["constraints/mfs_func.sdc"]
-vars = { CLK_MC_PERIOD = "909" }
+vars = { CLK_MC_PERIOD = "909", RESET_RESOLUTION = "300" }
 
 [[mode]]
 name = "shift"
