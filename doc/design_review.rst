@@ -540,7 +540,8 @@ Simulation of the released RTL (releases 1.0 to 1.2.1, base and grade alike) fou
 the faults F-1 to F-7 in the following table, three of which lose or corrupt data,
 and the read issue probe found F-8 on the mended RTL, and simulation of that RTL F-9
 and F-10. The RTL was mended in every configuration and each configuration laid out
-again; L-14 and L-15 are findings of those layouts' first sign-off run. Each F row names the bench case that fails on the
+again; L-14 and L-15 are findings of those layouts' first sign-off run, L-16 and L-17
+of the first run after F-9 and F-10 (run r39). Each F row names the bench case that fails on the
 released RTL and passes on the mended one.
 
 .. list-table::
@@ -654,3 +655,19 @@ released RTL and passes on the mended one.
      - An unknown digit of the base matches any digit of the grade, and each run
        prints how many edges matched only so.
      - run r37: 12 of 12 runs identical, 4,572 edges of ``reset_mc`` matched so
+   * - L-16
+     - The clock tree moved the grade's mirror write data output gate 40 um towards
+       its flops and left its enable logic behind, so the enable path from
+       ``mir_wdat_ready`` failed setup by 39.2 ps at SS (run r39).
+     - serious
+     - In the grade the enable's driver follows its gate, register clock gates take
+       the SLVT cell, and a flop that ends a failing setup path after routing takes
+       its SLVT flavour (runs/r39_make_signoff.rst).
+     - run r40: the grade's slack check
+   * - L-17
+     - Without a bound the ECO kept 214.2 ps after reset step 1, 140 years for six
+       instances against 1,000 (run r39).
+     - serious
+     - The base and the ECO take the grade's bound: every path out of step 1 keeps
+       300 ps of the period (specification 6.3).
+     - run r40: ``make reset-mtbf`` and ``make eco-reset-mtbf``

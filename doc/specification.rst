@@ -501,8 +501,8 @@ time plus the hold time of the D pin at the flip-flop's clock slew, the widest o
 both data edges and data slews up to 80 ps. The resolution time is the least setup
 slack of the paths from step 1 to its loads, that is, the period less the path delay,
 setup time, uncertainty and derates as the timing gives them. Where a maximum delay
-holds those paths (the grade, section 11.7), it is the slack under the bound plus the
-period less the bound, which is the same figure. The clock-to-output time
+holds those paths (section 11.7), it is the slack under the bound plus the period less
+the bound, which is the same figure. The clock-to-output time
 is part of that path delay and is listed for comparison. The assertion rate is an
 assumption: one assertion of ``rst_mc_n`` a second in every instance, far above the rate
 of power-on and recovery resets.
@@ -867,13 +867,14 @@ the stage (run r34), and is not done.
 11.7 Reset step
 ---------------
 
-The grade's constraints hold every path out of reset step 1 to a maximum delay of the
-period less 300 ps, 533 ps at 0.833 ns (constraints/mfs_func.sdc, with
-``RESET_RESOLUTION``, which the grade's make variables and its sign-off mode set). A
-path that meets the bound keeps at least 300 ps to resolve at SS, so six instances
-keep 1,000 years up to a tau of 13.3 ps. The bound is a tightening exception of the
-grade's functional mode alone: the base and the ECO keep over 460 ps on these paths
-without it, and scan shift does not use step 1. Synthesis is not given the bound, since
+The constraints hold every path out of reset step 1 to a maximum delay of the period
+less 300 ps, 533 ps at 0.833 ns in the grade and 609 ps at 0.909 ns in the base and
+the ECO (constraints/mfs_func.sdc, with ``RESET_RESOLUTION``, which each
+configuration's make variables and sign-off mode set). A path that meets the bound
+keeps at least 300 ps to resolve at SS, so six instances keep 1,000 years up to a tau
+of 13.3 ps. The bound is a tightening exception of the functional mode alone, since
+scan shift does not use step 1. The base and the ECO take it from run r40, after the
+ECO of run r39 kept 214.2 ps without it. Synthesis is not given the bound, since
 its five paths have one gate and no wire there; their length is the wire to the
 ready registers at the east, west and north edges, which the layout stages see (run
 r34).

@@ -69,6 +69,10 @@ r36    ea97cee           4800      73,312 cells     +27.8    0        +6.3   n/r
 r37    d570983           signoff   73,415 placed    +29.8    0        +9.1   n/r       0      30,504 core
 r37    d570983           ECO       74,273 placed    +22.3    0        +9.5   n/r       0      30,504 core
 r37    d570983           4800      73,312 cells     +25.4    0        +6.3   n/r       0      30,504 core
+r38    eda47c6           mutants   26 of 30 caught  n/a      n/a      n/a    n/a       n/a    n/a
+r39    eda47c6           signoff   74,737 placed    +30.1    0        +8.2   n/r       0      30,504 core
+r39    eda47c6           ECO       75,783 placed    +17.0    0        +8.9   n/r       0      30,504 core
+r39    eda47c6           4800      74,418 cells     -39.2    -140.2   +5.4   n/r       0      30,504 core
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -173,3 +177,11 @@ placement), not a routing overflow.
   mended.
 - r37_make_signoff.rst: ``make signoff`` of commit d570983, the mended RTL, all three
   configurations; the ECO's sign-off run again after the kernel stopped it for memory.
+- r38: sign-off's mutant check (``--only lock,design,bench,mutants``) of the base and
+  the grade on the RTL of F-9 and F-10 with the bench's case for mutant 16: 26 of 30
+  and 20 of 20 in control logic in each, survivors 8, 14, 15 and 27
+  (doc/verification.rst, sections 6 and 7); no record of its own.
+- r39_make_signoff.rst: ``make signoff`` of commit eda47c6 (F-9 and F-10): base and
+  ECO at SIGNOFF PASS, the grade failed setup by 39.2 ps on the enable of a clock gate
+  that the tree had moved, and the ECO's reset step kept 214.2 ps (140 years); trials
+  of the grade's fix.
