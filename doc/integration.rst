@@ -533,11 +533,11 @@ ways.
   current at the macro row (section 11.4).
 - The grade's constraints hold every pin to 320 ps of transition, and the grade's view
   set holds the same limit in its SDC.
-- Every path out of reset step 1 is held to 533 ps, so that the step keeps at least
-  300 ps to resolve after an assertion of ``rst_mc_n`` (specification, section 11.7).
-  The bound lies inside the block and asks nothing of the top. In run r37 the step
-  keeps 414.0 ps, an MTBF of 2.7e10 years for six instances at one assertion a second
-  in each (``make reset-mtbf GRADE=mfs_4800``).
+- Every path out of reset step 1 is held to 533 ps (609 ps in the base and the ECO),
+  so that the step keeps at least 300 ps to resolve after an assertion of ``rst_mc_n``
+  (specification, section 11.7). The bound lies inside the block and asks nothing of
+  the top. In run r40 the step keeps 407.5 ps, an MTBF of 1.4e10 years for six
+  instances at one assertion a second in each (``make reset-mtbf GRADE=mfs_4800``).
 
 The grade's scan chains have the base's ports and clocks, but lengths and polarities of
 their own. The chains of run r37 (``make scan-sim`` on the grade's final netlist) are

@@ -532,10 +532,11 @@ MTBF, six instances        2.1e21 s (6.8e13 years)     run r16
 The result rests on tau. At 0.63 V the latch's metastable point lies near the
 transistors' threshold voltage, where the gain-bandwidth is lower than a full-swing
 inverter delay suggests. Six instances keep an MTBF of 1,000 years up to a tau of
-22.0 ps, about twice the estimate. The layout of the RTL mended after release 1.2.1
-(run r37) keeps 367.5 ps of resolution time, 3.4e8 years for six instances, and 1,000
-years up to a tau of 16.3 ps. A circuit simulation of the latch at SS has not been
-run.
+22.0 ps, about twice the estimate. Every configuration holds the paths out of step 1
+to the period less 300 ps (section 11.7). Under that bound the base of run r40 keeps
+418.8 ps of resolution time, 4.6e10 years for six instances and 1,000 years up to a tau
+of 18.6 ps, and the ECO 392.0 ps (3.6e9 years, up to 17.4 ps). A circuit simulation of
+the latch at SS has not been run.
 
 6.4 Scan
 --------

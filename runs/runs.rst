@@ -73,6 +73,9 @@ r38    eda47c6           mutants   26 of 30 caught  n/a      n/a      n/a    n/a
 r39    eda47c6           signoff   74,737 placed    +30.1    0        +8.2   n/r       0      30,504 core
 r39    eda47c6           ECO       75,783 placed    +17.0    0        +8.9   n/r       0      30,504 core
 r39    eda47c6           4800      74,418 cells     -39.2    -140.2   +5.4   n/r       0      30,504 core
+r40    51047bc           signoff   74,675 placed    +15.9    0        +8.8   n/r       0      30,504 core
+r40    51047bc           ECO       75,737 placed    +27.5    0        +9.0   n/r       0      30,504 core
+r40    51047bc           4800      74,086 cells     +4.1     0        +2.6   n/r       0      30,504 core
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -185,3 +188,8 @@ placement), not a routing overflow.
   ECO at SIGNOFF PASS, the grade failed setup by 39.2 ps on the enable of a clock gate
   that the tree had moved, and the ECO's reset step kept 214.2 ps (140 years); trials
   of the grade's fix.
+- r40_make_signoff.rst: ``make signoff`` of commit 51047bc: the grade at SIGNOFF PASS,
+  the base and the ECO failed one gate-level run each (random seed 1 on the final
+  netlist, one read at 5 cycles, cause not found); the grade's timing model missed the
+  hold tolerance by 0.2 ps; the reset step keeps at least 392.0 ps in every
+  configuration.

@@ -20,98 +20,111 @@ teal `u_retry`, green `u_rdec_pri` and `u_rdec_mir`, yellow `u_repq`, purple
 The base's picture is runs/img/units.png. Both show the layouts before the RTL
 mends below; the current layouts keep the outline, pins, macros and floorplan.
 
-**Not signed off.** After release 1.2.1 the RTL of every configuration was mended
-(doc/design_review.rst, section 8): a copy that misses a mirrored write while its
-channel is offline now gets its failed bit, a failed bit stops the reissue of its own
-granule's reads only, resilver copies its start granule whole, and a read behind a
-write or a `MAP_DATA` access reaches its command in 4 cycles. The bench gained a case
-for each, a read issue probe over every demand read, and the output timing check again.
-All three configurations were laid out anew. Run r37 is `make signoff` from a clean
-clone of commit d570983 beside the working checkout, so that the sign-off's lock check
-ran and passed. 40 of its 41 steps passed. The ECO's sign-off was stopped by the
-kernel for memory, while the power tables and a CI run were running beside it, and
-was run again on the same build (runs/r37_make_signoff.rst). The base and the ECO end
-at SIGNOFF OPEN with only their mutant rows open (25 of 30 against a bar of 26), and
-so does the grade, with 28 checks passed. Every own check passed. The grade takes
-49.4 mW at TT on the workload, against at most 60 mW. No configuration is at SIGNOFF
-PASS, and `signoff run --release` was not run, because the mutant rows are open and it
-allows nothing open. The commits after d570983 change documents, records,
-runs/signoff.csv, the generated tables and one line of CI's floorplan check (the
-netlist's share of the frozen core is reported), and none changes a build input or a
-step of `make signoff`, so every figure below holds for that commit. All runs are
-listed in [runs/runs.rst](runs/runs.rst). Releases 1.0 and 1.2.1 are rebuilt from
-commit fb952cf (`make released` checks the base and the ECO there), releases 1.1 and
-1.2 of the grade from 42e2749 and 5319c06.
+**Status.** After release 1.2.1 the RTL of every configuration was mended twice
+(doc/design_review.rst, section 8). The second mends set a copy's failed bit also for
+a repair write that its channel drops as it goes offline (F-9), and keep a read
+within 4 cycles when it meets the failed bit of a missed write (F-10), except for the
+case listed below. Run r40 is `make signoff` from a clean clone of commit 51047bc
+beside the working checkout, at 12 threads, in 1 h 21 min, with the lock check
+passed; 38 of its 41 steps passed. Its verdicts are:
+
+- The DDR5-4800 grade: **SIGNOFF PASS** (29 checks), at 49.2 mW on the workload
+  against at most 60 mW. Its own step `handoff-grade` failed: the hold slack of
+  `pri_wdat_ready` in the grade's SS timing model is 15.2 ps below flat timing, against
+  a tolerance of 15.0 ps (the model errs on the safe side).
+- The base and the ECO: SIGNOFF FAIL, each on one of 24 gate-level runs (random seed 1
+  on the final netlist, one read at 5 cycles, open items below). Every other check
+  passed, 27 in the base and 28 in the ECO. The two runs are now pending rows, so a
+  new sign-off of these layouts would end at SIGNOFF OPEN.
+
+`signoff run --release` was not run. The commits after 51047bc change documents,
+records, runs/signoff.csv and signoff/pending, and none changes a build input, so
+every figure below holds for that commit. Run r39 (commit eda47c6) found the grade
+failing setup on the enable of a clock gate that the tree had moved (L-16) and the
+ECO's reset step short of 1,000 years (L-17); commits 15a0b2c and 51047bc mend both
+(runs/r39_make_signoff.rst). All runs are listed in [runs/runs.rst](runs/runs.rst).
+Releases 1.0 and 1.2.1 are rebuilt from commit fb952cf (`make released` checks the
+base and the ECO there), releases 1.1 and 1.2 of the grade from 42e2749 and 5319c06.
 
 ## Targets and results
 
 The following table holds the specification's targets against the results of run
-r37, `make signoff` from a clean checkout of commit d570983, with release 1.2.1 of the
+r40, `make signoff` from a clean checkout of commit 51047bc, with release 1.2.1 of the
 grade (run r35) in the last column. The base runs on the installed kit, the ECO and
 the grade on the updated kit (12% more wire capacitance on M1 to M7, banned cells). The
 macros have typical views only, so timing and power that rest on them are estimates.
 Release 1.0's base and ECO figures are in runs/r35_make_signoff.rst.
 
-| Target | Limit | Base, run r37 | ECO, run r37 | Grade, run r37 | Grade 1.2.1, run r35 |
+| Target | Limit | Base, run r40 | ECO, run r40 | Grade, run r40 | Grade 1.2.1, run r35 |
 |---|---|---|---|---|---|
 | Clock `clk_mc` | 0.909 ns, and 0.833 ns for the grade | 0.909 ns | 0.909 ns | 0.833 ns | 0.833 ns |
-| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | +29.8 ps (func), +741.8 ps (shift) | +22.3 ps (func), +739.4 ps (shift) | +25.4 ps (func, `u_wdat_out_gate` enable of the mirror), +621.8 ps (shift) | +23.8 ps (func), +628.0 ps (shift) |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +25.1 ps at SS, +9.1 ps at FF | +25.8 ps at SS, +9.5 ps at FF | +25.5 ps at SS, +6.3 ps at FF (both modes) | +17.3 ps at SS, +2.9 ps at FF |
-| Port budgets from the mean clock arrival | 360 / 320 / 500 ps | met (sign-off) | met | met; worst input setup +25.4 ps (`mir_wdat_ready`), input hold +11.0 ps (`make port-slack`) | met; +34.6 ps (`mir_wdat_ready`) |
-| Read request to channel command | <= 4 cycles | 4, the largest of every measured read (bench `workload`; random runs fail over 4) | 4 | 4 (3.33 ns) | 4 (isolated reads only) |
+| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | +15.9 ps (func, `mir_wdat_ready`), +732.2 ps (shift) | +27.5 ps (func), +728.8 ps (shift) | +4.1 ps (func, `mir_wdat_ready` to the mirror's write tracker), +674.4 ps (shift) | +23.8 ps (func), +628.0 ps (shift) |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +27.3 ps at SS, +8.8 ps at FF | +27.4 ps at SS, +9.0 ps at FF | +14.0 ps at SS, +2.6 ps at FF (`up_wdat_data[35]`) | +17.3 ps at SS, +2.9 ps at FF |
+| Port budgets from the mean clock arrival | 360 / 320 / 500 ps | met (sign-off) | met | met; worst input setup +4.1 ps (`mir_wdat_ready`), input hold +2.6 ps (`make port-slack`) | met; +34.6 ps (`mir_wdat_ready`) |
+| Read request to channel command | <= 4 cycles | 4, the largest of every measured read (bench `workload`; random runs fail over 4); **5 while a channel is offline and reads alternate at the full rate with mirrored writes to granules of different failed-map rows (listed, open)** | 4; 5 in the same case | 4 (3.33 ns); 5 in the same case | 4 (isolated reads only) |
 | Sustained demand writes | <= 2.0 cycles a line | 2.000 | 2.000 | 2.000 | 2.000 |
 | Sustained demand reads | <= 2.0 cycles a line | 2.000 | 2.000 | 2.000 | 2.000 |
-| SLVT share | <= 28% of instances | 6.00% (`make final-check`) | 5.97% | 10.67% | 6.04% |
-| Static IR drop at the worst bump offset | <= 2% per rail | VDD 1.06%, VSS 1.92% | VDD 1.06%, VSS 1.92% | VDD 0.53%, VSS 0.78% | VDD 0.44%, VSS 0.81% |
+| SLVT share | <= 28% of instances | 5.96% (`make final-check`) | 5.97% | 10.70% | 6.04% |
+| Static IR drop at the worst bump offset | <= 2% per rail | VDD 1.06%, VSS 1.92% | VDD 1.06%, VSS 1.92% | VDD 0.45%, VSS 0.78% | VDD 0.44%, VSS 0.81% |
 | Slew, capacitance, fanout | Liberty's limits; 320 ps on every pin for the grade | pass, 13 of 13 | pass, 13 of 13 | pass, 13 of 13, every pin held to 320 ps | pass, 13 of 13 |
-| Clock-pin slew at TT | <= 60 ps | 46.2 ps at any tree pin (`make clock-report`) | 50.0 ps | 55.8 ps | 47.8 ps |
-| Port registers from the mean arrival | 5% of the period or 30 ps | 14.8 ps at SS | 15.8 ps | 11.6 ps | 10.4 ps |
-| Macro clock pins from the flip-flops' mean | about 45 ps (plan) | 24.7 ps at SS | 25.6 ps | 23.7 ps, behind their gates | 21.0 ps |
-| Macro clock gate enables | setup at SS, hold at FF | n/a | n/a | 13 of 13 met; least setup +64.9 ps at SS (`u_rdat2` read gate), least hold +80.9 ps at FF (`make gate-enables`) | 13 of 13 met; +65.0 ps |
+| Clock-pin slew at TT | <= 60 ps | 48.8 ps at any tree pin (`make clock-report`) | 52.7 ps | 47.8 ps | 47.8 ps |
+| Port registers from the mean arrival | 5% of the period or 30 ps | 19.7 ps at SS | 23.1 ps | 11.1 ps | 10.4 ps |
+| Macro clock pins from the flip-flops' mean | about 45 ps (plan) | 23.0 ps at SS | 26.2 ps | 42.1 ps, behind their gates | 21.0 ps |
+| Macro clock gate enables | setup at SS, hold at FF | n/a | n/a | 13 of 13 met; least setup +58.6 ps at SS (`u_rdat0` read gate), least hold +80.8 ps at FF (`make gate-enables`) | 13 of 13 met; +65.0 ps |
 | Outline | die 32,248 to 32,249 um2, 4:3 | die 207.360 x 155.520 um, 32,248.6 um2 | unchanged (frozen) | unchanged (fixed figures, frozen) | unchanged |
-| Pins, pin order, macros | the base's, for the ECO and the grade | n/a | 0 of 1,973 pins and 0 of 8 macros differ | the same (`make grade-frozen`) | the same |
-| Routing | M1 to M7, M7 tracks reserved | pass; 0 signal shapes on reserved tracks | pass; 0 | pass; 0 | pass; 0 |
+| Pins, pin order, macros | the base's, for the ECO and the grade | n/a | the same (`make eco-frozen`) | the same (`make grade-frozen`) | the same |
+| Routing | M1 to M7, M7 tracks reserved | pass; 0 signal shapes on reserved tracks | pass | pass | pass; 0 |
 | DRC | no class beyond a stock block's | pass | pass | pass | pass |
 | LVS, equivalence, crossings | sign-off | pass | pass | pass | pass |
-| Gate-level simulation, with the output timing check | sign-off | pass, 24 of 24 | pass, 24 of 24 | pass, 24 of 24 | pass, 24 of 24 (without it) |
+| Gate-level simulation, with the output timing check | sign-off | **23 of 24**: random seed 1 on the final netlist fails (open items) | **23 of 24**, the same run | pass, 24 of 24 | pass, 24 of 24 (without it) |
 | Every port against the base, every cycle | the grade's promise | n/a | n/a | 12 of 12 runs identical; in `reset_mc` 4,572 edges equal only where the base's write data payload is unknown, with valid low (`make grade-ports`) | 12 of 12 identical |
-| Logic cells | about 48,000 | 56,981 (sign-off's count, buffers and ties aside) | n/a (same RTL) | 56,991 (patched RTL) | 51,890 |
+| Logic cells | about 48,000 | 57,218 (sign-off's count, buffers and ties aside) | n/a (same RTL) | 57,486 (patched RTL) | 51,890 |
 | Scan chains | <= 600 flops each | 36 chains, at most 558, all shift (`make scan-sim`) | all shift | 36 chains, at most 559, all shift | 36 chains, at most 537 |
-| Hold buffers | none set | 5,354: scan 836, macros 420, ports 3,429, register to register 669 | 5,354 | 4,234: scan 622, macros 165, ports 2,481, register to register 966 | 3,810 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 25 of 30 (open), and 20 of 20 | 25 of 30 (open), 20 of 20 | 25 of 30 (open) on its own draw, and 20 of 20 | 25 of 30 (open) |
-| RTL coverage | 90% of lines and branches | 99.2% lines, 98.6% branches | same | 99.3% lines, 98.4% branches | 98.9%, 98.6% |
-| Power, TT, workload | the grade from 1.2: at most 60 mW | 78.5 mW (SS 75.0, FF 84.3; `make power-table RUN=r37`) | 78.9 mW (sign-off's power check) | 49.4 mW (SS 45.8, FF 56.1; `make power-table GRADE=mfs_4800 RUN=r37`) | 47.1 mW (SS 43.5, FF 53.3) |
-| Macro power at TT: limits' part, Liberty part | none set | n/r | n/r | 20.9 mW, 5.7 mW | 20.9 mW, 5.2 mW |
-| Reset step 1: resolution time, MTBF of six instances | 1,000 years a chip (specification 6.3; `make reset-mtbf`) | 367.5 ps, 3.4e8 years (1,000 years up to a tau of 16.3 ps) | 316.1 ps, 2.5e6 years (up to 14.0 ps) | 414.0 ps, 2.7e10 years, under a bound of 533 ps (up to 18.3 ps) | 344.9 ps, 3.6e7 years |
-| Banned cells of the kit update | none after the ECO, none in the grade | 856 in the base (`make kit-timing`) | 0 (`make eco-banned`) | 0 (`make grade-banned`) | 0 |
-| Cells changed by the ECO | <= 5% beside the replacements | n/a | 105 of 73,415 (0.14%), 856 banned rebuilt with 1,712 cells | n/a | n/a |
+| Hold buffers | none set | 5,927: scan 1,079, macros 569, ports 3,148, register to register 1,131 | 5,927 | 3,244: scan 622, macros 172, ports 2,067, register to register 383 | 3,810 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 20 of 20 | 26 of 30, 20 of 20 | 26 of 30 on its own draw, and 20 of 20 | 25 of 30 (open) |
+| RTL coverage | 90% of lines and branches | 99.1% lines, 98.6% branches | same | 99.3% lines, 98.6% branches | 98.9%, 98.6% |
+| Power, TT, workload | the grade from 1.2: at most 60 mW | 79.4 mW (sign-off's power check) | 79.9 mW | 49.2 mW | 47.1 mW (SS 43.5, FF 53.3) |
+| Reset step 1: resolution time, MTBF of six instances | 1,000 years a chip (specification 6.3; `make reset-mtbf`) | 418.8 ps under a bound of 609 ps, 4.6e10 years (1,000 years up to a tau of 18.6 ps) | 392.0 ps, 3.6e9 years (up to 17.4 ps) | 407.5 ps under a bound of 533 ps, 1.4e10 years (up to 18.0 ps) | 344.9 ps, 3.6e7 years |
+| Banned cells of the kit update | none after the ECO, none in the grade | 1,055 in the base (`make kit-timing`) | 0 (`make eco-banned`) | 0 (`make grade-banned`) | 0 |
+| Cells changed by the ECO | <= 5% beside the replacements | n/a | 221 of 74,675 (0.30%), 1,055 banned rebuilt with 2,110 cells | n/a | n/a |
 
-The mended RTL holds about 11% more logic cells than release 1.0's (the write
-trackers of both channels, the held map write and the per-granule compare of the retry
-table), so at synthesis its cells and the macros fill 54.2% of the frozen core, which
-RTL freeze sized for 52%; the placed design fills 59.3%, against 70%.
+The power tables at SS and FF (doc/power_table.rst, doc/power_table_4800.rst), the
+macro power split and the macro access table come from run r37's layouts and were not
+run again for run r40. The mended RTL holds about 11% more logic cells than release
+1.0's (the write trackers of both channels, the held map write and the per-granule
+compare of the retry table), so at synthesis its cells and the macros fill 54.2% of the
+frozen core, which RTL freeze sized for 52%; the placed base fills 59.3%, against 70%.
 
 ## Open items
 
-- Mutants: 25 of 30 against a bar of 26 in the base and the ECO, which share the RTL
-  and the bench, and 25 of 30 in the grade, whose patched RTL gives its own
-  draw; 20 of 20 in control logic. The survivors of the mended RTL's draw that lie in
-  reachable logic got cases (doc/verification.rst, section 6). Of the rest, 15, 16
-  and 26 are proved to change no output of their module after a reset (`make
-  survivor-proofs` on the mended RTL), 8 inverts the clock pin of a clock gate, which
-  only timing sees, and 14 changes only the write data payload while valid is low,
-  which the interface leaves undefined. No bench can catch any of them, so on this
-  draw the bar is out of reach without a change to the RTL. The rows stay in
-  signoff/pending, and no configuration is signed off.
-- The grade's hold at FF is +6.3 ps (scan input of `u_rdec_pri`), against +2.9 ps in
-  release 1.2.1; it is limited by repairing hold only where it fails.
-- The stages and sign-off now time the ports alike (within 2.2 ps on the same
-  parasitics, runs r33 and r34), but the flow's own extraction holds 9.8% more wire
-  capacitance than sign-off's, so the final stage reads the west ready input 14.9 ps
-  and the north outputs 12.0 ps more harshly than sign-off; the other edges lie within
-  10 ps. OpenROAD's extraction of the same DEF equals sign-off's, so the cause is the
-  router's extraction. It errs on the safe side. Mending it needs OpenROAD's
-  extraction in every repair stage, and so a new layout.
+- Read issue with a channel offline: when reads alternate at the full rate with
+  mirrored writes to granules of different rows of the failed map (128 granules a
+  row), each missed write's bit takes a row read and a write of the one map port, and
+  a read reaches its command in 5 cycles against 4. Bits of one row are merged without
+  a read and keep 4 cycles. The case offline_missed_alternating_rows holds such reads
+  to the listed 5, and the read issue probe counts them apart against 5
+  (specification 3.2; signoff/pending `mfs*:read-issue-offline`).
+- Gate-level random seed 1 of the base's and the ECO's final netlists (run r40): read
+  id 25 reaches its command in 5 cycles behind a mirrored write that itself took 5,
+  and no reason of the read issue probe covers it. The write's line had an earlier
+  read that returned clean 33 cycles before the write and was answered 7 cycles after
+  it, while `up_rsp` was busy. The probe ends a read's hold of a later write of its
+  line at the read's return, the RTL when that return is decided, which may come later
+  under a busy response path; this is not confirmed. The gate-level runs' traffic
+  differs from the RTL's (959 against 1,394 reads measured in this run), so the same
+  sequence has not been run on the RTL, whose random runs all pass, and the cause is
+  not found. The two runs are pending rows, and the base and the ECO are not signed off.
+- The grade's timing model holds `pri_wdat_ready`'s hold slack at SS 15.2 ps below flat
+  timing, over the 15 ps tolerance of `make handoff` (on the safe side); the base's and
+  the ECO's models stay within it.
+- The grade's setup margin is +4.1 ps at SS and its hold margin +2.6 ps at FF (the
+  east ready input's paths and the north write data input). Its register clock gates
+  take the SLVT cell, and the four flops that ended failing setup paths after routing
+  their SLVT flavour (run r39's trials).
+- The stages and sign-off time the ports alike (within 2.2 ps on the same parasitics,
+  runs r33 and r34), but the flow's own extraction holds 9.8% more wire capacitance
+  than sign-off's, so the final stage reads some port paths up to 15 ps more harshly
+  than sign-off. It errs on the safe side.
 - The bench passes an `up_irq` that comes one cycle late (tests/cases/
   grade_ports_bad.patch): it looks at the interrupt several cycles after the event.
   `make grade-ports` catches it, by comparing every port of the grade with the base's
@@ -123,15 +136,21 @@ RTL freeze sized for 52%; the placed design fills 59.3%, against 70%.
 - A read behind two demand writes accepted back to back reaches its command in 5
   cycles, and behind three in 6, since the encoder takes one write every two cycles
   (the sustained write rate); the specification lists this among the waits of a
-  request ahead (section 3.2).
+  request ahead (section 3.2). While `up_rsp` stalls with five or six immediate
+  responses waiting, requests leave the intake every second cycle or not at all.
+- The model marks the failed bit of a dropped patrol repair only as possible, since it
+  approximates patrol repairs from the read results; the channel model takes write
+  data ahead of its command only while a case holds the command port.
+- Mutant survivors 8 (a clock gate's clock pin inverted) and 14 (a read enable of a
+  repair data macro) are argued, not proved, to change nothing a bench can judge
+  (doc/verification.rst, section 6); the draw meets the bar without them.
 - Shift power is an estimate of the project's own (doc/integration.rst, sections 7 and
   11.4), since the sign-off's activity never shifts the chains. In the grade the
   macros are clocked in shift only when the chains' data opens their gates.
 - The reset step's failure rate rests on an estimated tau of 10.4 ps, from the kit's
-  inverter delay (specification, 6.3). The grade's bound guarantees 300 ps, 1,000 years
-  for six instances up to a tau of 13.3 ps, and its layout of run r37 keeps 414.0 ps
-  (up to 18.3 ps); the ECO keeps the least, 316.1 ps (up to 14.0 ps). No circuit
-  simulation of the latch at SS has been run.
+  inverter delay (specification, 6.3). The bound of every configuration guarantees
+  300 ps, 1,000 years for six instances up to a tau of 13.3 ps. No circuit simulation
+  of the latch at SS has been run.
 - No view has been used in a real top. The timing models were compared with flat
   timing of the block in a one-level top of the project's own (`make handoff`); the
   macros' timing and power rest on typical views only.
@@ -226,7 +245,7 @@ of their timing models with flat timing, and runs the `signoff` command on the E
 on the grade side by side, each with half the threads. On each configuration's
 sign-off timing it then runs the reset step check, which fails under 1,000 years for
 six instances, and for the grade the check of both readings of its bound, the bad case,
-the port slack and the macro clock gate enables. Run r37 took 2 h 56 min at 8
+the port slack and the macro clock gate enables. Run r40 took 1 h 21 min at 12
 threads. The power tables (`make power-table RUN=r37`, and with `GRADE=mfs_4800`) are
 run after it on its outputs, not beside it.
 
