@@ -87,5 +87,6 @@ grade's was 11.5 ps in run r39.
 =========
 
 ``signoff run --release`` was not run, since two configurations failed. The power
-tables, the macro access table and the units pictures were not made again from this
-layout; the README says which run made each. CI was run after it, alone.
+tables and the macro access table were not made again from this layout; the README
+says which run made each. The units pictures (runs/img) were made from this run's
+placed layouts after it (``make flow-image``). CI was run after it, alone.

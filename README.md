@@ -12,13 +12,12 @@ release 1.2.
 
 <img src="runs/img/units_4800.png" alt="Placed DDR5-4800 grade coloured by unit" width="480">
 
-The picture shows the placed DDR5-4800 grade of release 1.2.1 (run r35): the macro
-row on the south edge, the pins as white bands on the north, west and east edges, and
-the cells coloured by unit (blue `u_req` and `u_cfg`, orange `u_order`, red `u_rsp`,
-teal `u_retry`, green `u_rdec_pri` and `u_rdec_mir`, yellow `u_repq`, purple
-`u_patrol` and pacing, pink `u_steer` and `u_wenc`, grey clock, scan and port cells).
-The base's picture is runs/img/units.png. Both show the layouts before the RTL
-mends below; the current layouts keep the outline, pins, macros and floorplan.
+The picture shows the placed DDR5-4800 grade of run r40: the macro row on the south
+edge, the pins as white bands on the north, west and east edges, and the cells
+coloured by unit (blue `u_req` and `u_cfg`, orange `u_order`, red `u_rsp`, teal
+`u_retry`, green `u_rdec_pri` and `u_rdec_mir`, yellow `u_repq`, purple `u_patrol` and
+pacing, pink `u_steer` and `u_wenc`, grey clock, scan and port cells). The base's
+picture of run r40 is runs/img/units.png (`make flow-image`).
 
 **Status.** After release 1.2.1 the RTL of every configuration was mended twice
 (doc/design_review.rst, section 8). The second mends set a copy's failed bit also for
