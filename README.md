@@ -33,12 +33,14 @@ passed; 38 of its 41 steps passed. Its verdicts are:
   a tolerance of 15.0 ps (the model errs on the safe side).
 - The base and the ECO: SIGNOFF FAIL, each on one of 24 gate-level runs (random seed 1
   on the final netlist, one read at 5 cycles, open items below). Every other check
-  passed, 27 in the base and 28 in the ECO. The two runs are now pending rows, so a
-  new sign-off of these layouts would end at SIGNOFF OPEN.
+  passed, 27 in the base and 28 in the ECO. The two runs are now pending rows, added
+  after the run, so a new sign-off of these layouts should end at SIGNOFF OPEN; that
+  has not been run.
 
 `signoff run --release` was not run. The commits after 51047bc change documents,
-records, runs/signoff.csv and signoff/pending, and none changes a build input, so
-every figure below holds for that commit. Run r39 (commit eda47c6) found the grade
+records, pictures, runs/signoff.csv and signoff/pending, and none changes a build
+input, so every figure below holds for that commit. Run r39 (commit eda47c6) found the
+grade
 failing setup on the enable of a clock gate that the tree had moved (L-16) and the
 ECO's reset step short of 1,000 years (L-17); commits 15a0b2c and 51047bc mend both
 (runs/r39_make_signoff.rst). All runs are listed in [runs/runs.rst](runs/runs.rst).
