@@ -40,10 +40,9 @@ passed; 38 of its 41 steps passed. Its verdicts are:
 `signoff run --release` was not run. The commits after 51047bc change documents,
 records, pictures, runs/signoff.csv and signoff/pending, and none changes a build
 input, so every figure below holds for that commit. Run r39 (commit eda47c6) found the
-grade
-failing setup on the enable of a clock gate that the tree had moved (L-16) and the
-ECO's reset step short of 1,000 years (L-17); commits 15a0b2c and 51047bc mend both
-(runs/r39_make_signoff.rst). All runs are listed in [runs/runs.rst](runs/runs.rst).
+grade failing setup on the enable of a clock gate that the tree had moved (L-16) and
+the ECO's reset step short of 1,000 years (L-17); commits 15a0b2c and 51047bc mend
+both (runs/r39_make_signoff.rst). All runs are listed in [runs/runs.rst](runs/runs.rst).
 Releases 1.0 and 1.2.1 are rebuilt from commit fb952cf (`make released` checks the
 base and the ECO there), releases 1.1 and 1.2 of the grade from 42e2749 and 5319c06.
 
