@@ -224,12 +224,10 @@ placement with its floorplan and scan check, equivalence, the scan shift and the
 sign-off for the base; for the grade, the lock, design and bench checks on its patched
 RTL at 0.833 ns, the port comparison with the base and its bad case, and the bad case
 of the access table. The grade's mutants and coverage do not fit CI's time and run in
-`make signoff`, in the grade's sign-off. In a clean clone of commit d65e10d with an
-empty HOME, at 4 threads, CI passed 14 of 14 steps in 24 min 14 s, with run r37's
-sign-offs and both power tables running beside it on the machine: the base's bench with
-its mutants and coverage 770 s, the early sign-off 302 s, the grade's bench 104 s, and
-the rest under 70 s a step. Its time alone on the machine was not measured for this
-commit; commit 77264db took 18 min 21 s so.
+`make signoff`, in the grade's sign-off. In a clean clone of commit 89580ac with an
+empty HOME, at 8 threads and alone on the machine, CI passed 14 of 14 steps in 9 min
+37 s: the base's bench with its mutants and coverage 207 s, the early sign-off 154 s,
+the grade's bench 98 s, and the rest under 30 s a step.
 
 `make signoff` runs outside CI. It builds the base to GDS, runs the `signoff` command
 on it and, beside that, the project's own checks: the four-state reset run, the scan
