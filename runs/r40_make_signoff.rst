@@ -69,9 +69,12 @@ port was idle at cycle 6999 and took the mirrored write of line 0x76 (accepted a
 6995) at 7000, so the write itself was a cycle late. An earlier read of line 0x76
 returned clean at about cycle 6962 and was answered at 7002, with ``up_rsp`` busy
 in between. The probe ends a read's hold of a later write of its line at the read's
-return; the RTL ends it when the return is decided (specification 3.1), which may
-come later when the response path is busy. That explanation was not confirmed by a
-trace of the block. The gate-level runs' traffic differs from the RTL's (959, 1,024
+return on the channel port. In the RTL the retry table decides a return, and ends the
+hold (specification 3.1), when the return's beats leave the return buffer for a free
+response slot (``pri_beat_ready`` in mfs_rsp needs one), which comes later while the
+response slots are full. The read then waited behind a held write, a listed case of
+specification 3.2, and the probe misjudged it. That reading of the RTL was not
+confirmed by a trace of the block's signals. The gate-level runs' traffic differs from the RTL's (959, 1,024
 in run r39 and 1,157 on the synthesis netlist, against 1,394 reads measured on the
 RTL), so this sequence has not been run on the RTL, whose random runs pass; the
 netlists are equivalent to the RTL by sign-off's equivalence check. Both runs are now

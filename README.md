@@ -108,12 +108,16 @@ frozen core, which RTL freeze sized for 52%; the placed base fills 59.3%, agains
   id 25 reaches its command in 5 cycles behind a mirrored write that itself took 5,
   and no reason of the read issue probe covers it. The write's line had an earlier
   read that returned clean 33 cycles before the write and was answered 7 cycles after
-  it, while `up_rsp` was busy. The probe ends a read's hold of a later write of its
-  line at the read's return, the RTL when that return is decided, which may come later
-  under a busy response path; this is not confirmed. The gate-level runs' traffic
-  differs from the RTL's (959 against 1,394 reads measured in this run), so the same
-  sequence has not been run on the RTL, whose random runs all pass, and the cause is
-  not found. The two runs are pending rows, and the base and the ECO are not signed off.
+  it, while `up_rsp` was busy. By the RTL, the retry table decides a return, and so
+  ends its hold of a later write of the line (specification 3.1), only when the
+  return's beats leave the return buffer for a free response slot, while the probe
+  ends the hold at the return on the channel port. The read then waits behind a write
+  held by the rule of section 3.1, a listed case of specification 3.2, and the probe
+  is what misjudges it. That reading is not confirmed by a trace of the block's
+  signals, and the gate-level runs' traffic differs from the RTL's (959 against 1,394
+  reads measured in this run), so the sequence has not been run on the RTL, whose
+  random runs all pass. The two runs are pending rows, and the base and the ECO are not
+  signed off. The probe needs the hold to end where the RTL ends it.
 - The grade's timing model holds `pri_wdat_ready`'s hold slack at SS 15.2 ps below flat
   timing, over the 15 ps tolerance of `make handoff` (on the safe side); the base's and
   the ECO's models stay within it.
