@@ -86,7 +86,17 @@ against a tolerance of 15.0 ps. The model errs on the safe side. The largest inp
 hold differences of the base's and the ECO's models at SS were 8.5 and 4.0 ps; the
 grade's was 11.5 ps in run r39.
 
-4 Not run
+4 Sign-off again with the pending rows (r40b)
+=============================================
+
+After the rows of the two gate-level runs were added to signoff/pending,
+``signoff run signoff/mfs.toml`` and ``signoff run signoff/mfs_eco.toml`` were run
+again on this run's build from commit 3bc5d7d, which changes no build input, side by
+side at 6 threads each and without ``--record``. Both ended at SIGNOFF OPEN, the base
+with 28 checks passed and the ECO with 29, with only the gate-level check open (23 of
+24 runs, the same failure).
+
+5 Not run
 =========
 
 ``signoff run --release`` was not run, since two configurations failed. The power

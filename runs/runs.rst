@@ -193,3 +193,5 @@ placement), not a routing overflow.
   netlist, one read at 5 cycles, cause not found); the grade's timing model missed the
   hold tolerance by 0.2 ps; the reset step keeps at least 392.0 ps in every
   configuration.
+- r40b (in r40_make_signoff.rst, section 4): sign-off of run r40's base and ECO again
+  with the pending rows of their gate-level run: SIGNOFF OPEN for both.

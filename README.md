@@ -34,8 +34,8 @@ passed; 38 of its 41 steps passed. Its verdicts are:
 - The base and the ECO: SIGNOFF FAIL, each on one of 24 gate-level runs (random seed 1
   on the final netlist, one read at 5 cycles, open items below). Every other check
   passed, 27 in the base and 28 in the ECO. The two runs are now pending rows, added
-  after the run, so a new sign-off of these layouts should end at SIGNOFF OPEN; that
-  has not been run.
+  after the run, and `signoff run` on the same layouts at commit 3bc5d7d ended at
+  **SIGNOFF OPEN** for both, with only that gate-level run open (run r40b).
 
 `signoff run --release` was not run. The commits after 51047bc change documents,
 records, pictures, runs/signoff.csv and signoff/pending, and none changes a build
