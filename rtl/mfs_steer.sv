@@ -156,19 +156,31 @@ module mfs_steer
   // Only reads and MAP_DATA accesses look up the maps. A read is looked up
   // in every cycle that it sits in the intake, so the macro address never
   // waits for steer_ready. A MAP_DATA access waits while a failed bit of a
-  // missed write is to be set.
+  // missed write is to be set. A read leaves out the map of a copy whose
+  // channel is offline, since its choice never reads that copy's bit: only a
+  // CTRL write behind the read can bring the channel back, after the read's
+  // cycle 2.
+  logic       lookup_want;
+  logic [1:0] lookup_copy;
+  logic [1:0] lookup_ce;
+
   assign intake_read   = intake_valid & (intake_op == OP_READ);
-  assign stream_lookup = (intake_read | (intake_valid & intake_map & ~map_write_wait & ~mark_wait)) & ~mark_take;
+  assign lookup_want   = intake_read | (intake_valid & intake_map & ~map_write_wait & ~mark_wait);
+  assign lookup_copy   = {2{lookup_want}} & ~({2{intake_read}} & offline);
+  assign stream_lookup = lookup_want & ~(mark_take & mark_clash);
+  assign lookup_ce     = {2{stream_lookup}} & lookup_copy;
 
   // ==========================================================================
   // Map port
   // ==========================================================================
 
-  // Stream lookups take the port first. The failed bit of a missed write
-  // takes a cycle in which no read waits for the port, or any cycle while a
-  // further missed write, and with it the mirrored writes, waits behind it.
-  // Its copy is offline until the bit is set, since the CTRL write that
-  // brings the channel back waits for it, so no read's choice depends on it.
+  // The two macros have one port each. Stream lookups take a port first.
+  // The failed bit of a missed write belongs to a copy whose channel is
+  // offline, since the CTRL write that brings the channel back waits for it,
+  // so reads leave that copy's port to it and no read's choice depends on
+  // it. Should a lookup want that port, the bit takes a cycle in which no
+  // read waits for it, or any cycle while a further missed write, and with
+  // it the mirrored writes, waits behind it.
   // A bit in the row of the pending write, or of the row last written from
   // it, is merged into that row without a read, so that a stream of missed
   // writes to one row costs one port cycle for each write back.
@@ -185,7 +197,8 @@ module mfs_steer
   logic                    aux_value;
   logic                    aux_rmw;
   logic                    aux_clk;
-  logic                    port_free;
+  logic [1:0]              port_free;
+  logic                    mark_clash;
   logic                    write_now;
   logic                    hold_now;
   logic                    drain_now;
@@ -211,10 +224,10 @@ module mfs_steer
   logic                    aux_same;
 
   assign aux_rmw   = aux_valid & aux_write & ~aux_map[1];
-  assign port_free = ~clear_active & ~stream_lookup;
-  assign write_now = aux_rmw & port_free;
-  assign hold_now  = aux_rmw & ~port_free;
-  assign drain_now = pend_valid & port_free & ~aux_rmw;
+  assign port_free = {2{~clear_active}} & ~lookup_ce;
+  assign write_now = aux_rmw & port_free[aux_map[0]];
+  assign hold_now  = aux_rmw & ~port_free[aux_map[0]];
+  assign drain_now = pend_valid & port_free[pend_copy] & ~aux_rmw;
 
   assign pend_same      = (pend_granule == map_addr_granule) & (pend_copy == map_addr_map[0]);
   assign aux_same       = (aux_granule == map_addr_granule) & (aux_map[0] == map_addr_map[0]);
@@ -228,9 +241,10 @@ module mfs_steer
   assign mark_wait  = mk_valid | pend_merged;
   assign mark_merge = mk_valid & ~mark_skip & ~clear_active & ~aux_rmw & row_known & (pend_copy == mk_copy) & (pend_granule[14:7] == mk_granule[14:7]);
 
-  assign mark_take = mk_valid & ~mark_skip & ~mark_merge & ~clear_active & ~aux_rmw & (~intake_read | mk_urgent);
-  assign mk_grant  = mark_take & ~pend_valid;
-  assign mm_grant = mm_valid & ~mk_valid & port_free & ~aux_rmw & ~pend_valid;
+  assign mark_clash = lookup_copy[mk_copy] | (pend_valid & lookup_copy[pend_copy]);
+  assign mark_take  = mk_valid & ~mark_skip & ~mark_merge & ~clear_active & ~aux_rmw & (~mark_clash | mk_urgent);
+  assign mk_grant   = mark_take & ~pend_valid;
+  assign mm_grant   = mm_valid & ~mk_valid & (&port_free) & ~aux_rmw & ~pend_valid;
   assign mk_ready = mk_grant | mark_skip | mark_merge;
   assign mm_ready = mm_grant;
 
@@ -300,7 +314,7 @@ module mfs_steer
   logic [127:0] map_row1;
   logic [127:0] aux_row;
   logic [127:0] map_wdata;
-  logic [7:0]   map_addr;
+  logic [1:0][7:0] map_addr;
   logic [1:0]   map_ce;
   logic [1:0]   map_we;
 
@@ -320,27 +334,29 @@ module mfs_steer
     end
   end
 
-  always_comb begin
-    if (clear_active) begin
-      map_addr = clear_row;
-    end else if (stream_lookup) begin
-      map_addr = stream_row;
-    end else if (aux_rmw) begin
-      map_addr = aux_granule[14:7];
-    end else if (pend_valid) begin
-      map_addr = pend_granule[14:7];
-    end else if (mk_valid) begin
-      map_addr = mk_granule[14:7];
-    end else begin
-      map_addr = mm_granule[14:7];
-    end
-  end
-
+  // A write, a bit's row read and a maintenance read never share a cycle, so
+  // each port takes the one that is active when no lookup has it.
   for (genvar copy = 0; copy < 2; copy++) begin : g_map_port
     logic row_write;
 
+    always_comb begin
+      if (clear_active) begin
+        map_addr[copy] = clear_row;
+      end else if (lookup_ce[copy]) begin
+        map_addr[copy] = stream_row;
+      end else if (aux_rmw) begin
+        map_addr[copy] = aux_granule[14:7];
+      end else if (pend_valid) begin
+        map_addr[copy] = pend_granule[14:7];
+      end else if (mk_valid) begin
+        map_addr[copy] = mk_granule[14:7];
+      end else begin
+        map_addr[copy] = mm_granule[14:7];
+      end
+    end
+
     assign row_write    = (write_now & (aux_map[0] == 1'(copy))) | (drain_now & (pend_copy == 1'(copy)));
-    assign map_ce[copy] = clear_active | stream_lookup | mk_grant | mm_grant | row_write;
+    assign map_ce[copy] = clear_active | lookup_ce[copy] | (mk_grant & (mk_copy == 1'(copy))) | mm_grant | row_write;
     assign map_we[copy] = clear_active | row_write;
   end
 
@@ -348,7 +364,7 @@ module mfs_steer
     .clk     (clk),
     .ce_in   (map_ce[0]),
     .we_in   (map_we[0]),
-    .addr_in (map_addr),
+    .addr_in (map_addr[0]),
     .wd_in   (map_wdata),
     .rd_out  (map_row0)
   );
@@ -357,7 +373,7 @@ module mfs_steer
     .clk     (clk),
     .ce_in   (map_ce[1]),
     .we_in   (map_we[1]),
-    .addr_in (map_addr),
+    .addr_in (map_addr[1]),
     .wd_in   (map_wdata),
     .rd_out  (map_row1)
   );
@@ -895,6 +911,6 @@ module mfs_steer
 
   // A request may enter decode only if cycle 2 can take it whatever its kind:
   // room in both queues, a tag, and a map port that no map access holds.
-  assign steer_ready = ~clear_active & ~(intake_read & mark_take) & ~(intake_map & mark_wait) & ~map_write_wait & ~online_wait & order_room & imm_room & tag_room;
+  assign steer_ready = ~clear_active & ~(intake_read & ~stream_lookup) & ~(intake_map & mark_wait) & ~map_write_wait & ~online_wait & order_room & imm_room & tag_room;
 
 endmodule
