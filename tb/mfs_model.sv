@@ -111,10 +111,19 @@ package mfs_model;
     int          tag;
   } command_event_t;
 
+  // Last return beats (tag in id) and first response beats valid (read id)
+  typedef struct {
+    longint      at;
+    int          channel;
+    int          id;
+  } port_event_t;
+
   bit             port_log_on = 1'b0;
   accept_event_t  accept_log  [$];
   longint         beat_log    [$];
   command_event_t command_log [$];
+  port_event_t    return_log  [$];
+  port_event_t    answer_log  [$];
 
   function automatic void fail(string message);
     errors++;
@@ -1415,6 +1424,10 @@ package mfs_model;
   // another map row than the last such bit (specification 3.2)
   localparam int ISSUE_LISTED = 5;
   localparam int ISSUE_WINDOW = 256;
+  // Cycles from a write's acceptance to its check against the hold of
+  // specification 3.1, and from a hold's end to the first response beat
+  localparam int ISSUE_HOLD   = 3;
+  localparam int ISSUE_DECIDE = 3;
 
   localparam int WAIT_TAGS    = 0;
   localparam int WAIT_CHANNEL = 1;
@@ -1458,6 +1471,7 @@ package mfs_model;
     int          excuse;
     longint      hold_end;
     bit          returned;
+    bit          deciding;
     bit          done;
     longint      done_at;
   } issue_read_t;
@@ -1654,6 +1668,7 @@ package mfs_model;
     read.excuse    = -1;
     read.hold_end  = -1;
     read.returned  = 1'b0;
+    read.deciding  = 1'b0;
     read.done      = 1'b0;
     read.done_at   = 0;
     issue_reads[issue_serial] = read;
@@ -1680,9 +1695,14 @@ package mfs_model;
            issue_cmd_stall[channel] > issue_cmd_idle[channel];
   endfunction
 
-  // The wait of a write ahead of a request accepted at an edge: its beats
-  // or the reads it is held for, if that wait went on until two cycles
-  // before the acceptance or later
+  // The wait of a write ahead of a request accepted at an edge: its beats,
+  // if that wait went on until two cycles before the acceptance or later,
+  // or the reads it is held for. A write reaches the hold in its fourth
+  // cycle (ISSUE_HOLD after acceptance) and is granted the cycle after the
+  // hold ends, so a hold delays it, and the request right behind it, only
+  // if it ends ISSUE_HOLD or more cycles after the write's acceptance and
+  // ISSUE_HOLD - 1 or more after the request's. Requests further behind
+  // inherit the reason from the late request in front of them.
   function automatic int issue_write_ahead(longint number, longint start);
     longint accepted;
     longint ended;
@@ -1697,7 +1717,7 @@ package mfs_model;
       for (int index = 0; index < issue_holders[number].size(); index++) begin
         if (issue_reads.exists(issue_holders[number][index])) begin
           ended = issue_reads[issue_holders[number][index]].hold_end;
-          if (ended < 0 || (ended >= accepted && ended >= start - 2)) begin
+          if (ended < 0 || (ended >= accepted + ISSUE_HOLD && ended >= start + ISSUE_HOLD - 1)) begin
             return WAIT_HELD;
           end
         end
@@ -1991,8 +2011,11 @@ package mfs_model;
     issue_judge(serial, channel);
   endfunction
 
-  // A return beat taken; a first attempt that returns correctable releases
-  // the writes held for it
+  // A return beat taken. A first attempt that returns correctable releases
+  // the writes held for it only when the retry table decides the line, which
+  // waits for both beats to be checked and for a response slot. The ports
+  // show that decision ISSUE_DECIDE cycles before the read's first response
+  // beat is valid, so the hold stays open until then.
   function automatic void issue_return(int channel, logic last, logic [287:0] data,
                                        logic [6:0] tag);
     longint       serial;
@@ -2015,9 +2038,25 @@ package mfs_model;
     issue_reads[serial].returned = 1'b1;
     decode_line({data, issue_first_beat[channel]}, value, result);
     if (result != CLASS_UNCORR) begin
-      issue_reads[serial].hold_end = cycle;
+      issue_reads[serial].deciding = 1'b1;
     end else if (!issue_reads[serial].done) begin
       issue_reissue[serial] = cycle;
+    end
+  endfunction
+
+  // First response beat of a read valid on up_rsp: a correctable first
+  // attempt ended its hold ISSUE_DECIDE cycles earlier
+  function automatic void issue_answer(logic [7:0] id);
+    longint serial;
+    if (!issue_by_id.exists(int'(id))) begin
+      return;
+    end
+    serial = issue_by_id[int'(id)];
+    if (!issue_reads.exists(serial)) begin
+      return;
+    end
+    if (issue_reads[serial].deciding && issue_reads[serial].hold_end < 0) begin
+      issue_reads[serial].hold_end = cycle - ISSUE_DECIDE;
     end
   endfunction
 

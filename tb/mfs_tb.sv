@@ -386,6 +386,7 @@ module mfs_tb;
   // Read issue: every demand read from its acceptance to its command valid
   bit last_cmd_valid [2] = '{1'b0, 1'b0};
   bit last_cmd_taken [2] = '{1'b0, 1'b0};
+  bit answer_started     = 1'b0;
 
   function automatic void command_seen(int channel, logic valid, logic ready, logic write,
                                        logic [29:0] addr, logic [6:0] tag);
@@ -410,15 +411,33 @@ module mfs_tb;
     if (rst_mc_n !== 1'b1) begin
       last_cmd_valid = '{1'b0, 1'b0};
       last_cmd_taken = '{1'b0, 1'b0};
+      answer_started = 1'b0;
     end else begin
       issue_offline();
+
+      // First beat of a read's response valid, ahead of the commands of this
+      // edge, so that a command judged now sees the end of the hold
+      if (up_rsp_valid === 1'b1 && up_rsp_last === 1'b0 && !answer_started) begin
+        issue_answer(up_rsp_id);
+        if (port_log_on) begin
+          answer_log.push_back('{at: cycle, channel: -1, id: int'(up_rsp_id)});
+        end
+      end
+      answer_started = (up_rsp_valid === 1'b1 && up_rsp_last === 1'b0 && up_rsp_ready !== 1'b1);
+
       command_seen(0, pri_cmd_valid, pri_cmd_ready, pri_cmd_write, pri_cmd_addr, pri_cmd_tag);
       command_seen(1, mir_cmd_valid, mir_cmd_ready, mir_cmd_write, mir_cmd_addr, mir_cmd_tag);
       if (pri_ret_valid === 1'b1 && pri_ret_ready === 1'b1) begin
         issue_return(0, pri_ret_last, pri_ret_data, pri_ret_tag);
+        if (port_log_on && pri_ret_last === 1'b1) begin
+          return_log.push_back('{at: cycle, channel: 0, id: int'(pri_ret_tag)});
+        end
       end
       if (mir_ret_valid === 1'b1 && mir_ret_ready === 1'b1) begin
         issue_return(1, mir_ret_last, mir_ret_data, mir_ret_tag);
+        if (port_log_on && mir_ret_last === 1'b1) begin
+          return_log.push_back('{at: cycle, channel: 1, id: int'(mir_ret_tag)});
+        end
       end
       if (up_rsp_valid === 1'b1 && up_rsp_ready === 1'b1 && up_rsp_last === 1'b1) begin
         issue_response(up_rsp_id);
