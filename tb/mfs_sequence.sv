@@ -1382,6 +1382,168 @@ package mfs_sequence;
       end_case();
     endtask
 
+    // A write of a line behind a read of it that returns correctable, swept
+    // over the read's return, with a read of another line right behind the
+    // write. A held write's commands must be valid exactly ISSUE_DECIDE - 2
+    // cycles before the first response beat of the read, and ISSUE_DECIDE
+    // + 3 after its last return beat, with up_rsp free.
+    static task automatic case_read_hold_end();
+      logic [29:0]  line;
+      logic [29:0]  other;
+      logic [511:0] data;
+      int           first_id;
+      int           behind_id;
+      int           status;
+      longint       accepted;
+      longint       written;
+      longint       behind;
+      longint       issued;
+      longint       returned;
+      longint       answered;
+      longint       expected;
+      longint       seen [2];
+      longint       behind_seen;
+      int           tag;
+      int           held;
+      int           free;
+      int           edge_rounds;
+      begin_case("read_hold_end");
+      ranges_off();
+      range_write(0, 28, 29, 1'b1);
+      demand_latency[0] = '{12, 12};
+      probe_on     = 1'b1;
+      probe_strict = 1'b1;
+      held         = 0;
+      free         = 0;
+      edge_rounds  = 0;
+      line = line_at(28, 500);
+      memory_write(0, line, random_line(), 1'b0);
+      memory_write(1, line, location(key_of(0, line)).ref_data, 1'b0);
+
+      for (int round = 0; round < 16; round++) begin
+        other  = line_at(28, 600 + round);
+        status = (round % 2 == 1) ? STATUS_CORRECTED : STATUS_OK;
+        if (status == STATUS_CORRECTED) begin
+          inject(0, line, ERROR_SINGLE, round % 8);
+        end
+        data = random_line();
+        wait_quiet();
+        write_beats(data);
+        while (beat_queue.size() > 0) begin
+          tick();
+        end
+        tick(2);
+        accept_log.delete();
+        command_log.delete();
+        return_log.delete();
+        answer_log.delete();
+        port_log_on = 1'b1;
+
+        // Write and the read behind it placed 12 to 27 cycles after the read
+        send(OP_READ, {1'b0, line}, '0, '0, status, 1'b0, first_id);
+        while (accept_log.size() < 1) begin
+          tick();
+        end
+        tick(11 + round);
+        write_request({1'b0, line}, data);
+        send(OP_READ, {1'b0, other}, '0, '0, STATUS_OK, 1'b0, behind_id);
+        wait_upstream();
+        tick(8);
+        port_log_on = 1'b0;
+
+        // Cycles of the read, its return and response, and of the write
+        if (accept_log.size() != 3) begin
+          fail($sformatf("round %0d: %0d requests logged, not 3", round, accept_log.size()));
+          continue;
+        end
+        accepted = accept_log[0].at;
+        written  = accept_log[1].at;
+        behind   = accept_log[2].at;
+        issued   = first_command(0, 1'b0, line, accepted);
+        tag      = -1;
+        foreach (command_log[index]) begin
+          if (command_log[index].at == issued && command_log[index].channel == 0 &&
+              !command_log[index].write) begin
+            tag = command_log[index].tag;
+          end
+        end
+        returned = -1;
+        foreach (return_log[index]) begin
+          if (returned < 0 && return_log[index].channel == 0 && return_log[index].id == tag) begin
+            returned = return_log[index].at;
+          end
+        end
+        answered = -1;
+        foreach (answer_log[index]) begin
+          if (answered < 0 && answer_log[index].id == first_id) begin
+            answered = answer_log[index].at;
+          end
+        end
+        if (issued < 0 || returned < 0 || answered < 0) begin
+          fail($sformatf("round %0d: read of line %h not seen (command %0d, return %0d, response %0d)",
+                         round, line, issued, returned, answered));
+          continue;
+        end
+        if (behind != written + 1) begin
+          fail($sformatf("round %0d: the read was accepted %0d cycles after the write",
+                         round, behind - written));
+        end
+        if (answered != returned + ISSUE_DECIDE + 4) begin
+          fail($sformatf("round %0d: first response beat %0d cycles after the last return beat, not %0d",
+                         round, answered - returned, ISSUE_DECIDE + 4));
+        end
+
+        // The held write is granted in the cycle after the hold ends
+        expected = written + ISSUE_LIMIT;
+        if (answered - ISSUE_DECIDE + 2 > expected && written <= answered) begin
+          expected = answered - ISSUE_DECIDE + 2;
+        end
+        for (int channel = 0; channel < 2; channel++) begin
+          seen[channel] = first_command(channel, 1'b1, line, written);
+          if (seen[channel] != expected) begin
+            fail($sformatf("round %0d: write accepted %0d cycles after the read (its last return beat at %+0d, first response beat at %+0d): command valid on channel %0d after %0d cycles, expected %0d",
+                           round, written - accepted, returned - written, answered - written, channel,
+                           seen[channel] - written, expected - written));
+          end
+        end
+        if (expected > written + ISSUE_LIMIT) begin
+          held++;
+        end else begin
+          free++;
+        end
+        if (expected == written + ISSUE_LIMIT + 1) begin
+          edge_rounds++;
+        end
+
+        // The read behind: within the limit and measured, or held by the write
+        behind_seen = first_command(0, 1'b0, other, behind);
+        if (behind_seen < 0) begin
+          fail($sformatf("round %0d: no command of the read behind the write", round));
+        end else if (behind_seen - behind > ISSUE_LIMIT) begin
+          if (!probe_reason.exists(behind_id) || probe_reason[behind_id] != WAIT_HELD) begin
+            fail($sformatf("round %0d: read behind the write valid after %0d cycles, and the probe gives %s",
+                           round, behind_seen - behind,
+                           probe_reason.exists(behind_id) ? wait_name(probe_reason[behind_id]) : "no reason"));
+          end
+        end else if (!probe_reason.exists(behind_id) || probe_reason[behind_id] >= 0) begin
+          fail($sformatf("round %0d: the probe left out the read behind the write", round));
+        end
+        note($sformatf("round %0d: write at +%0d, return's last beat at +%0d, first response beat at +%0d, write command at +%0d, read behind after %0d cycles",
+                       round, written - accepted, returned - accepted, answered - accepted,
+                       seen[0] - accepted, behind_seen - behind));
+      end
+
+      if (held < 2 || free < 2 || edge_rounds < 1) begin
+        fail($sformatf("%0d rounds held, %0d free, %0d held by exactly one cycle", held, free,
+                       edge_rounds));
+      end
+      probe_on     = 1'b0;
+      probe_strict = 1'b0;
+      default_knobs();
+      rest();
+      end_case();
+    endtask
+
     static task automatic run_directed_order();
       watchdog_cycles = 60000;
       case_beat_gaps();
@@ -1399,6 +1561,7 @@ package mfs_sequence;
       case_channel_turns();
       case_read_behind_write();
       case_read_behind_map();
+      case_read_hold_end();
       begin_case("order_memory_check");
       check_memory();
       end_case();
