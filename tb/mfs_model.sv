@@ -1420,9 +1420,6 @@ package mfs_model;
   // for such a reason passes it on to the requests behind it that it holds
   // up. Each read left out is counted under its reason.
   localparam int ISSUE_LIMIT  = 4;
-  // Listed miss: a read behind a write whose missed copy's failed bit lies in
-  // another map row than the last such bit (specification 3.2)
-  localparam int ISSUE_LISTED = 5;
   localparam int ISSUE_WINDOW = 256;
   // Cycles from a write's acceptance to its check against the hold of
   // specification 3.1, and from a hold's end to the first response beat
@@ -1520,18 +1517,12 @@ package mfs_model;
   logic [7:0]   issue_recent_reg [$];
   logic [2:0]   issue_recent_op  [$];
   int           probe_excluded [WAITS];
-  int           probe_listed   = 0;
-  int           probe_listed_max = -1;
-  longint       issue_row_marks [$];
-  int           issue_mark_row [2] = '{-1, -1};
   int           probe_latency  [int];
   int           probe_reason   [int];
 
   function automatic void probe_clear();
     probe_count = 0;
     probe_max   = -1;
-    probe_listed     = 0;
-    probe_listed_max = -1;
     for (int reason = 0; reason < WAITS; reason++) begin
       probe_excluded[reason] = 0;
     end
@@ -1545,8 +1536,6 @@ package mfs_model;
       text = {text, $sformatf(" %s %0d%s", wait_name(reason), probe_excluded[reason],
                               (reason < WAITS - 1) ? "," : "")};
     end
-    text = {text, $sformatf("; listed, behind a missed write's bit in a new map row: %0d, largest %0d cycles (limit %0d)",
-                            probe_listed, probe_listed_max, ISSUE_LISTED)};
     return text;
   endfunction
 
@@ -1634,7 +1623,6 @@ package mfs_model;
       void'(issue_recent_reg.pop_front());
     end
     if (op == OP_WRITE) begin
-      issue_row_mark(addr);
       write.accepted  = cycle;
       write.line      = addr[29:0];
       write.presented = -1;
@@ -1829,34 +1817,6 @@ package mfs_model;
     return issue_stream_wait(read.accepted);
   endfunction
 
-  // A mirrored write accepted while a channel is offline, whose granule lies in
-  // another row of that copy's failed map than the last such write's
-  function automatic void issue_row_mark(logic [30:0] addr);
-    int row;
-    if (addr[30] != 1'b0 || !in_range(addr[29:0])) begin
-      return;
-    end
-    row = granule_of(addr[29:0]) >> 7;
-    for (int channel = 0; channel < 2; channel++) begin
-      if (offline(channel) && row != issue_mark_row[channel]) begin
-        issue_mark_row[channel] = row;
-        issue_row_marks.push_back(cycle);
-      end
-    end
-    while (issue_row_marks.size() > 0 && issue_row_marks[0] < cycle - ISSUE_WINDOW) begin
-      void'(issue_row_marks.pop_front());
-    end
-  endfunction
-
-  function automatic bit issue_listed(longint start);
-    foreach (issue_row_marks[index]) begin
-      if (issue_row_marks[index] < start && issue_row_marks[index] >= start - ISSUE_WINDOW / 16) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
   function automatic void issue_judge(longint serial, int channel);
     issue_read_t read;
     int          latency;
@@ -1864,17 +1824,6 @@ package mfs_model;
     string       text;
     read    = issue_reads[serial];
     latency = int'(cycle - read.accepted);
-    if (latency > ISSUE_LIMIT && latency <= ISSUE_LISTED && issue_listed(read.accepted)) begin
-      probe_latency[read.id] = latency;
-      probe_reason[read.id]  = -1;
-      if (read.counted) begin
-        probe_listed++;
-        if (latency > probe_listed_max) begin
-          probe_listed_max = latency;
-        end
-      end
-      return;
-    end
     reason  = (latency > ISSUE_LIMIT) ? issue_read_wait(read, channel) : -1;
     issue_reads[serial].excuse = reason;
     probe_latency[read.id] = latency;

@@ -2855,7 +2855,7 @@ package mfs_sequence;
       case_missed_repair(0);
       case_missed_read_issue();
       case_missed_alternating("offline_missed_alternating", 1, ISSUE_LIMIT);
-      case_missed_alternating("offline_missed_alternating_rows", 128, ISSUE_LISTED);
+      case_missed_alternating("offline_missed_alternating_rows", 128, ISSUE_LIMIT);
       case_missed_merged_map_write();
       begin_case("failover_memory_check");
       check_memory();
