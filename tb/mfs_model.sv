@@ -171,6 +171,7 @@ package mfs_model;
     logic [63:0]  data;
     logic [511:0] line;
     int           expect_status;
+    int           gap;
   } request_t;
 
   typedef struct {

@@ -19,6 +19,9 @@ package mfs_sequence;
       repeat (count) @(clock_edge);
     endtask
 
+    // Idle cycles left on up_req ahead of the next request queued
+    static int request_gap = 0;
+
     static function automatic logic [511:0] random_line();
       logic [511:0] data;
       for (int word = 0; word < 16; word++) begin
@@ -54,6 +57,8 @@ package mfs_sequence;
       request.data          = data;
       request.line          = line;
       request.expect_status = expect_status;
+      request.gap           = request_gap;
+      request_gap           = 0;
       request_queue.push_back(request);
       if (op == OP_WRITE) begin
         beat.data = line[255:0];
@@ -89,6 +94,8 @@ package mfs_sequence;
       request.data          = '0;
       request.line          = data;
       request.expect_status = -1;
+      request.gap           = request_gap;
+      request_gap           = 0;
       request_queue.push_back(request);
     endtask
 
@@ -2687,9 +2694,6 @@ package mfs_sequence;
       end_case();
     endtask
 
-    // Channel 1 offline: mirrored writes to new granules alternate with reads
-    // of another granule, the beats of the writes sent ahead of them. Every
-    // read's command is valid within 4 cycles.
     // A MAP_DATA write of the pending row's bit must not overwrite the bits of
     // missed writes merged into that row while reads hold the map port
     static task automatic case_missed_merged_map_write();
@@ -2746,8 +2750,9 @@ package mfs_sequence;
       end_case();
     endtask
 
-    // Writes to granules stride apart alternate with reads, and every read must
-    // reach its command within limit cycles
+    // Channel 1 offline: mirrored writes to granules stride apart alternate
+    // with reads of another granule, the beats of the writes sent ahead of
+    // them. Every read's command is valid within limit cycles.
     static task automatic case_missed_alternating(string name, int stride, int limit);
       logic [511:0] data [32];
       int           latency [$];
@@ -2829,6 +2834,335 @@ package mfs_sequence;
       end_case();
     endtask
 
+    // ========================================================================
+    // Directed: read issue and rate with a channel offline
+    // ========================================================================
+
+    // Granules 1024 to 1535 (map rows 8 to 11) mirrored, both schedulers and
+    // up_rsp always ready, the given CTRL value taken and the block idle
+    static task automatic offline_rate_setup(logic [63:0] control);
+      default_knobs();
+      ranges_off();
+      range_write(0, 1024, 1536, 1'b1);
+      ctrl_write(control);
+      wait_ctrl();
+      tick(GRACE + 8);
+      wait_quiet();
+    endtask
+
+    // Requests at given cycles from the first one's acceptance, each write's
+    // beats taken ahead of it: the command latency of every read (-1 for
+    // none) on its channel and the probe's reason for it. With exact set,
+    // every request must be accepted at its cycle.
+    static task automatic timed_stream(string where, logic [2:0] ops [$], logic [29:0] lines [$],
+                                       int at [$], int channel, bit exact,
+                                       output int latency [$], output int reasons [$]);
+      logic [511:0] data [$];
+      int           ids [$];
+      int           id;
+      longint       start;
+      longint       seen;
+      latency.delete();
+      reasons.delete();
+      foreach (ops[index]) begin
+        data.push_back(random_line());
+        if (ops[index] == OP_WRITE) begin
+          write_beats(data[index]);
+        end
+      end
+      while (beat_queue.size() > 0) begin
+        tick();
+      end
+      tick(2);
+      accept_log.delete();
+      command_log.delete();
+      port_log_on = 1'b1;
+      foreach (ops[index]) begin
+        request_gap = (index == 0) ? 0 : at[index] - at[index - 1] - 1;
+        if (ops[index] == OP_WRITE) begin
+          write_request({1'b0, lines[index]}, data[index]);
+          ids.push_back(-1);
+        end else if (ops[index] == OP_READ) begin
+          send(OP_READ, {1'b0, lines[index]}, '0, '0, STATUS_OK, 1'b0, id);
+          ids.push_back(id);
+        end else begin
+          send(OP_CFG_READ, {23'h0, lines[index][7:0]}, '0, '0, -1, 1'b0, id);
+          ids.push_back(-1);
+        end
+      end
+      wait_upstream();
+      tick(8);
+      port_log_on = 1'b0;
+
+      if (accept_log.size() != ops.size()) begin
+        fail($sformatf("%s: %0d of %0d requests logged", where, accept_log.size(), ops.size()));
+        return;
+      end
+      start = accept_log[0].at;
+      foreach (ops[index]) begin
+        if (exact && accept_log[index].at - start != at[index]) begin
+          fail($sformatf("%s: request %0d accepted at cycle %0d, not %0d", where, index,
+                         accept_log[index].at - start, at[index]));
+        end
+        if (ops[index] == OP_READ) begin
+          seen = first_command(channel, 1'b0, lines[index], accept_log[index].at);
+          latency.push_back((seen < 0) ? -1 : int'(seen - accept_log[index].at));
+          reasons.push_back(probe_reason.exists(ids[index]) ? probe_reason[ids[index]] : -2);
+        end
+      end
+    endtask
+
+    static function automatic string latency_text(int latency [$], int reasons [$]);
+      string text;
+      text = "";
+      foreach (latency[index]) begin
+        text = {text, (index == 0) ? "" : ", ", $sformatf("%0d", latency[index])};
+        if (reasons[index] >= 0) begin
+          text = {text, $sformatf(" (%s)", wait_name(reasons[index]))};
+        end
+      end
+      return text;
+    endfunction
+
+    // Writes of rows 8, 9 and 10 two cycles apart, then three reads of row 11
+    // back to back, channel 1 offline: every read within the limit
+    static task automatic case_offline_row_writes();
+      logic [2:0]  ops [$];
+      logic [29:0] lines [$];
+      int          at [$];
+      int          latency [$];
+      int          reasons [$];
+      begin_case("offline_row_writes_read_issue");
+      offline_rate_setup(64'h20);
+      probe_on     = 1'b1;
+      probe_strict = 1'b1;
+      ops   = '{OP_WRITE, OP_WRITE, OP_WRITE, OP_READ, OP_READ, OP_READ};
+      lines = '{30'h02000064, 30'h02400065, 30'h02800066, 30'h02C28003, 30'h02C28004, 30'h02C28005};
+      at    = '{0, 2, 4, 5, 6, 7};
+      timed_stream("rows 8 to 10", ops, lines, at, 0, 1'b1, latency, reasons);
+      note($sformatf("reads behind writes of rows 8, 9 and 10: %s cycles", latency_text(latency, reasons)));
+      foreach (latency[index]) begin
+        if (latency[index] < 0 || latency[index] > ISSUE_LIMIT) begin
+          fail($sformatf("read %0d behind writes that miss copy 1 in rows 8 to 10: command valid after %0d cycles, more than %0d",
+                         index, latency[index], ISSUE_LIMIT));
+        end
+      end
+      probe_on     = 1'b0;
+      probe_strict = 1'b0;
+      ctrl_write(64'h0);
+      wait_ctrl();
+      rest();
+      end_case();
+    endtask
+
+    // One request a cycle, writes of rows 8, 9, 10 and 8 among reads, first
+    // with both channels online and then with channel 1 offline: offline, no
+    // read may be later than online, and the probe holds both runs
+    static task automatic case_offline_mixed_rows();
+      logic [2:0]  ops [$];
+      logic [29:0] lines [$];
+      int          at [$];
+      int          online [$];
+      int          online_reasons [$];
+      int          latency [$];
+      int          reasons [$];
+      begin_case("offline_mixed_rows_read_issue");
+      ops   = '{OP_WRITE, OP_READ, OP_READ, OP_WRITE, OP_WRITE, OP_READ, OP_WRITE, OP_READ, OP_READ};
+      lines = '{line_at(1025, 16'h70), line_at(1413, 16'h10), line_at(1413, 16'h11),
+                line_at(1153, 16'h71), line_at(1281, 16'h72), line_at(1413, 16'h12),
+                line_at(1026, 16'h73), line_at(1413, 16'h13), line_at(1413, 16'h14)};
+      at    = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
+      probe_on     = 1'b1;
+      probe_strict = 1'b1;
+      offline_rate_setup(64'h0);
+      timed_stream("online", ops, lines, at, 0, 1'b1, online, online_reasons);
+      offline_rate_setup(64'h20);
+      timed_stream("channel 1 offline", ops, lines, at, 0, 1'b1, latency, reasons);
+      note($sformatf("online: %s cycles", latency_text(online, online_reasons)));
+      note($sformatf("channel 1 offline: %s cycles", latency_text(latency, reasons)));
+      foreach (latency[index]) begin
+        if (latency[index] < 0 || online[index] < 0) begin
+          fail($sformatf("read %0d has no command (online %0d, offline %0d)", index, online[index],
+                         latency[index]));
+        end else if (latency[index] > online[index]) begin
+          fail($sformatf("read %0d: command valid after %0d cycles with channel 1 offline, %0d online",
+                         index, latency[index], online[index]));
+        end
+      end
+      probe_on     = 1'b0;
+      probe_strict = 1'b0;
+      ctrl_write(64'h0);
+      wait_ctrl();
+      rest();
+      end_case();
+    endtask
+
+    // Random streams of mirrored writes in rows 8 to 11, reads and
+    // configuration reads with one channel offline, the writes' beats taken
+    // ahead (at most four writes a burst, which the intake's eight beat
+    // places hold): the probe holds every read to the limit. The missed copy's
+    // granules (offsets 0-49 of a row for copy 1, 70-119 for copy 0) are
+    // kept apart, so that reads always find the online copy healthy. Offset
+    // 66 is left out, since offline_missed_alternating_rows failed copy 1
+    // there.
+    static task automatic case_offline_random_rows(int channel);
+      logic [2:0]  ops [$];
+      logic [29:0] lines [$];
+      int          at [$];
+      int          latency [$];
+      int          reasons [$];
+      int          choice;
+      int          base;
+      int          late;
+      int          count;
+      int          measured;
+      int          writes;
+      begin_case($sformatf("offline_random_rows_channel%0d", channel));
+      offline_rate_setup(64'h10 << channel);
+      probe_clear();
+      probe_on     = 1'b1;
+      probe_strict = 1'b1;
+      base         = (channel == 1) ? 0 : 70;
+      late         = 0;
+      count        = 0;
+      for (int burst = 0; burst < 60; burst++) begin
+        ops.delete();
+        lines.delete();
+        at.delete();
+        writes = 0;
+        for (int index = 0; index < 12; index++) begin
+          choice = int'($urandom_range(99, 0));
+          if (choice < 35 && writes < 4) begin
+            writes++;
+            ops.push_back(OP_WRITE);
+            lines.push_back(line_at(128 * int'($urandom_range(11, 8)) + base + int'($urandom_range(49, 0)),
+                                    int'($urandom_range(32767, 0))));
+          end else if (choice < 85 || choice < 35) begin
+            ops.push_back(OP_READ);
+            lines.push_back(line_at(128 * int'($urandom_range(11, 8)) + ((choice < 60) ? base : 120) +
+                                    int'($urandom_range(((choice < 60) ? 49 : 7), 0)),
+                                    int'($urandom_range(32767, 0))));
+          end else begin
+            ops.push_back(OP_CFG_READ);
+            lines.push_back(30'((choice < 90) ? REG_CTRL : (choice < 95) ? REG_PACE : REG_ID));
+          end
+          at.push_back((index == 0) ? 0 : at[index - 1] + 1 + ((int'($urandom_range(3, 0)) == 0) ?
+                                                                int'($urandom_range(3, 1)) : 0));
+        end
+        timed_stream($sformatf("burst %0d", burst), ops, lines, at, 1 - channel, 1'b0, latency,
+                     reasons);
+        foreach (latency[index]) begin
+          count++;
+          if (latency[index] < 0 || (latency[index] > ISSUE_LIMIT && reasons[index] < 0)) begin
+            late++;
+          end
+        end
+      end
+      measured = probe_count;
+      note(probe_summary());
+      note($sformatf("%0d reads, %0d over %0d cycles without a reason", count, late, ISSUE_LIMIT));
+      if (measured < count / 2) begin
+        fail($sformatf("read issue: only %0d of %0d reads measured", measured, count));
+      end
+      probe_on     = 1'b0;
+      probe_strict = 1'b0;
+      ctrl_write(64'h0);
+      wait_ctrl();
+      rest();
+      end_case();
+    endtask
+
+    // Mirrored writes and reads alternating as fast as the block takes them,
+    // each write in another map row than the one before, one channel
+    // offline: a write and a read every 2 cycles, and each path at one line
+    // every 2 cycles, over pairs 200 to 1,200 of 1,500
+    static task automatic case_offline_pair_rate(int channel);
+      logic [511:0] data [$];
+      logic [29:0]  line;
+      longint       pairs [$];
+      longint       writes [$];
+      longint       reads [$];
+      int           base;
+      int           id;
+      real          pair_rate;
+      real          write_rate;
+      real          read_rate;
+      real          answer_rate;
+      begin_case($sformatf("offline_pair_rate_channel%0d", channel));
+      offline_rate_setup(64'h10 << channel);
+      base = (channel == 1) ? 0 : 70;
+
+      // A fixed return latency, so that the response rate is the block's own
+      demand_latency[1 - channel] = '{24, 24};
+      probe_clear();
+      probe_on     = 1'b1;
+      probe_strict = 1'b1;
+      for (int pair = 0; pair < 1500; pair++) begin
+        data.push_back(random_line());
+        write_beats(data[pair]);
+      end
+      accept_log.delete();
+      command_log.delete();
+      read_times.delete();
+      port_log_on = 1'b1;
+      rate_on     = 1'b1;
+      for (int pair = 0; pair < 1500; pair++) begin
+        line = line_at(128 * (8 + pair % 4) + base + int'($urandom_range(49, 0)),
+                       int'($urandom_range(32767, 0)));
+        write_request({1'b0, line}, data[pair]);
+        line = line_at(128 * int'($urandom_range(11, 8)) + 120 + int'($urandom_range(7, 0)),
+                       int'($urandom_range(32767, 0)));
+        send(OP_READ, {1'b0, line}, '0, '0, STATUS_OK, 1'b0, id);
+      end
+      wait_upstream(40000);
+      tick(8);
+      port_log_on = 1'b0;
+      rate_on     = 1'b0;
+
+      // Pairs by their read's acceptance, paths at the online channel's command port
+      foreach (accept_log[index]) begin
+        if (accept_log[index].op == OP_READ) begin
+          pairs.push_back(accept_log[index].at);
+        end
+      end
+      foreach (command_log[index]) begin
+        if (command_log[index].channel == 1 - channel && command_log[index].tag < 64) begin
+          if (command_log[index].write) begin
+            writes.push_back(command_log[index].at);
+          end else begin
+            reads.push_back(command_log[index].at);
+          end
+        end
+      end
+      if (pairs.size() != 1500 || writes.size() < 1500 || reads.size() < 1500 || read_times.size() < 1500) begin
+        fail($sformatf("%0d pairs, %0d write and %0d read commands, %0d responses logged, not 1500",
+                       pairs.size(), writes.size(), reads.size(), read_times.size()));
+      end else begin
+        pair_rate   = real'(pairs[1199] - pairs[199]) / 1000.0;
+        write_rate  = real'(writes[1199] - writes[199]) / 1000.0;
+        read_rate   = real'(reads[1199] - reads[199]) / 1000.0;
+        answer_rate = real'(read_times[1199] - read_times[199]) / 1000.0;
+        note($sformatf("channel %0d offline: %0.3f cycles a write and read pair; write commands %0.3f, read commands %0.3f, read responses %0.3f cycles a line",
+                       channel, pair_rate, write_rate, read_rate, answer_rate));
+        if (pair_rate > 2.0) begin
+          fail($sformatf("channel %0d offline: %0.3f cycles a write and read pair, more than 2.0",
+                         channel, pair_rate));
+        end
+        if (write_rate > 2.0 || read_rate > 2.0 || answer_rate > 2.0) begin
+          fail($sformatf("channel %0d offline: a path slower than a line every 2 cycles (writes %0.3f, reads %0.3f, responses %0.3f)",
+                         channel, write_rate, read_rate, answer_rate));
+        end
+      end
+      note(probe_summary());
+      probe_on     = 1'b0;
+      probe_strict = 1'b0;
+      default_knobs();
+      ctrl_write(64'h0);
+      wait_ctrl();
+      rest();
+      end_case();
+    endtask
+
     static task automatic run_directed_failover();
       watchdog_cycles = 900000;
       case_dr04();
@@ -2857,6 +3191,12 @@ package mfs_sequence;
       case_missed_alternating("offline_missed_alternating", 1, ISSUE_LIMIT);
       case_missed_alternating("offline_missed_alternating_rows", 128, ISSUE_LIMIT);
       case_missed_merged_map_write();
+      case_offline_row_writes();
+      case_offline_mixed_rows();
+      case_offline_random_rows(1);
+      case_offline_random_rows(0);
+      case_offline_pair_rate(1);
+      case_offline_pair_rate(0);
       begin_case("failover_memory_check");
       check_memory();
       end_case();

@@ -120,8 +120,12 @@ module mfs_upstream (
       end
 
       // A valid stays high with its payload until taken
+      // A request with a gap waits that many idle cycles at the head
       if (req_valid && !req_ready) begin
         req_valid <= 1'b1;
+      end else if (request_queue.size() > 0 && request_queue[0].gap > 0) begin
+        request_queue[0].gap--;
+        req_valid <= 1'b0;
       end else if (request_queue.size() > 0 && chance(up_valid_pct)) begin
         presented = request_queue[0];
         req_valid <= 1'b1;
