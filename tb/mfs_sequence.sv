@@ -1508,7 +1508,7 @@ package mfs_sequence;
         for (int channel = 0; channel < 2; channel++) begin
           seen[channel] = first_command(channel, 1'b1, line, written);
           if (seen[channel] != expected) begin
-            fail($sformatf("round %0d: write accepted %0d cycles after the read (its last return beat at %+0d, first response beat at %+0d): command valid on channel %0d after %0d cycles, expected %0d",
+            fail($sformatf("round %0d: write accepted %0d cycles after the read, whose last return beat and first response beat came %0d and %0d cycles after the write: command valid on channel %0d after %0d cycles, expected %0d",
                            round, written - accepted, returned - written, answered - written, channel,
                            seen[channel] - written, expected - written));
           end
