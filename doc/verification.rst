@@ -36,7 +36,8 @@ The bench is made of the following files.::
                          chosen write, with write data taken ahead meanwhile
                          (up to nine lines, interface section 3.2).
     tb/mfs_upstream.sv   upstream driver and response checker: random valid gaps
-                         and up_rsp_ready, write beats before, with or after their
+                         and up_rsp_ready, a fixed number of idle cycles ahead of a
+                         chosen request, write beats before, with or after their
                          request, response assembly and transfer rules.
     tb/mfs_sequence.sv   request helpers, random traffic and the test cases.
     tb/mfs_tb.sv         clocks, resets, design, port models, reset and four-state
@@ -189,6 +190,20 @@ grade's sign-off, run r26).::
         read_behind_map_data    a read right behind a MAP_DATA write or read,
                                 a PACE write and a read of CTRL: within 4
                                 cycles, and steered with the new bit.
+        read_hold_end           a clean or corrected read of a line (return
+                                latency 12, up_rsp free), then a write of the
+                                line and a read of another line right behind
+                                it, swept over 16 cycles around the return
+                                (write accepted 13 to 28 cycles after the
+                                read). A held write's commands on both
+                                channels must be valid exactly 2 cycles before
+                                the read's first response beat, which follows
+                                its last return beat by 7 cycles, and a free
+                                write's 4 cycles after its acceptance. The read
+                                behind is within 4 cycles and measured by the
+                                probe, or left out as behind a held write. At
+                                least two rounds must be held, two free, and
+                                one held by exactly one cycle.
     +test=directed_failover +seed=1
         dr04_swap_failed_map    DR-4: copy 1 swapped (zeros) and failed: an
                                 uncorrectable copy 0 read is poisoned, a clean one
@@ -321,13 +336,52 @@ grade's sign-off, run r26).::
                                 cycles.
         offline_missed_alternating_rows  the same with each write in a new map
                                 row (granules 128 apart): every read within
-                                the listed 5 cycles (specification 3.2).
+                                4 cycles.
         offline_missed_merged_map_write  channel 1 offline, 12 rounds: a write
                                 to granule g, 1 to 3 reads, a write to g+1
                                 whose bit is merged into the held map row
                                 while reads hold the port, 2 to 5 reads, and a
                                 MAP_DATA write of copy 1's bit of g. Both bits
                                 of every round read 1 once the channel is back.
+
+        The six cases below share one setup: granules 1024 to 1535 (map rows
+        8 to 11) mirrored, both schedulers and up_rsp always ready, every
+        write's two beats taken ahead of its request, the CTRL value written
+        and the block idle. Cycles count from the first request's acceptance,
+        and the exact cases fail if a request is accepted at another cycle.
+
+        offline_row_writes_read_issue  channel 1 offline: writes of lines
+                                0x02000064, 0x02400065 and 0x02800066 (rows
+                                8, 9, 10) at cycles 0, 2 and 4, reads of
+                                0x02C28003 to 0x02C28005 (granule 1413) at 5,
+                                6 and 7. Every read's command within 4 cycles.
+        offline_mixed_rows_read_issue  write, read, read, write, write, read,
+                                write, read, read, one a cycle, the writes in
+                                rows 8, 9, 10 and 8, run with both channels
+                                online and then with channel 1 offline. No
+                                read may be later offline than online, and the
+                                probe holds both runs to 4 cycles.
+        offline_random_rows_channel1  60 bursts of 12 random requests with
+                                0 to 3 idle cycles between them: mirrored
+                                writes in a random row of 8 to 11 (at most four
+                                a burst, the intake's eight beat places),
+                                reads and configuration reads of CTRL, PACE
+                                and ID, channel 1 offline. The probe holds
+                                every read to 4 cycles and must measure half
+                                of them. Copy 1's missed granules are kept
+                                to offsets 0 to 49 of each row.
+        offline_random_rows_channel0  the same with channel 0 offline and
+                                copy 0's missed granules at offsets 70 to 119.
+        offline_pair_rate_channel1  1,500 mirrored writes and 1,500 reads
+                                alternating as fast as the block takes them,
+                                each write in the row after the previous one,
+                                channel 1 offline, return latency fixed at 24.
+                                Fails above 2.0 cycles a write and read pair
+                                (read acceptances), and above 2.0 cycles a line
+                                for the write and read commands on channel 0
+                                or the read responses, all over pairs 200 to
+                                1,200. The probe holds every read to 4 cycles.
+        offline_pair_rate_channel0  the same with channel 0 offline.
     +test=directed_patrol +seed=1
         patrol_clean_clean_equal ... patrol_uncorrectable_uncorrectable
                                 one case per row of the patrol outcome table
@@ -420,7 +474,7 @@ grade's sign-off, run r26).::
     +period_ns=0.909 is added last by sign-off; clk_ref runs at 10 ns with a phase
     drawn from the seed. Every run but directed_failover takes 0.04 to 0.4 s of
     processor time in Verilator on the full RTL, measured on a loaded machine.
-    directed_failover runs 483,000 cycles, of which three resilver walks of a
+    directed_failover runs 502,000 cycles, of which three resilver walks of a
     whole granule take about 145,000 each (6 s in the simulator).
 
 3.1 Read issue probe
@@ -446,8 +500,9 @@ channel not ready or offline                its channel presented other commands
                                             since it was last idle, or an offline bit was set
                                             from 32 cycles before the read's acceptance on
 write held for a read of its line           a write ahead, with an earlier read of its line
-                                            that had not returned correctable, been reissued
-                                            or answered by 2 cycles before the acceptance
+                                            whose hold (below) ended 3 or more cycles after
+                                            the write's acceptance and 2 or more after the
+                                            read's, or had not ended
 write waiting for its beats                 a write ahead whose second beat was taken after
                                             its request and 2 cycles before the acceptance or
                                             later
@@ -477,14 +532,31 @@ the read's acceptance passes its reason on, since the read waited in the
 backlog behind it. A reason of a read waiting in the other channel's queue is
 not passed on.
 
+The hold of a later write by an earlier read of its line (specification 3.1) ends
+as follows in the probe.
+
+==========================================  ==================================================
+First attempt                               Hold ends
+==========================================  ==================================================
+clean or corrected                          3 cycles before the read's first response beat is
+                                            valid on ``up_rsp``
+uncorrectable, reissued                     at the reissue's command on the other channel
+answered without a reissue                  at the read's last response beat
+==========================================  ==================================================
+
+The retry table decides a line only once both beats are checked and a response
+slot has taken it, and the decision is 3 cycles ahead of the first response beat
+in every case. With ``up_rsp`` free this is 4 cycles after the last return beat,
+and a held write's commands are valid 6 cycles after that beat. A write is
+checked against the hold in its fourth cycle, so the hold delays it only if it
+ends 3 cycles or more after the write's acceptance. The reissue and poisoned ends
+lie at or after the block's own, so they can only excuse too much.
+
 The reasons are judged from the ports and can excuse a read that would have been
 late for another cause. The response port reason is the broadest: in random seed
 1 it leaves out 529 reads against 833 measured, since random traffic keeps
 ``up_rsp`` busy most of the time. A write ahead that misses an offline copy is no
-reason, because the requirements allow none. A read late by one cycle with such a
-write accepted within 16 cycles before it, whose granule lies in another failed
-map row than the previous one, is held to the listed 5 cycles instead
-(specification 3.2) and counted apart. Every run prints its counts.
+reason, because the requirements allow none. Every run prints its counts.
 
 The workload measures in its isolated-read and mixed phases and prints the
 largest count as FIGURE read_issue_cycles; it fails only if fewer than 10
@@ -518,23 +590,37 @@ copy of rtl/ under build/, runs the run that the patch names in the four-state
 simulator, and fails unless the run ends in BENCH FAIL with the expected
 message. The cases are listed in the following table.
 
-===========================  ==============================  =======================================
-Patch                        Fault                           Result
-===========================  ==============================  =======================================
-bench_channel_turns.patch    the retry table takes the       directed_order fails in channel_turns
-                             mirror channel's line first     ("channel 1 answered first after a line
-                             whenever both channels wait     of channel 1")
-bench_pace_interval.patch    patrol visits every PACE + 1    reset_ref fails in pacing_intervals
-                             ticks (PACE 0 unchanged)        ("4 patrol pairs at PACE 1"); the bench
-                                                             before these checks passed all 12 runs
-bench_output_edge.patch      response output register        workload fails at the first edge ("an
-                             clocked on the falling edge     output changed 0.455 ns after the rising
-                                                             edge of clk_mc")
-bench_read_issue.patch       a demand write enters the       directed_order fails in read_behind_write
-                             channel queues a cycle after    ("read issue: read id ... after 5 cycles,
-                             it reaches the head of the      more than 4"); the random runs fail on
-                             order                           it too
-===========================  ==============================  =======================================
+=============================  ==============================  =======================================
+Patch                          Fault                           Result
+=============================  ==============================  =======================================
+bench_channel_turns.patch      the retry table takes the       directed_order fails in channel_turns
+                               mirror channel's line first     ("channel 1 answered first after a line
+                               whenever both channels wait     of channel 1")
+bench_pace_interval.patch      patrol visits every PACE + 1    reset_ref fails in pacing_intervals
+                               ticks (PACE 0 unchanged)        ("4 patrol pairs at PACE 1"); the bench
+                                                               before these checks passed all 12 runs
+bench_output_edge.patch        response output register        workload fails at the first edge ("an
+                               clocked on the falling edge     output changed 0.455 ns after the rising
+                                                               edge of clk_mc")
+bench_read_issue.patch         a demand write enters the       directed_order fails in read_behind_write
+                               channel queues a cycle after    ("read issue: read id ... after 5 cycles,
+                               it reaches the head of the      more than 4"); the random runs fail on
+                               order                           it too
+bench_read_hold_end.patch      the retry table holds a write   directed_order fails in read_hold_end
+                               of a line one cycle after the   ("write accepted 13 cycles after the
+                               first attempt of a read of it   read ... command valid on channel 0
+                               has ended                       after 12 cycles, expected 11"), and the
+                                                               probe fails the read behind it ("read
+                                                               issue: read id ... after 5 cycles");
+                                                               the random runs pass on it
+bench_offline_map_port.patch   reads look up both maps and     directed_failover fails in
+                               share one map address with      offline_row_writes_read_issue ("read 2
+                               the failed bits of missed       behind writes that miss copy 1 in rows
+                               writes                          8 to 10: command valid after 6
+                                                               cycles"), and in every other case of
+                                                               the offline setup and
+                                                               offline_missed_alternating_rows
+=============================  ==============================  =======================================
 
 6 Mutants
 =========
