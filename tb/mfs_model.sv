@@ -1479,6 +1479,7 @@ package mfs_model;
     logic [29:0] line;
     bit          targets [2];
     bit          unsent [2];
+    bit          blind;
     longint      presented;
     int          excuse;
   } issue_write_t;
@@ -1630,6 +1631,7 @@ package mfs_model;
       write.excuse    = -1;
       issue_targets(addr, 1'b1, write.targets);
       write.unsent = write.targets;
+      write.blind  = !write.targets[0] && !write.targets[1];
       issue_writes[issue_write_count] = write;
       if (issue_line_open.exists(longint'(write.line))) begin
         issue_holders[issue_write_count] = issue_line_open[longint'(write.line)];
@@ -1684,6 +1686,39 @@ package mfs_model;
            issue_cmd_stall[channel] > issue_cmd_idle[channel];
   endfunction
 
+  // The edge at which a write's first command was valid, or -1. A write
+  // without a command (a decode error, or all its channels offline) still
+  // takes the encoder for two cycles: its edge is the one at which a
+  // command would have been valid, at the earliest ISSUE_LIMIT cycles
+  // after its acceptance and two cycles after the write before it.
+  function automatic longint issue_write_out(longint number);
+    longint first;
+    longint out;
+    first = number;
+    while (first > 0 && number - first < 64 && issue_writes.exists(first) &&
+           issue_writes[first].presented < 0 && issue_writes[first].blind) begin
+      first--;
+    end
+    if (!issue_writes.exists(first)) begin
+      first++;
+    end
+    if (issue_writes[first].presented >= 0) begin
+      out = issue_writes[first].presented;
+    end else if (issue_writes[first].blind) begin
+      out = issue_writes[first].accepted + ISSUE_LIMIT;
+    end else begin
+      out = -1;
+    end
+    for (longint index = first + 1; index <= number; index++) begin
+      if (out < 0 || issue_writes[index].accepted + ISSUE_LIMIT > out + 2) begin
+        out = issue_writes[index].accepted + ISSUE_LIMIT;
+      end else begin
+        out = out + 2;
+      end
+    end
+    return out;
+  endfunction
+
   // The wait of a write ahead of a request accepted at an edge: its beats,
   // if that wait went on until two cycles before the acceptance or later,
   // or the reads it is held for. A write reaches the hold in its fourth
@@ -1695,6 +1730,8 @@ package mfs_model;
   function automatic int issue_write_ahead(longint number, longint start);
     longint accepted;
     longint ended;
+    longint out;
+    longint previous;
     accepted = issue_writes[number].accepted;
     if (!issue_data.exists(number)) begin
       return WAIT_DATA;
@@ -1712,12 +1749,16 @@ package mfs_model;
         end
       end
     end
-    // Out only after the acceptance, two cycles behind the write before it:
-    // the encoder takes one write every two cycles
-    if (number > 0 && issue_writes.exists(number - 1) && issue_writes[number].presented >= start &&
-        issue_writes[number - 1].presented >= 0 &&
-        issue_writes[number].presented == issue_writes[number - 1].presented + 2) begin
-      return WAIT_ENCODER;
+    // Out only after the acceptance, later than its own earliest cycle and
+    // two cycles behind the write before it: the encoder takes one write
+    // every two cycles, one without a command too
+    out = issue_write_out(number);
+    if (number > 0 && issue_writes.exists(number - 1) && out >= start &&
+        out > accepted + ISSUE_LIMIT) begin
+      previous = issue_write_out(number - 1);
+      if (previous >= 0 && out == previous + 2) begin
+        return WAIT_ENCODER;
+      end
     end
 
     // Still in the order, or only just out, with a channel that it needs

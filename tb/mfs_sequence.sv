@@ -22,6 +22,9 @@ package mfs_sequence;
     // Idle cycles left on up_req ahead of the next request queued
     static int request_gap = 0;
 
+    // Requests of the next timed stream sent through window 1
+    static bit stream_window [$];
+
     static function automatic logic [511:0] random_line();
       logic [511:0] data;
       for (int word = 0; word < 16; word++) begin
@@ -1551,6 +1554,58 @@ package mfs_sequence;
       end_case();
     endtask
 
+    // A write answered with a decode error still takes the encoder for two
+    // cycles. A write 1, 2 or 3 cycles behind it must have its command valid
+    // at its own earliest cycle, or 2 cycles after the edge at which the
+    // decode error's command would have been, whichever is later, and a read
+    // right behind that write at its own earliest cycle or right behind the
+    // write's command.
+    static task automatic case_decode_error_write_encoder();
+      logic [2:0]  ops [$];
+      logic [29:0] lines [$];
+      int          at [$];
+      int          latency [$];
+      int          reasons [$];
+      longint      start;
+      longint      write_out;
+      int          expect_write;
+      int          expect_read;
+      begin_case("decode_error_write_encoder");
+      offline_rate_setup(64'h0);
+      probe_on     = 1'b1;
+      probe_strict = 1'b1;
+      for (int gap = 1; gap <= 3; gap++) begin
+        ops   = '{OP_WRITE, OP_WRITE, OP_READ};
+        lines = '{line_at(1100, gap), line_at(1101, gap), line_at(1413, 16'h20 + gap)};
+        at    = '{0, gap, gap + 1};
+        stream_window = '{1'b1, 1'b0, 1'b0};
+        timed_stream($sformatf("write %0d behind", gap), ops, lines, at, 0, 1'b1, latency, reasons);
+        if (accept_log.size() != 3 || latency.size() != 1) begin
+          fail($sformatf("write %0d behind: requests not logged", gap));
+          continue;
+        end
+        start        = accept_log[0].at;
+        write_out    = first_command(0, 1'b1, lines[1], start);
+        expect_write = (gap + ISSUE_LIMIT > ISSUE_LIMIT + 2) ? gap + ISSUE_LIMIT : ISSUE_LIMIT + 2;
+        expect_read  = (gap + 1 + ISSUE_LIMIT > expect_write + 1) ? gap + 1 + ISSUE_LIMIT : expect_write + 1;
+        note($sformatf("write %0d behind a decode error: its command at %0d, the read behind it at %0d (%s cycles)",
+                       gap, (write_out < 0) ? -1 : write_out - start, latency[0] + gap + 1,
+                       latency_text(latency, reasons)));
+        if (write_out < 0 || write_out - start != expect_write) begin
+          fail($sformatf("write %0d behind a decode error: command valid at cycle %0d, not %0d", gap,
+                         (write_out < 0) ? -1 : write_out - start, expect_write));
+        end
+        if (latency[0] + gap + 1 != expect_read) begin
+          fail($sformatf("read behind a write %0d behind a decode error: command valid at cycle %0d, not %0d",
+                         gap, latency[0] + gap + 1, expect_read));
+        end
+      end
+      probe_on     = 1'b0;
+      probe_strict = 1'b0;
+      rest();
+      end_case();
+    endtask
+
     static task automatic run_directed_order();
       watchdog_cycles = 60000;
       case_beat_gaps();
@@ -1569,6 +1624,7 @@ package mfs_sequence;
       case_read_behind_write();
       case_read_behind_map();
       case_read_hold_end();
+      case_decode_error_write_encoder();
       begin_case("order_memory_check");
       check_memory();
       end_case();
@@ -2880,7 +2936,8 @@ package mfs_sequence;
       foreach (ops[index]) begin
         request_gap = (index == 0) ? 0 : at[index] - at[index - 1] - 1;
         if (ops[index] == OP_WRITE) begin
-          write_request({1'b0, lines[index]}, data[index]);
+          write_request({(index < stream_window.size()) && stream_window[index], lines[index]},
+                        data[index]);
           ids.push_back(-1);
         end else if (ops[index] == OP_READ) begin
           send(OP_READ, {1'b0, lines[index]}, '0, '0, STATUS_OK, 1'b0, id);
@@ -2890,6 +2947,7 @@ package mfs_sequence;
           ids.push_back(-1);
         end
       end
+      stream_window.delete();
       wait_upstream();
       tick(8);
       port_log_on = 1'b0;
