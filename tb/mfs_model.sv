@@ -1426,6 +1426,8 @@ package mfs_model;
   // specification 3.1, and from a hold's end to the first response beat
   localparam int ISSUE_HOLD   = 3;
   localparam int ISSUE_DECIDE = 3;
+  // Cycles of map port history replayed for a MAP_DATA access ahead
+  localparam int ISSUE_MARK   = 48;
 
   localparam int WAIT_TAGS    = 0;
   localparam int WAIT_CHANNEL = 1;
@@ -1437,8 +1439,9 @@ package mfs_model;
   localparam int WAIT_RESET   = 7;
   localparam int WAIT_RESPOND = 8;
   localparam int WAIT_ENCODER = 9;
-  localparam int WAIT_NONE    = 10;
-  localparam int WAITS        = 11;
+  localparam int WAIT_MARK    = 10;
+  localparam int WAIT_NONE    = 11;
+  localparam int WAITS        = 12;
 
   function automatic string wait_name(int reason);
     case (reason)
@@ -1452,6 +1455,7 @@ package mfs_model;
       WAIT_RESET:   return "reset";
       WAIT_RESPOND: return "response port busy";
       WAIT_ENCODER: return "write waiting for the encoder";
+      WAIT_MARK:    return "MAP_DATA access waiting for a missed write's bit";
       default:      return "answered without a channel access";
     endcase
   endfunction
@@ -1474,12 +1478,22 @@ package mfs_model;
     longint      done_at;
   } issue_read_t;
 
+  // A MAP_DATA access taken with a channel offline, and the map bit that
+  // MAP_ADDR selected then
+  typedef struct {
+    longint      at;
+    bit          write;
+    int          map;
+    int          granule;
+  } issue_map_t;
+
   typedef struct {
     longint      accepted;
     logic [29:0] line;
     bit          targets [2];
     bit          unsent [2];
     bit          blind;
+    bit          missed;
     longint      presented;
     int          excuse;
   } issue_write_t;
@@ -1499,6 +1513,7 @@ package mfs_model;
   longint       issue_holders    [longint][$];
   longint       issue_data       [longint];
   longint       issue_reissue    [longint];
+  issue_map_t   issue_maps       [$];
   longint       issue_spans_from [$];
   longint       issue_spans_to   [$];
   longint       issue_serial      = 0;
@@ -1632,6 +1647,7 @@ package mfs_model;
       issue_targets(addr, 1'b1, write.targets);
       write.unsent = write.targets;
       write.blind  = !write.targets[0] && !write.targets[1];
+      write.missed = addr[30] == 1'b0 && in_range(addr[29:0]) && (offline(0) || offline(1));
       issue_writes[issue_write_count] = write;
       if (issue_line_open.exists(longint'(write.line))) begin
         issue_holders[issue_write_count] = issue_line_open[longint'(write.line)];
@@ -1643,6 +1659,11 @@ package mfs_model;
       issue_order_at.push_back(cycle);
       issue_write_count++;
       return;
+    end
+    if ((op == OP_CFG_READ || op == OP_CFG_WRITE) && addr[30:8] == '0 &&
+        addr[7:0] == REG_MAP_DATA && (offline(0) || offline(1))) begin
+      issue_maps.push_back('{at: cycle, write: op == OP_CFG_WRITE, map: int'(cfg_map_addr[17:16]),
+                             granule: int'(cfg_map_addr[14:0])});
     end
     if (op != OP_READ) begin
       return;
@@ -1802,6 +1823,9 @@ package mfs_model;
         return WAIT_REISSUE;
       end
     end
+    if (issue_mark_wait(start)) begin
+      return WAIT_MARK;
+    end
     for (int index = issue_order.size() - 1; index >= 0; index--) begin
       if (issue_order_at[index] >= start) continue;
       if (issue_order_at[index] < start - ISSUE_WINDOW) break;
@@ -1826,6 +1850,163 @@ package mfs_model;
       end
     end
     return -1;
+  endfunction
+
+  // A MAP_DATA access accepted ahead of the request, with a channel
+  // offline, kept in the intake by the failed bits of missed writes. The
+  // offline copy's map port is replayed cycle by cycle from the ports over
+  // the last ISSUE_MARK cycles: each missed write's bit reaches the mark
+  // register in the cycle after its command, and is then written (a row
+  // read, and the row write in the next cycle), or merged into a held row
+  // of the same map row. A row write meeting a MAP_DATA lookup is held and
+  // written back in the next free cycle. A MAP_DATA access has its turn in
+  // the cycle after its acceptance or after the access before it left. It
+  // waits while a bit is in the mark register or merged into a held row,
+  // and a MAP_DATA write also while a row write or a held row of another
+  // bit is open. The request behind it leaves at the earliest in the cycle
+  // after, so an access that waited explains the request's command up to
+  // ISSUE_LIMIT cycles after the cycle in which it left.
+  function automatic bit issue_mark_wait(longint start);
+    longint bit_out  [$];
+    int     bit_row  [$];
+    int     bit_copy [$];
+    longint leave    [$];
+    longint turn;
+    longint out;
+    longint number;
+    int     next_bit;
+    int     next_map;
+    int     first_map;
+    bit     mark_valid;
+    bit     lookup;
+    bit     blocked;
+    bit     merge;
+    bit     rmw;
+    bit     rmw_next;
+    int     rmw_row;
+    int     rmw_copy;
+    int     rmw_granule;
+    int     rmw_granule_next;
+    int     rmw_row_next;
+    int     rmw_copy_next;
+    bit     held;
+    bit     merged;
+    int     held_row;
+    int     held_copy;
+    int     held_granule;
+    bit     known;
+
+    // Accesses and missed bits in the replayed cycles
+    first_map = issue_maps.size();
+    for (int index = issue_maps.size() - 1; index >= 0; index--) begin
+      if (issue_maps[index].at < start - ISSUE_MARK / 2) break;
+      first_map = index;
+    end
+    if (first_map >= issue_maps.size() || issue_maps[first_map].at >= start) begin
+      return 1'b0;
+    end
+    number = issue_write_count - 1;
+    while (number >= 0 && issue_writes.exists(number) && issue_writes[number].accepted >= start - ISSUE_MARK) begin
+      number--;
+    end
+    for (number = number + 1; number < issue_write_count; number++) begin
+      if (!issue_writes.exists(number) || !issue_writes[number].missed) continue;
+      out = issue_write_out(number);
+      if (out < 0 || out >= cycle) continue;
+      bit_out.push_back(out);
+      bit_row.push_back(granule_of(issue_writes[number].line) >> 7);
+      bit_copy.push_back(issue_writes[number].targets[0] ? 1 : 0);
+    end
+
+    // Map port, cycle by cycle
+    next_bit    = 0;
+    next_map    = first_map;
+    rmw         = 1'b0;
+    rmw_row     = -1;
+    rmw_copy    = -1;
+    rmw_granule = -1;
+    held        = 1'b0;
+    merged      = 1'b0;
+    known       = 1'b0;
+    held_row    = -1;
+    held_copy   = -1;
+    held_granule = -1;
+    for (longint now = start - ISSUE_MARK; now < cycle; now++) begin
+      mark_valid = next_bit < bit_out.size() && bit_out[next_bit] + 1 <= now;
+
+      // MAP_DATA access at the head of the intake
+      lookup = 1'b0;
+      if (next_map < issue_maps.size() && issue_maps[next_map].at < start) begin
+        turn = issue_maps[next_map].at + 1;
+        if (leave.size() > 0 && leave[$] + 1 > turn) begin
+          turn = leave[$] + 1;
+        end
+        if (turn <= now) begin
+          blocked = mark_valid || (held && merged);
+          if (issue_maps[next_map].write && issue_maps[next_map].map < 2) begin
+            blocked = blocked ||
+                      (held && (held_copy != issue_maps[next_map].map ||
+                                held_granule != issue_maps[next_map].granule)) ||
+                      (rmw && (rmw_copy != issue_maps[next_map].map ||
+                               rmw_granule != issue_maps[next_map].granule));
+          end
+          if (!blocked) begin
+            lookup = 1'b1;
+            leave.push_back(now);
+            if (now > turn && cycle <= now + ISSUE_LIMIT) begin
+              return 1'b1;
+            end
+            next_map++;
+          end
+        end
+      end
+
+      // Mark register: merge into a known row, else a row read
+      rmw_next = 1'b0;
+      merge    = 1'b0;
+      if (mark_valid && !rmw) begin
+        if ((held || known) && held_copy == bit_copy[next_bit] && held_row == bit_row[next_bit]) begin
+          merge = 1'b1;
+          next_bit++;
+        end else if (!held) begin
+          rmw_next         = 1'b1;
+          rmw_row_next     = bit_row[next_bit];
+          rmw_copy_next    = bit_copy[next_bit];
+          rmw_granule_next = -1;
+          next_bit++;
+        end
+      end
+      if (lookup && issue_maps[next_map - 1].write && issue_maps[next_map - 1].map < 2) begin
+        rmw_next         = 1'b1;
+        rmw_row_next     = issue_maps[next_map - 1].granule >> 7;
+        rmw_copy_next    = issue_maps[next_map - 1].map;
+        rmw_granule_next = issue_maps[next_map - 1].granule;
+      end
+
+      // Row write, held if a lookup takes the port; a held row drains in a
+      // free cycle, and stays held if a bit merges into it then
+      if (rmw && lookup) begin
+        held         = 1'b1;
+        held_row     = rmw_row;
+        held_copy    = rmw_copy;
+        held_granule = rmw_granule;
+      end else if (rmw) begin
+        known = 1'b0;
+      end else if (held && !lookup) begin
+        held   = 1'b0;
+        merged = 1'b0;
+        known  = 1'b1;
+      end
+      if (merge) begin
+        held   = 1'b1;
+        merged = 1'b1;
+      end
+      rmw         = rmw_next;
+      rmw_row     = rmw_row_next;
+      rmw_copy    = rmw_copy_next;
+      rmw_granule = rmw_granule_next;
+    end
+    return 1'b0;
   endfunction
 
   // The reason for which a late write waited, if any
@@ -2181,6 +2362,9 @@ package mfs_model;
       void'(issue_order.pop_front());
       void'(issue_order_at.pop_front());
     end
+    while (issue_maps.size() > 0 && issue_maps[0].at < oldest) begin
+      void'(issue_maps.pop_front());
+    end
     while (issue_spans_to.size() > 0 && issue_spans_to[0] < oldest) begin
       void'(issue_spans_from.pop_front());
       void'(issue_spans_to.pop_front());
@@ -2214,6 +2398,7 @@ package mfs_model;
     issue_reissue.delete();
     issue_spans_from.delete();
     issue_spans_to.delete();
+    issue_maps.delete();
     issue_ctrl_cycle.delete();
     issue_ctrl_channel.delete();
     issue_ctrl_seen    = 0;

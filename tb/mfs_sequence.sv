@@ -2909,7 +2909,8 @@ package mfs_sequence;
     // Requests at given cycles from the first one's acceptance, each write's
     // beats taken ahead of it: the command latency of every read (-1 for
     // none) on its channel and the probe's reason for it. With exact set,
-    // every request must be accepted at its cycle.
+    // every request must be accepted at its cycle. A configuration write
+    // takes its register from line bits 7:0 and its value from bits 29:8.
     static task automatic timed_stream(string where, logic [2:0] ops [$], logic [29:0] lines [$],
                                        int at [$], int channel, bit exact,
                                        output int latency [$], output int reasons [$]);
@@ -2942,6 +2943,9 @@ package mfs_sequence;
         end else if (ops[index] == OP_READ) begin
           send(OP_READ, {1'b0, lines[index]}, '0, '0, STATUS_OK, 1'b0, id);
           ids.push_back(id);
+        end else if (ops[index] == OP_CFG_WRITE) begin
+          send(OP_CFG_WRITE, {23'h0, lines[index][7:0]}, 64'(lines[index][29:8]), '0, -1, 1'b0, id);
+          ids.push_back(-1);
         end else begin
           send(OP_CFG_READ, {23'h0, lines[index][7:0]}, '0, '0, -1, 1'b0, id);
           ids.push_back(-1);
@@ -3055,14 +3059,16 @@ package mfs_sequence;
       end_case();
     endtask
 
-    // Random streams of mirrored writes in rows 8 to 11, reads and
-    // configuration reads with one channel offline, the writes' beats taken
-    // ahead (at most four writes a burst, which the intake's eight beat
-    // places hold): the probe holds every read to the limit. The missed copy's
-    // granules (offsets 0-49 of a row for copy 1, 70-119 for copy 0) are
-    // kept apart, so that reads always find the online copy healthy. Offset
-    // 66 is left out, since offline_missed_alternating_rows failed copy 1
-    // there.
+    // Random streams of mirrored writes in rows 8 to 11, reads,
+    // configuration reads and MAP_DATA reads and writes with one channel
+    // offline, the writes' beats taken ahead (at most four writes a burst,
+    // which the intake's eight beat places hold): the probe holds every read
+    // to the limit. The missed copy's granules (offsets 0-49 of a row for
+    // copy 1, 70-119 for copy 0) are kept apart, so that reads always find
+    // the online copy healthy. Offset 66 is left out, since
+    // offline_missed_alternating_rows failed copy 1 there. Each burst opens
+    // with a MAP_ADDR write that selects a bit of the offline copy among its
+    // missed granules, and MAP_DATA writes only set that bit.
     static task automatic case_offline_random_rows(int channel);
       logic [2:0]  ops [$];
       logic [29:0] lines [$];
@@ -3088,7 +3094,12 @@ package mfs_sequence;
         lines.delete();
         at.delete();
         writes = 0;
-        for (int index = 0; index < 12; index++) begin
+        ops.push_back(OP_CFG_WRITE);
+        lines.push_back({4'h0, 2'(channel), 1'b0,
+                         15'(128 * int'($urandom_range(11, 8)) + base + int'($urandom_range(49, 0))),
+                         REG_MAP_ADDR});
+        at.push_back(0);
+        for (int index = 1; index < 13; index++) begin
           choice = int'($urandom_range(99, 0));
           if (choice < 35 && writes < 4) begin
             writes++;
@@ -3100,12 +3111,17 @@ package mfs_sequence;
             lines.push_back(line_at(128 * int'($urandom_range(11, 8)) + ((choice < 60) ? base : 120) +
                                     int'($urandom_range(((choice < 60) ? 49 : 7), 0)),
                                     int'($urandom_range(32767, 0))));
-          end else begin
+          end else if (choice < 90) begin
             ops.push_back(OP_CFG_READ);
-            lines.push_back(30'((choice < 90) ? REG_CTRL : (choice < 95) ? REG_PACE : REG_ID));
+            lines.push_back(30'((choice < 87) ? REG_CTRL : (choice < 89) ? REG_PACE : REG_ID));
+          end else if (choice < 95) begin
+            ops.push_back(OP_CFG_READ);
+            lines.push_back(30'(REG_MAP_DATA));
+          end else begin
+            ops.push_back(OP_CFG_WRITE);
+            lines.push_back({22'h1, REG_MAP_DATA});
           end
-          at.push_back((index == 0) ? 0 : at[index - 1] + 1 + ((int'($urandom_range(3, 0)) == 0) ?
-                                                                int'($urandom_range(3, 1)) : 0));
+          at.push_back(at[index - 1] + 1 + ((int'($urandom_range(3, 0)) == 0) ? int'($urandom_range(3, 1)) : 0));
         end
         timed_stream($sformatf("burst %0d", burst), ops, lines, at, 1 - channel, 1'b0, latency,
                      reasons);
@@ -3221,6 +3237,59 @@ package mfs_sequence;
       end_case();
     endtask
 
+    // Channel 1 offline: a mirrored write that misses copy 1, a MAP_DATA
+    // read or write accepted 1 to 7 cycles after it, and a read right behind
+    // the access. The access waits in the intake while the write's bit is to
+    // be set, and the read behind it with it. Each read's command must be
+    // valid at exactly the cycle in the table, and the probe must pass it.
+    static task automatic case_offline_map_data_wait();
+      logic [2:0]  ops [$];
+      logic [29:0] lines [$];
+      int          at [$];
+      int          latency [$];
+      int          reasons [$];
+      int          expected [2][7];
+      string       text;
+      begin_case("offline_map_data_read_issue");
+      offline_rate_setup(64'h20);
+      cfg_write(REG_MAP_ADDR, {46'h0, 2'd1, 1'b0, 15'(1530)});
+      wait_upstream();
+      probe_on     = 1'b1;
+      probe_strict = 1'b1;
+      expected = '{'{4, 4, 4, 5, 4, 4, 4}, '{4, 4, 4, 6, 5, 4, 4}};
+      for (int access = 0; access < 2; access++) begin
+        text = "";
+        for (int delay = 1; delay <= 7; delay++) begin
+          tick(ISSUE_WINDOW);
+          ops   = '{OP_WRITE, (access == 0) ? OP_CFG_READ : OP_CFG_WRITE, OP_READ};
+          lines = '{line_at(128 * (8 + (delay + access) % 3) + delay, 16'h40 + delay),
+                    {22'h1, REG_MAP_DATA}, line_at(1413, 16'h30 + delay)};
+          at    = '{0, delay, delay + 1};
+          timed_stream($sformatf("MAP_DATA %0d behind", delay), ops, lines, at, 0, 1'b1, latency,
+                       reasons);
+          if (latency.size() != 1) begin
+            fail($sformatf("MAP_DATA %0d behind: read not logged", delay));
+            continue;
+          end
+          text = {text, $sformatf("%s%0d: %s", (delay == 1) ? "" : ", ", delay,
+                                  latency_text(latency, reasons))};
+          if (latency[0] != expected[access][delay - 1]) begin
+            fail($sformatf("read behind a MAP_DATA %s %0d cycles after a missed write: command valid after %0d cycles, not %0d",
+                           (access == 0) ? "read" : "write", delay, latency[0],
+                           expected[access][delay - 1]));
+          end
+        end
+        note($sformatf("read behind a MAP_DATA %s accepted 1 to 7 cycles after a missed write: %s",
+                       (access == 0) ? "read" : "write", text));
+      end
+      probe_on     = 1'b0;
+      probe_strict = 1'b0;
+      ctrl_write(64'h0);
+      wait_ctrl();
+      rest();
+      end_case();
+    endtask
+
     static task automatic run_directed_failover();
       watchdog_cycles = 900000;
       case_dr04();
@@ -3255,6 +3324,7 @@ package mfs_sequence;
       case_offline_random_rows(0);
       case_offline_pair_rate(1);
       case_offline_pair_rate(0);
+      case_offline_map_data_wait();
       begin_case("failover_memory_check");
       check_memory();
       end_case();
