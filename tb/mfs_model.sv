@@ -1492,6 +1492,7 @@ package mfs_model;
     logic [29:0] line;
     bit          targets [2];
     bit          unsent [2];
+    longint      sent_at [2];
     bit          blind;
     bit          missed;
     longint      presented;
@@ -1646,6 +1647,7 @@ package mfs_model;
       write.excuse    = -1;
       issue_targets(addr, 1'b1, write.targets);
       write.unsent = write.targets;
+      write.sent_at = '{-1, -1};
       write.blind  = !write.targets[0] && !write.targets[1];
       write.missed = addr[30] == 1'b0 && in_range(addr[29:0]) && (offline(0) || offline(1));
       issue_writes[issue_write_count] = write;
@@ -1795,6 +1797,50 @@ package mfs_model;
     return -1;
   endfunction
 
+  // A read ahead that waited at an edge from two cycles before the
+  // request's acceptance to its fourth cycle, for a channel whose command
+  // queue (8 entries) was full then: 8 earlier reads and writes of that
+  // channel had not yet reached its command register, which another command
+  // held. The read then waits at the head of the order and holds up the
+  // requests behind it, whatever their channel.
+  function automatic bit issue_queue_full(longint serial, longint start);
+    int channel;
+    int count;
+    channel = issue_reads[serial].channel;
+    if (channel < 0) begin
+      if (issue_reads[serial].first_ok[0] == issue_reads[serial].first_ok[1]) begin
+        return 1'b0;
+      end
+      channel = issue_reads[serial].first_ok[0] ? 0 : 1;
+    end
+    for (longint at = start - 2; at < start + ISSUE_LIMIT; at++) begin
+      if (issue_reads[serial].presented >= 0 && issue_reads[serial].presented <= at) break;
+      count = 0;
+      foreach (issue_reads[earlier]) begin
+        if (earlier >= serial) break;
+        if (issue_reads[earlier].accepted < at - ISSUE_WINDOW) continue;
+        if (issue_reads[earlier].presented >= 0 && issue_reads[earlier].presented <= at) continue;
+        if (issue_reads[earlier].done && issue_reads[earlier].channel < 0) continue;
+        if (issue_reads[earlier].channel == channel ||
+            (issue_reads[earlier].channel < 0 && issue_reads[earlier].first_ok[channel] &&
+             !issue_reads[earlier].first_ok[1 - channel])) begin
+          count++;
+        end
+      end
+      foreach (issue_writes[number]) begin
+        if (issue_writes[number].accepted >= issue_reads[serial].accepted) break;
+        if (issue_writes[number].accepted < at - ISSUE_WINDOW || !issue_writes[number].targets[channel]) continue;
+        if (issue_writes[number].sent_at[channel] >= 0 && issue_writes[number].sent_at[channel] <= at) continue;
+        if (issue_writes[number].sent_at[channel] < 0 && !issue_writes[number].unsent[channel]) continue;
+        count++;
+      end
+      if (count >= 8) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Waits that hold up every request: a busy response port, offline bits,
   // reissues taking their slots, the waits of writes ahead, and a request
   // ahead that was late for a reason of its own and came out only after
@@ -1832,6 +1878,9 @@ package mfs_model;
       entry = issue_order[index];
       if (entry >= 0) begin
         if (!issue_reads.exists(entry)) continue;
+        if (issue_queue_full(entry, start)) begin
+          return WAIT_CHANNEL;
+        end
         if (issue_reads[entry].presented >= start && issue_reads[entry].excuse >= 0 &&
             issue_reads[entry].excuse != WAIT_CHANNEL) begin
           return issue_reads[entry].excuse;
@@ -2111,6 +2160,7 @@ package mfs_model;
       end
     end
     issue_writes[number].unsent[channel] = 1'b0;
+    issue_writes[number].sent_at[channel] = cycle;
     if (issue_writes[number].presented < 0) begin
       issue_writes[number].presented = cycle;
       if (cycle - issue_writes[number].accepted > ISSUE_LIMIT) begin

@@ -1606,6 +1606,72 @@ package mfs_sequence;
       end_case();
     endtask
 
+    // Channel 0's scheduler stops taking commands while 8, 9 or 10 mirrored
+    // reads are sent to copy 0, one a cycle, and then a read of channel 1.
+    // Channel 0's command queue and command register hold 9 commands, so only
+    // the tenth read waits at the head of the order, and the read of channel
+    // 1 with it. That read's command must be valid 4 cycles after its
+    // acceptance behind 8 or 9 reads, and behind 10 it must wait and be left
+    // out by the probe as held by a channel.
+    static task automatic case_full_queue_read_issue();
+      logic [29:0] line;
+      int          id;
+      int          reason;
+      longint      seen;
+      longint      start;
+      string       text;
+      begin_case("full_queue_read_issue");
+      offline_rate_setup(64'h0);
+      probe_on     = 1'b1;
+      probe_strict = 1'b1;
+      for (int count = 8; count <= 10; count++) begin
+        accept_log.delete();
+        command_log.delete();
+        port_log_on      = 1'b1;
+        cmd_ready_pct[0] = 0;
+        for (int index = 0; index < count; index++) begin
+          send(OP_READ, {1'b0, line_at(1413, 16'h100 * count + index)}, '0, '0, STATUS_OK, 1'b0, id);
+        end
+        line = line_at(2000, count);
+        send(OP_READ, {1'b1, line}, '0, '0, STATUS_OK, 1'b0, id);
+        start = cycle;
+        while (accept_log.size() < count + 1 && cycle - start < 200) begin
+          tick();
+        end
+        tick(16);
+        cmd_ready_pct[0] = 100;
+        wait_upstream();
+        tick(8);
+        port_log_on = 1'b0;
+        if (accept_log.size() != count + 1) begin
+          fail($sformatf("%0d reads ahead: %0d requests logged", count, accept_log.size()));
+          continue;
+        end
+        seen   = first_command(1, 1'b0, line, accept_log[count].at);
+        reason = probe_reason.exists(id) ? probe_reason[id] : -2;
+        text = "";
+        if (reason >= 0) begin
+          text = $sformatf(" (%s)", wait_name(reason));
+        end
+        note($sformatf("read of channel 1 behind %0d reads of a stopped channel 0: command valid after %0d cycles%s",
+                       count, (seen < 0) ? -1 : seen - accept_log[count].at, text));
+        if (seen < 0) begin
+          fail($sformatf("read of channel 1 behind %0d reads of a stopped channel 0: no command", count));
+        end else if (count < 10 && seen - accept_log[count].at != ISSUE_LIMIT) begin
+          fail($sformatf("read of channel 1 behind %0d reads of a stopped channel 0: command valid after %0d cycles, not %0d",
+                         count, seen - accept_log[count].at, ISSUE_LIMIT));
+        end else if (count == 10 && (seen - accept_log[count].at <= ISSUE_LIMIT || reason != WAIT_CHANNEL)) begin
+          fail($sformatf("read of channel 1 behind 10 reads of a stopped channel 0: command valid after %0d cycles, reason %0d",
+                         seen - accept_log[count].at, reason));
+        end
+      end
+      probe_on     = 1'b0;
+      probe_strict = 1'b0;
+      default_knobs();
+      rest();
+      end_case();
+    endtask
+
     static task automatic run_directed_order();
       watchdog_cycles = 60000;
       case_beat_gaps();
@@ -1625,6 +1691,7 @@ package mfs_sequence;
       case_read_behind_map();
       case_read_hold_end();
       case_decode_error_write_encoder();
+      case_full_queue_read_issue();
       begin_case("order_memory_check");
       check_memory();
       end_case();
@@ -3250,6 +3317,8 @@ package mfs_sequence;
       int          reasons [$];
       int          expected [2][7];
       string       text;
+      string       kind;
+      string       separator;
       begin_case("offline_map_data_read_issue");
       offline_rate_setup(64'h20);
       cfg_write(REG_MAP_ADDR, {46'h0, 2'd1, 1'b0, 15'(1530)});
@@ -3259,6 +3328,10 @@ package mfs_sequence;
       expected = '{'{4, 4, 4, 5, 4, 4, 4}, '{4, 4, 4, 6, 5, 4, 4}};
       for (int access = 0; access < 2; access++) begin
         text = "";
+        kind = "read";
+        if (access == 1) begin
+          kind = "write";
+        end
         for (int delay = 1; delay <= 7; delay++) begin
           tick(ISSUE_WINDOW);
           ops   = '{OP_WRITE, (access == 0) ? OP_CFG_READ : OP_CFG_WRITE, OP_READ};
@@ -3271,16 +3344,18 @@ package mfs_sequence;
             fail($sformatf("MAP_DATA %0d behind: read not logged", delay));
             continue;
           end
-          text = {text, $sformatf("%s%0d: %s", (delay == 1) ? "" : ", ", delay,
-                                  latency_text(latency, reasons))};
+          separator = ", ";
+          if (delay == 1) begin
+            separator = "";
+          end
+          text = {text, separator, $sformatf("%0d: %s", delay, latency_text(latency, reasons))};
           if (latency[0] != expected[access][delay - 1]) begin
             fail($sformatf("read behind a MAP_DATA %s %0d cycles after a missed write: command valid after %0d cycles, not %0d",
-                           (access == 0) ? "read" : "write", delay, latency[0],
-                           expected[access][delay - 1]));
+                           kind, delay, latency[0], expected[access][delay - 1]));
           end
         end
         note($sformatf("read behind a MAP_DATA %s accepted 1 to 7 cycles after a missed write: %s",
-                       (access == 0) ? "read" : "write", text));
+                       kind, text));
       end
       probe_on     = 1'b0;
       probe_strict = 1'b0;
