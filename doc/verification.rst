@@ -204,6 +204,24 @@ grade's sign-off, run r26).::
                                 probe, or left out as behind a held write. At
                                 least two rounds must be held, two free, and
                                 one held by exactly one cycle.
+        decode_error_write_encoder  a window 1 write in a range (decode
+                                error), a write 1, 2 or 3 cycles behind it and
+                                a read right behind that write, both channels
+                                online. The write's commands must be valid at
+                                cycle 6, 6 and 7 (4 after its acceptance, or 2
+                                after the edge at which the decode error's
+                                command would have been), and the read's at 7,
+                                7 and 8. The first read is left out by the
+                                probe as behind the encoder.
+        full_queue_read_issue   channel 0's scheduler not ready while 8, 9 or
+                                10 mirrored reads go to copy 0 one a cycle,
+                                then a window 1 read of channel 1. The read of
+                                channel 1 must be valid 4 cycles after its
+                                acceptance behind 8 or 9 reads, and behind 10
+                                it must wait and be left out by the probe as
+                                held by a channel (its command came after 21
+                                cycles, channel 0 being released 16 cycles
+                                after the last acceptance).
     +test=directed_failover +seed=1
         dr04_swap_failed_map    DR-4: copy 1 swapped (zeros) and failed: an
                                 uncorrectable copy 0 read is poisoned, a clean one
@@ -344,7 +362,7 @@ grade's sign-off, run r26).::
                                 MAP_DATA write of copy 1's bit of g. Both bits
                                 of every round read 1 once the channel is back.
 
-        The six cases below share one setup: granules 1024 to 1535 (map rows
+        The seven cases below share one setup: granules 1024 to 1535 (map rows
         8 to 11) mirrored, both schedulers and up_rsp always ready, every
         write's two beats taken ahead of its request, the CTRL value written
         and the block idle. Cycles count from the first request's acceptance,
@@ -361,15 +379,19 @@ grade's sign-off, run r26).::
                                 online and then with channel 1 offline. No
                                 read may be later offline than online, and the
                                 probe holds both runs to 4 cycles.
-        offline_random_rows_channel1  60 bursts of 12 random requests with
-                                0 to 3 idle cycles between them: mirrored
-                                writes in a random row of 8 to 11 (at most four
-                                a burst, the intake's eight beat places),
-                                reads and configuration reads of CTRL, PACE
-                                and ID, channel 1 offline. The probe holds
-                                every read to 4 cycles and must measure half
-                                of them. Copy 1's missed granules are kept
-                                to offsets 0 to 49 of each row.
+        offline_random_rows_channel1  60 bursts of a MAP_ADDR write and 12
+                                random requests with 0 to 3 idle cycles
+                                between them: mirrored writes in a random row
+                                of 8 to 11 (at most four a burst, the
+                                intake's eight beat places), reads,
+                                configuration reads of CTRL, PACE and ID, and
+                                MAP_DATA reads and writes (5% each), channel
+                                1 offline. MAP_ADDR selects the offline copy's
+                                bit of one of its missed granules, and
+                                MAP_DATA writes set it. The probe holds every
+                                read to 4 cycles and must measure half of
+                                them. Copy 1's missed granules are kept to
+                                offsets 0 to 49 of each row.
         offline_random_rows_channel0  the same with channel 0 offline and
                                 copy 0's missed granules at offsets 70 to 119.
         offline_pair_rate_channel1  1,500 mirrored writes and 1,500 reads
@@ -382,6 +404,17 @@ grade's sign-off, run r26).::
                                 or the read responses, all over pairs 200 to
                                 1,200. The probe holds every read to 4 cycles.
         offline_pair_rate_channel0  the same with channel 0 offline.
+        offline_map_data_read_issue  channel 1 offline, MAP_ADDR at copy 1's
+                                bit of granule 1530: a write that misses copy 1
+                                (rows 8 to 10 in turn), a MAP_DATA read 1 to 7
+                                cycles after it and a read of granule 1413
+                                right behind the access, then the same with a
+                                MAP_DATA write, 256 idle cycles between rounds.
+                                Each read's command must come after exactly 4
+                                cycles, except 5 behind a read accepted 4
+                                cycles after the write, and 6 and 5 behind a
+                                write accepted 4 and 5 cycles after it. The
+                                probe must pass every read.
     +test=directed_patrol +seed=1
         patrol_clean_clean_equal ... patrol_uncorrectable_uncorrectable
                                 one case per row of the patrol outcome table
@@ -474,7 +507,7 @@ grade's sign-off, run r26).::
     +period_ns=0.909 is added last by sign-off; clk_ref runs at 10 ns with a phase
     drawn from the seed. Every run but directed_failover takes 0.04 to 0.4 s of
     processor time in Verilator on the full RTL, measured on a loaded machine.
-    directed_failover runs 502,000 cycles, of which three resilver walks of a
+    directed_failover runs 506,000 cycles, of which three resilver walks of a
     whole granule take about 145,000 each (6 s in the simulator).
 
 3.1 Read issue probe
@@ -490,47 +523,81 @@ that takes longer is left out only for a reason that the specification gives
 for a longer issue, as the ports show it, and is counted under that reason. The
 reasons and how the probe finds them are listed in the following table.
 
-==========================================  ==================================================
-Reason                                      Seen at the ports
-==========================================  ==================================================
-no demand tag free                          64 earlier demand reads not yet answered when
-                                            the read was accepted
-channel not ready or offline                its channel presented other commands at every
-                                            edge from the read's fourth cycle on and stalled
-                                            since it was last idle, or an offline bit was set
-                                            from 32 cycles before the read's acceptance on
-write held for a read of its line           a write ahead, with an earlier read of its line
-                                            whose hold (below) ended 3 or more cycles after
-                                            the write's acceptance and 2 or more after the
-                                            read's, or had not ended
-write waiting for its beats                 a write ahead whose second beat was taken after
-                                            its request and 2 cycles before the acceptance or
-                                            later
-write waiting for write data room           a write ahead, not yet out or out only after the
-                                            acceptance, with its command or write data port
-                                            stalled from 2 cycles before the acceptance on
-reissue ahead                               an uncorrectable first return not yet reissued or
-                                            answered, or a reissue out from 2 cycles before
-                                            the acceptance on
-offline bit cleared ahead                   a ``CTRL`` write that cleared an offline bit
-                                            within 64 cycles before the acceptance
-reset                                       the read was lost to ``rst_mc_n``
-write waiting for the encoder               a write ahead that came out after the acceptance,
-                                            two cycles after the write before it, since the
-                                            encoder takes one write every two cycles
-response port busy                          ``up_rsp`` stalled within 4 cycles of the
-                                            acceptance, or valid in every cycle from 2
-                                            cycles before it on, so that immediate
-                                            responses (configuration reads, reads answered
-                                            without a channel access, decode errors) fill
-                                            their queue and hold the intake
-answered without a channel access           the read had no command
-==========================================  ==================================================
+==================================================  ==================================================
+Reason                                              Seen at the ports
+==================================================  ==================================================
+no demand tag free                                  64 earlier demand reads not yet answered when
+                                                    the read was accepted
+channel not ready or offline                        its channel presented other commands at every
+                                                    edge from the read's fourth cycle on and stalled
+                                                    since it was last idle, or an offline bit was set
+                                                    from 32 cycles before the read's acceptance on,
+                                                    or a read ahead of another channel was not yet out
+                                                    at an edge from 2 cycles before the acceptance to
+                                                    the read's fourth cycle while 8 earlier reads and
+                                                    writes of that channel were not yet out either
+                                                    (its command queue full)
+write held for a read of its line                   a write ahead, with an earlier read of its line
+                                                    whose hold (below) ended 3 or more cycles after
+                                                    the write's acceptance and 2 or more after the
+                                                    read's, or had not ended
+write waiting for its beats                         a write ahead whose second beat was taken after
+                                                    its request and 2 cycles before the acceptance or
+                                                    later
+write waiting for write data room                   a write ahead, not yet out or out only after the
+                                                    acceptance, with its command or write data port
+                                                    stalled from 2 cycles before the acceptance on
+reissue ahead                                       an uncorrectable first return not yet reissued or
+                                                    answered, or a reissue out from 2 cycles before
+                                                    the acceptance on
+offline bit cleared ahead                           a ``CTRL`` write that cleared an offline bit
+                                                    within 64 cycles before the acceptance
+reset                                               the read was lost to ``rst_mc_n``
+write waiting for the encoder                       a write ahead that came out after the acceptance,
+                                                    later than 4 cycles after its own acceptance and
+                                                    two cycles after the write before it, since the
+                                                    encoder takes one write every two cycles. A write
+                                                    without a command (a decode error, or both copies
+                                                    offline) comes out, for this count, 4 cycles after
+                                                    its acceptance or 2 after the write before it,
+                                                    whichever is later
+MAP_DATA access waiting for a missed write's bit    a ``MAP_DATA`` access ahead, accepted while a
+                                                    channel is offline, that waited in the intake for
+                                                    the failed bit of a missed write (below), with the
+                                                    read's command valid no later than 4 cycles after
+                                                    the access left
+response port busy                                  ``up_rsp`` stalled within 4 cycles of the
+                                                    acceptance, or valid in every cycle from 2
+                                                    cycles before it on, so that immediate
+                                                    responses (configuration reads, reads answered
+                                                    without a channel access, decode errors) fill
+                                                    their queue and hold the intake
+answered without a channel access                   the read had no command
+==================================================  ==================================================
 
 A request ahead that was late for one of these reasons and came out only after
 the read's acceptance passes its reason on, since the read waited in the
 backlog behind it. A reason of a read waiting in the other channel's queue is
-not passed on.
+not passed on, unless that queue was full (the table above), because the read
+then waits at the head of the order.
+
+A ``MAP_DATA`` access ahead has no command, so the probe replays the offline
+copy's map port from the ports over the 48 cycles before the read, following the
+map logic of specification 3.7. Each missed write's bit enters the mark register
+in the cycle after the write's command. It is then either merged into a held row
+of the same map row, or its row is read in that cycle and written in the next,
+which waits while another row write is open or another row is held. A row write
+that meets a ``MAP_DATA`` lookup in its cycle is held, and a held row is written
+back in the next cycle without a lookup. A ``MAP_DATA`` access has its turn in
+the cycle after its acceptance, or after the access ahead of it left. It waits
+while a bit is in the mark register or merged into a held row, and a
+``MAP_DATA`` write also while a row write or held row of another bit is open.
+Writes of the failed maps by patrol and resilver are not replayed, since they
+hold while a channel is offline, and neither are ``MAP_DATA`` writes of the
+online copy's map, whose row write can meet a read's lookup. With one missed
+write and the access accepted 4 cycles after it, the read right behind waits 1
+cycle behind a ``MAP_DATA`` read and 2 behind a ``MAP_DATA`` write, which
+offline_map_data_read_issue checks to the cycle.
 
 The hold of a later write by an earlier read of its line (specification 3.1) ends
 as follows in the probe.
@@ -554,9 +621,11 @@ lie at or after the block's own, so they can only excuse too much.
 
 The reasons are judged from the ports and can excuse a read that would have been
 late for another cause. The response port reason is the broadest: in random seed
-1 it leaves out 529 reads against 833 measured, since random traffic keeps
+1 it leaves out 708 reads against 1,394 measured, since random traffic keeps
 ``up_rsp`` busy most of the time. A write ahead that misses an offline copy is no
-reason, because the requirements allow none. Every run prints its counts.
+reason by itself, because the requirements allow none. It delays only a
+``MAP_DATA`` access, and the requests behind that access. Every run prints its
+counts.
 
 The workload measures in its isolated-read and mixed phases and prints the
 largest count as FIGURE read_issue_cycles; it fails only if fewer than 10
@@ -590,37 +659,61 @@ copy of rtl/ under build/, runs the run that the patch names in the four-state
 simulator, and fails unless the run ends in BENCH FAIL with the expected
 message. The cases are listed in the following table.
 
-=============================  ==============================  =======================================
-Patch                          Fault                           Result
-=============================  ==============================  =======================================
-bench_channel_turns.patch      the retry table takes the       directed_order fails in channel_turns
-                               mirror channel's line first     ("channel 1 answered first after a line
-                               whenever both channels wait     of channel 1")
-bench_pace_interval.patch      patrol visits every PACE + 1    reset_ref fails in pacing_intervals
-                               ticks (PACE 0 unchanged)        ("4 patrol pairs at PACE 1"); the bench
-                                                               before these checks passed all 12 runs
-bench_output_edge.patch        response output register        workload fails at the first edge ("an
-                               clocked on the falling edge     output changed 0.455 ns after the rising
-                                                               edge of clk_mc")
-bench_read_issue.patch         a demand write enters the       directed_order fails in read_behind_write
-                               channel queues a cycle after    ("read issue: read id ... after 5 cycles,
-                               it reaches the head of the      more than 4"); the random runs fail on
-                               order                           it too
-bench_read_hold_end.patch      the retry table holds a write   directed_order fails in read_hold_end
-                               of a line one cycle after the   ("write accepted 13 cycles after the
-                               first attempt of a read of it   read ... command valid on channel 0
-                               has ended                       after 12 cycles, expected 11"), and the
-                                                               probe fails the read behind it ("read
-                                                               issue: read id ... after 5 cycles");
-                                                               the random runs pass on it
-bench_offline_map_port.patch   reads look up both maps and     directed_failover fails in
-                               share one map address with      offline_row_writes_read_issue ("read 2
-                               the failed bits of missed       behind writes that miss copy 1 in rows
-                               writes                          8 to 10: command valid after 6
-                                                               cycles"), and in every other case of
-                                                               the offline setup and
-                                                               offline_missed_alternating_rows
-=============================  ==============================  =======================================
+===============================  ==============================  =======================================
+Patch                            Fault                           Result
+===============================  ==============================  =======================================
+bench_channel_turns.patch        the retry table takes the       directed_order fails in channel_turns
+                                 mirror channel's line first     ("channel 1 answered first after a line
+                                 whenever both channels wait     of channel 1")
+bench_pace_interval.patch        patrol visits every PACE + 1    reset_ref fails in pacing_intervals
+                                 ticks (PACE 0 unchanged)        ("4 patrol pairs at PACE 1"); the bench
+                                                                 before these checks passed all 12 runs
+bench_output_edge.patch          response output register        workload fails at the first edge ("an
+                                 clocked on the falling edge     output changed 0.455 ns after the rising
+                                                                 edge of clk_mc")
+bench_read_issue.patch           a demand write enters the       directed_order fails in read_behind_write
+                                 channel queues a cycle after    ("read issue: read id ... after 5 cycles,
+                                 it reaches the head of the      more than 4"); the random runs fail on
+                                 order                           it too
+bench_read_hold_end.patch        the retry table holds a write   directed_order fails in read_hold_end
+                                 of a line one cycle after the   ("write accepted 13 cycles after the
+                                 first attempt of a read of it   read ... command valid on channel 0
+                                 has ended                       after 12 cycles, expected 11"), and the
+                                                                 probe fails the read behind it ("read
+                                                                 issue: read id ... after 5 cycles");
+                                                                 the random runs pass on it
+bench_offline_map_port.patch     reads look up both maps and     directed_failover fails in
+                                 share one map address with      offline_row_writes_read_issue ("read 2
+                                 the failed bits of missed       behind writes that miss copy 1 in rows
+                                 writes                          8 to 10: command valid after 6
+                                                                 cycles"), and in every other case of
+                                                                 the offline setup and
+                                                                 offline_missed_alternating_rows (run
+                                                                 with up to 100 errors, so that it
+                                                                 reaches the first)
+bench_encoder_blind_write.patch  the encoder takes a write       directed_order fails in
+                                 without a command for three     decode_error_write_encoder ("write 1
+                                 cycles                          behind a decode error: command valid
+                                                                 at cycle 7, not 6"), and the probe
+                                                                 fails the read behind it ("after 6
+                                                                 cycles, more than 4"); random seed 8,
+                                                                 whose failure led to the case, takes
+                                                                 another course on it and passes
+bench_map_data_mark_wait.patch   a ``MAP_DATA`` access waits     directed_failover fails in
+                                 one cycle after a missed        offline_map_data_read_issue ("read
+                                 write's bit has left the        behind a MAP_DATA read 4 cycles after
+                                 mark register                   a missed write: command valid after 6
+                                                                 cycles, not 5"), the probe fails the
+                                                                 same read ("after 6 cycles, more than
+                                                                 4"), and both random offline cases
+                                                                 fail in the probe
+bench_queue_full.patch           each channel command queue      directed_order fails in
+                                 takes one command fewer         full_queue_read_issue ("read of
+                                                                 channel 1 behind 9 reads of a stopped
+                                                                 channel 0: command valid after 21
+                                                                 cycles, not 4"), and the probe fails
+                                                                 the same read
+===============================  ==============================  =======================================
 
 6 Mutants
 =========
