@@ -541,8 +541,9 @@ the faults F-1 to F-7 in the following table, three of which lose or corrupt dat
 and the read issue probe found F-8 on the mended RTL, and simulation of that RTL F-9
 and F-10. The RTL was mended in every configuration and each configuration laid out
 again; L-14 and L-15 are findings of those layouts' first sign-off run, L-16 and L-17
-of the first run after F-9 and F-10 (run r39). Each F row names the bench case that fails on the
-released RTL and passes on the mended one.
+of the first run after F-9 and F-10 (run r39). V-1 and V-2 are faults of the bench's read
+issue probe. Each F row names the bench case that fails on the released RTL and passes
+on the mended one.
 
 .. list-table::
    :header-rows: 1
@@ -632,13 +633,36 @@ released RTL and passes on the mended one.
        port in the read's intake cycle; writes to new granules alternating with
        reads gave 5 cycles for nearly every read, and 6 for one.
      - serious
-     - The bit takes the port only when no read waits for it, or while a further
-       missed write waits behind it, and a bit in the held or last written map
-       row is merged without a read. Bits of different rows alternating with
-       reads at the full rate still give 5 cycles, listed as open
-       (specification 3.2).
+     - Each copy's map macro has its own port, and a read does not look up the
+       macro of a copy whose channel is offline, so the bits of missed writes,
+       which belong to that copy, never take a port from a read (specification
+       3.7).
      - ``offline_missed_read_issue``, ``offline_missed_alternating``,
-       ``offline_missed_alternating_rows``; the read issue probe
+       ``offline_missed_alternating_rows``, ``offline_row_writes_read_issue``,
+       ``offline_mixed_rows_read_issue``, ``offline_random_rows_channel0`` and
+       ``_channel1``, ``offline_pair_rate_channel0`` and ``_channel1``; the read
+       issue probe
+   * - V-1
+     - The read issue probe ended a read's hold of a later write of its line at the
+       return's last beat on the channel port, while the block ends it once the
+       return is checked and a response slot has taken it, 4 cycles later at the
+       earliest; a gate-level random run failed on it (run r40,
+       runs/excerpts/r40_gate_trace.txt).
+     - minor
+     - The probe ends the hold 3 cycles before the read's first response beat, as
+       specification 3.1 now states.
+     - ``read_hold_end``; tests/cases/bench_read_hold_end.patch
+   * - V-2
+     - The probe had no reason for a read behind a write that sends no command (a
+       decode error) and still takes the encoder for two cycles, behind a
+       ``MAP_DATA`` access waiting for a missed write's failed bit, or behind a read
+       waiting for room in its own channel's full queue; random seeds beyond the
+       sign-off's failed on them.
+     - minor
+     - The probe has a reason for each, as tight as the ports show, and
+       specification 3.2 lists them.
+     - ``decode_error_write_encoder``, ``offline_map_data_read_issue``,
+       ``full_queue_read_issue``; their patches in tests/cases
    * - L-14
      - The grade's driver stage took a long net's buffer up by one step of twice the
        drive, and the net stayed over the grade's 320 ps slew limit, since most of

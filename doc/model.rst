@@ -314,7 +314,8 @@ test that each needs in the testbench is given with it.
    no lookup takes the port, and otherwise holds it and forwards it to every
    lookup until a free cycle, so neither a ``MAP_DATA`` access nor the resilver
    clear stalls the request stream (specification 3.6). The failed bit of a
-   missed write takes the port from the stream for its row read.
+   missed write uses the port of the offline copy's macro, which reads do not
+   look up.
 #. **Tags.** The tag is allocated from the registered free state in cycle 2,
    and the row is written at that edge, so the write hold sees the read from
    its cycle 3 on. A tag freed at an edge is reused from the next cycle.

@@ -63,9 +63,13 @@ its window's queue if not. Its two beats are encoded into four codewords each
 A demand write to a line is held ahead of the channel queues while an earlier demand
 read of that line is in flight and may still need a reissue, that is, until that
 read's first attempt has returned correctable, or its reissue has entered the other
-channel's queue. Requests behind the held write wait too. Reissues pass the held write.
-This keeps a reissued read from returning the data of a later write, and it lets an
-uncorrectable first copy always be retried.
+channel's queue. A return is known to be correctable once both beats have been checked
+and a response slot has taken the line. That is 4 cycles after its last beat on the
+return port at the earliest, later while all four response slots are taken, and always
+3 cycles before the first beat of the read's response can be valid on ``up_rsp``. The
+held write can enter the queues in the next cycle. Requests behind the held write wait
+too. Reissues pass the held write. This keeps a reissued read from returning the data
+of a later write, and it lets an uncorrectable first copy always be retried.
 
 3.2 Demand reads
 ----------------
@@ -77,7 +81,8 @@ which ``up_req_valid`` and ``up_req_ready`` are both high.
 Cycle  Work
 =====  ========================================================================
 0      request taken into the intake register
-1      range decode; both map macros take row ``granule[14:7]``
+1      range decode; the map macro of each copy whose channel is online takes row
+       ``granule[14:7]``
 2      map data, bit select with ``granule[6:0]``, copy choice, tag allocation,
        retry row written, all registered
 3      command enters the chosen channel queue, or bypasses an empty queue into
@@ -91,17 +96,17 @@ Cycle 4 holds also for a read accepted right behind a write or a configuration a
 - No demand tag is free (below).
 - Its channel's command port is not ready, or earlier commands wait in that channel's
   queue.
+- A read ahead of it waits for room in its own channel's full command queue (eight
+  entries and the output register), since it then holds the head of the order.
 - A reissue takes the command slot, since reissues go before the stream.
 - A request ahead of it waits, such as a demand write held by the rule of section 3.1
   or waiting for its two ``up_wdat`` beats, for write data room or for the encoder,
-  which takes one write every two cycles, a ``MAP_DATA`` write waiting for an earlier
-  map write of another bit, or a ``CTRL`` write that brings a channel back (section
-  3.7).
-- While a channel is offline, the failed bit of a missed write in another row of the
-  map (128 granules) than the row last written takes a row read and a write of the map
-  port. When reads alternate at the full rate with mirrored writes to granules of
-  different rows, a read reaches its command in 5 cycles. This misses the 4 cycles of
-  the requirements and is listed as open.
+  which takes one write every two cycles. That includes a write that sends no command
+  (one answered with a decode error, a mirrored write with both channels offline, or an
+  unmirrored write whose channel is offline), whose beats the encoder drops. Others are
+  a ``MAP_DATA`` write waiting for an earlier map write of another bit, a ``MAP_DATA``
+  access waiting for the failed bits of missed writes, or a ``CTRL`` write that brings
+  a channel back (section 3.7).
 - While ``up_rsp`` stalls with five immediate responses waiting (configuration reads,
   decode errors and reads answered poisoned without a channel access), a request leaves
   the intake only in every second cycle, and with six, not at all.
@@ -276,27 +281,30 @@ is dropped, and resilver holds. Background reads outstanding on the channel are 
 and their entries are freed.
 
 A mirrored demand write (window 0 inside an enabled range) or a repair write that does
-not reach a copy sets that copy's failed bit of the write's granule. A write does not reach a copy when
-the copy's channel is offline when the write is steered or enters the channel queues, or
-when its scheduler has not taken the write's command and both write data beats by the
-edge at which the ``CTRL`` write that takes the channel offline is accepted. A write
-answered with a decode error and an unmirrored write set no bit, nor does a repair write
-whose channel is offline when it would enter the queues, and a mirrored write with both
-channels offline sets both copies' bits. The bit is set a few cycles after the event,
-unless the previous such bit was the same one. A bit in the row of a pending map write,
-or of the row last written while no other write has reached the map since, is set in
-that held row and written back in a free port cycle. Any other bit takes the map port
-for a row read in a cycle in which no read waits in the intake, or in any cycle while
-the bit of a further missed write waits behind it. A ``MAP_DATA`` access waits until
-every such bit has been written. The next mirrored write waits
-until the bit has been passed to the port. A ``CTRL`` write that clears an
-offline bit waits in the intake until every request ahead of it has entered the channel
-queues and every such bit is set, and the requests behind it wait with it. A
-``MAP_DATA`` read of a copy whose channel is offline can therefore still return 0 for a
-bit that is about to be set, and returns 1 once the channel is back. These bits stop no
-reissue by themselves, since the offline bit already does. Once the channel is back,
-reads avoid the copy in those granules, patrol skips them, and resilver with that copy
-as target rebuilds them and clears the bits.
+not reach a copy sets that copy's failed bit of the write's granule. A write does not
+reach a copy when the copy's channel is offline when the write is steered or enters the
+channel queues, or when its scheduler has not taken the write's command and both write
+data beats by the edge at which the ``CTRL`` write that takes the channel offline is
+accepted. A write answered with a decode error and an unmirrored write set no bit, nor
+does a repair write whose channel is offline when it would enter the queues, and a
+mirrored write with both channels offline sets both copies' bits. The bit is set a few
+cycles after the event, unless the previous such bit was the same one. The bit belongs
+to the offline copy, and reads do not look up the map macro of a copy whose channel is
+offline, so the bit's row read and write-back use that macro's port while reads use the
+other one. A bit in the row of a pending map write, or of the row last written while no
+other write has reached the map since, is set in that held row and written back in a
+free port cycle. A ``MAP_DATA`` access waits in the intake until every such bit has been
+written, so it does not leave in the cycle after the command of a write that missed a
+copy, and each further bit to be set adds about two cycles. The next mirrored write
+waits until the bit has been passed to the port, which takes one bit every two cycles,
+the rate of the write path. A ``CTRL`` write that clears an offline bit waits in the
+intake until every request ahead of it has entered the channel queues and every such bit
+is set, and the requests behind it wait with it. A ``MAP_DATA`` read of a copy whose
+channel is offline can therefore still return 0 for a bit that is about to be set, and
+returns 1 once the channel is back. These bits stop no reissue by themselves, since the
+offline bit already does. Once the channel is back, reads avoid the copy in those
+granules, patrol skips them, and resilver with that copy as target rebuilds them and
+clears the bits.
 
 A scheduler must return nothing for reads it held when its channel was taken offline,
 because their tags and entries are reused. It must complete every write whose command
