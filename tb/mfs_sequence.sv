@@ -3365,6 +3365,77 @@ package mfs_sequence;
       end_case();
     endtask
 
+    // Channel 1 offline: a mirrored write that misses copy 1, a MAP_DATA
+    // write of a copy 0 bit 1 to 3 cycles behind it, and 2 to 6 reads of a
+    // healthy copy 0 granule right behind that, one a cycle. The reads' copy
+    // 0 lookups hold the MAP_DATA write back as the pending map write, and
+    // the missed write's bit, which arrives while it is held, must wait for
+    // a cycle without a read rather than take the lookup's cycle. Every read
+    // must be accepted at its cycle and have its command valid exactly 4
+    // cycles later, and both bits must be set afterwards.
+    static task automatic case_offline_mark_behind_held_map_write();
+      logic [2:0]  ops [$];
+      logic [29:0] lines [$];
+      int          at [$];
+      int          latency [$];
+      int          reasons [$];
+      int          missed;
+      int          marked;
+      bit          value;
+      string       text;
+      begin_case("offline_mark_behind_held_map_write");
+      offline_rate_setup(64'h20);
+      marked = 1340;
+      cfg_write(REG_MAP_ADDR, {46'h0, 2'd0, 1'b0, 15'(marked)});
+      wait_upstream();
+      probe_on     = 1'b1;
+      probe_strict = 1'b1;
+      for (int place = 1; place <= 3; place++) begin
+        text = "";
+        for (int count = 2; count <= 6; count++) begin
+          tick(ISSUE_WINDOW);
+          missed = 128 * (8 + count % 2) + 50 + 3 * place + count / 2;
+          ops    = '{OP_WRITE, OP_CFG_WRITE};
+          lines  = '{line_at(missed, 16'h50 + 8 * place + count), {22'h1, REG_MAP_DATA}};
+          at     = '{0, place};
+          for (int read = 0; read < count; read++) begin
+            ops.push_back(OP_READ);
+            lines.push_back(line_at(1413, 16'h200 + 16 * (8 * place + count) + read));
+            at.push_back(place + 1 + read);
+          end
+          timed_stream($sformatf("MAP_DATA write at cycle %0d, %0d reads", place, count), ops, lines, at,
+                       0, 1'b1, latency, reasons);
+          text = {text, (count == 2) ? "" : "; ", latency_text(latency, reasons)};
+          foreach (latency[index]) begin
+            if (latency[index] != 4) begin
+              fail($sformatf("read %0d of %0d, MAP_DATA write at cycle %0d behind a missed write: command valid after %0d cycles, not 4",
+                             index, count, place, latency[index]));
+            end
+          end
+
+          // Both bits set, then the copy 0 bit cleared for the next stream
+          map_read(1, missed, value);
+          if (value !== 1'b1) begin
+            fail($sformatf("copy 1 bit of granule %0d, missed by the write, not set", missed));
+          end
+          map_read(0, marked, value);
+          if (value !== 1'b1) begin
+            fail($sformatf("copy 0 bit of granule %0d, set by the MAP_DATA write, not set", marked));
+          end
+          map_write(0, marked, 1'b0);
+          wait_upstream();
+        end
+        note($sformatf("MAP_DATA write at cycle %0d behind a missed write, 2 to 6 reads: %s cycles",
+                       place, text));
+      end
+      probe_on     = 1'b0;
+      probe_strict = 1'b0;
+      ctrl_write(64'h0);
+      wait_ctrl();
+      rest();
+      end_case();
+    endtask
+
     static task automatic run_directed_failover();
       watchdog_cycles = 900000;
       case_dr04();
@@ -3400,6 +3471,7 @@ package mfs_sequence;
       case_offline_pair_rate(1);
       case_offline_pair_rate(0);
       case_offline_map_data_wait();
+      case_offline_mark_behind_held_map_write();
       begin_case("failover_memory_check");
       check_memory();
       end_case();
