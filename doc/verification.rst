@@ -362,7 +362,7 @@ grade's sign-off, run r26).::
                                 MAP_DATA write of copy 1's bit of g. Both bits
                                 of every round read 1 once the channel is back.
 
-        The seven cases below share one setup: granules 1024 to 1535 (map rows
+        The eight cases below share one setup: granules 1024 to 1535 (map rows
         8 to 11) mirrored, both schedulers and up_rsp always ready, every
         write's two beats taken ahead of its request, the CTRL value written
         and the block idle. Cycles count from the first request's acceptance,
@@ -415,6 +415,18 @@ grade's sign-off, run r26).::
                                 cycles after the write, and 6 and 5 behind a
                                 write accepted 4 and 5 cycles after it. The
                                 probe must pass every read.
+        offline_mark_behind_held_map_write  channel 1 offline, MAP_ADDR at
+                                copy 0's bit of granule 1340: a write that
+                                misses copy 1 at cycle 0, a MAP_DATA write of
+                                1 at cycle 1, 2 or 3, and 2 to 6 reads of
+                                granule 1413 one a cycle right behind it (15
+                                rounds). The reads' lookups hold the MAP_DATA
+                                write's row write, and the missed write's bit,
+                                which arrives meanwhile, must wait for a cycle
+                                without a read. Every read's command must come
+                                after exactly 4 cycles, and both bits must
+                                read 1 after each round, when the copy 0 bit
+                                is cleared again.
     +test=directed_patrol +seed=1
         patrol_clean_clean_equal ... patrol_uncorrectable_uncorrectable
                                 one case per row of the patrol outcome table
@@ -713,6 +725,13 @@ bench_queue_full.patch           each channel command queue      directed_order 
                                                                  channel 0: command valid after 21
                                                                  cycles, not 4"), and the probe fails
                                                                  the same read
+bench_mark_clash.patch           a missed write's bit takes      directed_failover fails in
+                                 the map port from a read's      offline_mark_behind_held_map_write
+                                 lookup while a map write is     ("read 2 of 3, MAP_DATA write at cycle
+                                 held                            1 behind a missed write: command valid
+                                                                 after 5 cycles, not 4"), and the probe
+                                                                 fails the same read ("after 5 cycles,
+                                                                 more than 4")
 ===============================  ==============================  =======================================
 
 6 Mutants
@@ -726,31 +745,35 @@ sign-off, and mutant 17, which keeps a response slot from marking itself
 started, is set aside by its rule (case m16_slot_start of section 6.1 proves it
 equivalent). The cases of section 3 that were written for survivors are listed
 in the following table, with the numbers of the draw in which each was found:
-the draw of run r37's RTL, and mutant 16 of the current draw (c16). Each was rebuilt
+the draw of run r37's RTL, and mutants 16 and 30 of the current draw (c16, c30). Each was rebuilt
 by hand in a copy of the RTL, and the run that holds its case fails on the
 mutant and passes on the unchanged RTL, in the simulator.
 
-======  ==================================  =================================  ============================================
-Mutant  Change                              Case and run                       First error on the mutant
-======  ==================================  =================================  ============================================
-4       the line match of repair entry 16   held_write_kills_entry,            "channel 1 write of line 002401a0 ... is
-        is not held while the head of the   directed_repair_queue              neither a demand write nor a repair from
-        order stays                                                            current data"
-22      the map write wait applies to       missed_bit_meets_map_data,         "offset 4: copy 0's failed bit of granule
-        ``MAP_DATA`` reads instead of       directed_failover                  84 is clear after a MAP_DATA write of copy
-        writes                                                                 1's bit"
-23      bit 11 of the granule in place 5    offline_missed_each_place,         "pass 0 round 15: copy 1's failed bit of
-        of the mirror channel's tracking    directed_failover                  granule 00002a5f is clear after channel 1
-        of writes stuck at 0                                                   missed a write of it"
-27      the same-bit test of the map write  missed_bit_meets_map_data,         as mutant 22, at offsets 4 and 5 of
-        wait takes the ``MAP_DATA`` write   directed_failover                  channel 0
+======  ==================================  ====================================  ============================================
+Mutant  Change                              Case and run                          First error on the mutant
+======  ==================================  ====================================  ============================================
+4       the line match of repair entry 16   held_write_kills_entry,               "channel 1 write of line 002401a0 ... is
+        is not held while the head of the   directed_repair_queue                 neither a demand write nor a repair from
+        order stays                                                               current data"
+22      the map write wait applies to       missed_bit_meets_map_data,            "offset 4: copy 0's failed bit of granule
+        ``MAP_DATA`` reads instead of       directed_failover                     84 is clear after a MAP_DATA write of copy
+        writes                                                                    1's bit"
+23      bit 11 of the granule in place 5    offline_missed_each_place,            "pass 0 round 15: copy 1's failed bit of
+        of the mirror channel's tracking    directed_failover                     granule 00002a5f is clear after channel 1
+        of writes stuck at 0                                                      missed a write of it"
+27      the same-bit test of the map write  missed_bit_meets_map_data,            as mutant 22, at offsets 4 and 5 of
+        wait takes the ``MAP_DATA`` write   directed_failover                     channel 0
         as one of copy 0
-108     the copy choice ignores channel 1   copy0_online_before_return,        "channel 1 read of line 0021000a tag 0 has
-        offline (control logic)             directed_failover                  no demand read steered there"
-c16     ``MAP_DATA`` accesses stop waiting  offline_missed_merged_map_write,   "round 9: copy 1's failed bit of granule
-        for merged bits a cycle after the   directed_failover                  637 reads 0 after a write missed it"
+108     the copy choice ignores channel 1   copy0_online_before_return,           "channel 1 read of line 0021000a tag 0 has
+        offline (control logic)             directed_failover                     no demand read steered there"
+c16     ``MAP_DATA`` accesses stop waiting  offline_missed_merged_map_write,      "round 9: copy 1's failed bit of granule
+        for merged bits a cycle after the   directed_failover                     637 reads 0 after a write missed it"
         merge (``~drain_now`` stuck at 0)
-======  ==================================  =================================  ============================================
+c30     a missed write's bit takes the map  offline_mark_behind_held_map_write,   the probe's "read issue: read id ... after
+        port from a read while a map write  directed_failover                     5 cycles, more than 4", then "read 2 of 3,
+        is held (``~mark_clash |                                                  MAP_DATA write at cycle 1 behind a missed
+        mk_urgent`` stuck at 1)                                                   write: command valid after 5 cycles, not 4"
+======  ==================================  ====================================  ============================================
 
 Mutant 4 only shows when a demand write waits at the head of the order after
 the cycle in which its line was matched, so held_write_kills_entry holds the
@@ -766,7 +789,12 @@ steered to copy 0 while channel 1 was offline, once the channel is back
 (specification 3.2). Mutant c16, mutant 16 of the current draw, lets a ``MAP_DATA`` write of the
 held row's bit replace that row while missed-write bits merged into it are not
 yet written, so those bits are lost; the case holds the map port with reads
-between the writes and the ``MAP_DATA`` write.
+between the writes and the ``MAP_DATA`` write. Mutant c30 lets the bit of a missed
+write take the map port in a cycle in which a read looks up the copy of the held map
+write, so the read stays a cycle longer in the intake. Reads never look up the map of
+the offline copy that the bit belongs to, so only a held write can make the clash. The
+case holds a ``MAP_DATA`` write of copy 0 with a read in every cycle while the bit
+arrives.
 
 The four mutants that survive in the current draw are listed in the following
 table with the reason that no port shows them.
