@@ -739,11 +739,10 @@ bench_mark_clash.patch           a missed write's bit takes      directed_failov
 
 Sign-off draws 30 mutants over all modules and 20 in control logic. The draw
 comes from each expression's text, so it changes with the RTL. On the current
-RTL the bench catches 26 of 30, against a bar of 26, and 20 of 20 in control
-logic (sign-off's mutant check, run r39). Mutant 25 is proved equivalent by the
-sign-off, and mutant 17, which keeps a response slot from marking itself
-started, is set aside by its rule (case m16_slot_start of section 6.1 proves it
-equivalent). The cases of section 3 that were written for survivors are listed
+RTL the bench catches 24 of 30, against a bar of 26, and 20 of 20 in control
+logic (sign-off's mutant check on commit dbc3540, run r41). Mutant 25 is proved
+equivalent by the sign-off. The bar is missed and listed in signoff/pending.
+The cases of section 3 that were written for survivors are listed
 in the following table, with the numbers of the draw in which each was found:
 the draw of run r37's RTL, and mutants 16 and 30 of the current draw (c16, c30). Each was rebuilt
 by hand in a copy of the RTL, and the run that holds its case fails on the
@@ -796,7 +795,7 @@ the offline copy that the bit belongs to, so only a held write can make the clas
 case holds a ``MAP_DATA`` write of copy 0 with a read in every cycle while the bit
 arrives.
 
-The four mutants that survive in the current draw are listed in the following
+The six mutants that survive in the current draw are listed in the following
 table with the reason that no port shows them.
 
 ======  ======================================  ==============================================
@@ -820,6 +819,19 @@ Mutant  Change                                  Why no port shows it
 15      pacing synchronizer output inverted     A tick is a change of the synchronized bit, and
                                                 inverting the bit keeps every change. Proved to
                                                 change no output after a reset (section 6.1).
+16      a map row with merged bits of           Each copy's map has its own port, and a bit
+        missed writes stops counting as         belongs to a copy whose channel is offline,
+        merged a cycle after the merge          whose map no read looks up. A ``MAP_DATA``
+        (``~drain_now`` stuck at 0)             access waits while the row counts as merged,
+                                                so in the cycle after the merge nothing else
+                                                wants that port, and the row is always
+                                                written in that cycle. The term that keeps
+                                                the row merged until then is redundant.
+17      a response slot never marks itself      Proved to change no output after a reset
+        started                                 (section 6.1, m16_slot_start). The sign-off
+                                                sets it aside by its rule in the grade, but
+                                                its analysis does not finish on the base's
+                                                RTL.
 27      reset value of the patrol compare       Every use of the entry number waits for its
         stage's entry number                    valid bit, which is reset, and the number is
                                                 loaded at the edge that sets that bit. The
@@ -847,8 +859,9 @@ at all, so no check of it was added and mutant 14 stays. Mutant 8 moves a load
 within the cycle, which static timing sees and a simulation without delays does
 not.
 
-With the cases of section 3 the draw stands at 26 of 30 and 20 of 20 in control
-logic, which meets both bars.
+With the cases of section 3 the draw stands at 24 of 30 and 20 of 20 in control
+logic. Mutant 16 survives since each copy's map got its own port (specification
+3.7), and no test can reach it.
 
 6.1 Proofs of the survivors
 ---------------------------
@@ -917,9 +930,10 @@ The grade's RTL is the base's with gated macro clocks and without the macro read
 that nothing uses (specification, sections 11.8 and 11.9), so sign-off draws the
 grade's mutants from its own RTL. The draw comes from each expression's text, so
 it holds the base's changes but for the ones that the grade's RTL moved. On the
-current RTL the grade's draw is caught at 26 of 30 and 20 of 20 in control logic
-(sign-off's mutant check, run r39). Mutants 17 and 25 are proved equivalent by the
-sign-off, and the survivors are the base's 8, 14, 15 and 27.
+current RTL the grade's draw is caught at 25 of 30 and 20 of 20 in control logic
+(sign-off's mutant check on commit dbc3540, run r41). Mutant 25 is proved
+equivalent and mutant 17 set aside by the sign-off, and the survivors are the
+base's 8, 14, 15, 16 and 27.
 
 On the RTL of run r37 the changes of mutants 4, 22, 23, 27 and 108 of that draw,
 in code that the grade's patch leaves as it is, were rebuilt in a copy of the
@@ -935,8 +949,8 @@ tests/grade_m14.patch in a copy of the grade's RTL and compares every port of al
 made for this section, found every port equal at every edge of all 12 runs. That
 is a comparison on the bench's runs, not a proof.
 
-None of the grade's survivors can reach a port. With 26 of 30 the grade meets
-the bar, as the base does.
+None of the grade's survivors can reach a port. With 25 of 30 the grade misses
+the bar of 26, and the base with 24 of 30 too (signoff/pending).
 
 A further check that the bench does not make is ``make grade-ports``, in CI, which
 runs all 12 runs on the base's and the grade's RTL and compares every output and
