@@ -515,36 +515,16 @@ is part of that path delay and is listed for comparison. The assertion rate is a
 assumption: one assertion of ``rst_mc_n`` a second in every instance, far above the rate
 of power-on and recovery resets.
 
-The inputs and the result are given in the following table, from ``make reset-mtbf``
-(scripts/step_paths.tcl and scripts/reset_mtbf.py) on the layout and sign-off timing of
-run r16.
-
-=========================  ==========================  =======================================
-Item                       Value                       Source
-=========================  ==========================  =======================================
-Step 1 flip-flop           SDFHx1_ASAP7_75t_R          netlist, run r16
-Clock period               909 ps                      ``clk_mc``
-Clock slew at step 1       28.3 ps                     sign-off timing at SS, run r16
-Load of step 1             2.40 fF                     wire 0.30 fF and pins 2.10 fF, run r16
-Clock to output            97.2 ps                     Liberty at SS, slower edge
-Setup, hold                30.7 ps, -2.3 ps            Liberty at SS, falling data, 80 ps slew
-Window T_w                 28.4 ps                     setup plus hold
-Tau                        10.4 ps                     INVx1_ASAP7_75t_R FO1, Liberty at SS
-Resolution time t_r        494.8 ps                    slack from step 1 to ``mir_ret_ready``,
-                                                       run r16
-Assertion rate f_a         1 a second                  assumption
-MTBF, one instance         1.3e22 s (4.1e14 years)     run r16
-MTBF, six instances        2.1e21 s (6.8e13 years)     run r16
-=========================  ==========================  =======================================
+``make reset-mtbf`` (scripts/step_paths.tcl and scripts/reset_mtbf.py) takes the
+inputs from the layout and sign-off timing at SS. Step 1 is an SDFHx1_ASAP7_75t_R, whose
+setup and hold at a falling data edge of 80 ps slew give the window of 28.4 ps, and tau
+is 10.4 ps. The figures of each configuration are given in section 11.7.
 
 The result rests on tau. At 0.63 V the latch's metastable point lies near the
 transistors' threshold voltage, where the gain-bandwidth is lower than a full-swing
-inverter delay suggests. Six instances keep an MTBF of 1,000 years up to a tau of
-22.0 ps, about twice the estimate. Every configuration holds the paths out of step 1
-to the period less 300 ps (section 11.7). Under that bound the base of run r40 keeps
-418.8 ps of resolution time, 4.6e10 years for six instances and 1,000 years up to a tau
-of 18.6 ps, and the ECO 392.0 ps (3.6e9 years, up to 17.4 ps). A circuit simulation of
-the latch at SS has not been run.
+inverter delay suggests. Every configuration holds the paths out of step 1 to the
+period less 300 ps (section 11.7), and keeps 1,000 years for six instances up to a tau
+of at least 15 ps. A circuit simulation of the latch at SS has not been run.
 
 6.4 Scan
 --------
@@ -882,51 +862,40 @@ the ECO (constraints/mfs_func.sdc, with ``RESET_RESOLUTION``, which each
 configuration's make variables and sign-off mode set). A path that meets the bound
 keeps at least 300 ps to resolve at SS, so six instances keep 1,000 years up to a tau
 of 13.3 ps. The bound is a tightening exception of the functional mode alone, since
-scan shift does not use step 1. The base and the ECO take it from run r40, after the
-ECO of run r39 kept 214.2 ps without it. Synthesis is not given the bound, since
-its five paths have one gate and no wire there; their length is the wire to the
-ready registers at the east, west and north edges, which the layout stages see (run
-r34).
+scan shift does not use step 1. Synthesis is not given the bound, since its five paths
+have one gate and no wire there. Their length is the wire to the ready registers at
+the east, west and north edges, which the layout stages see.
 
 A path held by the bound is timed against the bound, so its slack alone is not the
 resolution time. ``make reset-mtbf`` takes the slack under the bound plus the period
 less the bound, which, with both clock latencies in the timing, is the path's setup
-slack against the period; ``make reset-mtbf-readings`` times the paths both ways on
+slack against the period. ``make reset-mtbf-readings`` times the paths both ways on
 one layout and fails where they differ. The check fails under 1,000 years for six
-instances, and ``make signoff`` runs it on the base, the ECO and the grade. Release
-1.2 was signed off without it.
+instances, and ``make signoff`` runs it on the base, the ECO and the grade.
 
-The failure rate at the grade's clock is given in the following table, from ``make
-reset-mtbf GRADE=mfs_4800`` on the layout and sign-off timing of release 1.1 (run
-r26), release 1.2 (run r30, whose final DEF is that of run r31) and release 1.2.1
-(run r34b, whose final DEF is that of the release run r35). Tau, the window and the
+The failure rate of each configuration is given in the following table, from ``make
+reset-mtbf`` on the layouts and sign-off timing of run r41. Tau, the window and the
 assertion rate are as in section 6.3.
 
-=========================  ===============  ===============  ================  ===========================
-Item                       Release 1.1,     Release 1.2,     Release 1.2.1,    Source
-                           run r26          run r30          run r34b
-=========================  ===============  ===============  ================  ===========================
-Clock period               833 ps           833 ps           833 ps            ``clk_mc`` of the grade
-Clock slew at step 1       30.1 ps          26.6 ps          27.3 ps           sign-off timing at SS
-Load of step 1             9.67 fF          7.63 fF          4.90 fF           wire and pins
-Clock to output            147.0 ps         132.3 ps         114.6 ps          Liberty at SS, slower edge
-Window T_w                 28.4 ps          28.4 ps          28.4 ps           setup plus hold
-Tau                        10.4 ps          10.4 ps          10.4 ps           INVx1_ASAP7_75t_R FO1, SS
-Bound out of step 1        none             none             533 ps            constraints
-Resolution time t_r        269.8 ps         180.9 ps         344.9 ps          least out of step 1, to
-                                                                               ``u_rdec_mir.ret_ready``
-MTBF, one instance         1.6e5 years      31.7 years       2.1e8 years
-MTBF, six instances        2.7e4 years      5.3 years        3.6e7 years
-Tau for 1,000 years        11.9 ps          8.0 ps           15.3 ps           six instances
-=========================  ===============  ===============  ================  ===========================
+=========================  ===============  ===============  ===============  =========================
+Item                       Base             ECO              Grade            Source
+=========================  ===============  ===============  ===============  =========================
+Clock period               909 ps           909 ps           833 ps           ``clk_mc``
+Clock slew at step 1       23.3 ps          24.2 ps          28.6 ps          sign-off timing at SS
+Load of step 1             5.40 fF          5.84 fF          4.92 fF          wire and pins
+Clock to output            116.5 ps         119.7 ps         115.2 ps         Liberty at SS, slower edge
+Window T_w                 28.4 ps          28.4 ps          28.4 ps          setup plus hold
+Tau                        10.4 ps          10.4 ps          10.4 ps          INVx1_ASAP7_75t_R FO1, SS
+Bound out of step 1        609 ps           609 ps           533 ps           constraints
+Resolution time t_r        376.6 ps         349.3 ps         344.8 ps         least out of step 1
+MTBF, one instance         4.9e9 years      3.6e8 years      2.1e8 years
+MTBF, six instances        8.1e8 years      5.9e7 years      3.5e7 years
+Tau for 1,000 years        16.7 ps          15.5 ps          15.3 ps          six instances
+=========================  ===============  ===============  ===============  =========================
 
-In release 1.2.1 the least path, to the mirror return decoder's ready register at
-the east edge, keeps 44.9 ps under the bound. The grade's layout of the mended RTL
-(run r37) keeps 414.0 ps, 2.7e10 years for six instances, and 1,000 years up to a tau
-of 18.3 ps. The grade keeps less resolution time
-than the base (494.8 ps), since the period is 76 ps shorter and step 1 drives ready
-registers at both channel edges. A bound of 563 ps, tried in run r32, would have
-guaranteed only 270 ps, and 1,000 years only up to a tau of 11.9 ps.
+The least path of the base and the ECO ends at the write data ready register at the
+north edge, and the grade's at the mirror return decoder's ready register at the east
+edge.
 
 11.8 Macro clock gates
 ----------------------

@@ -19,112 +19,112 @@ coloured by unit (blue `u_req` and `u_cfg`, orange `u_order`, red `u_rsp`, teal
 pacing, pink `u_steer` and `u_wenc`, grey clock, scan and port cells). The base's
 picture of run r40 is runs/img/units.png (`make flow-image`).
 
-**Status.** After release 1.2.1 the RTL of every configuration was mended twice
-(doc/design_review.rst, section 8). The second mends set a copy's failed bit also for
-a repair write that its channel drops as it goes offline (F-9), and keep a read
-within 4 cycles when it meets the failed bit of a missed write (F-10), except for the
-case listed below. Run r40 is `make signoff` from a clean clone of commit 51047bc
-beside the working checkout, at 12 threads, in 1 h 21 min, with the lock check
-passed; 38 of its 41 steps passed. Its verdicts are:
+**Status.** Run r41 is `make signoff` from a clean clone beside the working checkout,
+at 10 threads, with the lock check passed. Its layout stages were built at commit
+6c34887 and its checks ran at commit 378ea21, which has the same build inputs. 38 of
+its 41 steps passed, and each configuration's sign-off failed on one item only, the
+mutant bar (runs/r41_make_signoff.rst):
 
-- The DDR5-4800 grade: **SIGNOFF PASS** (29 checks), at 49.2 mW on the workload
-  against at most 60 mW. Its own step `handoff-grade` failed: the hold slack of
-  `pri_wdat_ready` in the grade's SS timing model is 15.2 ps below flat timing, against
-  a tolerance of 15.0 ps (the model errs on the safe side).
-- The base and the ECO: SIGNOFF FAIL, each on one of 24 gate-level runs (random seed 1
-  on the final netlist, one read at 5 cycles, open items below). Every other check
-  passed, 27 in the base and 28 in the ECO. The two runs are now pending rows, added
-  after the run, and `signoff run` on the same layouts at commit 3bc5d7d ended at
-  **SIGNOFF OPEN** for both, with only that gate-level run open (run r40b).
+- The base: every check but mutants passed, 27 of 28, including all 24 gate-level runs.
+- The ECO: 28 of 29, the same.
+- The DDR5-4800 grade: 28 of 29, the same, at 49.8 mW on the workload against at most
+  60 mW.
 
-`signoff run --release` was not run. The commits after 51047bc change documents,
-records, pictures, runs/signoff.csv and signoff/pending, and none changes a build
-input, so every figure below holds for that commit. Run r39 (commit eda47c6) found the
-grade failing setup on the enable of a clock gate that the tree had moved (L-16) and
-the ECO's reset step short of 1,000 years (L-17); commits 15a0b2c and 51047bc mend
-both (runs/r39_make_signoff.rst). All runs are listed in [runs/runs.rst](runs/runs.rst).
-Releases 1.0 and 1.2.1 are rebuilt from commit fb952cf (`make released` checks the
-base and the ECO there), releases 1.1 and 1.2 of the grade from 42e2749 and 5319c06.
+The bench then gained a case that catches mutant 30 (commit a39aebe), and the sign-off's
+mutant check on commit dbc3540 gives 24 of 30 in the base and the ECO and 25 of 30 in
+the grade, against a bar of 26. Five survivors change nothing that a port shows, and
+one of them, mutant 16, became so with the RTL of this release (open items). The bar is
+listed in signoff/pending. Run r41b is the sign-off of run r41's three layouts at
+commit eb5c1da, with that row: see the run table for its verdicts. None of the
+configurations is signed off. `signoff run --release` was not run.
+
+The commits after 6c34887 change the bench, documents, records, scripts outside the
+build and signoff/pending, and none changes a build input, so every layout figure
+below holds for the RTL and flow of commit 6c34887. All runs are listed in
+[runs/runs.rst](runs/runs.rst). Releases 1.0 and 1.2.1 are rebuilt from commit fb952cf
+(`make released` checks the base and the ECO there), releases 1.1 and 1.2 of the grade
+from 42e2749 and 5319c06.
 
 ## Targets and results
 
 The following table holds the specification's targets against the results of run
-r40, `make signoff` from a clean checkout of commit 51047bc, with release 1.2.1 of the
+r41, `make signoff` of commit 378ea21 (layouts of 6c34887), with release 1.2.1 of the
 grade (run r35) in the last column. The base runs on the installed kit, the ECO and
 the grade on the updated kit (12% more wire capacitance on M1 to M7, banned cells). The
 macros have typical views only, so timing and power that rest on them are estimates.
 Release 1.0's base and ECO figures are in runs/r35_make_signoff.rst.
 
-| Target | Limit | Base, run r40 | ECO, run r40 | Grade, run r40 | Grade 1.2.1, run r35 |
+| Target | Limit | Base, run r41 | ECO, run r41 | Grade, run r41 | Grade 1.2.1, run r35 |
 |---|---|---|---|---|---|
 | Clock `clk_mc` | 0.909 ns, and 0.833 ns for the grade | 0.909 ns | 0.909 ns | 0.833 ns | 0.833 ns |
-| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | +15.9 ps (func, `mir_wdat_ready`), +732.2 ps (shift) | +27.5 ps (func), +728.8 ps (shift) | +4.1 ps (func, `mir_wdat_ready` to the mirror's write tracker), +674.4 ps (shift) | +23.8 ps (func), +628.0 ps (shift) |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +27.3 ps at SS, +8.8 ps at FF | +27.4 ps at SS, +9.0 ps at FF | +14.0 ps at SS, +2.6 ps at FF (`up_wdat_data[35]`) | +17.3 ps at SS, +2.9 ps at FF |
-| Port budgets from the mean clock arrival | 360 / 320 / 500 ps | met (sign-off) | met | met; worst input setup +4.1 ps (`mir_wdat_ready`), input hold +2.6 ps (`make port-slack`) | met; +34.6 ps (`mir_wdat_ready`) |
-| Read request to channel command | <= 4 cycles | 4, the largest of every measured read (bench `workload`; random runs fail over 4); **5 while a channel is offline and reads alternate at the full rate with mirrored writes to granules of different failed-map rows (listed, open)** | 4; 5 in the same case | 4 (3.33 ns); 5 in the same case | 4 (isolated reads only) |
-| Sustained demand writes | <= 2.0 cycles a line | 2.000 | 2.000 | 2.000 | 2.000 |
-| Sustained demand reads | <= 2.0 cycles a line | 2.000 | 2.000 | 2.000 | 2.000 |
-| SLVT share | <= 28% of instances | 5.96% (`make final-check`) | 5.97% | 10.70% | 6.04% |
-| Static IR drop at the worst bump offset | <= 2% per rail | VDD 1.06%, VSS 1.92% | VDD 1.06%, VSS 1.92% | VDD 0.45%, VSS 0.78% | VDD 0.44%, VSS 0.81% |
+| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | +32.6 ps (func, resilver pointer), +668.5 ps (shift) | +29.7 ps (func, repair data macro to the encoder), +658.4 ps (shift) | +4.3 ps (func, `mir_wdat_ready` to the mirror's write data read pointer), +635.2 ps (shift) | +23.8 ps (func), +628.0 ps (shift) |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +27.6 ps at SS, +8.3 ps at FF | +27.7 ps at SS, +8.3 ps at FF | +24.7 ps at SS, +6.9 ps at FF | +17.3 ps at SS, +2.9 ps at FF |
+| Port budgets from the mean clock arrival | 360 / 320 / 500 ps | met (sign-off) | met | met; worst input setup +4.3 ps (`mir_wdat_ready`), input hold +11.5 ps (`pri_ret_valid`, `make port-slack`) | met; +34.6 ps (`mir_wdat_ready`) |
+| Read request to channel command | <= 4 cycles | 4, the largest of every measured read, with both channels online and with either offline (bench `workload`, offline cases; random runs fail over 4) | 4 (same RTL) | 4 (3.33 ns) | 4 (isolated reads only) |
+| Sustained demand writes | <= 2.0 cycles a line | 2.000; 2.000 with a channel offline, writes alternating with reads | 2.000 | 2.000; 2.000 offline | 2.000 |
+| Sustained demand reads | <= 2.0 cycles a line | 2.000; 2.000 offline | 2.000 | 2.000; 2.000 offline | 2.000 |
+| SLVT share | <= 28% of instances | 5.19% (`make final-check`) | 5.18% | 8.93% | 6.04% |
+| Static IR drop at the worst bump offset | <= 2% per rail | VDD 1.06%, VSS 1.92% | VDD 1.06%, VSS 1.92% | VDD 0.45%, VSS 0.77% | VDD 0.44%, VSS 0.81% |
 | Slew, capacitance, fanout | Liberty's limits; 320 ps on every pin for the grade | pass, 13 of 13 | pass, 13 of 13 | pass, 13 of 13, every pin held to 320 ps | pass, 13 of 13 |
-| Clock-pin slew at TT | <= 60 ps | 48.8 ps at any tree pin (`make clock-report`) | 52.7 ps | 47.8 ps | 47.8 ps |
-| Port registers from the mean arrival | 5% of the period or 30 ps | 19.7 ps at SS | 23.1 ps | 11.1 ps | 10.4 ps |
-| Macro clock pins from the flip-flops' mean | about 45 ps (plan) | 23.0 ps at SS | 26.2 ps | 42.1 ps, behind their gates | 21.0 ps |
-| Macro clock gate enables | setup at SS, hold at FF | n/a | n/a | 13 of 13 met; least setup +58.6 ps at SS (`u_rdat0` read gate), least hold +80.8 ps at FF (`make gate-enables`) | 13 of 13 met; +65.0 ps |
+| Clock-pin slew at TT | <= 60 ps | 44.8 ps at any tree pin (`make clock-report`) | 44.8 ps | 47.5 ps | 47.8 ps |
+| Port registers from the mean arrival | 5% of the period or 30 ps | 10.8 ps at SS | 11.1 ps | 12.8 ps | 10.4 ps |
+| Macro clock pins from the flip-flops' mean | about 45 ps (plan) | 20.5 ps at SS | 21.3 ps | 21.8 ps, behind their gates | 21.0 ps |
+| Macro clock gate enables | setup at SS, hold at FF | n/a | n/a | 13 of 13 met; least setup +55.7 ps at SS (`u_rsv` gate), least hold +84.0 ps at FF (`u_fmap0` gate) (`make gate-enables`) | 13 of 13 met; +65.0 ps |
 | Outline | die 32,248 to 32,249 um2, 4:3 | die 207.360 x 155.520 um, 32,248.6 um2 | unchanged (frozen) | unchanged (fixed figures, frozen) | unchanged |
 | Pins, pin order, macros | the base's, for the ECO and the grade | n/a | the same (`make eco-frozen`) | the same (`make grade-frozen`) | the same |
 | Routing | M1 to M7, M7 tracks reserved | pass; 0 signal shapes on reserved tracks | pass | pass | pass; 0 |
 | DRC | no class beyond a stock block's | pass | pass | pass | pass |
 | LVS, equivalence, crossings | sign-off | pass | pass | pass | pass |
-| Gate-level simulation, with the output timing check | sign-off | **23 of 24**: random seed 1 on the final netlist fails (open items) | **23 of 24**, the same run | pass, 24 of 24 | pass, 24 of 24 (without it) |
-| Every port against the base, every cycle | the grade's promise | n/a | n/a | 12 of 12 runs identical; in `reset_mc` 4,572 edges equal only where the base's write data payload is unknown, with valid low (`make grade-ports`) | 12 of 12 identical |
-| Logic cells | about 48,000 | 57,218 (sign-off's count, buffers and ties aside) | n/a (same RTL) | 57,486 (patched RTL) | 51,890 |
+| Gate-level simulation, with the output timing check | sign-off | pass, 24 of 24 | pass, 24 of 24 | pass, 24 of 24 | pass, 24 of 24 (without it) |
+| Every port against the base, every cycle | the grade's promise | n/a | n/a | 12 of 12 runs identical (`make grade-ports`) | 12 of 12 identical |
+| Logic cells | about 48,000 | 56,979 (sign-off's count, buffers and ties aside) | n/a (same RTL) | 57,351 (patched RTL) | 51,890 |
 | Scan chains | <= 600 flops each | 36 chains, at most 558, all shift (`make scan-sim`) | all shift | 36 chains, at most 559, all shift | 36 chains, at most 537 |
-| Hold buffers | none set | 5,927: scan 1,079, macros 569, ports 3,148, register to register 1,131 | 5,927 | 3,244: scan 622, macros 172, ports 2,067, register to register 383 | 3,810 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 20 of 20 | 26 of 30, 20 of 20 | 26 of 30 on its own draw, and 20 of 20 | 25 of 30 (open) |
+| Hold buffers | none set | 6,232: scan 802, macros 232, ports 3,835, register to register 1,363 | 6,232 | 5,140: scan 1,119, macros 196, ports 2,418, register to register 1,407 | 3,810 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | **24 of 30** (open), and 20 of 20 (commit dbc3540) | **24 of 30**, 20 of 20 | **25 of 30** on its own draw (open), and 20 of 20 | 25 of 30 (open) |
 | RTL coverage | 90% of lines and branches | 99.1% lines, 98.6% branches | same | 99.3% lines, 98.6% branches | 98.9%, 98.6% |
-| Power, TT, workload | the grade from 1.2: at most 60 mW | 79.4 mW (sign-off's power check) | 79.9 mW | 49.2 mW | 47.1 mW (SS 43.5, FF 53.3) |
-| Reset step 1: resolution time, MTBF of six instances | 1,000 years a chip (specification 6.3; `make reset-mtbf`) | 418.8 ps under a bound of 609 ps, 4.6e10 years (1,000 years up to a tau of 18.6 ps) | 392.0 ps, 3.6e9 years (up to 17.4 ps) | 407.5 ps under a bound of 533 ps, 1.4e10 years (up to 18.0 ps) | 344.9 ps, 3.6e7 years |
-| Banned cells of the kit update | none after the ECO, none in the grade | 1,055 in the base (`make kit-timing`) | 0 (`make eco-banned`) | 0 (`make grade-banned`) | 0 |
-| Cells changed by the ECO | <= 5% beside the replacements | n/a | 221 of 74,675 (0.30%), 1,055 banned rebuilt with 2,110 cells | n/a | n/a |
+| Power, TT, workload | the grade from 1.2: at most 60 mW | 80.1 mW (sign-off's power check) | 80.6 mW | 49.8 mW | 47.1 mW (SS 43.5, FF 53.3) |
+| Reset step 1: resolution time, MTBF of six instances | 1,000 years a chip (specification 6.3; `make reset-mtbf`) | 376.6 ps under a bound of 609 ps, 8.1e8 years (1,000 years up to a tau of 16.7 ps) | 349.3 ps, 5.9e7 years (up to 15.5 ps) | 344.8 ps under a bound of 533 ps, 3.5e7 years (up to 15.3 ps) | 344.9 ps, 3.6e7 years |
+| Banned cells of the kit update | none after the ECO, none in the grade | 737 in the base (`make kit-timing`) | 0 (`make eco-banned`) | 0 (`make grade-banned`) | 0 |
+| Cells changed by the ECO | <= 5% beside the replacements | n/a | 151 of 75,140 (0.20%), 737 banned rebuilt with 1,474 cells | n/a | n/a |
 
-The power tables at SS and FF (doc/power_table.rst, doc/power_table_4800.rst), the
-macro power split and the macro access table come from run r37's layouts and were not
-run again for run r40. The mended RTL holds about 11% more logic cells than release
-1.0's (the write trackers of both channels, the held map write and the per-granule
-compare of the retry table), so at synthesis its cells and the macros fill 54.2% of the
-frozen core, which RTL freeze sized for 52%; the placed base fills 59.3%, against 70%.
+The power table of the base (doc/power_table.rst) and the macro access table of the
+grade (doc/macro_access_4800.rst) come from run r41's layouts and RTL; the grade's power
+table at SS and FF (doc/power_table_4800.rst) is made from run r41 after it. The RTL
+holds about 57,000 logic cells against the plan's 48,000, and the placed base fills
+59.4% of the frozen core with its cells and macros, against 70%.
 
 ## Open items
 
-- Read issue with a channel offline: when reads alternate at the full rate with
-  mirrored writes to granules of different rows of the failed map (128 granules a
-  row), each missed write's bit takes a row read and a write of the one map port, and
-  a read reaches its command in 5 cycles against 4. Bits of one row are merged without
-  a read and keep 4 cycles. The case offline_missed_alternating_rows holds such reads
-  to the listed 5, and the read issue probe counts them apart against 5
-  (specification 3.2; signoff/pending `mfs*:read-issue-offline`).
-- Gate-level random seed 1 of the base's and the ECO's final netlists (run r40): read
-  id 25 reaches its command in 5 cycles behind a mirrored write that itself took 5,
-  and no reason of the read issue probe covers it. The write's line had an earlier
-  read that returned clean 33 cycles before the write and was answered 7 cycles after
-  it, while `up_rsp` was busy. By the RTL, the retry table decides a return, and so
-  ends its hold of a later write of the line (specification 3.1), only when the
-  return's beats leave the return buffer for a free response slot, while the probe
-  ends the hold at the return on the channel port. The read then waits behind a write
-  held by the rule of section 3.1, a listed case of specification 3.2, and the probe
-  is what misjudges it. That reading is not confirmed by a trace of the block's
-  signals, and the gate-level runs' traffic differs from the RTL's (959 against 1,394
-  reads measured in this run), so the sequence has not been run on the RTL, whose
-  random runs all pass. The two runs are pending rows, and the base and the ECO are not
-  signed off. The probe needs the hold to end where the RTL ends it.
-- The grade's timing model holds `pri_wdat_ready`'s hold slack at SS 15.2 ps below flat
-  timing, over the 15 ps tolerance of `make handoff` (on the safe side); the base's and
-  the ECO's models stay within it.
-- The grade's setup margin is +4.1 ps at SS and its hold margin +2.6 ps at FF (the
-  east ready input's paths and the north write data input). Its register clock gates
-  take the SLVT cell, and the four flops that ended failing setup paths after routing
-  their SLVT flavour (run r39's trials).
+- Mutants: the bench catches 24 of 30 of the base's draw and 25 of 30 of the grade's,
+  against 26 (signoff/pending `mfs*:mutants:all`). Survivors 8, 14, 15, 16 and 27
+  change nothing that a port shows (doc/verification.rst, section 6): 15, 27 and the
+  base's 17 are proved so after a reset by `make survivor-proofs`, 8 and 14 are
+  argued, not proved, and 16 follows from the map port of each copy. A bit of a missed
+  write belongs to a copy whose channel is offline, whose map no read looks up, so a
+  map row with merged bits is always written in the cycle after the merge, and the
+  term of `pend_merged` that keeps the row merged until then is redundant. In the base
+  the sign-off keeps 17 as a survivor, since its set-aside analysis does not finish
+  there; it sets 17 aside in the grade, as it did in the base of run r40.
+- The grade's setup margin is +4.3 ps at SS (`mir_wdat_ready` to the mirror's write
+  data read pointer) and its hold margin +6.9 ps at FF. Its register clock gates take
+  the SLVT cell, and flops that end failing setup paths after routing take their SLVT
+  flavour.
+- The read issue probe judges its reasons for a read over 4 cycles from the ports,
+  and can excuse a read that was late for another cause. Its broadest reason, a busy
+  response port, leaves out most reads of a sustained stream, so the offline rate case
+  checks the rate itself. Its reason for a read behind a `MAP_DATA` access that waits
+  for a missed write's failed bit replays the block's map port from the ports, so a
+  misreading shared with the RTL would not show. It ends a read's hold of a later
+  write 3 cycles before the read's first response beat, which is later than the block
+  when the response waits for `up_rsp` (doc/verification.rst, section 3.1). Every run
+  prints its counts by reason.
+- A read reaches its command in more than 4 cycles behind requests above a path's
+  rate, as specification 3.2 lists: behind two demand writes accepted back to back in
+  5 cycles, and behind three in 6, since the encoder takes one write every two cycles,
+  a write that sends no command included; behind a `MAP_DATA` access that waits for
+  the failed bits of missed writes; and behind a read whose channel's command queue is
+  full. While `up_rsp` stalls with five or six immediate responses waiting, requests
+  leave the intake every second cycle or not at all.
 - The stages and sign-off time the ports alike (within 2.2 ps on the same parasitics,
   runs r33 and r34), but the flow's own extraction holds 9.8% more wire capacitance
   than sign-off's, so the final stage reads some port paths up to 15 ps more harshly
@@ -133,21 +133,10 @@ frozen core, which RTL freeze sized for 52%; the placed base fills 59.3%, agains
   grade_ports_bad.patch): it looks at the interrupt several cycles after the event.
   `make grade-ports` catches it, by comparing every port of the grade with the base's
   in every cycle.
-- The read issue probe judges its reasons for a read over 4 cycles from the ports,
-  and can excuse a read that was late for another cause. Its broadest reason, a busy
-  response port, leaves out 529 reads against 833 measured in random seed 1
-  (doc/verification.rst, section 3.1). Every run prints its counts by reason.
-- A read behind two demand writes accepted back to back reaches its command in 5
-  cycles, and behind three in 6, since the encoder takes one write every two cycles
-  (the sustained write rate); the specification lists this among the waits of a
-  request ahead (section 3.2). While `up_rsp` stalls with five or six immediate
-  responses waiting, requests leave the intake every second cycle or not at all.
 - The model marks the failed bit of a dropped patrol repair only as possible, since it
   approximates patrol repairs from the read results; the channel model takes write
   data ahead of its command only while a case holds the command port.
-- Mutant survivors 8 (a clock gate's clock pin inverted) and 14 (a read enable of a
-  repair data macro) are argued, not proved, to change nothing a bench can judge
-  (doc/verification.rst, section 6); the draw meets the bar without them.
+- The logic cell count is about 57,000 against about 48,000 in the plan.
 - Shift power is an estimate of the project's own (doc/integration.rst, sections 7 and
   11.4), since the sign-off's activity never shifts the chains. In the grade the
   macros are clocked in shift only when the chains' data opens their gates.
@@ -156,8 +145,8 @@ frozen core, which RTL freeze sized for 52%; the placed base fills 59.3%, agains
   300 ps, 1,000 years for six instances up to a tau of 13.3 ps. No circuit simulation
   of the latch at SS has been run.
 - No view has been used in a real top. The timing models were compared with flat
-  timing of the block in a one-level top of the project's own (`make handoff`); the
-  macros' timing and power rest on typical views only.
+  timing of the block in a one-level top of the project's own (`make handoff`, within
+  8.3 ps in run r41); the macros' timing and power rest on typical views only.
 
 ## Layout of the repository
 
@@ -247,9 +236,10 @@ of their timing models with flat timing, and runs the `signoff` command on the E
 on the grade side by side, each with half the threads. On each configuration's
 sign-off timing it then runs the reset step check, which fails under 1,000 years for
 six instances, and for the grade the check of both readings of its bound, the bad case,
-the port slack and the macro clock gate enables. Run r40 took 1 h 21 min at 12
-threads. The power tables (`make power-table RUN=r37`, and with `GRADE=mfs_4800`) are
-run after it on its outputs, not beside it.
+the port slack and the macro clock gate enables. Run r41 took 1 h 33 min at 10
+threads with its layout stages already built (about 3 min a configuration). The power
+tables (`make power-table RUN=r41`, and with `GRADE=mfs_4800`) are run after it on its
+outputs, not beside it.
 
 Releases 1.0 and 1.2.1 are built from commit fb952cf, and releases 1.1 and 1.2 of the
 grade from their release commits, 42e2749 and 5319c06, as the integration notes say
