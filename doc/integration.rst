@@ -17,13 +17,13 @@ the mirror channel scheduler. Function, ports and registers are given in
 doc/specification.rst and doc/interface.rst. The DDR5-4800 grade, ``mfs_4800``, runs
 at 1.2 GHz in the same slot, with the same pins; section 11 gives what differs.
 
-Every figure below names the run that produced it. Run r37 is ``make signoff`` from a
-clean checkout of commit d570983, which builds the base, the ECO and the grade anew
-and signs off all three (the ECO's sign-off run again on the same build,
-runs/r37_make_signoff.rst), or one of the project's scripts run on its layouts and
-sign-off outputs. The few figures from an earlier layout say so. The macros have
-typical timing and power views only, so timing and power that rest on them are
-estimates.
+Every figure below names the run that produced it. Run r41 is ``make signoff`` on the
+layouts of the base, the ECO and the grade built from a clean clone of commit 6c34887,
+with the sign-off run on all three (runs/r41_make_signoff.rst), or one of the project's
+scripts run on those layouts and their sign-off outputs. Run r37 is the same on the
+layouts of commit d570983. The figures that r41 did not measure again are those of run
+r37 or of an earlier layout, and say so. The macros have typical timing and power views
+only, so timing and power that rest on them are estimates.
 
 2 Outline and pins
 ==================
@@ -37,11 +37,11 @@ following table.
 ==========================  ========================  ======
 Item                        Value                     Run
 ==========================  ========================  ======
-Die                         207.360 x 155.520 um      r37
-Core                        201.744 x 151.200 um      r37
-Die area                    32,248.6 um2              r37
-Standard cells placed       73,415                    r37
-Utilization of the core     59.3%                     r37
+Die                         207.360 x 155.520 um      r41
+Core                        201.744 x 151.200 um      r41
+Die area                    32,248.6 um2              r41
+Standard cells placed       75,140                    r41
+Utilization of the core     59.9%                     r41
 ==========================  ========================  ======
 
 2.2 Pin rule
@@ -68,16 +68,16 @@ the die, not from the placement, and are listed in section 2.3. No pin stands on
 M7. Pins, outline and pin order are frozen for the ECO (signoff/mfs_eco.toml, table
 ``[frozen]``).
 
-The pins of run r37 are counted by edge and layer in the following table, from its
+The pins of run r41 are counted by edge and layer in the following table, from its
 final DEF. The ECO and the grade have the same pins.
 
 =======  ==================  =====  =====  ======
 Edge     Ports               M4     M5     Run
 =======  ==================  =====  =====  ======
-North    ``up_*``            0      637    r37
-West     ``pri_*``           629    0      r37
-East     ``mir_*``           629    0      r37
-South    clocks, resets,     0      78     r37
+North    ``up_*``            0      637    r41
+West     ``pri_*``           629    0      r41
+East     ``mir_*``           629    0      r41
+South    clocks, resets,     0      78     r41
          test, scan
 =======  ==================  =====  =====  ======
 
@@ -147,9 +147,9 @@ given in the following table.
 ======  =====================  ======
 Corner  Mean arrival, ps       Run
 ======  =====================  ======
-SS      317.2                  r37
-TT      236.6                  r37
-FF      191.1                  r37
+SS      355.8                  r41
+TT      266.5                  r41
+FF      216.0                  r41
 ======  =====================  ======
 
 3.3 Slack at the ports
@@ -158,7 +158,8 @@ FF      191.1                  r37
 The worst port slack of the base by edge in run r37 is given in the following table
 (setup at SS, hold at FF, functional mode). It comes from ``make port-slack``
 (scripts/port_slack.tcl), which times the final layout in OpenROAD with the
-constraints of the mode and the parasitics that the sign-off extracted.
+constraints of the mode and the parasitics that the sign-off extracted. Run r41 did not
+repeat this measurement for the base, so the table keeps the figures of run r37.
 
 =======  =============  ==============  ============  =============  ======
 Edge     Input setup,   Output setup,   Input hold,   Output hold,   Run
@@ -173,8 +174,8 @@ Every figure equals the worst port path of the same edge in the sign-off's own t
 of the run. The input setup figures are the ready inputs ``up_rsp_ready``,
 ``pri_wdat_ready`` and ``mir_wdat_ready``, which cannot land in a flip-flop first
 (interface, section 1), and the east one is the least setup slack at any port. The
-least input hold is at ``up_wdat_data[107]``. The least hold slack of the block in
-the functional mode, +9.1 ps at FF, lies between two flip-flops inside it.
+least input hold is at ``up_wdat_data[107]``. In run r41 the least hold slack of the
+block in the functional mode, +8.3 ps at FF, lies between two flip-flops inside it.
 
 4 Clocks
 ========
@@ -183,7 +184,7 @@ the functional mode, +9.1 ps at FF, lies between two flip-flops inside it.
 --------------
 
 ``clk_mc`` and ``clk_ref`` each enter at one south pin and drive a tree of their own. The
-insertion delay and skew of the base in run r37 are given in the following table
+insertion delay and skew of the base in run r41 are given in the following table
 (``make clock-report`` on the final layout, with the parasitics extracted by the flow).
 Insertion delay is the rising edge's latency from the clock pin, midway between early
 and late. The sinks are every flip-flop, clock gate and macro clock pin. Port registers
@@ -195,43 +196,42 @@ Clock      Corner  Insertion,      Skew, all  Skew,      Port regis-   Port regi
                    min/mean/max,   sinks, ps  flip-      ter skew,     ter offset,  slew, ps
                    ps                         flops, ps  ps            ps
 =========  ======  ==============  =========  =========  ============  ===========  ==========  ======
-clk_mc     SS      157.1 / 315.6   184.2      28.2       22.2          14.8         67.0        r37
-                   / 341.2
-clk_mc     TT      118.6 / 235.2   136.5      23.5       19.0          11.9         46.2        r37
-                   / 255.2
-clk_mc     FF      97.0 / 189.8    109.6      21.2       16.5          9.9          41.7        r37
-                   / 206.6
-clk_ref    SS      39.5 / 39.9     0.7        0.7        n/a           n/a          33.8        r37
+clk_mc     SS      227.0 / 354.3   148.6      22.0       17.3          10.8         64.6        r41
+                   / 375.6
+clk_mc     TT      172.3 / 265.0   109.1      16.7       12.7          8.0          44.8        r41
+                   / 281.4
+clk_mc     FF      140.6 / 214.4   87.1       14.1       11.1          6.3          34.3        r41
+                   / 227.7
+clk_ref    SS      39.3 / 39.8     0.9        0.9        n/a           n/a          33.7        r41
                    / 40.2
-clk_ref    TT      28.5 / 28.8     0.7        0.7        n/a           n/a          23.3        r37
+clk_ref    TT      28.3 / 28.7     0.9        0.9        n/a           n/a          23.3        r41
                    / 29.2
-clk_ref    FF      22.1 / 22.4     0.8        0.8        n/a           n/a          18.0        r37
+clk_ref    FF      21.9 / 22.3     0.9        0.9        n/a           n/a          17.9        r41
                    / 22.8
 =========  ======  ==============  =========  =========  ============  ===========  ==========  ======
 
 The skew over all sinks is large because the clock gates sit on earlier levels of the
 tree than the registers they feed (specification, section 6.1). The clock slew limit
-is 60 ps at TT. At SS six pins reach up to 67.0 ps, the worst at the root buffer's input
-(``clkbuf_0_clk_mc/A``) and the others at the outputs of the macro clock buffers, which
-no limit covers.
+is 60 ps at TT. At SS five pins reach up to 64.6 ps, all at the outputs of the macro
+clock buffers (``clkbuf_macro_1`` to ``clkbuf_macro_5``), which no limit covers.
 
 4.2 Insertion by kind of sink
 -----------------------------
 
 Each macro's clock pins hang on a buffer of their own, fed from the tree net that
 brings them closest to the mean flip-flop arrival (specification, section 6.1). The
-insertion of ``clk_mc`` by kind of sink in run r37 is given in the following table,
+insertion of ``clk_mc`` by kind of sink in run r41 is given in the following table,
 from the same report. The offset is the largest distance of a macro clock pin from the
 mean flip-flop arrival. The mean flip-flop arrival here rests on the flow's parasitics
-and lies within 0.8 ps of the sign-off figure of section 3.2.
+and lies within 1.2 ps of the sign-off figure of section 3.2.
 
 ======  =======================  =======================  =======================  ===========  ======
 Corner  Flip-flops, min/mean/    Clock gates, min/mean/   Macros, min/mean/max,    Macro        Run
         max, ps                  max, ps                  ps                       offset, ps
 ======  =======================  =======================  =======================  ===========  ======
-SS      301.7 / 316.5 / 329.9    157.1 / 234.0 / 266.4    314.6 / 329.7 / 341.2    24.7         r37
-TT      223.9 / 235.8 / 247.4    118.6 / 175.5 / 199.7    233.1 / 245.4 / 255.2    19.4         r37
-FF      180.4 / 190.3 / 201.6    97.0 / 142.3 / 161.5     187.0 / 197.6 / 206.6    16.3         r37
+SS      347.8 / 355.1 / 369.8    227.0 / 278.8 / 303.4    357.2 / 363.2 / 375.6    20.5         r41
+TT      260.0 / 265.5 / 276.7    172.3 / 210.1 / 228.3    266.9 / 272.0 / 281.4    15.9         r41
+FF      209.5 / 214.8 / 223.7    140.6 / 171.1 / 186.7    215.2 / 219.9 / 227.7    12.8         r41
 ======  =======================  =======================  =======================  ===========  ======
 
 The report fails a macro clock pin more than 45 ps from the mean flip-flop arrival at
@@ -261,9 +261,10 @@ both             both lengths          as ``rst_mc_n`` alone, with pacing restar
 
 The reset of the ``clk_mc`` domain runs in two steps behind its synchronizer. Step 1
 is a single flip-flop that samples the asynchronously asserted synchronizer output, and
-its failure rate at assertion is given in specification 6.3. In run r37 the paths out of
-step 1 have at least +367.5 ps of setup slack at SS, which gives an MTBF of 3.4e8 years
-for six instances at one assertion a second in each (``make reset-mtbf``).
+its failure rate at assertion is given in specification 6.3. In run r41 the paths out of
+step 1 have at least +376.6 ps of setup slack at SS, which gives an MTBF of 8.1e8 years
+for six instances at one assertion a second in each (``make reset-mtbf``). In the ECO
+they have at least +349.3 ps, which gives 5.9e7 years.
 
 6 Scan
 ======
@@ -271,7 +272,7 @@ for six instances at one assertion a second in each (``make reset-mtbf``).
 The block has full scan with 36 chains, shifted at 200 MHz with ``scan_en`` and
 ``test_mode`` high. ``test_mode`` holds every clock gate open. In the functional mode the
 top ties ``scan_en``, ``test_mode`` and every ``scan_in`` low. The chains of the base
-in run r37 (``make scan-sim`` on its final netlist) are given in the following table.
+in run r41 (``make scan-sim`` on its final netlist) are given in the following table.
 The ECO's chains are the same. An inverting chain delivers the complement of the
 shifted-in bit at ``scan_out``.
 
@@ -290,33 +291,33 @@ shifted-in bit at ``scan_out``.
      - 2
      - no
      - ``scan_in[0]``, ``scan_out[0]``
-     - r37
-   * - 1 to 7
+     - r41
+   * - 1 to 10
      - ``clk_mc``
      - 557
      - yes
      - ``scan_in[n]``, ``scan_out[n]``
-     - r37
-   * - 8
+     - r41
+   * - 11
      - ``clk_mc``
      - 558
      - no
-     - ``scan_in[8]``, ``scan_out[8]``
-     - r37
-   * - 9 to 34
+     - ``scan_in[11]``, ``scan_out[11]``
+     - r41
+   * - 12 to 34
      - ``clk_mc``
      - 557
      - yes
      - ``scan_in[n]``, ``scan_out[n]``
-     - r37
+     - r41
    * - 35
      - ``clk_mc``
-     - 547
+     - 549
      - yes
      - ``scan_in[35]``, ``scan_out[35]``
-     - r37
+     - r41
 
-The two stages of each reset synchronizer are not on a chain. Run r37 shifted 622
+The two stages of each reset synchronizer are not on a chain. Run r41 shifted 622
 cycles through every chain of the base and of the ECO in simulation and compared every
 bit.
 
@@ -327,14 +328,14 @@ bit.
 -------------------
 
 The power of the functional mode is computed by the sign-off's power check on the
-final netlist of run r37, once for each corner, with the parasitics extracted at that
+final netlist of run r41, once for each corner, with the parasitics extracted at that
 corner and the activity of the bench's sustained ``workload`` run (seed 1, 9.2 us at
 1.1 GHz). The corner sets the cells' Liberty (SS 0.63 V and 100 C, TT 0.7 V and 25 C,
 FF 0.77 V and 0 C) and the extraction. The activity comes from a simulation without
 cell delays, so it is the same at every corner and glitch power is left out. The mode
 sets the constraints, which give the clock periods that the workload is held to and the
 port loads. The results are given in the following table, which ``make power-table
-RUN=r37`` writes from the reports of the runs (scripts/power.mk).
+RUN=r41`` writes from the reports of the runs (scripts/power.mk).
 
 .. include:: power_table.rst
 
@@ -343,9 +344,9 @@ typical Liberty power at the workload's activity, and a fixed 3.0 mW for each 25
 and 2.0 mW for each 64x64 macro (signoff/mfs.limits.toml), 19.0 mW in all. The macro
 column is therefore an estimate, and it is most of the total. The fixed 19.0 mW appears
 in the total and the macro column, but not in the leakage column. The cells alone
-(clock network, flip-flops and combinational logic) take 16.5 mW at SS, 20.0 mW at TT
-and 25.8 mW at FF, which follows the supply voltage. Their leakage, the leakage column
-less the macros' 1.03 mW, is 0.61 mW at SS against 0.08 mW at TT. The top holds six
+(clock network, flip-flops and combinational logic) take 17.9 mW at SS, 21.6 mW at TT
+and 28.1 mW at FF, which follows the supply voltage. Their leakage, the leakage column
+less the macros' 1.03 mW, is 0.62 mW at SS against 0.08 mW at TT. The top holds six
 instances, so it takes six times these figures.
 
 7.2 Scan shift mode
@@ -363,7 +364,7 @@ through all 36 chains at 200 MHz with ``test_mode`` high and both resets asserte
 writes the activity of every net over the last 62 cycles (312 ns), once the longest
 chain is full. scripts/shift_power.tcl sets that activity on every pin of each net and
 computes the power at TT, with the sign-off's TT parasitics and the shift constraints.
-In run r37 all 75,757 nets are annotated. 4,030 of them are unknown for part of the
+In run r41 all 77,475 nets are annotated. 4,063 of them are unknown for part of the
 window, and their toggles count only while they are known. The macro column of this
 row holds only the macros' Liberty power at the 200 MHz clock, without the fixed
 figures. Glitches are left out here too, since the simulation has no cell delays. The shift power has not
@@ -387,17 +388,17 @@ table.
 ===============================  ===============================  ======
 Item                             Value                            Run
 ===============================  ===============================  ======
-Bump grid offset (x, y)          21.0, 19.0 um                    r37
-Farthest die point from a pad    61.0 um                          r37
-Feed points                      VDD 663, VSS 612                 r37
-Drop VDD                         1.06% (7.44 mV at 0.7 V)         r37
-Drop VSS                         1.92% (13.4 mV at 0.7 V)         r37
-Worst point                      ``u_rdat0``, (48.352, 16.08) um  r37
+Bump grid offset (x, y)          21.0, 19.0 um                    r41
+Farthest die point from a pad    61.0 um                          r41
+Feed points                      VDD 663, VSS 612                 r41
+Drop VDD                         1.06% (7.44 mV at 0.7 V)         r41
+Drop VSS                         1.92% (13.4 mV at 0.7 V)         r41
+Worst point                      ``u_rdat0``, (48.352, 16.08) um  r41
 ===============================  ===============================  ======
 
 The limit is 2% a rail for the drop of the block and the top together, since their
 drops add. The block was signed off against the whole 2% from ideal supplies at its
-bumps, so in run r37 it takes 1.06% of VDD and 1.92% of VSS, and leaves the top
+bumps, so in run r41 it takes 1.06% of VDD and 1.92% of VSS, and leaves the top
 (bumps, package and supply network up to the bumps) 0.94% on VDD and 0.08% on VSS.
 The VSS share left to the top is small, and must be checked at the top level. The drop
 was computed at TT power and voltage, and the macro power in it is an estimate.
@@ -409,7 +410,7 @@ The block routes its signals on M1 to M7. One M7 track in three is reserved for 
 top over the whole block: M7 runs vertically on a 0.064 um pitch from 0.016 um off
 the die's west edge, and every track with index 3k + 2 (x = 0.144 + 0.192k um from the
 die's west edge) is left out of the block's track grid. The block's grid lands its M8
-via stacks on M7 only beside these tracks. In run r37 the base, the ECO and the grade
+via stacks on M7 only beside these tracks. In run r41 the base, the ECO and the grade
 hold no signal or supply shape on a reserved track (``make final-check``).
 
 M8 and M9 carry the block's supply grid only. Each rail's straps are 1.9 um wide on a
@@ -459,7 +460,7 @@ zero external delay, and the sign-off's variation (5% on cells and nets, 10% on 
 macros in the flat session). It compares the setup and hold slack of every data port
 bit and fails on a difference over 15 ps (scripts/view_top.py); ``make view-top-bad``
 shows that it fails when the SS model is given as the FF one (setup 331.1 ps and hold
-284.6 ps apart on the base's views of run r37). The comparison of run r37 is given in
+284.6 ps apart on the base's views of run r37). The comparison of run r41 is given in
 the following table (worst slack in this context, model against flat, and the largest
 difference of any port bit).
 
@@ -467,22 +468,23 @@ difference of any port bit).
 Set     Corner  Setup, model / flat     Hold, model / flat      Largest difference,
                                                                 inputs / outputs
 ======  ======  ======================  ======================  ======================
-Base    SS      +169.1 / +170.1 ps      -204.9 / -205.3 ps      13.6 / 1.2 ps
-Base    TT      +374.2 / +374.7 ps      -159.0 / -159.3 ps      9.4 / 0.9 ps
-Base    FF      +482.8 / +483.4 ps      -136.5 / -136.7 ps      7.2 / 0.8 ps
-ECO     SS      +116.3 / +117.6 ps      -211.0 / -211.4 ps      13.9 / 1.3 ps
-ECO     TT      +341.8 / +342.5 ps      -162.7 / -162.9 ps      9.7 / 1.1 ps
-ECO     FF      +460.7 / +461.3 ps      -138.9 / -139.0 ps      7.4 / 0.9 ps
+Base    SS      +102.9 / +103.7 ps      -258.0 / -258.2 ps      8.3 / 1.3 ps
+Base    TT      +335.3 / +335.5 ps      -198.1 / -198.3 ps      4.2 / 0.6 ps
+Base    FF      +462.0 / +462.6 ps      -165.9 / -166.1 ps      2.1 / 0.7 ps
+ECO     SS      +60.6 / +61.2 ps        -263.7 / -264.1 ps      1.8 / 1.3 ps
+ECO     TT      +305.9 / +306.1 ps      -201.7 / -201.9 ps      0.7 / 0.7 ps
+ECO     FF      +442.7 / +443.1 ps      -169.3 / -169.5 ps      2.1 / 0.8 ps
 ======  ======  ======================  ======================  ======================
 
 The hold slack is negative in this context only because the flip-flops outside are
 clocked at the top's port with no insertion delay, while the block's registers are
 clocked through its tree (section 4); a top that clocks them at the mean arrival, as
 the port budgets assume (section 3), has the port slack of section 3.3 instead. Setup
-agrees within 1.3 ps on every port bit. The largest difference is in hold at
-``pri_wdat_ready``, a high-fanout input, in every row, where the model gives up to
-13.9 ps less hold slack than flat timing (ECO, SS), so it errs on the safe side. On an
-output the hold difference is at most 0.4 ps. The 31 bits of ``up_req_data[63:33]``
+agrees within 2.1 ps on every port bit. The largest difference is in the base's hold at
+``up_rsp_ready`` at every corner, where the model gives up to 8.3 ps less hold slack
+than flat timing (SS), so it errs on the safe side. In the ECO the model gives at most
+0.7 ps more hold slack than flat timing on any port bit. On an output the hold
+difference is at most 0.4 ps. The 31 bits of ``up_req_data[63:33]``
 reach no cell in either session.
 
 The timing models hold the block's 5% variation inside their input setup and hold
@@ -527,7 +529,7 @@ ways.
   grade's sign-off holds (signoff/mfs_4800.toml, ``[frozen]``).
 - Each macro clock pin has a clock gate of its own, and the macros skip the reads that
   nothing uses (specification, sections 11.8 and 11.9). Every port sees each transfer
-  in the same cycle as in the base. In run r37 the 12 runs of the bench gave every
+  in the same cycle as in the base. In run r41 the 12 runs of the bench gave every
   port the base's value in every cycle wherever the base's value is known (``make
   grade-ports``). The macros are not clocked while idle, so the top sees a smaller
   current at the macro row (section 11.4).
@@ -536,11 +538,11 @@ ways.
 - Every path out of reset step 1 is held to 533 ps (609 ps in the base and the ECO),
   so that the step keeps at least 300 ps to resolve after an assertion of ``rst_mc_n``
   (specification, section 11.7). The bound lies inside the block and asks nothing of
-  the top. In run r40 the step keeps 407.5 ps, an MTBF of 1.4e10 years for six
+  the top. In run r41 the step keeps 344.8 ps, an MTBF of 3.5e7 years for six
   instances at one assertion a second in each (``make reset-mtbf GRADE=mfs_4800``).
 
 The grade's scan chains have the base's ports and clocks, but lengths and polarities of
-their own. The chains of run r37 (``make scan-sim`` on the grade's final netlist) are
+their own. The chains of run r41 (``make scan-sim`` on the grade's final netlist) are
 given in the following table.
 
 .. list-table::
@@ -558,36 +560,36 @@ given in the following table.
      - 2
      - no
      - ``scan_in[0]``, ``scan_out[0]``
-     - r37
-   * - 1 to 9
+     - r41
+   * - 1 to 8
      - ``clk_mc``
      - 558
      - no
      - ``scan_in[n]``, ``scan_out[n]``
-     - r37
-   * - 10
+     - r41
+   * - 9
      - ``clk_mc``
      - 559
      - yes
-     - ``scan_in[10]``, ``scan_out[10]``
-     - r37
-   * - 11 to 34
+     - ``scan_in[9]``, ``scan_out[9]``
+     - r41
+   * - 10 to 34
      - ``clk_mc``
      - 558
      - no
      - ``scan_in[n]``, ``scan_out[n]``
-     - r37
+     - r41
    * - 35
      - ``clk_mc``
-     - 532
+     - 534
      - no
      - ``scan_in[35]``, ``scan_out[35]``
-     - r37
+     - r41
 
 11.2 Slack at the ports
 -----------------------
 
-The worst port slack of the grade by edge in run r37 is given in the following table
+The worst port slack of the grade by edge in run r41 is given in the following table
 (setup at SS, hold at FF, functional mode), from the worst port path of each edge in
 the grade's sign-off timing. For the base these paths give the figures of ``make
 port-slack`` (section 3.3). The budgets and loads are those of section 3.1. The reset
@@ -598,22 +600,22 @@ inputs and the functional mode's scan outputs are bounded to one period of the g
 Edge     Input setup,   Output setup,   Input hold,   Output hold,   Run
          ps             ps              ps            ps
 =======  =============  ==============  ============  =============  ======
-North    +49.0          +183.1          +11.0         +47.4          r37
-West     +72.7          +83.2           +13.1         +54.6          r37
-East     +25.4          +54.7           +14.2         +50.9          r37
+North    +33.1          +157.8          +13.3         +48.1          r41
+West     +76.9          +65.1           +11.5         +55.9          r41
+East     +4.3           +77.7           +19.9         +50.8          r41
 =======  =============  ==============  ============  =============  ======
 
 The input setup figures are the ready inputs ``up_rsp_ready``, ``pri_wdat_ready`` and
 ``mir_wdat_ready``, which cannot land in a flip-flop first (interface, section 1). The
-east one, +25.4 ps at the enable of the east write data clock gate, is the least setup
-slack of the grade. The least input hold is +11.0 ps at ``up_req_valid``. The least
-hold slack of the grade, +6.3 ps at FF, lies between two flip-flops inside it, and hold
-at FF has the least margin of the grade's figures (specification, section 11.6).
+east one, +4.3 ps at ``u_order.g_channel[1].wdat_rptr[1]``, is the least slack of the
+grade, setup or hold, at any corner. The least input hold is +11.5 ps at
+``pri_ret_valid``. The least hold slack of the grade, +6.9 ps at FF, lies between two
+flip-flops inside it.
 
 11.3 Clocks
 -----------
 
-The insertion delay and skew of the grade's ``clk_mc`` in run r37 are given in the
+The insertion delay and skew of the grade's ``clk_mc`` in run r41 are given in the
 following table (``make clock-report GRADE=mfs_4800`` on the final layout, with the
 parasitics extracted by the flow), measured as in section 4.1.
 
@@ -622,22 +624,22 @@ Corner  Insertion at flip-flops,     Skew, all  Skew, flip-  Port regis-  Macro 
         min/mean/max, ps             sinks, ps  flops, ps    ter offset,  offset, ps    slew, ps
                                                              ps
 ======  ===========================  =========  ===========  ===========  ============  ==========  ======
-SS      316.7 / 326.4 / 340.1        187.4      23.4         11.6         23.7          72.2        r37
-TT      236.4 / 245.5 / 255.8        139.2      19.4         10.3         17.0          55.8        r37
-FF      191.5 / 200.4 / 210.6        111.8      19.1         10.3         13.0          51.4        r37
+SS      310.4 / 323.3 / 337.4        174.7      27.0         12.8         21.8          71.4        r41
+TT      232.4 / 242.5 / 253.7        128.5      21.4         9.9          13.6          47.5        r41
+FF      188.5 / 197.2 / 208.6        104.8      20.1         8.5          8.6           42.1        r41
 ======  ===========================  =========  ===========  ===========  ============  ==========  ======
 
 Each macro clock pin is driven by an ICGx5 that stands beside it, and the gates of a
 macro hang on a buffer of their own at the tree net whose arrival puts the macro pins
 nearest the flip-flops' mean (specification, section 11.8). At SS the clock gates lie
-162.7 to 299.3 ps from the pin, and the macro clock pins 323.7 to 350.1 ps, up to
-23.7 ps from the flip-flops' mean, within the 45 ps of section 4.2. In the grade's
+170.4 to 294.3 ps from the pin, and the macro clock pins 316.6 to 345.0 ps, up to
+21.8 ps from the flip-flops' mean, within the 45 ps of section 4.2. In the grade's
 sign-off the mean arrival at the flip-flops, the reference of the port budgets, is
-324.0 ps at SS, 244.2 ps at TT and 199.6 ps at FF. The largest slew of the tree at TT
-is 55.8 ps, at the input of a leaf buffer, and no sink is over 37.3 ps, within the
-60 ps limit. At SS 33 pins reach up to 72.2 ps, the worst at the output of
-``u_steer.u_fmap0``'s clock gate, which no limit covers. ``clk_ref`` has 29.3, 21.4
-and 17.0 ps of insertion at SS, TT and FF, with no skew.
+322.0 ps at SS, 242.1 ps at TT and 197.2 ps at FF. The largest slew of the tree at TT
+is 47.5 ps, at the output of ``u_steer.u_fmap1``'s clock gate, and no sink is over
+36.5 ps, within the 60 ps limit. At SS 14 pins reach up to 71.4 ps, the worst at the
+same gate output, which no limit covers. ``clk_ref`` has 29.6, 21.7 and 17.2 ps of
+insertion at SS, TT and FF, with at most 0.1 ps of skew.
 
 11.4 Power
 ----------
@@ -646,17 +648,18 @@ The power of the grade is computed as in section 7, with the workload at 0.833 n
 the macros at the limits' 3.3 mW for each 256x128 and 2.2 mW for each 64x64, 20.9 mW
 in all, on top of the macros' Liberty, which is almost all clock pin energy. The
 results are given in the following table, which ``make power-table GRADE=mfs_4800
-RUN=r37`` writes from the reports of the runs. It keeps the rows of runs r26, r31 and
-r35, which are the layouts of releases 1.1, 1.2 and 1.2.1.
+RUN=r41`` writes from the reports of the runs. It keeps the rows of runs r26, r31 and
+r35, which are the layouts of releases 1.1, 1.2 and 1.2.1, and those of run r37, the
+previous layout.
 
 .. include:: power_table_4800.rst
 
-In run r37 the grade takes 49.4 mW at TT on the workload, 45.8 mW at SS and 56.1 mW
+In run r41 the grade takes 49.8 mW at TT on the workload, 46.0 mW at SS and 56.6 mW
 at FF. The macros' Liberty part is 5.7 mW, since each macro clock pin toggles only in
 cycles that may access its port, and the macros skip the reads that nothing uses. The
 macro access counts of the workload give 42.0 mW for the 13 clock pins free running
-and 4.2 mW gated (run r37, doc/macro_access_4800.rst). The cells alone take 19.2 mW
-at SS, 22.9 mW at TT and 29.5 mW at FF. In the shift row the macros are clocked only
+and 4.2 mW gated (run r41, doc/macro_access_4800.rst). The cells alone take 19.5 mW
+at SS, 23.2 mW at TT and 30.1 mW at FF. In the shift row the macros are clocked only
 when the chains' data opens their gates. The shift row is the project's own estimate,
 as for the base (section 7.2), and has not been signed off.
 
@@ -666,19 +669,19 @@ as for the base (section 7.2), and has not been signed off.
 The grade's grid is the base's but for the macros' M5 straps (specification, section
 11.5). Its M9 straps are the base's, so the bumps land on them as in section 8 and
 the feed points of the worst bump offset are the same (signoff/mfs_4800_power.toml).
-The figures of run r37 are given in the following table.
+The figures of run r41 are given in the following table.
 
 ===============================  ===============================  ======
 Item                             Value                            Run
 ===============================  ===============================  ======
-Bump grid offset (x, y)          21.0, 19.0 um                    r37
-Drop VDD                         0.53% (3.74 mV at 0.7 V)         r37
-Drop VSS                         0.78% (5.49 mV at 0.7 V)         r37
-Worst point                      ``u_rtry``, (38.902, 16.08) um   r37
+Bump grid offset (x, y)          21.0, 19.0 um                    r41
+Drop VDD                         0.45% (3.12 mV at 0.7 V)         r41
+Drop VSS                         0.77% (5.41 mV at 0.7 V)         r41
+Worst point                      ``u_rtry``, (38.902, 16.08) um   r41
 ===============================  ===============================  ======
 
-The grade takes 0.53% of VDD and 0.78% of VSS from ideal supplies at its bumps, and
-leaves the top 1.47% and 1.22% of the 2% limit. This share holds only with the macros'
+The grade takes 0.45% of VDD and 0.77% of VSS from ideal supplies at its bumps, and
+leaves the top 1.55% and 1.23% of the 2% limit. This share holds only with the macros'
 clocks gated as they are (section 11.1), since free-running macro clocks draw much more
 current at the macro row.
 
@@ -688,7 +691,7 @@ current at the macro row.
 The grade's view set, in build/mfs_4800/views/handoff, holds the same files as the
 base's (section 10), written from the updated kit, and ``make handoff`` checks it in
 the same way. Its SDC holds every pin to 320 ps of transition, and the bound on the
-paths out of reset step 1 as the grade's constraints do. In run r37 the comparison of
+paths out of reset step 1 as the grade's constraints do. In run r41 the comparison of
 its timing models with flat timing gave the following results, in the context of
 section 10.
 
@@ -696,13 +699,15 @@ section 10.
 Corner  Setup, model / flat     Hold, model / flat      Largest difference,
                                                         inputs / outputs
 ======  ======================  ======================  ======================
-SS      +86.0 / +86.7 ps        -230.2 / -230.6 ps      5.2 / 1.2 ps
-TT      +282.2 / +282.4 ps      -183.2 / -183.5 ps      4.4 / 0.6 ps
-FF      +393.8 / +394.2 ps      -155.5 / -155.6 ps      4.0 / 0.7 ps
+SS      +108.4 / +109.4 ps      -212.0 / -212.2 ps      6.2 / 1.4 ps
+TT      +301.1 / +301.9 ps      -163.8 / -164.0 ps      4.1 / 1.0 ps
+FF      +407.9 / +408.6 ps      -140.9 / -140.9 ps      3.0 / 0.8 ps
 ======  ======================  ======================  ======================
 
-Setup agrees within 1.4 ps on every port bit. The largest difference is in hold at
-``pri_wdat_ready``, 5.2 ps at SS, where the model gives less slack than flat timing.
+Setup agrees within 3.7 ps on every port bit, the largest difference at
+``mir_cmd_ready`` at SS, where the model gives less slack. The largest difference is in
+hold at ``pri_cmd_ready``, 6.2 ps at SS, where the model gives less slack than flat
+timing.
 
 11.7 Rebuilding the grade
 -------------------------

@@ -847,9 +847,9 @@ The router's own extraction holds 9.8% more net capacitance than sign-off's, whi
 OpenROAD's extraction of the same layout matches, and keeps the final stage up to
 15 ps harsher than sign-off at the west ready input (run r34).
 
-Hold at FF is the grade's thinnest figure, +2.9 ps at ``up_wdat_data[226]`` in run
-r34. It is limited by repairing hold only where it fails, on global routes and on
-extracted wires. Taking every end under 5 ps to 6 ps on extracted wires gave +9.1 ps
+The grade's thinnest figures are setup at SS, +4.3 ps at the east write data ready
+input in run r41, and hold at FF, +6.9 ps between two flip-flops. Hold is limited by
+repairing it only where it fails, on global routes and on extracted wires. Taking every end under 5 ps to 6 ps on extracted wires gave +9.1 ps
 for 1,346 more hold buffers and 14 to 29 ps of setup at the north and east inputs in
 the stage (run r34), and is not done.
 
