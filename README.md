@@ -12,12 +12,13 @@ release 1.2.
 
 <img src="runs/img/units_4800.png" alt="Placed DDR5-4800 grade coloured by unit" width="480">
 
-The picture shows the placed DDR5-4800 grade of run r40: the macro row on the south
+The picture shows the placed DDR5-4800 grade of run r41: the macro row on the south
 edge, the pins as white bands on the north, west and east edges, and the cells
 coloured by unit (blue `u_req` and `u_cfg`, orange `u_order`, red `u_rsp`, teal
 `u_retry`, green `u_rdec_pri` and `u_rdec_mir`, yellow `u_repq`, purple `u_patrol` and
 pacing, pink `u_steer` and `u_wenc`, grey clock, scan and port cells). The base's
-picture of run r40 is runs/img/units.png (`make flow-image`).
+picture of run r41 is runs/img/units.png, and its routed layout runs/img/final.png
+(`make flow-image`).
 
 **Status.** Run r41 is `make signoff` from a clean clone beside the working checkout,
 at 10 threads, with the lock check passed. Its layout stages were built at commit
