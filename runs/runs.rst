@@ -195,3 +195,10 @@ placement), not a routing overflow.
   configuration.
 - r40b (in r40_make_signoff.rst, section 4): sign-off of run r40's base and ECO again
   with the pending rows of their gate-level run: SIGNOFF OPEN for both.
+- r41_make_signoff.rst: ``make signoff`` of commit 378ea21 on layouts built at commit
+  6c34887 (a map port for each copy, the probe's hold end): every check but the
+  mutant bar passed in all three configurations, all gate-level runs included; the
+  trace of run r40's failing gate-level run; 23, 23 and 24 of 30 mutants caught.
+- r41b (in r41_make_signoff.rst, section 5): sign-off of run r41's three layouts at
+  commit 975a7a9, with the case for mutant 30 and the mutant bar on the pending list:
+  SIGNOFF OPEN for all three, only the mutant bar open.

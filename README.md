@@ -31,13 +31,14 @@ mutant bar (runs/r41_make_signoff.rst):
 - The DDR5-4800 grade: 28 of 29, the same, at 49.8 mW on the workload against at most
   60 mW.
 
-The bench then gained a case that catches mutant 30 (commit a39aebe), and the sign-off's
-mutant check on commit dbc3540 gives 24 of 30 in the base and the ECO and 25 of 30 in
-the grade, against a bar of 26. Five survivors change nothing that a port shows, and
-one of them, mutant 16, became so with the RTL of this release (open items). The bar is
-listed in signoff/pending. Run r41b is the sign-off of run r41's three layouts at
-commit eb5c1da, with that row: see the run table for its verdicts. None of the
-configurations is signed off. `signoff run --release` was not run.
+The bench then gained a case that catches mutant 30 (commit a39aebe), which leaves 24
+of 30 mutants caught in the base and the ECO and 25 of 30 in the grade, against a bar
+of 26. The survivors change nothing that a port shows, and one of them, mutant 16,
+became so with the RTL of this release (open items). The bar is listed in
+signoff/pending. Run r41b, the sign-off of run r41's three layouts at commit 975a7a9
+with that row, ends at **SIGNOFF OPEN** for the base (28 passed) and the grade (29
+passed), and the ECO (29 passed), with only the mutant bar open. No configuration is signed off.
+`signoff run --release` was not run.
 
 The commits after 6c34887 change the bench, documents, records, scripts outside the
 build and signoff/pending, and none changes a build input, so every layout figure
