@@ -26,7 +26,12 @@ The model is the RTL in zero-delay form, from a start of zeros:
   equal to the changed copy's, and its read data goes to both.
 - Later resets and every other input are free in every cycle. A case may
   assume a property of its inputs that the rest of the design guarantees; the
-  assumption and its reason stand in the case.
+  assumption and its reason stand in the case. A property over several cycles
+  reads registers of the harness that the case declares (monitor), which may
+  read the unchanged copy's outputs (gold_NAME).
+- A case may change both copies alike (model_change), where the model would
+  otherwise be too deep for the engine, with the reason why no behaviour of
+  the unchanged RTL is lost in the case.
 
 A case passes when the outcome is the expected one: "equivalent" (proved) or
 "differs" (a trace found). An undecided proof, a time-out or an error fails.
@@ -158,6 +163,9 @@ def write_copy(rtl_dir, out_dir, case, suffix, mutate, macro_ports):
     for name in [case["file"]] + case.get("also", []):
         with open(os.path.join(rtl_dir, name)) as stream:
             text = stream.read()
+        if name == case["file"]:
+            for change in case.get("model_change", []):
+                text = apply_change(text, change, name)
         if mutate and name == case["file"]:
             for change in case.get("change", []):
                 text = apply_change(text, change, name)
@@ -240,6 +248,9 @@ def harness(case, ports, added, instances):
                 connections.append(".%s(%s)" % (name, name))
         lines.append("  %s%s u_%s (\n    %s\n  );" % (module, suffix, copy, ",\n    ".join(connections)))
     lines.append("")
+    for monitor in case.get("monitor", []):
+        lines.append("  " + monitor)
+    lines.append("")
     lines.append("  always_comb begin")
     for assumption in case.get("assume", []):
         lines.append("    assume (%s);" % assumption)
@@ -268,7 +279,7 @@ def sby_file(files):
         "abc bmc3",
         "",
         "[script]",
-        "read_slang --top proof_top %s" % " ".join(names),
+        "read_slang --allow-use-before-declare --top proof_top %s" % " ".join(names),
         "prep -top proof_top",
         "setundef -zero -init",
         "",
