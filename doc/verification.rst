@@ -741,7 +741,12 @@ Sign-off draws 30 mutants over all modules and 20 in control logic. The draw
 comes from each expression's text, so it changes with the RTL. On the current
 RTL the bench catches 24 of 30, against a bar of 26, and 20 of 20 in control
 logic (sign-off's mutant check on commit dbc3540, run r41). Mutant 25 is proved
-equivalent by the sign-off. The bar is missed and listed in signoff/pending.
+equivalent by the sign-off. The bar is missed and listed in signoff/pending as a
+row of the sign-off tool: the check gives each mutant's equivalence proof 20 s of
+CPU whatever the configuration's patience (3, and 10 in a trial), and on this
+design each such proof of a sequential change (mutants 14, 15, 16, 17 and 27)
+ended with an empty log, so mutants that change no output count as survivors.
+The project's proofs of section 6.1 stand in for mutants 16, 17 and 27.
 The cases of section 3 that were written for survivors are listed
 in the following table, with the numbers of the draw in which each was found:
 the draw of run r37's RTL, and mutants 16 and 30 of the current draw (c16, c30). Each was rebuilt
@@ -827,11 +832,13 @@ Mutant  Change                                  Why no port shows it
                                                 wants that port, and the row is always
                                                 written in that cycle. The term that keeps
                                                 the row merged until then is redundant.
+                                                Proved under the inputs that the rest of
+                                                the block gives (section 6.1,
+                                                c16_pend_merged).
 17      a response slot never marks itself      Proved to change no output after a reset
         started                                 (section 6.1, m16_slot_start). The sign-off
                                                 sets it aside by its rule in the grade, but
-                                                its analysis does not finish on the base's
-                                                RTL.
+                                                not in the base.
 27      reset value of the patrol compare       Every use of the entry number waits for its
         stage's entry number                    valid bit, which is reset, and the number is
                                                 loaded at the edge that sets that bit. The
@@ -885,10 +892,15 @@ delays, from a start of zeros:
 - Every other input, later resets among them, is free in every cycle. An output
   may be compared only while a named output of the unchanged copy is high, with
   the reason in the case.
+- A case may assume properties of the module's inputs that the rest of the block
+  guarantees, over several cycles through registers of the harness that read the
+  unchanged copy's outputs, and may change both copies alike where the model
+  would be too deep for the engine. Each assumption and change stands in the case
+  with its reason.
 
 The cases are named after the draw in which they were written: case
-m16_slot_start is the current draw's mutant 17 and m24_in_entry_reset its
-mutant 27. The outcomes on the current RTL are
+m16_slot_start is the current draw's mutant 17, m24_in_entry_reset its
+mutant 27, and c16_pend_merged its mutant 16. The outcomes on the current RTL are
 listed in the following table.
 
 ======  ====================  ===================  ===========  ==========================================
@@ -897,6 +909,12 @@ Mutant  Module                Case                 Outcome      Condition of the
 15      mfs_patrol behind     m15_pace_inverted    equivalent   one synchronizer shared by both copies;
         the pacing                                              the changed copy reads its output inverted
         synchronizer
+16      mfs_steer             c16_pend_merged      equivalent   ``test_mode`` low; a mark's copy offline,
+                                                                with ``mark_busy`` high; ``offline`` falls
+                                                                only at the edge after a ``CTRL`` write
+                                                                that brings a channel back leaves the
+                                                                intake, or after a reset; the map clear
+                                                                one cycle long in both copies
 17      mfs_rsp               m16_slot_start       equivalent   none
 27      mfs_patrol            m24_in_entry_reset   equivalent   the repair data memory's write row and
                                                                 data compared only with its write enable
@@ -904,14 +922,25 @@ Mutant  Module                Case                 Outcome      Condition of the
                                                                 the memory takes them
 ======  ====================  ===================  ===========  ==========================================
 
+Case c16_pend_merged states the reason of each condition. The map clear after a
+reset takes 256 cycles; a first version of the case with the full clear was still
+undecided after 19 minutes. While the clear runs no request leaves the intake and
+no mark or maintenance access takes a map port, so a copy whose clear takes one
+cycle reaches every state that the RTL has after its clear. The same change
+without the assumptions (case c16_pend_merged_free) must find a trace, and finds
+one at cycle 6. A version without the ``test_mode`` assumption also found one at
+cycle 6, in which every clock gate is open and the held map write's copy is
+reloaded in the cycle of the merge. The assumptions are the block's invariants as
+read from its RTL; the bench does not check them.
+
 Case m16_slot_start changes all four response slots. The same change in any one
 slot alone was also proved equivalent, in four proofs outside
 tests/survivors.toml. For mutant 15 the reset is the condition: from a start of
 zeros without a reset, the changed copy counts its first toggle as a change, so
 a later tick can come one toggle early. The cases m00_start_bad,
 m02_line_channel_bad and m19_hold_write_bad, changes that the bench catches,
-must find a trace (all six cases ran on the current RTL with the expected
-outcome), and
+must find a trace (all eight cases of tests/survivors.toml ran on the current
+RTL with the expected outcome, in 4 minutes at 4 jobs), and
 ``make survivor-proofs-bad`` sees the script fail on a
 mutant that the bench catches when it is expected to be equivalent, and on a
 change whose text is not in the RTL (tests/cases/survivors_bad.toml).
@@ -949,8 +978,12 @@ tests/grade_m14.patch in a copy of the grade's RTL and compares every port of al
 made for this section, found every port equal at every edge of all 12 runs. That
 is a comparison on the bench's runs, not a proof.
 
+Cases c16_pend_merged and c16_pend_merged_free were also run on the grade's RTL
+(``--rtl build/mfs_4800/rtl``), with the outcomes they have on the base's.
+
 None of the grade's survivors can reach a port. With 25 of 30 the grade misses
-the bar of 26, and the base with 24 of 30 too (signoff/pending).
+the bar of 26, and the base with 24 of 30 too, on the tool's row of
+signoff/pending (section 6).
 
 A further check that the bench does not make is ``make grade-ports``, in CI, which
 runs all 12 runs on the base's and the grade's RTL and compares every output and
