@@ -155,27 +155,29 @@ FF      216.0                  r41
 3.3 Slack at the ports
 ----------------------
 
-The worst port slack of the base by edge in run r37 is given in the following table
+The worst port slack of the base by edge in run r41 is given in the following table
 (setup at SS, hold at FF, functional mode). It comes from ``make port-slack``
 (scripts/port_slack.tcl), which times the final layout in OpenROAD with the
-constraints of the mode and the parasitics that the sign-off extracted. Run r41 did not
-repeat this measurement for the base, so the table keeps the figures of run r37.
+constraints of the mode and the parasitics that the sign-off extracted, and was run
+on run r41's build after its sign-off.
 
 =======  =============  ==============  ============  =============  ======
 Edge     Input setup,   Output setup,   Input hold,   Output hold,   Run
          ps             ps              ps            ps
 =======  =============  ==============  ============  =============  ======
-North    +61.1          +233.6          +9.5          +52.7          r37
-West     +89.0          +131.0          +14.9         +52.2          r37
-East     +34.1          +121.6          +34.9         +50.1          r37
+North    +47.5          +207.6          +14.2         +54.4          r41
+West     +119.4         +131.1          +20.0         +60.3          r41
+East     +47.1          +128.4          +22.0         +53.2          r41
 =======  =============  ==============  ============  =============  ======
 
-Every figure equals the worst port path of the same edge in the sign-off's own timing
-of the run. The input setup figures are the ready inputs ``up_rsp_ready``,
-``pri_wdat_ready`` and ``mir_wdat_ready``, which cannot land in a flip-flop first
-(interface, section 1), and the east one is the least setup slack at any port. The
-least input hold is at ``up_wdat_data[107]``. In run r41 the least hold slack of the
-block in the functional mode, +8.3 ps at FF, lies between two flip-flops inside it.
+The input setup figures are the ready inputs ``up_rsp_ready``, ``pri_wdat_ready``
+and ``mir_wdat_ready``, which cannot land in a flip-flop first (interface, section
+1), and the east one, at ``mir_wdat_ready``, is the least setup slack at any port.
+The least input hold is at ``up_wdat_data[125]``. The east input setup figure equals
+the sign-off's own worst path from ``mir_wdat_ready`` in run r41 (its SS setup
+report); the other figures were not compared with the sign-off's paths, whose
+reports list only the worst paths of the block. The least hold slack of the block in the
+functional mode, +8.3 ps at FF in run r41, lies between two flip-flops inside it.
 
 4 Clocks
 ========
