@@ -76,6 +76,9 @@ r39    eda47c6           4800      74,418 cells     -39.2    -140.2   +5.4   n/r
 r40    51047bc           signoff   74,675 placed    +15.9    0        +8.8   n/r       0      30,504 core
 r40    51047bc           ECO       75,737 placed    +27.5    0        +9.0   n/r       0      30,504 core
 r40    51047bc           4800      74,086 cells     +4.1     0        +2.6   n/r       0      30,504 core
+r41    6c34887           signoff   75,140 placed    +32.6    0        +8.3   n/r       0      30,504 core
+r41    6c34887           ECO       75,878 placed    +29.7    0        +8.3   n/r       0      30,504 core
+r41    6c34887           4800      75,320 cells     +4.3     0        +6.9   n/r       0      30,504 core
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -202,3 +205,7 @@ placement), not a routing overflow.
 - r41b (in r41_make_signoff.rst, section 5): sign-off of run r41's three layouts at
   commit 975a7a9, with the case for mutant 30 and the mutant bar on the pending list:
   SIGNOFF OPEN for all three, only the mutant bar open.
+- r42_signoff.rst: sign-off of run r41's three layouts at commit 83a4470, with the
+  mutant bar as a row of the sign-off tool (its equivalence proofs end at 20 s of CPU
+  with empty logs on this design) and the project's proof of mutant 16: SIGNOFF OPEN
+  for all three, only the mutant bar open; the base's release run.

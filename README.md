@@ -20,25 +20,18 @@ pacing, pink `u_steer` and `u_wenc`, grey clock, scan and port cells). The base'
 picture of run r41 is runs/img/units.png, and its routed layout runs/img/final.png
 (`make flow-image`).
 
-**Status.** Run r41 is `make signoff` from a clean clone beside the working checkout,
-at 10 threads, with the lock check passed. Its layout stages were built at commit
-6c34887 and its checks ran at commit 378ea21, which has the same build inputs. 38 of
-its 41 steps passed, and each configuration's sign-off failed on one item only, the
-mutant bar (runs/r41_make_signoff.rst):
-
-- The base: every check but mutants passed, 27 of 28, including all 24 gate-level runs.
-- The ECO: 28 of 29, the same.
-- The DDR5-4800 grade: 28 of 29, the same, at 49.8 mW on the workload against at most
-  60 mW.
-
-The bench then gained a case that catches mutant 30 (commit a39aebe), which leaves 24
-of 30 mutants caught in the base and the ECO and 25 of 30 in the grade, against a bar
-of 26. The survivors change nothing that a port shows, and one of them, mutant 16,
-became so with the RTL of this release (open items). The bar is listed in
-signoff/pending. Run r41b, the sign-off of run r41's three layouts at commit 975a7a9
-with that row, ends at **SIGNOFF OPEN** for the base (28 passed) and the grade (29
-passed), and the ECO (29 passed), with only the mutant bar open. No configuration is signed off.
-`signoff run --release` was not run.
+**Status.** No configuration is signed off. The layouts of the base, the ECO and the
+DDR5-4800 grade were built at commit 6c34887 in run r41, `make signoff` from a clean
+clone at 10 threads (runs/r41_make_signoff.rst). Run r42, the sign-off of those
+layouts at commit 83a4470 (runs/r42_signoff.rst), ends at **SIGNOFF OPEN** for the
+base (28 passed), the ECO (29 passed) and the grade (29 passed, 49.8 mW on the
+workload against at most 60 mW). In each, every check passed but the mutant bar, all
+24 gate-level runs included. The bench catches 24 of 30 mutants of the base's draw and
+25 of 30 of the grade's, against 26. The bar stands in signoff/pending as a row of
+the sign-off tool, whose equivalence proofs do not decide on this design, and the
+project's proofs stand in for the survivors that change no output (open items).
+`signoff run --release` of the base on the same layouts ends at SIGNOFF FAIL with the
+mutant bar as its only failure (28 passed); it was not run for the ECO or the grade.
 
 The commits after 6c34887 change the bench, documents, records, scripts outside the
 build and signoff/pending, and none changes a build input, so every layout figure
@@ -51,7 +44,8 @@ from 42e2749 and 5319c06.
 
 The following table holds the specification's targets against the results of run
 r41, `make signoff` of commit 378ea21 (layouts of 6c34887), with release 1.2.1 of the
-grade (run r35) in the last column. The base runs on the installed kit, the ECO and
+grade (run r35) in the last column; run r42's sign-off of the same layouts gave the same
+figures. The base runs on the installed kit, the ECO and
 the grade on the updated kit (12% more wire capacitance on M1 to M7, banned cells). The
 macros have typical views only, so timing and power that rest on them are estimates.
 Release 1.0's base and ECO figures are in runs/r35_make_signoff.rst.
@@ -82,7 +76,7 @@ Release 1.0's base and ECO figures are in runs/r35_make_signoff.rst.
 | Logic cells | about 48,000 | 56,979 (sign-off's count, buffers and ties aside) | n/a (same RTL) | 57,351 (patched RTL) | 51,890 |
 | Scan chains | <= 600 flops each | 36 chains, at most 558, all shift (`make scan-sim`) | all shift | 36 chains, at most 559, all shift | 36 chains, at most 537 |
 | Hold buffers | none set | 6,232: scan 802, macros 232, ports 3,835, register to register 1,363 | 6,232 | 5,140: scan 1,119, macros 196, ports 2,418, register to register 1,407 | 3,810 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | **24 of 30** (open), and 20 of 20 (commit dbc3540) | **24 of 30**, 20 of 20 | **25 of 30** on its own draw (open), and 20 of 20 | 25 of 30 (open) |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | **24 of 30** (open, the tool's row; 16, 17 and 27 proved by the project), and 20 of 20 (commit dbc3540) | **24 of 30**, 20 of 20 | **25 of 30** on its own draw (open, the same row), and 20 of 20 | 25 of 30 (open) |
 | RTL coverage | 90% of lines and branches | 99.1% lines, 98.6% branches | same | 99.3% lines, 98.6% branches | 98.9%, 98.6% |
 | Power, TT, workload | the grade from 1.2: at most 60 mW | 80.1 mW (sign-off's power check) | 80.6 mW | 49.8 mW | 47.1 mW (SS 43.5, FF 53.3) |
 | Reset step 1: resolution time, MTBF of six instances | 1,000 years a chip (specification 6.3; `make reset-mtbf`) | 376.6 ps under a bound of 609 ps, 8.1e8 years (1,000 years up to a tau of 16.7 ps) | 349.3 ps, 5.9e7 years (up to 15.5 ps) | 344.8 ps under a bound of 533 ps, 3.5e7 years (up to 15.3 ps) | 344.9 ps, 3.6e7 years |
@@ -98,15 +92,19 @@ holds about 57,000 logic cells against the plan's 48,000, and the placed base fi
 ## Open items
 
 - Mutants: the bench catches 24 of 30 of the base's draw and 25 of 30 of the grade's,
-  against 26 (signoff/pending `mfs*:mutants:all`). Survivors 8, 14, 15, 16 and 27
-  change nothing that a port shows (doc/verification.rst, section 6): 15, 27 and the
-  base's 17 are proved so after a reset by `make survivor-proofs`, 8 and 14 are
-  argued, not proved, and 16 follows from the map port of each copy. A bit of a missed
-  write belongs to a copy whose channel is offline, whose map no read looks up, so a
-  map row with merged bits is always written in the cycle after the merge, and the
-  term of `pend_merged` that keeps the row merged until then is redundant. In the base
-  the sign-off keeps 17 as a survivor, since its set-aside analysis does not finish
-  there; it sets 17 aside in the grade, as it did in the base of run r40.
+  against 26. The bar stands in signoff/pending (`mfs*:mutants:all`) as a row of the
+  sign-off tool: its mutant check gives each equivalence proof 20 s of CPU, at
+  patience 3 and at patience 10 alike, and on this design every proof of a sequential
+  change ended with an empty log, so mutants that change no output count as
+  survivors. The project's own proofs stand in (`make survivor-proofs`,
+  doc/verification.rst, section 6.1): mutant 16 changes no output of `mfs_steer`
+  under the inputs that the rest of the block gives, and 17 and 27 none after a
+  reset. The sign-off sets 17 aside in the grade but not in the base. Survivors 8, 14
+  and 15 stay (section 6): 8 moves a load within the cycle, 14 changes only the write
+  data payload while its valid is low after a reset, and 15 is equivalent only after
+  a reset. Mutant 16 became equivalent when each copy's failed map got its own port;
+  the term of `pend_merged` that it changes is now redundant, and is kept, since the
+  design is not changed to remove a mutant.
 - The grade's setup margin is +4.3 ps at SS (`mir_wdat_ready` to the mirror's write
   data read pointer) and its hold margin +6.9 ps at FF. Its register clock gates take
   the SLVT cell, and flops that end failing setup paths after routing take their SLVT
@@ -139,6 +137,11 @@ holds about 57,000 logic cells against the plan's 48,000, and the placed base fi
   approximates patrol repairs from the read results; the channel model takes write
   data ahead of its command only while a case holds the command port.
 - The logic cell count is about 57,000 against about 48,000 in the plan.
+- `mfs_steer` uses `mark_wait` and `mark_clash` before it declares them, which strict
+  SystemVerilog rejects. Synthesis, the simulator and the sign-off accept it, and the
+  survivor proofs read the RTL with use before declaration allowed. Moving the
+  declarations changes no logic, but it changes a build input, so it waits for the
+  next change of the RTL.
 - Shift power is an estimate of the project's own (doc/integration.rst, sections 7 and
   11.4), since the sign-off's activity never shifts the chains. In the grade the
   macros are clocked in shift only when the chains' data opens their gates.
@@ -172,6 +175,10 @@ holds about 57,000 logic cells against the plan's 48,000, and the placed base fi
 
 The project needs the installed `signoff` command, which is the sign-off, and the EDA
 tools listed with their versions and the steps they run in [tools/README.rst](tools/README.rst).
+Where the sign-off cannot serve the design, its row in signoff/pending starts with
+'tool:' and the project's own check stands in: this holds for the mutant bar, whose
+equivalence proofs do not decide on this design, and `make survivor-proofs` stands in
+for them.
 Open tools (OpenROAD, Yosys, Verilator, KLayout, rumur, and SymbiYosys v0.68 with
 ABC for the survivor proofs) do the rest.
 
@@ -205,7 +212,8 @@ ABC for the survivor proofs) do the rest.
                       # (grade-ports-bad, grade-ports-mutant)
     make macro-access # macro port access counts of the workload, doc/macro_access_4800.rst (RUN=name)
     make gate-enables # setup and hold of the macro clock gates' enables on sign-off's parasitics
-    make survivor-proofs  # surviving mutants proved at their module's outputs (outside CI)
+    make survivor-proofs  # surviving mutants proved at their module's outputs, in place of the
+                          # sign-off's undecided proofs (outside CI; survivor-proofs-bad)
     make model        # Murphi models (outside CI)
     make ci           # the CI steps; the test command
 
