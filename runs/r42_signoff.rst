@@ -68,7 +68,7 @@ On the RTL and proof cases of commit 8878543, which commit 83a4470 holds unchang
 =========================
 
 ``signoff run signoff/mfs.toml --release`` ran on the same build and commit at 7
-threads, beside the ECO's sign-off, from 03:03 to 03:48 UTC. It ends at SIGNOFF FAIL,
+threads, beside the ECO's sign-off, from 03:03 to 03:44 UTC. It ends at SIGNOFF FAIL,
 28 passed, failed: mutants (24 of 30), the open row failing as the release bars
 require; not applicable: frozen, antenna, rebuilt, levels, faults. No other check
 failed under the release bars. It was not run for the ECO or the grade.
