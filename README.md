@@ -227,11 +227,12 @@ placement with its floorplan and scan check, equivalence, the scan shift and the
 sign-off for the base; for the grade, the lock, design and bench checks on its patched
 RTL at 0.833 ns, the port comparison with the base and its bad case, and the bad case
 of the access table. The grade's mutants and coverage do not fit CI's time and run in
-`make signoff`, in the grade's sign-off. In a clean clone of commit f47eed4 with an
-empty HOME, at 8 threads and alone on the machine, CI passed 14 of 14 steps in 9 min
-23 s: the base's bench with its mutants and coverage 217 s (the mutant bar open on its
-pending row), the early sign-off 145 s, the grade's bench 71 s, and the rest under
-30 s a step.
+`make signoff`, in the grade's sign-off. In a clean clone of commit ad8d5a4 with an
+empty HOME, at 8 threads and alone on the machine, CI passed 14 of 14 steps in 7 min
+56 s: the base's bench with its mutants and coverage 207 s (the mutant bar open on its
+pending row), the early sign-off 110 s, the grade's bench 57 s, and the rest under
+30 s a step. `.ci/run` first stops with a plain reason when under 4 GB are free under
+build/; the run writes about 1.9 GB there.
 
 `make signoff` runs outside CI. It builds the base to GDS, runs the `signoff` command
 on it and, beside that, the project's own checks: the four-state reset run, the scan
