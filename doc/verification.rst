@@ -740,13 +740,15 @@ bench_mark_clash.patch           a missed write's bit takes      directed_failov
 Sign-off draws 30 mutants over all modules and 20 in control logic. The draw
 comes from each expression's text, so it changes with the RTL. On the current
 RTL the bench catches 24 of 30, against a bar of 26, and 20 of 20 in control
-logic (sign-off's mutant check on commit dbc3540, run r41, and again in run r42 on
-commit 83a4470). Mutant 25 is proved equivalent by the sign-off. The bar is missed and listed in signoff/pending as a
-row of the sign-off tool: the check gives each mutant's equivalence proof 20 s of
-CPU whatever the configuration's patience (3, and 10 in a trial), and on this
-design each such proof of a sequential change (mutants 14, 15, 16, 17 and 27)
-ended with an empty log, so mutants that change no output count as survivors.
-The project's proofs of section 6.1 stand in for mutants 16, 17 and 27.
+logic (sign-off's mutant check on commit dbc3540, run r41, and again in run r42
+on commit 83a4470). Mutant 25 is proved equivalent by the sign-off. The bar is
+missed and listed in signoff/pending as a row of the sign-off tool: the check
+gives each mutant's equivalence proof 20 s of CPU whatever the configuration's
+patience (3, and 10 in a trial), and on this design each such proof of a
+sequential change (mutants 14, 15, 16, 17 and 27) ended with an empty log, so
+mutants that change no output count as survivors. The project's proofs of
+section 6.1 stand in for mutants 16, 17 and 27.
+
 The cases of section 3 that were written for survivors are listed
 in the following table, with the numbers of the draw in which each was found:
 the draw of run r37's RTL, and mutants 16 and 30 of the current draw (c16, c30). Each was rebuilt
