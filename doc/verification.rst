@@ -222,6 +222,19 @@ grade's sign-off, run r26).::
                                 held by a channel (its command came after 21
                                 cycles, channel 0 being released 16 cycles
                                 after the last acceptance).
+        progress_map_data       MAP_DATA writes of the resilver progress map
+                                (map 2): a 1 at granule 2000 and a 0 at 2003,
+                                each right behind its MAP_ADDR write; a 1 at
+                                2250 four idle cycles behind its MAP_ADDR
+                                write, which follows a MAP_DATA write of 0; 1,
+                                0, 1 back to back at 3001, then a 1 at 3002 in
+                                the same row; a 1 at 2010 with a read right
+                                behind it and then two reads back to back, all
+                                1. Once the writes have left the block, each
+                                bit and ten bits around them in their rows
+                                (1999 to 2011, 2249, 2251, 3000, 3003) read
+                                back as written, and again after all six are
+                                written 0.
     +test=directed_failover +seed=1
         dr04_swap_failed_map    DR-4: copy 1 swapped (zeros) and failed: an
                                 uncorrectable copy 0 read is poisoned, a clean one
@@ -427,6 +440,32 @@ grade's sign-off, run r26).::
                                 after exactly 4 cycles, and both bits must
                                 read 1 after each round, when the copy 0 bit
                                 is cleared again.
+        progress_mark_behind_map_data  copy 0's failed bit of granule 14
+                                set, resilver of copy 0 with its last
+                                source return held; progress bits of
+                                granules 200 and 201 (row 1) set. Once the
+                                held read is issued, MAP_DATA reads of
+                                granule 200's progress bit stream in runs of
+                                ten, one idle cycle between runs and four
+                                after every fourth, until up_irq shows the
+                                granule finished (644 requests at seed 1).
+                                Once the repair of the last line is seen on
+                                channel 0, the last request ahead of the
+                                next four idle cycles is a MAP_DATA write of
+                                1 to granule 200's bit. Granule 14's
+                                progress bit must then read 1, the bits of
+                                granules 13, 15, 72 and 73 in its row 0
+                                read 0, and granules 200 and 201 still 1.
+                                The stream is laid out so that the walk's
+                                read-modify-write of its progress row meets
+                                it: at seed 1 its read falls in a one-cycle
+                                gap and its write on the next read twice,
+                                and the write's cycle holds its read back
+                                once more. The ports do not show this; the
+                                broken copies bench_progress_mark_read,
+                                bench_progress_mark_write and
+                                bench_progress_pending (section 5)
+                                show it.
     +test=directed_patrol +seed=1
         patrol_clean_clean_equal ... patrol_uncorrectable_uncorrectable
                                 one case per row of the patrol outcome table
@@ -732,6 +771,35 @@ bench_mark_clash.patch           a missed write's bit takes      directed_failov
                                                                  after 5 cycles, not 4"), and the probe
                                                                  fails the same read ("after 5 cycles,
                                                                  more than 4")
+bench_progress_write_load.patch  the progress macro's write      directed_order fails in
+                                 takes its granule and bit       progress_map_data ("progress bit of
+                                 from registers that load in     granule 2000 read 0 after MAP_DATA
+                                 cycles without a progress       writes, expected 1"), and
+                                 access, not in the access's     directed_failover in
+                                 own cycle                       progress_mark_behind_map_data; the
+                                                                 other ten runs pass on it
+bench_progress_mark_read.patch   the walk's progress read is     directed_failover fails in
+                                 not held back by a MAP_DATA     progress_mark_behind_map_data
+                                 access of the progress map      ("progress bit of granule 72, in the
+                                                                 row of the walk's granule 14, set by
+                                                                 the walk"); directed_order passes on
+                                                                 it
+bench_progress_pending.patch     the walk's progress read is     directed_failover fails in
+                                 not held back by a MAP_DATA     progress_mark_behind_map_data
+                                 write of the progress map in    ("progress bit of granule 72, in the
+                                 the cycle before                row of the walk's granule 14, set by
+                                                                 the walk"); directed_order passes on
+                                                                 it
+bench_progress_mark_write.patch  the walk's progress write       directed_failover fails in
+                                 counts as done while a          progress_mark_behind_map_data
+                                 MAP_DATA access of the          ("progress bit of granule 14 not set
+                                 progress map holds the macro    after its walk ended under MAP_DATA
+                                                                 reads"); directed_order passes on it
+bench_progress_forward.patch     a MAP_DATA read of the          directed_order fails in
+                                 progress map forwards its       progress_map_data ("progress bit of
+                                 request's data bit to a read    granule 2010 read 0 in read 2 of two
+                                 right behind it                 back to back"), and directed_failover
+                                                                 in progress_mark_behind_map_data
 ===============================  ==============================  =======================================
 
 6 Mutants
@@ -1003,3 +1071,16 @@ is caught in 10 of them by the comparison.
 - STATUS bits 0 and 1 (patrol and resilver active) are not checked; their
   exact timing is not specified.
 - Counter saturation at 2^32 - 1 is not reached.
+- The progress map's MAP_DATA path was probed by hand with fifteen one-line
+  faults in mfs_patrol and mfs_steer (resilver's read and write of its
+  progress row against MAP_DATA accesses, the write-pending flag, the write
+  registers, the row address, the write data, and the read-forward path), each
+  run in directed_order and directed_failover at seed 1. Thirteen fail, five of
+  them kept as broken copies in tests/cases/ (section 5). Two pass: the read
+  bit taken at the granule's index in ``MAP_ADDR`` instead of the registered
+  index, and the write row taken from ``MAP_ADDR`` instead of the registered
+  row. Both registers load in the access's own cycle and are used in the
+  next. ``MAP_ADDR`` could differ in the next cycle only if a ``MAP_ADDR``
+  write left the intake in the access's cycle, where the intake holds the
+  access itself, so both faults give the same values in every cycle. They are
+  argued, not proved.

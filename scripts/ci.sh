@@ -32,6 +32,7 @@ step() {
 
 step bench        make --no-print-directory bench THREADS="${THREADS}" BENCH_CHECKS="${BENCH_CHECKS:-lock,design,bench,mutants,coverage}"
 step four-state  make --no-print-directory xcheck
+step bench-cases  make --no-print-directory bench-cases
 step synthesis    make --no-print-directory synth THREADS="${THREADS}"
 step placement    make --no-print-directory place THREADS="${THREADS}"
 step floorplan    make --no-print-directory flow-check THREADS="${THREADS}"

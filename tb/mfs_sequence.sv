@@ -1672,6 +1672,79 @@ package mfs_sequence;
       end_case();
     endtask
 
+    // MAP_DATA writes of the resilver progress map (map 2). A write reads its
+    // row of the progress macro in its intake cycle and writes the row in the
+    // next, at the granule and with the bit of that write. The writes are sent
+    // right behind their MAP_ADDR write, after idle cycles behind it (the
+    // intake's other place then still holds an earlier request of the other
+    // value), back to back to one bit and to two bits of one row. A read right
+    // behind a write takes the written value from the forward path, so the
+    // bits and their row neighbours are read back only after every write has
+    // left the block, and again after the bits are cleared.
+    static task automatic progress_check(string when, int granules [$]);
+      bit bit_value;
+      foreach (granules[index]) begin
+        map_read(2, granules[index], bit_value);
+        if (!map_unsure[2][granules[index]] && bit_value != map_bit[2][granules[index]]) begin
+          fail($sformatf("progress bit of granule %0d read %0d %s, expected %0d",
+                         granules[index], bit_value, when, map_bit[2][granules[index]]));
+        end
+      end
+    endtask
+
+    static task automatic case_progress_map_data();
+      logic [63:0] value;
+      int          ids [2];
+      int          status;
+      int          written [$] = '{2000, 2003, 2010, 2250, 3001, 3002};
+      int          around  [$] = '{1999, 2001, 2002, 2004, 2009, 2011, 2249, 2251, 3000, 3003};
+      begin_case("progress_map_data");
+      // Right behind the MAP_ADDR write, a 1 at an even granule and a 0 at an
+      // odd one
+      map_write(2, 2000, 1'b1);
+      map_write(2, 2003, 1'b0);
+      // After idle cycles behind the MAP_ADDR write, behind a write of 0
+      cfg_write(REG_MAP_DATA, 64'h0);
+      cfg_write(REG_MAP_ADDR, {46'h0, 2'd2, 1'b0, 15'd2250});
+      wait_upstream();
+      tick(4);
+      cfg_write(REG_MAP_DATA, 64'h1);
+      // Back to back to one bit, then to a second bit of the same row
+      cfg_write(REG_MAP_ADDR, {46'h0, 2'd2, 1'b0, 15'd3001});
+      cfg_write(REG_MAP_DATA, 64'h1);
+      cfg_write(REG_MAP_DATA, 64'h0);
+      cfg_write(REG_MAP_DATA, 64'h1);
+      map_write(2, 3002, 1'b1);
+      // A read right behind a write of the same bit
+      map_write(2, 2010, 1'b1);
+      cfg_read(REG_MAP_DATA, value);
+      if (value[0] !== 1'b1) begin
+        fail($sformatf("progress bit of granule 2010 read %0d right behind a MAP_DATA write of 1", value[0]));
+      end
+      // Two reads of the set bit back to back
+      send(OP_CFG_READ, {23'h0, REG_MAP_DATA}, '0, '0, -1, 1'b1, ids[0]);
+      send(OP_CFG_READ, {23'h0, REG_MAP_DATA}, '0, '0, -1, 1'b1, ids[1]);
+      for (int index = 0; index < 2; index++) begin
+        wait_response(ids[index], value, status);
+        if (value[0] !== 1'b1) begin
+          fail($sformatf("progress bit of granule 2010 read %0d in read %0d of two back to back", value[0], index + 1));
+        end
+      end
+      wait_upstream();
+      tick(8);
+      progress_check("after MAP_DATA writes", written);
+      progress_check("beside MAP_DATA writes in its row", around);
+      foreach (written[index]) begin
+        map_write(2, written[index], 1'b0);
+      end
+      wait_upstream();
+      tick(8);
+      progress_check("after MAP_DATA writes of 0", written);
+      progress_check("beside MAP_DATA writes of 0 in its row", around);
+      rest();
+      end_case();
+    endtask
+
     static task automatic run_directed_order();
       watchdog_cycles = 60000;
       case_beat_gaps();
@@ -1692,6 +1765,7 @@ package mfs_sequence;
       case_read_hold_end();
       case_decode_error_write_encoder();
       case_full_queue_read_issue();
+      case_progress_map_data();
       begin_case("order_memory_check");
       check_memory();
       end_case();
@@ -3436,6 +3510,118 @@ package mfs_sequence;
       end_case();
     endtask
 
+    // The end of a resilver walk under a stream of MAP_DATA accesses of the
+    // progress map. The walk sets its granule's progress bit by a
+    // read-modify-write of the bit's row: the read needs a cycle without a
+    // progress access in the intake and without a MAP_DATA write of the
+    // progress map in the cycle before, and the write the cycle after the
+    // read, or the read is done again. The streamed bits lie in another row,
+    // at indices whose bits in the walk's row are clear. The reads come in runs
+    // of ten with one idle cycle between runs and four after every fourth run;
+    // a background write issues only in a cycle with no request in the intake,
+    // decode or steering stage, so the repair of the walk's last line, whose
+    // source return is held until the stream runs, waits for four idle cycles.
+    // Once that repair is seen on channel 0, the last request ahead of the
+    // next four idle cycles is a MAP_DATA write of 1 to the streamed bit. At
+    // seed 1 the walk's mark step starts inside a run, its read takes a
+    // one-cycle gap twice and meets a read with its write both times, and the
+    // write's cycle ahead of the four idle cycles holds the read back once
+    // more before it completes. The ports do not show this timing; the broken
+    // copies bench_progress_mark_read.patch, bench_progress_mark_write.patch
+    // and bench_progress_pending.patch of tests/cases/, which the case
+    // must catch, show that it still holds.
+    static task automatic case_progress_mark_collision();
+      logic [29:0] last;
+      bit          seen;
+      bit          bit_value;
+      int          id;
+      int          sent;
+      int          inject_at;
+      longint      start;
+      int          marked      = 14;
+      int          streamed    = 200;
+      int          around [$]  = '{13, 15, 72, 73};
+      begin_case("progress_mark_behind_map_data");
+      ranges_off();
+      range_write(0, marked, marked + 1, 1'b1);
+      map_write(2, streamed, 1'b1);
+      map_write(2, streamed + 1, 1'b1);
+      map_write(0, marked, 1'b1);
+      last            = line_at(marked, 32767);
+      hold_line[1]    = last;
+      hold_line_on[1] = 1'b1;
+      cfg_write(REG_IRQ_STATUS, 64'h7F);
+      cfg_write(REG_IRQ_ENABLE, 64'h20);
+      cfg_write(REG_PACE, 64'h0);
+      cfg_write(REG_MAP_ADDR, {46'h0, 2'd2, 1'b0, 15'(streamed)});
+      cfg_write(REG_RESILVER_PTR, 64'(line_at(marked, 0)));
+      ctrl_write(64'h2);
+      wait_back_read(1, last, 1, WALK_LIMIT);
+      wait_upstream();
+      hold_line_on[1] = 1'b0;
+      sent      = 0;
+      seen      = 1'b0;
+      inject_at = -1;
+      start     = cycle;
+      while (!seen && cycle - start < 3000) begin
+        if (request_queue.size() < 2) begin
+          request_gap = (sent % 40 == 0) ? 4 : ((sent % 10 == 0) ? 1 : 0);
+          if (sent == inject_at) begin
+            send(OP_CFG_WRITE, {23'h0, REG_MAP_DATA}, 64'h1, '0, -1, 1'b0, id);
+          end else begin
+            send(OP_CFG_READ, {23'h0, REG_MAP_DATA}, '0, '0, -1, 1'b0, id);
+          end
+          sent++;
+        end
+        tick();
+        seen = (port_irq === 1'b1);
+        if (inject_at < 0 && location(key_of(0, last)).repair_writes > 0) begin
+          inject_at = 40 * (sent / 40) + 39;
+        end
+      end
+      wait_upstream();
+      note($sformatf("%0d MAP_DATA requests of the progress map sent while the walk ended, the write as request %0d",
+                     sent, inject_at));
+      if (!seen) begin
+        fail($sformatf("resilver of granule %0d did not finish under a stream of MAP_DATA reads", marked));
+      end
+      if (inject_at < 0) begin
+        fail("the repair write of the walk's last line was not seen on channel 0");
+      end else if (inject_at >= sent) begin
+        fail($sformatf("the walk ended before request %0d, the MAP_DATA write planned behind its last repair",
+                       inject_at));
+      end
+      map_unsure[0][marked] = 1'b0;
+      map_bit[0][marked]    = 1'b0;
+      map_unsure[2][marked] = 1'b0;
+      map_bit[2][marked]    = 1'b1;
+      cfg_write(REG_IRQ_STATUS, 64'h7F);
+      cfg_write(REG_IRQ_ENABLE, 64'h0);
+      rest();
+      map_read(2, marked, bit_value);
+      if (bit_value !== 1'b1) begin
+        fail($sformatf("progress bit of granule %0d not set after its walk ended under MAP_DATA reads", marked));
+      end
+      foreach (around[index]) begin
+        map_read(2, around[index], bit_value);
+        if (bit_value !== 1'b0) begin
+          fail($sformatf("progress bit of granule %0d, in the row of the walk's granule %0d, set by the walk",
+                         around[index], marked));
+        end
+      end
+      for (int offset = 0; offset < 2; offset++) begin
+        map_read(2, streamed + offset, bit_value);
+        if (bit_value !== 1'b1) begin
+          fail($sformatf("progress bit of granule %0d, written 1 before the walk, read 0", streamed + offset));
+        end
+        map_write(2, streamed + offset, 1'b0);
+      end
+      map_write(2, marked, 1'b0);
+      ranges_off();
+      wait_quiet();
+      end_case();
+    endtask
+
     static task automatic run_directed_failover();
       watchdog_cycles = 900000;
       case_dr04();
@@ -3472,6 +3658,7 @@ package mfs_sequence;
       case_offline_pair_rate(0);
       case_offline_map_data_wait();
       case_offline_mark_behind_held_map_write();
+      case_progress_mark_collision();
       begin_case("failover_memory_check");
       check_memory();
       end_case();

@@ -35,7 +35,13 @@ mutant bar as its only failure (28 passed); it was not run for the ECO or the gr
 
 The commits after 6c34887 change the bench, documents, records, scripts outside the
 build and signoff/pending, and none changes a build input, so every layout figure
-below holds for the RTL and flow of commit 6c34887. All runs are listed in
+below holds for the RTL and flow of commit 6c34887. After run r42 the bench gained two
+cases of the resilver progress map's `MAP_DATA` path, `progress_map_data` and
+`progress_mark_behind_map_data` (doc/verification.rst, sections 3 and 5). On the bench
+with them, `make bench` of the base passes all 12 runs, catches 24 of 30 mutants, as
+before, with 20 of 20 in control logic, and covers 99.2% of lines and 99.0% of
+branches; the grade's bench passes all 12 runs at 0.833 ns. The table's other bench
+figures are run r41's. All runs are listed in
 [runs/runs.rst](runs/runs.rst). Releases 1.0 and 1.2.1 are rebuilt from commit fb952cf
 (`make released` checks the base and the ECO there), releases 1.1 and 1.2 of the grade
 from 42e2749 and 5319c06.
@@ -129,6 +135,12 @@ holds about 57,000 logic cells against the plan's 48,000, and the placed base fi
   runs r33 and r34), but the flow's own extraction holds 9.8% more wire capacitance
   than sign-off's, so the final stage reads some port paths up to 15 ps more harshly
   than sign-off. It errs on the safe side.
+- Two of fifteen one-line faults put by hand into the progress map's `MAP_DATA` path
+  pass the bench; they are argued, not proved, to change no value
+  (doc/verification.rst, section 8). The case `progress_mark_behind_map_data` reaches
+  the walk's read-modify-write of its progress row only through the timing of seed 1,
+  which the ports do not show; three broken copies in tests/cases/, run by CI, show
+  that it still does.
 - The bench passes an `up_irq` that comes one cycle late (tests/cases/
   grade_ports_bad.patch): it looks at the interrupt several cycles after the event.
   `make grade-ports` catches it, by comparing every port of the grade with the base's
@@ -222,7 +234,8 @@ build/mfs_4800 on the updated kit (`make kit-update` first, which its synthesis
 waits for); without it a target serves the base.
 
 The test command is `make ci`, which `.ci/run` calls. CI runs the sign-off's lock,
-design, bench, mutant and coverage checks, the four-state reset run, the flow through
+design, bench, mutant and coverage checks, the four-state reset run, the bench against
+each broken copy of the RTL in tests/cases/ (`bench-cases`), the flow through
 placement with its floorplan and scan check, equivalence, the scan shift and the early
 sign-off for the base; for the grade, the lock, design and bench checks on its patched
 RTL at 0.833 ns, the port comparison with the base and its bad case, and the bad case
