@@ -1071,16 +1071,18 @@ is caught in 10 of them by the comparison.
 - STATUS bits 0 and 1 (patrol and resilver active) are not checked; their
   exact timing is not specified.
 - Counter saturation at 2^32 - 1 is not reached.
-- The progress map's MAP_DATA path was probed by hand with fifteen one-line
-  faults in mfs_patrol and mfs_steer (resilver's read and write of its
-  progress row against MAP_DATA accesses, the write-pending flag, the write
-  registers, the row address, the write data, and the read-forward path), each
-  run in directed_order and directed_failover at seed 1. Thirteen fail, five of
-  them kept as broken copies in tests/cases/ (section 5). Two pass: the read
-  bit taken at the granule's index in ``MAP_ADDR`` instead of the registered
-  index, and the write row taken from ``MAP_ADDR`` instead of the registered
-  row. Both registers load in the access's own cycle and are used in the
-  next. ``MAP_ADDR`` could differ in the next cycle only if a ``MAP_ADDR``
-  write left the intake in the access's cycle, where the intake holds the
-  access itself, so both faults give the same values in every cycle. They are
-  argued, not proved.
+- The progress map's MAP_DATA path was probed by hand with fifteen one-line faults
+  in mfs_patrol and mfs_steer (resilver's read and write of its progress row
+  against MAP_DATA accesses, the write-pending flag, the write registers, the row
+  address, the write data, and the read-forward path), each run in the four-state
+  simulator. On the bench before the two progress cases twelve of them passed all
+  12 runs. With the cases, run in directed_order and directed_failover, thirteen
+  fail, and four of these are kept as broken copies in tests/cases/ beside the
+  fault of ``pm_valid`` inverted in the write registers' load (section 5). Two
+  pass: the read bit taken at the granule's index in ``MAP_ADDR`` instead of the
+  registered index, and the write row taken from ``MAP_ADDR`` instead of the
+  registered row. Both registers load in the access's own cycle and are used in
+  the next. ``MAP_ADDR`` could differ in the next cycle only if a ``MAP_ADDR``
+  write left the intake in the access's cycle, where the intake holds the access
+  itself, so both faults give the same values in every cycle. They are argued, not
+  proved.

@@ -79,6 +79,8 @@ r40    51047bc           4800      74,086 cells     +4.1     0        +2.6   n/r
 r41    6c34887           signoff   75,140 placed    +32.6    0        +8.3   n/r       0      30,504 core
 r41    6c34887           ECO       75,878 placed    +29.7    0        +8.3   n/r       0      30,504 core
 r41    6c34887           4800      75,320 cells     +4.3     0        +6.9   n/r       0      30,504 core
+r43    ccc4f2d           mutants   24 of 30 caught  n/a      n/a      n/a    n/a       n/a    n/a
+r43    ccc4f2d           coverage  99.2% / 99.0%    n/a      n/a      n/a    n/a       n/a    n/a
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -209,3 +211,7 @@ placement), not a routing overflow.
   mutant bar as a row of the sign-off tool (its equivalence proofs end at 20 s of CPU
   with empty logs on this design) and the project's proof of mutant 16: SIGNOFF OPEN
   for all three, only the mutant bar open; the base's release run.
+- r43_bench_progress.rst: the bench's cases of the progress map's ``MAP_DATA`` path
+  (commit ccc4f2d): the sign-off's bench, coverage and mutant checks of the base, the
+  grade's bench, the broken copies of tests/cases/ and CI; the fault of
+  rtl/mfs_patrol.sv line 937 now fails the bench.

@@ -40,8 +40,8 @@ cases of the resilver progress map's `MAP_DATA` path, `progress_map_data` and
 `progress_mark_behind_map_data` (doc/verification.rst, sections 3 and 5). On the bench
 with them, `make bench` of the base passes all 12 runs, catches 24 of 30 mutants, as
 before, with 20 of 20 in control logic, and covers 99.2% of lines and 99.0% of
-branches; the grade's bench passes all 12 runs at 0.833 ns. The table's other bench
-figures are run r41's. All runs are listed in
+branches; the grade's bench passes all 12 runs at 0.833 ns (run r43,
+runs/r43_bench_progress.rst). The table's other bench figures are run r41's. All runs are listed in
 [runs/runs.rst](runs/runs.rst). Releases 1.0 and 1.2.1 are rebuilt from commit fb952cf
 (`make released` checks the base and the ECO there), releases 1.1 and 1.2 of the grade
 from 42e2749 and 5319c06.
@@ -240,11 +240,11 @@ placement with its floorplan and scan check, equivalence, the scan shift and the
 sign-off for the base; for the grade, the lock, design and bench checks on its patched
 RTL at 0.833 ns, the port comparison with the base and its bad case, and the bad case
 of the access table. The grade's mutants and coverage do not fit CI's time and run in
-`make signoff`, in the grade's sign-off. In a clean clone of commit ad8d5a4 with an
-empty HOME, at 8 threads and alone on the machine, CI passed 14 of 14 steps in 7 min
-56 s: the base's bench with its mutants and coverage 207 s (the mutant bar open on its
-pending row), the early sign-off 110 s, the grade's bench 57 s, and the rest under
-30 s a step. `.ci/run` first stops with a plain reason when under 4 GB are free under
+`make signoff`, in the grade's sign-off. In a clean clone of commit ccc4f2d with an
+empty HOME, at 8 threads and alone on the machine, CI passed 15 of 15 steps in 15 min
+23 s (run r43): the base's bench with its mutants and coverage 374 s (the mutant bar
+open on its pending row), the early sign-off 200 s, the grade's bench 114 s,
+bench-cases 44 s, and the rest under 51 s a step. `.ci/run` first stops with a plain reason when under 4 GB are free under
 build/; the run writes about 1.9 GB there.
 
 `make signoff` runs outside CI. It builds the base to GDS, runs the `signoff` command
