@@ -708,7 +708,7 @@ The checks below were each seen to fail on a broken copy of the RTL in
 tests/cases/. ``make bench-cases`` applies each patch to a
 copy of rtl/ under build/, runs the run that the patch names in the four-state
 simulator, and fails unless the run ends in BENCH FAIL with the expected
-message. The cases are listed in the following table.
+message; CI runs it. The cases are listed in the following table.
 
 ===============================  ==============================  =======================================
 Patch                            Fault                           Result
