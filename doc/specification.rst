@@ -107,9 +107,19 @@ Cycle 4 holds also for a read accepted right behind a write or a configuration a
   a ``MAP_DATA`` write waiting for an earlier map write of another bit, a ``MAP_DATA``
   access waiting for the failed bits of missed writes, or a ``CTRL`` write that brings
   a channel back (section 3.7).
-- While ``up_rsp`` stalls with five immediate responses waiting (configuration reads,
-  decode errors and reads answered poisoned without a channel access), a request leaves
-  the intake only in every second cycle, and with six, not at all.
+- Immediate responses wait for ``up_rsp``, because the port stalls or carries read
+  responses, which take it in turn with them. These are the responses of configuration
+  reads, decode errors and reads answered poisoned without a channel access, and of
+  reads that the retry unit answers poisoned with no return to answer from, that is, a
+  read outstanding on a channel taken offline or a reissue that waited until its copy
+  was taken offline or marked failed (sections 3.7 and 3.9). Reads answered after a
+  return, poisoned or not, are read responses. A response from the request stream
+  counts from the cycle after its range decode until its last beat is valid on
+  ``up_rsp``. With four waiting, a request leaves the intake only in a cycle in which
+  range decode holds no read and no other request answered immediately, so a stream of
+  reads leaves it in every second cycle. With five, no request leaves it. The response
+  unit holds a fourth only when a response from the retry unit enters in the same cycle
+  as one from the stream, and while it holds four, the counts are five and six.
 - The maps are cleared after reset, with ``up_req_ready`` low.
 
 A mirrored read goes to copy 0 unless copy 0's failed bit is set or channel 0 is

@@ -620,9 +620,8 @@ MAP_DATA access waiting for a missed write's bit    a ``MAP_DATA`` access ahead,
 response port busy                                  ``up_rsp`` stalled within 4 cycles of the
                                                     acceptance, or valid in every cycle from 2
                                                     cycles before it on, so that immediate
-                                                    responses (configuration reads, reads answered
-                                                    without a channel access, decode errors) fill
-                                                    their queue and hold the intake
+                                                    responses (specification 3.2) fill their
+                                                    queue and hold the intake
 answered without a channel access                   the read had no command
 ==================================================  ==================================================
 

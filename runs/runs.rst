@@ -81,6 +81,7 @@ r41    6c34887           ECO       75,878 placed    +29.7    0        +8.3   n/r
 r41    6c34887           4800      75,320 cells     +4.3     0        +6.9   n/r       0      30,504 core
 r43    ccc4f2d           mutants   24 of 30 caught  n/a      n/a      n/a    n/a       n/a    n/a
 r43    ccc4f2d           coverage  99.2% / 99.0%    n/a      n/a      n/a    n/a       n/a    n/a
+r44    38e113e (RTL)     intake    0 of 23 off      n/a      n/a      n/a    n/a       n/a    n/a
 =====  ================  ========  ===============  =======  =======  =====  ========  =====  ==========
 
 Overflow in r02 is the placer's density overflow (0.099 at the end of global
@@ -215,3 +216,6 @@ placement), not a routing overflow.
   (commit ccc4f2d): the sign-off's bench, coverage and mutant checks of the base, the
   grade's bench, the broken copies of tests/cases/ and CI; the fault of
   rtl/mfs_patrol.sv line 937 now fails the bench.
+- r44_intake_immediate.rst: the intake's wait behind immediate responses, counted in the
+  RTL of the base and the grade: 23 states of the immediate path, none against the rule
+  now in specification 3.2, which had given the wait for a stalled ``up_rsp`` only.

@@ -129,8 +129,12 @@ holds about 57,000 logic cells against the plan's 48,000, and the placed base fi
   5 cycles, and behind three in 6, since the encoder takes one write every two cycles,
   a write that sends no command included; behind a `MAP_DATA` access that waits for
   the failed bits of missed writes; and behind a read whose channel's command queue is
-  full. While `up_rsp` stalls with five or six immediate responses waiting, requests
-  leave the intake every second cycle or not at all.
+  full. While four immediate responses wait for `up_rsp`, because it stalls or
+  carries read responses, which take it in turn with them, reads leave the intake
+  every second cycle, and with five, no request leaves it. A response counts until its
+  last beat is on `up_rsp`. Reads that the retry unit answers poisoned with no return
+  count among them, and the counts are five and six while the response unit holds four
+  (specification 3.2, run r44).
 - The stages and sign-off time the ports alike (within 2.2 ps on the same parasitics,
   runs r33 and r34), but the flow's own extraction holds 9.8% more wire capacitance
   than sign-off's, so the final stage reads some port paths up to 15 ps more harshly
