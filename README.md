@@ -248,8 +248,9 @@ of the access table. The grade's mutants and coverage do not fit CI's time and r
 empty HOME, at 8 threads and alone on the machine, CI passed 15 of 15 steps in 15 min
 23 s (run r43): the base's bench with its mutants and coverage 374 s (the mutant bar
 open on its pending row), the early sign-off 200 s, the grade's bench 114 s,
-bench-cases 44 s, and the rest under 51 s a step. `.ci/run` first stops with a plain reason when under 4 GB are free under
-build/; the run writes about 1.9 GB there.
+bench-cases 44 s, and the rest under 51 s a step. CI of commit 7c527fb, run the same
+way, passed 15 of 15 steps in 15 min 56 s (run r44). `.ci/run` first stops with a plain
+reason when under 4 GB are free under build/; the run writes about 1.9 GB there.
 
 `make signoff` runs outside CI. It builds the base to GDS, runs the `signoff` command
 on it and, beside that, the project's own checks: the four-state reset run, the scan
