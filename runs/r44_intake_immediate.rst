@@ -89,7 +89,7 @@ Cycles with four in the response unit           301             301
 
 CI of commit 7c527fb, ``bash .ci/run`` in a clean clone with an empty HOME, at 8
 threads and alone on the machine, passed 15 of 15 steps in 15 min 56 s. A first attempt
-with the whole environment cleared failed its flow steps, since the kit's path
+with the whole environment cleared failed its flow steps, since the flow's install path
 (FLOW_HOME) was unset, and it is not counted.
 
 The count from the port trace (acceptance order, range decode cycle and the cycle of
